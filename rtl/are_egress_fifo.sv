@@ -1,0 +1,243 @@
+// Egress FIFO
+
+module are_egress_fifo (
+  input  logic         core_clk,
+  input  logic         core_rst_n,
+  input  logic         ring_clk,
+  input  logic         ring_rst_n,
+  input  logic         egr_valid,
+  input  logic [1:0]   egr_type,
+  input  logic [15:0]  egr_tag,
+  input  logic [7:0]   egr_scale,
+  input  logic [255:0] egr_data,
+  output logic [6:0]   slots_freed,
+  output logic         egress_drop,
+  input  logic         ring_credit,
+  output logic         ring_valid,
+  output logic [1:0]   ring_type,
+  output logic [15:0]  ring_tag,
+  output logic [7:0]   ring_scale,
+  output logic [255:0] ring_data
+);
+
+  localparam int BANKS = 5;
+
+  logic                   core_link_run;
+  logic                   core_link_clear;
+  logic                   core_ready;
+  logic                   ring_up;
+  logic                   ring_echo;
+  logic                   ring_rst_n_sync;
+  logic                   ring_up_sync;
+  logic                   ring_echo_sync;
+  logic                   core_fresh;
+  logic                   write_enable;
+  logic [6:0]             write_ptr;
+  logic [6:0]             write_ptr_step;
+  logic [6:0]             write_gray;
+  logic [6:0]             read_gray_sync;
+  logic [6:0]             read_seen;
+  logic [6:0]             read_progress;
+  logic [BANKS*64-1:0]    write_data;
+  logic                   core_rst_n_sync;
+  logic                   core_ready_sync;
+  logic                   ring_link_run;
+  logic                   ring_link_clear;
+  logic [6:0]             write_gray_ring;
+  logic [6:0]             read_ptr;
+  logic [6:0]             read_ptr_step;
+  logic [6:0]             read_gray;
+  logic [6:0]             read_ptr_core;
+  logic                   read_enable;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [BANKS*64-1:0]    read_data;
+  // verilator lint_on UNUSEDSIGNAL
+  logic                   held;
+  logic                   send;
+  logic                   credit_q;
+  logic [7:0]             credits;
+
+  // Memories, data in banks 0..3 and the block header in bank 4
+  assign write_data = {38'd0, egr_type, egr_scale, egr_tag, egr_data};
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    are_fifo_ram u_ram (
+      .write_clk     (core_clk),
+      .write_enable  (write_enable),
+      .write_address (write_ptr[5:0]),
+      .write_data    (write_data[64*b +: 64]),
+      .read_clk      (ring_clk),
+      .read_enable   (read_enable),
+      .read_address  (read_ptr[5:0]),
+      .read_data     (read_data[64*b +: 64])
+    );
+  end
+
+  // Core side: synchronize the ring side
+  are_sync #(
+    .WIDTH (3)
+  ) u_ring_link_sync (
+    .clk      (core_clk),
+    .data_in  ({ring_rst_n, ring_up, ring_echo}),
+    .data_out ({ring_rst_n_sync, ring_up_sync, ring_echo_sync})
+  );
+
+  are_sync #(
+    .WIDTH (7)
+  ) u_read_sync (
+    .clk      (core_clk),
+    .data_in  (read_gray),
+    .data_out (read_gray_sync)
+  );
+
+  for (genvar i = 0; i < 7; i++) begin : g_read_bin
+    assign read_ptr_core[i] = ^read_gray_sync[6:i];
+  end
+
+  are_link_core u_core_link (
+    .clk          (core_clk),
+    .rst_n        (core_rst_n),
+    .remote_rst_n (ring_rst_n_sync),
+    .remote_up    (ring_up_sync),
+    .remote_echo  (ring_echo_sync),
+    .ready        (core_ready),
+    .run          (core_link_run),
+    .clear        (core_link_clear)
+  );
+
+  // Core side: write behind the requantizer's output register, or drop while the ring side
+  // is down
+  assign write_enable = egr_valid & core_link_run;
+
+  // Step both pointers ahead of the enable, which arrives late from the requantizer
+  assign write_ptr_step = write_ptr + 7'd1;
+
+  always_ff @(posedge core_clk) begin
+    if (core_link_clear) begin
+      write_ptr <= '0;
+      write_gray <= '0;
+    end else if (write_enable) begin
+      write_ptr <= write_ptr_step;
+      write_gray <= write_ptr_step ^ (write_ptr_step >> 1);
+    end
+  end
+
+  // Core side: return slots to the pop control. Entries read by the ring side, dropped writes
+  // and entries emptied by a ring restart all come back. After a core reset the pop control
+  // starts from a full count, so the entries emptied then are not returned.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_fresh <= 1'b1;
+    end else if (core_link_run) begin
+      core_fresh <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || core_link_clear) begin
+      read_seen <= '0;
+    end else if (core_link_run) begin
+      read_seen <= read_ptr_core;
+    end
+  end
+
+  always_comb begin
+    read_progress = '0;
+    if (core_link_run) begin
+      read_progress = read_ptr_core - read_seen;
+    end else if (core_link_clear && !core_fresh) begin
+      read_progress = write_ptr - read_seen;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      slots_freed <= '0;
+      egress_drop <= 1'b0;
+    end else begin
+      slots_freed <= read_progress + {6'd0, egr_valid & ~core_link_run};
+      egress_drop <= egr_valid & ~core_link_run;
+    end
+  end
+
+  // Ring side: synchronize the core side
+  are_sync #(
+    .WIDTH (2)
+  ) u_core_link_sync (
+    .clk      (ring_clk),
+    .data_in  ({core_rst_n, core_ready}),
+    .data_out ({core_rst_n_sync, core_ready_sync})
+  );
+
+  are_sync #(
+    .WIDTH (7)
+  ) u_write_sync (
+    .clk      (ring_clk),
+    .data_in  (write_gray),
+    .data_out (write_gray_ring)
+  );
+
+  are_link_remote u_ring_link (
+    .clk        (ring_clk),
+    .rst_n      (ring_rst_n),
+    .core_rst_n (core_rst_n_sync),
+    .core_ready (core_ready_sync),
+    .up         (ring_up),
+    .echo       (ring_echo),
+    .run        (ring_link_run),
+    .clear      (ring_link_clear)
+  );
+
+  // Ring side: count credits, which restart at zero only with a ring reset
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      credit_q <= 1'b0;
+      credits <= '0;
+    end else begin
+      credit_q <= ring_credit;
+      credits <= credits + {7'd0, credit_q} - {7'd0, send};
+    end
+  end
+
+  // Ring side: hold the next entry in the memory output and send it on a credit
+  assign send = ring_link_run & held & (credits != 8'd0);
+  assign read_enable = ring_link_run & (read_gray != write_gray_ring) & (~held | send);
+  assign read_ptr_step = read_ptr + 7'd1;
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_link_clear) begin
+      read_ptr <= '0;
+      read_gray <= '0;
+    end else if (read_enable) begin
+      read_ptr <= read_ptr_step;
+      read_gray <= read_ptr_step ^ (read_ptr_step >> 1);
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n || ring_link_clear) begin
+      held <= 1'b0;
+    end else begin
+      held <= read_enable | (held & ~send);
+    end
+  end
+
+  // Ring side: output registers
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      ring_valid <= 1'b0;
+    end else begin
+      ring_valid <= send;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (send) begin
+      ring_data <= read_data[255:0];
+      ring_tag <= read_data[271:256];
+      ring_scale <= read_data[279:272];
+      ring_type <= read_data[281:280];
+    end
+  end
+
+endmodule

@@ -1,0 +1,271 @@
+// Outbound residual stream
+
+module are_resid_outbound
+  import are_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic               start_valid,
+  input  logic [15:0]        start_tag,
+  input  logic               write_enable,
+  input  logic [LANES*8-1:0] write_data,
+  input  logic [7:0]         write_scale,
+  input  logic [15:0]        write_length,
+  output logic               mem_out_valid,
+  output logic [255:0]       mem_out_data,
+  input  logic               mem_out_ready,
+  output logic               res_out_free
+);
+
+  localparam int GROUPS = LANES / SLICE_LANES;
+  localparam int GROUP_BLOCKS = 32;
+  localparam logic [7:0] SCALE_END = 8'hFF;
+
+  typedef enum logic [1:0] {
+    COLLECT,
+    READY,
+    SENT
+  } gather_t;
+
+  typedef enum logic [1:0] {
+    START_BEAT,
+    SCALE_BEAT,
+    ELEMENT_BEAT
+  } beat_t;
+
+  logic [7:0]                   write_pointer;
+  logic [4:0]                   group_count;
+  logic [15:0]                  bucket_count;
+  logic                         bucket_end;
+  logic                         group_end;
+  logic [7:0]                   closed_pointer;
+  gather_t                      gather;
+  logic [7:0]                   gather_pointer;
+  logic                         gather_read;
+  logic                         gather_pending;
+  logic                         gather_last;
+  logic [5:0]                   gather_count;
+  logic [5:0]                   gather_length;
+  logic [GROUP_BLOCKS-1:0][7:0] gather_scales;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [63:0]                  scale_word;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [GROUP_BLOCKS-1:0][7:0] scale_beat;
+  logic                         tag_known;
+  logic                         start_sent;
+  logic [15:0]                  tag;
+  logic [7:0]                   element_pointer;
+  logic [5:0]                   elements_left;
+  logic                         stage_free;
+  logic                         start_issue;
+  logic                         scale_issue;
+  logic                         element_issue;
+  logic                         stage_valid;
+  beat_t                        stage_beat;
+  logic [255:0]                 element_data;
+  logic [255:0]                 stage_data;
+  logic                         output_take;
+  logic                         stage_drain;
+  logic                         skid_valid;
+  logic                         skid_clk;
+  logic [255:0]                 skid_data;
+  logic                         output_clk;
+  logic                         output_valid;
+  logic [255:0]                 output_data;
+
+  // Count blocks into groups. A group closes at 32 blocks or on the block that ends a
+  // bucket. Blocks of length 0 neither count toward a bucket nor end one.
+  assign bucket_end = write_length != '0 && {1'b0, bucket_count} + 17'd1 >= {1'b0, write_length};
+  assign group_end = group_count == 5'(GROUP_BLOCKS - 1) || bucket_end;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      group_count <= '0;
+      bucket_count <= '0;
+      closed_pointer <= '0;
+    end else if (write_enable) begin
+      write_pointer <= write_pointer + 8'd1;
+      group_count <= group_end ? '0 : group_count + 5'd1;
+      if (write_length != '0) begin
+        bucket_count <= bucket_end ? '0 : bucket_count + 16'd1;
+      end
+      if (group_end) begin
+        closed_pointer <= write_pointer + 8'd1;
+      end
+    end
+  end
+
+  // Store the window. The scale memory keeps the group's end mark beside each scale.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_window
+    are_resid_ram u_ram (
+      .write_clk     (clk),
+      .write_enable  (write_enable),
+      .write_address (write_pointer[6:0]),
+      .write_data    (write_data[64*g +: 64]),
+      .write_mask    ({64{1'b1}}),
+      .read_clk      (clk),
+      .read_enable   (element_issue),
+      .read_address  (element_pointer[6:0]),
+      .read_data     (element_data[64*g +: 64])
+    );
+  end
+
+  are_resid_ram u_scale_ram (
+    .write_clk     (clk),
+    .write_enable  (write_enable),
+    .write_address (write_pointer[6:0]),
+    .write_data    ({55'd0, group_end, write_scale}),
+    .write_mask    ({64{1'b1}}),
+    .read_clk      (clk),
+    .read_enable   (gather_read),
+    .read_address  (gather_pointer[6:0]),
+    .read_data     (scale_word)
+  );
+
+  // Gather the scales of the next closed group, one slot a cycle. The end mark of the slot
+  // in flight stops the next read, so no slot is read twice.
+  assign gather_last = gather_pending && scale_word[8];
+  assign gather_read = gather == COLLECT && gather_pointer != closed_pointer && !gather_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gather <= COLLECT;
+      gather_pointer <= '0;
+      gather_pending <= 1'b0;
+      gather_count <= '0;
+      gather_length <= '0;
+    end else begin
+      gather_pending <= gather_read;
+      if (gather_read) begin
+        gather_pointer <= gather_pointer + 8'd1;
+      end
+      if (gather_pending) begin
+        gather_count <= gather_count + 6'd1;
+      end
+      if (gather_last) begin
+        gather <= READY;
+        gather_length <= gather_count + 6'd1;
+      end else if (scale_issue) begin
+        gather <= SENT;
+      end else if (stage_drain && stage_beat == SCALE_BEAT) begin
+        gather <= COLLECT;
+        gather_count <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (gather_pending) begin
+      gather_scales[gather_count[4:0]] <= scale_word[7:0];
+    end
+  end
+
+  // Fill the unused slots of a short group with 255
+  always_comb begin
+    for (int j = 0; j < GROUP_BLOCKS; j++) begin
+      scale_beat[j] = 6'(j) < gather_length ? gather_scales[j] : SCALE_END;
+    end
+  end
+
+  // Learn the start tag from the inbound stream
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_known <= 1'b0;
+      tag <= '0;
+    end else if (start_valid) begin
+      tag_known <= 1'b1;
+      tag <= start_tag;
+    end
+  end
+
+  // Issue the next beat into the read stage: the start beat once, then for each group its
+  // scale beat and its element beats. Only registers decide, so the memory read never
+  // waits on the fabric's ready. The stage drains whenever the skid register is empty.
+  assign stage_drain = stage_valid && !skid_valid;
+  assign stage_free = !stage_valid || !skid_valid;
+  assign start_issue = tag_known && !start_sent && stage_free;
+  assign element_issue = start_sent && elements_left != '0 && stage_free;
+  assign scale_issue = start_sent && elements_left == '0 && gather == READY && stage_free;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_sent <= 1'b0;
+      element_pointer <= '0;
+      elements_left <= '0;
+      stage_valid <= 1'b0;
+      stage_beat <= START_BEAT;
+      res_out_free <= 1'b0;
+    end else begin
+      if (start_issue) begin
+        start_sent <= 1'b1;
+      end
+      if (element_issue) begin
+        element_pointer <= element_pointer + 8'd1;
+        elements_left <= elements_left - 6'd1;
+      end else if (scale_issue) begin
+        elements_left <= gather_length;
+      end
+      if (start_issue || element_issue || scale_issue) begin
+        stage_valid <= 1'b1;
+        stage_beat <= start_issue ? START_BEAT : element_issue ? ELEMENT_BEAT : SCALE_BEAT;
+      end else if (stage_drain) begin
+        stage_valid <= 1'b0;
+      end
+      res_out_free <= stage_drain && stage_beat == ELEMENT_BEAT;
+    end
+  end
+
+  always_comb begin
+    case (stage_beat)
+      ELEMENT_BEAT: stage_data = element_data;
+      SCALE_BEAT: stage_data = scale_beat;
+      default: stage_data = {240'd0, tag};
+    endcase
+  end
+
+  // Move beats through the skid and output registers. The output register takes a beat
+  // whenever it is empty or the fabric takes its beat, from the skid register first. The
+  // skid register catches the read stage while the output waits, and loads only while it
+  // is empty, so the fabric's ready reaches just the output register and two flags.
+  assign output_take = !output_valid || mem_out_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      output_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      if (output_take) begin
+        output_valid <= skid_valid || stage_valid;
+      end
+      skid_valid <= !output_take && (skid_valid || stage_valid);
+    end
+  end
+
+  are_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (!skid_valid),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= stage_data;
+  end
+
+  are_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_take),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    output_data <= skid_valid ? skid_data : stage_data;
+  end
+
+  assign mem_out_valid = output_valid;
+  assign mem_out_data = output_data;
+
+endmodule
