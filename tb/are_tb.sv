@@ -1,0 +1,1568 @@
+// Buncrana-ARE top-level testbench
+
+module are_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import are_pkg::*;
+  import are_tb_pkg::*;
+
+  localparam int RING_SLOTS = 16;
+  localparam int RING_SETTLE = 8;
+  localparam int RESET_GRACE = 4;
+  localparam int CROSS_GRACE = 8;
+  localparam real WATCHDOG_NS = 40000.0;
+
+  // clocks and resets
+  bit core_clk = '0;
+  bit [3:0] d2d_clk = '0;
+  bit ring_clk = '0;
+  bit core_rst_n = '0;
+  bit [3:0] d2d_rst_n = '0;
+  bit ring_rst_n = '0;
+  real core_period_ns = 0.0;
+  real port_period_ns = 0.0;
+
+  // die-to-die pins
+  logic [3:0] d2d_valid = '0;
+  logic [255:0] d2d_data [4] = '{default: '0};
+  logic [7:0] d2d_scale [4] = '{default: '0};
+  logic [15:0] d2d_tag [4] = '{default: '0};
+  logic [1:0] d2d_type [4] = '{default: '0};
+  wire [3:0] d2d_credit;
+
+  // ring pins
+  logic ring_credit = '0;
+  wire ring_valid;
+  wire [1:0] ring_type;
+  wire [15:0] ring_tag;
+  wire [7:0] ring_scale;
+  wire [255:0] ring_data;
+
+  // memory fabric pins
+  logic mem_in_valid = '0;
+  logic [255:0] mem_in_data = '0;
+  logic mem_out_ready = '0;
+  wire mem_in_ready;
+  wire mem_out_valid;
+  wire [255:0] mem_out_data;
+
+  // scan pins, idle
+  logic scan_en = '0;
+  logic [TOP_CHAINS-1:0] scan_in = '0;
+  wire [TOP_CHAINS-1:0] scan_out;
+
+  are_top dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .d2d0_clk      (d2d_clk[0]),
+    .d2d0_rst_n    (d2d_rst_n[0]),
+    .d2d0_valid    (d2d_valid[0]),
+    .d2d0_data     (d2d_data[0]),
+    .d2d0_scale    (d2d_scale[0]),
+    .d2d0_tag      (d2d_tag[0]),
+    .d2d0_type     (d2d_type[0]),
+    .d2d0_credit   (d2d_credit[0]),
+    .d2d1_clk      (d2d_clk[1]),
+    .d2d1_rst_n    (d2d_rst_n[1]),
+    .d2d1_valid    (d2d_valid[1]),
+    .d2d1_data     (d2d_data[1]),
+    .d2d1_scale    (d2d_scale[1]),
+    .d2d1_tag      (d2d_tag[1]),
+    .d2d1_type     (d2d_type[1]),
+    .d2d1_credit   (d2d_credit[1]),
+    .d2d2_clk      (d2d_clk[2]),
+    .d2d2_rst_n    (d2d_rst_n[2]),
+    .d2d2_valid    (d2d_valid[2]),
+    .d2d2_data     (d2d_data[2]),
+    .d2d2_scale    (d2d_scale[2]),
+    .d2d2_tag      (d2d_tag[2]),
+    .d2d2_type     (d2d_type[2]),
+    .d2d2_credit   (d2d_credit[2]),
+    .d2d3_clk      (d2d_clk[3]),
+    .d2d3_rst_n    (d2d_rst_n[3]),
+    .d2d3_valid    (d2d_valid[3]),
+    .d2d3_data     (d2d_data[3]),
+    .d2d3_scale    (d2d_scale[3]),
+    .d2d3_tag      (d2d_tag[3]),
+    .d2d3_type     (d2d_type[3]),
+    .d2d3_credit   (d2d_credit[3]),
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .ring_credit   (ring_credit),
+    .ring_valid    (ring_valid),
+    .ring_type     (ring_type),
+    .ring_tag      (ring_tag),
+    .ring_scale    (ring_scale),
+    .ring_data     (ring_data),
+    .mem_in_valid  (mem_in_valid),
+    .mem_in_data   (mem_in_data),
+    .mem_in_ready  (mem_in_ready),
+    .mem_out_valid (mem_out_valid),
+    .mem_out_data  (mem_out_data),
+    .mem_out_ready (mem_out_ready)
+  );
+
+  // Run state
+
+  string test_name;
+  int error_count = 0;
+  bit powered = '0;
+  bit finished = '0;
+  longint core_cycles = 0;
+
+  // vector table
+  entry_t table_mem [TABLE_MAX];
+  int table_size = 0;
+
+  // random patterns, one generator per user so runs repeat exactly
+  int unsigned random_state [8] = '{default: 0};
+
+  // port senders
+  send_item_t send_q [4][$];
+  int credits [4] = '{default: 0};
+  int credit_pulses [4] = '{default: 0};
+  int sender_next_tag [4] = '{default: 0};
+  int last_queued_tag [4] = '{default: -1};
+  int send_gap_pct = 0;
+  bit feed_on = '0;
+  int feed_next [4] = '{default: 0};
+  int feed_last = 0;
+
+  // ring receiver
+  int ring_outstanding = 0;
+  int ring_unsure = 0;
+  int ring_release_edges = 0;
+  int ring_fill = 0;
+  int ring_drain_pct = 100;
+  bit ring_hold = '0;
+  int ring_extra_credits = 0;
+  int ring_blocks = 0;
+  int ring_data_count = 0;
+  int ring_reference = 0;
+  int last_ring_tag = 0;
+  bit have_ring_tag = '0;
+  bit ring_seen [int];
+
+  // memory fabric
+  int fabric_start = 0;
+  int in_state = 0;
+  int in_tag = 0;
+  int in_index = 0;
+  int in_group = 0;
+  int in_groups [$];
+  int in_gap_pct = 0;
+  bit in_pending = '0;
+  logic [255:0] in_beat = '0;
+  bit in_block = '0;
+  int out_ready_pct = 100;
+  bit out_block = '0;
+  int out_state = 0;
+  int out_next_tag = 0;
+  int out_index = 0;
+  int out_group = 0;
+  logic [7:0] out_scales [32] = '{default: '0};
+  int out_groups [$];
+  int out_beats = 0;
+  bit out_waiting = '0;
+  logic [255:0] out_waiting_beat = '0;
+  byte out_kind [int];
+  int epoch_start_tag = 0;
+  int epoch_out_count = 0;
+
+  // configuration answers and register model
+  config_item_t config_q [$];
+  logic [31:0] register_answer [int];
+  logic [16:0] bucket_model = '0;
+  int blocks_model = 0;
+  bit blocks_exact = 1'b1;
+
+  // figures
+  int latency_tag = -1;
+  real latency_write_ns = 0.0;
+  real latency_ring_ns = 0.0;
+
+  // Common functions
+
+  // Count and print a failure, and end the run after twenty of them
+  function automatic void report_error(string message);
+    error_count++;
+    if (error_count <= 20) begin
+      $display("ERROR at %0.3f ns: %s", $realtime, message);
+    end
+  endfunction
+
+  // Draw a percentage from one generator
+  function automatic bit chance(int which, int pct);
+    random_state[which] = xorshift(random_state[which]);
+    return (random_state[which] % 100) < pct;
+  endfunction
+
+  function automatic int unsigned draw(int which);
+    random_state[which] = xorshift(random_state[which]);
+    return random_state[which];
+  endfunction
+
+  // Look up one table line by tag
+  function automatic entry_t table_line(int tag);
+    logic [15:0] pin_tag;
+    pin_tag = tag[15:0];
+    return table_mem[int'(pin_tag) % table_size];
+  endfunction
+
+  // Describe the first differing element of two blocks
+  function automatic string block_difference(block_t got, block_t expected);
+    if (got[7:0] !== expected[7:0]) begin
+      return $sformatf("scale %02h, expected %02h", got[7:0], expected[7:0]);
+    end
+    for (int i = 0; i < 32; i++) begin
+      if (got[8 + 8 * i +: 8] !== expected[8 + 8 * i +: 8]) begin
+        return $sformatf("element %0d is %02h, expected %02h", i, got[8 + 8 * i +: 8],
+                         expected[8 + 8 * i +: 8]);
+      end
+    end
+    return "no difference";
+  endfunction
+
+  // Wait for edges of one port clock
+  task automatic port_cycles(int port, int count);
+    repeat (count) begin
+      case (port)
+        0: @(negedge d2d_clk[0]);
+        1: @(negedge d2d_clk[1]);
+        2: @(negedge d2d_clk[2]);
+        default: @(negedge d2d_clk[3]);
+      endcase
+    end
+  endtask
+
+  task automatic core_cycles_wait(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // Clocks
+
+  initial begin
+    int total_ps;
+    int high_ps;
+    core_period_ns = 0.909;
+    port_period_ns = 1.0;
+    if ($value$plusargs("period_ns=%f", core_period_ns)) begin
+      $display("core clock period %0.3f ns", core_period_ns);
+    end
+    total_ps = int'(core_period_ns * 1000.0);
+    high_ps = total_ps / 2;
+    #0.050;
+    forever begin
+      core_clk = 1'b1;
+      #(real'(high_ps) / 1000.0);
+      core_clk = 1'b0;
+      #(real'(total_ps - high_ps) / 1000.0);
+    end
+  end
+
+  // Offset every port and the ring by its own phase
+  for (genvar p = 0; p < 4; p++) begin : port_clock
+    initial begin
+      #(0.137 + 0.211 * p);
+      forever begin
+        d2d_clk[p] = 1'b1;
+        #0.5;
+        d2d_clk[p] = 1'b0;
+        #0.5;
+      end
+    end
+  end
+
+  initial begin
+    #0.413;
+    forever begin
+      ring_clk = 1'b1;
+      #0.5;
+      ring_clk = 1'b0;
+      #0.5;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    core_cycles <= core_cycles + 1;
+  end
+
+  // Count edges from a reset pin going low until the design's logic has surely entered
+  // reset, which takes up to RESET_GRACE edges and can outlast a short pulse. The
+  // fabric and ring models stay idle until the count ends.
+  int core_age = 0;
+  int ring_age = 0;
+
+  always @(posedge core_clk) begin
+    core_age <= !core_rst_n ? core_age + 1 : (core_age > 0 && core_age <= RESET_GRACE) ? core_age + 1 : 0;
+  end
+
+  always @(posedge ring_clk) begin
+    ring_age <= !ring_rst_n ? ring_age + 1 : (ring_age > 0 && ring_age <= RESET_GRACE) ? ring_age + 1 : 0;
+  end
+
+  // Port senders
+
+  for (genvar p = 0; p < 4; p++) begin : sender
+    always @(negedge d2d_clk[p]) begin
+      send_item_t item;
+      entry_t line;
+      block_t block;
+
+      // Top up the queue while streaming
+      if (feed_on && send_q[p].size() < 3 && feed_next[p] <= feed_last) begin
+        send_q[p].push_back('{tag: feed_next[p], kind: TYPE_DATA, pin_tag: feed_next[p][15:0], value: 0});
+        last_queued_tag[p] = feed_next[p];
+        feed_next[p]++;
+      end
+
+      if (!d2d_rst_n[p]) begin
+        credits[p] = 0;
+        d2d_valid[p] = 1'b0;
+      end else begin
+        if (d2d_credit[p] === 1'b1) begin
+          credits[p]++;
+          credit_pulses[p]++;
+          if (credits[p] > PORT_CREDITS) begin
+            report_error($sformatf("port %0d holds %0d credits, more than %0d", p, credits[p], PORT_CREDITS));
+          end
+        end
+
+        if (send_q[p].size() > 0 && credits[p] > 0 && !chance(p, send_gap_pct)) begin
+          item = send_q[p].pop_front();
+          credits[p]--;
+          d2d_valid[p] = 1'b1;
+          d2d_type[p] = item.kind;
+          d2d_tag[p] = item.pin_tag;
+          if (item.kind == TYPE_DATA) begin
+            line = table_line(item.tag);
+            block = field(line, p);
+            d2d_data[p] = block_data(block);
+            d2d_scale[p] = block_scale(block);
+            sender_next_tag[p] = item.tag + 1;
+            if (item.tag == latency_tag && $realtime + port_period_ns / 2 > latency_write_ns) begin
+              latency_write_ns = $realtime + port_period_ns / 2;
+            end
+          end else begin
+            d2d_data[p] = {draw(p), draw(p), draw(p), draw(p), draw(p), draw(p), draw(p), item.value};
+            d2d_scale[p] = draw(p);
+          end
+        end else begin
+          d2d_valid[p] = 1'b0;
+          d2d_data[p] = ~d2d_data[p];
+          d2d_tag[p] = draw(p);
+          d2d_type[p] = draw(p);
+        end
+      end
+    end
+  end
+
+  // Ring receiver and scoreboard
+
+  function automatic string access_name(bit write);
+    if (write) begin
+      return "write";
+    end
+    return "read";
+  endfunction
+
+  // Check one configuration answer against the register model
+  function automatic void check_answer();
+    config_item_t item;
+    logic [31:0] expected;
+    bit error_bit;
+
+    if (config_q.size() == 0) begin
+      report_error($sformatf("configuration answer for address %04h with none outstanding", ring_tag));
+      return;
+    end
+    item = config_q.pop_front();
+    error_bit = item.address >= REGISTER_COUNT;
+
+    if (ring_type !== (item.write ? 2'd1 : 2'd2) || ring_tag !== item.address) begin
+      report_error($sformatf("answer type %0d address %04h, expected type %0d address %04h", ring_type, ring_tag,
+                             item.write ? 1 : 2, item.address));
+    end
+    if (ring_data[255:32] !== '0 || ring_scale !== {7'b0, error_bit}) begin
+      report_error($sformatf("answer for %04h has scale %02h and upper data %0h", item.address, ring_scale,
+                             ring_data[255:32]));
+    end
+    if (have_ring_tag && last_ring_tag > item.after_tag) begin
+      report_error($sformatf("answer for %04h came after data tag %0d, queued behind tag %0d", item.address,
+                             last_ring_tag, item.after_tag));
+    end
+
+    // Work out the value, or take it for the run to judge
+    expected = ring_data[31:0];
+    if (error_bit) begin
+      expected = 32'h0;
+    end else begin
+      case (item.address)
+        REG_ID: expected = ID_VALUE;
+        REG_BUCKET: begin
+          if (item.write) begin
+            bucket_model = item.value[16:0];
+          end
+          expected = {16'h0, bucket_model[15:0]};
+        end
+        REG_SEED: expected = 32'h0;
+        default: begin
+          if (item.write) begin
+            expected = 32'h0;
+            if (item.address == REG_BLOCKS) begin
+              blocks_model = 0;
+              blocks_exact = 1'b1;
+            end
+          end else if (item.address == REG_BLOCKS && blocks_exact) begin
+            expected = blocks_model;
+          end
+        end
+      endcase
+    end
+    if (ring_data[31:0] !== expected) begin
+      report_error($sformatf("%0s of register %04h answered %08h, expected %08h", access_name(item.write),
+                             item.address, ring_data[31:0], expected));
+    end
+    register_answer[item.address] = ring_data[31:0];
+  endfunction
+
+  // Check one data block against its table line
+  function automatic void check_ring_block();
+    int tag;
+    block_t expected;
+
+    tag = unwrap(ring_tag, have_ring_tag ? last_ring_tag : ring_reference);
+    expected = field(table_line(tag), FIELD_OUTPUT);
+    if (have_ring_tag && tag <= last_ring_tag) begin
+      report_error($sformatf("ring block tag %0d follows tag %0d", tag, last_ring_tag));
+    end
+    if ({ring_data, ring_scale} !== expected) begin
+      report_error($sformatf("ring block tag %0d: %s", tag, block_difference({ring_data, ring_scale}, expected)));
+    end
+    if (config_q.size() > 0 && tag > config_q[0].after_tag) begin
+      report_error($sformatf("ring block tag %0d overtook the answer for %04h", tag, config_q[0].address));
+    end
+    if (tag == latency_tag) begin
+      latency_ring_ns = $realtime - port_period_ns / 2;
+    end
+    ring_seen[tag] = 1'b1;
+    last_ring_tag = tag;
+    have_ring_tag = 1'b1;
+    ring_data_count++;
+    if (tag >= epoch_start_tag) begin
+      blocks_model++;
+    end
+  endfunction
+
+  always @(negedge ring_clk) begin
+    // Take a block against a credit, also one sent just after the reset pin went low
+    if (ring_valid === 1'b1) begin
+      ring_blocks++;
+      if (ring_outstanding > 0) begin
+        ring_outstanding--;
+      end else if (ring_unsure > 0) begin
+        ring_unsure--;
+      end else begin
+        report_error("ring block sent without a credit");
+      end
+      ring_fill++;
+      case (ring_type)
+        2'd0: check_ring_block();
+        2'd1, 2'd2: check_answer();
+        default: report_error($sformatf("ring type %0d", ring_type));
+      endcase
+    end
+
+    // Forget every credit once the ring logic is surely in reset
+    if (ring_age == RESET_GRACE + 1) begin
+      ring_outstanding = 0;
+      ring_unsure = 0;
+      ring_fill = 0;
+    end
+
+    ring_credit = 1'b0;
+    if (!ring_rst_n) begin
+      ring_release_edges = 0;
+    end else begin
+      // Drain the receive buffer and return its slots as credits
+      if (ring_fill > 0 && chance(4, ring_drain_pct)) begin
+        ring_fill--;
+      end
+      if (ring_release_edges < RING_SETTLE) begin
+        // The design may ignore pulses in the first cycles after a ring reset, so
+        // the first-cycle pulse is sent but counted only as a possible credit.
+        if (ring_release_edges == 0) begin
+          ring_credit = 1'b1;
+          ring_unsure = 1;
+        end
+        ring_release_edges++;
+      end else if (ring_age == 0 && ring_outstanding + ring_fill < RING_SLOTS &&
+                   (!ring_hold || ring_extra_credits > 0)) begin
+        ring_credit = 1'b1;
+        ring_outstanding++;
+        if (ring_hold) begin
+          ring_extra_credits--;
+        end
+      end
+    end
+  end
+
+  // Memory fabric, inbound
+
+  localparam int STREAM_START = 0;
+  localparam int STREAM_SCALES = 1;
+  localparam int STREAM_ELEMENTS = 2;
+
+  // Build the beat that the inbound stream presents next
+  function automatic logic [255:0] inbound_beat();
+    logic [255:0] beat;
+    block_t block;
+    beat = '0;
+    case (in_state)
+      STREAM_START: beat[15:0] = fabric_start[15:0];
+      STREAM_SCALES: begin
+        for (int j = 0; j < 32; j++) begin
+          block = field(table_line(in_tag + j), FIELD_INBOUND);
+          beat[8 * j +: 8] = j < in_group ? block_scale(block) : 8'hFF;
+        end
+      end
+      default: beat = block_data(field(table_line(in_tag + in_index), FIELD_INBOUND));
+    endcase
+    return beat;
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (!core_rst_n || core_age != 0) begin
+      in_state = STREAM_START;
+      in_tag = fabric_start;
+      in_index = 0;
+      in_pending = 1'b0;
+      mem_in_valid = 1'b0;
+    end else begin
+      if (!in_pending && !in_block && !chance(5, in_gap_pct)) begin
+        if (in_state == STREAM_SCALES) begin
+          in_group = in_groups.size() > 0 ? in_groups[0] : 32;
+        end
+        in_beat = inbound_beat();
+        in_pending = 1'b1;
+      end
+      mem_in_valid = in_pending;
+      mem_in_data = in_beat;
+
+      // A beat driven now with ready high is taken at the next edge
+      if (in_pending && mem_in_ready === 1'b1) begin
+        in_pending = 1'b0;
+        case (in_state)
+          STREAM_START: in_state = STREAM_SCALES;
+          STREAM_SCALES: begin
+            if (in_group > 0) begin
+              in_state = STREAM_ELEMENTS;
+            end else begin
+              void'(in_groups.pop_front());
+            end
+          end
+          default: begin
+            in_index++;
+            if (in_index == in_group) begin
+              in_tag += in_group;
+              in_index = 0;
+              in_state = STREAM_SCALES;
+              if (in_groups.size() > 0) begin
+                void'(in_groups.pop_front());
+              end
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+  // Memory fabric, outbound
+
+  // Sort one outbound residual by the table line it matches
+  function automatic void check_outbound(logic [255:0] elements);
+    block_t got;
+    block_t computed;
+    block_t passed;
+    int tag;
+
+    tag = out_next_tag;
+    got = {elements, out_scales[out_index]};
+    computed = field(table_line(tag), FIELD_OUTBOUND);
+    passed = field(table_line(tag), FIELD_INBOUND);
+    if (got === computed && got === passed) begin
+      out_kind[tag] = KIND_EITHER;
+    end else if (got === computed) begin
+      out_kind[tag] = KIND_DATA;
+    end else if (got === passed) begin
+      out_kind[tag] = KIND_PASS;
+    end else begin
+      report_error($sformatf("outbound residual tag %0d: %s", tag, block_difference(got, computed)));
+    end
+    out_next_tag++;
+    epoch_out_count++;
+  endfunction
+
+  // Check the framing of one outbound beat
+  function automatic void outbound_beat(logic [255:0] beat);
+    int expected_group;
+    case (out_state)
+      STREAM_START: begin
+        if (beat !== {240'h0, fabric_start[15:0]}) begin
+          report_error($sformatf("outbound start beat %0h, expected tag %0d", beat, fabric_start[15:0]));
+        end
+        out_next_tag = fabric_start;
+        out_state = STREAM_SCALES;
+      end
+      STREAM_SCALES: begin
+        out_group = 32;
+        for (int j = 31; j >= 0; j--) begin
+          out_scales[j] = beat[8 * j +: 8];
+          if (beat[8 * j +: 8] == 8'hFF) begin
+            out_group = j;
+          end
+        end
+        for (int j = out_group; j < 32; j++) begin
+          if (beat[8 * j +: 8] !== 8'hFF) begin
+            report_error($sformatf("outbound group of %0d blocks has scale %02h in slot %0d", out_group,
+                                   beat[8 * j +: 8], j));
+          end
+        end
+        expected_group = out_groups.size() > 0 ? out_groups.pop_front() : 32;
+        if (out_group != expected_group) begin
+          report_error($sformatf("outbound group from tag %0d has %0d blocks, expected %0d", out_next_tag,
+                                 out_group, expected_group));
+        end
+        if (out_group == 0) begin
+          report_error("empty outbound group");
+        end
+        out_index = 0;
+        out_state = out_group == 0 ? STREAM_SCALES : STREAM_ELEMENTS;
+      end
+      default: begin
+        check_outbound(beat);
+        out_index++;
+        if (out_index == out_group) begin
+          out_state = STREAM_SCALES;
+        end
+      end
+    endcase
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (!core_rst_n || core_age != 0) begin
+      out_state = STREAM_START;
+      out_waiting = 1'b0;
+      mem_out_ready = 1'b0;
+    end else begin
+      // An offered beat stays unchanged until it is taken
+      if (out_waiting && (mem_out_valid !== 1'b1 || mem_out_data !== out_waiting_beat)) begin
+        report_error("outbound beat withdrawn or changed before it was taken");
+      end
+
+      mem_out_ready = !out_block && chance(6, out_ready_pct);
+      out_waiting = mem_out_valid === 1'b1 && !mem_out_ready;
+      out_waiting_beat = mem_out_data;
+      if (mem_out_valid === 1'b1 && mem_out_ready) begin
+        out_beats++;
+        outbound_beat(mem_out_data);
+      end
+    end
+  end
+
+  // Reset rule, no transfer offered while the logic behind it is in reset
+
+  // The reset reaches the logic through the synchroniser and two registers, so the
+  // checks start RESET_GRACE edges after the pin goes low.
+  int core_reset_edges = 0;
+  int ring_reset_edges = 0;
+  int port_reset_edges [4] = '{default: 0};
+  int core_reset_port_edges [4] = '{default: 0};
+
+  always @(negedge core_clk) begin
+    core_reset_edges = core_rst_n ? 0 : core_reset_edges + 1;
+    if (core_reset_edges > RESET_GRACE && (mem_in_ready !== 1'b0 || mem_out_valid !== 1'b0)) begin
+      report_error($sformatf("memory fabric handshake offered in core reset (mem_in_ready %b, mem_out_valid %b)",
+                             mem_in_ready, mem_out_valid));
+    end
+    if (powered && core_rst_n && $isunknown({mem_in_ready, mem_out_valid})) begin
+      report_error("memory fabric control output unknown");
+    end
+  end
+
+  always @(negedge ring_clk) begin
+    ring_reset_edges = ring_rst_n ? 0 : ring_reset_edges + 1;
+    if (ring_reset_edges > RESET_GRACE && ring_valid !== 1'b0) begin
+      report_error($sformatf("ring_valid is %b in ring reset", ring_valid));
+    end
+    if (powered && ring_rst_n && $isunknown(ring_valid)) begin
+      report_error("ring_valid unknown");
+    end
+  end
+
+  // Credits stop in the port's own reset, and in core reset once it has crossed
+  for (genvar p = 0; p < 4; p++) begin : port_reset_rule
+    always @(negedge d2d_clk[p]) begin
+      port_reset_edges[p] = d2d_rst_n[p] ? 0 : port_reset_edges[p] + 1;
+      core_reset_port_edges[p] = core_rst_n ? 0 : core_reset_port_edges[p] + 1;
+      if ((port_reset_edges[p] > RESET_GRACE || core_reset_port_edges[p] > CROSS_GRACE) && d2d_credit[p] !== 1'b0) begin
+        report_error($sformatf("d2d%0d_credit is %b in reset", p, d2d_credit[p]));
+      end
+      if (powered && d2d_rst_n[p] && $isunknown(d2d_credit[p])) begin
+        report_error($sformatf("d2d%0d_credit unknown", p));
+      end
+    end
+  end
+
+  // Stimulus tasks
+
+  // Read a table, optionally appending a second one
+  task automatic load_table(string first, string second);
+    string folder;
+    int size;
+    if (!$value$plusargs("cases=%s", folder)) begin
+      folder = "tests/cases";
+    end
+    for (int i = 0; i < TABLE_MAX; i++) begin
+      table_mem[i] = '1;
+    end
+    $readmemh({folder, "/", first, ".hex"}, table_mem);
+    size = 0;
+    while (size < TABLE_MAX && table_mem[size] !== '1) begin
+      size++;
+    end
+    if (second != "") begin
+      $readmemh({folder, "/", second, ".hex"}, table_mem, size);
+      while (size < TABLE_MAX && table_mem[size] !== '1) begin
+        size++;
+      end
+    end
+    table_size = size;
+    $display("table %s %s: %0d lines", first, second, table_size);
+    if (table_size == 0) begin
+      report_error("no vector table read");
+      table_size = 1;
+    end
+    for (int i = 0; i < table_size; i++) begin
+      if (block_scale(field(table_mem[i], FIELD_INBOUND)) == 8'hFF) begin
+        report_error($sformatf("table line %0d has inbound residual scale 255, which ends a group", i));
+      end
+    end
+  endtask
+
+  // Queue data blocks on one port, or on all four
+  task automatic queue_data(int port, int tag);
+    send_q[port].push_back('{tag: tag, kind: TYPE_DATA, pin_tag: tag[15:0], value: 0});
+    last_queued_tag[port] = tag;
+  endtask
+
+  task automatic queue_blocks(int first, int count);
+    for (int t = first; t < first + count; t++) begin
+      for (int p = 0; p < 4; p++) begin
+        queue_data(p, t);
+      end
+    end
+  endtask
+
+  // Queue a packet that the design drops for its type
+  task automatic queue_bad(int port, logic [1:0] kind);
+    send_q[port].push_back('{tag: -1, kind: kind, pin_tag: draw(7), value: draw(7)});
+  endtask
+
+  // Queue a configuration packet on port 0 and expect its answer
+  task automatic config_access(bit write, logic [15:0] address, logic [31:0] value);
+    config_q.push_back('{write: write, address: address, value: value, after_tag: last_queued_tag[0]});
+    send_q[0].push_back('{tag: -1, kind: write ? TYPE_CFG_WRITE : TYPE_CFG_READ, pin_tag: address, value: value});
+  endtask
+
+  // Wait until every answer has arrived
+  task automatic wait_answers(int limit);
+    int cycles;
+    cycles = 0;
+    while (config_q.size() > 0 && cycles < limit) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    if (config_q.size() > 0) begin
+      report_error($sformatf("%0d configuration answers missing, first for address %04h", config_q.size(),
+                             config_q[0].address));
+      config_q.delete();
+    end
+  endtask
+
+  // Read one register and return its answer
+  task automatic read_register(logic [15:0] address, output logic [31:0] value);
+    config_access(1'b0, address, 32'h0);
+    wait_answers(3000);
+    value = register_answer.exists(address) ? register_answer[address] : 32'hx;
+  endtask
+
+  // Wait until the senders are empty and the ring and fabric have gone quiet
+  task automatic wait_drained(int limit);
+    int quiet;
+    int cycles;
+    int last_blocks;
+    int last_beats;
+    bit queued;
+    quiet = 0;
+    cycles = 0;
+    last_blocks = ring_blocks;
+    last_beats = out_beats;
+    while (quiet < 200 && cycles < limit) begin
+      @(posedge core_clk);
+      cycles++;
+      queued = 0;
+      for (int p = 0; p < 4; p++) begin
+        if (send_q[p].size() > 0) begin
+          queued = 1;
+        end
+      end
+      if (!queued && ring_blocks == last_blocks && out_beats == last_beats) begin
+        quiet++;
+      end else begin
+        quiet = 0;
+      end
+      last_blocks = ring_blocks;
+      last_beats = out_beats;
+    end
+    if (quiet < 200) begin
+      report_error($sformatf("design still busy after %0d core cycles (queues %0d %0d %0d %0d)", limit,
+                             send_q[0].size(), send_q[1].size(), send_q[2].size(), send_q[3].size()));
+    end
+  endtask
+
+  // Stream blocks on every port from the given tag
+  task automatic start_feed(int first);
+    for (int p = 0; p < 4; p++) begin
+      feed_next[p] = first;
+    end
+    feed_last = first + 1000000;
+    feed_on = 1'b1;
+  endtask
+
+  // End the stream at a common tag so the epoch holds whole groups
+  task automatic stop_feed(int epoch_first);
+    int last;
+    last = feed_next[0];
+    for (int p = 1; p < 4; p++) begin
+      if (feed_next[p] > last) begin
+        last = feed_next[p];
+      end
+    end
+    last = last + 4;
+    while ((last - epoch_first + 1) % 32 != 0) begin
+      last++;
+    end
+    feed_last = last;
+    while (feed_next[0] <= last || feed_next[1] <= last || feed_next[2] <= last || feed_next[3] <= last) begin
+      @(posedge core_clk);
+    end
+    feed_on = 1'b0;
+  endtask
+
+  // Power up with every reset asserted together
+  task automatic power_up(int first_tag);
+    fabric_start = first_tag;
+    epoch_start_tag = first_tag;
+    ring_reference = first_tag;
+    core_rst_n = 1'b0;
+    d2d_rst_n = 4'b0;
+    ring_rst_n = 1'b0;
+    core_cycles_wait(20);
+
+    fork
+      begin
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+      end
+      begin
+        @(negedge d2d_clk[0]);
+        d2d_rst_n[0] = 1'b1;
+      end
+      begin
+        @(negedge d2d_clk[1]);
+        d2d_rst_n[1] = 1'b1;
+      end
+      begin
+        @(negedge d2d_clk[2]);
+        d2d_rst_n[2] = 1'b1;
+      end
+      begin
+        @(negedge d2d_clk[3]);
+        d2d_rst_n[3] = 1'b1;
+      end
+      begin
+        @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+      end
+    join
+    powered = 1'b1;
+    $display("resets released at %0.3f ns", $realtime);
+  endtask
+
+  // Wait until every sender holds its full credit
+  task automatic wait_full_credits(int limit);
+    int cycles;
+    cycles = 0;
+    while (cycles < limit && !(credits[0] == PORT_CREDITS && credits[1] == PORT_CREDITS &&
+                               credits[2] == PORT_CREDITS && credits[3] == PORT_CREDITS)) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    if (cycles >= limit) begin
+      report_error($sformatf("credits held %0d %0d %0d %0d, expected %0d each", credits[0], credits[1], credits[2],
+                             credits[3], PORT_CREDITS));
+    end
+  endtask
+
+  // Read the five counters and compare those that the run knows, where -1 skips one
+  task automatic check_counters(int blocks, int tag_drops, int type_drops, int egress_drops, int skips);
+    logic [31:0] value;
+    int expected [5];
+    string names [5];
+    expected = '{blocks, tag_drops, type_drops, egress_drops, skips};
+    names = '{"BLOCKS", "TAG_DROPS", "TYPE_DROPS", "EGRESS_DROPS", "RESID_SKIPS"};
+    for (int i = 0; i < 5; i++) begin
+      read_register(REG_BLOCKS + i, value);
+      $display("counter %-12s %0d", names[i], value);
+      if (expected[i] >= 0 && value !== expected[i]) begin
+        report_error($sformatf("counter %s reads %0d, expected %0d", names[i], value, expected[i]));
+      end
+    end
+  endtask
+
+  // Match ring outputs with outbound residuals over the whole run
+  task automatic reconcile(int allowed_lost, output int lost, output int unchecked);
+    lost = 0;
+    unchecked = 0;
+    foreach (out_kind[tag]) begin
+      if (out_kind[tag] == KIND_PASS && ring_seen.exists(tag)) begin
+        report_error($sformatf("tag %0d reached the ring but its residual was passed on", tag));
+      end
+      if (out_kind[tag] == KIND_DATA && !ring_seen.exists(tag)) begin
+        lost++;
+      end
+    end
+    foreach (ring_seen[tag]) begin
+      if (!out_kind.exists(tag)) begin
+        unchecked++;
+      end
+    end
+    $display("reconcile: %0d ring blocks, %0d residuals, %0d passed since the last start beat, %0d popped but not on the ring, %0d without residual",
+             ring_data_count, out_kind.size(), epoch_passes(), lost, unchecked);
+    if (lost > allowed_lost) begin
+      report_error($sformatf("%0d popped blocks never reached the ring, %0d allowed", lost, allowed_lost));
+    end
+  endtask
+
+  // Count the residual passes since the last start beat. A residual that matches
+  // both table fields counts as a pass only if its tag never reached the ring.
+  function automatic int epoch_passes();
+    int passes;
+    passes = 0;
+    foreach (out_kind[tag]) begin
+      if (tag >= epoch_start_tag && (out_kind[tag] == KIND_PASS || (out_kind[tag] == KIND_EITHER && !ring_seen.exists(tag)))) begin
+        passes++;
+      end
+    end
+    return passes;
+  endfunction
+
+  // Check the epoch's outbound count against the run's operations
+  task automatic check_outbound_count(int operations);
+    if (epoch_out_count != operations) begin
+      report_error($sformatf("%0d outbound residuals since the last start beat, expected %0d", epoch_out_count,
+                             operations));
+    end
+  endtask
+
+  // Start a new epoch of the memory streams on a core reset
+  task automatic core_reset(int cycles, int restart_tag);
+    fabric_start = restart_tag;
+    epoch_start_tag = restart_tag;
+    core_rst_n = 1'b0;
+    blocks_model = 0;
+    blocks_exact = 1'b1;
+    bucket_model = '0;
+    epoch_out_count = 0;
+    repeat (cycles) @(posedge core_clk);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+  endtask
+
+  // Runs
+
+  // Sustained traffic on every port, for throughput and pin latency
+  task automatic run_workload();
+    int first;
+    int total;
+    int start_count;
+    real window_start;
+    real throughput;
+    first = 256;
+    total = 1344;
+    load_table("random", "");
+    latency_tag = first;
+    power_up(first);
+    queue_blocks(first, total);
+
+    // Measure over 1,024 ring clocks once the stream is steady
+    while (ring_data_count < 200) @(negedge ring_clk);
+    window_start = $realtime;
+    start_count = ring_data_count;
+    repeat (1024) @(negedge ring_clk);
+    throughput = 100.0 * (ring_data_count - start_count) / 1024.0;
+    $display("steady window %0.1f to %0.1f ns, %0d ring blocks", window_start, $realtime,
+             ring_data_count - start_count);
+    $display("FIGURE throughput_pct %0.1f", throughput);
+    $display("FIGURE port_to_ring_cycles %0.1f", (latency_ring_ns - latency_write_ns) / core_period_ns);
+
+    wait_drained(4000);
+    check_outbound_count(total);
+    check_counters(total, 0, 0, 0, 0);
+    if (ring_data_count != total) begin
+      report_error($sformatf("%0d ring blocks, expected %0d", ring_data_count, total));
+    end
+  endtask
+
+  // Every edge case, then the random table, through the whole design
+  task automatic run_numerics();
+    int total;
+    load_table("edges", "random");
+    total = (table_size + 31) / 32 * 32;
+    power_up(0);
+    queue_blocks(0, total);
+    wait_drained(6000);
+    check_outbound_count(total);
+    check_counters(total, 0, 0, 0, 0);
+    if (ring_data_count != total) begin
+      report_error($sformatf("%0d ring blocks, expected %0d", ring_data_count, total));
+    end
+  endtask
+
+  // Back-to-back buckets with the fabric running ahead
+  task automatic run_buckets();
+    int lengths [5];
+    int first;
+    int tag;
+    lengths = '{100, 40, 4, 33, 1};
+    first = 4000;
+    load_table("random", "");
+
+    // Frame both streams by bucket
+    for (int b = 0; b < 5; b++) begin
+      for (int left = lengths[b]; left > 0; left -= 32) begin
+        in_groups.push_back(left > 32 ? 32 : left);
+        out_groups.push_back(left > 32 ? 32 : left);
+      end
+    end
+    power_up(first);
+
+    // Write each bucket's length on port 0 just ahead of its blocks
+    tag = first;
+    for (int b = 0; b < 5; b++) begin
+      config_access(1'b1, REG_BUCKET, b == 3 ? 32'h0001_0000 | lengths[b] : lengths[b]);
+      queue_blocks(tag, lengths[b]);
+      tag += lengths[b];
+    end
+    config_access(1'b0, REG_BUCKET, 0);
+    wait_drained(6000);
+    check_outbound_count(tag - first);
+    check_counters(tag - first, 0, 0, 0, 0);
+    if (ring_data_count != tag - first) begin
+      report_error($sformatf("%0d ring blocks, expected %0d", ring_data_count, tag - first));
+    end
+  endtask
+
+  // Every register, unknown addresses, answers with the egress full, bad types
+  task automatic run_config();
+    int tag;
+    int stalled;
+    int count;
+    int previous;
+    load_table("random", "");
+    power_up(100);
+    tag = 100;
+
+    // Sweep the registers on an idle design
+    $display("register sweep");
+    for (int address = 0; address < 8; address++) begin
+      config_access(1'b0, address, 32'h0);
+    end
+    config_access(1'b0, 16'h0008, 32'h0);
+    config_access(1'b0, 16'h0100, 32'h0);
+    config_access(1'b0, 16'hFFFF, 32'h0);
+    config_access(1'b1, REG_BUCKET, 32'h0001_ABCD);
+    config_access(1'b0, REG_BUCKET, 32'h0);
+    config_access(1'b1, REG_BUCKET, 32'hFFFF_FFFF);
+    config_access(1'b1, REG_BUCKET, 32'h0);
+    config_access(1'b1, REG_SEED, 32'h1234_5678);
+    config_access(1'b0, REG_SEED, 32'h0);
+    config_access(1'b1, REG_ID, 32'hDEAD_BEEF);
+    config_access(1'b0, REG_ID, 32'h0);
+    for (int address = REG_BLOCKS; address <= REG_RESID_SKIPS; address++) begin
+      config_access(1'b1, address, 32'hFFFF_FFFF);
+    end
+    config_access(1'b1, 16'h0009, 32'h5555_AAAA);
+    config_access(1'b1, 16'h8001, 32'h1);
+    wait_answers(3000);
+    for (int address = REG_BLOCKS; address <= REG_RESID_SKIPS; address++) begin
+      if (register_answer[address] !== 32'h0) begin
+        report_error($sformatf("counter %04h reads %0d on an idle design", address, register_answer[address]));
+      end
+    end
+
+    // Put bad types at the head of each port between data blocks
+    $display("bad types at every port");
+    queue_blocks(tag, 8);
+    tag += 8;
+    queue_bad(0, TYPE_UNDEFINED);
+    for (int p = 1; p < 4; p++) begin
+      queue_bad(p, TYPE_CFG_WRITE);
+      queue_bad(p, TYPE_CFG_READ);
+      queue_bad(p, TYPE_UNDEFINED);
+    end
+    queue_blocks(tag, 24);
+    tag += 24;
+    for (int p = 0; p < 4; p++) begin
+      queue_bad(p, TYPE_UNDEFINED);
+    end
+    queue_blocks(tag, 32);
+    tag += 32;
+    wait_drained(4000);
+    config_access(1'b0, REG_BLOCKS, 32'h0);
+    wait_answers(3000);
+
+    // Withhold ring credits until the egress FIFO and the pop stop
+    $display("ring withholding credits");
+    ring_hold = 1'b1;
+    queue_blocks(tag, 60);
+    tag += 60;
+    core_cycles_wait(300);
+    stalled = 0;
+    count = 0;
+    while (!stalled && count < 120) begin
+      previous = credit_pulses[0];
+      queue_blocks(tag, 1);
+      tag++;
+      count++;
+      core_cycles_wait(60);
+      stalled = credit_pulses[0] == previous;
+    end
+    if (!stalled) begin
+      report_error("the pop never stopped with the ring withholding credits");
+    end
+    $display("pop stopped after %0d blocks, %0d ring blocks taken", tag - 100, ring_blocks);
+
+    // Let one block out so the configuration reads reach the head with the FIFO full
+    config_access(1'b0, REG_ID, 32'h0);
+    config_access(1'b0, REG_BLOCKS, 32'h0);
+    config_access(1'b0, REG_BUCKET, 32'h0);
+    config_access(1'b1, REG_SEED, 32'h0000_0020);
+    previous = ring_blocks;
+    count = credit_pulses[0];
+    ring_extra_credits = 1;
+    core_cycles_wait(300);
+    if (ring_blocks != previous + 1) begin
+      report_error($sformatf("%0d ring blocks for one credit", ring_blocks - previous));
+    end
+
+    // Only the stalled data block may pop, so port 0 returns exactly one credit
+    if (credit_pulses[0] != count + 1) begin
+      report_error($sformatf("port 0 returned %0d credits for one free egress slot", credit_pulses[0] - count));
+    end
+    ring_hold = 1'b0;
+    wait_answers(4000);
+
+    // Fill the last group, then read every counter
+    count = tag - 100;
+    queue_blocks(tag, (count + 31) / 32 * 32 - count);
+    tag += (count + 31) / 32 * 32 - count;
+    wait_drained(6000);
+    check_outbound_count(tag - 100);
+    check_counters(tag - 100, 0, 14, 0, 0);
+    if (ring_data_count != tag - 100) begin
+      report_error($sformatf("%0d ring blocks, expected %0d", ring_data_count, tag - 100));
+    end
+  endtask
+
+  // Senders out of step, skipped tags and a stale tag, across the tag wrap
+  task automatic run_tags();
+    int first;
+    int last;
+    int skips;
+    int drops;
+    first = 65500;
+    last = first + 191;
+    load_table("random", "");
+    power_up(first);
+
+    // Start ports 0 and 2 at the first tag, port 1 three later and port 3 seven later
+    for (int t = first; t <= last; t++) begin
+      for (int p = 0; p < 4; p++) begin
+        if (p == 1 && t < first + 3) continue;
+        if (p == 3 && t < first + 7) continue;
+        if (p == 2 && (t == first + 64 || t == first + 65)) continue;
+        if (t >= first + 96 && t <= first + 104) continue;
+        queue_data(p, t);
+        if (p == 1 && t == first + 120) begin
+          queue_data(1, first + 110);
+        end
+        if (t == first + 130) begin
+          queue_data(p, first + 125);
+        end
+      end
+    end
+
+    // Expect passes for 7 leading tags, 2 skipped by port 2 and 9 skipped by all, and
+    // drops for the leading tags, port 2's gap, and the stale tags on port 1 and then on all four
+    skips = 7 + 2 + 9;
+    drops = 7 + 4 + 7 + 3 * 2 + 1 + 4;
+    wait_drained(6000);
+    check_outbound_count(last - first + 1);
+    check_counters(last - first + 1 - skips, drops, 0, 0, skips);
+    if (epoch_passes() != skips) begin
+      report_error($sformatf("%0d residual passes, expected %0d", epoch_passes(), skips));
+    end
+  endtask
+
+  // Port resets at five offsets after a pop, each port alone, mid-traffic
+  task automatic run_port_reset();
+    int first;
+    int previous;
+    int granted;
+    int cycles;
+    logic [31:0] blocks;
+    logic [31:0] skips;
+    logic [31:0] drops;
+    first = 0;
+    load_table("random", "");
+    power_up(first);
+    start_feed(first);
+    core_cycles_wait(200);
+
+    for (int p = 0; p < 4; p++) begin
+      for (int offset = 0; offset <= 4; offset++) begin
+        // With every port streaming, a credit pulse follows each pop of the port
+        previous = credit_pulses[p];
+        while (credit_pulses[p] == previous) @(posedge core_clk);
+        core_cycles_wait(offset);
+        #0.1;
+        d2d_rst_n[p] = 1'b0;
+        port_cycles(p, 4);
+
+        // Offer a packet without a credit at the first edge after release, which the design must ignore
+        #0.1;
+        d2d_rst_n[p] = 1'b1;
+        d2d_valid[p] = 1'b1;
+        d2d_type[p] = TYPE_DATA;
+        d2d_tag[p] = sender_next_tag[p][15:0] + 16'd3000;
+        $display("port %0d reset %0d core cycles after a credit, released at %0.3f ns", p, offset, $realtime);
+
+        // Make a configuration read port 0's first transfer after its reset
+        if (p == 0) begin
+          config_q.push_back('{write: 1'b0, address: REG_BLOCKS, value: 0, after_tag: sender_next_tag[0] - 1});
+          send_q[0].push_front('{tag: -1, kind: TYPE_CFG_READ, pin_tag: REG_BLOCKS, value: 0});
+        end
+
+        // Count the fresh grant, then let the streams realign
+        granted = credit_pulses[p];
+        cycles = 0;
+        while (credit_pulses[p] - granted < PORT_CREDITS && cycles < 2000) begin
+          @(posedge core_clk);
+          cycles++;
+        end
+        if (cycles >= 2000) begin
+          report_error($sformatf("port %0d returned %0d credits after its reset", p, credit_pulses[p] - granted));
+        end
+        core_cycles_wait(40);
+      end
+    end
+
+    // Assert port 2 again at each gap up to 12 cycles, while its restart handshake is still running
+    for (int gap = 1; gap <= 12; gap++) begin
+      d2d_rst_n[2] = 1'b0;
+      port_cycles(2, 4);
+      d2d_rst_n[2] = 1'b1;
+      port_cycles(2, gap);
+      d2d_rst_n[2] = 1'b0;
+      port_cycles(2, 4);
+      d2d_rst_n[2] = 1'b1;
+      core_cycles_wait(150);
+    end
+    $display("port 2 reset twice in a row at 12 gaps, last released at %0.3f ns", $realtime);
+
+    stop_feed(first);
+    wait_drained(6000);
+    wait_answers(2000);
+    check_outbound_count(feed_last - first + 1);
+    check_counters(ring_data_count, -1, 0, 0, epoch_passes());
+    blocks = register_answer[REG_BLOCKS];
+    drops = register_answer[REG_TAG_DROPS];
+    skips = register_answer[REG_RESID_SKIPS];
+    if (drops != 3 * skips || blocks + skips != feed_last - first + 1) begin
+      report_error($sformatf("%0d tag drops and %0d skips over %0d blocks, expected three drops a skip", drops, skips,
+                             blocks));
+    end
+  endtask
+
+  // Core resets alone, mid-traffic, with the fabric restarting behind the ports
+  task automatic run_core_reset();
+    int first;
+    int restart;
+    int widths [2];
+    logic [31:0] skips;
+    logic [31:0] drops;
+    widths = '{1, 12};
+    first = 1000;
+    load_table("random", "");
+    power_up(first);
+    start_feed(first);
+    core_cycles_wait(300);
+
+    for (int r = 0; r < 2; r++) begin
+      restart = sender_next_tag[0];
+      for (int p = 1; p < 4; p++) begin
+        if (sender_next_tag[p] < restart) restart = sender_next_tag[p];
+      end
+      #0.3;
+      core_reset(widths[r], restart);
+      $display("core reset for %0d cycles, fabric restarts at tag %0d", widths[r], restart);
+      core_cycles_wait(400);
+    end
+
+    stop_feed(restart);
+    wait_drained(6000);
+    check_outbound_count(feed_last - restart + 1);
+    check_counters(blocks_model, -1, 0, 0, epoch_passes());
+    skips = register_answer[REG_RESID_SKIPS];
+    drops = register_answer[REG_TAG_DROPS];
+    if (skips == 0) begin
+      report_error("no residual pass after the core reset");
+    end
+    if (drops > 3 * skips) begin
+      report_error($sformatf("%0d tag drops for %0d skips", drops, skips));
+    end
+  endtask
+
+  // Ring reset pulses of one and two ring cycles, mid-traffic
+  task automatic ring_pulse(real width);
+    ring_rst_n = 1'b0;
+    blocks_exact = 1'b0;
+    #(width);
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic run_ring_reset();
+    int first;
+    int lost;
+    int unchecked;
+    real widths [4];
+    real phases [4];
+    logic [31:0] egress_drops;
+    widths = '{1.0, 2.0, 1.0, 2.0};
+    phases = '{0.3, 0.7, 0.8, 0.2};
+    first = 2000;
+    load_table("random", "");
+    power_up(first);
+    start_feed(first);
+    core_cycles_wait(300);
+
+    for (int r = 0; r < 4; r++) begin
+      // Withhold fresh credits after every second reset, so a design that kept its old
+      // credits would send without one while the egress FIFO refills
+      ring_hold = r % 2;
+      @(posedge ring_clk);
+      #(phases[r]);
+      ring_pulse(widths[r]);
+      $display("ring reset for %0.1f ns at %0.3f ns", widths[r], $realtime);
+      core_cycles_wait(100);
+      ring_hold = 1'b0;
+      core_cycles_wait(200);
+    end
+
+    // Pulse again after each gap up to 12 cycles, while the restart handshake is still running
+    for (int gap = 1; gap <= 12; gap++) begin
+      @(posedge ring_clk);
+      #0.4;
+      ring_pulse(1.0);
+      #(1.0 * gap);
+      ring_pulse(1.0);
+      core_cycles_wait(100);
+    end
+    $display("ring reset twice in a row at 12 gaps, last released at %0.3f ns", $realtime);
+
+    stop_feed(first);
+    wait_drained(6000);
+    check_outbound_count(feed_last - first + 1);
+    check_counters(feed_last - first + 1, 0, 0, -1, 0);
+
+    // Each reset may also empty up to a full egress FIFO, which is not counted as a drop
+    reconcile(28 * 64, lost, unchecked);
+    if (unchecked != 0) begin
+      report_error($sformatf("%0d ring blocks never had their residual checked", unchecked));
+    end
+    egress_drops = register_answer[REG_EGRESS_DROPS];
+    $display("%0d blocks lost to ring resets, %0d of them counted as egress drops", lost, egress_drops);
+    if (egress_drops > lost || lost - egress_drops > 28 * 64) begin
+      report_error($sformatf("%0d blocks lost to ring resets but %0d egress drops counted", lost, egress_drops));
+    end
+
+    // Pops go on at the port rate while the core side waits for the ring side, so every reset drops writes
+    if (egress_drops < 16) begin
+      report_error($sformatf("only %0d egress drops over 16 ring resets in mid-traffic", egress_drops));
+    end
+  endtask
+
+  // Random stalls of the fabric in both directions and of the ring
+  task automatic run_stalls();
+    int total;
+    total = 512;
+    load_table("random", "");
+    send_gap_pct = 10;
+    in_gap_pct = 30;
+    out_ready_pct = 60;
+    ring_drain_pct = 50;
+
+    // Group the inbound stream freely, empty groups included
+    for (int i = 0; i < 40; i++) begin
+      in_groups.push_back(i % 7 == 3 ? 0 : draw(7) % 33);
+    end
+    power_up(300);
+    queue_blocks(300, total);
+
+    // Add long stalls on each side
+    core_cycles_wait(400);
+    out_block = 1'b1;
+    core_cycles_wait(400);
+    out_block = 1'b0;
+    core_cycles_wait(200);
+    in_block = 1'b1;
+    core_cycles_wait(300);
+    in_block = 1'b0;
+    core_cycles_wait(200);
+    ring_hold = 1'b1;
+    core_cycles_wait(200);
+    ring_hold = 1'b0;
+
+    wait_drained(8000);
+    check_outbound_count(total);
+    check_counters(total, 0, 0, 0, 0);
+    if (ring_data_count != total) begin
+      report_error($sformatf("%0d ring blocks, expected %0d", ring_data_count, total));
+    end
+  endtask
+
+  // One port full while the others are idle, with no credit back before the pops
+  task automatic run_credits();
+    int first;
+    int lonely [2];
+    int previous;
+    lonely = '{0, 3};
+    first = 500;
+    load_table("random", "");
+    power_up(first);
+    wait_full_credits(1000);
+
+    for (int i = 0; i < 2; i++) begin
+      previous = credit_pulses[lonely[i]];
+      for (int t = first; t < first + 64; t++) begin
+        queue_data(lonely[i], t);
+      end
+      core_cycles_wait(300);
+      if (credits[lonely[i]] != 0 || credit_pulses[lonely[i]] != previous) begin
+        report_error($sformatf("port %0d got %0d credits back with the other ports idle", lonely[i],
+                               credit_pulses[lonely[i]] - previous));
+      end
+      for (int p = 0; p < 4; p++) begin
+        if (p != lonely[i]) begin
+          for (int t = first; t < first + 64; t++) begin
+            queue_data(p, t);
+          end
+        end
+      end
+      first += 64;
+      wait_drained(4000);
+      wait_full_credits(1000);
+    end
+    check_outbound_count(128);
+    check_counters(128, 0, 0, 0, 0);
+  endtask
+
+  // Main sequence and watchdog
+
+  // Print the verdict once and stop
+  task automatic finish_run();
+    if (finished) return;
+    finished = 1'b1;
+    $display("FIGURE cycles %0d", core_cycles);
+    $display("%0d errors", error_count);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    int unsigned seed;
+    int lost;
+    int unchecked;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    for (int i = 0; i < 8; i++) begin
+      random_state[i] = 32'h9E37_79B9 * (seed + 1) + 32'h85EB_CA6B * (i + 1);
+    end
+    $display("run %s, seed %0d", test_name, seed);
+
+    case (test_name)
+      "workload": run_workload();
+      "numerics": run_numerics();
+      "buckets": run_buckets();
+      "config": run_config();
+      "tags": run_tags();
+      "port_reset": run_port_reset();
+      "core_reset": run_core_reset();
+      "ring_reset": run_ring_reset();
+      "stalls": run_stalls();
+      "credits": run_credits();
+      default: report_error({"unknown run ", test_name});
+    endcase
+
+    // Close with the checks every run shares
+    if (test_name != "ring_reset") begin
+      reconcile(test_name == "core_reset" ? 128 : 0, lost, unchecked);
+    end
+
+    // Only a core reset may cut outbound groups that were not yet sent
+    if (test_name != "core_reset" && test_name != "ring_reset" && unchecked != 0) begin
+      report_error($sformatf("%0d ring blocks never had their residual checked", unchecked));
+    end
+    wait_full_credits(2000);
+    finish_run();
+  end
+
+  // Stop a hung run, or one with too many errors
+  initial begin
+    fork
+      begin
+        #(WATCHDOG_NS);
+        report_error("watchdog expired");
+      end
+      wait (error_count >= 20);
+    join_any
+    finish_run();
+  end
+
+endmodule
