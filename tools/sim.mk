@@ -1,0 +1,77 @@
+# Simulation targets
+
+SIMULATOR ?= poppy
+SIM_DIR := build/sim
+SIM_RTL_DIR ?= rtl
+SIM_RTL = $(SIM_RTL_DIR)/are_pkg.sv $(filter-out %/are_pkg.sv,$(sort $(wildcard $(SIM_RTL_DIR)/*.sv)))
+SIM_MACROS := $(sort $(wildcard tb/macro/*.sv))
+SIM_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIM_BENCH := tb/are_tb_pkg.sv tb/are_tb.sv
+SIM_PERIOD_NS := 0.909
+SIM_BINARY := $(SIM_DIR)/verilator/Vare_tb
+
+# Bench runs as design.json lists them, with a comma between two plusargs of one run
+BENCH_RUNS := $(shell python3 -c 'import json; \
+	print(" ".join(run.replace("+", "").replace(" ", ",") for run in json.load(open("design.json"))["bench"]["plusargs"]))' \
+	2>/dev/null)
+ifeq ($(BENCH_RUNS),)
+BENCH_RUNS := test=workload test=numerics test=buckets test=config test=tags test=port_reset test=core_reset \
+	test=ring_reset test=stalls test=stalls,seed=2 test=credits
+endif
+
+TEST ?= workload
+SEED ?= 1
+
+# One run in the four-state simulator
+sim:
+	@mkdir -p $(SIM_DIR)
+	@echo "sim: $(TEST), seed $(SEED)"
+	@$(SIMULATOR) sim $(SIM_RTL) $(SIM_MACROS) $(SIM_BENCH) -v $(SIM_CELLS) --top are_tb --timescale 1ns/1ps \
+	  +test=$(TEST) +seed=$(SEED) +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/$(TEST).sim.log 2>&1; \
+	  status=$$?; \
+	  grep -E "^(ERROR|FIGURE|BENCH)" $(SIM_DIR)/$(TEST).sim.log; \
+	  verdict=$$(grep -v "^- " $(SIM_DIR)/$(TEST).sim.log | grep -v "^\s*$$" | tail -n 1); \
+	  [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] || { echo "sim: $(TEST) failed, log in $(SIM_DIR)/$(TEST).sim.log"; exit 1; }
+
+# Every bench run in Verilator, as sign-off runs them
+$(SIM_BINARY): $(SIM_RTL) $(SIM_MACROS) $(SIM_BENCH)
+	@mkdir -p $(SIM_DIR)
+	@echo "bench: building with Verilator"
+	@verilator --binary --timing -Wno-fatal -j 3 --top-module are_tb --timescale 1ns/1ps \
+	  -Mdir $(SIM_DIR)/verilator -o Vare_tb $^ -v $(SIM_CELLS) > $(SIM_DIR)/verilator.log 2>&1 \
+	  || { grep -E "%Error" $(SIM_DIR)/verilator.log | head -20; exit 1; }
+
+bench: $(SIM_BINARY)
+	@failed=0; total_start=$$(date +%s.%N); \
+	for run in $(BENCH_RUNS); do \
+	  name=$$(echo $$run | tr ',' '_'); \
+	  start=$$(date +%s.%N); \
+	  $(SIM_BINARY) $$(echo $$run | tr ',' '\n' | sed 's/^/+/') +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/$$name.log 2>&1; \
+	  seconds=$$(awk "BEGIN { printf \"%.2f\", $$(date +%s.%N) - $$start }"); \
+	  verdict=$$(grep -v "^- " $(SIM_DIR)/$$name.log | tail -n 1); \
+	  printf "bench: %-22s %6s s  %s\n" $$run $$seconds "$$verdict"; \
+	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	done; \
+	echo "bench: all runs $$(awk "BEGIN { printf \"%.2f\", $$(date +%s.%N) - $$total_start }") s"; \
+	exit $$failed
+
+# Four-state check that no control output is unknown after reset
+xcheck:
+	@SIMULATE="$(SIMULATOR) sim -v $(SIM_CELLS) --top are_xcheck_tb --timescale 1ns/1ps" RTL_DIR=$(SIM_RTL_DIR) tests/xcheck
+
+# Latency from the registered pop to the egress write, with an optional LATENCY_LIMIT in
+# core cycles
+latency:
+	@SIMULATE="$(SIMULATOR) sim -v $(SIM_CELLS) --top are_latency_tb --timescale 1ns/1ps" RTL_DIR=$(SIM_RTL_DIR) \
+	  tests/latency $(LATENCY_LIMIT)
+
+# Scan shift through every chain of a placed level. The top's chains run on through the
+# partitions' netlists.
+SCAN_NETLISTS_are_top := build/are_slice/place.v build/are_requant/place.v
+
+scan-shift: $(if $(LEVEL),build/$(LEVEL)/place.v $(SCAN_NETLISTS_$(LEVEL)))
+	@[ -n "$(LEVEL)" ] || { echo "scan-shift: name the level, such as LEVEL=are_slice"; exit 2; }
+	@SIMULATE="$(SIMULATOR) sim --top are_scan_tb --timescale 1ns/10ps -nospecify" \
+	  CELL_DIR=$(FLOW_HOME)/platforms/asap7/verilog/stdcell tests/scan_shift $(LEVEL)
+
+.PHONY: sim bench xcheck latency scan-shift

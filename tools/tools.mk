@@ -1,0 +1,52 @@
+# Tool commands, synthesis and equivalence rules
+
+SYNTHESIS := gatesyn
+ROUTER := laypnr
+SIMULATOR := poppy
+EQUIVALENCE := eqcheck
+
+RTL_SOURCES := $(wildcard rtl/*.sv)
+
+# Find the platform where the environment does not name it
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+# Synthesize one level from the RTL
+define synthesis_rule
+build/$(1)/synth/$(1).v: tools/synth.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $$(RTL_SOURCES)
+	@echo "synthesis: $(1)"
+	@rm -f $$@
+	@mkdir -p build/$(1)/synth
+	@$$(SYNTHESIS) tools/synth.tcl $(1) build/$(1)/synth $$(THREADS) > build/$(1)/synth/synth.log 2>&1 \
+	  || { tail -20 build/$(1)/synth/synth.log; exit 1; }
+	@grep -h "\[FLOW-040\]" build/$(1)/synth/synth.log
+	@tail -1 build/$(1)/synth/vt_share.txt
+endef
+$(foreach level,$(LEVELS),$(eval $(call synthesis_rule,$(level))))
+
+# Prove a netlist equal to the RTL
+define equivalence_rule
+equiv-$(1): build/$(1)/synth/$(1).v
+	@tools/eqcheck/run.sh $(1) $$< synth $$(THREADS)
+
+equiv-place-$(1): build/$(1)/place.v
+	@tools/eqcheck/run.sh $(1) $$< place $$(THREADS)
+endef
+$(foreach level,$(LEVELS),$(eval $(call equivalence_rule,$(level))))
+
+.PHONY: $(foreach level,$(LEVELS),equiv-$(level) equiv-place-$(level))
+
+# Write the netlist of a placed database
+build/%/place.v: build/%/place.odb tools/place_netlist.tcl
+	@echo "netlist: $@"
+	@DATABASE=$< NETLIST=$@ $(ROUTER) -no_init -no_splash -exit tools/place_netlist.tcl > $(@D)/place_netlist.log 2>&1 \
+	  || { tail -20 $(@D)/place_netlist.log; exit 1; }
+
+# Print the tool versions
+tool-versions:
+	@$(SYNTHESIS) --version
+	@$(ROUTER) --version
+	@$(SIMULATOR) --version
+	@$(EQUIVALENCE) --version
+
+.PHONY: tool-versions
