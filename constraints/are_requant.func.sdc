@@ -1,0 +1,57 @@
+# Requantizer, functional mode
+
+# Core clock
+set core_period 909
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 27.3 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# Hold scan off
+# Case analysis: the tester keeps scan_en low in functional mode, which closes the clock gates' test enables.
+set_case_analysis 0 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Residual SRAMs have a typical view only, so they take twice the derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+set partition_budget [expr {0.65 * $core_period}]
+
+# Lane sums, header pipe and core reset from the top
+set pins [get_ports "core_rst_n sum0_data sum1_data sum2_data sum3_data hdr_*"]
+set_input_delay {*}$outside -max $partition_budget $pins
+set_input_delay {*}$outside -min 0 $pins
+
+# Egress block and residual credits to the top
+set pins [get_ports "egr_* res_*"]
+set_output_delay {*}$outside -max $partition_budget $pins
+set_output_delay {*}$outside -min 0 $pins
+
+# Memory fabric
+# These ports reach the east die pins through the top's buffers alone: 450 ps outside the die
+# and 30% of the period on the top's wires leave 159 ps here after uncertainty.
+set fabric_budget [expr {450 + 0.30 * $core_period}]
+set pins [get_ports "mem_in_valid mem_in_data mem_out_ready"]
+set_input_delay {*}$outside -max $fabric_budget $pins
+set_input_delay {*}$outside -min 0 $pins
+set pins [get_ports "mem_in_ready mem_out_valid mem_out_data"]
+set_output_delay {*}$outside -max $fabric_budget $pins
+set_output_delay {*}$outside -min 0 $pins
+
+# Scan ports, every chain on core_clk
+set pins [get_ports "scan_en scan_in"]
+set_input_delay {*}$outside -max [expr {0.30 * $core_period}] $pins
+set_input_delay {*}$outside -min 0 $pins
+set_output_delay {*}$outside -max [expr {0.30 * $core_period}] [get_ports scan_out]
+set_output_delay {*}$outside -min 0 [get_ports scan_out]

@@ -1,0 +1,76 @@
+# Lane slice, functional mode
+
+# Core clock
+set core_period 909
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 27.3 [get_clocks core_clk]
+
+# Port clocks
+set port_period 1000
+foreach port {0 1 2 3} {
+  create_clock -name d2d${port}_clk -period $port_period [get_ports d2d${port}_clk]
+}
+set_clock_uncertainty -setup 30 [get_clocks d2d*_clk]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Hold scan off
+# Case analysis: the tester keeps scan_en low in functional mode, which closes the clock gates' test enables.
+set_case_analysis 0 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Lane FIFO macros have a typical view only, so they take twice the derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# Port write sides
+# Valid and data come straight from the die pins: 500 ps outside the die and 30% of the period
+# on the top's wires leave 200 ps for the input register here.
+foreach port {0 1 2 3} {
+  set outside [at_mean_arrival d2d${port}_clk]
+  set pins [get_ports "d2d${port}_valid d2d${port}_data"]
+  set_input_delay {*}$outside -max [expr {500 + 0.30 * $port_period}] $pins
+  set_input_delay {*}$outside -min 0 $pins
+  set pins [get_ports "d2d${port}_accept d2d${port}_clear d2d${port}_rst_n"]
+  set_input_delay {*}$outside -max [expr {0.65 * $port_period}] $pins
+  set_input_delay {*}$outside -min 0 $pins
+}
+
+# Pop bundle and core reset
+set outside [at_mean_arrival core_clk]
+set pins [get_ports "core_rst_n pop_valid pop_shift pop_clear"]
+set_input_delay {*}$outside -max [expr {0.65 * $core_period}] $pins
+set_input_delay {*}$outside -min 0 $pins
+
+# Lane sums
+set_output_delay {*}$outside -max [expr {0.65 * $core_period}] [get_ports sum_data]
+set_output_delay {*}$outside -min 0 [get_ports sum_data]
+
+# Scan ports
+# Chains 0 to 3 shift on d2d0_clk to d2d3_clk and chains 4 to 7 on core_clk.
+set_input_delay {*}$outside -max [expr {0.30 * $core_period}] [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+foreach chain {0 1 2 3 4 5 6 7} {
+  if {$chain < 4} {
+    set clock d2d${chain}_clk
+    set period $port_period
+  } else {
+    set clock core_clk
+    set period $core_period
+  }
+  set outside [at_mean_arrival $clock]
+  set_input_delay {*}$outside -max [expr {0.30 * $period}] [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$outside -max [expr {0.30 * $period}] [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
+}

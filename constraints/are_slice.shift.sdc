@@ -1,0 +1,62 @@
+# Lane slice, scan shift mode
+
+# Clocks at the tester's 100 MHz
+set shift_period 10000
+create_clock -name core_clk -period $shift_period [get_ports core_clk]
+foreach port {0 1 2 3} {
+  create_clock -name d2d${port}_clk -period $shift_period [get_ports d2d${port}_clk]
+}
+set_clock_uncertainty -setup 300 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Hold scan on
+# Case analysis: scan_en stays high for the whole shift, which selects the scan inputs and opens the clock gates.
+set_case_analysis 1 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Lane FIFO macros have a typical view only, so they take twice the derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# Port write sides, 3 ns each way
+foreach port {0 1 2 3} {
+  set outside [at_mean_arrival d2d${port}_clk]
+  set pins [get_ports "d2d${port}_valid d2d${port}_data d2d${port}_accept d2d${port}_clear d2d${port}_rst_n"]
+  set_input_delay {*}$outside -max 3000 $pins
+  set_input_delay {*}$outside -min 0 $pins
+}
+
+# Pop bundle, core reset and lane sums, 3 ns each way
+set outside [at_mean_arrival core_clk]
+set pins [get_ports "core_rst_n pop_valid pop_shift pop_clear"]
+set_input_delay {*}$outside -max 3000 $pins
+set_input_delay {*}$outside -min 0 $pins
+set_output_delay {*}$outside -max 3000 [get_ports sum_data]
+set_output_delay {*}$outside -min 0 [get_ports sum_data]
+
+# Scan ports
+# Chains 0 to 3 shift on d2d0_clk to d2d3_clk and chains 4 to 7 on core_clk.
+set_input_delay {*}$outside -max [expr {0.30 * $shift_period}] [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+foreach chain {0 1 2 3 4 5 6 7} {
+  if {$chain < 4} {
+    set outside [at_mean_arrival d2d${chain}_clk]
+  } else {
+    set outside [at_mean_arrival core_clk]
+  }
+  set_input_delay {*}$outside -max [expr {0.30 * $shift_period}] [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$outside -max [expr {0.30 * $shift_period}] [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
+}

@@ -1,0 +1,99 @@
+{
+  "top": "are_slice",
+  "files": [
+    "rtl/are_pkg.sv",
+    "rtl/are_clock_gate.sv",
+    "rtl/are_fifo_ram.sv",
+    "rtl/are_lane_align.sv",
+    "rtl/are_lane_sum.sv",
+    "rtl/are_slice.sv",
+    "rtl/are_slice_lane.sv",
+    "rtl/are_slice_read.sv",
+    "rtl/are_slice_write.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.909, "target_ns": 0.909},
+    {"port": "d2d0_clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "d2d1_clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "d2d2_clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "d2d3_clk", "period_ns": 1.0, "target_ns": 1.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "more_resets": [
+    {"port": "d2d0_rst_n", "active": "low", "sync": true},
+    {"port": "d2d1_rst_n", "active": "low", "sync": true},
+    {"port": "d2d2_rst_n", "active": "low", "sync": true},
+    {"port": "d2d3_rst_n", "active": "low", "sync": true}
+  ],
+  "bench": {
+    "top": "are_tb",
+    "files": [
+      "rtl/are_block_max.sv",
+      "rtl/are_config.sv",
+      "rtl/are_e4m3_round.sv",
+      "rtl/are_egress_fifo.sv",
+      "rtl/are_frame.sv",
+      "rtl/are_header_fifo.sv",
+      "rtl/are_header_pipe.sv",
+      "rtl/are_leading_one.sv",
+      "rtl/are_link_core.sv",
+      "rtl/are_link_remote.sv",
+      "rtl/are_normalize.sv",
+      "rtl/are_pop_control.sv",
+      "rtl/are_port_rx.sv",
+      "rtl/are_quantum_shift.sv",
+      "rtl/are_requant.sv",
+      "rtl/are_requant_ctrl.sv",
+      "rtl/are_reset_ctrl.sv",
+      "rtl/are_reset_sync.sv",
+      "rtl/are_resid_align.sv",
+      "rtl/are_resid_inbound.sv",
+      "rtl/are_resid_outbound.sv",
+      "rtl/are_resid_ram.sv",
+      "rtl/are_round.sv",
+      "rtl/are_sync.sv",
+      "rtl/are_top.sv",
+      "tb/are_tb_pkg.sv",
+      "tb/are_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload",
+      "+test=numerics",
+      "+test=buckets",
+      "+test=config",
+      "+test=tags",
+      "+test=port_reset",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=stalls",
+      "+test=credits"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/are_model.py",
+  "macros": [
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/are_slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,72 @@
+include = "signoff/are_requant.limits.toml"
+design = "designs/are_requant.json"
+
+[files]
+synth = "build/are_requant/synth/are_requant.v"
+def = "build/are_requant/final.def"
+gds = "build/are_requant/final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macro/fakeregfile_128x64.sv"]
+
+# The top's bench also holds the FIFO memories of the top and the slices
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macro/fakeregfile_64x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/are_requant.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/are_requant.shift.sdc"]
+
+# Partition budgets: a port keeps 35% of the core period inside the requantizer and the top's
+# wires take 30%. The memory fabric ports reach the die pins through the top's buffers alone,
+# so they take the die's 450 ps and the top's 272.7 ps.
+[[timing.port]]
+name = ["mem_in_valid", "mem_in_data", "mem_out_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.7227]
+
+[[timing.port]]
+name = ["mem_in_ready", "mem_out_valid", "mem_out_data"]
+modes = ["func"]
+output_ns = [0.0, 0.7227]
+
+[[timing.port]]
+name = ["core_rst_n", "sum*_data", "hdr_*"]
+modes = ["func"]
+input_pct = [0.0, 65.0]
+
+[[timing.port]]
+name = ["egr_*", "res_*"]
+modes = ["func"]
+output_pct = [0.0, 65.0]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# Scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flip-flops are swapped for scan flip-flops after the floorplan and stitched after global placement"
