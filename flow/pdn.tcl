@@ -1,0 +1,242 @@
+# Power grid
+
+source $::env(FLOW_DIR)/load.tcl
+load_checkpoint pins
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+lassign $die_box die_lx die_ly die_ux die_uy
+lassign $core_box core_lx core_ly core_ux core_uy
+
+# Connect supply pins
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and M5 straps; the M5 straps run on over the SRAMs and land on
+# their M4 supply pins
+if {$grid_kind eq "top"} {
+  define_pdn_grid -name core -starts_with POWER -pins $supply_pin_layers
+} else {
+  define_pdn_grid -name core -starts_with POWER
+}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+dict with strap_m5 {
+  add_pdn_stripe -grid core -layer M5 -width $width -spacing $spacing -pitch $pitch \
+    -offset $offset -extend_to_boundary
+}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# Upper grid of the top: M7 over the whole die, M8 and M9 for power only,
+# with extra M7 and M9 straps over the top column
+if {$grid_kind eq "top"} {
+  foreach {layer straps} [list M7 $strap_m7 M7 $strap_m7_column M8 $strap_m8 M9 $strap_m9 M9 $strap_m9_column] {
+    dict with straps {
+      if {[info exists count]} {
+        add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch \
+          -offset $offset -number_of_straps $count
+        unset count
+      } else {
+        add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch \
+          -offset $offset -extend_to_boundary
+      }
+    }
+  }
+  add_pdn_connect -grid core -layers {M7 M8}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
+}
+define_pdn_grid -name sram -macro -cells $macro_masters -halo $macro_halo -grid_over_boundary
+add_pdn_connect -grid sram -layers {M4 M5}
+if {$grid_kind eq "top"} {
+  pdngen -failed_via_report $build/pdn_failed_vias.rpt
+} else {
+  pdngen -dont_add_pins -failed_via_report $build/pdn_failed_vias.rpt
+}
+
+# M6 straps are drawn here, not by the grid generator. They must sit on the
+# two free tracks of each reserved period, so they have the least width, and
+# the generator makes no via to a strap that narrow.
+proc supply_wire {net} {
+  global block
+  set net [$block findNet $net]
+  set wires [$net getSWires]
+  if {[llength $wires] == 0} {
+    return [odb::dbSWire_create $net ROUTED]
+  }
+  return [lindex $wires 0]
+}
+
+proc supply_term {net} {
+  global block
+  set term [$block findBTerm $net]
+  if {$term eq "NULL" || $term eq ""} {
+    set term [odb::dbBTerm_create [$block findNet $net] $net]
+    $term setSigType [expr {$net eq "VDD" ? "POWER" : "GROUND"}]
+    $term setIoType INOUT
+  }
+  return $term
+}
+
+# Join two layers with single-cut vias wherever wires of one net cross
+proc connect_crossings {net lower upper via_name cut_pitch} {
+  global block tech dbu
+  set via [$tech findVia $via_name]
+  set lows {}
+  set highs {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      if {$layer eq $lower} {
+        lappend lows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      } elseif {$layer eq $upper} {
+        lappend highs [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::partition_cells} {
+      continue
+    }
+    lassign [$inst getLocation] origin_x origin_y
+    foreach mpin [[[$inst getMaster] findMTerm $net] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq $lower} {
+          lappend lows [list [expr {$origin_x + [$box xMin]}] [expr {$origin_y + [$box yMin]}] \
+            [expr {$origin_x + [$box xMax]}] [expr {$origin_y + [$box yMax]}]]
+        }
+      }
+    }
+  }
+  set swire [supply_wire $net]
+  set pitch [expr {round($cut_pitch * $dbu)}]
+  set count 0
+  foreach low $lows {
+    lassign $low lx1 ly1 lx2 ly2
+    foreach high $highs {
+      lassign $high hx1 hy1 hx2 hy2
+      set x1 [expr {max($lx1, $hx1)}]
+      set x2 [expr {min($lx2, $hx2)}]
+      set y1 [expr {max($ly1, $hy1)}]
+      set y2 [expr {min($ly2, $hy2)}]
+      if {$x1 >= $x2 || $y1 >= $y2} {
+        continue
+      }
+      # Cuts in a row along the wider side of the crossing
+      set wide_x [expr {($x2 - $x1) >= ($y2 - $y1)}]
+      set span [expr {$wide_x ? $x2 - $x1 : $y2 - $y1}]
+      set cuts [expr {max(1, $span / $pitch)}]
+      set first [expr {($wide_x ? $x1 : $y1) + ($span - ($cuts - 1) * $pitch) / 2}]
+      for {set cut 0} {$cut < $cuts} {incr cut} {
+        set along [expr {$first + $cut * $pitch}]
+        if {$wide_x} {
+          odb::dbSBox_create $swire $via $along [expr {($y1 + $y2) / 2}] STRIPE
+        } else {
+          odb::dbSBox_create $swire $via [expr {($x1 + $x2) / 2}] $along STRIPE
+        }
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+# Boxes that the top's M6 straps keep clear of: its partitions
+set keep_clear {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $partition_cells} {
+    set box [$inst getBBox]
+    lappend keep_clear [list [$box xMin] [$box xMax]  [$box yMin] [$box yMax]]
+  }
+}
+
+# Pieces of a horizontal strap at height y that stay clear of those boxes
+proc strap_pieces {x1 x2 y} {
+  global keep_clear dbu
+  set margin [expr {round(0.2 * $dbu)}]
+  set pieces [list [list $x1 $x2]]
+  foreach box $keep_clear {
+    lassign $box bx1 bx2 by1 by2
+    if {$y < $by1 - $margin || $y > $by2 + $margin} {
+      continue
+    }
+    set next {}
+    foreach piece $pieces {
+      lassign $piece px1 px2
+      if {$px1 < $bx1 - $margin} {
+        lappend next [list $px1 [expr {min($px2, $bx1 - $margin)}]]
+      }
+      if {$px2 > $bx2 + $margin} {
+        lappend next [list [expr {max($px1, $bx2 + $margin)}] $px2]
+      }
+    }
+    set pieces $next
+  }
+  return $pieces
+}
+
+# Draw the M6 straps; in a partition they are its supply pins
+set layer6 [$tech findLayer M6]
+set half [expr {round($reserved_width * $dbu / 2)}]
+set periods [expr {ceil(($core_ly - $reserved_offset) / $reserved_period)}]
+set first [expr {$reserved_offset + $periods * $reserved_period + $reserved_period / 3.0}]
+set straps 0
+for {set center $first} {$center + $reserved_period < $core_uy} \
+    {set center [expr {$center + [dict get $strap_m6 pitch]}]} {
+  foreach net {VDD VSS} offset {0 1} {
+    set y [expr {round(($center + $offset * $reserved_period / 3.0) * $dbu)}]
+    foreach piece [strap_pieces [expr {round($die_lx * $dbu)}] [expr {round($die_ux * $dbu)}] $y] {
+      lassign $piece x1 x2
+      odb::dbSBox_create [supply_wire $net] $layer6 $x1 [expr {$y - $half}] $x2 [expr {$y + $half}] STRIPE
+      if {$grid_kind ne "top"} {
+        set pin [odb::dbBPin_create [supply_term $net]]
+        odb::dbBox_create $pin $layer6 $x1 [expr {$y - $half}] $x2 [expr {$y + $half}]
+        $pin setPlacementStatus FIRM
+      }
+    }
+  }
+  incr straps
+}
+foreach net {VDD VSS} {
+  set vias [connect_crossings $net M5 M6 VIA56 0.06]
+  puts "$net: $straps M6 straps, $vias M5-M6 cuts"
+}
+
+# Land the top's M7 straps on its own M6 straps and on the partitions' pins
+if {$grid_kind eq "top"} {
+  foreach net {VDD VSS} {
+    set vias [connect_crossings $net M6 M7 VIA67 $cut_pitch_m6_m7]
+    puts "$net: $vias M6-M7 cuts"
+  }
+}
+
+# Check that both nets hold together
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning
+}
+
+# Analyze static drop with every SRAM at its planned power
+analyze_drop pdn
+
+# Write the top's feed points for sign-off
+if {$grid_kind eq "top"} {
+  set file [open $build/power_sources.toml w]
+  puts $file "# Feed points on the M9 straps, written by flow/pdn.tcl"
+  puts $file "\[power\]"
+  foreach net {VDD VSS} {
+    set points [lmap point [feed_points $net] {
+      lassign $point layer x y
+      format {["%s", %.3f, %.3f]} $layer $x $y
+    }]
+    puts $file "sources.$net = \[[join $points {, }]\]"
+  }
+  close $file
+}
+
+save_checkpoint pdn
