@@ -1,0 +1,768 @@
+==========================
+Buncrana-ARE specification
+==========================
+
+Buncrana-ARE is the FP8 all-reduce engine of the accelerator's I/O chiplet. Four
+die-to-die ports each deliver one gradient block per port clock: 32 elements in
+OCP E4M3 (256 bits), an 8-bit power-of-two block scale and a 16-bit tag. For each
+tag the engine aligns the four contributions of each lane to the largest of the
+four scales and adds them in fixed point. It then adds the lane's error-feedback
+residual, picks a new shared scale from the largest of the 32 results, rounds
+each lane back to E4M3 and sends the block to the inter-package ring. The
+rounding error of each lane becomes the next residual, which streams to and from
+the chip's memory fabric. Configuration packets arrive on port 0 and are answered
+on the ring, in stream order with the data blocks.
+
+The engine is built in the ASAP7 kit with a 909 ps core clock. It holds about
+108,000 placed instances and 35 SRAM macros in three levels. Pins, packet
+formats, registers and the outcome of each conflict are given in the Buncrana-ARE
+interface document, and what chip integration must provide is in the integration
+notes.
+
+Levels and units
+================
+
+================  ===========================================  ====================  ============
+Level             Units                                        Macros                Planned
+                                                                                     instances
+================  ===========================================  ====================  ============
+``are_top``       port receivers, header FIFOs, pop control,   9 x 64x64 (4 header,  10,000 own
+                  configuration decoder, header pipe, egress   5 egress FIFO)
+                  FIFO, reset and clock wrappers
+``are_slice``     port write sides, lane FIFOs, E4M3 decode,   4 x 64x64 (lane       18,000 each
+                  alignment shifters, lane adders              FIFOs)
+``are_requant``   inbound residual stream, residual add,       10 x 128x64           24,000 (A),
+                  block maximum, new scale, normalize, round,  (residual windows     26,000 (B)
+                  residual, outbound stream                    and scales)
+================  ===========================================  ====================  ============
+
+The top places the slice four times (``u_slice0`` to ``u_slice3``) and the
+requantizer once (``u_requant``). The macros are the kit's
+``fakeregfile_64x64`` and ``fakeregfile_128x64``.
+
+Slice ``k`` takes lanes ``8k`` to ``8k+7`` of each port, which are bits
+``64k+63:64k`` of each port's data. A lane FIFO of a slice and the header FIFO of
+the same port in the top are written in the same port clock cycle at the same
+address, so a lane entry and its header always share an address. The requantizer
+holds four inbound and four outbound window SRAMs (one per lane group of eight
+lanes, 64 bits a block) and one scale SRAM for each window.
+
+The memories sit behind the wrappers ``are_fifo_ram`` (64x64) and
+``are_resid_ram`` (128x64). Clock gates sit behind ``are_clock_gate``,
+synchronizers behind ``are_sync`` and reset synchronizers behind
+``are_reset_sync``. Both macros have separate write and read clocks and a
+registered read. The residual SRAMs run both ports on ``core_clk``.
+
+Sizes
+-----
+
+The datapath widths follow from one parameter, ``ACC_WIDTH``, the width of one
+aligned contribution. It is planned at 24 and may be set anywhere from 20 to 28
+after trial synthesis. Throughput does not depend on it.
+
+=============  ======  ==========================================================
+Parameter      Value   Rule
+=============  ======  ==========================================================
+``ACC_WIDTH``  24      aligned contribution, signed
+``GUARD``      5       ``ACC_WIDTH - 19``, bits kept below 2^-9 of the scale
+``SUM_W``      26      ``ACC_WIDTH + 2``, lane sum of four contributions
+``VAL_W``      27      ``ACC_WIDTH + 3``, lane sum plus residual
+``SHIFT_W``    5       alignment shift, saturated at 31
+=============  ======  ==========================================================
+
+The largest E4M3 magnitude, 448, is 229,376 units of 2^-9, so a decoded element
+needs 18 magnitude bits and 19 bits with its sign. Shifted left by ``GUARD`` it is
+at most 7,340,032 (below 2^23), which fits the 24-bit contribution. Four of them
+sum to at most 29,360,128, below 2^25, so the 26-bit lane sum cannot take the
+value -2^25 and that code is free to mark a NaN lane. Adding a residual term of at
+most 7,340,032 gives at most 36,700,160, below 2^26, which fits ``VAL_W`` = 27.
+The four slices send 32 x 26 = 832 sum bits to the requantizer.
+
+Numerics
+========
+
+The rules in this section are bit exact. The reference model
+(``model/are_model.py``) implements the same rules, and the test vectors in
+``tests/cases/`` are generated from it.
+
+Decode and alignment
+--------------------
+
+An element is ``s.eeee.mmm`` with bias 7 (OCP E4M3FN). The codes 0x7F and 0xFF
+are NaN, and there is no infinity. The magnitude in units of 2^-9 of the block
+scale is ``m`` when ``e = 0`` and ``(8 + m) << (e - 1)`` otherwise. A block scale
+``S`` is E8M0, which multiplies the element's value by 2^(S-127), and ``S = 255``
+is NaN.
+
+The top computes ``S_max``, the largest of the four port scales, and sends each
+port its shift ``min(S_max - S_p, 31)`` in the pop bundle. In each lane the slice
+forms the contribution of port ``p`` as ``sign * ((mag << GUARD) >> shift_p)``.
+The magnitude is shifted and truncated toward zero, and the sign is applied
+after the shift. The lane sum ``L`` of the four contributions is a 26-bit two's
+complement value in units of 2^(S_max-127-9-GUARD). A lane in which any port's
+element is NaN sends the code -2^25 (only the sign bit set) instead of a sum.
+
+Residual add
+------------
+
+Each data block comes with an inbound residual of 32 E4M3 elements ``r_i`` and a
+residual scale ``R``. A NaN residual element reads as zero. The residual can lie
+far above the block (a block with almost no gradient this step and a large
+leftover error), so the two are added in the frame ``F = max(S_max, R)`` and the
+term with the lower scale is shifted right:
+
+* ``L' = L >>> min(F - S_max, 31)``, an arithmetic shift that rounds toward
+  minus infinity.
+* ``R'_i = sign * ((rmag_i << GUARD) >> min(F - R, 31))``, magnitude shifted
+  and truncated toward zero.
+* ``V_i = L' + R'_i`` in 27 bits, in units of 2^(F-127-9-GUARD).
+
+A NaN lane keeps its NaN mark and has no ``V``.
+
+New scale
+---------
+
+The requantizer ORs the magnitudes ``|V_i|`` of all non-NaN lanes into ``M``.
+Only the leading one of the largest magnitude matters, and an OR keeps it, so no
+comparator tree is needed. With ``p`` the position of the leading one of ``M``,
+the new scale is ``S' = F + p - 17 - GUARD``, saturated to the range 0 to 254. If
+``M`` is zero (all non-NaN lanes are zero, or all lanes are NaN), ``S'`` is 0.
+
+The lanes are then normalized to the new scale by ``d = S' - F + GUARD``, and
+``x_i = |V_i| * 2^-d`` is the exact magnitude in units of 2^-9 at scale ``S'``.
+When ``S'`` is not saturated, ``d = p - 17``, and the largest lane lands in
+[2^17, 2^18) units, which is 256 up to 512 at the new scale, the top binade of
+E4M3. Since ``|V|`` is at most 36,700,160, ``p`` is at most 25 and ``d`` lies in
+-17 to 8. A 27-bit value can carry a leading one at bit 26, so the shifter covers
+-17 to 9. When ``S'`` saturates at 0, ``d = GUARD - F`` lies between ``p - 17``
+and 5, and when it saturates at 254, ``d = 254 + GUARD - F`` lies between 5 and
+``p - 17``, so the range always holds.
+
+Rounding
+--------
+
+Each ``x_i`` is rounded to an E4M3 magnitude at scale ``S'``. With
+``k = floor(log2 x_i)`` the quantum is 2^(k-3) units for ``k >= 3`` and one unit
+below (the subnormal range). Revision A rounds to the nearest multiple of the
+quantum, ties to an even multiple. A rounded magnitude above 229,376 units (448)
+becomes 448. The output element carries the sign of ``V_i`` and the rounded
+magnitude. A magnitude that rounds to zero is encoded as 0x00, or as 0x80 when
+``V_i`` is negative, and the negative zero is kept.
+
+Residual
+--------
+
+The residual of a lane is the exact error ``error_i = sign * (x_i - rounded_i)``
+in units of 2^-9 at scale ``S'``. It is stored at the residual scale
+``S_r = max(S' - 2, 0)`` as the E4M3 code of ``error_i * 2^(S' - S_r)``, rounded
+to nearest even in the same way and saturated at 448. When the scale is not
+saturated, rounding and the saturation at 448 leave an error below 64 at the new
+scale (``x_i`` is below 512), which is below 256 at ``S' - 2``,
+so the residual is exact up to its rounding. When ``S'`` is saturated at 254
+the error can be larger and the residual saturates. For example, four ports of
+448 at scale 254 with a zero residual give 1,792 at scale 254, which rounds to 448
+and leaves an error of 1,344, or 5,376 at scale 252.
+
+If all 32 residual elements has a zero magnitude (0x00 or 0x80),
+the residual scale is 0. A zero residual then cannot set the frame of the next
+block. Without this rule an exactly representable block at a large scale would
+pass a zero residual with a large ``S_r``, and the next block's sums would be
+shifted out by ``F - S_max``.
+
+Special cases
+-------------
+
+================================  ==========================================================
+Case                              Result
+================================  ==========================================================
+NaN element in any port           the lane outputs 0x7F, and its residual element is 0x00
+NaN block (``S_max = 255``)       scale 255, all elements 0x7F, all residual elements 0x00,
+                                  residual scale 0
+NaN residual element              read as zero
+New scale above 254               254, elements saturate at 448
+New scale below 0                 0, small lanes round in the subnormal range
+Zero block (``M = 0``)            scale 0, elements 0x00 (0x7F for NaN lanes), residual
+                                  scale 0
+All-zero residual                 residual scale 0
+================================  ==========================================================
+
+Stochastic rounding (revision B)
+--------------------------------
+
+When a block's mode bit (``BUCKET[16]`` as it stood at the block's pop) is set,
+revision B rounds each output element stochastically. A 16-bit value ``u_i`` from
+a generator in each lane is added below the rounding point. The quantum ``q`` is
+split into 2^16 steps, and ``x_i + u_i * q / 2^16`` is truncated to a multiple of
+``q``. Saturation at 448 is unchanged, and the residual is still rounded to
+nearest even.
+
+Lane ``i`` has a 32-bit xorshift state. A write to ``SEED`` loads the state of lane ``i`` with
+``seed ^ (0x9E3779B9 * (i + 1) mod 2^32)``, and a state that comes out zero is
+replaced by 1. A core reset loads the states as if 0 had been written. The
+generator steps once for every data block, whatever its mode bit and NaN blocks
+included, by ``x ^= x << 13``, ``x ^= x >> 17``, ``x ^= x << 5`` (32 bits), and
+``u_i`` is the top 16 bits of the state after the step. Revision A holds no
+generator, ignores the mode bit and reads the seed as 0.
+
+Pipeline and latency
+====================
+
+The latency is counted from the core clock edge at which the pop control's
+output register asserts ``pop_valid`` (edge 0) to the edge at which the egress
+FIFO samples the block's write (edge 11). It must be at most 14 core cycles. The
+design uses 11, which leaves three cycles for revision B and for timing closure.
+
+====  ============  ==========================================================================
+Edge  Level         Register that captures
+====  ============  ==========================================================================
+0     top           pop control output: ``pop_valid[3:0]``, ``pop_shift[19:0]`` (port ``p`` at
+                    ``[5p+4:5p]``), ``pop_clear[3:0]``
+1     slice         pop bundle input registers, which drive the lane FIFO read
+                    (``ren = pop_valid_q[p]``, ``raddr = rptr[p]``)
+2     slice         the macro samples the read, shifts delayed one register
+3     slice         decoded and aligned contributions with their NaN flags
+4     slice         lane sums, the ``sum_data`` output register
+5     requantizer   lane sums at the partition input (``sumK_data``)
+6-9   requantizer   sum plus residual, leading one and new scale, shift per lane,
+                    normalized value
+10    requantizer   ``egr_*`` output register, which drives the egress macros
+11    top           egress FIFO macros sample the write
+====  ============  ==========================================================================
+
+The read pointer ``rptr[p]`` of a slice clears on ``pop_clear_q[p]`` or on the
+slice's core reset and otherwise steps by ``pop_valid_q[p]``. The header of each
+operation travels through a pipe in the top: the pop control output (edge 0),
+two top registers (edges 1 and 2, the second drives ``hdr_*``) and the
+requantizer's input register (edge 3). The requantizer therefore sees a block's
+header two cycles before its sums. Work may move between edges 6 and 9, but the
+egress register stays at edge 10.
+
+The block maximum is an OR of 32 magnitudes. Each lane group of eight ORs its
+lanes, and the four group results are combined near the middle of the
+requantizer, so the only wires that span the partition carry four group results
+and one broadcast shift. The new residual is computed after edge 10, off the
+latency path, and written into the outbound window in operation order.
+
+Flow control and the pop decision
+=================================
+
+Credits
+-------
+
+Each port returns one pulse on ``d2dP_credit`` for each FIFO entry that is
+freed. An entry counts as freed only when it is popped, never when the prefetch
+reads its header, so lane data that has not been read cannot be overwritten. The
+pop pointer crosses to the port domain as a Gray pointer, and each step of it
+becomes one credit pulse. After a port's link comes up the port side grants 64
+credits, one pulse per port clock.
+
+The header FIFO's write pointer crosses to the core as a Gray pointer. The lane
+FIFOs' write pointers do not cross at all. Because the header and its lane
+entries are written in the same port cycle, the pop control cannot see a header
+whose lane data is not yet written.
+
+Header prefetch
+---------------
+
+Each header FIFO entry is 64 bits: ``[15:0]`` tag, ``[23:16]`` scale, ``[25:24]``
+type, ``[57:26]`` configuration data (port 0 only, pin data ``[31:0]``), the rest
+zero. The header FIFOs are read through a two-entry prefetch, so the pop control
+sees the type, tag and scale of each head before it pops and can pop in each
+cycle.
+
+The pop decision
+----------------
+
+The pop control runs in the core domain. It keeps ``expected_tag``, the tag of
+the next residual, which is loaded from the inbound stream's start beat
+(``res_start_tag``) after each core reset. Each cycle it takes at most one
+action. It tries the rules in the order below and takes the first whose
+condition holds and whose resources are held. A rule that waits for a resource
+is passed over, so a lower rule can act in that cycle.
+
+====  ===========================================  =========================================  =================================
+Rule  Condition                                    Action                                     Reserves
+====  ===========================================  =========================================  =================================
+1     type 1 or 2 at the head of port 0            pop it alone (``pop_valid = 0001``, lane   one egress slot
+                                                   entries discarded), execute it, send the
+                                                   answer down the header pipe
+2     type 3 at any head, or type 1 or 2 at the    pop it alone, count ``TYPE_DROPS``, send   nothing
+      head of port 1, 2 or 3                       nothing (``hdr_valid = 0``), lowest port
+                                                   first, one port per cycle
+3     a data head behind ``expected_tag``, or      pop all such heads alone in the same       nothing
+      behind another port's data head              cycle, count each in ``TAG_DROPS``
+4a    four data heads with tag ``expected_tag``    pop all four, ``hdr_op = 0``,              egress slot, inbound residual,
+                                                   ``hdr_smax`` = largest scale (255 if any   outbound slot
+                                                   is 255), count ``BLOCKS``,
+                                                   ``expected_tag + 1``
+4b    four data heads with equal tag ahead of      pop nothing, send a residual pass          inbound residual, outbound slot
+      ``expected_tag``                             (``hdr_op = 2``, ``hdr_tag =
+                                                   expected_tag``), count ``RESID_SKIPS``,
+                                                   ``expected_tag + 1``
+====  ===========================================  =========================================  =================================
+
+Before the start beat has arrived, ``expected_tag`` is unknown. Rules 1 and 2
+act, rule 3 acts only on heads behind another port's head, and rule 4 waits.
+
+All reservations are taken at the pop, so no later stage can stall, and the pop
+waits on nothing after it. The counts are:
+
+* egress slots: 64 minus the slots reserved and not yet read by the ring side,
+* inbound residuals: the ``res_in_avail`` pulses minus the residuals consumed,
+* outbound slots: 128 after a core reset, minus the slots consumed, plus the
+  ``res_out_free`` pulses.
+
+The core clock gives 1.1 pop cycles for each port clock. The spare tenth covers
+configuration packets, drops and residual passes, each of which takes a pop
+cycle.
+
+Egress FIFO
+-----------
+
+The egress FIFO is 64 entries deep and five macros wide. Four macros hold the
+block's data and the fifth its type, tag and scale (282 of the 320 bits). Its
+only writer is the requantizer's egress register, and a write is dropped while
+the egress crossing is not running. The ring side keeps the next entry at the
+memory output, sends it when it holds a ring credit, and returns each entry read
+to the pop control's slot count through the read pointer.
+
+Tag realignment
+===============
+
+Tags are block sequence numbers modulo 2^16, one higher for each data block of a
+port's stream. A configuration packet carries a register address in its tag
+field and takes no sequence number. Tag ``a`` is ahead of ``b`` when
+``(a - b) mod 2^16`` lies in 1 to 32767, and behind when it lies in 32768 to
+65535.
+
+The four streams may be out of step after a reset of one domain, or after a
+sender has skipped a block. Rule 3 drops each head that is behind another
+port's head or behind ``expected_tag``, until the four heads agree. If the heads
+agree on a tag ahead of ``expected_tag``, rule 4b passes the inbound residual of
+each missing tag to the outbound window unchanged. For example, with
+``expected_tag`` = 100, port 0 holding blocks 99 and 102, ports 1 and 2 holding
+block 102, and port 3 holding blocks 101 and 102, the pop control drops 99 as
+stale and 101 as behind in one cycle. It then sends residual passes for 100 and
+101 and pops block 102.
+
+The outbound residual stream therefore carries each tag from the start tag on,
+once and in order. A tag appears on the ring only when all four ports
+delivered it and it was popped. Its outbound residual is then the computed one,
+and otherwise it is the inbound residual passed through.
+
+Configuration
+=============
+
+A configuration packet is a header of type 1 (write) or 2 (read) on port 0. Its
+tag is the register address, and pin data ``[31:0]`` is the write data, which the
+top copies into the spare bits of header FIFO 0. The decoder executes a packet
+when it is popped and sends the answer down the header pipe as ``hdr_op = 1``, so
+the answer reaches the ring in pop order with the data blocks and the egress FIFO
+has one writer. The registers are listed in the interface document (section
+Configuration registers).
+
+The top holds ``BUCKET`` (all 17 bits, unmasked) and the counters. It forwards
+all writes, the ``SEED`` write included, and its read value down the header
+pipe, and it sends ``BUCKET[16]`` as ``hdr_mode`` and ``BUCKET[15:0]`` as
+``hdr_len`` with each operation. The requantizer masks bit 16 of the answer to 0
+in revision A, holds ``SEED`` in revision B (reads it as 0 in A) and inserts the
+identity. Revision B therefore changes only the requantizer.
+
+Mode, length and seed take effect in pop order. A ``BUCKET`` write applies to
+the operations popped after it, because the values travel with each operation,
+and a ``SEED`` write reseeds the generators when its answer passes the rounding
+stage, between the blocks popped before and after it.
+
+Residual streams
+================
+
+The residuals stream in tag order, in groups of at most 32 blocks. A group is one
+scale beat followed by one element beat per block. A scale of 255, which no
+residual scale can take, ends a short group, so the stream frames itself. The
+exact beat formats are in the interface document (section Memory fabric
+streams).
+
+The inbound side starts after each core reset with a start beat, whose tag
+becomes ``res_start_tag`` (with a ``res_start_valid`` pulse). It holds each scale
+beat in a register, writes each block's elements into the four inbound window
+SRAMs and its scale into the inbound scale SRAM, and pulses ``res_in_avail`` once
+per block written. The window holds 128 blocks, so the fabric may run up to 128
+blocks ahead of the pops. ``mem_in_ready`` falls when the window cannot take the
+next beat. Because the inbound side needs no bucket length, a change of
+``BUCKET`` cannot misframe it.
+
+The outbound side sends a start beat of its own, carrying ``res_start_tag``, once the
+inbound start beat has arrived. It closes a group at 32 blocks or on the block
+that ends a bucket. It counts data blocks and residual passes with a nonzero
+``hdr_len`` since the bucket began, and the block whose count reaches its
+``hdr_len`` ends the bucket. A length lowered inside a bucket therefore ends it at
+the next block, and operations with ``hdr_len`` = 0 neither count nor end a
+bucket. A group is sent once all of it is in the outbound window, and each slot
+read out is returned to the pop control with a ``res_out_free`` pulse.
+
+Beat rate
+---------
+
+A group of 32 blocks costs 33 beats. At one block per port clock (1,000 ps) the
+fabric must carry 1.03125 beats per ns in each direction, against 1.1 beats per
+ns that one beat per core cycle allows, which is 93.75% of core cycles. A bucket
+of ``n`` blocks costs ``n + ceil(n/32)`` beats, so buckets of 10 blocks or more
+keep the full block rate (a bucket of 10 needs exactly 1.1 beats a block).
+Shorter buckets slow the pops through the residual reservations, and no data is
+lost.
+
+Clocks, resets and modes
+========================
+
+=====================  ========  =========  ===================================================
+Clock                  Period    Edge       Reaches
+=====================  ========  =========  ===================================================
+``core_clk``           909 ps    west       every level
+``d2d0_clk`` to        1,000 ps  south      port receivers and header FIFO writes in the top,
+``d2d3_clk``                                write sides of the slices
+``ring_clk``           1,000 ps  north      egress FIFO read side
+=====================  ========  =========  ===================================================
+
+The six clocks are mutually asynchronous. There are two modes: ``func``, and
+``shift``, in which all clocks run at 10 ns and ``scan_en`` is 1.
+
+Reset distribution
+------------------
+
+Each domain has its own active-low reset pin (``core_rst_n``, ``d2dP_rst_n``,
+``ring_rst_n``). It is asserted asynchronously at the pin, synchronized once in
+the top by ``are_reset_sync`` (asynchronous assertion, release on the second
+edge) and then passes two more registers on the way to its users. The first is a
+top register that drives the partition's ``*_rst_n`` input, and the second sits
+inside the partition. The top's own logic uses a copy with two registers of its
+own, so all copies of a domain leave reset in the same cycle, on the fourth
+clock edge after the pin is released at the earliest. Registers use synchronous resets, because
+the ASAP7 scan flops have no reset pin, and only control registers are reset.
+
+A port's write counters (``wptr``, in the top and in each slice) are reached by
+no reset. They are cleared only through ``d2dP_clear``, which the top issues in
+each reset sequence, power-up included, so that the top's copy and the slices'
+copies stay equal.
+
+Crossings
+---------
+
+Four kinds of Gray pointer cross between domains: each header FIFO's write
+pointer (port to core), each port's pop pointer (core to port), the egress write
+pointer (core to ring) and the egress read pointer (ring to core). Each pointer
+changes by at most one step per edge of its clock, except while the receiving
+side ignores it, which the changing side learns from a synchronized
+acknowledge. Pointers are cleared only by a link restart, never by a reset, so
+a reset of either side, the core's included, always takes the same steps. The core
+side of a crossing is the header FIFO's read side or the egress FIFO's write side,
+and the remote side is the port or the ring.
+
+#. The side in reset holds its pointers. A remote reset reaches the core side
+   through a synchronizer, and a core reset reaches the remote side, which halts
+   and echoes it back.
+#. The core side stops using the remote pointer and clears its pointers (for
+   a port also the slices' ``rptr``, through ``pop_clear``). It finishes the
+   clear only once the remote side is out of reset, and then raises ``ready``.
+#. The remote side, out of reset, waits until it has seen ``ready`` low and then
+   high, and clears its pointers for six cycles (for a port also the slices'
+   ``wptr``, through ``d2dP_clear``).
+#. The remote side raises ``up`` and starts to accept packets, return credits or
+   send ring entries. The core side starts using the crossing once it sees
+   ``up``, after the cleared values have passed the synchronizers.
+
+At power-up all resets are asserted together and the same steps clear all
+pointers.
+
+Reset of one domain
+-------------------
+
+A reset of a port alone restarts that link. The core stops popping the port,
+lets the pop bundle drain and clears its read pointers (the prefetch and pop
+pointers in the top and, through ``pop_clear`` in the bundle, the slices'
+``rptr``). The clear travels with the pops, so it cannot overtake one. The port
+side then clears its write counters (through ``d2dP_clear`` in the slices) and,
+once out of reset and resynchronized, grants 64 credits. The other ports keep
+their blocks, and the streams realign by tag.
+
+A reset of the core alone empties all FIFOs. The ports drop what arrives while
+the core is in reset and count it. Once the core is out of reset they return one
+credit for each entry that was emptied or dropped, so the senders' credit counts
+stay correct without a new grant. Both memory streams restart with start beats.
+
+A reset of the ring alone empties the egress FIFO and restarts the ring credits
+at zero. Until the egress crossing runs again the core side drops each egress
+write and counts it in ``EGRESS_DROPS``, and each dropped write returns its
+reserved slot at once, so the pops go on and the residual streams are not
+affected. The pop control's egress slot count is corrected for the entries that
+were emptied. The same drops happen if an answer reaches the egress FIFO before
+the crossing has restarted after a core reset.
+
+``d2dP_credit``, ``ring_valid``, ``mem_in_ready`` and ``mem_out_valid`` stay low
+while the logic behind them is in reset, so no port accepts a transfer then. The
+outcome at each pin, and for the first access after each reset, is given in the
+interface document (section Resets).
+
+Model check
+-----------
+
+The pop rule, the credits, the residual streams and the resets of each domain
+are model-checked as messages (``model/murphi/are_messages.m``). Two ports stand
+for four, because two heads already meet on one tag. FIFOs are two entries deep,
+the windows and the egress FIFO one, and tags run modulo 8. The datapath is left
+out, and each residual carries the tag it belongs to. Credit returns, egress slot
+returns and the core's view of a port reset are steps of their own, in any order
+with the rest, and a Gray pointer's steps are not modelled. The model checks that
+the credits of a live port add up to the FIFO depth, that egress slots add up,
+that a residual is used only by its tag and in order, that the expected tag never
+passes a waiting residual, and that the engine drains once the senders keep their
+tags in step and no reset starts.
+
+Two rules come from the model. A pop while the port side is in reset returns no
+credit, because the port grants its full 64 when it comes back. All live tags
+(each sender's next tag, the tags in the FIFOs and ``expected_tag``) must lie within
+half the tag space, 32,768 consecutive values, or "ahead" and "behind" lose their
+meaning.
+
+Floorplan
+=========
+
+The floorplan follows the lanes. Port data enters each slice's south edge straight
+from the die's south pins, and each slice's sums leave its north edge and cross a
+channel into the part of the requantizer above it. The requantizer spans the
+slice row and abuts the east edge strip for the memory fabric. The top's own
+logic and its nine macros stand in a column on the west, with the header FIFOs in
+its south half, the egress FIFOs in its north half beside the requantizer, and
+the pop control and decoder between. The channel between the slice row and the
+requantizer is the top's spine. It carries the core and port clock trunks, the
+pop bundle and the header pipe to the partitions' pins on both sides.
+
+Outlines
+--------
+
+=====================  ======================  ================  ================
+Object                 Origin (um)             Size (um)         Planned size
+=====================  ======================  ================  ================
+die                    (0, 0)                  241.3 x 202.8
+top column             (1.728, 4.608)          41.472 x 195.8    41.5 x 195.8
+``u_slice<k>``         (50.112 + 48.384k,      41.472 x 97.2     41.5 x 136.1
+                       4.608)
+``u_requant``          (50.112, 108.864)       186.624 x 91.8    186.6 x 52.7
+port and memory        south and east edges    4.6 wide
+buffer strips
+=====================  ======================  ================  ================
+
+Partition origins lie on a 0.576 um grid. The routing pitches of M1 to M7 are
+0.036, 0.048 and 0.064 um, and the M6 reservation repeats every three M6 tracks,
+0.192 um. The least common multiple of these is 0.576 um, so a partition whose
+origin lies on that grid has all its tracks, reserved M6 tracks included, on the
+die's tracks. The planned x origins (50.1 + 48.4k um) and the slices' y origin
+(4.6 um) are rounded to the nearest multiple of 0.576 um. Partition widths are
+whole sites (0.054 um) and heights whole rows (0.27 um).
+
+The planned heights were first estimates. The heights in the table follow the
+synthesized cell area at the starting utilization (section Utilization), and the
+requantizer sits directly above the slice row. The channels are 6.912 um between
+slices and beside the top column, and 7.056 um between the slice row and the
+requantizer. No channel may exceed 12 um. The requantizer's east edge and slice
+3's east edge both lie at 236.736 um.
+
+Pins
+----
+
+The die's port pins are on the south edge, the ring pins on the north edge above
+the top column, the memory fabric pins on the east edge, and the core clock,
+reset and scan pins on the west edge. The ring bus therefore stays inside the top
+column, and the requantizer's egress bus leaves its west edge straight into the
+egress FIFOs. Under slice ``k`` stand the data pins of bits ``64k+63:64k`` of all
+four ports, in lane order, at the same x as the slice's port pins, and
+between them the header, valid, clock, reset and credit pins of port ``k``.
+
+================  ====================================================================
+Partition edge    Pins
+================  ====================================================================
+slice, south      ``d2dP_data`` and ``d2dP_valid`` of the four ports, in lane order with
+                  the four valid pins in the middle
+slice, north      ``sum_data``, at the same x as the requantizer's matching sum pins,
+                  and the pop bundle, clocks, resets, ``d2dP_accept``, ``d2dP_clear``
+                  and scan
+requantizer,      ``sumK_data`` above slice ``K``
+south
+requantizer,      header pipe, residual credits, clock, reset and scan, then the
+west              ``egr_*`` bus toward the egress FIFOs
+requantizer,      memory fabric
+east
+================  ====================================================================
+
+Macros
+------
+
+Both macros have all their pins on one vertical edge, on M4. In a slice two lane
+FIFOs stand at each side edge with their pins facing the lane logic between them.
+In the requantizer the inbound window SRAM of lane group ``K`` stands at the west
+side and the outbound window SRAM at the east side of the column above slice
+``K``, so no column holds more than two macros, and the two scale SRAMs stand at
+the west end. The window SRAMs stand flush with the requantizer's north core edge,
+which leaves about 57 um of rows below them for the memory buses, the sum inputs
+and the lane logic. Macros are placed in R0 or MY only (MY on a west side, R0 on an east side,
+so the pins face the logic), and their M4 pins are reached along M4. Each macro
+has a keep-out of 1.08 um at its sides and 0.54 um above and below.
+
+Layers and the M6 reservation
+-----------------------------
+
+Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only.
+One M6 track in three is kept free over the whole die and at both levels for the
+chiplet's pass-through die-to-die traffic. These are the tracks at
+``y = 0.144 + 0.192n`` um from the die's origin, every third horizontal M6 track.
+Because partition origins lie on the 0.576 um grid, the same tracks are reserved
+at the same offsets in partition coordinates. The top does not route over
+partitions on M6.
+
+Utilization
+-----------
+
+Utilization is the cell area over the core area less the macros and their
+keep-outs. A slice starts at 53%. The requantizer starts at 51% in revision A,
+because B's rounding stage is planned at 8% of the partition (2,000 instances on
+24,000), and 51% times 26/24 brings it to 55% in the same outline. The rounding
+stage is kept in one region with that room.
+
+Each partition core lies 0.54 um inside its outline. A slice core of
+40.392 x 96.12 um less four macros with their keep-outs (10.52 x 29.08 um each)
+leaves 2,659 um², which holds 1,409 um² of cells at 53%. The requantizer core of
+185.544 x 90.72 um less ten macros with their keep-outs (10.52 x 34.68 um each)
+leaves 13,184 um², which holds 6,724 um² of cells at 51%.
+
+Power
+=====
+
+The slices and the requantizer each have M1 and M2 rails, M5 straps (also over
+each macro's M4 pins) and M6 straps that lie between the reserved tracks, with
+their supply pins on M6. The top adds M7 straps that land on the partitions' M6
+pins, and M8 and M9 straps that carry power only. Supply enters where the
+chiplet's upper grid crosses the M9 straps, at pad-width feed points every 25 um
+along each strap, which sign-off reads as the power sources.
+
+Each SRAM is counted at 4 mW. The 35 SRAMs alone draw 140 mW on the die's
+0.049 mm² (241.3 x 202.8 um), about 2.9 W/mm². The top column holds nine of them,
+36 mW on 8,120 um², about 4.4 W/mm², and one macro alone reaches about 17 W/mm²
+over its 234 um². The drop of a partition's cells adds to the drop of the top
+grid at the partition's pins, so the 3% static limit is shared between the
+levels. The top gets 2.0%, because it carries the current of all partitions and
+holds the densest column, and each partition gets 1.0%. The grid is sized by IR
+analysis at the floorplan stage, densest over the top column.
+
+Timing budgets
+==============
+
+Timing is signed off at the slow corner (SS, 0.63 V, 100 C) for setup and at the
+slow and fast corners (FF, 0.77 V, 0 C) for hold, with extracted parasitics.
+
+===================================  ================================================
+Path or setting                      Budget
+===================================  ================================================
+``d2dP_`` inputs                     500 ps input delay on 1,000 ps
+``d2dP_credit`` outputs              500 ps output delay on 1,000 ps
+``ring_`` outputs, ``ring_credit``   450 ps on 1,000 ps
+``mem_in_`` and ``mem_out_``         450 ps each way on 909 ps
+``scan_`` ports in ``shift``         3 ns each way on 10 ns
+functional ports in ``shift``        3 ns each way on 10 ns
+setup uncertainty                    3% of the period (27.3 ps core, 30 ps port and
+                                     ring, 300 ps in ``shift``)
+hold uncertainty                     8 ps
+on-chip variation                    5% derate, early and late
+SRAM views                           10% derate, early and late, on the macros in
+                                     place of 5%
+partition ports                      35% of the period inside each partition, 30% for
+                                     the top's wire
+crossings                            ``set_max_delay`` 0.9 ns into each synchronizer
+                                     first stage (Gray pointers and handshake levels)
+reset pins                           ``set_max_delay`` 0.9 ns to the reset synchronizers
+===================================  ================================================
+
+On the core clock a partition port gets 318 ps inside the partition, and the top
+gets 273 ps for the wire between two partitions. Ports that come straight from a
+die pin (``d2dP_valid`` and ``d2dP_data`` into the slices, the memory fabric pins
+of the requantizer) leave the top its 30%, and the partition gets the rest after
+the external delay, which is 200 ps for the port data (170 ps after uncertainty)
+and 186 ps for the memory fabric (159 ps after uncertainty).
+
+The macros have only a typical timing view, so they take twice the derate of the
+cells, and figures that rest on them are estimates. The 0.9 ns limit on the
+crossings lies below both periods, so the bits of a Gray pointer reach the
+synchronizer within one receiving clock period of each other. SLVT cells are at
+most 35% of the cells.
+
+DFT
+===
+
+Scan is inserted after synthesis, and the RTL of each level carries ``scan_en``,
+``scan_in`` and ``scan_out`` (tied low until the chains are stitched). A chain
+holds flops of one clock domain only, and at most 600 of them. Clock gates pass
+the clock while ``scan_en`` is 1.
+
+=================  ======  ===========================================================
+Level              Chains  Clock of each chain
+=================  ======  ===========================================================
+``are_slice``      8       0 to 3 on ``d2d0_clk`` to ``d2d3_clk``, 4 to 7 on
+                           ``core_clk``
+``are_requant``    16      all on ``core_clk``
+``are_top`` (own)  10      0 to 3 on ``d2d0_clk`` to ``d2d3_clk``, 4 on ``ring_clk``,
+                           5 to 9 on ``core_clk``
+=================  ======  ===========================================================
+
+The die has ``TOP_CHAINS`` = 10 + 4 x 8 + 16 = 58 chains. Die chains 0 to 9 are
+the top's own, chains ``10 + 8k`` to ``17 + 8k`` are those of slice ``k`` in the
+slice's order, and chains 42 to 57 are the requantizer's. At 600 flops a chain and
+10 ns per shift cycle, one load takes at most 6 us.
+
+Revision B
+==========
+
+Revision B adds stochastic rounding to the requantizer's rounding stage, about
+2,000 instances (8% of that partition). It keeps revision A's outlines, pins,
+macro placement, power grid and top-level budgets. Its RTL change is a patch that
+the build applies to a copy, so that revision A stays rebuildable. The
+requantizer is implemented again from A's floorplan and power grid, and the top
+is rebuilt from A's database with the new requantizer views. Each B level has its
+own sign-off configuration with a frozen table against A (ports, pins, pin order
+and outline), and the project's floorplan check shows that macro placement and
+the power grid are unchanged.
+
+The mode bit and seed are held, forwarded and answered in revision A already
+(section Configuration), so B changes nothing in the top. The rounding stage
+keeps at least 15% of the period (136 ps) as slack in A. B may also add one
+register stage inside the requantizer, which makes the latency 12 cycles, still
+within 14 and with no change of any top budget.
+
+Verification
+============
+
+The top-level testbench is self-checking and written from this specification.
+It sends block tag ``t`` with entry ``t mod N`` of a vector table generated by the
+reference model and checks the ring output and the outbound residual of each
+tag. For a residual pass the expected outbound residual is the inbound one.
+
+================  ==========================================================================
+Test              What it drives
+================  ==========================================================================
+``workload``      all four ports streaming, prints ``FIGURE throughput_pct`` (ring blocks per
+                  port clock over a steady window of at least 1,000 port clocks), which must
+                  reach 99.5%, and the latency from pin to pin
+``numerics``      the tables ``random.hex`` and ``edges.hex``
+``buckets``       back-to-back buckets of 100, 40, 4, 33 and 1 blocks with the fabric ahead,
+                  each length written just ahead of its blocks
+``config``        all registers, read and written, bad types at each port, and
+                  configuration reads while the ring withholds credits and the egress FIFO
+                  is full
+``tags``          senders out of step, skipped and stale tags, across the tag wrap
+``port_reset``    each port reset alone in mid-traffic, at offsets after a pop of that
+                  port, with a packet offered in the first cycle after release
+``core_reset``    core resets in mid-traffic, restart of both streams, credit returns
+``ring_reset``    ring reset pulses of one and two ring cycles in mid-traffic
+``stalls``        random stalls of the fabric in both directions and of the ring, inbound
+                  groups of any size including empty ones
+``credits``       credit count against pops, prefetch never frees an entry
+================  ==========================================================================
+
+The reset tests also send an access in the first cycle after each reset ends.
