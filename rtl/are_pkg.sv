@@ -3,7 +3,7 @@
 package are_pkg;
 
   // accumulation width of one aligned contribution
-  parameter int ACC_WIDTH = 24;
+  parameter int ACC_WIDTH = 28;
 
   // derived datapath widths
   parameter int GUARD = ACC_WIDTH - 19;

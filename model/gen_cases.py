@@ -1,0 +1,361 @@
+#!/usr/bin/env python3
+# Test vector tables
+
+import argparse
+import os
+import sys
+from fractions import Fraction
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import are_model as model
+
+REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(REPO, "tests", "cases")
+
+RANDOM_ENTRIES = 1024
+RANDOM_STREAM = 0x41524501
+STOCHASTIC_ENTRIES = 256
+STOCHASTIC_STREAM = 0x41524502
+STOCHASTIC_SEED = 0x1B873593
+
+ZERO = [0] * model.LANES
+
+
+class Stream:
+    """splitmix64, so that the tables do not depend on the Python version."""
+
+    def __init__(self, seed):
+        self.state = seed & 0xFFFFFFFFFFFFFFFF
+
+    def bits(self, count):
+        self.state = (self.state + 0x9E3779B97F4A7C15) & 0xFFFFFFFFFFFFFFFF
+        z = self.state
+        z = ((z ^ (z >> 30)) * 0xBF58476D1CE4E5B9) & 0xFFFFFFFFFFFFFFFF
+        z = ((z ^ (z >> 27)) * 0x94D049BB133111EB) & 0xFFFFFFFFFFFFFFFF
+        z ^= z >> 31
+        return z >> (64 - count)
+
+    def below(self, limit):
+        width = max(limit - 1, 1).bit_length()
+        while True:
+            value = self.bits(width)
+            if value < limit:
+                return value
+
+    def between(self, low, high):
+        return low + self.below(high - low + 1)
+
+    def chance(self, per_thousand):
+        return self.below(1000) < per_thousand
+
+
+class Entry:
+    def __init__(self, name, ports, scales, residual=ZERO, residual_scale=0):
+        self.name = name
+        self.ports = [list(codes) for codes in ports]
+        self.scales = list(scales)
+        self.residual = list(residual)
+        self.residual_scale = residual_scale
+
+
+# Element helpers
+
+def code_of(value):
+    """Code of a signed value in units of 2^-9 that E4M3 holds exactly."""
+    return model.encode(value < 0, abs(value))
+
+
+def units(value):
+    """Units of 2^-9 of a value given in block scale units (a multiple of 2^-9)."""
+    return int(Fraction(value) * 512)
+
+
+def fill(value):
+    return [code_of(units(value))] * model.LANES
+
+
+def lanes(values, rest=0):
+    codes = [code_of(units(value)) for value in values]
+    return codes + [code_of(units(rest))] * (model.LANES - len(codes))
+
+
+def random_code(stream, top_exponent):
+    """Random non-NaN code whose exponent lies a few binades under top_exponent."""
+    if stream.chance(80):
+        return 0x80 * stream.below(2)
+    exponent = max(top_exponent - stream.below(7), 0)
+    mantissa = stream.below(8)
+    if exponent == 15 and mantissa == 7:
+        mantissa = 6
+    return (stream.below(2) << 7) | (exponent << 3) | mantissa
+
+
+def random_block(stream, low=3, high=15):
+    top = stream.between(low, high)
+    return [random_code(stream, top) for _ in range(model.LANES)]
+
+
+# Random table
+
+def random_entry(stream, index):
+    base = stream.between(100, 150)
+    scales = [max(base - stream.below(21), 0) for _ in range(model.PORTS)]
+    ports = [random_block(stream) for _ in range(model.PORTS)]
+
+    # Spread the scales widely on one port now and then
+    if stream.chance(50):
+        scales[stream.below(4)] = max(base - stream.between(25, 70), 0)
+
+    # Zero gradients, NaN elements and NaN scales
+    if stream.chance(30):
+        ports = [[0x80 * stream.below(2) for _ in range(model.LANES)] for _ in range(model.PORTS)]
+    if stream.chance(20):
+        port = stream.below(4)
+        for _ in range(stream.between(1, 3)):
+            ports[port][stream.below(32)] = 0x7F | (stream.below(2) << 7)
+    if stream.chance(8):
+        scales[stream.below(4)] = model.SCALE_NAN
+
+    # Residual below, near or above the block
+    scale_max = max(scale for scale in scales if scale != model.SCALE_NAN)
+    choice = stream.below(100)
+    if choice < 10:
+        residual, residual_scale = ZERO, 0
+    else:
+        if choice < 35:
+            residual_scale = scale_max - stream.between(8, 50)
+        elif choice < 80:
+            residual_scale = scale_max - 2 + stream.between(-3, 3)
+        else:
+            residual_scale = scale_max + stream.between(1, 20)
+        residual_scale = min(max(residual_scale, 0), model.SCALE_MAX)
+        residual = random_block(stream)
+        if stream.chance(10):
+            residual[stream.below(32)] = 0x7F
+    return Entry(f"random {index}", ports, scales, residual, residual_scale)
+
+
+def random_entries(seed, count):
+    stream = Stream(seed)
+    return [random_entry(stream, index) for index in range(count)]
+
+
+# Edge table
+
+def tie_pairs(limit):
+    """Element pairs (a, b) at one scale whose sum, halved by the new scale, is a rounding tie.
+
+    Lane 0 of the block holds 448 + 448 in the same two ports, so the new scale is one above
+    the port scale and x = (a + b) / 2 units. Returns ties that round down (even count
+    below) and ties that round up, in several binades.
+    """
+    down, up = [], []
+    binades_down, binades_up = set(), set()
+    codes = [code for code in range(0x80) if not model.is_nan(code)]
+    for first in codes:
+        for second in codes:
+            x = Fraction(model.decode(first) + model.decode(second), 2)
+            if x == 0:
+                continue
+            quantum = model.quantum_of(x)
+            steps = x / quantum
+            if steps.denominator != 2 or x > model.MAX_UNITS:
+                continue
+            binade = model.floor_log2(x)
+            below = steps.numerator // 2
+            if below % 2 == 0 and binade not in binades_down and len(down) < limit:
+                down.append((first, second))
+                binades_down.add(binade)
+            if below % 2 == 1 and binade not in binades_up and len(up) < limit:
+                up.append((first, second))
+                binades_up.add(binade)
+    return down, up
+
+
+def edge_entries(acc_width):
+    guard = model.guard_bits(acc_width)
+    entries = []
+
+    def add(name, ports, scales, residual=ZERO, residual_scale=0):
+        entries.append(Entry(name, ports, scales, residual, residual_scale))
+
+    # R1: 448 and -448 in every lane of every port at differing scales
+    add("R1 448 at 130 129 128 127", [fill(448)] * 4, [130, 129, 128, 127])
+    add("R1 -448 at 130 129 128 127", [fill(-448)] * 4, [130, 129, 128, 127])
+    add("R1 alternating sign by port", [fill(448), fill(-448), fill(448), fill(-448)], [130, 129, 128, 127])
+    add("R1 448 at 127 128 129 130", [fill(448)] * 4, [127, 128, 129, 130])
+    signs = [[448 if (lane >> port) & 1 else -448 for lane in range(32)] for port in range(4)]
+    add("R1 every sign pattern over lanes", [lanes(values) for values in signs], [130, 129, 128, 127])
+    add("R1 448 in four ports at one scale", [fill(448)] * 4, [130] * 4)
+    add("R1 -448 in four ports at one scale with a residual of 448",
+        [fill(-448)] * 4, [130] * 4, fill(-448), 128)
+
+    # R2: gradients 16 and 2^20 times smaller than the residual scale
+    stream = Stream(0x52320001)
+    residual = random_block(stream, 12, 15)
+    add("R2 gradients 16 times under the residual",
+        [random_block(stream, 12, 15) for _ in range(4)], [136, 135, 136, 134], residual, 140)
+    add("R2 gradients 2^20 times under the residual",
+        [random_block(stream, 12, 15) for _ in range(4)], [120, 119, 118, 120], residual, 140)
+    add("R2 448 everywhere with the residual one binade up", [fill(448)] * 4, [139] * 4, fill(448), 140)
+    add("R2 -448 everywhere with the residual four binades up", [fill(-448)] * 4, [136] * 4, fill(-448), 140)
+    add("R2 residual 31 binades up", [random_block(stream) for _ in range(4)], [109, 108, 109, 105], residual, 140)
+    add("R2 residual 40 binades up", [random_block(stream) for _ in range(4)], [100, 99, 98, 100], residual, 140)
+
+    # Zero blocks that carry a residual
+    add("zero block, residual far above", [ZERO] * 4, [110] * 4, residual, 140)
+    add("zero block, residual at the block scale", [ZERO] * 4, [140, 138, 139, 140], residual, 140)
+    add("zero block, residual below", [ZERO] * 4, [150] * 4, residual, 140)
+    add("negative zero block, residual far above", [[0x80] * 32] * 4, [110] * 4, residual, 140)
+
+    # Exactly representable block: the residual is zero with scale 0
+    exact = random_block(stream, 15, 15)
+    exact[0] = code_of(units(448))
+    add("exact block, residual zero", [exact, ZERO, ZERO, ZERO], [130, 120, 110, 100])
+    opposite = [code ^ 0x80 for code in exact]
+    add("exact block with cancelling ports", [exact, opposite, exact, ZERO], [130, 130, 130, 100])
+
+    # Feed the zero residual of the large exact block to a small block, which must keep its values
+    _, _, zero_residual, zero_scale = model.reduce_block([exact, ZERO, ZERO, ZERO], [130, 120, 110, 100], ZERO, 0,
+                                                         acc_width=acc_width)
+    assert zero_scale == 0 and not any(code & 0x7F for code in zero_residual)
+    small = random_block(stream, 4, 9)
+    add("small block after a zero residual", [small, small, ZERO, small], [60, 58, 59, 60], zero_residual, zero_scale)
+    add("small block after a zero residual, low scale", [small] * 4, [3, 2, 1, 3], zero_residual, zero_scale)
+
+    # NaN elements and NaN scales
+    nan_port = random_block(stream)
+    nan_port[0] = 0x7F
+    nan_port[7] = 0xFF
+    nan_port[31] = 0x7F
+    add("NaN elements in port 2", [random_block(stream), random_block(stream), nan_port, random_block(stream)],
+        [120, 118, 121, 119], residual, 118)
+    add("NaN in every lane of port 1", [fill(448), [0x7F] * 32, fill(1), fill(-2)], [120] * 4, residual, 118)
+    nan_residual = list(residual)
+    nan_residual[3] = 0x7F
+    nan_residual[4] = 0xFF
+    add("NaN residual elements read as zero", [random_block(stream) for _ in range(4)],
+        [125, 125, 124, 120], nan_residual, 124)
+    add("scale 255 on port 3", [random_block(stream) for _ in range(4)], [120, 121, 122, 255], residual, 119)
+    add("scale 255 on port 0 with NaN elements", [nan_port] * 4, [255, 100, 100, 100])
+
+    # Scale saturation at 254 and 0
+    add("scale 254 with 448 in every port", [fill(448)] * 4, [254] * 4)
+    add("scale 254 with 448 in two ports", [fill(448), fill(448), ZERO, ZERO], [254] * 4)
+    add("scale 254 reached by a residual", [fill(256)] * 4, [250] * 4, fill(448), 254)
+    add("new scale below 0", [fill(Fraction(1, 512))] * 4, [0] * 4)
+    add("new scale below 0 from mixed scales", [fill(Fraction(1, 512)), fill(Fraction(1, 512)), ZERO, ZERO],
+        [0, 4, 0, 0])
+    add("new scale 0 exactly", [fill(448), ZERO, ZERO, ZERO], [0] * 4)
+    add("new scale 1, residual gain 2", [fill(448), lanes([448, 448, 448, 16, 8, -4]), ZERO, ZERO], [0, 0, 0, 0])
+
+    # Subnormals, with ties in the subnormal range
+    subnormal = [code_of(value) for value in [448 * 512, 1, 2, 3, 4, 5, 6, 7, -1, -3, -5, -7, 8, 9, 15]]
+    subnormal += [code_of(lane - 16) for lane in range(17)]
+    add("subnormals exact", [subnormal, ZERO, ZERO, ZERO], [120, 0, 0, 0])
+    tail = [0] + subnormal[1:]
+    add("subnormals halved", [[subnormal[0]] + [0] * 31, tail, ZERO, ZERO], [120, 119, 0, 0])
+    add("subnormals at 3/8", [[subnormal[0]] + [0] * 31, tail, tail, ZERO], [120, 118, 117, 0])
+
+    # Round to nearest even, ties found by search
+    down, up = tie_pairs(31)
+    for name, pairs in (("down", down), ("up", up)):
+        first = [code_of(units(448))] + [pair[0] for pair in pairs]
+        second = [code_of(units(448))] + [pair[1] for pair in pairs]
+        first += [0] * (32 - len(first))
+        second += [0] * (32 - len(second))
+        add(f"ties rounding {name}", [first, second, ZERO, ZERO], [120, 120, 90, 90])
+        negative = [code ^ 0x80 if code & 0x7F else code for code in first]
+        negative_second = [code ^ 0x80 if code & 0x7F else code for code in second]
+        add(f"negative ties rounding {name}", [negative, negative_second, ZERO, ZERO], [120, 120, 90, 90])
+
+    # Saturation to 448 and the tie at 464
+    add("magnitudes above 448",
+        [lanes([448, 448, 448, 448, -448, -448, 448, 256]),
+         lanes([32, 16, 24, 8, -32, -16, 28, 160]), ZERO, ZERO], [120, 120, 90, 90])
+
+    # Alignment shifts of 31 and more, truncation toward zero
+    add("port scales 31 and 32 apart", [fill(448), fill(448), fill(-448), fill(448)], [140, 109, 108, 100])
+    add("small negative contributions truncate to zero",
+        [fill(448), fill(Fraction(-1, 512)), fill(Fraction(-1, 512)), fill(Fraction(1, 512))],
+        [120, 119 - guard, 120 - guard, 120 - guard])
+
+    # Negative zero output and exact zero sums
+    add("negative values that round to zero", [lanes([448]), lanes([0, -Fraction(1, 512)] * 4), ZERO, ZERO],
+        [120, 116, 0, 0])
+    add("lanes that cancel exactly", [exact, opposite, ZERO, lanes([256])], [120, 120, 0, 120])
+
+    # Residual far below the block
+    add("residual 31 binades below", [fill(448)] * 4, [140] * 4, fill(448), 109)
+    add("residual shifted down to one unit", [fill(448), ZERO, ZERO, ZERO], [140] * 4, fill(-448), 123 - guard)
+    add("residual sets the block maximum", [lanes([1, 2, 3]), ZERO, ZERO, ZERO], [100] * 4, lanes([448, -256]), 110)
+
+    # All zero
+    add("all zero", [ZERO] * 4, [0] * 4)
+    return entries
+
+
+# Table lines
+
+def entry_line(entry, acc_width, randoms=None):
+    result = model.reduce_block(entry.ports, entry.scales, entry.residual, entry.residual_scale, randoms, acc_width)
+    out_codes, out_scale, residual_codes, residual_scale = result
+    fields = []
+    for port in range(model.PORTS):
+        fields.append((model.pack_elements(entry.ports[port]), 256))
+        fields.append((entry.scales[port], 8))
+    fields += [(model.pack_elements(entry.residual), 256), (entry.residual_scale, 8)]
+    fields += [(model.pack_elements(out_codes), 256), (out_scale, 8)]
+    fields += [(model.pack_elements(residual_codes), 256), (residual_scale, 8)]
+    word = 0
+    for value, width in fields:
+        word = (word << width) | value
+    return f"{word:0462x}"
+
+
+def table_text(table, entries, acc_width, mode=0, seed=None):
+    header = f"// generated by model/gen_cases.py table={table} acc_width={acc_width} mode={mode}"
+    if seed is not None:
+        header += f" seed=0x{seed:08x}"
+    header += f" entries={len(entries)}"
+    lines = [header]
+    generator = model.LaneGenerator(seed) if mode else None
+    for entry in entries:
+        randoms = generator.step() if mode else None
+        lines.append(entry_line(entry, acc_width, randoms))
+    return "\n".join(lines) + "\n"
+
+
+def tables(acc_width=model.ACC_WIDTH):
+    edges = edge_entries(acc_width)
+    return {
+        "random": (random_entries(RANDOM_STREAM, RANDOM_ENTRIES), 0, None),
+        "edges": (edges, 0, None),
+        "stochastic": (random_entries(STOCHASTIC_STREAM, STOCHASTIC_ENTRIES), 1, STOCHASTIC_SEED),
+    }
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the test vector tables.")
+    parser.add_argument("--out", default=CASES, help="output folder (default tests/cases)")
+    parser.add_argument("--list", action="store_true", help="print the edge entries by index")
+    parser.add_argument("--acc-width", type=int, default=model.ACC_WIDTH,
+                        help="accumulation width (default: the RTL package's)")
+    arguments = parser.parse_args()
+
+    built = tables(arguments.acc_width)
+    if arguments.list:
+        for index, entry in enumerate(built["edges"][0]):
+            print(f"{index:3d} {entry.name}")
+        return
+
+    os.makedirs(arguments.out, exist_ok=True)
+    for table, (entries, mode, seed) in built.items():
+        path = os.path.join(arguments.out, f"{table}.hex")
+        print(f"writing {path} ({len(entries)} entries)")
+        with open(path, "w") as handle:
+            handle.write(table_text(table, entries, arguments.acc_width, mode, seed))
+
+
+if __name__ == "__main__":
+    main()

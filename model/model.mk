@@ -1,0 +1,25 @@
+# Protocol models and reference model checks
+
+MODEL_BUILD := build/model
+MODEL_NAMES := are_messages are_link_reset
+MODEL_CFLAGS := -std=c11 -O2 -mcx16
+
+.PHONY: model model-test
+
+model: $(foreach name,$(MODEL_NAMES),$(MODEL_BUILD)/$(name).log)
+
+model-test:
+	python3 model/test_model.py
+
+$(MODEL_BUILD)/%.c: model/murphi/%.m
+	mkdir -p $(MODEL_BUILD)
+	rumur --threads 2 --output $@ $<
+
+$(MODEL_BUILD)/%.check: $(MODEL_BUILD)/%.c
+	$(CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
+
+# Stop a checker at five minutes, since a longer run means its model must be cut down
+$(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%.check
+	timeout 300 $< > $@.part 2>&1 || { tail -n 60 $@.part; exit 1; }
+	mv $@.part $@
+	grep -E 'No error|error\(s\)|states, ' $@
