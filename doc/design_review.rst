@@ -51,8 +51,8 @@ First review
      - high
      - Count from ``pop_valid``. Decode merged with the FIFO read, the group OR
        with the leading one, and an egress register removed, for 11 cycles.
-     - a count from ``pop_valid`` to the egress write in simulation, not yet
-       written (``workload`` reports the latency from pin to pin)
+     - ``make latency``, which counts from ``pop_valid`` to the egress write for
+       every data block and configuration answer (section Verification status)
    * - R5
      - A configuration packet popped without an egress slot overwrites an entry
        or is lost when the ring withholds credits and the egress FIFO is full.
@@ -90,7 +90,7 @@ First review
      - high
      - Ring pins on the north edge above the top column, and the egress bus
        leaves the requantizer's west edge into the column.
-     - global route of the top without overflow, in ``runs/``
+     - global route of the top without overflow, not yet run
    * - R10
      - A top share of 1.5% of the IR drop cannot hold at about 3 W/mm² of SRAM
        power with single feed points 50 um apart.
@@ -98,7 +98,9 @@ First review
      - 2.0% in the top and 1.0% in each partition, feed points every 25 um on
        each M9 strap at pad width, grid sized by analysis.
      - IR analysis at the floorplan stage of each level, then the sign-off IR
-       check
+       check. The requantizer's placement run gives 0.41% (VDD) and 0.45% (VSS)
+       against its 1.0% (run record Requantizer outline). The slice and the top
+       have no figure yet.
    * - R11
      - A requantizer 42 um high could not hold lane group 3 with four macros and
        the memory port at its east end, nor pass 515 memory signals beside the
@@ -107,8 +109,8 @@ First review
      - A taller requantizer across the slice row, two macros a column, scale
        SRAMs at the west end (outlines in the specification, section
        Floorplan).
-     - placement density and global route of the requantizer without overflow,
-       in ``runs/``
+     - placement and global route of the requantizer at the outline of case C1,
+       without overflow (run record Requantizer outline)
    * - R12
      - Partition origins off the M4 and M6 track grids made each reserved M6
        track cost a partition two.
@@ -173,8 +175,9 @@ five more cases.
        other side acknowledges that it ignores them. Then both sides clear, and the
        crossing is re-enabled once the cleared values have passed the
        synchronizers.
-     - ``port_reset``, ``core_reset``, ``ring_reset``, and the crossing model
-       check
+     - ``port_reset``, ``core_reset``, ``ring_reset``, and the link model
+       (``make model``), which covers the restart of one port's crossing only
+       (section Verification status)
    * - S4
      - Revision B reuses revision A's top, whose decoder would drop the mode bit
        and the seed, so B's rounding could not be switched on.
@@ -188,3 +191,103 @@ five more cases.
      - high
      - Credits follow the pop pointer, never the prefetch.
      - ``credits``
+
+Later cases
+===========
+
+These cases came up after the two reviews, in the first layout runs and in the
+models. Each changed the plan and is kept here in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 42 8 30 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The plan's requantizer of 186.6 x 52.7 um has 5,417 um² of rows beside its
+       ten SRAMs. The cells of the ``ACC_WIDTH`` 24 netlist (44,101 cells,
+       5,911 um²) need 110% of them and global placement stops, and the 47,629
+       cells at ``ACC_WIDTH`` 28 (6,493.8 um²) would need 120%. The slices of
+       41.5 x 136.1 um start at 30.3%.
+     - high
+     - Height moves from the slices to the requantizer within the same die.
+       Slices of 41.472 x 97.2 um at y = 4.608 um, the requantizer of
+       186.624 x 91.8 um at (50.112, 108.864), a 7.056 um channel between them,
+       each derived from its synthesized cell area at 53% or 51% (specification,
+       section Utilization). Column 0 of the requantizer holds four macros, both
+       scale SRAMs at the west end and lane group 0's two windows, because scale
+       SRAMs at the west end and at most two macros a column cannot both hold.
+       That is accepted because the SRAMs stand flush with the north core edge
+       and leave about 57 um of rows below them for the buses and lane group 0's
+       logic, against the 19 um beside each SRAM that the plan counted. It costs
+       lane group 0 the room between its windows, whose pins face each other
+       across 2.63 um.
+     - the CI floorplan check, and the requantizer's placement run at the new
+       outline (run record Requantizer outline: 47.4% start with the
+       ``ACC_WIDTH`` 24 netlist, placed, global route overflow 0)
+   * - C2
+     - A zero residual from the fabric at a scale above the block's ``S_max``
+       sets the frame, and the floor shift then turns every small negative lane
+       sum into -1 unit while small positive sums become 0. At the first step
+       every residual is zero, so a fabric that gives them a scale meets this
+       at once. Found with the reference model.
+     - high
+     - The fabric sends every zero residual with scale 0 (specification,
+       section Residual streams). The engine's own zero residuals take scale 0
+       by S1.
+     - ``numerics`` (the ``edges.hex`` cases of small blocks after a zero
+       residual)
+   * - C3
+     - A port reset asserted again while the previous restart finishes. The port
+       raises its request at once, takes the acknowledge of the previous
+       restart, still high in its synchronizer, for a new one, and clears its
+       write pointer while the core, which has resumed, reads it. Found by the
+       link model.
+     - high
+     - The port raises its request again only after it has seen the acknowledge
+       fall (specification, section Crossings).
+     - the link model (``make model``), and ``port_reset`` (port 2 reset again at
+       each gap up to 12 cycles during its restart)
+
+Verification status
+===================
+
+The checks outside the testbench were run at commit ``8492dcb``.
+
+=============  =======================================================  ==========================
+Check          Command                                                  Result
+=============  =======================================================  ==========================
+latency        ``make latency``                                         11 cycles for each of 256
+                                                                        data blocks and 8
+                                                                        configuration answers,
+                                                                        limit 14
+message model  ``make model`` (``model/murphi/are_messages.m``)         740,634 states, no error
+link model     ``make model`` (``model/murphi/are_link_reset.m``)       14,522 states, no error
+=============  =======================================================  ==========================
+
+The message model has two ports standing for four, header FIFOs two entries
+deep, and one inbound residual, one outbound slot and one egress slot standing
+for 128, 128 and 64. Tags run modulo 16. It covers tag realignment, residual
+passes and a reset of each domain alone. It leaves out the datapath, the
+configuration registers, the header prefetch, the pop bundle and the header pipe
+(a pop takes effect at once), residual groups (each group holds one block) and
+the header crossing (a header is visible as soon as it is written). Until the
+senders settle they skip tags only within three values of the tags in play.
+
+The link model steps one header FIFO crossing, two entries deep with two-bit
+pointers, through a port reset. It leaves out the core reset and the ring reset,
+which run the same steps with the roles exchanged, the header prefetch, the
+grant of one credit a cycle (the port grants its credits at once) and a
+metastable second synchronizer flop, so it does not check the synchronizer
+depth.
+
+The RTL's link restart (``are_link_core`` and ``are_link_remote``) was written
+before the link model and does not follow the order that the model checks
+(specification, section Crossings). It clears each side for a fixed number of
+cycles, and the port side resumes after its own clear without waiting for the
+acknowledge to fall. The testbench's reset runs exercise that RTL, and the link
+model does not.

@@ -11,6 +11,11 @@ the ring link and the memory fabric. The pins and protocols are specified in the
 Buncrana-ARE interface document, and the design itself in the Buncrana-ARE
 specification.
 
+The slices are 41.472 x 97.2 um each, in a row at y = 4.608 um, and the
+requantizer is 186.624 x 91.8 um at (50.112, 108.864) um, above them. The top's
+own logic and its nine macros stand in a column at the west edge
+(specification, section Outlines).
+
 Hand-off views
 ==============
 
@@ -44,7 +49,8 @@ die-to-die ports 0 to 3        south   M3, M5     data bits ``64k+63:64k`` of ea
                                                   slice ``k`` (from x = 50.112 + 48.384k um),
                                                   the other pins of port ``P`` under slice ``P``
 ring link                      north   M3, M5     above the top column
-memory fabric                  east    M4, M6     beside the requantizer
+memory fabric                  east    M4, M6     beside the requantizer, below the level
+                                                  of its SRAMs
 core clock, reset and scan     west    M4, M6
 =============================  ======  =========  ==============================================
 
@@ -107,7 +113,8 @@ The die-to-die senders:
 * send a packet only while holding a credit, starting from the 64 credits that
   each port grants when its link comes up,
 * start again from zero credits after their own link reset, and keep their
-  credits across a core reset, whose dropped packets are credited back,
+  credits across a core reset, whose emptied and dropped entries are credited
+  back once the link is up again,
 * send a bucket's data blocks in the same tag order on all four ports, with tags
   one apart, and configuration packets on port 0 only.
 
@@ -121,14 +128,17 @@ The ring receiver:
 
 The memory fabric:
 
-* sends the inbound start beat after each core reset, with the tag of the first
-  residual it will deliver, then the residuals in tag order in groups,
+* sends the inbound start beat after each core reset, with the first tag whose
+  outbound residual it has not received, then the residuals from that tag on in
+  tag order in groups,
 * discards any partial outbound group when the core is reset, and expects a new
   outbound start beat,
 * carries at least 33 beats per 32 blocks in each direction to keep one block per
   port clock (specification, section Beat rate), so buckets shorter than 10
   blocks run below full rate,
-* starts from zero residual elements with a residual scale of 0.
+* sends every zero residual, those of the first step included, with a residual
+  scale of 0, because a zero residual at a larger scale distorts the block it
+  is added to (interface, section Memory fabric streams).
 
 Software sets the bucket length with a write to ``BUCKET`` between buckets. With
 a bucket length of 0, the outbound stream sends only full groups of 32.

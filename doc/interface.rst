@@ -162,16 +162,19 @@ element      ``[8i+7:8i]``, i = 0..31    residual element of lane ``i``, E4M3
 Inbound (fabric to the engine)
 ------------------------------
 
-You send the start beat first after each core reset. Its tag is the tag of the
-first residual that the engine will use, and the pop control's expected tag is
-set from it. Data blocks are popped only after it has arrived. You may group the
-residuals as you like. A scale beat with 255 in slot 0 is an empty group, and the
-slots after the first 255 are not read. The engine takes beats while its
-128-block inbound window has room.
+You send the start beat first after each core reset. Its tag is the first tag
+whose outbound residual you have not received, and you send the residuals from
+that tag on. The pop control's expected tag is set from it, and data blocks are
+popped only after it has arrived. Any start tag is accepted that keeps all tags
+within 32,768 consecutive values (section Die-to-die ports). You may group the residuals as you like.
+A scale beat with 255 in slot 0 is an empty group, and the slots after the first
+255 are not read. The engine takes beats while its 128-block inbound window has
+room.
 
-To start from no history, send zero elements with a residual scale of 0. A zero
-residual with a large scale would set the frame of its block and shift that
-block's sums out (specification, section Residual).
+Send every zero residual with a residual scale of 0, those of the first step
+included. A zero residual at a scale above the block's own sets the frame of the
+block, and small negative sums then come out as -1 unit at that frame
+(specification, section Residual).
 
 Outbound (engine to the fabric)
 -------------------------------
@@ -289,9 +292,11 @@ Core reset alone (``core_rst_n``)
 Interface                 Outcome
 ========================  ===========================================================================
 die-to-die ports          All FIFO entries are emptied. Packets that arrive while the core is in reset
-                          are dropped. Once the core is out of reset each port returns one credit for
-                          each entry emptied or dropped, with no new grant of 64. You keep your
-                          credit count across a core reset.
+                          are dropped. Each port returns one credit for each entry emptied or dropped
+                          once its link is up again after the core reset, with no new grant of 64.
+                          You keep your credit count across a core reset. If the port's own reset
+                          comes in between, these credits are not returned, and the port grants 64
+                          after its restart instead.
 ring                      The egress FIFO is emptied, and blocks in the pipeline are lost. The ring
                           credits you granted stay valid. ``ring_valid`` is 0 until new entries arrive.
 memory fabric             ``mem_in_ready`` and ``mem_out_valid`` are 0 while the core is in reset.
@@ -303,9 +308,9 @@ first access after        Packets that arrive before the ports' crossing is re-e
                           and credited back, and later ones are written, so a packet in the first
                           port cycle after release is always dropped. A tag dropped on any port gets
                           a residual pass and no ring block, unless it lies behind the start tag.
-                          The first inbound beat taken must be the start beat. Configuration
-                          packets can be executed before the start beat arrives, and data blocks
-                          wait for it.
+                          The first inbound beat taken must be the start beat. Before it arrives,
+                          configuration packets are executed, heads are dropped for their type or
+                          for lying behind another port's head, and data blocks wait for it.
 ========================  ===========================================================================
 
 Port reset alone (``d2dP_rst_n``)
@@ -316,9 +321,12 @@ Interface                 Outcome
 ========================  ===========================================================================
 port P                    ``d2dP_credit`` is 0 and ``d2dP_valid`` is ignored while the port is in
                           reset. All entries of port P are lost, and you restart with no credits.
-                          Once the port is out of reset and its FIFO is cleared, it grants 64
-                          credits.
-other ports               Not affected. Their heads wait for port P, and the streams realign by tag.
+                          Once the port is out of reset and its FIFO is cleared, it grants exactly
+                          64 credits. No credit for an entry of the old link is returned, even for
+                          one popped just before the engine saw the reset.
+other ports               Not affected. Data blocks and residual passes wait until port P is up
+                          again, while configuration packets and drops go on, and the streams
+                          realign by tag.
 ring, memory fabric       Not affected. Blocks of port P already popped finish normally. Tags that
                           port P no longer delivers get a residual pass and no ring block.
 registers                 Not affected.

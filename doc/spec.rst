@@ -22,19 +22,18 @@ notes.
 Levels and units
 ================
 
-================  ===========================================  ====================  ============
-Level             Units                                        Macros                Planned
-                                                                                     instances
-================  ===========================================  ====================  ============
-``are_top``       port receivers, header FIFOs, pop control,   9 x 64x64 (4 header,  10,000 own
+================  ===========================================  ============================
+Level             Units                                        Macros
+================  ===========================================  ============================
+``are_top``       port receivers, header FIFOs, pop control,   9 x 64x64 (4 header FIFOs,
                   configuration decoder, header pipe, egress   5 egress FIFO)
                   FIFO, reset and clock wrappers
-``are_slice``     port write sides, lane FIFOs, E4M3 decode,   4 x 64x64 (lane       18,000 each
-                  alignment shifters, lane adders              FIFOs)
-``are_requant``   inbound residual stream, residual add,       10 x 128x64           24,000 (A),
-                  block maximum, new scale, normalize, round,  (residual windows     26,000 (B)
-                  residual, outbound stream                    and scales)
-================  ===========================================  ====================  ============
+``are_slice``     port write sides, lane FIFOs, E4M3 decode,   4 x 64x64 (lane FIFOs)
+                  alignment shifters, lane adders
+``are_requant``   inbound residual stream, residual add,       10 x 128x64 (residual
+                  block maximum, new scale, normalize, round,  windows and scales)
+                  residual, outbound stream
+================  ===========================================  ============================
 
 The top places the slice four times (``u_slice0`` to ``u_slice3``) and the
 requantizer once (``u_requant``). The macros are the kit's
@@ -45,7 +44,7 @@ Slice ``k`` takes lanes ``8k`` to ``8k+7`` of each port, which are bits
 the same port in the top are written in the same port clock cycle at the same
 address, so a lane entry and its header always share an address. The requantizer
 holds four inbound and four outbound window SRAMs (one per lane group of eight
-lanes, 64 bits a block) and one scale SRAM for each window.
+lanes, 64 bits a block) and one scale SRAM for each direction.
 
 The memories sit behind the wrappers ``are_fifo_ram`` (64x64) and
 ``are_resid_ram`` (128x64). Clock gates sit behind ``are_clock_gate``,
@@ -57,26 +56,54 @@ Sizes
 -----
 
 The datapath widths follow from one parameter, ``ACC_WIDTH``, the width of one
-aligned contribution. It is planned at 24 and may be set anywhere from 20 to 28
-after trial synthesis. Throughput does not depend on it.
+aligned contribution. It was planned at 24, with 20 to 28 allowed, and is set to
+28 because that width brings the design nearest the planned 108,000 placed
+instances (run record First synthesis and the accumulation width). Throughput
+does not depend on it.
 
 =============  ======  ==========================================================
 Parameter      Value   Rule
 =============  ======  ==========================================================
-``ACC_WIDTH``  24      aligned contribution, signed
-``GUARD``      5       ``ACC_WIDTH - 19``, bits kept below 2^-9 of the scale
-``SUM_W``      26      ``ACC_WIDTH + 2``, lane sum of four contributions
-``VAL_W``      27      ``ACC_WIDTH + 3``, lane sum plus residual
+``ACC_WIDTH``  28      aligned contribution, signed
+``GUARD``      9       ``ACC_WIDTH - 19``, bits kept below 2^-9 of the scale
+``SUM_W``      30      ``ACC_WIDTH + 2``, lane sum of four contributions
+``VAL_W``      31      ``ACC_WIDTH + 3``, lane sum plus residual
 ``SHIFT_W``    5       alignment shift, saturated at 31
 =============  ======  ==========================================================
 
 The largest E4M3 magnitude, 448, is 229,376 units of 2^-9, so a decoded element
 needs 18 magnitude bits and 19 bits with its sign. Shifted left by ``GUARD`` it is
-at most 7,340,032 (below 2^23), which fits the 24-bit contribution. Four of them
-sum to at most 29,360,128, below 2^25, so the 26-bit lane sum cannot take the
-value -2^25 and that code is free to mark a NaN lane. Adding a residual term of at
-most 7,340,032 gives at most 36,700,160, below 2^26, which fits ``VAL_W`` = 27.
-The four slices send 32 x 26 = 832 sum bits to the requantizer.
+at most 117,440,512 (below 2^27), which fits the 28-bit contribution. Four of
+them sum to at most 469,762,048, below 2^29, so the 30-bit lane sum never takes
+the value -2^29 and that code is free to mark a NaN lane. A residual term adds at
+most another 117,440,512, which gives at most 587,202,560, below 2^30, so the sum
+plus residual fits ``VAL_W`` = 31. The four slices send 32 x 30 = 960 sum bits to
+the requantizer.
+
+The table compares the plan's estimates with the synthesized netlists at
+``ACC_WIDTH`` 28 (run record First synthesis and the accumulation width). Area is
+that of the netlist, macros included.
+
+=======================  =========  ===========  =========  ==========
+Level                    Planned    Synthesized  Registers  Area (um²)
+                                    cells
+=======================  =========  ===========  =========  ==========
+``are_top`` (own)        10,000     6,717        1,812      3,034.7
+``are_slice`` (each)     18,000     11,054       1,542      2,389.8
+``are_requant``          24,000     47,629       9,077      9,245.7
+all levels, four slices  106,000    98,562
+=======================  =========  ===========  =========  ==========
+
+The first placement of the slice added 5.8% of repair buffers, so the design is
+expected at about 104,000 placed cells before the clock tree and hold repair.
+The split across the levels is far from the estimates, and no level was padded
+or cut to meet them. A slice holds 39% fewer cells than estimated, because the
+decode, shift and add of eight lanes need fewer gates than the estimate allowed.
+The requantizer holds twice its estimate. Each of its 32 lanes carries about 280
+registers through seven stages and two roundings (the output element and the
+residual), which the estimate did not count. The top's own logic comes to two
+thirds of its estimate. The outlines were derived again from these areas
+(section Utilization).
 
 Numerics
 ========
@@ -98,9 +125,9 @@ The top computes ``S_max``, the largest of the four port scales, and sends each
 port its shift ``min(S_max - S_p, 31)`` in the pop bundle. In each lane the slice
 forms the contribution of port ``p`` as ``sign * ((mag << GUARD) >> shift_p)``.
 The magnitude is shifted and truncated toward zero, and the sign is applied
-after the shift. The lane sum ``L`` of the four contributions is a 26-bit two's
+after the shift. The lane sum ``L`` of the four contributions is a 30-bit two's
 complement value in units of 2^(S_max-127-9-GUARD). A lane in which any port's
-element is NaN sends the code -2^25 (only the sign bit set) instead of a sum.
+element is NaN sends the code -2^29 (only the sign bit set) instead of a sum.
 
 Residual add
 ------------
@@ -115,7 +142,7 @@ term with the lower scale is shifted right:
   minus infinity.
 * ``R'_i = sign * ((rmag_i << GUARD) >> min(F - R, 31))``, magnitude shifted
   and truncated toward zero.
-* ``V_i = L' + R'_i`` in 27 bits, in units of 2^(F-127-9-GUARD).
+* ``V_i = L' + R'_i`` in 31 bits, in units of 2^(F-127-9-GUARD).
 
 A NaN lane keeps its NaN mark and has no ``V``.
 
@@ -132,11 +159,11 @@ The lanes are then normalized to the new scale by ``d = S' - F + GUARD``, and
 ``x_i = |V_i| * 2^-d`` is the exact magnitude in units of 2^-9 at scale ``S'``.
 When ``S'`` is not saturated, ``d = p - 17``, and the largest lane lands in
 [2^17, 2^18) units, which is 256 up to 512 at the new scale, the top binade of
-E4M3. Since ``|V|`` is at most 36,700,160, ``p`` is at most 25 and ``d`` lies in
--17 to 8. A 27-bit value can carry a leading one at bit 26, so the shifter covers
--17 to 9. When ``S'`` saturates at 0, ``d = GUARD - F`` lies between ``p - 17``
-and 5, and when it saturates at 254, ``d = 254 + GUARD - F`` lies between 5 and
-``p - 17``, so the range always holds.
+E4M3. Since ``|V|`` is at most 587,202,560, ``p`` is at most 29 and ``d`` lies in
+-17 to 12. A 31-bit value can carry a leading one at bit 30, so the shifter
+covers -17 to 13. When ``S'`` saturates at 0, ``d = GUARD - F`` lies between
+``p - 17`` and 9, and when it saturates at 254, ``d = 254 + GUARD - F`` lies
+between 9 and ``p - 17``, so the range always holds.
 
 Rounding
 --------
@@ -163,11 +190,17 @@ the error can be larger and the residual saturates. For example, four ports of
 448 at scale 254 with a zero residual give 1,792 at scale 254, which rounds to 448
 and leaves an error of 1,344, or 5,376 at scale 252.
 
-If all 32 residual elements has a zero magnitude (0x00 or 0x80),
-the residual scale is 0. A zero residual then cannot set the frame of the next
-block. Without this rule an exactly representable block at a large scale would
-pass a zero residual with a large ``S_r``, and the next block's sums would be
-shifted out by ``F - S_max``.
+A residual element carries the sign of its error. A negative error that rounds to
+zero is encoded as 0x80, and an exact zero as 0x00. If every residual element of
+the block has a zero magnitude (0x00 or 0x80), the residual scale is 0. The rule
+compares magnitudes, so a residual of negative zeros also takes scale 0.
+
+A zero residual must carry scale 0, whoever sends it. At a scale above the
+block's ``S_max`` it would set the frame ``F``, and the floor shift of ``L'``
+would then turn every small negative lane sum into -1 unit while small positive
+sums become 0. The rule above keeps the engine from sending such a residual after an exactly
+representable block, and the fabric has the same duty for the residuals it
+supplies (section Residual streams).
 
 Special cases
 -------------
@@ -201,8 +234,9 @@ Lane ``i`` has a 32-bit xorshift state. A write to ``SEED`` loads the state of l
 replaced by 1. A core reset loads the states as if 0 had been written. The
 generator steps once for every data block, whatever its mode bit and NaN blocks
 included, by ``x ^= x << 13``, ``x ^= x >> 17``, ``x ^= x << 5`` (32 bits), and
-``u_i`` is the top 16 bits of the state after the step. Revision A holds no
-generator, ignores the mode bit and reads the seed as 0.
+``u_i`` is the top 16 bits of the state after the step. Residual passes and
+configuration answers do not step it. Revision A holds no generator, ignores the
+mode bit and reads the seed as 0.
 
 Pipeline and latency
 ====================
@@ -333,7 +367,10 @@ Tags are block sequence numbers modulo 2^16, one higher for each data block of a
 port's stream. A configuration packet carries a register address in its tag
 field and takes no sequence number. Tag ``a`` is ahead of ``b`` when
 ``(a - b) mod 2^16`` lies in 1 to 32767, and behind when it lies in 32768 to
-65535.
+65535. All live tags (each sender's next tag, the tags in the FIFOs,
+``expected_tag`` and the fabric's start tag) must lie within 32,768 consecutive
+values, or "ahead" and "behind" lose their meaning. Within that window the
+engine accepts any start tag.
 
 The four streams may be out of step after a reset of one domain, or after a
 sender has skipped a block. Rule 3 drops each head that is behind another
@@ -386,13 +423,21 @@ The inbound side starts after each core reset with a start beat, whose tag
 becomes ``res_start_tag`` (with a ``res_start_valid`` pulse). It holds each scale
 beat in a register, writes each block's elements into the four inbound window
 SRAMs and its scale into the inbound scale SRAM, and pulses ``res_in_avail`` once
-per block written. The window holds 128 blocks, so the fabric may run up to 128
-blocks ahead of the pops. ``mem_in_ready`` falls when the window cannot take the
-next beat. Because the inbound side needs no bucket length, a change of
-``BUCKET`` cannot misframe it.
+per block written. A scale beat whose slot 0 is 255 is an empty group, and the
+next beat is read as a scale beat again. The window holds 128 blocks, so the
+fabric may run up to 128 blocks ahead of the pops. ``mem_in_ready`` falls when
+the window cannot take the next beat. Because the inbound side needs no bucket
+length, a change of ``BUCKET`` cannot misframe it.
 
-The outbound side sends a start beat of its own, carrying ``res_start_tag``, once the
-inbound start beat has arrived. It closes a group at 32 blocks or on the block
+After a core reset the fabric must start at the first tag whose outbound
+residual it has not received, and send the inbound residuals from that tag on.
+Every earlier tag's new residual has then reached the fabric, and from the start
+tag on the fabric still holds the residuals that the engine has not replaced, so
+no residual is lost or applied twice. Every zero residual that the fabric sends, at the first step for
+example, must have scale 0 (section Residual).
+
+The outbound side sends a start beat of its own, carrying ``res_start_tag``, once
+the inbound start beat has arrived. It closes a group at 32 blocks or on the block
 that ends a bucket. It counts data blocks and residual passes with a nonzero
 ``hdr_len`` since the bucket began, and the block whose count reaches its
 ``hdr_len`` ends the bucket. A length lowered inside a bucket therefore ends it at
@@ -436,8 +481,9 @@ edge) and then passes two more registers on the way to its users. The first is a
 top register that drives the partition's ``*_rst_n`` input, and the second sits
 inside the partition. The top's own logic uses a copy with two registers of its
 own, so all copies of a domain leave reset in the same cycle, on the fourth
-clock edge after the pin is released at the earliest. Registers use synchronous resets, because
-the ASAP7 scan flops have no reset pin, and only control registers are reset.
+clock edge after the pin is released at the earliest. Registers use synchronous
+resets, because the ASAP7 scan flops have no reset pin, and only control
+registers are reset.
 
 A port's write counters (``wptr``, in the top and in each slice) are reached by
 no reset. They are cleared only through ``d2dP_clear``, which the top issues in
@@ -451,43 +497,56 @@ Four kinds of Gray pointer cross between domains: each header FIFO's write
 pointer (port to core), each port's pop pointer (core to port), the egress write
 pointer (core to ring) and the egress read pointer (ring to core). Each pointer
 changes by at most one step per edge of its clock, except while the receiving
-side ignores it, which the changing side learns from a synchronized
-acknowledge. Pointers are cleared only by a link restart, never by a reset, so
-a reset of either side, the core's included, always takes the same steps. The core
-side of a crossing is the header FIFO's read side or the egress FIFO's write side,
-and the remote side is the port or the ring.
+side ignores it. Pointers are cleared only by the link restart below, never by a
+reset itself, so that a cleared pointer is never seen as a jump. Each side reads
+the other's levels through a two-flop synchronizer.
 
-#. The side in reset holds its pointers. A remote reset reaches the core side
-   through a synchronizer, and a core reset reaches the remote side, which halts
-   and echoes it back.
-#. The core side stops using the remote pointer and clears its pointers (for
-   a port also the slices' ``rptr``, through ``pop_clear``). It finishes the
-   clear only once the remote side is out of reset, and then raises ``ready``.
-#. The remote side, out of reset, waits until it has seen ``ready`` low and then
-   high, and clears its pointers for six cycles (for a port also the slices'
-   ``wptr``, through ``d2dP_clear``).
-#. The remote side raises ``up`` and starts to accept packets, return credits or
-   send ring entries. The core side starts using the crossing once it sees
-   ``up``, after the cleared values have passed the synchronizers.
+A port's link restarts in these steps:
 
-At power-up all resets are asserted together and the same steps clear all
-pointers.
+#. The port side, in reset, holds its pointers and raises its restart request.
+#. The core side stops popping the port and waits until both stages of the pop
+   bundle (the pop control's output register and the slices' input registers)
+   are empty. It then clears its read pointers, sends ``pop_clear`` for the port
+   in the bundle so that the slices' ``rptr`` clears behind the last pop, and
+   raises its acknowledge.
+#. On the acknowledge, the port side clears its write pointers (the slices'
+   through ``d2dP_clear``). Once out of reset, it drops the request.
+#. When the request falls, the synchronized write pointer reads 0 at the core
+   side, which drops the acknowledge and may pop the port again.
+#. When the acknowledge falls, the synchronized pop pointer reads 0 at the port
+   side, which grants its 64 credits and accepts packets.
+
+A port whose reset is asserted again during steps 4 and 5 raises its request
+only after it has seen the acknowledge fall. Otherwise it would take the
+acknowledge of the previous restart, still high in its synchronizer, for a new
+one and clear its write pointer while the core reads it again. The link model
+found this case (section Model check).
+
+A ring reset runs the same steps on the egress FIFO, with the ring side in the
+port's place and the core side stopping its egress writes instead of its pops. A
+core reset runs them on every crossing with the roles exchanged: the core side
+holds its pointers and requests, and each port and the ring side stop, clear and
+acknowledge. At power-up all resets are asserted together and the same steps
+clear all pointers.
 
 Reset of one domain
 -------------------
 
-A reset of a port alone restarts that link. The core stops popping the port,
-lets the pop bundle drain and clears its read pointers (the prefetch and pop
-pointers in the top and, through ``pop_clear`` in the bundle, the slices'
-``rptr``). The clear travels with the pops, so it cannot overtake one. The port
-side then clears its write counters (through ``d2dP_clear`` in the slices) and,
-once out of reset and resynchronized, grants 64 credits. The other ports keep
+A reset of a port alone restarts that link (section Crossings). The core's read
+pointers include the prefetch and pop pointers in the top and the slices'
+``rptr``. From the cycle in which the core sees the reset until the link is up
+again, the port has no head, so data pops and residual passes wait, while
+configuration packets and drops on the other ports go on. Entries popped after
+the port's reset was asserted but before the core saw it return no credit,
+because the port grants its full 64 when its link comes up. The other ports keep
 their blocks, and the streams realign by tag.
 
 A reset of the core alone empties all FIFOs. The ports drop what arrives while
-the core is in reset and count it. Once the core is out of reset they return one
-credit for each entry that was emptied or dropped, so the senders' credit counts
-stay correct without a new grant. Both memory streams restart with start beats.
+the core is in reset and count it. Each port returns one credit for each entry
+that was emptied or dropped, but only once its own link is up again, so the
+senders' credit counts stay correct without a new grant. A port whose own reset
+comes in between returns none of them and grants 64 after its restart instead.
+Both memory streams restart with start beats.
 
 A reset of the ring alone empties the egress FIFO and restarts the ring credits
 at zero. Until the egress crossing runs again the core side drops each egress
@@ -505,23 +564,34 @@ interface document (section Resets).
 Model check
 -----------
 
-The pop rule, the credits, the residual streams and the resets of each domain
-are model-checked as messages (``model/murphi/are_messages.m``). Two ports stand
-for four, because two heads already meet on one tag. FIFOs are two entries deep,
-the windows and the egress FIFO one, and tags run modulo 8. The datapath is left
-out, and each residual carries the tag it belongs to. Credit returns, egress slot
-returns and the core's view of a port reset are steps of their own, in any order
-with the rest, and a Gray pointer's steps are not modelled. The model checks that
-the credits of a live port add up to the FIFO depth, that egress slots add up,
-that a residual is used only by its tag and in order, that the expected tag never
-passes a waiting residual, and that the engine drains once the senders keep their
-tags in step and no reset starts.
+Two Murphi models, run by ``make model``, check the protocols. The message model
+(``model/murphi/are_messages.m``) covers the pop rule, the credits, the residual
+streams, tag realignment and a reset of each domain alone, with two ports
+standing for four. It checks that the credits of a live port add up to the FIFO
+depth, that egress slots add up, that each residual is used by its own tag and
+leaves in tag order, that all tags stay within half the tag space, and that the
+engine drains once the senders keep their tags in step and no reset starts. The
+link model (``model/murphi/are_link_reset.m``) steps one header FIFO crossing
+through a port reset edge by edge, with synchronizers whose first flop may take
+the old or the new value. It checks that no Gray pointer jumps while the other
+side uses it, that each side resumes only once the other's cleared pointer has
+reached it, that no entry is overwritten before its pop or popped before its
+write, that each lane entry is read at its header's address, that credits never
+exceed the free entries, and that the link comes back up. The sizes, results and
+omissions of both models are listed in the design review (section Verification
+status).
 
-Two rules come from the model. A pop while the port side is in reset returns no
-credit, because the port grants its full 64 when it comes back. All live tags
-(each sender's next tag, the tags in the FIFOs and ``expected_tag``) must lie within
-half the tag space, 32,768 consecutive values, or "ahead" and "behind" lose their
-meaning.
+The models forced these rules, each given in its own section:
+
+* a rule that lacks a resource is passed over, and type drops go one port a
+  cycle (section The pop decision),
+* a port in restart has no head, pops made before the core saw a port reset
+  return no credit, and credits after a core reset wait for the port's own link
+  (section Reset of one domain),
+* a dropped egress write returns its slot at once (section Reset of one domain),
+* the window of live tags and the fabric's start tag (sections Tag realignment
+  and Residual streams),
+* the order of the link restart (section Crossings).
 
 Floorplan
 =========
@@ -556,7 +626,8 @@ Partition origins lie on a 0.576 um grid. The routing pitches of M1 to M7 are
 0.192 um. The least common multiple of these is 0.576 um, so a partition whose
 origin lies on that grid has all its tracks, reserved M6 tracks included, on the
 die's tracks. The planned x origins (50.1 + 48.4k um) and the slices' y origin
-(4.6 um) are rounded to the nearest multiple of 0.576 um. Partition widths are
+(4.6 um) are rounded to the nearest multiple of 0.576 um, which puts the slices
+at x = 50.112, 98.496, 146.88 and 195.264 um. Partition widths are
 whole sites (0.054 um) and heights whole rows (0.27 um).
 
 The planned heights were first estimates. The heights in the table follow the
@@ -588,24 +659,32 @@ slice, north      ``sum_data``, at the same x as the requantizer's matching sum 
 requantizer,      ``sumK_data`` above slice ``K``
 south
 requantizer,      header pipe, residual credits, clock, reset and scan, then the
-west              ``egr_*`` bus toward the egress FIFOs
-requantizer,      memory fabric
+west              ``egr_*`` bus toward the egress FIFOs, below the SRAMs
+requantizer,      memory fabric, below the SRAMs
 east
 ================  ====================================================================
 
 Macros
 ------
 
-Both macros have all their pins on one vertical edge, on M4. In a slice two lane
-FIFOs stand at each side edge with their pins facing the lane logic between them.
-In the requantizer the inbound window SRAM of lane group ``K`` stands at the west
-side and the outbound window SRAM at the east side of the column above slice
-``K``, so no column holds more than two macros, and the two scale SRAMs stand at
-the west end. The window SRAMs stand flush with the requantizer's north core edge,
-which leaves about 57 um of rows below them for the memory buses, the sum inputs
-and the lane logic. Macros are placed in R0 or MY only (MY on a west side, R0 on an east side,
-so the pins face the logic), and their M4 pins are reached along M4. Each macro
-has a keep-out of 1.08 um at its sides and 0.54 um above and below.
+Both macros have all their pins on one vertical edge, on M4. Macros are placed
+in R0 or MY only (MY on a west side, R0 on an east side, so the pins face the
+logic), and their M4 pins are reached along M4. Each macro has a keep-out of
+1.08 um at its sides and 0.54 um above and below.
+
+In a slice two lane FIFOs stand at each side edge with their pins facing the lane
+logic between them.
+
+In the requantizer the window SRAMs stand flush with the north core edge, which
+leaves about 57 um of rows below them for the memory and egress buses, the sum
+inputs and the lane logic. Above slices 1 to 3 the inbound window of lane group
+``K`` stands at the west side of the column and the outbound window at the east
+side, so each of these columns holds two macros. The column above slice 0 holds
+four. The two scale SRAMs stand at the west end, one above the other with their
+pins to the east, and lane group 0's inbound window stands east of them, 21.04 um
+(two macro widths with their keep-outs) from the core edge. Its pins face those
+of the outbound window across 2.63 um, so lane group 0's logic stands below its
+windows rather than between them.
 
 Layers and the M6 reservation
 -----------------------------
@@ -622,16 +701,45 @@ Utilization
 -----------
 
 Utilization is the cell area over the core area less the macros and their
-keep-outs. A slice starts at 53%. The requantizer starts at 51% in revision A,
-because B's rounding stage is planned at 8% of the partition (2,000 instances on
-24,000), and 51% times 26/24 brings it to 55% in the same outline. The rounding
-stage is kept in one region with that room.
+keep-outs. A slice starts at 53%, and the requantizer at about 51% in revision
+A. The partition heights are derived from these targets and the synthesized
+netlists at ``ACC_WIDTH`` 28 (section Sizes), and the widths stay as planned.
 
-Each partition core lies 0.54 um inside its outline. A slice core of
-40.392 x 96.12 um less four macros with their keep-outs (10.52 x 29.08 um each)
-leaves 2,659 um², which holds 1,409 um² of cells at 53%. The requantizer core of
-185.544 x 90.72 um less ten macros with their keep-outs (10.52 x 34.68 um each)
-leaves 13,184 um², which holds 6,724 um² of cells at 51%.
+The cell area is the netlist's area less the macros' Liberty area (229.3 um² for
+a 64x64, 275.2 um² for a 128x64). The row area lost beside the macros, to the
+macros themselves, their keep-outs inside the core and row pieces too short for
+a tap, was taken from the first floorplans (run record Requantizer outline).
+Each partition core lies 0.54 um inside its outline, and the core height is
+rounded to whole rows of 0.27 um.
+
+=================================  ===============  ===============
+Step                               ``are_slice``    ``are_requant``
+=================================  ===============  ===============
+cell area                          1,472.5 um²      6,493.8 um²
+starting utilization               53%              51%
+rows needed                        2,778 um²        12,733 um²
+lost beside the macros             1,102 um²        4,151 um²
+core area needed                   3,880 um²        16,884 um²
+core width                         40.392 um        185.544 um
+core height needed                 96.06 um         91.00 um
+core height taken                  96.12 um         90.72 um
+                                   (356 rows)       (336 rows)
+outline height                     97.2 um          91.8 um
+rows in the outline                2,780 um²        12,681 um²
+starting utilization reached       53.0%            51.2%
+=================================  ===============  ===============
+
+The plan's outlines were sized for its estimates. A slice of 41.5 x 136.1 um
+starts at 30.3%, and a requantizer of 186.6 x 52.7 um has 5,417 um² of rows, too
+few for its cells (design review, case C1). The height moves from the slices to
+the requantizer within the same die.
+
+Revision B's rounding stage is estimated at 2,000 instances, which was 8% of the
+planned requantizer. At the synthesized requantizer's mean cell area
+(0.136 um²) it adds about 270 um², which takes the start to about 53.4% in the
+same outline. Up to 55% the outline has room for 481 um², about 3,500 such
+cells. These figures are estimates until revision B is synthesized. The rounding
+stage is kept in one region with that room.
 
 Power
 =====
@@ -720,9 +828,10 @@ Revision B
 ==========
 
 Revision B adds stochastic rounding to the requantizer's rounding stage, about
-2,000 instances (8% of that partition). It keeps revision A's outlines, pins,
-macro placement, power grid and top-level budgets. Its RTL change is a patch that
-the build applies to a copy, so that revision A stays rebuildable. The
+2,000 instances (8% of the requantizer as planned, about 4% as synthesized). It
+keeps revision A's outlines, pins, macro placement, power grid and top-level
+budgets. Its RTL change is a patch that the build applies to a copy, so that
+revision A stays rebuildable. The
 requantizer is implemented again from A's floorplan and power grid, and the top
 is rebuilt from A's database with the new requantizer views. Each B level has its
 own sign-off configuration with a frozen table against A (ports, pins, pin order
@@ -766,3 +875,6 @@ Test              What it drives
 ================  ==========================================================================
 
 The reset tests also send an access in the first cycle after each reset ends.
+Two checks run outside the testbench. ``make latency`` counts the core cycles from
+``pop_valid`` to the egress write for every data block and configuration answer,
+and ``make model`` runs the protocol models (section Model check).
