@@ -6,7 +6,7 @@ script on a copy of the RTL with ``ACC_WIDTH`` 28, slow corner libraries of the
 three flavours, functional constraints of each level.
 
 The plan asks for the accumulation width that comes nearest 108,000 placed
-instances in all. At 24 the netlists hold 90,590 cells, about 16% short:
+instances in all. At 24 the netlists hold 90,642 cells (four slices, the requantizer and the top), about 16% short:
 
 ==============  =========  =========  ==========  ===============================
 Level           Cells      Registers  Area (um2)  Estimate of the layout at 909 ps
@@ -16,7 +16,7 @@ are_requant     44,163     8,561      8,764.1     missed by 9 ps
 are_top (own)   6,771      1,812      3,039.8     met by 1 ps
 ==============  =========  =========  ==========  ===============================
 
-At 28 they hold 98,626 cells:
+At 28 they hold 98,562 cells:
 
 ==============  =========  =========  ==========  ===============================
 Level           Cells      Registers  Area (um2)  Estimate of the layout at 909 ps

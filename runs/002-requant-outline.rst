@@ -29,9 +29,10 @@ loses 1,102 um2 to its four FIFOs, halos and short rows, the requantizer
 4,151 um2), so each height follows from the rows needed plus those losses. The
 slices keep their origins at y = 4.608 um, the requantizer moves to
 y = 108.864 um (on the 0.576 um grid), the channel between them is 7.056 um
-and the die keeps its 241.3 x 202.8 um. Revision B's 2,000 cells (about 8% of
-the requantizer's cell area) raise its start from 51% to 55% in the same
-outline.
+and the die keeps its 241.3 x 202.8 um. The plan counts revision B's
+stochastic rounding at about 2,000 instances. Against 47,629 cells that is
+about 4%, so B should start near 53% in the same outline, under the 55% that
+the requirements allow; this is an estimate until B is synthesized.
 
 ======================  ===================  ==============
 Requantizer at ACC 24    Plan outline         New outline
