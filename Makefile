@@ -10,6 +10,7 @@ export THREADS
 include tools/tools.mk
 -include tools/sim.mk
 -include tools/pnr.mk
+-include tools/checks.mk
 -include model/model.mk
 
 # Synthesis
@@ -63,6 +64,8 @@ test:
 	@$(MAKE) --no-print-directory early
 	@echo "test: floorplan and scan"
 	@$(MAKE) --no-print-directory ci-check
+	@echo "test: latency, throughput, utilization and channels"
+	@$(MAKE) --no-print-directory check-targets-ci
 	@echo "test: passed"
 
 # Whole sign-off, partitions before the top
