@@ -19,51 +19,20 @@ module are_block_max
   localparam int SCALE_MAX = 254;
 
   logic [GROUPS-1:0][MAGNITUDE_W-1:0] group_or;
+  logic [GROUPS-1:0][MAGNITUDE_W-1:0] group_or_s7;
   logic [MAGNITUDE_W-1:0]             block_or;
-  logic [MAGNITUDE_W-1:0]             block_or_s7;
   logic [4:0]                         lead;
   logic                               zero;
   logic signed [9:0]                  frame_wide;
-  logic signed [9:0]                  high_limit_s6;
-  logic signed [9:0]                  low_limit_s6;
-  logic signed [9:0]                  high_floor_s6;
-  logic signed [9:0]                  low_floor_s6;
-  logic [7:0]                         frame_s6;
-  logic signed [9:0]                  high_limit_s7;
-  logic signed [9:0]                  low_limit_s7;
-  logic signed [9:0]                  high_floor_s7;
-  logic signed [9:0]                  low_floor_s7;
-  logic [7:0]                         frame_s7;
   logic signed [9:0]                  lead_wide;
-  logic                               clamp_high;
-  logic                               clamp_low;
+  logic signed [9:0]                  scale_free;
   logic [7:0]                         scale_next;
   // verilator lint_off UNUSEDSIGNAL
-  logic signed [9:0]                  scale_free;
   logic signed [9:0]                  floor_next;
   // verilator lint_on UNUSEDSIGNAL
 
-  // Prepare the clamp limits of the new scale from the frame. A scale of frame + lead - 17
-  // - GUARD above 254 or below 0 is clamped, and the shift floor then follows the clamp.
-  assign frame_wide = $signed({2'b00, frame});
-
-  always_ff @(posedge clk) begin
-    high_limit_s6 <= 10'(SCALE_MAX + TOP_BIT + GUARD) - frame_wide;
-    low_limit_s6 <= 10'(TOP_BIT + GUARD) - frame_wide;
-    high_floor_s6 <= 10'(SCALE_MAX + GUARD + MANTISSA_BITS) - frame_wide;
-    low_floor_s6 <= 10'(GUARD + MANTISSA_BITS) - frame_wide;
-    frame_s6 <= frame;
-  end
-
-  always_ff @(posedge clk) begin
-    high_limit_s7 <= high_limit_s6;
-    low_limit_s7 <= low_limit_s6;
-    high_floor_s7 <= high_floor_s6;
-    low_floor_s7 <= low_floor_s6;
-    frame_s7 <= frame_s6;
-  end
-
-  // OR the magnitudes of each lane group, then the four groups
+  // OR the magnitudes of each lane group and register the result beside the group. Only
+  // the four group results cross the partition.
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     always_comb begin
       group_or[g] = '0;
@@ -73,15 +42,15 @@ module are_block_max
     end
   end
 
+  always_ff @(posedge clk) begin
+    group_or_s7 <= group_or;
+  end
+
   always_comb begin
     block_or = '0;
     for (int g = 0; g < GROUPS; g++) begin
-      block_or = block_or | group_or[g];
+      block_or = block_or | group_or_s7[g];
     end
-  end
-
-  always_ff @(posedge clk) begin
-    block_or_s7 <= block_or;
   end
 
   // Find the leading one of the block
@@ -89,25 +58,25 @@ module are_block_max
     .WIDTH      (MAGNITUDE_W),
     .POSITION_W (5)
   ) u_lead (
-    .value    (block_or_s7),
+    .value    (block_or),
     .position (lead),
     .zero     (zero)
   );
 
   // Set the new scale and the shift floor (least quantum exponent plus 3) for every lane.
-  // An empty block takes scale 0.
+  // A scale above 254 or below 0 is clamped, and the floor follows the clamp. An empty
+  // block takes scale 0.
+  assign frame_wide = $signed({2'b00, frame});
   assign lead_wide = $signed({5'd0, lead});
-  assign clamp_high = !zero && lead_wide > high_limit_s7;
-  assign clamp_low = zero || lead_wide < low_limit_s7;
-  assign scale_free = $signed({2'b00, frame_s7}) + lead_wide - 10'(TOP_BIT + GUARD);
+  assign scale_free = frame_wide + lead_wide - 10'(TOP_BIT + GUARD);
 
   always_comb begin
-    if (clamp_high) begin
+    if (!zero && scale_free > 10'(SCALE_MAX)) begin
       scale_next = 8'(SCALE_MAX);
-      floor_next = high_floor_s7;
-    end else if (clamp_low) begin
+      floor_next = 10'(SCALE_MAX + GUARD + MANTISSA_BITS) - frame_wide;
+    end else if (zero || scale_free < 0) begin
       scale_next = '0;
-      floor_next = low_floor_s7;
+      floor_next = 10'(GUARD + MANTISSA_BITS) - frame_wide;
     end else begin
       scale_next = scale_free[7:0];
       floor_next = lead_wide - 10'(TOP_BIT - MANTISSA_BITS);

@@ -10,34 +10,41 @@ module are_frame
   input  logic [7:0]                     residual_scale,
   input  logic                           pass,
   output logic [7:0]                     frame,
-  output logic [COPIES-1:0][SHIFT_W-1:0] sum_shift,
+  output logic [SHIFT_W-1:0]             sum_shift,
   output logic [COPIES-1:0][SHIFT_W-1:0] residual_shift
 );
 
-  localparam logic [7:0] SHIFT_MAX = 8'((1 << SHIFT_W) - 1);
+  localparam logic [8:0] SHIFT_MAX = 9'((1 << SHIFT_W) - 1);
 
-  logic [7:0]         frame_next;
-  logic [7:0]         sum_gap;
-  logic [7:0]         residual_gap;
-  logic [SHIFT_W-1:0] sum_shift_next;
-  logic [SHIFT_W-1:0] residual_shift_next;
+  logic [8:0]         sum_gap;
+  logic [8:0]         residual_gap;
+  logic               residual_above;
+  logic [SHIFT_W-1:0] sum_gap_limited;
+  logic [SHIFT_W-1:0] residual_gap_limited;
+  logic [SHIFT_W-1:0] residual_shift_q;
 
-  // Take the larger scale as the frame. A residual pass carries its own scale on.
-  assign frame_next = (pass || residual_scale > scale_max) ? residual_scale : scale_max;
+  // Take both gaps at once. The sign of one picks the frame, and a residual pass carries
+  // its own scale on.
+  assign sum_gap = {1'b0, residual_scale} - {1'b0, scale_max};
+  assign residual_gap = {1'b0, scale_max} - {1'b0, residual_scale};
+  assign residual_above = pass || residual_gap[8];
 
   // Shift the lower term down, saturating at 31
-  assign sum_gap = frame_next - scale_max;
-  assign residual_gap = frame_next - residual_scale;
-  assign sum_shift_next = sum_gap > SHIFT_MAX ? '1 : sum_gap[SHIFT_W-1:0];
-  assign residual_shift_next = residual_gap > SHIFT_MAX ? '1 : residual_gap[SHIFT_W-1:0];
+  assign sum_gap_limited = sum_gap > SHIFT_MAX ? '1 : sum_gap[SHIFT_W-1:0];
+  assign residual_gap_limited = residual_gap > SHIFT_MAX ? '1 : residual_gap[SHIFT_W-1:0];
 
-  // Keep one copy of the shifts for each lane group, so that the wire across the partition
-  // ends at a register. Synthesis must keep these equal registers apart.
   always_ff @(posedge clk) begin
-    frame <= frame_next;
+    frame <= residual_above ? residual_scale : scale_max;
+    sum_shift <= residual_above ? sum_gap_limited : '0;
+    residual_shift_q <= residual_above ? '0 : residual_gap_limited;
+  end
+
+  // Keep one copy of the residual shift for each lane group, a stage later, so that the
+  // wire across the partition ends at a register. Each lane takes its own copy of the sum
+  // shift. Synthesis must keep these equal registers apart.
+  always_ff @(posedge clk) begin
     for (int copy = 0; copy < COPIES; copy++) begin
-      sum_shift[copy] <= sum_shift_next;
-      residual_shift[copy] <= residual_shift_next;
+      residual_shift[copy] <= residual_shift_q;
     end
   end
 

@@ -9,16 +9,31 @@ module are_leading_one #(
   output logic                  zero
 );
 
-  // Take the highest set bit
+  localparam int LEVELS = $clog2(WIDTH);
+  localparam int SIZE = 1 << LEVELS;
+
+  logic [LEVELS:0][SIZE-1:0]                 found;
+  logic [LEVELS:0][SIZE-1:0][POSITION_W-1:0] place;
+
+  // Merge the halves of each span, the upper half first, so that the depth grows with the
+  // logarithm of the width
   always_comb begin
-    position = '0;
-    for (int i = 0; i < WIDTH; i++) begin
-      if (value[i]) begin
-        position = POSITION_W'(i);
+    found = '0;
+    place = '0;
+    found[0] = SIZE'(value);
+    for (int level = 0; level < LEVELS; level++) begin
+      for (int node = 0; node < (SIZE >> (level + 1)); node++) begin
+        found[level + 1][node] = found[level][2 * node + 1] || found[level][2 * node];
+        if (found[level][2 * node + 1]) begin
+          place[level + 1][node] = place[level][2 * node + 1] | POSITION_W'(1 << level);
+        end else begin
+          place[level + 1][node] = place[level][2 * node];
+        end
       end
     end
   end
 
-  assign zero = value == '0;
+  assign position = place[LEVELS][0];
+  assign zero = !found[LEVELS][0];
 
 endmodule

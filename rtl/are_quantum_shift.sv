@@ -8,14 +8,12 @@ module are_quantum_shift #(
   input  logic [WIDTH-1:0]      value,
   input  logic [SHIFT_BITS-1:0] shift,
   output logic [3:0]            quanta,
-  output logic [FRACTION-1:0]   fraction,
-  output logic                  sticky
+  output logic [FRACTION-1:0]   fraction
 );
 
   localparam int EXTENDED = WIDTH + FRACTION + 3;
 
   logic [EXTENDED-1:0] extended;
-  logic [EXTENDED-1:0] lost;
   // verilator lint_off UNUSEDSIGNAL
   logic [EXTENDED-1:0] shifted;
   // verilator lint_on UNUSEDSIGNAL
@@ -26,9 +24,5 @@ module are_quantum_shift #(
   assign shifted = extended >> shift;
   assign quanta = shifted[FRACTION +: 4];
   assign fraction = shifted[FRACTION-1:0];
-
-  // Collect what falls off the end
-  assign lost = extended & ~({EXTENDED{1'b1}} << shift);
-  assign sticky = |lost;
 
 endmodule

@@ -47,7 +47,7 @@ module are_requant
   // random value to the upper 16.
   localparam int FRACTION = 17;
 
-  logic                                     core_rst_n_q;
+  logic [2:0]                               core_rst_n_q;
   logic [GROUPS-1:0][SLICE_LANES*SUM_W-1:0] sum_data;
   logic                                     read_enable;
   logic [LANES*8-1:0]                       read_data;
@@ -55,14 +55,16 @@ module are_requant
   logic [7:0]                               scale_max;
   logic                                     frame_pass;
   logic [7:0]                               frame;
-  logic [GROUPS-1:0][SHIFT_W-1:0]           sum_shift;
+  logic [7:0]                               block_frame;
+  logic [SHIFT_W-1:0]                       sum_shift;
   logic [GROUPS-1:0][SHIFT_W-1:0]           residual_shift;
   logic                                     align_enable;
   logic [GROUPS-1:0]                        align_pass;
   logic                                     normalize_enable;
+  logic [GROUPS-1:0]                        lead_pass;
   logic [GROUPS-1:0]                        normalize_pass;
   logic                                     round_enable;
-  logic [GROUPS-1:0]                        round_answer;
+  logic [LANES/4-1:0]                       round_answer;
   logic [31:0]                              round_answer_data;
   logic [GROUPS-1:0]                        round_nan_block;
   logic [GROUPS-1:0]                        round_pass;
@@ -70,7 +72,7 @@ module are_requant
   logic [GROUPS-1:0]                        residual_pass;
   logic                                     write_enable;
   logic [7:0]                               write_scale;
-  logic [15:0]                              write_length;
+  logic                                     write_group_end;
   logic [LANES-1:0][VAL_W-2:0]              magnitude;
   logic [GROUPS-1:0][6:0]                   shift_floor;
   logic [7:0]                               scale;
@@ -80,17 +82,20 @@ module are_requant
   logic [GROUPS-1:0]                        normalize_clk;
   logic [GROUPS-1:0]                        round_clk;
 
-  // Register the core reset
+  // Register the core reset, once for each of the control units below, so that no copy
+  // drives every reset of the partition. Each copy is one register from the pin, like
+  // the reset of every other partition. Synthesis must keep these equal registers apart.
   always_ff @(posedge core_clk) begin
-    core_rst_n_q <= core_rst_n;
+    core_rst_n_q <= {3{core_rst_n}};
   end
 
   // Run the operations through the stages
   are_requant_ctrl #(
-    .COPIES (GROUPS)
+    .COPIES        (GROUPS),
+    .ANSWER_COPIES (LANES / 4)
   ) u_ctrl (
     .clk               (core_clk),
-    .rst_n             (core_rst_n_q),
+    .rst_n             (core_rst_n_q[0]),
     .hdr_valid         (hdr_valid),
     .hdr_op            (hdr_op),
     .hdr_tag           (hdr_tag),
@@ -106,9 +111,11 @@ module are_requant
     .read_enable       (read_enable),
     .scale_max         (scale_max),
     .frame_pass        (frame_pass),
+    .block_frame       (block_frame),
     .align_enable      (align_enable),
     .align_pass        (align_pass),
     .normalize_enable  (normalize_enable),
+    .lead_pass         (lead_pass),
     .normalize_pass    (normalize_pass),
     .round_enable      (round_enable),
     .round_answer      (round_answer),
@@ -119,7 +126,7 @@ module are_requant
     .residual_pass     (residual_pass),
     .write_enable      (write_enable),
     .write_scale       (write_scale),
-    .write_length      (write_length),
+    .write_group_end   (write_group_end),
     .egr_valid         (egr_valid),
     .egr_type          (egr_type),
     .egr_tag           (egr_tag),
@@ -129,7 +136,7 @@ module are_requant
   // Take in the residuals of the coming blocks
   are_resid_inbound u_inbound (
     .clk             (core_clk),
-    .rst_n           (core_rst_n_q),
+    .rst_n           (core_rst_n_q[1]),
     .scan_en         (scan_en),
     .mem_in_valid    (mem_in_valid),
     .mem_in_data     (mem_in_data),
@@ -203,7 +210,7 @@ module are_requant
       .clk            (align_clk[GROUP]),
       .sum            (sum_data[GROUP][SUM_W*SLOT +: SUM_W]),
       .residual       (read_data[8*i +: 8]),
-      .sum_shift      (sum_shift[GROUP]),
+      .sum_shift      (sum_shift),
       .residual_shift (residual_shift[GROUP]),
       .pass           (align_pass[GROUP]),
       .value          (value),
@@ -217,6 +224,7 @@ module are_requant
       .value       (value),
       .nan         (value_nan),
       .magnitude   (magnitude[i]),
+      .lead_pass   (lead_pass[GROUP]),
       .shift_floor (shift_floor[GROUP]),
       .pass        (normalize_pass[GROUP]),
       .quanta      (quanta),
@@ -245,7 +253,7 @@ module are_requant
       .exponent    (exponent),
       .nan_block   (round_nan_block[GROUP]),
       .pass        (round_pass[GROUP]),
-      .answer      (round_answer[GROUP]),
+      .answer      (round_answer[i / 4]),
       .answer_byte (answer_byte),
       .scale_gain  (scale_gain[GROUP]),
       .pass_late   (residual_pass[GROUP]),
@@ -258,7 +266,7 @@ module are_requant
   are_block_max u_block_max (
     .clk         (core_clk),
     .magnitude   (magnitude),
-    .frame       (frame),
+    .frame       (block_frame),
     .shift_floor (shift_floor),
     .scale       (scale)
   );
@@ -273,19 +281,19 @@ module are_requant
 
   // Send the residuals out
   are_resid_outbound u_outbound (
-    .clk           (core_clk),
-    .rst_n         (core_rst_n_q),
-    .scan_en       (scan_en),
-    .start_valid   (res_start_valid),
-    .start_tag     (res_start_tag),
-    .write_enable  (write_enable),
-    .write_data    (residual),
-    .write_scale   (write_scale),
-    .write_length  (write_length),
-    .mem_out_valid (mem_out_valid),
-    .mem_out_data  (mem_out_data),
-    .mem_out_ready (mem_out_ready),
-    .res_out_free  (res_out_free)
+    .clk             (core_clk),
+    .rst_n           (core_rst_n_q[2]),
+    .scan_en         (scan_en),
+    .start_valid     (res_start_valid),
+    .start_tag       (res_start_tag),
+    .write_enable    (write_enable),
+    .write_data      (residual),
+    .write_scale     (write_scale),
+    .write_group_end (write_group_end),
+    .mem_out_valid   (mem_out_valid),
+    .mem_out_data    (mem_out_data),
+    .mem_out_ready   (mem_out_ready),
+    .res_out_free    (res_out_free)
   );
 
   // Tie off scan until the chains are stitched

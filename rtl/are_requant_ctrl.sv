@@ -3,51 +3,55 @@
 module are_requant_ctrl
   import are_pkg::*;
 #(
-  parameter int COPIES = 4
+  parameter int COPIES = 4,
+  parameter int ANSWER_COPIES = 8
 ) (
-  input  logic                   clk,
-  input  logic                   rst_n,
-  input  logic                   hdr_valid,
-  input  logic [1:0]             hdr_op,
-  input  logic [15:0]            hdr_tag,
-  input  logic [7:0]             hdr_smax,
-  input  logic [15:0]            hdr_len,
-  input  logic                   hdr_mode,
-  input  logic                   hdr_cfg_write,
-  input  logic [31:0]            hdr_cfg_data,
-  input  logic                   hdr_cfg_error,
-  input  logic [7:0]             frame,
-  input  logic [7:0]             scale,
-  input  logic                   residual_nonzero,
-  output logic                   read_enable,
-  output logic [7:0]             scale_max,
-  output logic                   frame_pass,
-  output logic                   align_enable,
-  output logic [COPIES-1:0]      align_pass,
-  output logic                   normalize_enable,
-  output logic [COPIES-1:0]      normalize_pass,
-  output logic                   round_enable,
-  output logic [COPIES-1:0]      round_answer,
-  output logic [31:0]            round_answer_data,
-  output logic [COPIES-1:0]      round_nan_block,
-  output logic [COPIES-1:0]      round_pass,
-  output logic [COPIES-1:0][1:0] scale_gain,
-  output logic [COPIES-1:0]      residual_pass,
-  output logic                   write_enable,
-  output logic [7:0]             write_scale,
-  output logic [15:0]            write_length,
-  output logic                   egr_valid,
-  output logic [1:0]             egr_type,
-  output logic [15:0]            egr_tag,
-  output logic [7:0]             egr_scale
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     hdr_valid,
+  input  logic [1:0]               hdr_op,
+  input  logic [15:0]              hdr_tag,
+  input  logic [7:0]               hdr_smax,
+  input  logic [15:0]              hdr_len,
+  input  logic                     hdr_mode,
+  input  logic                     hdr_cfg_write,
+  input  logic [31:0]              hdr_cfg_data,
+  input  logic                     hdr_cfg_error,
+  input  logic [7:0]               frame,
+  input  logic [7:0]               scale,
+  input  logic                     residual_nonzero,
+  output logic                     read_enable,
+  output logic [7:0]               scale_max,
+  output logic                     frame_pass,
+  output logic [7:0]               block_frame,
+  output logic                     align_enable,
+  output logic [COPIES-1:0]        align_pass,
+  output logic                     normalize_enable,
+  output logic [COPIES-1:0]        lead_pass,
+  output logic [COPIES-1:0]        normalize_pass,
+  output logic                     round_enable,
+  output logic [ANSWER_COPIES-1:0] round_answer,
+  output logic [31:0]              round_answer_data,
+  output logic [COPIES-1:0]        round_nan_block,
+  output logic [COPIES-1:0]        round_pass,
+  output logic [COPIES-1:0][1:0]   scale_gain,
+  output logic [COPIES-1:0]        residual_pass,
+  output logic                     write_enable,
+  output logic [7:0]               write_scale,
+  output logic                     write_group_end,
+  output logic                     egr_valid,
+  output logic [1:0]               egr_type,
+  output logic [15:0]              egr_tag,
+  output logic [7:0]               egr_scale
 );
 
   // Stages are numbered by the core clock edge that loads them. The header enters at 3,
-  // the frame is ready at 5, the new scale at 8, the egress register is loaded at 10 and
+  // the frame is ready at 4, the new scale at 8, the egress register is loaded at 10 and
   // the residual reaches the outbound window at 12.
   localparam int FIRST = 3;
   localparam int EGRESS = 10;
   localparam int LAST = 11;
+  localparam int GROUP_BLOCKS = 32;
 
   localparam logic [7:0] REVISION = 8'h0A;
   localparam logic [7:0] SCALE_NAN = 8'hFF;
@@ -55,15 +59,16 @@ module are_requant_ctrl
 
   logic [LAST:FIRST]             valid;
   logic [LAST:FIRST][1:0]        op;
-  logic [LAST:FIRST][15:0]       length;
+  logic [15:0]                   length;
+  logic [LAST:FIRST+1]           group_end;
   logic [EGRESS-1:FIRST][15:0]   tag;
   logic [EGRESS-1:FIRST]         cfg_write;
   logic [EGRESS-1:FIRST]         cfg_error;
   logic [31:0]                   cfg_data;
   logic [EGRESS-1:FIRST+1][31:0] answer;
-  logic [FIRST+1:FIRST][7:0]     smax;
+  logic [7:0]                    smax;
   logic [EGRESS-1:FIRST+1]       nan_block;
-  logic [LAST:6][7:0]            frame_q;
+  logic [8:5][7:0]               frame_q;
   logic [LAST:9][7:0]            scale_q;
   // verilator lint_off UNUSEDSIGNAL
   logic                          mode;
@@ -72,6 +77,10 @@ module are_requant_ctrl
   logic [LAST:FIRST]             pass;
   logic [LAST:FIRST]             access;
   logic [31:0]                   answer_next;
+  logic [4:0]                    group_count;
+  logic [15:0]                   bucket_count;
+  logic                          bucket_end;
+  logic                          group_end_next;
 
   // Register the header pipe
   always_ff @(posedge clk) begin
@@ -87,8 +96,8 @@ module are_requant_ctrl
   always_ff @(posedge clk) begin
     op[FIRST] <= hdr_op;
     tag[FIRST] <= hdr_tag;
-    smax[FIRST] <= hdr_smax;
-    length[FIRST] <= hdr_len;
+    smax <= hdr_smax;
+    length <= hdr_len;
     mode <= hdr_mode;
     cfg_write[FIRST] <= hdr_cfg_write;
     cfg_data <= hdr_cfg_data;
@@ -134,25 +143,51 @@ module are_requant_ctrl
 
   always_ff @(posedge clk) begin
     op[LAST:FIRST+1] <= op[LAST-1:FIRST];
-    length[LAST:FIRST+1] <= length[LAST-1:FIRST];
+    group_end[FIRST+1] <= group_end_next;
+    group_end[LAST:FIRST+2] <= group_end[LAST-1:FIRST+1];
     tag[EGRESS-1:FIRST+1] <= tag[EGRESS-2:FIRST];
     cfg_write[EGRESS-1:FIRST+1] <= cfg_write[EGRESS-2:FIRST];
     cfg_error[EGRESS-1:FIRST+1] <= cfg_error[EGRESS-2:FIRST];
     answer[FIRST+1] <= answer_next;
     answer[EGRESS-1:FIRST+2] <= answer[EGRESS-2:FIRST+1];
-    smax[FIRST+1] <= smax[FIRST];
-    nan_block[FIRST+1] <= smax[FIRST] == SCALE_NAN && op[FIRST] == OP_DATA;
+    nan_block[FIRST+1] <= smax == SCALE_NAN && op[FIRST] == OP_DATA;
     nan_block[EGRESS-1:FIRST+2] <= nan_block[EGRESS-2:FIRST+1];
-    frame_q[6] <= frame;
-    frame_q[LAST:7] <= frame_q[LAST-1:6];
-    scale_q[9] <= scale;
+    frame_q[5] <= frame;
+    frame_q[8:6] <= frame_q[7:5];
     scale_q[LAST:10] <= scale_q[LAST-1:9];
   end
 
-  // Read the inbound residual at edge 4, in operation order
+  // Carry the scale of the residual on. A residual pass writes its inbound scale, which is
+  // its frame, and never reaches the egress register, so it shares the register of the new
+  // scale.
+  always_ff @(posedge clk) begin
+    scale_q[9] <= pass[8] ? frame_q[8] : scale;
+  end
+
+  // Count blocks into outbound groups in operation order. A group closes at 32 blocks or
+  // on the block that ends a bucket, and blocks of length 0 neither count toward a bucket
+  // nor end one. Only the closing flag travels on with the operation.
+  assign bucket_end = length != '0 && {1'b0, bucket_count} + 17'd1 >= {1'b0, length};
+  assign group_end_next = group_count == 5'(GROUP_BLOCKS - 1) || bucket_end;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_count <= '0;
+      bucket_count <= '0;
+    end else if (datapath[FIRST]) begin
+      group_count <= group_end_next ? '0 : group_count + 5'd1;
+      if (length != '0) begin
+        bucket_count <= bucket_end ? '0 : bucket_count + 16'd1;
+      end
+    end
+  end
+
+  // Read the inbound residual at edge 4, in operation order. The frame is taken from the
+  // scale that the inbound side fetched ahead.
   assign read_enable = datapath[FIRST];
-  assign scale_max = smax[FIRST+1];
-  assign frame_pass = pass[FIRST+1];
+  assign scale_max = smax;
+  assign frame_pass = pass[FIRST];
+  assign block_frame = frame_q[7];
 
   // Open the lane clocks while an operation is in their stages
   assign align_enable = datapath[4] || datapath[5];
@@ -166,18 +201,30 @@ module are_requant_ctrl
     for (int copy = 0; copy < COPIES; copy++) begin
       if (!rst_n) begin
         align_pass[copy] <= 1'b0;
+        lead_pass[copy] <= 1'b0;
         normalize_pass[copy] <= 1'b0;
         round_pass[copy] <= 1'b0;
-        round_answer[copy] <= 1'b0;
         round_nan_block[copy] <= 1'b0;
         residual_pass[copy] <= 1'b0;
       end else begin
         align_pass[copy] <= pass[4];
+        lead_pass[copy] <= pass[6];
         normalize_pass[copy] <= pass[7];
         round_pass[copy] <= pass[8];
-        round_answer[copy] <= access[8];
         round_nan_block[copy] <= nan_block[8];
         residual_pass[copy] <= pass[9];
+      end
+    end
+  end
+
+  // Mark a configuration answer. The mark steers every bit of the egress data, so it has
+  // one copy for every four lanes.
+  always_ff @(posedge clk) begin
+    for (int copy = 0; copy < ANSWER_COPIES; copy++) begin
+      if (!rst_n) begin
+        round_answer[copy] <= 1'b0;
+      end else begin
+        round_answer[copy] <= access[8];
       end
     end
   end
@@ -194,11 +241,11 @@ module are_requant_ctrl
   // Set the residual scale. An all-zero residual takes scale 0 so that it never raises
   // the frame of the next step, and a residual pass keeps its inbound scale.
   assign write_enable = datapath[LAST];
-  assign write_length = length[LAST];
+  assign write_group_end = group_end[LAST];
 
   always_comb begin
     if (pass[LAST]) begin
-      write_scale = frame_q[LAST];
+      write_scale = scale_q[LAST];
     end else if (residual_nonzero && scale_q[LAST] > RESIDUAL_OFFSET) begin
       write_scale = scale_q[LAST] - RESIDUAL_OFFSET;
     end else begin

@@ -17,6 +17,7 @@ module are_resid_align
   localparam logic [SUM_W-1:0] NAN_SUM = {1'b1, {(SUM_W - 1){1'b0}}};
 
   logic [SUM_W-1:0]     sum_q;
+  logic [SHIFT_W-1:0]   sum_shift_q;
   logic [7:0]           residual_q;
   logic [SUM_W-1:0]     sum_aligned;
   logic [3:0]           exponent;
@@ -31,14 +32,16 @@ module are_resid_align
   logic                 sum_nan;
   logic [VAL_W-1:0]     value_next;
 
-  // Register the lane sum and the inbound residual element
+  // Register the lane sum and the inbound residual element, with the lane's own copy of
+  // the sum shift. The copy keeps the load of each shift bit to one lane's shifter.
   always_ff @(posedge clk) begin
     sum_q <= sum;
+    sum_shift_q <= sum_shift;
     residual_q <= residual;
   end
 
   // Shift the sum into the frame, rounding toward minus infinity
-  assign sum_aligned = $signed(sum_q) >>> sum_shift;
+  assign sum_aligned = $signed(sum_q) >>> sum_shift_q;
 
   // Decode the residual and shift it into the frame in one step. The significand sits at
   // the top binade with GUARD bits below 2^-9, and moves down by the binades below 15 plus

@@ -28,10 +28,10 @@ module are_resid_inbound
   } phase_t;
 
   phase_t       phase;
+  phase_t       phase_next;
   logic         ready_q;
   logic         accept;
   logic         beat_clk;
-  logic         beat_valid;
   logic [255:0] beat;
   logic         start_beat;
   logic         scale_beat;
@@ -42,19 +42,20 @@ module are_resid_inbound
   logic         group_end;
   logic [7:0]   write_pointer;
   logic [7:0]   read_pointer;
-  logic [7:0]   write_pointer_next;
   logic [7:0]   read_pointer_next;
+  logic [7:0]   held;
   logic [7:0]   held_next;
+  logic         scale_fetched;
+  logic         scale_fetch;
   // verilator lint_off UNUSEDSIGNAL
   logic [63:0]  scale_word;
   // verilator lint_on UNUSEDSIGNAL
 
-  // Take a beat into the beat register
-  assign accept = mem_in_valid && ready_q;
-
+  // Take a beat into the beat register. The register loads whenever ready is high, so
+  // that the fabric's valid, which arrives late in the cycle, reaches one flag alone.
   are_clock_gate u_beat_gate (
     .clk         (clk),
-    .enable      (accept),
+    .enable      (ready_q),
     .test_enable (scan_en),
     .gated_clk   (beat_clk)
   );
@@ -63,29 +64,35 @@ module are_resid_inbound
     beat <= mem_in_data;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      beat_valid <= 1'b0;
-    end else begin
-      beat_valid <= accept;
+  // Frame the stream: a start beat, then groups of a scale beat and its element beats.
+  // Each beat is typed as it is taken, from the phase that it will meet, so that every
+  // user of the type reads a register.
+  assign group_end = count == 5'(GROUP_BLOCKS - 1) || scales[15:8] == SCALE_END;
+
+  always_comb begin
+    phase_next = phase;
+    if (start_beat) begin
+      phase_next = SCALES;
+    end else if (scale_beat && beat[7:0] != SCALE_END) begin
+      phase_next = ELEMENTS;
+    end else if (element_beat && group_end) begin
+      phase_next = SCALES;
     end
   end
 
-  // Frame the stream: a start beat, then groups of a scale beat and its element beats
-  assign start_beat = beat_valid && phase == START;
-  assign scale_beat = beat_valid && phase == SCALES;
-  assign element_beat = beat_valid && phase == ELEMENTS;
-  assign group_end = count == 5'(GROUP_BLOCKS - 1) || scales[15:8] == SCALE_END;
+  assign accept = mem_in_valid && ready_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= START;
-    end else if (start_beat) begin
-      phase <= SCALES;
-    end else if (scale_beat && beat[7:0] != SCALE_END) begin
-      phase <= ELEMENTS;
-    end else if (element_beat && group_end) begin
-      phase <= SCALES;
+      start_beat <= 1'b0;
+      scale_beat <= 1'b0;
+      element_beat <= 1'b0;
+    end else begin
+      phase <= phase_next;
+      start_beat <= accept && phase_next == START;
+      scale_beat <= accept && phase_next == SCALES;
+      element_beat <= accept && phase_next == ELEMENTS;
     end
   end
 
@@ -127,30 +134,45 @@ module are_resid_inbound
   end
 
   // Write each block into the window, and report it one cycle later
+  assign read_pointer_next = read_pointer + {7'd0, read_enable};
+  assign held_next = held + {7'd0, element_beat} - {7'd0, read_enable};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
+      held <= '0;
       res_in_avail <= 1'b0;
     end else begin
-      write_pointer <= write_pointer_next;
+      write_pointer <= write_pointer + {7'd0, element_beat};
       read_pointer <= read_pointer_next;
+      held <= held_next;
       res_in_avail <= element_beat;
     end
   end
 
-  assign write_pointer_next = write_pointer + {7'd0, element_beat};
-  assign read_pointer_next = read_pointer + {7'd0, read_enable};
-
   // Keep room for the beat that may arrive while ready is high. The count assumes a
   // beat is taken whenever ready was high, so the fabric's valid stays off this path.
-  assign held_next = write_pointer_next - read_pointer_next + {7'd0, ready_q};
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= held_next < 8'(WINDOW_DEPTH);
+      ready_q <= held_next + {7'd0, ready_q} < 8'(WINDOW_DEPTH);
+    end
+  end
+
+  // Fetch the scale of the next residual ahead of its operation, so that the frame can be
+  // set as the header arrives. The fetch waits until the entry was written at an earlier
+  // edge, since a read of the address being written returns the old word.
+  assign scale_fetch = (read_enable || !scale_fetched) && read_pointer_next != write_pointer;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scale_fetched <= 1'b0;
+    end else if (scale_fetch) begin
+      scale_fetched <= 1'b1;
+    end else if (read_enable) begin
+      scale_fetched <= 1'b0;
     end
   end
 
@@ -171,15 +193,17 @@ module are_resid_inbound
     );
   end
 
+  // The scale memory takes the next seven scales of the group as well. Only the low byte
+  // is read, and wired bits save the tie cells that constant pins would need.
   are_resid_ram u_scale_ram (
     .write_clk     (clk),
     .write_enable  (element_beat),
     .write_address (write_pointer[6:0]),
-    .write_data    ({56'd0, scales[7:0]}),
+    .write_data    (scales[63:0]),
     .write_mask    ({64{1'b1}}),
     .read_clk      (clk),
-    .read_enable   (read_enable),
-    .read_address  (read_pointer[6:0]),
+    .read_enable   (scale_fetch),
+    .read_address  (read_pointer_next[6:0]),
     .read_data     (scale_word)
   );
 

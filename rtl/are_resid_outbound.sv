@@ -11,7 +11,7 @@ module are_resid_outbound
   input  logic               write_enable,
   input  logic [LANES*8-1:0] write_data,
   input  logic [7:0]         write_scale,
-  input  logic [15:0]        write_length,
+  input  logic               write_group_end,
   output logic               mem_out_valid,
   output logic [255:0]       mem_out_data,
   input  logic               mem_out_ready,
@@ -35,10 +35,6 @@ module are_resid_outbound
   } beat_t;
 
   logic [7:0]                   write_pointer;
-  logic [4:0]                   group_count;
-  logic [15:0]                  bucket_count;
-  logic                         bucket_end;
-  logic                         group_end;
   logic [7:0]                   closed_pointer;
   gather_t                      gather;
   logic [7:0]                   gather_pointer;
@@ -65,33 +61,23 @@ module are_resid_outbound
   beat_t                        stage_beat;
   logic [255:0]                 element_data;
   logic [255:0]                 stage_data;
-  logic                         output_take;
   logic                         stage_drain;
   logic                         skid_valid;
+  logic                         skid_select;
   logic                         skid_clk;
   logic [255:0]                 skid_data;
   logic                         output_clk;
   logic                         output_valid;
   logic [255:0]                 output_data;
 
-  // Count blocks into groups. A group closes at 32 blocks or on the block that ends a
-  // bucket. Blocks of length 0 neither count toward a bucket nor end one.
-  assign bucket_end = write_length != '0 && {1'b0, bucket_count} + 17'd1 >= {1'b0, write_length};
-  assign group_end = group_count == 5'(GROUP_BLOCKS - 1) || bucket_end;
-
+  // Advance the window, and close a group on the block that ends it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
-      group_count <= '0;
-      bucket_count <= '0;
       closed_pointer <= '0;
     end else if (write_enable) begin
       write_pointer <= write_pointer + 8'd1;
-      group_count <= group_end ? '0 : group_count + 5'd1;
-      if (write_length != '0) begin
-        bucket_count <= bucket_end ? '0 : bucket_count + 16'd1;
-      end
-      if (group_end) begin
+      if (write_group_end) begin
         closed_pointer <= write_pointer + 8'd1;
       end
     end
@@ -112,11 +98,13 @@ module are_resid_outbound
     );
   end
 
+  // The spare bits of the scale memory repeat the word, since constant pins would need a
+  // tie cell each in layout
   are_resid_ram u_scale_ram (
     .write_clk     (clk),
     .write_enable  (write_enable),
     .write_address (write_pointer[6:0]),
-    .write_data    ({55'd0, group_end, write_scale}),
+    .write_data    ({write_scale[0], {7{write_group_end, write_scale}}}),
     .write_mask    ({64{1'b1}}),
     .read_clk      (clk),
     .read_enable   (gather_read),
@@ -228,18 +216,16 @@ module are_resid_outbound
   // Move beats through the skid and output registers. The output register takes a beat
   // whenever it is empty or the fabric takes its beat, from the skid register first. The
   // skid register catches the read stage while the output waits, and loads only while it
-  // is empty, so the fabric's ready reaches just the output register and two flags.
-  assign output_take = !output_valid || mem_out_ready;
-
+  // is empty.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       output_valid <= 1'b0;
       skid_valid <= 1'b0;
+      skid_select <= 1'b0;
     end else begin
-      if (output_take) begin
-        output_valid <= skid_valid || stage_valid;
-      end
-      skid_valid <= !output_take && (skid_valid || stage_valid);
+      output_valid <= (output_valid && !mem_out_ready) || skid_valid || stage_valid;
+      skid_valid <= output_valid && !mem_out_ready && (skid_valid || stage_valid);
+      skid_select <= output_valid && !mem_out_ready && (skid_valid || stage_valid);
     end
   end
 
@@ -254,15 +240,19 @@ module are_resid_outbound
     skid_data <= stage_data;
   end
 
+  // The fabric's ready arrives late in the cycle, so it drives the gate's enable alone,
+  // and the empty output register opens the gate through the test enable, which the
+  // gate ORs with the enable. The skid selection is a copy of the skid flag that only
+  // steers the 256 data bits.
   are_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (output_take),
-    .test_enable (scan_en),
+    .enable      (mem_out_ready),
+    .test_enable (scan_en || !output_valid),
     .gated_clk   (output_clk)
   );
 
   always_ff @(posedge output_clk) begin
-    output_data <= skid_valid ? skid_data : stage_data;
+    output_data <= skid_select ? skid_data : stage_data;
   end
 
   assign mem_out_valid = output_valid;
