@@ -64,10 +64,10 @@ set_output_delay {*}$outside -min 0 $pins
 # Scan ports
 # Own chains 0 to 3 shift on d2d0_clk to d2d3_clk, chain 4 on ring_clk and chains 5 to 9 on core_clk.
 # Chains 10 to 41 pass to the slices, 8 each, and keep the slices' order: 4 port chains, then 4 core chains.
-# Chains 42 to 57 pass to the requantizer, all on core_clk.
+# Chains 42 to 61 pass to the requantizer, all on core_clk.
 set_input_delay {*}$outside -max [expr {0.30 * $core_period}] [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
-for {set chain 0} {$chain < 58} {incr chain} {
+for {set chain 0} {$chain < 62} {incr chain} {
   set period $link_period
   if {$chain < 4} {
     set clock d2d${chain}_clk

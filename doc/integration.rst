@@ -74,7 +74,7 @@ Clock                                 Period    Source
 ====================================  ========  =================================================
 
 In the ``shift`` mode all clocks run at 10 ns and ``scan_en`` is 1. Each of the
-58 chains shifts on the clock of its domain (specification, section DFT), so
+62 chains shifts on the clock of its domain (specification, section DFT), so
 the tester must drive all six clocks.
 
 The resets are active low, asserted asynchronously and released synchronously

@@ -27,8 +27,8 @@ Pin               Width  Direction  Clock           Edge   Meaning
 ``core_rst_n``    1      in         asynchronous    west   core reset, active low
 ``scan_en``       1      in         any             west   scan shift enable, 1 in the ``shift`` mode and
                                                            0 in ``func``
-``scan_in``       58     in         chain's clock   west   scan chain inputs
-``scan_out``      58     out        chain's clock   west   scan chain outputs
+``scan_in``       62     in         chain's clock   west   scan chain inputs
+``scan_out``      62     out        chain's clock   west   scan chain outputs
 ================  =====  =========  ==============  =====  ==============================================
 
 The chains are numbered as in the specification (section DFT). Each chain is

@@ -814,14 +814,17 @@ Level              Chains  Clock of each chain
 =================  ======  ===========================================================
 ``are_slice``      8       0 to 3 on ``d2d0_clk`` to ``d2d3_clk``, 4 to 7 on
                            ``core_clk``
-``are_requant``    16      all on ``core_clk``
+``are_requant``    20      all on ``core_clk``
 ``are_top`` (own)  10      0 to 3 on ``d2d0_clk`` to ``d2d3_clk``, 4 on ``ring_clk``,
                            5 to 9 on ``core_clk``
 =================  ======  ===========================================================
 
-The die has ``TOP_CHAINS`` = 10 + 4 x 8 + 16 = 58 chains. Die chains 0 to 9 are
+The die has ``TOP_CHAINS`` = 10 + 4 x 8 + 20 = 62 chains. Die chains 0 to 9 are
 the top's own, chains ``10 + 8k`` to ``17 + 8k`` are those of slice ``k`` in the
-slice's order, and chains 42 to 57 are the requantizer's. At 600 flops a chain and
+slice's order, and chains 42 to 61 are the requantizer's. The requantizer has
+20 chains although revision A's 9,463 flip-flops would fill 16 to within 137
+flops, because revision B adds about 1,024 flip-flops of lane generators and
+keeps A's pins. At 600 flops a chain and
 10 ns per shift cycle, one load takes at most 6 us.
 
 Revision B

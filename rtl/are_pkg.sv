@@ -18,7 +18,7 @@ package are_pkg;
 
   // scan chains by level
   parameter int SLICE_CHAINS = 8;
-  parameter int REQ_CHAINS = 16;
+  parameter int REQ_CHAINS = 20;
   parameter int TOP_OWN_CHAINS = 10;
   parameter int TOP_CHAINS = TOP_OWN_CHAINS + 4 * SLICE_CHAINS + REQ_CHAINS;
 
