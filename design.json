@@ -74,7 +74,9 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=stalls",
-      "+test=credits"
+      "+test=credits",
+      "+test=restart",
+      "+test=overlap"
     ]
   },
   "spec": "doc/spec.rst",

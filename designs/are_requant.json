@@ -19,9 +19,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.909, "target_ns": 0.909}
+    {
+      "port": "core_clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "are_tb",
     "files": [
@@ -63,7 +71,9 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=stalls",
-      "+test=credits"
+      "+test=credits",
+      "+test=restart",
+      "+test=overlap"
     ]
   },
   "spec": "doc/spec.rst",

@@ -13,18 +13,58 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "d2d0_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "d2d1_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "d2d2_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "d2d3_clk", "period_ns": 1.0, "target_ns": 1.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "d2d0_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "d2d1_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "d2d2_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "d2d3_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "d2d0_rst_n", "active": "low", "sync": true},
-    {"port": "d2d1_rst_n", "active": "low", "sync": true},
-    {"port": "d2d2_rst_n", "active": "low", "sync": true},
-    {"port": "d2d3_rst_n", "active": "low", "sync": true}
+    {
+      "port": "d2d0_rst_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "d2d1_rst_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "d2d2_rst_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "d2d3_rst_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "are_tb",
@@ -73,7 +113,9 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=stalls",
-      "+test=credits"
+      "+test=credits",
+      "+test=restart",
+      "+test=overlap"
     ]
   },
   "spec": "doc/spec.rst",

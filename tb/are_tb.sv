@@ -115,9 +115,10 @@ module are_tb;
   bit finished = '0;
   longint core_cycles = 0;
 
-  // vector table
+  // vector table, and lines built by the run for single tags
   entry_t table_mem [TABLE_MAX];
   int table_size = 0;
+  entry_t directed_line [int];
 
   // random patterns, one generator per user so runs repeat exactly
   int unsigned random_state [8] = '{default: 0};
@@ -207,9 +208,31 @@ module are_tb;
     return random_state[which];
   endfunction
 
+  // Tell whether every lane of a line holds a NaN element in some port
+  function automatic bit every_lane_nan(entry_t line);
+    block_t block;
+    bit lane_nan;
+    for (int i = 0; i < 32; i++) begin
+      lane_nan = 0;
+      for (int p = 0; p < 4; p++) begin
+        block = field(line, p);
+        if (block[8 + 8 * i +: 7] == 7'h7F) begin
+          lane_nan = 1;
+        end
+      end
+      if (!lane_nan) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
   // Look up one table line by tag
   function automatic entry_t table_line(int tag);
     logic [15:0] pin_tag;
+    if (directed_line.exists(tag)) begin
+      return directed_line[tag];
+    end
     pin_tag = tag[15:0];
     return table_mem[int'(pin_tag) % table_size];
   endfunction
@@ -306,6 +329,17 @@ module are_tb;
     ring_age <= !ring_rst_n ? ring_age + 1 : (ring_age > 0 && ring_age <= RESET_GRACE) ? ring_age + 1 : 0;
   end
 
+  // A port may still return a credit in the first edges after its pin falls, before the
+  // reset has acted. Such a credit is forgotten with the rest.
+  int port_age [4] = '{default: 0};
+
+  for (genvar p = 0; p < 4; p++) begin : port_reset_age
+    always @(posedge d2d_clk[p]) begin
+      port_age[p] <= !d2d_rst_n[p] ? port_age[p] + 1 :
+                     (port_age[p] > 0 && port_age[p] <= RESET_GRACE) ? port_age[p] + 1 : 0;
+    end
+  end
+
   // Port senders
 
   for (genvar p = 0; p < 4; p++) begin : sender
@@ -321,7 +355,7 @@ module are_tb;
         feed_next[p]++;
       end
 
-      if (!d2d_rst_n[p]) begin
+      if (!d2d_rst_n[p] || port_age[p] != 0) begin
         credits[p] = 0;
         d2d_valid[p] = 1'b0;
       end else begin
@@ -459,9 +493,18 @@ module are_tb;
     end
   endfunction
 
+  // Judge ring output only after the ring pin has been released once. Until then the ring
+  // registers hold whatever they started with, and the reset rule below holds ring_valid low
+  // from RESET_GRACE edges after the pin.
+  bit ring_released = '0;
+
   always @(negedge ring_clk) begin
+    if (ring_rst_n) begin
+      ring_released = 1'b1;
+    end
+
     // Take a block against a credit, also one sent just after the reset pin went low
-    if (ring_valid === 1'b1) begin
+    if (ring_valid === 1'b1 && ring_released) begin
       ring_blocks++;
       if (ring_outstanding > 0) begin
         ring_outstanding--;
@@ -719,6 +762,92 @@ module are_tb;
     end
   end
 
+  // Restart order
+
+  // A link grants nothing until its restart handshake has run. The logic behind the pin
+  // leaves reset on the fourth edge, the core side answers through a synchronizer and a
+  // register (two core cycles), ready crosses back (two cycles) and the link clears for six
+  // cycles. The floor takes one port cycle off that sum for the phase of the release. A
+  // side that took a ready level left over from before its reset would start clearing about
+  // five cycles early. The watch starts once the logic is surely in reset, because a short
+  // pulse can end before the reset has stopped the last credit or ring entry.
+  real port_release_ns [4] = '{default: 0.0};
+  real port_grant_ns [4] = '{default: 0.0};
+  bit port_granting [4] = '{default: 1'b0};
+  real ring_release_ns = 0.0;
+  real ring_first_ns = 0.0;
+  bit ring_restarting = '0;
+  real shortest_restart_ns = 1.0e9;
+
+  function automatic real restart_floor_ns();
+    return 11.0 * port_period_ns + 2.0 * core_period_ns;
+  endfunction
+
+  for (genvar p = 0; p < 4; p++) begin : restart_order
+    always @(posedge d2d_rst_n[p]) begin
+      port_release_ns[p] = $realtime;
+    end
+
+    always @(negedge d2d_clk[p]) begin
+      if (port_age[p] == RESET_GRACE + 1) begin
+        port_granting[p] = 1'b1;
+      end
+      if (port_granting[p] && d2d_rst_n[p] && port_age[p] == 0 && d2d_credit[p] === 1'b1) begin
+        port_granting[p] = 1'b0;
+        port_grant_ns[p] = $realtime;
+        if ($realtime - port_release_ns[p] < shortest_restart_ns) begin
+          shortest_restart_ns = $realtime - port_release_ns[p];
+        end
+        if ($realtime - port_release_ns[p] < restart_floor_ns()) begin
+          report_error($sformatf("port %0d returned its first credit %0.3f ns after its reset, before the restart handshake can have run",
+                                 p, $realtime - port_release_ns[p]));
+        end
+      end
+    end
+  end
+
+  always @(posedge ring_rst_n) begin
+    ring_release_ns = $realtime;
+  end
+
+  always @(negedge ring_clk) begin
+    if (ring_age == RESET_GRACE + 1) begin
+      ring_restarting = 1'b1;
+    end
+    if (ring_restarting && ring_rst_n && ring_age == 0 && ring_valid === 1'b1) begin
+      ring_restarting = 1'b0;
+      ring_first_ns = $realtime;
+      if ($realtime - ring_release_ns < shortest_restart_ns) begin
+        shortest_restart_ns = $realtime - ring_release_ns;
+      end
+      if ($realtime - ring_release_ns < restart_floor_ns()) begin
+        report_error($sformatf("ring entry sent %0.3f ns after the ring reset, before the restart handshake can have run",
+                               $realtime - ring_release_ns));
+      end
+    end
+  end
+
+  // First port cycle after a core reset
+
+  // Remember the tag that each port offers at its first edge after the core pin rises. The
+  // crossing is not running yet, so the packet must be dropped and its tag can never
+  // reach the ring.
+  bit core_low_seen [4] = '{default: 1'b0};
+  int first_after_core [int];
+
+  for (genvar p = 0; p < 4; p++) begin : first_after_core_reset
+    always @(posedge d2d_clk[p]) begin
+      if (!core_rst_n) begin
+        core_low_seen[p] = 1'b1;
+      end else if (core_low_seen[p]) begin
+        core_low_seen[p] = 1'b0;
+        if (powered && d2d_rst_n[p] && d2d_valid[p] === 1'b1 && d2d_type[p] == TYPE_DATA) begin
+          first_after_core[unwrap(d2d_tag[p], sender_next_tag[p])] = p;
+        end
+      end
+    end
+  end
+
   // Stimulus tasks
 
   // Read a table, optionally appending a second one
@@ -953,6 +1082,16 @@ module are_tb;
         unchecked++;
       end
     end
+    foreach (first_after_core[tag]) begin
+      if (ring_seen.exists(tag)) begin
+        report_error($sformatf("tag %0d, sent on port %0d in the first cycle after a core reset, reached the ring", tag,
+                               first_after_core[tag]));
+      end
+    end
+    if (first_after_core.size() > 0) begin
+      $display("reconcile: %0d packets sent in the first port cycle after a core reset, none on the ring",
+               first_after_core.size());
+    end
     $display("reconcile: %0d ring blocks, %0d residuals, %0d passed since the last start beat, %0d popped but not on the ring, %0d without residual",
              ring_data_count, out_kind.size(), epoch_passes(), lost, unchecked);
     if (lost > allowed_lost) begin
@@ -967,6 +1106,18 @@ module are_tb;
     passes = 0;
     foreach (out_kind[tag]) begin
       if (tag >= epoch_start_tag && (out_kind[tag] == KIND_PASS || (out_kind[tag] == KIND_EITHER && !ring_seen.exists(tag)))) begin
+        passes++;
+      end
+    end
+    return passes;
+  endfunction
+
+  // Count the residual passes since the last start beat that no block can explain
+  function automatic int epoch_sure_passes();
+    int passes;
+    passes = 0;
+    foreach (out_kind[tag]) begin
+      if (tag >= epoch_start_tag && out_kind[tag] == KIND_PASS) begin
         passes++;
       end
     end
@@ -1030,11 +1181,73 @@ module are_tb;
     end
   endtask
 
-  // Every edge case, then the random table, through the whole design
+  // Build one block with a single nonzero lane at the given scale. The other lanes and the
+  // inbound residual are zero, so the block's maximum sits in that lane alone.
+  function automatic entry_t lane_line(int lane, logic [7:0] codes [4], logic [7:0] scale, logic [7:0] output_code,
+                                       logic [7:0] output_scale, logic [7:0] residual_code,
+                                       logic [7:0] residual_scale);
+    block_t ports [4];
+    block_t output_block;
+    block_t outbound;
+    for (int p = 0; p < 4; p++) begin
+      ports[p] = {256'h0, scale};
+      ports[p][8 + 8 * lane +: 8] = codes[p];
+    end
+    output_block = {256'h0, output_scale};
+    output_block[8 + 8 * lane +: 8] = output_code;
+    outbound = {256'h0, residual_scale};
+    outbound[8 + 8 * lane +: 8] = residual_code;
+    return {ports[0], ports[1], ports[2], ports[3], 264'h0, output_block, outbound};
+  endfunction
+
+  // Add blocks with one nonzero lane for each leading bit of the magnitude from 2^0 to 2^8
+  // units. At scale 100 with a zero residual, a magnitude m with its leading one at bit k
+  // gives the new scale 83 + k and the exact quantum count m * 2^(3-k), from 8 to 14 here,
+  // so the lane encodes as 0x70 plus that count and leaves a zero residual. Then add one
+  // block for each lane with 448 in all four ports at scale 254. Their sum of 1,792 rounds to
+  // 448 at the clamped scale, and the error saturates the residual at 448 at scale 252.
+  task automatic add_lane_blocks(int first);
+    logic [7:0] codes [4];
+    logic [7:0] code;
+    logic [7:0] sign;
+    int count;
+    int tag;
+    tag = first;
+    for (int k = 0; k < 9; k++) begin
+      for (int lane = 0; lane < 32; lane++) begin
+        if (k == 0) begin
+          code = 8'h01;
+        end else if (k == 1) begin
+          code = 8'h02 + 8'(lane % 2);
+        end else if (k == 2) begin
+          code = 8'h04 + 8'(lane % 4);
+        end else begin
+          code = 8'((k - 2) << 3) | 8'(lane % 7);
+        end
+        count = code[6:3] == 0 ? int'(code) << (3 - k) : 8 + int'(code[2:0]);
+        sign = (lane + k) % 2 == 1 ? 8'h80 : 8'h00;
+        codes = '{default: 8'h00};
+        codes[(lane + k) % 4] = sign | code;
+        directed_line[tag] = lane_line(lane, codes, 8'd100, sign | 8'(8'h70 + count), 8'(83 + k), 8'h00, 8'd0);
+        tag++;
+      end
+    end
+    for (int lane = 0; lane < 32; lane++) begin
+      sign = lane % 2 == 1 ? 8'h80 : 8'h00;
+      codes = '{default: sign | 8'h7E};
+      directed_line[tag] = lane_line(lane, codes, 8'd254, sign | 8'h7E, 8'd254, sign | 8'h7E, 8'd252);
+      tag++;
+    end
+    $display("%0d single-lane blocks from tag %0d", tag - first, first);
+  endtask
+
+  // Every edge case, then the random table, then the single-lane blocks
   task automatic run_numerics();
     int total;
     load_table("edges", "random");
     total = (table_size + 31) / 32 * 32;
+    add_lane_blocks(total);
+    total += 10 * 32;
     power_up(0);
     queue_blocks(0, total);
     wait_drained(6000);
@@ -1197,10 +1410,24 @@ module are_tb;
     int last;
     int skips;
     int drops;
+    int nan_tag;
     first = 65500;
     last = first + 191;
-    load_table("random", "");
+    load_table("edges", "random");
     power_up(first);
+
+    // Find a block with a NaN in every lane after the senders have lined up
+    nan_tag = -1;
+    for (int t = first + 20; t <= first + 60 && nan_tag < 0; t++) begin
+      if (every_lane_nan(table_line(t))) begin
+        nan_tag = t;
+      end
+    end
+    if (nan_tag < 0) begin
+      report_error("no table line with a NaN in every lane near the start of the run");
+    end else begin
+      $display("block %0d has a NaN in every lane, the next two tags are skipped by all ports", nan_tag);
+    end
 
     // Start ports 0 and 2 at the first tag, port 1 three later and port 3 seven later
     for (int t = first; t <= last; t++) begin
@@ -1209,6 +1436,7 @@ module are_tb;
         if (p == 3 && t < first + 7) continue;
         if (p == 2 && (t == first + 64 || t == first + 65)) continue;
         if (t >= first + 96 && t <= first + 104) continue;
+        if (t == nan_tag + 1 || t == nan_tag + 2) continue;
         queue_data(p, t);
         if (p == 1 && t == first + 120) begin
           queue_data(1, first + 110);
@@ -1219,9 +1447,11 @@ module are_tb;
       end
     end
 
-    // Expect passes for 7 leading tags, 2 skipped by port 2 and 9 skipped by all, and
-    // drops for the leading tags, port 2's gap, and the stale tags on port 1 and then on all four
-    skips = 7 + 2 + 9;
+    // Expect passes for 7 leading tags, 2 skipped by port 2, 2 after the NaN block and 9
+    // skipped by all, and drops for the leading tags, port 2's gap, and the stale tags on
+    // port 1 and then on all four. The passes after the NaN block follow its pop directly,
+    // while the slices still hold its NaN sums, which a pass must not take up.
+    skips = 7 + 2 + 2 + 9;
     drops = 7 + 4 + 7 + 3 * 2 + 1 + 4;
     wait_drained(6000);
     check_outbound_count(last - first + 1);
@@ -1419,6 +1649,249 @@ module are_tb;
     end
   endtask
 
+  // Pulse one port reset for whole port cycles, starting just after a falling edge
+  task automatic port_pulse(int port, int width);
+    #0.1;
+    d2d_rst_n[port] = 1'b0;
+    port_cycles(port, width);
+    #0.1;
+    d2d_rst_n[port] = 1'b1;
+  endtask
+
+  // Wait until a released port has granted its 64 credits
+  task automatic wait_port_grant(int port);
+    int granted;
+    int cycles;
+    granted = credit_pulses[port];
+    cycles = 0;
+    while (credit_pulses[port] - granted < PORT_CREDITS && cycles < 2000) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    if (cycles >= 2000) begin
+      report_error($sformatf("port %0d returned %0d credits after its reset", port, credit_pulses[port] - granted));
+    end
+  endtask
+
+  // Wait for the first ring entry after a ring reset
+  task automatic wait_ring_entry();
+    int cycles;
+    cycles = 0;
+    while ((ring_age != 0 || ring_restarting) && cycles < 2000) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    if (cycles >= 2000) begin
+      report_error("no ring entry after the ring reset");
+    end
+  endtask
+
+  // Wait until the outbound residuals have caught up with the senders. Every tag that a
+  // reset cost is passed on at the fabric's rate, so after a reset the pops lag behind.
+  task automatic wait_caught_up(int limit);
+    int cycles;
+    cycles = 0;
+    while (next_common_tag() - out_next_tag > 5 * 32 && cycles < limit) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    if (cycles >= limit) begin
+      report_error($sformatf("outbound residuals still at tag %0d with the senders at %0d", out_next_tag,
+                             next_common_tag()));
+    end
+  endtask
+
+  // Take the lowest tag that every sender has still to send
+  function automatic int next_common_tag();
+    int tag;
+    tag = sender_next_tag[0];
+    for (int p = 1; p < 4; p++) begin
+      if (sender_next_tag[p] < tag) tag = sender_next_tag[p];
+    end
+    return tag;
+  endfunction
+
+  // Second port and ring resets, timed around the first credit or ring entry of the
+  // restart that the first reset began
+  task automatic run_restart();
+    int first;
+    int plain;
+    int ring_resets;
+    int lost;
+    int unchecked;
+    logic [31:0] blocks;
+    logic [31:0] drops;
+    logic [31:0] skips;
+    logic [31:0] egress_drops;
+    first = 3000;
+    ring_resets = 0;
+    load_table("random", "");
+    power_up(first);
+    start_feed(first);
+    core_cycles_wait(200);
+
+    for (int p = 0; p < 4; p++) begin
+      // Time a plain restart by its first credit
+      port_cycles(p, 1);
+      port_pulse(p, 1);
+      wait_port_grant(p);
+      plain = $rtoi((port_grant_ns[p] - port_release_ns[p]) / port_period_ns);
+      $display("port %0d returns its first credit %0d port cycles after a one-cycle reset", p, plain);
+      wait_caught_up(4000);
+
+      // Pulse again from ten cycles before that credit to four after it. The late pulses
+      // arrive after the port has raised up but before it can have seen ready fall.
+      for (int gap = plain - 10; gap <= plain + 4; gap++) begin
+        port_cycles(p, 1);
+        port_pulse(p, 1);
+        port_cycles(p, gap);
+        port_pulse(p, 1 + gap % 2);
+        wait_port_grant(p);
+        wait_caught_up(4000);
+      end
+      $display("port %0d reset twice at 15 gaps, last released at %0.3f ns", p, port_release_ns[p]);
+    end
+
+    // Time a plain ring restart by its first entry, then pulse again around it
+    wait_caught_up(4000);
+    core_cycles_wait(100);
+    @(posedge ring_clk);
+    #0.3;
+    ring_pulse(1.0);
+    ring_resets++;
+    wait_ring_entry();
+    plain = $rtoi(ring_first_ns - ring_release_ns);
+    $display("ring released at %0.3f ns sends its first entry at %0.3f ns", ring_release_ns, ring_first_ns);
+    core_cycles_wait(60);
+    for (int gap = plain - 12; gap <= plain + 2; gap++) begin
+      @(posedge ring_clk);
+      #0.3;
+      ring_pulse(1.0);
+      #(1.0 * gap);
+      ring_pulse(1.0 + gap % 2);
+      ring_resets += 2;
+      wait_ring_entry();
+      core_cycles_wait(60);
+    end
+    $display("ring reset twice at 15 gaps, last released at %0.3f ns", ring_release_ns);
+    $display("shortest restart %0.3f ns from release to the first credit or ring entry, floor %0.3f ns",
+             shortest_restart_ns, restart_floor_ns());
+
+    stop_feed(first);
+    wait_drained(6000);
+    check_outbound_count(feed_last - first + 1);
+    check_counters(-1, -1, 0, -1, -1);
+    blocks = register_answer[REG_BLOCKS];
+    drops = register_answer[REG_TAG_DROPS];
+    skips = register_answer[REG_RESID_SKIPS];
+    egress_drops = register_answer[REG_EGRESS_DROPS];
+
+    // A block lost on the ring whose residual equals its inbound one looks like a pass
+    if (skips < epoch_sure_passes() || skips > epoch_passes()) begin
+      report_error($sformatf("%0d residual skips counted, %0d to %0d seen on the outbound stream", skips,
+                             epoch_sure_passes(), epoch_passes()));
+    end
+    if (drops != 3 * skips || blocks + skips != feed_last - first + 1) begin
+      report_error($sformatf("%0d tag drops and %0d skips over %0d blocks, expected three drops a skip", drops, skips,
+                             blocks));
+    end
+
+    // Each ring reset may empty up to a full egress FIFO, which is not counted as a drop
+    reconcile(ring_resets * 64, lost, unchecked);
+    if (unchecked != 0) begin
+      report_error($sformatf("%0d ring blocks never had their residual checked", unchecked));
+    end
+    if (egress_drops > lost || lost - egress_drops > ring_resets * 64) begin
+      report_error($sformatf("%0d blocks lost to ring resets but %0d egress drops counted", lost, egress_drops));
+    end
+  endtask
+
+  // A core reset during a port or ring restart, and the reverse, mid-traffic
+  task automatic run_overlap();
+    int first;
+    int restart;
+    int core_resets;
+    int ring_resets;
+    int offsets [4];
+    int lost;
+    int unchecked;
+    logic [31:0] blocks;
+    logic [31:0] egress_drops;
+    offsets = '{2, 9, 16, 24};
+    first = 5000;
+    core_resets = 0;
+    ring_resets = 0;
+    load_table("random", "");
+    power_up(first);
+    start_feed(first);
+    core_cycles_wait(300);
+
+    // Reset the core while port 1 is in reset, while the core side clears, while the port
+    // clears and while it grants
+    for (int i = 0; i < 4; i++) begin
+      port_cycles(1, 1);
+      port_pulse(1, 2);
+      port_cycles(1, offsets[i]);
+      restart = next_common_tag();
+      core_reset(i % 2 == 0 ? 1 : 12, restart);
+      core_resets++;
+      $display("core reset %0d port cycles after port 1 was released, fabric restarts at tag %0d", offsets[i],
+               restart);
+      core_cycles_wait(400);
+    end
+
+    // Reset the core while the ring is in reset and while it restarts
+    for (int i = 0; i < 2; i++) begin
+      @(posedge ring_clk);
+      #0.4;
+      ring_pulse(1.0 + i);
+      ring_resets++;
+      #(2.0 + 10.0 * i);
+      restart = next_common_tag();
+      core_reset(1 + 11 * i, restart);
+      core_resets++;
+      $display("core reset during a ring restart, fabric restarts at tag %0d", restart);
+      core_cycles_wait(400);
+    end
+
+    // Reset the ring while the core restarts
+    restart = next_common_tag();
+    core_reset(12, restart);
+    core_resets++;
+    core_cycles_wait(6);
+    ring_pulse(2.0);
+    ring_resets++;
+    $display("ring reset during a core restart, fabric restarts at tag %0d", restart);
+    core_cycles_wait(400);
+
+    // Reset port 2 while the core restarts, last, so that no ring reset empties the egress
+    // FIFO of the final epoch
+    for (int i = 0; i < 2; i++) begin
+      restart = next_common_tag();
+      core_reset(1 + 11 * i, restart);
+      core_resets++;
+      core_cycles_wait(3 + 6 * i);
+      port_cycles(2, 1);
+      port_pulse(2, 1 + 3 * i);
+      $display("port 2 reset during a core restart, fabric restarts at tag %0d", restart);
+      core_cycles_wait(400);
+    end
+
+    stop_feed(restart);
+    wait_drained(6000);
+    check_outbound_count(feed_last - restart + 1);
+    check_counters(-1, -1, 0, -1, epoch_passes());
+
+    // Every block popped in the final epoch reached the ring or was counted as dropped
+    blocks = register_answer[REG_BLOCKS];
+    egress_drops = register_answer[REG_EGRESS_DROPS];
+    if (blocks != blocks_model + egress_drops) begin
+      report_error($sformatf("%0d blocks popped since the last core reset, %0d on the ring and %0d egress drops",
+                             blocks, blocks_model, egress_drops));
+    end
+    reconcile(core_resets * 128 + ring_resets * 64, lost, unchecked);
+  endtask
+
   // Random stalls of the fabric in both directions and of the ring
   task automatic run_stalls();
     int total;
@@ -1537,16 +2010,19 @@ module are_tb;
       "ring_reset": run_ring_reset();
       "stalls": run_stalls();
       "credits": run_credits();
+      "restart": run_restart();
+      "overlap": run_overlap();
       default: report_error({"unknown run ", test_name});
     endcase
 
     // Close with the checks every run shares
-    if (test_name != "ring_reset") begin
+    if (test_name != "ring_reset" && test_name != "restart" && test_name != "overlap") begin
       reconcile(test_name == "core_reset" ? 128 : 0, lost, unchecked);
     end
 
     // Only a core reset may cut outbound groups that were not yet sent
-    if (test_name != "core_reset" && test_name != "ring_reset" && unchecked != 0) begin
+    if (test_name != "core_reset" && test_name != "ring_reset" && test_name != "restart" && test_name != "overlap" &&
+        unchecked != 0) begin
       report_error($sformatf("%0d ring blocks never had their residual checked", unchecked));
     end
     wait_full_credits(2000);
