@@ -16,7 +16,7 @@ BENCH_RUNS := $(shell python3 -c 'import json; \
 	2>/dev/null)
 ifeq ($(BENCH_RUNS),)
 BENCH_RUNS := test=workload test=numerics test=buckets test=config test=tags test=port_reset test=core_reset \
-	test=ring_reset test=stalls test=stalls,seed=2 test=credits
+	test=ring_reset test=stalls test=credits test=restart test=overlap
 endif
 
 TEST ?= workload
