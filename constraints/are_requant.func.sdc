@@ -39,9 +39,12 @@ set_output_delay {*}$outside -max $partition_budget $pins
 set_output_delay {*}$outside -min 0 $pins
 
 # Memory fabric
-# These ports reach the east die pins through the top's buffers alone: 450 ps outside the die
-# and 30% of the period on the top's wires leave 159 ps here after uncertainty.
-set fabric_budget [expr {450 + 0.30 * $core_period}]
+# These ports reach the east die pins across the top's 4.6 um east strip through one buffer, so
+# the top keeps 100 ps of the period for them instead of the 30% of a spine wire. The 450 ps
+# outside the die and those 100 ps leave 332 ps here after uncertainty, which the ready input
+# needs to reach the outbound clock gate's enable.
+set fabric_top_share 100
+set fabric_budget [expr {450 + $fabric_top_share}]
 set pins [get_ports "mem_in_valid mem_in_data mem_out_ready"]
 set_input_delay {*}$outside -max $fabric_budget $pins
 set_input_delay {*}$outside -min 0 $pins

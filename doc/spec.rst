@@ -789,11 +789,15 @@ reset pins                           ``set_max_delay`` 0.9 ns to the reset synch
 ===================================  ================================================
 
 On the core clock a partition port gets 318 ps inside the partition, and the top
-gets 273 ps for the wire between two partitions. Ports that come straight from a
-die pin (``d2dP_valid`` and ``d2dP_data`` into the slices, the memory fabric pins
-of the requantizer) leave the top its 30%, and the partition gets the rest after
-the external delay, which is 200 ps for the port data (170 ps after uncertainty)
-and 186 ps for the memory fabric (159 ps after uncertainty).
+gets 273 ps for the wire between two partitions. The port data (``d2dP_valid``
+and ``d2dP_data``) rises from the die's south pins to a slice through the top's
+south strip and channel, so it leaves the top its 30% and the slice gets the
+rest after the external delay, 200 ps (170 ps after uncertainty). The memory
+fabric pins cross only the top's 4.6 um east strip through one buffer, so the
+top keeps 100 ps for them and the requantizer gets 359 ps (332 ps after
+uncertainty). With 30% for the top the requantizer kept 159 ps, and the routed
+requantizer missed by 57 ps from ``mem_out_ready`` to the outbound clock gate,
+whose clock arrives early in the tree.
 
 The macros have only a typical timing view, so they take twice the derate of the
 cells, and figures that rest on them are estimates. The 0.9 ns limit on the

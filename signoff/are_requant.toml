@@ -24,17 +24,17 @@ name = "shift"
 sdc = ["constraints/are_requant.shift.sdc"]
 
 # Partition budgets: a port keeps 35% of the core period inside the requantizer and the top's
-# wires take 30%. The memory fabric ports reach the die pins through the top's buffers alone,
-# so they take the die's 450 ps and the top's 272.7 ps.
+# wires take 30%. The memory fabric ports reach the die pins across the top's east strip through
+# one buffer, so they take the die's 450 ps and a top share of 100 ps.
 [[timing.port]]
 name = ["mem_in_valid", "mem_in_data", "mem_out_ready"]
 modes = ["func"]
-input_ns = [0.0, 0.7227]
+input_ns = [0.0, 0.55]
 
 [[timing.port]]
 name = ["mem_in_ready", "mem_out_valid", "mem_out_data"]
 modes = ["func"]
-output_ns = [0.0, 0.7227]
+output_ns = [0.0, 0.55]
 
 [[timing.port]]
 name = ["core_rst_n", "sum*_data", "hdr_*"]
