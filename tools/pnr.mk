@@ -12,7 +12,7 @@ pnr_design_slice := are_slice
 pnr_design_top := are_top
 
 # Stages in order: checkpoint name and script
-pnr_stages := floorplan macros pins pdn scan_swap global_place scan_stitch place
+pnr_stages := floorplan macros pins pdn scan_swap global_place scan_stitch place cts route eco
 pnr_script_floorplan := flow/floorplan.tcl
 pnr_script_macros := flow/macros.tcl
 pnr_script_pins := flow/pins.tcl
@@ -21,6 +21,9 @@ pnr_script_scan_swap := flow/scan_swap.tcl
 pnr_script_global_place := flow/place.tcl
 pnr_script_scan_stitch := flow/scan_stitch.tcl
 pnr_script_place := flow/legalize.tcl
+pnr_script_cts := flow/cts.tcl
+pnr_script_route := flow/route.tcl
+pnr_script_eco := flow/eco.tcl
 pnr_previous_macros := floorplan
 pnr_previous_pins := macros
 pnr_previous_pdn := pins
@@ -28,6 +31,14 @@ pnr_previous_scan_swap := pdn
 pnr_previous_global_place := scan_swap
 pnr_previous_scan_stitch := global_place
 pnr_previous_place := scan_stitch
+pnr_previous_cts := place
+pnr_previous_route := cts
+pnr_previous_eco := route
+
+# Repairs from the tree on see the slow and the fast corner in one session
+pnr_corners_cts := slow fast
+pnr_corners_route := slow fast
+pnr_corners_eco := slow fast
 
 # Inputs of every level; the netlist and constraints come from synthesis
 PNR_NETLIST_are_requant ?= $(PNR_BUILD)/are_requant/synth/are_requant.v
@@ -39,65 +50,125 @@ PNR_SDC_are_top ?= constraints/are_top.func.sdc
 pnr_common := flow/load.tcl flow/settings/common.tcl
 
 # Partition views that the top reads, one corner a file
+pnr_corners := slow typical fast
+pnr_view_files = $(PNR_BUILD)/$(1)/abstract/$(1).lef $(foreach c,$(pnr_corners),$(PNR_BUILD)/$(1)/abstract/$(1)_$(c).lib)
 pnr_views_are_top := $(foreach d,are_slice are_requant,$(PNR_BUILD)/$(d)/abstract/$(d).lef)
 pnr_libs_are_top := $(foreach d,are_slice are_requant,$(PNR_BUILD)/$(d)/abstract/$(d)_slow.lib)
+pnr_view_inputs_are_top := $(foreach d,are_slice are_requant,$(call pnr_view_files,$(d)))
 
-# A stage reruns when the content of its inputs changes, not their dates
+# Files that each stage reads besides the checkpoint before it: the netlist
+# only at the floorplan, the rest everywhere
+pnr_stage_inputs = $(pnr_script_$(2)) $(pnr_common) flow/settings/$(1).tcl $(PNR_SDC_$(1)) \
+  $(pnr_view_inputs_$(1)) $(if $(pnr_previous_$(2)),,$(PNR_NETLIST_$(1)))
+
+# A stage reruns when the content of its inputs changes, not their dates. The
+# record depends on the inputs themselves, so synthesis and the partition
+# views are brought up to date before their content is taken.
 define pnr_stage_rules
-$(PNR_BUILD)/$(1)/$(2).inputs: FORCE
+$(PNR_BUILD)/$(1)/$(2).inputs: FORCE $(call pnr_stage_inputs,$(1),$(2))
 	@mkdir -p $$(@D)
-	@sha1sum $(pnr_script_$(2)) $(pnr_common) flow/settings/$(1).tcl \
-	  $(PNR_NETLIST_$(1)) $(PNR_SDC_$(1)) $(pnr_views_$(1)) $(pnr_libs_$(1)) > $$@.new
+	@sha1sum $(call pnr_stage_inputs,$(1),$(2)) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(PNR_BUILD)/$(1)/$(2).odb: $(PNR_BUILD)/$(1)/$(2).inputs \
-    $(if $(pnr_previous_$(2)),$(PNR_BUILD)/$(1)/$(pnr_previous_$(2)).odb,$(PNR_NETLIST_$(1)) $(pnr_views_$(1)) $(pnr_libs_$(1)))
+    $(if $(pnr_previous_$(2)),$(PNR_BUILD)/$(1)/$(pnr_previous_$(2)).odb)
 	@echo "== $(1) $(2)"
 	cd $(PNR_BUILD)/$(1) && env \
 	  PLATFORM_DIR=$(PNR_PLATFORM) FLOW_DIR=$(CURDIR)/flow LEVEL=$(1) \
 	  BUILD_DIR=$(abspath $(PNR_BUILD)/$(1)) SETTINGS=$(CURDIR)/flow/settings/$(1).tcl \
 	  NETLIST=$(abspath $(PNR_NETLIST_$(1))) SDC=$(abspath $(PNR_SDC_$(1))) \
+	  CORNERS="$(or $(pnr_corners_$(2)),slow)" \
 	  PARTITION_VIEWS="$(abspath $(pnr_views_$(1)))" PARTITION_LIBS="$(abspath $(pnr_libs_$(1)))" \
 	  $(LAYPNR) -exit -no_splash -threads $(PNR_THREADS) -log $(2).log \
 	  $(CURDIR)/$(pnr_script_$(2)) > $(2).out 2>&1 \
 	  || { tail -20 $(2).out; exit 1; }
-	@grep -h "^start utilization\|^placed [0-9]\|^swapped\|^stitched\|^static drop\|^Design area\|^worst slack\|^tns\|GRT-9010\|GRT-9012\|GPL-0301" \
+	@grep -h "^start utilization\|^placed [0-9]\|^swapped\|^stitched\|^static drop\|^Design area\|^worst slack\|^tns\|^stage \|GRT-9010\|GRT-9012\|GPL-0301" \
 	  $(PNR_BUILD)/$(1)/$(2).out | cut -c1-160 || true
 endef
 
 $(foreach d,are_requant are_slice are_top,$(foreach s,$(pnr_stages),$(eval $(call pnr_stage_rules,$(d),$(s)))))
 
-# Stage targets by short level name, such as floorplan-requant or place-top
+# The routing stage writes the final database, DEF and netlist after its
+# checkpoint, and the ECO stage writes them again
+$(foreach d,are_requant are_slice are_top,$(eval $(PNR_BUILD)/$(d)/final.def: $(PNR_BUILD)/$(d)/route.odb))
+
+# GDS of a routed level; the top takes in its partitions' own GDS
+pnr_gds_are_top := $(foreach d,are_slice are_requant,$(PNR_BUILD)/$(d)/final.gds)
+define pnr_gds_rule
+$(PNR_BUILD)/$(1)/final.gds: $(PNR_BUILD)/$(1)/final.def flow/gds.py $(pnr_gds_$(1))
+	@echo "== $(1) gds"
+	PLATFORM_DIR=$(PNR_PLATFORM) python3 flow/gds.py --def $$< --out $$@ \
+	  $(foreach g,$(pnr_gds_$(1)),--block $(abspath $(g))) > $(PNR_BUILD)/$(1)/gds.out 2>&1 \
+	  || { tail -20 $(PNR_BUILD)/$(1)/gds.out; exit 1; }
+	@tail -1 $(PNR_BUILD)/$(1)/gds.out
+endef
+$(foreach d,are_requant are_slice are_top,$(eval $(call pnr_gds_rule,$(d))))
+
+# Stage targets by short level name, such as floorplan-requant or cts-top
 define pnr_level_targets
 $(foreach s,$(pnr_stages),$(s)-$(1)): %-$(1): $(PNR_BUILD)/$(pnr_design_$(1))/%.odb
+
+final-$(1): $(PNR_BUILD)/$(pnr_design_$(1))/final.gds
+
+picture-$(1): $(PNR_BUILD)/$(pnr_design_$(1))/layout.png
 endef
 $(foreach l,$(pnr_levels),$(eval $(call pnr_level_targets,$(l))))
 
-# Views of a placed partition for the top, one corner a session
-pnr_corners := slow typical fast
+# The ECO target ends with a new GDS
+define pnr_eco_target
+eco-$(1): $(PNR_BUILD)/$(pnr_design_$(1))/eco.odb
+	@$(MAKE) --no-print-directory $(PNR_BUILD)/$(pnr_design_$(1))/final.gds
+endef
+$(foreach l,$(pnr_levels),$(eval $(call pnr_eco_target,$(l))))
+
+# Views of a routed partition for the top, one corner a session
 define pnr_view_rules
-$(PNR_BUILD)/$(1)/abstract/$(1).lef $(PNR_BUILD)/$(1)/abstract/$(1)_slow.lib: \
-    $(PNR_BUILD)/$(1)/place.odb flow/abstract.tcl $(pnr_common) $(PNR_SDC_$(1))
+$(call pnr_view_files,$(1)) $(PNR_BUILD)/$(1)/abstract/$(1).v &: \
+    $(PNR_BUILD)/$(1)/eco.odb flow/abstract.tcl $(pnr_common) flow/settings/$(1).tcl $(PNR_SDC_$(1))
 	@mkdir -p $$(@D)
 	$(foreach c,$(pnr_corners),cd $(PNR_BUILD)/$(1) && env \
-	  PLATFORM_DIR=$(PNR_PLATFORM) FLOW_DIR=$(CURDIR)/flow LEVEL=$(1) CORNER=$(c) \
+	  PLATFORM_DIR=$(PNR_PLATFORM) FLOW_DIR=$(CURDIR)/flow LEVEL=$(1) CORNERS=$(c) \
 	  BUILD_DIR=$(abspath $(PNR_BUILD)/$(1)) SETTINGS=$(CURDIR)/flow/settings/$(1).tcl \
 	  SDC=$(abspath $(PNR_SDC_$(1))) \
 	  $(LAYPNR) -exit -no_splash -threads $(PNR_THREADS) -log abstract_$(c).log \
-	  $(CURDIR)/flow/abstract.tcl > abstract_$(c).out 2>&1 || { tail -20 abstract_$(c).out; exit 1; }; cd $(CURDIR);)
+	  $(CURDIR)/flow/abstract.tcl > abstract_$(c).out 2>&1 || { tail -20 abstract_$(c).out; exit 1; }; \
+	  grep -h "^wrote" abstract_$(c).out; cd $(CURDIR);)
 endef
 $(foreach d,are_requant are_slice,$(eval $(call pnr_view_rules,$(d))))
 
-abstract-requant: $(PNR_BUILD)/are_requant/abstract/are_requant.lef
-abstract-slice: $(PNR_BUILD)/are_slice/abstract/are_slice.lef
+views-requant abstract-requant: $(call pnr_view_files,are_requant)
+views-slice abstract-slice: $(call pnr_view_files,are_slice)
 
-# Pictures of a placed level
-picture-%: $(PNR_BUILD)/are_%/place.odb
+# The top after both partitions: their views first, then every stage of the top
+views-top: views-slice views-requant
+top: views-slice views-requant
+	@$(MAKE) --no-print-directory eco-top
+
+# Pictures of a level: the placed one, and the routed one once it exists
+$(PNR_BUILD)/are_%/layout.png: $(PNR_BUILD)/are_%/final.def flow/picture.tcl
 	cd $(PNR_BUILD)/are_$* && env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PNR_PLATFORM) \
-	  FLOW_DIR=$(CURDIR)/flow SETTINGS=$(CURDIR)/flow/settings/are_$*.tcl \
+	  FLOW_DIR=$(CURDIR)/flow SETTINGS=$(CURDIR)/flow/settings/are_$*.tcl STAGE=final \
+	  BUILD_DIR=$(abspath $(PNR_BUILD)/are_$*) PARTITION_VIEWS="$(abspath $(pnr_views_are_$*))" \
+	  $(OPENROAD) -exit -no_splash $(CURDIR)/flow/picture.tcl > picture_final.out 2>&1 \
+	  || { tail -20 picture_final.out; exit 1; }
+
+picture-place-%: $(PNR_BUILD)/are_%/place.odb
+	cd $(PNR_BUILD)/are_$* && env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PNR_PLATFORM) \
+	  FLOW_DIR=$(CURDIR)/flow SETTINGS=$(CURDIR)/flow/settings/are_$*.tcl STAGE=place \
 	  BUILD_DIR=$(abspath $(PNR_BUILD)/are_$*) PARTITION_VIEWS="$(abspath $(pnr_views_are_$*))" \
 	  $(OPENROAD) -exit -no_splash $(CURDIR)/flow/picture.tcl > picture.out 2>&1 \
 	  || { tail -20 picture.out; exit 1; }
+
+# Small picture of the top for the README, about 800 pixels wide
+doc/layout_top.png: $(PNR_BUILD)/are_top/final.def flow/picture.tcl
+	cd $(PNR_BUILD)/are_top && env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PNR_PLATFORM) \
+	  FLOW_DIR=$(CURDIR)/flow SETTINGS=$(CURDIR)/flow/settings/are_top.tcl STAGE=final \
+	  BUILD_DIR=$(abspath $(PNR_BUILD)/are_top) PARTITION_VIEWS="$(abspath $(pnr_views_are_top))" \
+	  PICTURE=$(CURDIR)/$@ PICTURE_RESOLUTION=0.33 \
+	  $(OPENROAD) -exit -no_splash $(CURDIR)/flow/picture.tcl > picture_readme.out 2>&1 \
+	  || { tail -20 picture_readme.out; exit 1; }
+	convert $@ -colors 64 PNG8:$@
+	@ls -l $@
 
 # Floorplan and scan targets of every placed level
 check-floorplan-%: $(PNR_BUILD)/are_%/place.odb
@@ -110,6 +181,6 @@ place-requant-ci: place-requant
 	  echo "a constraint matches nothing"; exit 1; fi
 	python3 scripts/check_floorplan.py --level are_requant --build $(PNR_BUILD)
 
-.PHONY: FORCE place-requant-ci abstract-requant abstract-slice \
-  $(foreach l,$(pnr_levels),$(foreach s,$(pnr_stages),$(s)-$(l)))
+.PHONY: FORCE place-requant-ci abstract-requant abstract-slice views-requant views-slice views-top top \
+  $(foreach l,$(pnr_levels),$(foreach s,$(pnr_stages),$(s)-$(l)) final-$(l) eco-$(l) picture-$(l))
 FORCE:
