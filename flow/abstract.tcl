@@ -1,7 +1,8 @@
 # Partition views for the top
 
 source $::env(FLOW_DIR)/load.tcl
-read_db $build/place.odb
+set ::clock_tree_built 1
+read_db $build/final.odb
 file mkdir $build/abstract
 
 # Read the constraints without their driving cells, which name the slow
@@ -16,14 +17,23 @@ foreach line [split [read $source] \n] {
 close $source
 close $constraints
 read_sdc $build/abstract/$design.views.sdc
+set_propagated_clock [all_clocks]
 
-# Write the timing view of this session's corner
-estimate_parasitics -placement
+# Extract this corner's parasitics
+extract_routed $build/abstract/${design}_$corner.spef
+puts "wrote the $corner parasitics"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Write the timing view of this session's corner alone
 write_timing_model -library_name ${design}_$corner -cell_name $design $build/abstract/${design}_$corner.lib
 puts "wrote the $corner view"
 
-# Write the outline, pins and blocked layers once
+# Write the outline, pins and blocked layers, the netlist and the
+# constraints once
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/abstract/$design.lef
-  puts "wrote the abstract"
+  write_verilog -remove_cells {TAPCELL* FILLER*} $build/abstract/$design.v
+  file copy -force $::env(SDC) $build/abstract/$design.sdc
+  puts "wrote the abstract, netlist and constraints"
 }

@@ -6,9 +6,68 @@ load_checkpoint scan_stitch
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# Repair slew, load and fanout, then legalize
+# Put a buffer at each port that meets logic or a partition. Ports that meet
+# only the data pins of registers or buffers keep their wire, since the
+# budgets inside the partitions are short; an asynchronous reset pin counts
+# as logic. The buffers are kept through the repairs, which otherwise take
+# them out of the paths that miss.
+set db [ord::get_db]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master getName] in $partition_cells} {
+      set logic 1
+    } elseif {[$master isBlock] || [string match BUF* [$master getName]]} {
+      continue
+    } elseif {![$master isSequential] || [[$iterm getMTerm] getName] ni {D SI}} {
+      set logic 1
+    }
+  }
+  if {!$logic} {
+    continue
+  }
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block [$db findMaster $port_buffer] "port_buf_$name"]
+  set inner [odb::dbNet_create $block "port_net_$name"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  }
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  incr buffered
+}
+puts "buffered $buffered ports that meet logic"
+set_dont_touch [get_cells port_buf_*]
+
+# Repair slew, load and fanout
 estimate_parasitics -placement
 repair_design
+
+# Repair setup with a margin for the clock tree and the routes still to come
+repair_timing -setup -setup_margin $place_setup_margin
+
+# Legalize
 detailed_placement
 check_placement -verbose
 global_connect

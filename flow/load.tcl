@@ -16,22 +16,33 @@ foreach view $partition_views {
   read_lef $view
 }
 
-# Timing views of one corner, slow unless a session asks for another, in
-# every flavour that synthesis may use
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-set corner_suffix [dict get {slow SS typical TT fast FF} $corner]
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    foreach file [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner_suffix}_*.lib*] {
-      read_liberty $file
+# Timing views in every flavour that synthesis may use: the slow corner
+# unless a session asks for others. A session that repairs hold loads slow
+# and fast together; a session that writes a view loads its corner alone.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow"}]
+set corner [lindex $corners 0]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach each $corners {
+  set scope [expr {[llength $corners] > 1 ? [list -corner $each] : {}}]
+  set suffix [dict get {slow SS typical TT fast FF} $each]
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      # The fast SIMPLE group has a later release beside the one the
+      # platform names; keep the first, as the platform does
+      set files [lsort [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${suffix}_*.lib*]]
+      read_liberty {*}$scope [lindex $files 0]
     }
   }
-}
-foreach macro $macro_masters {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
-foreach view $partition_libs {
-  read_liberty [string map [list _slow.lib _$corner.lib] $view]
+
+  # The SRAMs have a typical view only
+  foreach macro $macro_masters {
+    read_liberty {*}$scope $platform/lib/NLDM/$macro.lib
+  }
+  foreach view $partition_libs {
+    read_liberty {*}$scope [string map [list _slow.lib _$each.lib] $view]
+  }
 }
 
 # Cells kept out of repairs
@@ -48,11 +59,27 @@ proc apply_routing_layers {} {
   }
 }
 
+# Behind the tree, port budgets count from the built tree and every clock is
+# propagated
 proc load_checkpoint {stage} {
   global build
   read_db $build/$stage.odb
   read_sdc $::env(SDC)
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   apply_routing_layers
+}
+
+# Final database, DEF, netlist and constraints of a routed level. They are
+# written before extraction, which drops the router's patches.
+proc save_final {} {
+  global build design
+  write_db $build/final.odb
+  write_def $build/final.def
+  write_verilog -remove_cells {TAPCELL* FILLER*} $build/final.v
+  write_sdc -no_timestamp $build/final.sdc
+  puts "wrote $build/final.odb, final.def, final.v and final.sdc"
 }
 
 proc save_checkpoint {stage} {
@@ -146,4 +173,37 @@ proc analyze_drop {stage} {
     puts [format "static drop %s %.2f%% of %.2f V (share %.1f%%)" \
       $net [expr {100.0 * $worst / $supply_volts}] $supply_volts $share]
   }
+}
+
+# Extract the routed wires and hand them to the timer at every loaded
+# corner; the kit has one set of extraction rules
+proc extract_routed {spef} {
+  global platform corners
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  if {[llength $corners] > 1} {
+    foreach each $corners {
+      read_spef -corner $each $spef
+    }
+  } else {
+    read_spef $spef
+  }
+}
+
+# Worst setup and hold of every loaded corner, area and the worst paths
+proc report_stage {stage} {
+  global build corners
+  file delete $build/${stage}_timing.rpt
+  foreach each $corners {
+    foreach {kind delay} {setup max hold min} {
+      report_checks -path_delay $delay -scenes $each -group_path_count 3 -format end >> $build/${stage}_timing.rpt
+    }
+  }
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+  report_design_area
+  report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} > $build/${stage}_paths.rpt
+  report_checks -path_delay min -group_path_count 5 -fields {fanout capacitance slew} >> $build/${stage}_paths.rpt
 }

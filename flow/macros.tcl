@@ -68,6 +68,7 @@ foreach first $macros {
 # the end caps of the rows there, so that the wires of its 200 M4 pins find
 # room to leave it
 lassign $macro_pin_room room density
+set m5_layer [[ord::get_db_tech] findLayer M5]
 set endcap [[[ord::get_db] findMaster $tap_cell] getWidth]
 foreach inst $macros {
   if {[[$inst getMaster] getName] ni $macro_masters} {
@@ -85,6 +86,16 @@ foreach inst $macros {
   }
   set strip [odb::dbBlockage_create $block $x1 [$box yMin] $x2 [$box yMax]]
   $strip setMaxDensity $density
+
+  # Keep M5 free just in front of the pins. Wires that ran along the pin
+  # edge there took the vias that the pins need, and the router then entered
+  # the pins from above, within spacing of the SRAM's own M4 stripes.
+  set clear [expr {round($m5_pin_clearance * $dbu)}]
+  if {[$inst getOrient] eq "R0"} {
+    odb::dbObstruction_create $block $m5_layer [expr {[$box xMin] - $clear}] [$box yMin] [$box xMin] [$box yMax]
+  } else {
+    odb::dbObstruction_create $block $m5_layer [$box xMax] [$box yMin] [expr {[$box xMax] + $clear}] [$box yMax]
+  }
 }
 
 # Cut rows under halos and place taps

@@ -128,6 +128,12 @@ proc connect_crossings {net lower upper via_name cut_pitch} {
       if {$x1 >= $x2 || $y1 >= $y2} {
         continue
       }
+
+      # Skip a wire that ends inside the other; a via on such a stub end
+      # breaks spacing to the neighbouring strap of the other net
+      if {$x2 - $x1 < min($lx2 - $lx1, $hx2 - $hx1) || $y2 - $y1 < min($ly2 - $ly1, $hy2 - $hy1)} {
+        continue
+      }
       # Cuts in a row along the wider side of the crossing
       set wide_x [expr {($x2 - $x1) >= ($y2 - $y1)}]
       set span [expr {$wide_x ? $x2 - $x1 : $y2 - $y1}]
@@ -184,13 +190,12 @@ proc strap_pieces {x1 x2 y} {
 # Draw the M6 straps; in a partition they are its supply pins
 set layer6 [$tech findLayer M6]
 set half [expr {round($reserved_width * $dbu / 2)}]
-set periods [expr {ceil(($core_ly - $reserved_offset) / $reserved_period)}]
-set first [expr {$reserved_offset + $periods * $reserved_period + $reserved_period / 3.0}]
+# A via onto the stub end of an M5 strap breaks spacing to the other net's
+# M6 strap, so the rows of straps keep clear of the core edges.
 set straps 0
-for {set center $first} {$center + $reserved_period < $core_uy} \
-    {set center [expr {$center + [dict get $strap_m6 pitch]}]} {
-  foreach net {VDD VSS} offset {0 1} {
-    set y [expr {round(($center + $offset * $reserved_period / 3.0) * $dbu)}]
+foreach {vdd_y vss_y} [m6_strap_rows $core_ly $core_uy [dict get $strap_m6 pitch]] {
+  foreach net {VDD VSS} center [list $vdd_y $vss_y] {
+    set y [expr {round($center * $dbu)}]
     foreach piece [strap_pieces [expr {round($die_lx * $dbu)}] [expr {round($die_ux * $dbu)}] $y] {
       lassign $piece x1 x2
       odb::dbSBox_create [supply_wire $net] $layer6 $x1 [expr {$y - $half}] $x2 [expr {$y + $half}] STRIPE

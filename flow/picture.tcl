@@ -15,10 +15,11 @@ foreach macro $macro_masters {
 foreach view $partition_views {
   read_lef $view
 }
-read_def $build/place.def
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
+read_def $build/$stage.def
 
 # The views are drawn once the viewer has started, so they go in as one script
-set views [string map [list @build $build @resolution $picture_resolution] {
+set views {
   gui::fit
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Instances/*" visible true
@@ -31,14 +32,35 @@ set views [string map [list @build $build @resolution $picture_resolution] {
   gui::set_display_controls "Layers/M9" visible true
   gui::set_display_controls "Nets/*" visible true
   gui::set_display_controls "Shape Types/*" visible true
-  save_image -resolution @resolution @build/place.png
+}
+if {$stage eq "place"} {
+  append views {
+    save_image -resolution @resolution @build/place.png
 
-  gui::set_display_controls "Layers/*" visible false
-  gui::set_display_controls "Heat Maps/Placement Density" visible true
-  save_image -resolution @resolution @build/place_density.png
-  gui::set_display_controls "Heat Maps/Placement Density" visible false
+    gui::set_display_controls "Layers/*" visible false
+    gui::set_display_controls "Heat Maps/Placement Density" visible true
+    save_image -resolution @resolution @build/place_density.png
+    gui::set_display_controls "Heat Maps/Placement Density" visible false
 
-  gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-  save_image -resolution @resolution @build/place_congestion.png
-}]
+    gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+    save_image -resolution @resolution @build/place_congestion.png
+  }
+  set picture $build/place.png
+} else {
+  # Show every routing layer of the routed level
+  append views {
+    gui::set_display_controls "Layers/M2" visible true
+    gui::set_display_controls "Layers/M3" visible true
+    gui::set_display_controls "Layers/M4" visible true
+    save_image -resolution @resolution @picture
+  }
+  set picture $build/layout.png
+}
+if {[info exists ::env(PICTURE)]} {
+  set picture $::env(PICTURE)
+}
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set picture_resolution $::env(PICTURE_RESOLUTION)
+}
+set views [string map [list @build $build @resolution $picture_resolution @picture $picture] $views]
 gui::show $views false

@@ -8,9 +8,17 @@ set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 lassign $die_box die_lx die_ly die_ux die_uy
 
-# Snap a position to a track of the layer, off the reserved tracks
+# Tracks of the M6 supply straps, which run over the whole width
+lassign $core_box core_lx core_ly core_ux core_uy
+set strap_tracks {}
+foreach center [m6_strap_rows $core_ly $core_uy [dict get $strap_m6 pitch]] {
+  lappend strap_tracks [expr {round($center * $dbu)}]
+}
+
+# Snap a position to a track of the layer, off the reserved tracks and the
+# supply straps
 proc snap_to_track {layer_name along position} {
-  global block tech dbu reserved_layer reserved_offset reserved_period
+  global block tech dbu reserved_layer reserved_offset reserved_period strap_tracks
   set grid [$block findTrackGrid [$tech findLayer $layer_name]]
   if {$along eq "x"} {
     lassign [$grid getGridPatternX 0] origin count step
@@ -20,10 +28,14 @@ proc snap_to_track {layer_name along position} {
   set index [expr {round(($position * $dbu - $origin) / double($step))}]
   set snapped [expr {$origin + $index * $step}]
   if {$layer_name eq $reserved_layer} {
-    set phase [expr {($snapped - round($reserved_offset * $dbu)) % round($reserved_period * $dbu)}]
-    if {$phase == 0} {
-      set snapped [expr {$snapped - $step}]
+    foreach shift [list 0 -$step $step [expr {-2 * $step}] [expr {2 * $step}]] {
+      set candidate [expr {$snapped + $shift}]
+      set phase [expr {($candidate - round($reserved_offset * $dbu)) % round($reserved_period * $dbu)}]
+      if {$phase != 0 && $candidate ni $strap_tracks} {
+        break
+      }
     }
+    set snapped $candidate
   }
   return [expr {$snapped / double($dbu)}]
 }

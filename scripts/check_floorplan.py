@@ -392,15 +392,19 @@ def check_scan(report, design, chains_path, settings, classes):
     report.check("chain length", longest <= limit and all(c["count"] == len(c["flops"]) for c in chains),
                  f"{len(chains)} chains, longest {longest} flops, at most {limit}")
 
-    # Repairs may buffer a link, so each link is followed back through buffers
+    # Repairs may buffer a link, with buffers or pairs of inverters, so each
+    # link is followed back through both; an odd count of inverters breaks it
     def source_of(net):
+        inverted = False
         for _ in range(16):
             origin = driver.get(net)
             if origin is None or origin[0] == "PIN":
-                return origin
+                return None if inverted else origin
             master = design["components"].get(origin[0], {}).get("master", "")
-            if not master.startswith(("BUF", "HB")):
-                return origin
+            if master.startswith("INV"):
+                inverted = not inverted
+            elif not master.startswith(("BUF", "HB")):
+                return None if inverted else origin
             net = pin_net.get((origin[0], "A"))
         return None
 

@@ -19,14 +19,13 @@ set utilization_target 51
 
 # Macros
 # The windows stand flush with the north core edge, so the memory buses and
-# the sum inputs share the 17 um of rows below them. Column K lies above
-# slice K, with the inbound window of lane group K on its west side and the
-# outbound window on its east side. The scale SRAMs take the west end, which
-# pushes lane group 0's inbound window east of them.
+# the sum inputs share the rows below them. Column K lies above slice K, with
+# the inbound window of lane group K on its west side and the outbound window
+# on its east side. The scale SRAMs take the west end, which pushes lane
+# group 0's inbound window east of them.
 set macro_masters {fakeregfile_128x64}
-set macro_size {8.36 33.6}
-set macro_top [expr {[lindex $core_box 3] - [lindex $macro_size 1]}]
-set macro_y [expr {floor($macro_top / 0.048) * 0.048}]
+set macro_size $requant_sram_size
+set macro_y $requant_sram_y
 set column_west [lindex $core_box 0]
 set column_east [expr {[lindex $slice_size 0] - $partition_core_margin - [lindex $macro_size 0]}]
 set macro_step [expr {[lindex $macro_size 0] + 2 * [lindex $macro_halo 0]}]
@@ -44,7 +43,7 @@ foreach group {1 2 3} {
 
 # Pins
 proc pin_plan {ports} {
-  global slice_pitch height
+  global slice_pitch height requant_bus_top
   set plan {}
 
   # Sums from slice K enter straight above its sum pins
@@ -58,13 +57,15 @@ proc pin_plan {ports} {
   set control [lsearch -all -inline -regexp $ports {^(hdr_|res_|core_|scan_)}]
   set plan [concat $plan [spread_pins $control west 1.0 17.5 {M4 M6}]]
 
-  # Egress bus runs straight into the egress FIFOs
+  # Egress bus runs straight into the egress FIFOs. It and the memory bus
+  # keep below the SRAMs, which stand flush with the side core edges and
+  # would shut in the M4 pins beside them.
   set egress [lsearch -all -inline -regexp $ports {^egr_}]
-  set plan [concat $plan [spread_pins $egress west 18.5 [expr {$height - 1.0}] {M4 M6}]]
+  set plan [concat $plan [spread_pins $egress west 18.5 $requant_bus_top {M4 M6}]]
 
   # Memory fabric on the east edge
   set memory [lsearch -all -inline -regexp $ports {^mem_}]
-  set plan [concat $plan [spread_pins $memory east 1.0 [expr {$height - 1.0}] {M4 M6}]]
+  set plan [concat $plan [spread_pins $memory east 1.0 $requant_bus_top {M4 M6}]]
   return $plan
 }
 
@@ -75,7 +76,7 @@ set supply_pin_layers {M6}
 set feed_step 2.0
 
 # Scan: chain numbers of each clock
-set scan_chains {core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}}
+set scan_chains {core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19}}
 
 # Placement
 set place_density 0.62

@@ -21,9 +21,11 @@ set core_box [list $partition_core_margin $partition_core_margin \
   [expr {$partition_core_margin + $core_width}] [expr {$partition_core_margin + $core_height}]]
 
 # The edge strips and the channels hold short rows for port, memory and
-# spine buffers, capped by taps, so only channels narrower than that are blocked
-set min_row_width 4.0
-set channel_block_width 4.0
+# spine buffers, capped by taps, so only channels narrower than that are
+# blocked. The east strip keeps 2.9 um of rows beside the requantizer's
+# halo, where the hold buffers of the memory fabric inputs belong.
+set min_row_width 2.5
+set channel_block_width 2.5
 
 # Macros: the partitions at their origins, and the top column's FIFOs. The
 # header FIFOs stand in the column's south half, a pair at each side with
@@ -34,7 +36,9 @@ set macro_size {8.36 28.0}
 lassign $top_column column_x column_y column_width column_height
 set column_west $column_x
 set column_east [expr {$column_x + $column_width - [lindex $macro_size 0]}]
-set stack [expr {[lindex $macro_size 1] + 2 * [lindex $macro_halo 1]}]
+# Stacked FIFOs keep four rows between their halos for the buffers that
+# clock them, since their clock pins lie near their north ends
+set stack [expr {[lindex $macro_size 1] + 2 * [lindex $macro_halo 1] + 1.08}]
 proc snap_up {value} { expr {ceil($value / 0.048) * 0.048} }
 proc snap_down {value} { expr {floor($value / 0.048) * 0.048} }
 set header_low 20.16
@@ -60,7 +64,7 @@ lappend macro_plan \
 
 # Pins
 proc pin_plan {ports} {
-  global partitions slice_pitch top_column height requant_size
+  global partitions slice_pitch top_column height requant_size requant_bus_top
   set plan {}
   set order [port_pin_order]
   set count [llength $order]
@@ -102,7 +106,7 @@ proc pin_plan {ports} {
   set base [lindex [dict get $partitions u_requant] 1]
   set memory [lsearch -all -inline -regexp $ports {^mem_}]
   set plan [concat $plan [spread_pins $memory east [expr {$base + 1.0}] \
-    [expr {$base + [lindex $requant_size 1] - 1.0}] {M4 M6}]]
+    [expr {$base + $requant_bus_top}] {M4 M6}]]
 
   # Core clock, reset and scan on the west edge
   set west [lsearch -all -inline -regexp $ports {^(core_|scan_)}]

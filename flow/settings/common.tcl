@@ -19,14 +19,27 @@ set partitions [dict create \
   u_slice3  [list 195.264 4.608   are_slice] \
   u_requant [list 50.112  108.864 are_requant]]
 set top_column {1.728 4.608 41.472 195.8}
+
 set max_channel 12.0
 set partition_core_margin 0.54
+
+# The requantizer's SRAMs stand three rows below its north core edge, where
+# the buffers that clock them sit beside their clock pins, and its memory and
+# egress buses cross its side edges below them
+set requant_sram_size {8.36 33.6}
+set requant_sram_clearance 1.44
+set requant_sram_y [expr {floor(([lindex $requant_size 1] - $partition_core_margin \
+  - [lindex $requant_sram_size 1] - $requant_sram_clearance) / 0.048) * 0.048}]
+set requant_bus_top [expr {$requant_sram_y - 1.0}]
 
 # Macros
 set macro_halo {1.08 0.54}
 
 # Strip along each SRAM's pin edge, width in microns and greatest density in percent
-set macro_pin_room {2.16 50}
+set macro_pin_room {4.32 30}
+
+# Strip along each SRAM's pin edge kept free of M5 wires, in microns
+set m5_pin_clearance 0.4
 
 # Row pieces shorter than this beside a macro get no tap, so they are
 # dropped, and channels between macros narrower than this are blocked
@@ -116,10 +129,42 @@ set sync_first_stage {*sync_stage1* *reset_stage1*}
 # Placement and repairs
 # Repairs never take the platform's weak sizes, the scan and gating cells,
 # which only their own steps add, the flop that has no scan twin, or SLVT,
-# which synthesis alone spends.
+# which synthesis and the clock tree alone spend.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_SL}
 
+# Buffer between a port and the logic it meets
+set port_buffer BUFx4_ASAP7_75t_R
+
+# Setup margin of the repair at placement, in ps; ideal clocks leave out
+# the skew of the tree to come
+set place_setup_margin 10
+
+# Clock tree
+# Sign-off holds clock pins to 60 ps of slew at the typical corner, and the
+# tree is built at the slow one, so it aims lower. The tree takes SLVT
+# buffers, a few hundred cells within the 35% share, because every path
+# between two branches loses 10% of the latency below their split to the
+# 5% derates.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_max_skew 30
+set clock_sink_slew 50
+set clock_wire_layer M5
+set sram_clock_buffer BUFx16f_ASAP7_75t_SL
+set sram_clock_levels 2
+
+# Repairs after the tree, in ps. Hold is repaired at the fast corner with a
+# margin, because flat timing reads hold inside a partition a few ps worse.
+set setup_margin 5
+set hold_margin 6
+set eco_hold_margin 5
+
 # Routing
+# Rows are filled with plain fillers only, since decaps placed after routing
+# can break spacing to the wires
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set antenna_margin 10
 set partition_layers {M2 M6}
 set top_layers {M2 M7}
 
@@ -129,6 +174,21 @@ set reserved_layer M6
 set reserved_offset 0.144
 set reserved_period 0.192
 set reserved_width 0.032
+
+# M6 supply straps: VDD and VSS on the two free tracks of one reserved period
+# in every strap pitch, a row clear of the core's south and north edges,
+# where the M5 straps end. Gives the centres in microns, VDD then VSS.
+proc m6_strap_rows {core_ly core_uy pitch} {
+  global reserved_offset reserved_period row_height
+  set periods [expr {ceil(($core_ly + $row_height - $reserved_offset) / $reserved_period)}]
+  set first [expr {$reserved_offset + $periods * $reserved_period + $reserved_period / 3.0}]
+  set rows {}
+  for {set center $first} {$center + $reserved_period < $core_uy - $row_height} \
+      {set center [expr {$center + $pitch}]} {
+    lappend rows $center [expr {$center + $reserved_period / 3.0}]
+  }
+  return $rows
+}
 
 # Pictures, microns a pixel
 set picture_resolution 0.1
