@@ -6,19 +6,19 @@
 set grid_um 0.576
 set site_width 0.054
 set row_height 0.27
-set die_size {241.3 202.8}
+set die_size {241.3 206.6}
 # Heights follow the synthesized cell area at the starting utilization
-# (slice 53%, requantizer 51%), and the die keeps the plan's size.
+# (slice 53%, requantizer 51%), and the die grows to hold them.
 set slice_size {41.472 97.2}
 set slice_pitch 48.384
-set requant_size {186.624 91.8}
+set requant_size {186.624 95.58}
 set partitions [dict create \
   u_slice0  [list 50.112  4.608   are_slice] \
   u_slice1  [list 98.496  4.608   are_slice] \
   u_slice2  [list 146.88  4.608   are_slice] \
   u_slice3  [list 195.264 4.608   are_slice] \
   u_requant [list 50.112  108.864 are_requant]]
-set top_column {1.728 4.608 41.472 195.8}
+set top_column {1.728 4.608 41.472 199.6}
 
 set max_channel 12.0
 set partition_core_margin 0.54
