@@ -70,3 +70,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flip-flops are swapped for scan flip-flops after the floorplan and stitched after global placement"
+
+# Revision B's mode bit
+[[allow]]
+what = "unread_input"
+names = ["hdr_mode"]
+reason = "revision A rounds to nearest even and reads no mode bit; the top forwards the bit unmasked so that revision B changes only this partition"
