@@ -31,6 +31,12 @@ detailed_route -output_drc $build/route_drc.rpt \
   -bottom_routing_layer [lindex $route_layers 0] -top_routing_layer [lindex $route_layers end] \
   -droute_end_iter 64 -verbose 1
 
+# Remove the placement blockages before the fill. Fill skips the rows under
+# them, and the wells of the row pieces between two such strips then reach no tap.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+
 # Fill the rows; the well taps stand from the floorplan
 filler_placement $fill_cells
 global_connect
