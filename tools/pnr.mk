@@ -89,8 +89,8 @@ endef
 $(foreach d,are_requant are_slice are_top,$(foreach s,$(pnr_stages),$(eval $(call pnr_stage_rules,$(d),$(s)))))
 
 # The routing stage writes the final database, DEF and netlist after its
-# checkpoint, and the ECO stage writes them again
-$(foreach d,are_requant are_slice are_top,$(eval $(PNR_BUILD)/$(d)/final.def: $(PNR_BUILD)/$(d)/route.odb))
+# checkpoint, and the ECO stage writes them again, so they follow the ECO
+$(foreach d,are_requant are_slice are_top,$(eval $(PNR_BUILD)/$(d)/final.def: $(PNR_BUILD)/$(d)/eco.odb))
 
 # GDS of a routed level; the top takes in its partitions' own GDS
 pnr_gds_are_top := $(foreach d,are_slice are_requant,$(PNR_BUILD)/$(d)/final.gds)
