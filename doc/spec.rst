@@ -564,7 +564,7 @@ interface document (section Resets).
 Model check
 -----------
 
-Two Murphi models, run by ``make model``, check the protocols. The message model
+Three Murphi models, run by ``make model``, check the protocols. The message model
 (``model/murphi/are_messages.m``) covers the pop rule, the credits, the residual
 streams, tag realignment and a reset of each domain alone, with two ports
 standing for four. It checks that the credits of a live port add up to the FIFO
@@ -578,8 +578,27 @@ side uses it, that each side resumes only once the other's cleared pointer has
 reached it, that no entry is overwritten before its pop or popped before its
 write, that each lane entry is read at its header's address, that credits never
 exceed the free entries, and that the link comes back up. The sizes, results and
-omissions of both models are listed in the design review (section Verification
-status).
+omissions of these two models are listed in the design review (section
+Verification status).
+
+The restart model (``model/murphi/are_link_restart.m``) steps the link restart
+that the RTL builds, ``are_link_core`` and ``are_link_remote`` with the port
+receiver, the header FIFO, the pop bundle and the slices' ``rptr``, for one header
+FIFO crossing. A port reset and a core reset can each be asserted at any edge of
+their own clock and held for two or more of its cycles, which covers power-up,
+overlapping resets and a reset asserted again during a restart. The model makes
+the checks of the link model and also checks that both sides are up again within
+21 port cycles after the later of the two resets is released.
+
+The restart model assumes that the core clock is faster than a port clock but less
+than twice as fast, so two port edges have one or two core edges between them and
+two core edges have at most one port edge. It also assumes that a synchronizer's
+first flop takes the old value of a level only when it samples within 91 ps of the
+change. The restart as built needs the core side, waiting in HALT, to sample a
+port's echo of the core reset, which after overlapping resets can be as short as
+two port cycles. With a port clock twice as fast as the core clock the core side
+can miss the echo, and the link stays down. The results of the restart model are
+recorded in the run record Link restart model.
 
 The models forced these rules, each given in its own section:
 
