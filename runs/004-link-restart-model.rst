@@ -1,0 +1,98 @@
+Link restart model
+==================
+
+Run: ``make model`` at commit ``3d04ca6`` with rumur v2025.02.02 (two threads),
+which runs ``model/murphi/are_link_restart.m`` after the message and link models.
+
+The model steps one header FIFO crossing of the RTL (``are_link_core``,
+``are_link_remote``, the port receiver, the header FIFO, the pop bundle and the
+slices' ``rptr``) through port and core resets. It stops with an error:
+
+.. code-block:: text
+
+   The following is the error trace for the error:
+
+   	credits due exceed the FIFO depth
+
+   	1 error(s) found.
+
+The cause is in the port receiver. While its link is in CLEAR, ``freed`` takes
+``wptr_next`` at every edge, but ``wptr`` reaches 0 only three edges into the
+clear, through the registers ``clear`` and ``clear_q``. If a core reset reaches
+the port side in the first two edges of its clear, the link drops to HALT with
+``freed`` at the old write pointer, and the delayed clear still sets ``wptr`` to
+0. At the next clear ``emptied`` is ``wptr - freed``, minus the old write pointer
+modulo 128, so ``due`` falls by that amount. The port then withholds those
+credits for good, or grants more than 64 when ``due`` wraps, and the sender can
+overwrite entries. A port reset hides the error, because its clear sets ``due``
+to 64. A core reset asserted within a few core cycles after the core side reaches
+DONE causes it, because the port side can see ``ready`` one or two edges before
+the reset.
+
+The trace below is the shortest one in which the port reset is asserted only at
+power-up and the core reset twice after it. It was found with a copy of the model
+restricted to those resets. The model's FIFO holds two entries, so pointers count
+modulo 4.
+
+=====  =====  ==============================================================
+Edge   Clock  Event
+=====  =====  ==============================================================
+1-31   both   power-up restart, core side in RUN at edge 31
+34     port   a packet is written at entry 0, ``wptr`` is 1
+38-45  core   the head is read, popped, and the lane entry is read
+47     core   first core reset asserted
+48     port   the pop arrives, ``freed`` is 1
+51     core   core reset released
+54     port   port side sees the reset, HALT
+59     core   CLEAR on the echo
+64     port   the sender sends, the packet is dropped at edge 67 (``due`` 1)
+65     core   DONE, ``ready`` rises
+68     core   second core reset asserted
+69     port   ``ready`` reaches the port side
+71     port   CLEAR, while the reset reaches the port side's synchronizer
+73     port   HALT after one clear edge, ``freed`` stays 1, ``clear`` is set
+77     core   CLEAR on the echo
+78     port   ``clear_q`` sets ``wptr`` to 0
+83     core   DONE
+88     port   CLEAR
+90     port   ``emptied`` is 0 - 1, and ``due`` would reach 4 in a FIFO of 2
+=====  =====  ==============================================================
+
+In the RTL the last step sets ``due`` to 1 + 127 modulo 128, which is 0, so the
+credit of the dropped packet never returns.
+
+A copy of the model in which ``freed`` takes ``wptr_next`` and ``emptied`` counts
+``wptr - freed`` also while ``clear_q`` is set passes every check:
+
+=====================================  ================  =================  ========
+Port receiver                          States            Result             Run time
+=====================================  ================  =================  ========
+as built                               0.3 to 0.5 M      credits due        5 s
+                                       when it stops     exceed the depth
+``freed`` also follows ``clear_q``     1,286,871         no error           18 s
+=====================================  ================  =================  ========
+
+In that copy the link is up on both sides within 21 port cycles after the later
+reset is released, and the following faults, each planted in a further copy,
+were reported:
+
+* a port clear of one cycle: ``port resumes before the cleared pop pointer
+  arrived``,
+* the core side leaving DONE without ``up``: ``core resumes before the cleared
+  write pointer arrived``,
+* a core reset that clears the pop pointer: ``pop pointer jumps while the port
+  uses it``,
+* a port reset that clears ``wptr``: ``write pointer jumps while the core uses
+  it``.
+
+A core clear of one cycle and a port side that takes ``ready`` without
+``seen_low`` gave no error, so at these clocks the port side's six-cycle clear
+covers both. With a port clock allowed to run up to twice as fast as the core,
+the core side missed the port side's echo after overlapping resets and stayed in
+HALT (specification, section Model check).
+
+Not checked: the egress crossing and the ring reset, the other ports, the reset
+synchronizers ahead of the reset registers, a metastable second synchronizer
+flop, and the seven-bit arithmetic, which was worked out from the RTL rather
+than modeled. The bound of 21 port cycles holds for the copy with the fix only,
+because the model as built stops at its first error.
