@@ -12,7 +12,9 @@
 -- Between two port edges there are one or two core edges, and between two core edges at
 -- most one port edge. A flop takes an old value only within its aperture, taken as less than
 -- 91 ps, after the change. So after a core flop took one the next edge is the core's, and
--- after a port flop took one exactly one core edge passes before the next port edge.
+-- after a port flop took one exactly one core edge, which takes no old value, passes before
+-- the next port edge. With a port clock up to twice as fast as the core the core side can
+-- miss the port's echo after overlapping resets and stay in HALT.
 --
 -- Resets: each side's reset is its reset register, which may assert at any edge of its
 -- domain and then holds for at least two edges, as it does for a pin pulse of one cycle.
