@@ -467,7 +467,7 @@ ruleset send: boolean; reset_next: boolean;
     -- count credits due
     release := run & port_pop_ptr != freed;
     emptied := 0;
-    if link_clear then
+    if link_clear | clear_q then
       emptied := (wptr + POINTERS - freed) % POINTERS;
     end;
     issue := run & due != 0;
@@ -498,7 +498,7 @@ ruleset send: boolean; reset_next: boolean;
       end;
     end;
 
-    if link_clear then
+    if link_clear | clear_q then
       freed := wptr_next;
     elsif release then
       freed := (freed + 1) % POINTERS;
