@@ -32,9 +32,9 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # Upper grid of the top: M7 over the whole die, M8 and M9 for power only,
-# with extra M7 and M9 straps over the top column
+# with an extra M9 pair over the top column
 if {$grid_kind eq "top"} {
-  foreach {layer straps} [list M7 $strap_m7 M7 $strap_m7_column M8 $strap_m8 M9 $strap_m9 M9 $strap_m9_column] {
+  foreach {layer straps} [list M7 $strap_m7 M8 $strap_m8 M9 $strap_m9 M9 $strap_m9_column] {
     dict with straps {
       if {[info exists count]} {
         add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch \

@@ -115,14 +115,16 @@ proc pin_plan {ports} {
 }
 
 # Power grid: M5 and M6 over the top's own rows, M7 over the whole die and
-# onto the partitions' M6 pins, M8 and M9 for power only, denser over the
-# top column
+# onto the partitions' M6 pins, M8 and M9 for power only, with an extra M9
+# pair over the top column. At an M7 pitch of 10.8 um and an M8 pitch of
+# 12.8 um the drop at the slices' supply pins reached 2.4%, so both are
+# halved. The M9 pairs start 3.2 um in, so that the last pair fits at the
+# east edge under the memory fabric buffers.
 set strap_m5 {width 0.12 spacing 0.36 pitch 2.88 offset 1.44}
 set strap_m6 {pitch 2.304}
-set strap_m7 {width 0.544 spacing 0.256 pitch 10.8 offset 2.7}
-set strap_m7_column {width 0.544 spacing 0.256 pitch 10.8 offset 8.1 count 4}
-set strap_m8 {width 1.6 spacing 1.6 pitch 12.8 offset 3.2}
-set strap_m9 {width 1.6 spacing 1.6 pitch 25.6 offset 6.4}
+set strap_m7 {width 0.544 spacing 0.256 pitch 5.4 offset 2.7}
+set strap_m8 {width 1.6 spacing 1.6 pitch 6.4 offset 3.2}
+set strap_m9 {width 1.6 spacing 1.6 pitch 25.6 offset 3.2}
 set strap_m9_column {width 1.6 spacing 1.6 pitch 25.6 offset 19.2 count 1}
 set cut_pitch_m6_m7 0.08
 set cut_pitch_m8_m9 0.114
