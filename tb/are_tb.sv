@@ -1973,6 +1973,13 @@ module are_tb;
   task automatic finish_run();
     if (finished) return;
     finished = 1'b1;
+    error_count += bound_errors;
+    if (probes_bound) begin
+      $display("gray pointers: %0d receiving edges checked while the links run, %0d of them with a step", gray_edges,
+               gray_steps);
+    end else begin
+      $display("gray pointers: unchecked, no probes bound");
+    end
     $display("FIGURE cycles %0d", core_cycles);
     $display("%0d errors", error_count);
     if (error_count == 0) begin
@@ -2036,7 +2043,7 @@ module are_tb;
         #(WATCHDOG_NS);
         report_error("watchdog expired");
       end
-      wait (error_count >= 20);
+      wait (error_count + bound_errors >= 20);
     join_any
     finish_run();
   end

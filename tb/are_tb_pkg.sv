@@ -11,6 +11,12 @@ package are_tb_pkg;
   localparam int FIELD_OUTBOUND = 6;
   localparam int TABLE_MAX = 4096;
 
+  // probes inside the design, where the build binds them
+  bit probes_bound = 1'b0;
+  int bound_errors = 0;
+  int gray_edges = 0;
+  int gray_steps = 0;
+
   // ring answer values of revision A
   localparam logic [31:0] ID_VALUE = 32'h4152_450A;
   localparam int REGISTER_COUNT = 8;

@@ -1,0 +1,99 @@
+// Testbench probes inside the design
+
+module are_gray_check #(
+  parameter string POINTER = "pointer",
+  parameter int    WIDTH = 7
+) (
+  input logic             source_clk,
+  input logic             clk,
+  input logic             run,
+  input logic [WIDTH-1:0] stage
+);
+
+  int               source_edges = 0;
+  int               edges_seen = 0;
+  int               edges_before = 0;
+  int               edges_before_last = 0;
+  logic [WIDTH-1:0] last_stage = '0;
+  logic [WIDTH-1:0] step;
+
+  function automatic logic [WIDTH-1:0] to_binary(logic [WIDTH-1:0] gray);
+    logic [WIDTH-1:0] binary;
+    for (int i = 0; i < WIDTH; i++) begin
+      binary[i] = ^(gray >> i);
+    end
+    return binary;
+  endfunction
+
+  // Count the sending side's edges. The receiving edge reads the count before it updates,
+  // so a sending edge at the same instant falls in the next period, as it does for the
+  // synchronizer.
+  always @(posedge source_clk) begin
+    source_edges <= source_edges + 1;
+  end
+
+  // Allow one forward step for each sending edge between the last two captures. The core
+  // clock is faster than the port and ring clocks, so a pointer that it sends can take
+  // two steps between two receiving edges.
+  always @(posedge clk) begin
+    if (run && edges_seen >= 2) begin
+      step = to_binary(stage) - to_binary(last_stage);
+      are_tb_pkg::gray_edges++;
+      if (step != 0) begin
+        are_tb_pkg::gray_steps++;
+      end
+      if ($isunknown(stage) || int'(step) > edges_before - edges_before_last) begin
+        are_tb_pkg::bound_errors++;
+        if (are_tb_pkg::bound_errors <= 20) begin
+          $display("ERROR at %0.3f ns: %m: %s went from %h to %h in its first synchronizer stage after %0d sending edges, while the link runs",
+                   $realtime, POINTER, last_stage, stage, edges_before - edges_before_last);
+        end
+      end
+    end
+    last_stage = stage;
+    edges_before_last = edges_before;
+    edges_before = source_edges;
+    edges_seen++;
+  end
+
+endmodule
+
+module are_tb_probes;
+
+  import are_tb_pkg::*;
+
+  initial begin
+    probes_bound = 1'b1;
+  end
+
+endmodule
+
+bind are_tb are_tb_probes u_probes ();
+
+bind are_port_rx are_gray_check #(.POINTER("pop pointer")) u_pop_check (
+  .source_clk (are_tb.core_clk),
+  .clk        (clk),
+  .run        (link_run),
+  .stage      (u_pop_sync.sync_stage1)
+);
+
+bind are_header_fifo are_gray_check #(.POINTER("header write pointer")) u_write_check (
+  .source_clk (port_clk),
+  .clk        (core_clk),
+  .run        (link_run),
+  .stage      (u_write_sync.sync_stage1)
+);
+
+bind are_egress_fifo are_gray_check #(.POINTER("egress write pointer")) u_write_check (
+  .source_clk (core_clk),
+  .clk        (ring_clk),
+  .run        (ring_link_run),
+  .stage      (u_write_sync.sync_stage1)
+);
+
+bind are_egress_fifo are_gray_check #(.POINTER("egress read pointer")) u_read_check (
+  .source_clk (ring_clk),
+  .clk        (core_clk),
+  .run        (core_link_run),
+  .stage      (u_read_sync.sync_stage1)
+);
