@@ -1402,6 +1402,64 @@ module are_tb;
     if (ring_data_count != tag - 100) begin
       report_error($sformatf("%0d ring blocks, expected %0d", ring_data_count, tag - 100));
     end
+
+    check_saturation(tag);
+    check_outbound_count(tag + 32 - 100);
+  endtask
+
+  // Clear the counters, start them near the top where a probe can set them, and count past
+  // it. The events are 31 blocks, 4 tag drops, 3 type drops and one residual pass, which
+  // fill one outbound group from the first tag.
+  task automatic check_saturation(int first);
+    logic [31:0] start [5];
+    int events [5];
+    logic [31:0] value;
+    logic [33:0] total;
+
+    // Clear every counter
+    $display("counters past their top");
+    for (int address = REG_BLOCKS; address <= REG_RESID_SKIPS; address++) begin
+      config_access(1'b1, address, 32'h0);
+    end
+    wait_answers(3000);
+
+    // Preload the counters below the top, or count from zero without the probes
+    start = '{32'hFFFF_FFF8, 32'hFFFF_FFFD, 32'hFFFF_FFFE, 32'hFFFF_FFFF, 32'hFFFF_FFFF};
+    if (probes_bound) begin
+      preload_value = start;
+      preload_ask = 1'b1;
+      wait (!preload_ask);
+      blocks_exact = 1'b0;
+      $display("counters preloaded to %08h %08h %08h %08h %08h", start[0], start[1], start[2], start[3], start[4]);
+    end else begin
+      start = '{default: 32'h0};
+      $display("counters count from zero, no probe can preload them");
+    end
+
+    // Drop a stale tag on every port and a bad type on ports 1 to 3, skip the first tag
+    for (int p = 0; p < 4; p++) begin
+      queue_data(p, first - 40);
+    end
+    for (int p = 1; p < 4; p++) begin
+      queue_bad(p, TYPE_UNDEFINED);
+    end
+    queue_blocks(first + 1, 31);
+    wait_drained(4000);
+
+    // Read each counter, which stops at all ones
+    events = '{31, 4, 3, 0, 1};
+    for (int i = 0; i < 5; i++) begin
+      read_register(REG_BLOCKS + i, value);
+      $display("counter %04h reads %08h after %0d events", REG_BLOCKS + i, value, events[i]);
+      total = start[i] + events[i];
+      if (total > 34'hFFFF_FFFF) begin
+        total = 34'hFFFF_FFFF;
+      end
+      if (value !== total[31:0]) begin
+        report_error($sformatf("counter %04h reads %08h after %0d events from %08h, expected %08h", REG_BLOCKS + i,
+                               value, events[i], start[i], total[31:0]));
+      end
+    end
   endtask
 
   // Senders out of step, skipped tags and a stale tag, across the tag wrap

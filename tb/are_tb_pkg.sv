@@ -16,6 +16,8 @@ package are_tb_pkg;
   int bound_errors = 0;
   int gray_edges = 0;
   int gray_steps = 0;
+  bit preload_ask = 1'b0;
+  logic [31:0] preload_value [5] = '{default: '0};
 
   // ring answer values of revision A
   localparam logic [31:0] ID_VALUE = 32'h4152_450A;

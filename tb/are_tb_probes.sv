@@ -66,6 +66,16 @@ module are_tb_probes;
     probes_bound = 1'b1;
   end
 
+  // Deposit the counters between two core edges when the testbench asks
+  always @(negedge are_tb.core_clk) begin
+    if (preload_ask) begin
+      foreach (preload_value[i]) begin
+        are_tb.dut.u_config.counter[i] = preload_value[i];
+      end
+      preload_ask = 1'b0;
+    end
+  end
+
 endmodule
 
 bind are_tb are_tb_probes u_probes ();
