@@ -175,9 +175,11 @@ five more cases.
        other side acknowledges that it ignores them. Then both sides clear, and the
        crossing is re-enabled once the cleared values have passed the
        synchronizers.
-     - ``port_reset``, ``core_reset``, ``ring_reset``, and the link model
-       (``make model``), which covers the restart of one port's crossing only
-       (section Verification status)
+     - ``port_reset``, ``core_reset``, ``ring_reset``, ``restart`` and
+       ``overlap`` with the Gray pointer probes of ``make bench`` (every pointer
+       crossing, checked at each receiving edge while its link runs), and the
+       link model (``make model``), which covers the restart of one port's
+       crossing only (section Verification status)
    * - S4
      - Revision B reuses revision A's top, whose decoder would drop the mode bit
        and the seed, so B's rounding could not be switched on.

@@ -868,9 +868,9 @@ Test              What it drives
 ``numerics``      the tables ``random.hex`` and ``edges.hex``
 ``buckets``       back-to-back buckets of 100, 40, 4, 33 and 1 blocks with the fabric ahead,
                   each length written just ahead of its blocks
-``config``        all registers, read and written, bad types at each port, and
+``config``        all registers, read and written, bad types at each port,
                   configuration reads while the ring withholds credits and the egress FIFO
-                  is full
+                  is full, and each counter driven past 0xFFFFFFFF
 ``tags``          senders out of step, skipped and stale tags, across the tag wrap
 ``port_reset``    each port reset alone in mid-traffic, at offsets after a pop of that
                   port, with a packet offered in the first cycle after release
@@ -882,6 +882,20 @@ Test              What it drives
 ================  ==========================================================================
 
 The reset tests also send an access in the first cycle after each reset ends.
+
+``make bench`` and ``make sim`` also compile the probes in
+``tb/are_tb_probes.sv``, which are bound into the design. At each edge of the
+receiving clock on which a link runs, a Gray pointer in the first synchronizer
+stage may only move forward, by at most one step for each edge of the sending
+clock since its previous capture. A pointer from a port or the ring into the
+core can therefore change by one bit at most, while a pointer from the core can
+take two steps between two port or ring edges, because the core clock is
+faster. In the ``config`` run a probe preloads the counters just below
+0xFFFFFFFF, and the run reads them back at 0xFFFFFFFF after further events. The
+sign-off runs the bench without the probes, because its bench may not reach
+inside the design and also runs on netlists. There the ``config`` run checks
+the counters from zero, and the Gray pointers are not checked.
+
 Two checks run outside the testbench. ``make latency`` counts the core cycles from
 ``pop_valid`` to the egress write for every data block and configuration answer,
 and ``make model`` runs the protocol models (section Model check).
