@@ -6,7 +6,9 @@ SIM_RTL_DIR ?= rtl
 SIM_RTL = $(SIM_RTL_DIR)/are_pkg.sv $(filter-out %/are_pkg.sv,$(sort $(wildcard $(SIM_RTL_DIR)/*.sv)))
 SIM_MACROS := $(sort $(wildcard tb/macro/*.sv))
 SIM_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-SIM_BENCH := tb/are_tb_pkg.sv tb/are_tb.sv
+# The probes are bound inside the design, so only these targets compile them;
+# the sign-off bench in design.json leaves them out
+SIM_BENCH := tb/are_tb_pkg.sv tb/are_tb.sv tb/are_tb_probes.sv
 SIM_PERIOD_NS := 0.909
 SIM_BINARY := $(SIM_DIR)/verilator/Vare_tb
 
