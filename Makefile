@@ -9,11 +9,6 @@ export THREADS
 
 include tools/tools.mk
 
-# Bench files of the bench and sim targets, which add the probes inside the design. The
-# sign-off bench in design.json leaves the probes out, because it may not reach inside the
-# design and also runs on netlists.
-override SIM_BENCH := tb/are_tb_pkg.sv tb/are_tb.sv tb/are_tb_probes.sv
-
 -include tools/sim.mk
 -include tools/pnr.mk
 -include tools/checks.mk
