@@ -8,6 +8,13 @@ set block [ord::get_db_block]
 
 # Time the routed wires
 extract_routed $build/eco_before.spef
+
+# Read the constraints again on the extracted wires. The port budgets count
+# from the register at the mean clock arrival, and the one picked before
+# extraction lay 35 ps later in the top's port 2 tree, which hid 9 ps of
+# hold misses at the port registers.
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 report_stage eco_before
 
 # Take the fillers out, then lock every placed cell, so that only new and
