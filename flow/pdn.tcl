@@ -34,7 +34,7 @@ add_pdn_connect -grid core -layers {M2 M5}
 # Upper grid of the top: M7 over the whole die, M8 and M9 for power only,
 # with an extra M9 pair over the top column
 if {$grid_kind eq "top"} {
-  foreach {layer straps} [list M7 $strap_m7 M8 $strap_m8 M9 $strap_m9 M9 $strap_m9_column] {
+  foreach {layer straps} [list M7 $strap_m7 M7 $strap_m7_east M7 $strap_m7_column M8 $strap_m8 M9 $strap_m9 M9 $strap_m9_column] {
     dict with straps {
       if {[info exists count]} {
         add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch \
@@ -185,6 +185,61 @@ proc strap_pieces {x1 x2 y} {
     set pieces $next
   }
   return $pieces
+}
+
+# Add M5 straps over each SRAM halfway between the grid's own. Its supply
+# current otherwise crowds into the two or three M5 straps that cross its M4
+# pins, which held most of the top's drop.
+if {[info exists macro_m5_width]} {
+  set layer5 [$tech findLayer M5]
+  set via45 [$tech findVia VIA45]
+  set half5 [expr {round($macro_m5_width * $dbu / 2)}]
+  set shift [expr {round([dict get $strap_m5 pitch] * $dbu / 2)}]
+  set margin [expr {round(0.2 * $dbu)}]
+  set cut_step [expr {round(0.08 * $dbu)}]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $macro_masters} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach net {VDD VSS} {
+      set centres {}
+      foreach swire [[$block findNet $net] getSWires] {
+        foreach wire [$swire getWires] {
+          if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} {
+            continue
+          }
+          if {[$wire yMin] <= [$box yMin] && [$wire yMax] >= [$box yMax]} {
+            lappend centres [expr {([$wire xMin] + [$wire xMax]) / 2}]
+          }
+        }
+      }
+      foreach centre [lsort -unique -integer $centres] {
+        set x [expr {$centre + $shift}]
+        if {$x - $half5 < [$box xMin] + $margin || $x + $half5 > [$box xMax] - $margin} {
+          continue
+        }
+        odb::dbSBox_create [supply_wire $net] $layer5 [expr {$x - $half5}] [$box yMin] \
+          [expr {$x + $half5}] [$box yMax] STRIPE
+
+        # Two cuts onto each M4 pin stripe of the net that the strap crosses
+        foreach mpin [[[$inst getMaster] findMTerm $net] getMPins] {
+          foreach pin_box [$mpin getGeometry] {
+            if {[[$pin_box getTechLayer] getName] ne "M4"} {
+              continue
+            }
+            set y [expr {[$box yMin] + ([$pin_box yMin] + [$pin_box yMax]) / 2}]
+            foreach offset [list [expr {-$cut_step / 2}] [expr {$cut_step / 2}]] {
+              odb::dbSBox_create [supply_wire $net] $via45 [expr {$x + $offset}] $y STRIPE
+            }
+          }
+        }
+        incr added
+      }
+    }
+  }
+  puts "$added M5 straps over the SRAMs"
 }
 
 # Draw the M6 straps; in a partition they are its supply pins

@@ -115,14 +115,18 @@ proc pin_plan {ports} {
 }
 
 # Power grid: M5 and M6 over the top's own rows, M7 over the whole die and
-# onto the partitions' M6 pins, M8 and M9 for power only, with an extra M9
-# pair over the top column. At an M7 pitch of 10.8 um and an M8 pitch of
-# 12.8 um the drop at the slices' supply pins reached 2.4%, so both are
-# halved. The M9 pairs start 3.2 um in, so that the last pair fits at the
-# east edge under the memory fabric buffers.
+# onto the partitions' M6 pins, M8 and M9 for power only. The drop is set by
+# the nine SRAMs of the top column, so the column gets M7 at twice the pitch,
+# and each SRAM gets M5 straps between the grid's own. The east strip gets its
+# own M7 pair, since the die's M7 pitch leaves it none and its memory fabric
+# buffers were fed along M5 alone. The M9 pairs start 3.2 um in, so that the
+# last pair fits at the east edge.
 set strap_m5 {width 0.12 spacing 0.36 pitch 2.88 offset 1.44}
 set strap_m6 {pitch 2.304}
+set macro_m5_width 0.216
 set strap_m7 {width 0.544 spacing 0.256 pitch 5.4 offset 2.7}
+set strap_m7_east {width 0.544 spacing 0.256 pitch 5.4 offset 236.76 count 1}
+set strap_m7_column {width 0.544 spacing 0.256 pitch 5.4 offset 5.4 count 7}
 set strap_m8 {width 1.6 spacing 1.6 pitch 6.4 offset 3.2}
 set strap_m9 {width 1.6 spacing 1.6 pitch 25.6 offset 3.2}
 set strap_m9_column {width 1.6 spacing 1.6 pitch 25.6 offset 19.2 count 1}
