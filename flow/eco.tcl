@@ -1,4 +1,4 @@
-# Hold and slew ECO on the routed database
+# Timing and slew ECO on the routed database
 
 source $::env(FLOW_DIR)/load.tcl
 set ::clock_tree_built 1
@@ -17,17 +17,11 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 report_stage eco_before
 
-# Take the fillers out, then lock every placed cell, so that only new and
-# resized cells move
+# Take the fillers out and note every cell as it stands
 remove_fillers
 set cells [dict create]
-set locked {}
 foreach inst [$block getInsts] {
   dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
 }
 
 # Record the pins of every signal net
@@ -43,9 +37,9 @@ foreach net [$block getNets] {
   }
 }
 
-# Repair the limits that the extracted wires break, and hold where it
-# fails. Only failing ends are padded, since every new cell here costs
-# rerouted nets in a full design.
+# Repair the limits that the extracted wires break, then setup and hold
+# where they fail. Only failing ends are touched, since every new cell here
+# costs rerouted nets in a full design.
 global_route -start_incremental
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
   + [sta::max_fanout_violation_count]}]
@@ -53,7 +47,20 @@ puts "eco: $limits slew, load and fanout violations"
 if {$limits > 0} {
   repair_design
 }
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# Lock every cell that the repairs left as it was, so that only new and
+# resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

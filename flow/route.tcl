@@ -7,8 +7,13 @@ load_checkpoint cts
 # Route globally; an overflow stops the stage before detailed routing
 global_route -congestion_report_file $build/route_congestion.rpt
 
-# Repair on the global routes, rerouting what the repairs touch
+# Repair on the global routes, rerouting what the repairs touch. The
+# constraints are read again on these wires, because the port budgets count
+# from the register whose clock arrives nearest the mean, and the one picked
+# before the wires were known can lie tens of picoseconds off.
 estimate_parasitics -global_routing
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 report_stage global_route
 global_route -start_incremental
 repair_design
