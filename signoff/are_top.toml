@@ -1,4 +1,4 @@
-include = "signoff/are_top.limits.toml"
+include = ["signoff/are_top.limits.toml", "signoff/are_top.sources.toml"]
 design = "design.json"
 
 [files]
