@@ -218,9 +218,10 @@ models. Each changed the plan and is kept here in the same form.
      - high
      - Height moves from the slices to the requantizer within the same die.
        Slices of 41.472 x 97.2 um at y = 4.608 um, the requantizer of
-       186.624 x 91.8 um at (50.112, 108.864), a 7.056 um channel between them,
+       186.624 x 95.58 um at (50.112, 108.864), a 7.056 um channel between them,
        each derived from its synthesized cell area at 53% or 51% (specification,
-       section Utilization). Column 0 of the requantizer holds four macros, both
+       section Utilization). The die grows from 202.8 um to 206.6 um to hold the
+       requantizer's height. Column 0 of the requantizer holds four macros, both
        scale SRAMs at the west end and lane group 0's two windows, because scale
        SRAMs at the west end and at most two macros a column cannot both hold.
        That is accepted because the SRAMs stand flush with the north core edge

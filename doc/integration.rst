@@ -2,7 +2,7 @@
 Buncrana-ARE integration notes
 ==============================
 
-Buncrana-ARE is delivered as one hardened block, ``are_top``, of 241.3 x 202.8 um
+Buncrana-ARE is delivered as one hardened block, ``are_top``, of 241.3 x 206.6 um
 in the ASAP7 kit. It contains four placements of the slice partition
 (``are_slice``) and one of the requantizer (``are_requant``), both hardened
 separately, and 35 SRAM macros. You place it on the I/O chiplet as a macro, feed
@@ -12,7 +12,7 @@ Buncrana-ARE interface document, and the design itself in the Buncrana-ARE
 specification.
 
 The slices are 41.472 x 97.2 um each, in a row at y = 4.608 um, and the
-requantizer is 186.624 x 91.8 um at (50.112, 108.864) um, above them. The top's
+requantizer is 186.624 x 95.58 um at (50.112, 108.864) um, above them. The top's
 own logic and its nine macros stand in a column at the west edge
 (specification, section Outlines).
 

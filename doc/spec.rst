@@ -81,26 +81,30 @@ plus residual fits ``VAL_W`` = 31. The four slices send 32 x 30 = 960 sum bits t
 the requantizer.
 
 The table compares the plan's estimates with the synthesized netlists at
-``ACC_WIDTH`` 28 (run record First synthesis and the accumulation width). Area is
-that of the netlist, macros included.
+``ACC_WIDTH`` 28, after the requantizer's stages were rebalanced for 909 ps and
+the review fixes went in (run record Whole sign-off of revision A). Area is that
+of the netlist, macros included.
 
 =======================  =========  ===========  =========  ==========
 Level                    Planned    Synthesized  Registers  Area (um²)
                                     cells
 =======================  =========  ===========  =========  ==========
-``are_top`` (own)        10,000     6,717        1,812      3,034.7
+``are_top`` (own)        10,000     6,799        1,812      3,043.1
 ``are_slice`` (each)     18,000     11,054       1,542      2,389.8
-``are_requant``          24,000     47,629       9,077      9,245.7
-all levels, four slices  106,000    98,562
+``are_requant``          24,000     50,107       9,463      9,533.2
+all levels, four slices  106,000    101,122
 =======================  =========  ===========  =========  ==========
 
-The first placement of the slice added 5.8% of repair buffers, so the design is
-expected at about 104,000 placed cells before the clock tree and hold repair.
-The split across the levels is far from the estimates, and no level was padded
-or cut to meet them. A slice holds 39% fewer cells than estimated, because the
+Placement, the clock trees and hold repair add about 30% to these counts, most
+of it hold buffers on the input ports, so the routed design holds about 132,000
+placed cells against the plan's 108,000 (the same record gives each level's
+count). ``ACC_WIDTH`` was set from the synthesized counts before the hold
+buffers were seen (run record First synthesis and the accumulation width). The
+split across the levels is far from the estimates, and no level was padded or
+cut to meet them. A slice holds 39% fewer cells than estimated, because the
 decode, shift and add of eight lanes need fewer gates than the estimate allowed.
-The requantizer holds twice its estimate. Each of its 32 lanes carries about 280
-registers through seven stages and two roundings (the output element and the
+The requantizer holds twice its estimate. Each of its 32 lanes carries about 300
+registers through its stages and two roundings (the output element and the
 residual), which the estimate did not count. The top's own logic comes to two
 thirds of its estimate. The outlines were derived again from these areas
 (section Utilization).
@@ -612,11 +616,11 @@ Outlines
 =====================  ======================  ================  ================
 Object                 Origin (um)             Size (um)         Planned size
 =====================  ======================  ================  ================
-die                    (0, 0)                  241.3 x 202.8
-top column             (1.728, 4.608)          41.472 x 195.8    41.5 x 195.8
+die                    (0, 0)                  241.3 x 206.6
+top column             (1.728, 4.608)          41.472 x 199.6    41.5 x 195.8
 ``u_slice<k>``         (50.112 + 48.384k,      41.472 x 97.2     41.5 x 136.1
                        4.608)
-``u_requant``          (50.112, 108.864)       186.624 x 91.8    186.6 x 52.7
+``u_requant``          (50.112, 108.864)       186.624 x 95.58   186.6 x 52.7
 port and memory        south and east edges    4.6 wide
 buffer strips
 =====================  ======================  ================  ================
@@ -632,7 +636,8 @@ whole sites (0.054 um) and heights whole rows (0.27 um).
 
 The planned heights were first estimates. The heights in the table follow the
 synthesized cell area at the starting utilization (section Utilization), and the
-requantizer sits directly above the slice row. The channels are 6.912 um between
+requantizer sits directly above the slice row. The die grows from the plan's
+202.8 um to 206.6 um to hold the requantizer's height. The channels are 6.912 um between
 slices and beside the top column, and 7.056 um between the slice row and the
 requantizer. No channel may exceed 12 um. The requantizer's east edge and slice
 3's east edge both lie at 236.736 um.
@@ -708,25 +713,27 @@ netlists at ``ACC_WIDTH`` 28 (section Sizes), and the widths stay as planned.
 The cell area is the netlist's area less the macros' Liberty area (229.3 um² for
 a 64x64, 275.2 um² for a 128x64). The row area lost beside the macros, to the
 macros themselves, their keep-outs inside the core and row pieces too short for
-a tap, was taken from the first floorplans (run record Requantizer outline).
+a tap, was taken from the first floorplans (run record Requantizer outline). The
+requantizer's floorplan then lost 4,315 um² rather than 4,151 um², which leaves
+its start at 51.3%.
 Each partition core lies 0.54 um inside its outline, and the core height is
 rounded to whole rows of 0.27 um.
 
 =================================  ===============  ===============
 Step                               ``are_slice``    ``are_requant``
 =================================  ===============  ===============
-cell area                          1,472.5 um²      6,493.8 um²
+cell area                          1,472.5 um²      6,781.2 um²
 starting utilization               53%              51%
-rows needed                        2,778 um²        12,733 um²
+rows needed                        2,778 um²        13,296 um²
 lost beside the macros             1,102 um²        4,151 um²
-core area needed                   3,880 um²        16,884 um²
+core area needed                   3,880 um²        17,447 um²
 core width                         40.392 um        185.544 um
-core height needed                 96.06 um         91.00 um
-core height taken                  96.12 um         90.72 um
-                                   (356 rows)       (336 rows)
-outline height                     97.2 um          91.8 um
-rows in the outline                2,780 um²        12,681 um²
-starting utilization reached       53.0%            51.2%
+core height needed                 96.06 um         94.03 um
+core height taken                  96.12 um         94.50 um
+                                   (356 rows)       (350 rows)
+outline height                     97.2 um          95.58 um
+rows in the outline                2,780 um²        13,219 um²
+starting utilization reached       53.0%            51.3%
 =================================  ===============  ===============
 
 The plan's outlines were sized for its estimates. A slice of 41.5 x 136.1 um
@@ -736,8 +743,8 @@ the requantizer within the same die.
 
 Revision B's rounding stage is estimated at 2,000 instances, which was 8% of the
 planned requantizer. At the synthesized requantizer's mean cell area
-(0.136 um²) it adds about 270 um², which takes the start to about 53.4% in the
-same outline. Up to 55% the outline has room for 481 um², about 3,500 such
+(0.135 um²) it adds about 270 um², which takes the start to about 53.3% in the
+same outline. Up to 55% the outline has room for 489 um², about 3,600 such
 cells. These figures are estimates until revision B is synthesized. The rounding
 stage is kept in one region with that room.
 
@@ -751,9 +758,27 @@ pins, and M8 and M9 straps that carry power only. Supply enters where the
 chiplet's upper grid crosses the M9 straps, at pad-width feed points every 25 um
 along each strap, which sign-off reads as the power sources.
 
+===========  ==========================================  =============================
+Layer        Top straps (width, pitch)                   Where
+===========  ==========================================  =============================
+M5           0.12 um, 2.88 um, and 0.216 um straps       top's own rows, and halfway
+             between them over each SRAM                 between over each SRAM
+M6           least width, 2.304 um                       top's own rows, clear of the
+                                                         reserved tracks
+M7           0.544 um, 5.4 um (2.7 um over the top       whole die, one pair over the
+             column)                                     east strip
+M8           1.6 um, 6.4 um                              whole die
+M9           1.6 um, 25.6 um, one more pair over the     whole die
+             top column
+===========  ==========================================  =============================
+
+The M6 straps cannot widen, because they lie between the reserved tracks, so
+the drop under the top column's SRAMs is held down by the M5 straps added over
+each macro and the denser M7 above it (run record Whole sign-off of revision A).
+
 Each SRAM is counted at 4 mW. The 35 SRAMs alone draw 140 mW on the die's
-0.049 mm² (241.3 x 202.8 um), about 2.9 W/mm². The top column holds nine of them,
-36 mW on 8,120 um², about 4.4 W/mm², and one macro alone reaches about 17 W/mm²
+0.050 mm² (241.3 x 206.6 um), about 2.8 W/mm². The top column holds nine of them,
+36 mW on 8,280 um², about 4.3 W/mm², and one macro alone reaches about 17 W/mm²
 over its 234 um². The drop of a partition's cells adds to the drop of the top
 grid at the partition's pins, so the 3% static limit is shared between the
 levels. The top gets 2.0%, because it carries the current of all partitions and
