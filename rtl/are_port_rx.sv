@@ -43,6 +43,7 @@ module are_port_rx #(
   logic        core_ready_sync;
   logic        link_run;
   logic        link_clear;
+  logic        clearing;
   logic        fresh;
   logic [6:0]  freed;
   logic        release_entry;
@@ -149,13 +150,17 @@ module are_port_rx #(
     end
   end
 
-  // Free one entry per cycle behind the pop pointer. During the clear every entry still
-  // written is counted as emptied, and freed then follows the write pointer to zero.
+  // Free one entry per cycle behind the pop pointer. While the link clears, and until the
+  // delayed clear has zeroed wptr, every entry still written counts as emptied and freed
+  // follows wptr. Following the link's clear alone, a clear cut short by a core reset left
+  // freed at the old pointer while wptr still went to zero, and the next restart counted
+  // minus that pointer as emptied.
+  assign clearing = link_clear | clear_q;
   assign release_entry = link_run & (pop_ptr != freed);
-  assign emptied = link_clear ? wptr - freed : 7'd0;
+  assign emptied = clearing ? wptr - freed : 7'd0;
 
   always_ff @(posedge clk) begin
-    if (link_clear) begin
+    if (clearing) begin
       freed <= wptr_next;
     end else begin
       freed <= freed + {6'd0, release_entry};
