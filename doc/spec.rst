@@ -499,39 +499,101 @@ Crossings
 
 Four kinds of Gray pointer cross between domains: each header FIFO's write
 pointer (port to core), each port's pop pointer (core to port), the egress write
-pointer (core to ring) and the egress read pointer (ring to core). Each pointer
-changes by at most one step per edge of its clock, except while the receiving
-side ignores it. Pointers are cleared only by the link restart below, never by a
-reset itself, so that a cleared pointer is never seen as a jump. Each side reads
-the other's levels through a two-flop synchronizer.
+pointer (core to ring) and the egress read pointer (ring to core). Each side
+reads the other's pointer and levels through a two-flop synchronizer. A pointer
+changes by at most one step per edge of its clock while the other side uses it.
+No reset clears a crossing pointer. A pointer is cleared only while its own side
+of the link restart is in CLEAR, when the other side ignores it, so a cleared
+pointer is never seen as a jump.
 
-A port's link restarts in these steps:
+The restart of each crossing is built from two state machines,
+``are_link_core`` on the core side (in each header FIFO and in the egress FIFO's
+write side) and ``are_link_remote`` on the port or ring side (in each port
+receiver and in the egress FIFO's read side). Each side reads the other's reset,
+as that domain's own logic sees it, and three registered levels.
 
-#. The port side, in reset, holds its pointers and raises its restart request.
-#. The core side stops popping the port and waits until both stages of the pop
-   bundle (the pop control's output register and the slices' input registers)
-   are empty. It then clears its read pointers, sends ``pop_clear`` for the port
-   in the bundle so that the slices' ``rptr`` clears behind the last pop, and
-   raises its acknowledge.
-#. On the acknowledge, the port side clears its write pointers (the slices'
-   through ``d2dP_clear``). Once out of reset, it drops the request.
-#. When the request falls, the synchronized write pointer reads 0 at the core
-   side, which drops the acknowledge and may pop the port again.
-#. When the acknowledge falls, the synchronized pop pointer reads 0 at the port
-   side, which grants its 64 credits and accepts packets.
+=========  ==============  ==================================================
+Level      Sent by         High
+=========  ==============  ==================================================
+``ready``  core side       in DONE, once the core side has cleared
+``up``     port or ring    in RUN, once the port or ring side has cleared
+``echo``   port or ring    while the port or ring side sees the core reset
+=========  ==============  ==================================================
 
-A port whose reset is asserted again during steps 4 and 5 raises its request
-only after it has seen the acknowledge fall. Otherwise it would take the
-acknowledge of the previous restart, still high in its synchronizer, for a new
-one and clear its write pointer while the core reads it again. The link model
-found this case (section Model check).
+=====  =====================================  ===============================================
+State  Core side                              Next state
+=====  =====================================  ===============================================
+HALT   holds its pointer, entered on a core   CLEAR when the other side is in reset or
+       reset                                  raises ``echo``
+CLEAR  clears its pointers                    DONE after four cycles, counted only while the
+                                              other side is out of reset
+DONE   raises ``ready``                       RUN on ``up``
+RUN    pops the port or writes the egress     CLEAR on a reset of the other side, also from
+       FIFO                                   DONE
+=====  =====================================  ===============================================
 
-A ring reset runs the same steps on the egress FIFO, with the ring side in the
-port's place and the core side stopping its egress writes instead of its pops. A
-core reset runs them on every crossing with the roles exchanged: the core side
-holds its pointers and requests, and each port and the ring side stop, clear and
-acknowledge. At power-up all resets are asserted together and the same steps
-clear all pointers.
+=====  =====================================  ===============================================
+State  Port or ring side                      Next state
+=====  =====================================  ===============================================
+HALT   holds its pointer, entered on its own  CLEAR when the core is out of reset and
+       reset or on a core reset               ``ready`` is high after it was seen low
+CLEAR  clears its pointers                    RUN after six cycles, HALT on a core reset
+RUN    accepts packets and returns credits,   HALT on a core reset
+       or reads the egress FIFO
+=====  =====================================  ===============================================
+
+Each side uses the other's pointer only in RUN. The header FIFO's core side
+clears its prefetch and pop pointers in CLEAR and sends ``pop_clear`` for the
+port in the pop bundle, so the slices' ``rptr`` clears behind the last pop. Its
+four cycles cover the bundle's two registers and the Gray pointer register. The
+port side clears its write pointer and the slices' copies through
+``d2dP_clear``. Each copy passes two registers (``clear`` and ``clear_q`` in
+the top), so ``wptr`` reaches 0 three edges into the clear, and the six cycles
+leave it at 0 for three port cycles before ``up`` rises. In the egress FIFO the
+core side clears the write pointer and the ring side the read pointer. The core
+side starts to clear only once the other side is in reset or has echoed the core
+reset, and the port or ring side only on ``ready``, so neither clears a pointer
+that the other side still uses. Each side reads the other's pointer again only
+after the cleared value has passed the synchronizer.
+
+A port reset halts the port side at once, with its write pointer held. The core
+side sees the reset in any state and clears, and from then on the pop control
+sees no head of that port. The core side counts its four cycles only once the
+port is out of reset, so ``ready`` stays low long enough for the port side to
+see it low. The port side then clears on ``ready``, grants its 64 credits once
+it runs and raises ``up``, and the core side pops the port again. A ring reset
+runs the same sequence on the egress FIFO, with the ring side in the port's
+place and egress writes dropped instead of pops held back.
+
+A core reset halts the core side, which holds its pop pointers and the egress
+write pointer. Its prefetch, the pop bundle and the slices' ``rptr`` are reset,
+and none of them crosses. Each port side and the ring side see the core reset,
+halt and raise ``echo``, which tells the core side that its pointer is no longer
+used. Out of reset, the core side waits in HALT for ``echo`` and only then
+clears. The port or ring side drops ``echo`` once the core is out of reset,
+and the restart goes on as after a port reset.
+
+At power-up all resets are asserted together and the pointers hold any value.
+Each core side enters CLEAR on the other side's reset, or on its ``echo`` if the
+other side leaves reset first, and the same sequence clears every pointer. The
+resets may be released in any order.
+
+A reset of either side during a restart starts the restart again. The core side
+returns to HALT on its own reset and to CLEAR on the other side's, and the port
+or ring side returns to HALT on either. The port or ring side takes ``ready``
+only after it has seen it low since it halted (``seen_low``), because a high
+level can be left over from the previous restart while the core side has gone
+on to run.
+
+The port receiver counts the credits that it owes. After a port reset its clear
+sets them to 64. After a core reset each entry that was written and not yet
+freed counts as emptied when it is cleared, and its credit is returned once the
+link runs. ``freed`` follows ``wptr`` and emptied entries are counted while the
+link is in CLEAR and until ``clear_q`` has zeroed ``wptr``. A core reset can cut
+the port's clear short after one or two edges, and the delayed clear still
+zeroes ``wptr``. If ``freed`` followed the link's clear alone, it would keep the
+old pointer, and the next restart would count minus that pointer as emptied and
+lose or add credits. The restart model found this case (section Model check).
 
 Reset of one domain
 -------------------
@@ -614,7 +676,8 @@ The models forced these rules, each given in its own section:
 * a dropped egress write returns its slot at once (section Reset of one domain),
 * the window of live tags and the fabric's start tag (sections Tag realignment
   and Residual streams),
-* the order of the link restart (section Crossings).
+* ``freed`` and the emptied count follow the port's write pointer until the
+  delayed clear has zeroed it (section Crossings).
 
 Floorplan
 =========
