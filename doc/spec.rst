@@ -630,31 +630,29 @@ interface document (section Resets).
 Model check
 -----------
 
-Three Murphi models, run by ``make model``, check the protocols. The message model
+Two Murphi models, run by ``make model``, check the protocols. The message model
 (``model/murphi/are_messages.m``) covers the pop rule, the credits, the residual
 streams, tag realignment and a reset of each domain alone, with two ports
 standing for four. It checks that the credits of a live port add up to the FIFO
 depth, that egress slots add up, that each residual is used by its own tag and
 leaves in tag order, that all tags stay within half the tag space, and that the
-engine drains once the senders keep their tags in step and no reset starts. The
-link model (``model/murphi/are_link_reset.m``) steps one header FIFO crossing
-through a port reset edge by edge, with synchronizers whose first flop may take
-the old or the new value. It checks that no Gray pointer jumps while the other
-side uses it, that each side resumes only once the other's cleared pointer has
-reached it, that no entry is overwritten before its pop or popped before its
-write, that each lane entry is read at its header's address, that credits never
-exceed the free entries, and that the link comes back up. The sizes, results and
-omissions of these two models are listed in the design review (section
-Verification status).
+engine drains once the senders keep their tags in step and no reset starts.
 
 The restart model (``model/murphi/are_link_restart.m``) steps the link restart
 that the RTL builds, ``are_link_core`` and ``are_link_remote`` with the port
 receiver, the header FIFO, the pop bundle and the slices' ``rptr``, for one header
-FIFO crossing. A port reset and a core reset can each be asserted at any edge of
-their own clock and held for two or more of its cycles, which covers power-up,
-overlapping resets and a reset asserted again during a restart. The model makes
-the checks of the link model and also checks that both sides are up again within
-21 port cycles after the later of the two resets is released.
+FIFO crossing. Each rule is one clock edge of one domain, and a synchronizer's
+first flop may take the old or the new value of a level. A port reset and a core
+reset can each be asserted at any edge of their own clock and held for two or
+more of its cycles, which covers power-up, overlapping resets and a reset
+asserted again during a restart. The model checks that no Gray pointer jumps
+while the other side uses it, that each side resumes only once the other's
+cleared pointer has reached it, that no entry is overwritten before its pop or
+popped before its write, that each lane entry is read at its header's address,
+that credits never exceed the free entries, and that both sides are up again
+within 21 port cycles after the later of the two resets is released. The sizes,
+results and omissions of both models are listed in the design review (section
+Verification status).
 
 The restart model assumes that the core clock is faster than a port clock but less
 than twice as fast, so two port edges have one or two core edges between them and

@@ -1,7 +1,7 @@
 # Protocol models and reference model checks
 
 MODEL_BUILD := build/model
-MODEL_NAMES := are_messages are_link_reset are_link_restart
+MODEL_NAMES := are_messages are_link_restart
 MODEL_CFLAGS := -std=c11 -O2 -mcx16
 
 .PHONY: model model-test
