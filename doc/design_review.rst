@@ -122,8 +122,8 @@ First review
      - A short ring reset could race the core's clear of the egress pointers and
        make a Gray pointer jump by more than one step. Found by reasoning.
      - medium
-     - Port and ring resets clear pointers only through the acknowledge
-       handshake (extended to all resets by S3).
+     - A port or ring reset clears no crossing pointer, which is cleared only
+       in the link restart's clear states (extended to all resets by S3).
      - ``ring_reset`` (pulses of one and two ring cycles in mid-traffic)
    * - R14
      - A seed or mode write could reach the rounding stage while blocks popped
@@ -171,15 +171,16 @@ five more cases.
        once, so the other side can sample a jump of several steps. The core's
        own reset was not covered by the handshake.
      - high
-     - A reset of any side, the core's included, holds the pointers until the
-       other side acknowledges that it ignores them. Then both sides clear, and the
-       crossing is re-enabled once the cleared values have passed the
-       synchronizers.
+     - The RTL holds the crossing pointers through every reset, the core's
+       included, and clears them only in the link's clear states. A side
+       clears only once the other side has stopped using its pointer, and the
+       crossing runs again once the cleared values have passed the
+       synchronizers (specification, section Crossings).
      - ``port_reset``, ``core_reset``, ``ring_reset``, ``restart`` and
        ``overlap`` with the Gray pointer probes of ``make bench`` (every pointer
        crossing, checked at each receiving edge while its link runs), and the
-       link model (``make model``), which covers the restart of one port's
-       crossing only (section Verification status)
+       restart model (``make model``), which covers one header FIFO crossing
+       (section Verification status)
    * - S4
      - Revision B reuses revision A's top, whose decoder would drop the mode bit
        and the seed, so B's rounding could not be switched on.
@@ -246,31 +247,50 @@ models. Each changed the plan and is kept here in the same form.
        residual)
    * - C3
      - A port reset asserted again while the previous restart finishes. The port
-       raises its request at once, takes the acknowledge of the previous
-       restart, still high in its synchronizer, for a new one, and clears its
-       write pointer while the core, which has resumed, reads it. Found by the
-       link model.
+       side takes the core side's level of the previous restart, still high in
+       its synchronizer, for a new one, and clears its write pointer while the
+       core, which has resumed, reads it. Found by a model of the planned
+       request and acknowledge order, which the RTL does not use and which has
+       been removed.
      - high
-     - The port raises its request again only after it has seen the acknowledge
-       fall (specification, section Crossings).
-     - the link model (``make model``), and ``port_reset`` (port 2 reset again at
-       each gap up to 12 cycles during its restart)
+     - The port or ring side takes ``ready`` only after it has seen it low since
+       it halted (specification, section Crossings).
+     - the restart model (``make model``), and ``port_reset`` (port 2 reset again
+       at each gap up to 12 cycles during its restart). A copy of the restart
+       model without this rule also passed, because at the modeled clocks the
+       port side's six-cycle clear covers the case too.
+   * - C4
+     - A core reset reaches a port side in the first two edges of its clear.
+       The link returns to HALT with ``freed`` at the old write pointer, while
+       the delayed clear still sets ``wptr`` to 0. The next clear counts minus
+       that pointer as emptied, so the port withholds credits for good or grants
+       more than 64, and the sender can overwrite entries. Found by the restart
+       model (run record Link restart model).
+     - high
+     - ``freed`` follows ``wptr`` and emptied entries count while the link
+       clears and until the delayed clear ``clear_q`` has zeroed ``wptr``
+       (specification, section Crossings).
+     - the restart model (``make model``), and the directed core reset sweep in
+       the ``overlap`` run, not yet run
 
 Verification status
 ===================
 
-The checks outside the testbench were run at commit ``8492dcb``.
+The latency check was run at commit ``8492dcb`` and the models at commit
+``e2c373c``, with rumur v2025.02.02 on two threads.
 
-=============  =======================================================  ==========================
-Check          Command                                                  Result
-=============  =======================================================  ==========================
-latency        ``make latency``                                         11 cycles for each of 256
+===============  =====================================================  ==========================
+Check            Command                                                Result
+===============  =====================================================  ==========================
+latency          ``make latency``                                       11 cycles for each of 256
                                                                         data blocks and 8
                                                                         configuration answers,
                                                                         limit 14
-message model  ``make model`` (``model/murphi/are_messages.m``)         740,634 states, no error
-link model     ``make model`` (``model/murphi/are_link_reset.m``)       14,522 states, no error
-=============  =======================================================  ==========================
+message model    ``make model`` (``model/murphi/are_messages.m``)       740,634 states, no error,
+                                                                        65 s
+restart model    ``make model`` (``model/murphi/are_link_restart.m``)   1,286,871 states, no
+                                                                        error, 17 s
+===============  =====================================================  ==========================
 
 The message model has two ports standing for four, header FIFOs two entries
 deep, and one inbound residual, one outbound slot and one egress slot standing
@@ -281,16 +301,23 @@ configuration registers, the header prefetch, the pop bundle and the header pipe
 the header crossing (a header is visible as soon as it is written). Until the
 senders settle they skip tags only within three values of the tags in play.
 
-The link model steps one header FIFO crossing, two entries deep with two-bit
-pointers, through a port reset. It leaves out the core reset and the ring reset,
-which run the same steps with the roles exchanged, the header prefetch, the
-grant of one credit a cycle (the port grants its credits at once) and a
-metastable second synchronizer flop, so it does not check the synchronizer
-depth.
+The restart model steps one header FIFO crossing as the RTL builds it, the port
+receiver and ``are_link_remote`` on the port side and the header FIFO,
+``are_link_core``, the pop bundle and the slices' ``rptr`` on the core side. The
+FIFO is two entries deep with two-bit pointers, and the port grants two credits
+after its reset instead of 64. Each rule is one clock edge of one domain. A
+synchronizer's first flop may take the old or the new value of a level that
+changed at the other side's latest edge, and a pointer copy taken while the
+pointer jumps is marked unusable. A port reset and a core reset may each be
+asserted at any edge of their clock and hold for at least two edges, which
+covers power-up and overlapping resets. The core clock is taken as faster than
+a port clock but less than twice as fast, with an aperture below 91 ps
+(specification, section Model check).
 
-The RTL's link restart (``are_link_core`` and ``are_link_remote``) was written
-before the link model and does not follow the order that the model checks
-(specification, section Crossings). It clears each side for a fixed number of
-cycles, and the port side resumes after its own clear without waiting for the
-acknowledge to fall. The testbench's reset runs exercise that RTL, and the link
-model does not.
+The restart model leaves out the ring reset and the egress crossing, which use
+the same two link modules with the core as the writer, the other ports and the
+pop rules (any head may be popped), the reset synchronizers ahead of the reset
+registers, the entry contents (an entry holds its write pointer) and a
+metastable second synchronizer flop, so it does not check the synchronizer
+depth. The seven-bit arithmetic of the port receiver's credit count was worked
+out from the RTL and not modeled.
