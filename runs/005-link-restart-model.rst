@@ -1,12 +1,14 @@
 Link restart model
 ==================
 
-Run: ``make model`` at commit ``3d04ca6`` with rumur v2025.02.02 (two threads),
-which runs ``model/murphi/are_link_restart.m`` after the message and link models.
+Runs: ``make model`` at commit ``3d04ca6`` on the RTL as built, and at commit
+``e2c373c`` on the fixed RTL, with rumur v2025.02.02 (two threads). ``make model``
+runs ``model/murphi/are_link_restart.m`` after the message model.
 
 The model steps one header FIFO crossing of the RTL (``are_link_core``,
 ``are_link_remote``, the port receiver, the header FIFO, the pop bundle and the
-slices' ``rptr``) through port and core resets. It stops with an error:
+slices' ``rptr``) through port and core resets. On the RTL as built it stops
+with an error:
 
 .. code-block:: text
 
@@ -61,20 +63,31 @@ Edge   Clock  Event
 In the RTL the last step sets ``due`` to 1 + 127 modulo 128, which is 0, so the
 credit of the dropped packet never returns.
 
-A copy of the model in which ``freed`` takes ``wptr_next`` and ``emptied`` counts
-``wptr - freed`` also while ``clear_q`` is set passes every check:
+The fix was applied in commit ``5b8e216``. In the port receiver ``freed`` now
+takes ``wptr_next`` and ``emptied`` counts ``wptr - freed`` while the link is in
+CLEAR and also while ``clear_q`` is set, so both follow the write pointer until
+the delayed clear has zeroed it. The model was brought to the fix in commit
+``11978e3``, and ``make model`` at ``e2c373c`` passes every check:
+
+.. code-block:: text
+
+   	No error found.
+
+   	1286871 states, 3430501 rules fired in 17s.
 
 =====================================  ================  =================  ========
 Port receiver                          States            Result             Run time
 =====================================  ================  =================  ========
-as built                               0.3 to 0.5 M      credits due        5 s
+as built (``3d04ca6``)                 0.3 to 0.5 M      credits due        5 s
                                        when it stops     exceed the depth
-``freed`` also follows ``clear_q``     1,286,871         no error           18 s
+fixed (``5b8e216``, run at             1,286,871         no error           17 s
+``e2c373c``)
 =====================================  ================  =================  ========
 
-In that copy the link is up on both sides within 21 port cycles after the later
-reset is released, and the following faults, each planted in a further copy,
-were reported:
+With the fix the link is up on both sides within 21 port cycles after the later
+reset is released. Before the fix was applied, a copy of the model with the
+same change gave the same count of states, and the following faults, each
+planted in a further copy of it, were reported:
 
 * a port clear of one cycle: ``port resumes before the cleared pop pointer
   arrived``,
@@ -94,5 +107,7 @@ HALT (specification, section Model check).
 Not checked: the egress crossing and the ring reset, the other ports, the reset
 synchronizers ahead of the reset registers, a metastable second synchronizer
 flop, and the seven-bit arithmetic, which was worked out from the RTL rather
-than modeled. The bound of 21 port cycles holds for the copy with the fix only,
-because the model as built stops at its first error.
+than modeled. The planted faults were not run again on the committed model. The
+bound of 21 port cycles holds for the fixed RTL only, because the model as built
+stops at its first error. The case has no directed testbench run yet (design
+review, case C4).
