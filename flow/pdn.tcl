@@ -117,6 +117,7 @@ proc connect_crossings {net lower upper via_name cut_pitch} {
   set swire [supply_wire $net]
   set pitch [expr {round($cut_pitch * $dbu)}]
   set count 0
+  set made [dict create]
   foreach low $lows {
     lassign $low lx1 ly1 lx2 ly2
     foreach high $highs {
@@ -142,10 +143,17 @@ proc connect_crossings {net lower upper via_name cut_pitch} {
       for {set cut 0} {$cut < $cuts} {incr cut} {
         set along [expr {$first + $cut * $pitch}]
         if {$wide_x} {
-          odb::dbSBox_create $swire $via $along [expr {($y1 + $y2) / 2}] STRIPE
+          set place [list $along [expr {($y1 + $y2) / 2}]]
         } else {
-          odb::dbSBox_create $swire $via [expr {($x1 + $x2) / 2}] $along STRIPE
+          set place [list [expr {($x1 + $x2) / 2}] $along]
         }
+
+        # Overlapping pin pieces of a partition share their crossings
+        if {[dict exists $made $place]} {
+          continue
+        }
+        dict set made $place 1
+        odb::dbSBox_create $swire $via {*}$place STRIPE
         incr count
       }
     }
@@ -242,6 +250,24 @@ if {[info exists macro_m5_width]} {
   puts "$added M5 straps over the SRAMs"
 }
 
+# A partition's M6 strap is its supply pin in overlapping pieces of 4 um.
+# The top's drop analysis feeds a block's current in at the middle of each pin
+# shape, so a pin as wide as the partition would draw all of it through the
+# top's straps above the partition's centre. The pieces overlap by 1 um, more
+# than an M7 strap is wide, so every crossing with the top's M7 lies wholly
+# inside one piece.
+proc pin_pieces {x1 x2} {
+  global dbu
+  set length [expr {round(4.0 * $dbu)}]
+  set step [expr {round(3.0 * $dbu)}]
+  set pieces {}
+  for {set start $x1} {$start + $length < $x2} {incr start $step} {
+    lappend pieces $start [expr {$start + $length}]
+  }
+  lappend pieces [expr {max($x1, $x2 - $length)}] $x2
+  return $pieces
+}
+
 # Draw the M6 straps; in a partition they are its supply pins
 set layer6 [$tech findLayer M6]
 set half [expr {round($reserved_width * $dbu / 2)}]
@@ -255,9 +281,11 @@ foreach {vdd_y vss_y} [m6_strap_rows $core_ly $core_uy [dict get $strap_m6 pitch
       lassign $piece x1 x2
       odb::dbSBox_create [supply_wire $net] $layer6 $x1 [expr {$y - $half}] $x2 [expr {$y + $half}] STRIPE
       if {$grid_kind ne "top"} {
-        set pin [odb::dbBPin_create [supply_term $net]]
-        odb::dbBox_create $pin $layer6 $x1 [expr {$y - $half}] $x2 [expr {$y + $half}]
-        $pin setPlacementStatus FIRM
+        foreach {pin_x1 pin_x2} [pin_pieces $x1 $x2] {
+          set pin [odb::dbBPin_create [supply_term $net]]
+          odb::dbBox_create $pin $layer6 $pin_x1 [expr {$y - $half}] $pin_x2 [expr {$y + $half}]
+          $pin setPlacementStatus FIRM
+        }
       }
     }
   }
