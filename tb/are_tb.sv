@@ -317,12 +317,17 @@ module are_tb;
 
   // Count edges from a reset pin going low until the design's logic has surely entered
   // reset, which takes up to RESET_GRACE edges and can outlast a short pulse. The
-  // fabric and ring models stay idle until the count ends.
+  // fabric and ring models stay idle until the count ends. A core pin that falls again
+  // before the count has ended starts it again, because the logic can leave reset for a
+  // cycle in between with its handshake outputs still high.
   int core_age = 0;
   int ring_age = 0;
+  bit core_pin_last = '0;
 
   always @(posedge core_clk) begin
-    core_age <= !core_rst_n ? core_age + 1 : (core_age > 0 && core_age <= RESET_GRACE) ? core_age + 1 : 0;
+    core_age <= !core_rst_n ? (core_pin_last ? 1 : core_age + 1) :
+                (core_age > 0 && core_age <= RESET_GRACE) ? core_age + 1 : 0;
+    core_pin_last <= core_rst_n;
   end
 
   always @(posedge ring_clk) begin
