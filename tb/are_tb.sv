@@ -2043,6 +2043,9 @@ module are_tb;
     end else begin
       $display("gray pointers: unchecked, no probes bound");
     end
+    if (probes_bound) begin
+      $display("header FIFO entries: %0d writes checked against overwriting", entry_writes);
+    end
     $display("FIGURE cycles %0d", core_cycles);
     $display("%0d errors", error_count);
     if (error_count == 0) begin

@@ -18,6 +18,9 @@ package are_tb_pkg;
   int gray_steps = 0;
   bit preload_ask = 1'b0;
   logic [31:0] preload_value [5] = '{default: '0};
+  int cut_clears [4] = '{default: 0};
+  int cut_clears_nonzero [4] = '{default: 0};
+  int entry_writes = 0;
 
   // ring answer values of revision A
   localparam logic [31:0] ID_VALUE = 32'h4152_450A;

@@ -58,6 +58,79 @@ module are_gray_check #(
 
 endmodule
 
+// Count the port side's clears that a core reset cut short. A clear of one or two edges ends
+// before the delayed clear reaches the write pointer, and only a nonzero pointer then
+// tests the credit count.
+module are_clear_watch #(
+  parameter int PORT = 0
+) (
+  input logic       clk,
+  input logic       clear,
+  input logic [6:0] write_pointer
+);
+
+  int         edges = 0;
+  logic [6:0] pointer = '0;
+
+  always @(posedge clk) begin
+    if (clear === 1'b1) begin
+      if (edges == 0) begin
+        pointer = write_pointer;
+      end
+      edges++;
+    end else begin
+      if (edges > 0 && edges <= 2) begin
+        are_tb_pkg::cut_clears[PORT]++;
+        if (pointer != 0) begin
+          are_tb_pkg::cut_clears_nonzero[PORT]++;
+        end
+      end
+      edges = 0;
+    end
+  end
+
+endmodule
+
+// Check that every header FIFO write lands on an entry that was popped since its last
+// write, or emptied by the core side's clear
+module are_entry_check (
+  input logic       port_clk,
+  input logic       core_clk,
+  input logic       write_enable,
+  input logic [5:0] write_address,
+  input logic       pop,
+  input logic [5:0] pop_address,
+  input logic       clear
+);
+
+  int writes [64] = '{default: 0};
+  int frees [64] = '{default: 0};
+
+  always @(posedge port_clk) begin
+    if (write_enable === 1'b1) begin
+      are_tb_pkg::entry_writes++;
+      if (writes[write_address] != frees[write_address]) begin
+        are_tb_pkg::bound_errors++;
+        if (are_tb_pkg::bound_errors <= 20) begin
+          $display("ERROR at %0.3f ns: %m: entry %0d overwritten before its pop", $realtime, write_address);
+        end
+      end
+      writes[write_address]++;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (clear === 1'b1) begin
+      foreach (frees[i]) begin
+        frees[i] = writes[i];
+      end
+    end else if (pop === 1'b1) begin
+      frees[pop_address]++;
+    end
+  end
+
+endmodule
+
 module are_tb_probes;
 
   import are_tb_pkg::*;
@@ -76,6 +149,31 @@ module are_tb_probes;
     end
   end
 
+  // Watch each port side's clear
+  are_clear_watch #(.PORT(0)) u_clear_watch0 (
+    .clk           (are_tb.d2d_clk[0]),
+    .clear         (are_tb.dut.u_rx0.link_clear),
+    .write_pointer (are_tb.dut.u_rx0.wptr)
+  );
+
+  are_clear_watch #(.PORT(1)) u_clear_watch1 (
+    .clk           (are_tb.d2d_clk[1]),
+    .clear         (are_tb.dut.u_rx1.link_clear),
+    .write_pointer (are_tb.dut.u_rx1.wptr)
+  );
+
+  are_clear_watch #(.PORT(2)) u_clear_watch2 (
+    .clk           (are_tb.d2d_clk[2]),
+    .clear         (are_tb.dut.u_rx2.link_clear),
+    .write_pointer (are_tb.dut.u_rx2.wptr)
+  );
+
+  are_clear_watch #(.PORT(3)) u_clear_watch3 (
+    .clk           (are_tb.d2d_clk[3]),
+    .clear         (are_tb.dut.u_rx3.link_clear),
+    .write_pointer (are_tb.dut.u_rx3.wptr)
+  );
+
 endmodule
 
 bind are_tb are_tb_probes u_probes ();
@@ -92,6 +190,16 @@ bind are_header_fifo are_gray_check #(.POINTER("header write pointer")) u_write_
   .clk        (core_clk),
   .run        (link_run),
   .stage      (u_write_sync.sync_stage1)
+);
+
+bind are_header_fifo are_entry_check u_entry_check (
+  .port_clk      (port_clk),
+  .core_clk      (core_clk),
+  .write_enable  (write_enable),
+  .write_address (write_address),
+  .pop           (pop),
+  .pop_address   (pop_ptr[5:0]),
+  .clear         (link_clear)
 );
 
 bind are_egress_fifo are_gray_check #(.POINTER("egress write pointer")) u_write_check (
