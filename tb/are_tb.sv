@@ -13,6 +13,8 @@ module are_tb;
   localparam int RESET_GRACE = 4;
   localparam int CROSS_GRACE = 8;
   localparam real WATCHDOG_NS = 40000.0;
+  localparam int SWEEP_FIRST = 1;
+  localparam int SWEEP_LAST = 24;
 
   // clocks and resets
   bit core_clk = '0;
@@ -367,7 +369,7 @@ module are_tb;
         if (d2d_credit[p] === 1'b1) begin
           credits[p]++;
           credit_pulses[p]++;
-          if (credits[p] > PORT_CREDITS) begin
+          if (credits[p] == PORT_CREDITS + 1) begin
             report_error($sformatf("port %0d holds %0d credits, more than %0d", p, credits[p], PORT_CREDITS));
           end
         end
@@ -1040,7 +1042,7 @@ module are_tb;
   endtask
 
   // Wait until every sender holds its full credit
-  task automatic wait_full_credits(int limit);
+  task automatic wait_full_credits(int limit, string when = "");
     int cycles;
     cycles = 0;
     while (cycles < limit && !(credits[0] == PORT_CREDITS && credits[1] == PORT_CREDITS &&
@@ -1049,8 +1051,8 @@ module are_tb;
       cycles++;
     end
     if (cycles >= limit) begin
-      report_error($sformatf("credits held %0d %0d %0d %0d, expected %0d each", credits[0], credits[1], credits[2],
-                             credits[3], PORT_CREDITS));
+      report_error($sformatf("credits held %0d %0d %0d %0d%s, expected %0d each", credits[0], credits[1], credits[2],
+                             credits[3], when, PORT_CREDITS));
     end
   endtask
 
@@ -1604,11 +1606,65 @@ module are_tb;
     end
   endtask
 
+  // Reset the core twice, the second time a given number of core cycles after the first
+  // release, then drain and check that every sender holds its full credit again. The
+  // fabric restarts at the same tag both times, because no outbound group can leave
+  // between the two resets.
+  task automatic double_core_reset(int gap, output int restart);
+    int cut [4];
+    int nonzero [4];
+    string ports;
+
+    // Reset twice in mid-traffic
+    if (!feed_on) begin
+      start_feed(feed_next[0]);
+    end
+    core_cycles_wait(150);
+    cut = cut_clears;
+    nonzero = cut_clears_nonzero;
+    restart = next_common_tag();
+    core_reset(1, restart);
+    repeat (gap) @(negedge core_clk);
+    core_reset(1, restart);
+    core_cycles_wait(300);
+
+    // Drain at a common tag and count the credits
+    stop_feed(restart);
+    wait_drained(6000);
+    wait_full_credits(500, $sformatf(" after a second core reset %0d core cycles after the first release", gap));
+
+    // Name the ports whose clear the second reset cut short
+    ports = "";
+    for (int p = 0; p < 4; p++) begin
+      if (cut_clears[p] != cut[p]) begin
+        ports = {ports, $sformatf(" %0d", p)};
+        if (cut_clears_nonzero[p] == nonzero[p]) begin
+          ports = {ports, " (pointer at 0)"};
+        end
+      end
+    end
+    if (ports == "") begin
+      ports = " none";
+    end
+    $display("second core reset %2d core cycles after the first release, fabric at tag %0d, clears cut short:%s",
+             gap, restart, ports);
+
+    // Reset a port whose count is off, so that the next gap starts from a full grant
+    for (int p = 0; p < 4; p++) begin
+      if (credits[p] != PORT_CREDITS) begin
+        port_pulse(p, 1);
+        wait_port_grant(p);
+      end
+    end
+  endtask
+
   // Core resets alone, mid-traffic, with the fabric restarting behind the ports
   task automatic run_core_reset();
     int first;
     int restart;
     int widths [2];
+    int cut;
+    int nonzero;
     logic [31:0] skips;
     logic [31:0] drops;
     widths = '{1, 12};
@@ -1629,8 +1685,27 @@ module are_tb;
       core_cycles_wait(400);
     end
 
-    stop_feed(restart);
-    wait_drained(6000);
+    // Assert a second core reset at each gap around the moment the links come back. It
+    // can reach a port side within the first two edges of its clear, before the delayed
+    // clear has zeroed the write pointer.
+    for (int gap = SWEEP_FIRST; gap <= SWEEP_LAST; gap++) begin
+      double_core_reset(gap, restart);
+    end
+    cut = 0;
+    nonzero = 0;
+    for (int p = 0; p < 4; p++) begin
+      cut += cut_clears[p];
+      nonzero += cut_clears_nonzero[p];
+    end
+    if (probes_bound) begin
+      $display("port clears cut short: %0d, %0d of them with a nonzero write pointer", cut, nonzero);
+      if (nonzero == 0) begin
+        report_error("no second core reset cut a port's clear short while its write pointer was nonzero");
+      end
+    end else begin
+      $display("port clears cut short: unchecked, no probes bound");
+    end
+
     check_outbound_count(feed_last - restart + 1);
     check_counters(blocks_model, -1, 0, 0, epoch_passes());
     skips = register_answer[REG_RESID_SKIPS];
