@@ -899,7 +899,10 @@ Test              What it drives
 ``tags``          senders out of step, skipped and stale tags, across the tag wrap
 ``port_reset``    each port reset alone in mid-traffic, at offsets after a pop of that
                   port, with a packet offered in the first cycle after release
-``core_reset``    core resets in mid-traffic, restart of both streams, credit returns
+``core_reset``    core resets in mid-traffic, restart of both streams, credit returns, and a
+                  second core reset at each gap of 1 to 24 core cycles after the first one's
+                  release, after which every sender must hold exactly 64 credits once the
+                  traffic has drained
 ``ring_reset``    ring reset pulses of one and two ring cycles in mid-traffic
 ``stalls``        random stalls of the fabric in both directions and of the ring, inbound
                   groups of any size including empty ones
@@ -915,11 +918,16 @@ stage may only move forward, by at most one step for each edge of the sending
 clock since its previous capture. A pointer from a port or the ring into the
 core can therefore change by one bit at most, while a pointer from the core can
 take two steps between two port or ring edges, because the core clock is
-faster. In the ``config`` run a probe preloads the counters just below
-0xFFFFFFFF, and the run reads them back at 0xFFFFFFFF after further events. The
-sign-off runs the bench without the probes, because its bench may not reach
-inside the design and also runs on netlists. There the ``config`` run checks
-the counters from zero, and the Gray pointers are not checked.
+faster. Every header FIFO write must land on an entry that was popped since its
+last write or emptied by the core side's clear. In the ``config`` run a probe
+preloads the counters just below 0xFFFFFFFF, and the run reads them back at
+0xFFFFFFFF after further events. In the ``core_reset`` run a probe counts the
+port clears of one or two port edges that the second core reset causes, and at
+least one of them must find a nonzero write pointer, because only then can a
+clear cut short change the credit count. The sign-off runs the bench without the
+probes, because its bench may not reach inside the design and also runs on
+netlists. There the ``config`` run checks the counters from zero, and the Gray
+pointers, the header FIFO writes and the clears cut short are not checked.
 
 Two checks run outside the testbench. ``make latency`` counts the core cycles from
 ``pop_valid`` to the egress write for every data block and configuration answer,
