@@ -89,10 +89,10 @@ of the netlist, macros included.
 Level                    Planned    Synthesized  Registers  Area (um²)
                                     cells
 =======================  =========  ===========  =========  ==========
-``are_top`` (own)        10,000     6,799        1,812      3,043.1
+``are_top`` (own)        10,000     6,711        1,812      3,035.7
 ``are_slice`` (each)     18,000     11,054       1,542      2,389.8
 ``are_requant``          24,000     50,107       9,463      9,533.2
-all levels, four slices  106,000    101,122
+all levels, four slices  106,000    101,034
 =======================  =========  ===========  =========  ==========
 
 Placement, the clock trees and hold repair add about 30% to these counts, most
