@@ -90,7 +90,8 @@ First review
      - high
      - Ring pins on the north edge above the top column, and the egress bus
        leaves the requantizer's west edge into the column.
-     - global route of the top without overflow, not yet run
+     - global and detailed routing of the top, without overflow or violation
+       (run record Whole sign-off of revision A)
    * - R10
      - A top share of 1.5% of the IR drop cannot hold at about 3 W/mm² of SRAM
        power with single feed points 50 um apart.
@@ -270,8 +271,10 @@ models. Each changed the plan and is kept here in the same form.
      - ``freed`` follows ``wptr`` and emptied entries count while the link
        clears and until the delayed clear ``clear_q`` has zeroed ``wptr``
        (specification, section Crossings).
-     - the restart model (``make model``), and the directed core reset sweep in
-       the ``overlap`` run, not yet run
+     - the restart model (``make model``), and ``core_reset``, which sweeps a
+       second core reset over 1 to 24 core cycles after the first release. Run
+       on the RTL before the fix, it lost credits at gaps of 9 to 11 cycles and
+       granted 65 at 12.
 
 Verification status
 ===================

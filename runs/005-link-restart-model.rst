@@ -109,5 +109,11 @@ synchronizers ahead of the reset registers, a metastable second synchronizer
 flop, and the seven-bit arithmetic, which was worked out from the RTL rather
 than modeled. The planted faults were not run again on the committed model. The
 bound of 21 port cycles holds for the fixed RTL only, because the model as built
-stops at its first error. The case has no directed testbench run yet (design
-review, case C4).
+stops at its first error. The testbench's ``core_reset`` run now sweeps a second core reset over 1 to 24
+core cycles after the first release. On the RTL before the fix it failed at a
+gap of 9 cycles::
+
+    ERROR at 7841.993 ns: credits held 46 46 64 48 after a second core reset 9 core cycles after the first release, expected 64 each
+
+and lost credits at 10 and 11 and granted 65 at 12. On the fixed RTL it passes at
+every gap (design review, case C4).
