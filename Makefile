@@ -37,11 +37,11 @@ build/signoff:
 
 $(foreach level,$(LEVELS),early-$(level)): | build/signoff
 
-# Source, bench and mutant checks of every level
+# Source, bench, mutant and coverage checks of every level
 bench-signoff: | build/signoff
 	@for level in $(LEVELS); do \
 	  echo "bench: $$level"; \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants --out build/signoff/ci-$$level \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-$$level \
 	    > build/signoff/ci-$$level.log 2>&1 || { cat build/signoff/ci-$$level.log; exit 1; }; \
 	  grep -E "^(PASS|FAIL|ERROR|OPEN|N/A) |^SIGNOFF" build/signoff/ci-$$level.log; \
 	done
