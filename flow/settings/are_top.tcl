@@ -136,6 +136,12 @@ set supply_pin_layers {M9}
 set feed_step 0.5
 set upper_layer_rc {M8 8.4e-3 M9 8.9e-3}
 
+# ECO hold margin. Flat timing counts a port's budget from the mean clock
+# arrival of all registers of its clock, the slices' included, and at the fast
+# corner that lies up to 25 ps later than the mean of the top's own registers,
+# which the top's runs count from (scan_in[2] missed hold by 16.9 ps there).
+set eco_hold_margin 25
+
 # Scan: the top's own chains, as the constraints time them
 set scan_chains {
   d2d0_clk {0}
