@@ -96,7 +96,7 @@ all levels, four slices  106,000    101,034
 =======================  =========  ===========  =========  ==========
 
 Placement, the clock trees and hold repair add about 30% to these counts, most
-of it hold buffers on the input ports, so the routed design holds about 132,000
+of it hold buffers on the input ports, so the routed design holds about 133,000
 placed cells against the plan's 108,000 (the same record gives each level's
 count). ``ACC_WIDTH`` was set from the synthesized counts before the hold
 buffers were seen (run record First synthesis and the accumulation width). The

@@ -1,0 +1,32 @@
+Runs
+====
+
+One row for each run that decided something, newest last. Slack is the worst
+setup slack of the functional mode at the slow corner and hold the worst hold
+slack at either corner, both in picoseconds, from the level named. Overflow is
+global routing's, DRC the router's and the deck's markers, and area the die's.
+Each record gives the report lines, the diagnosis and the fix.
+
+===  ==========================  ============  ================  ==============  =========  ============  ========  ============  ==============
+Run  Record                      Commit        Stage reached     WNS (ps)        TNS (ps)   Hold (ps)     Overflow  DRC           Area (um²)
+===  ==========================  ============  ================  ==============  =========  ============  ========  ============  ==============
+1    First synthesis and the     1dd93a4       synthesis         -9,             not run    not run       not run   not run       netlists
+     accumulation width                                          requantizer                                                      90,642 cells
+                                                                 estimate
+2    Requantizer outline         not recorded  global placement  -73.8,          -436.6     not run       0         not run       12,681 of
+                                                                 requantizer                                                      rows,
+                                                                                                                                  requantizer
+3    First routed databases,     473af63       GDS, every level  +17.9,          0          +4.3          0         0 (router)    48,936
+     rounds 1 to 9                                               requantizer
+4a   Whole sign-off of revision  6ad2da6       sign-off, every   +18.3, slice    0          +5.6, slice   0         0, lvs        49,853
+     A, first pass                             level                                                                failed
+                                                                                                                    (wells)
+4b   Whole sign-off of revision  9dca02a       sign-off, every   +59.6, top      0          -8.5, top     0         0             49,853
+     A, second pass                            level                                        ports
+4c   Whole sign-off of revision  FINALCOMMIT   partitions PASS,  +14.5, slice    0          +6.8,         0         0             49,853
+     A, final pass                             top OPEN                                     requantizer
+5    Link restart model          e2c373c       model check       not timed       not timed  not timed     not run   not run       not run
+===  ==========================  ============  ================  ==============  =========  ============  ========  ============  ==============
+
+``signoff.csv`` holds the figures of the last recorded whole runs, which
+sign-off's ``record`` check compares with each later run.
