@@ -159,12 +159,17 @@ picture-place-%: $(PNR_BUILD)/are_%/place.odb
 	  $(OPENROAD) -exit -no_splash $(CURDIR)/flow/picture.tcl > picture.out 2>&1 \
 	  || { tail -20 picture.out; exit 1; }
 
-# Small picture of the top for the README, about 800 pixels wide
-doc/layout_top.png: $(PNR_BUILD)/are_top/final.def flow/picture.tcl
-	cd $(PNR_BUILD)/are_top && env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PNR_PLATFORM) \
-	  FLOW_DIR=$(CURDIR)/flow SETTINGS=$(CURDIR)/flow/settings/are_top.tcl STAGE=final \
-	  BUILD_DIR=$(abspath $(PNR_BUILD)/are_top) PARTITION_VIEWS="$(abspath $(pnr_views_are_top))" \
-	  PICTURE=$(CURDIR)/$@ PICTURE_RESOLUTION=0.33 \
+# Small pictures of each routed level for the documents, the top's about 800
+# pixels wide
+picture_resolution_top := 0.33
+picture_resolution_slice := 0.1
+picture_resolution_requant := 0.25
+
+doc/layout_%.png: $(PNR_BUILD)/are_%/final.def flow/picture.tcl
+	cd $(PNR_BUILD)/are_$* && env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PNR_PLATFORM) \
+	  FLOW_DIR=$(CURDIR)/flow SETTINGS=$(CURDIR)/flow/settings/are_$*.tcl STAGE=final \
+	  BUILD_DIR=$(abspath $(PNR_BUILD)/are_$*) PARTITION_VIEWS="$(abspath $(pnr_views_are_$*))" \
+	  PICTURE=$(CURDIR)/$@ PICTURE_RESOLUTION=$(picture_resolution_$*) \
 	  $(OPENROAD) -exit -no_splash $(CURDIR)/flow/picture.tcl > picture_readme.out 2>&1 \
 	  || { tail -20 picture_readme.out; exit 1; }
 	convert $@ -colors 64 PNG8:$@
