@@ -185,4 +185,8 @@ at ``u_slice3``, 0.73% in the top and 1.00% in the slice). The slice's drop
 is 0.001 points under its 1.0% share, which leaves no margin for a change of the
 slice's grid.
 
-Not run at this pass: DRC and LVS of revision B (not built).
+Pictures of the routed levels of this pass stand in ``doc/layout_top.png``,
+``doc/layout_slice.png`` and ``doc/layout_requant.png`` (``make
+doc/layout_LEVEL.png``).
+
+Not run at this pass: anything of revision B, which is not built.
