@@ -19,6 +19,24 @@ synth: $(foreach level,$(LEVELS),build/$(level)/synth/$(level).v)
 
 $(foreach level,$(LEVELS),$(eval synth-$(level): build/$(level)/synth/$(level).v))
 
+# Revision B sources
+# Revision B is a patch on revision A's RTL and testbench, applied to a copy so
+# that rtl/ and tb/ keep building revision A.
+REV_B_DIR := build/rev_b
+REV_B_PATCHES := $(wildcard eco/rtl_b.patch eco/tb_b.patch)
+
+$(REV_B_DIR)/patched: $(wildcard rtl/*.sv tb/*.sv tb/macro/*.sv) $(REV_B_PATCHES)
+	@echo "rev-b: copying rtl/ and tb/ and applying $(or $(REV_B_PATCHES),no patch)"
+	@rm -rf $(REV_B_DIR)/rtl $(REV_B_DIR)/tb
+	@mkdir -p $(REV_B_DIR)
+	@cp -r rtl tb $(REV_B_DIR)/
+	@for patch in $(REV_B_PATCHES); do \
+	  patch -p1 -s -d $(REV_B_DIR) < $$patch || { echo "rev-b: $$patch does not apply"; exit 1; }; \
+	done
+	@touch $@
+
+rev-b: $(REV_B_DIR)/patched
+
 # Early sign-off of the constraints
 # A level is judged on its placed DEF where one has been written, else on its synthesized netlist.
 define early_rule
@@ -108,4 +126,4 @@ clean:
 	rm -rf build/*
 
 .PHONY: synth $(foreach level,$(LEVELS),synth-$(level) early-$(level) signoff-$(level)) early bench-signoff \
-	ci-check test signoff clean sources check-sources
+	ci-check test signoff clean sources check-sources rev-b

@@ -27,3 +27,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeregfile_128x64 = 4.0
+
+# Outline at RTL freeze: 186.624 x 95.58 um, at the starting utilization of 51%
+[[goal]]
+figure = "die_area_um2"
+max = 17837.6

@@ -33,3 +33,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeregfile_64x64 = 4.0
+
+# Outline at RTL freeze: 41.472 x 97.2 um, at the starting utilization of 53%
+[[goal]]
+figure = "die_area_um2"
+max = 4031.2

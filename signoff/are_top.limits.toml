@@ -93,3 +93,8 @@ macro_mw.fakeregfile_64x64 = 4.0
 [[goal]]
 figure = "bench_throughput_pct"
 min = 99.5
+
+# Outline at RTL freeze: 241.3 x 206.6 um, from the partitions' outlines and channels
+[[goal]]
+figure = "die_area_um2"
+max = 49852.7
