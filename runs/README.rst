@@ -23,8 +23,8 @@ Run  Record                      Commit        Stage reached     WNS (ps)       
                                                                                                                     (wells)
 4b   Whole sign-off of revision  9dca02a       sign-off, every   +59.6, top      0          -8.5, top     0         0             49,853
      A, second pass                            level                                        ports
-4c   Whole sign-off of revision  FINALCOMMIT   partitions PASS,  +14.5, slice    0          +6.8,         0         0             49,853
-     A, final pass                             top OPEN                                     requantizer
+4c   Whole sign-off of revision  9ed9b6d,      partitions PASS,  +14.5, slice    0          +6.8,         0         0             49,853
+     A, final pass               9c0cd07 top   top OPEN                                     requantizer
 5    Link restart model          e2c373c       model check       not timed       not timed  not timed     not run   not run       not run
 ===  ==========================  ============  ================  ==============  =========  ============  ========  ============  ==============
 
