@@ -51,7 +51,7 @@ pnr_common := flow/load.tcl flow/settings/common.tcl
 
 # Partition views that the top reads, one corner a file
 pnr_corners := slow typical fast
-pnr_view_files = $(PNR_BUILD)/$(1)/abstract/$(1).lef $(foreach c,$(pnr_corners),$(PNR_BUILD)/$(1)/abstract/$(1)_$(c).lib)
+pnr_view_files = $(PNR_BUILD)/$(1)/abstract/$(1).lef $(foreach c,$(pnr_corners),$(PNR_BUILD)/$(1)/abstract/$(1)_$(c).lib $(PNR_BUILD)/$(1)/abstract/$(1)_$(c).latency)
 pnr_views_are_top := $(foreach d,are_slice are_requant,$(PNR_BUILD)/$(d)/abstract/$(d).lef)
 pnr_libs_are_top := $(foreach d,are_slice are_requant,$(PNR_BUILD)/$(d)/abstract/$(d)_slow.lib)
 pnr_view_inputs_are_top := $(foreach d,are_slice are_requant,$(call pnr_view_files,$(d)))
@@ -189,3 +189,60 @@ place-requant-ci: place-requant
 .PHONY: FORCE place-requant-ci abstract-requant abstract-slice views-requant views-slice views-top top \
   $(foreach l,$(pnr_levels),$(foreach s,$(pnr_stages),$(s)-$(l)) final-$(l) eco-$(l) picture-$(l))
 FORCE:
+
+# Cells that the layout flow added to a routed level, by kind and, for hold
+# buffers, by the class of the shortest path through each
+define pnr_count_rule
+count-cells-$(1): $(PNR_BUILD)/$(1)/final.def
+	@cd $(PNR_BUILD)/$(1) && env \
+	  PLATFORM_DIR=$(PNR_PLATFORM) FLOW_DIR=$(CURDIR)/flow LEVEL=$(1) CORNERS=fast \
+	  BUILD_DIR=$(abspath $(PNR_BUILD)/$(1)) SETTINGS=$(CURDIR)/flow/settings/$(1).tcl \
+	  SDC=$(abspath $(PNR_SDC_$(1))) \
+	  PARTITION_VIEWS="$(abspath $(pnr_views_$(1)))" PARTITION_LIBS="$(abspath $(pnr_libs_$(1)))" \
+	  $(LAYPNR) -exit -no_splash -threads 2 -log count_added_cells.log \
+	  $(CURDIR)/scripts/count_added_cells.tcl > count_added_cells.out 2>&1 || { tail -20 count_added_cells.out; exit 1; }
+	@cat $(PNR_BUILD)/$(1)/count_added_cells.rpt
+endef
+$(foreach d,are_requant are_slice are_top,$(eval $(call pnr_count_rule,$(d))))
+
+# Revision B
+# The requantizer is laid out again by revision A's scripts from the patched
+# RTL's netlist, in a build folder of its own. The top is an ECO on revision
+# A's routed top, timed with the new requantizer's views.
+REV_B_BUILD ?= build/rev_b
+rev_b_requant_netlist := $(REV_B_BUILD)/are_requant/synth/are_requant.v
+rev_b_views := $(abspath $(PNR_BUILD)/are_slice/abstract/are_slice.lef $(REV_B_BUILD)/are_requant/abstract/are_requant.lef)
+rev_b_libs := $(abspath $(PNR_BUILD)/are_slice/abstract/are_slice_slow.lib $(REV_B_BUILD)/are_requant/abstract/are_requant_slow.lib)
+
+views-requant-b: $(rev_b_requant_netlist)
+	@$(MAKE) --no-print-directory views-requant $(REV_B_BUILD)/are_requant/final.gds \
+	  PNR_BUILD=$(REV_B_BUILD) PNR_NETLIST_are_requant=$(rev_b_requant_netlist)
+
+rev_b_requant_views := $(foreach c,slow fast,$(REV_B_BUILD)/are_requant/abstract/are_requant_$(c).lib)
+
+$(rev_b_requant_views) &: FORCE
+	@$(MAKE) --no-print-directory views-requant-b
+
+$(REV_B_BUILD)/are_top/eco.odb: $(PNR_BUILD)/are_top/eco.odb flow/eco.tcl $(pnr_common) flow/settings/are_top.tcl \
+    $(PNR_SDC_are_top) $(call pnr_view_files,are_slice) $(rev_b_requant_views)
+	@echo "== are_top revision B eco"
+	@mkdir -p $(@D)
+	cd $(@D) && env \
+	  PLATFORM_DIR=$(PNR_PLATFORM) FLOW_DIR=$(CURDIR)/flow LEVEL=are_top ECO_START=$(abspath $<) \
+	  BUILD_DIR=$(abspath $(@D)) SETTINGS=$(CURDIR)/flow/settings/are_top.tcl \
+	  SDC=$(abspath $(PNR_SDC_are_top)) CORNERS="slow fast" \
+	  PARTITION_VIEWS="$(rev_b_views)" PARTITION_LIBS="$(rev_b_libs)" \
+	  $(LAYPNR) -exit -no_splash -threads $(PNR_THREADS) -log eco.log \
+	  $(CURDIR)/flow/eco.tcl > eco.out 2>&1 || { tail -20 eco.out; exit 1; }
+	@grep -h "^worst slack\|^tns\|^eco:" $(@D)/eco.out | cut -c1-160 || true
+
+$(REV_B_BUILD)/are_top/final.gds: $(REV_B_BUILD)/are_top/eco.odb flow/gds.py
+	@echo "== are_top revision B gds"
+	PLATFORM_DIR=$(PNR_PLATFORM) python3 flow/gds.py --def $(REV_B_BUILD)/are_top/final.def --out $@ \
+	  --block $(abspath $(PNR_BUILD)/are_slice/final.gds) --block $(abspath $(REV_B_BUILD)/are_requant/final.gds) \
+	  > $(REV_B_BUILD)/are_top/gds.out 2>&1 || { tail -20 $(REV_B_BUILD)/are_top/gds.out; exit 1; }
+	@tail -1 $(REV_B_BUILD)/are_top/gds.out
+
+top-b: $(REV_B_BUILD)/are_top/final.gds
+
+.PHONY: views-requant-b top-b
