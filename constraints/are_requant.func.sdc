@@ -28,15 +28,29 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set partition_budget [expr {0.65 * $core_period}]
 
-# Lane sums, header pipe and core reset from the top
-set pins [get_ports "core_rst_n sum0_data sum1_data sum2_data sum3_data hdr_*"]
+# Minimum budgets at the partition boundary, in ps after each level's mean
+# clock arrival. A register-driven output guarantees 40 ps, a top register's
+# output reaches a partition pin no sooner than 20 ps, and a die pin's data
+# crosses the top's east strip buffer in at least 5 ps.
+set output_min_guarantee 40
+set top_register_min 20
+set die_pin_min 5
+
+# Lane sums from the slices' output registers
+set pins [get_ports "sum0_data sum1_data sum2_data sum3_data"]
 set_input_delay {*}$outside -max $partition_budget $pins
-set_input_delay {*}$outside -min 0 $pins
+set_input_delay {*}$outside -min $output_min_guarantee $pins
+
+# Header pipe and core reset from the top's registers
+set pins [get_ports "core_rst_n hdr_*"]
+set_input_delay {*}$outside -max $partition_budget $pins
+set_input_delay {*}$outside -min $top_register_min $pins
 
 # Egress block and residual credits to the top
+# A negative minimum output delay makes them leave no sooner than the guarantee.
 set pins [get_ports "egr_* res_*"]
 set_output_delay {*}$outside -max $partition_budget $pins
-set_output_delay {*}$outside -min 0 $pins
+set_output_delay {*}$outside -min [expr {-$output_min_guarantee}] $pins
 
 # Memory fabric
 # These ports reach the east die pins across the top's 4.6 um east strip through one buffer, so
@@ -47,7 +61,7 @@ set fabric_top_share 100
 set fabric_budget [expr {450 + $fabric_top_share}]
 set pins [get_ports "mem_in_valid mem_in_data mem_out_ready"]
 set_input_delay {*}$outside -max $fabric_budget $pins
-set_input_delay {*}$outside -min 0 $pins
+set_input_delay {*}$outside -min $die_pin_min $pins
 set pins [get_ports "mem_in_ready mem_out_valid mem_out_data"]
 set_output_delay {*}$outside -max $fabric_budget $pins
 set_output_delay {*}$outside -min 0 $pins

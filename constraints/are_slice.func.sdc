@@ -33,6 +33,14 @@ set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
+# Minimum budgets at the partition boundary, in ps after each level's mean
+# clock arrival. A register-driven output guarantees 40 ps, a top register's
+# output reaches a partition pin no sooner than 20 ps, and a die pin's data
+# crosses the top's port buffer in at least 5 ps.
+set output_min_guarantee 40
+set top_register_min 20
+set die_pin_min 5
+
 # Port write sides
 # Valid and data come straight from the die pins: 500 ps outside the die and 30% of the period
 # on the top's wires leave 200 ps for the input register here.
@@ -40,21 +48,23 @@ foreach port {0 1 2 3} {
   set outside [at_mean_arrival d2d${port}_clk]
   set pins [get_ports "d2d${port}_valid d2d${port}_data"]
   set_input_delay {*}$outside -max [expr {500 + 0.30 * $port_period}] $pins
-  set_input_delay {*}$outside -min 0 $pins
+  set_input_delay {*}$outside -min $die_pin_min $pins
   set pins [get_ports "d2d${port}_accept d2d${port}_clear d2d${port}_rst_n"]
   set_input_delay {*}$outside -max [expr {0.65 * $port_period}] $pins
-  set_input_delay {*}$outside -min 0 $pins
+  set_input_delay {*}$outside -min $top_register_min $pins
 }
 
 # Pop bundle and core reset
 set outside [at_mean_arrival core_clk]
 set pins [get_ports "core_rst_n pop_valid pop_shift pop_clear"]
 set_input_delay {*}$outside -max [expr {0.65 * $core_period}] $pins
-set_input_delay {*}$outside -min 0 $pins
+set_input_delay {*}$outside -min $top_register_min $pins
 
 # Lane sums
+# A negative minimum output delay makes the sums leave no sooner than the
+# guarantee that the requantizer's inputs assume.
 set_output_delay {*}$outside -max [expr {0.65 * $core_period}] [get_ports sum_data]
-set_output_delay {*}$outside -min 0 [get_ports sum_data]
+set_output_delay {*}$outside -min [expr {-$output_min_guarantee}] [get_ports sum_data]
 
 # Scan ports
 # Chains 0 to 3 shift on d2d0_clk to d2d3_clk and chains 4 to 7 on core_clk.

@@ -475,6 +475,21 @@ Clock                  Period    Edge       Reaches
 The six clocks are mutually asynchronous. There are two modes: ``func``, and
 ``shift``, in which all clocks run at 10 ns and ``scan_en`` is 1.
 
+Clocks as built
+---------------
+
+Each level builds its own trees. A partition's timing views give the range of
+its insertion delay, and its layout run also writes the mean arrival at its
+registers for each clock and corner. After the top's trees are built, each
+partition clock pin is brought to the top's own registers: the mean arrival at
+the partition's registers (pin arrival plus the partition's mean) must equal the
+mean at the top's registers of the same clock at the fast corner, where hold is
+tightest, and comes within about 10 ps at the slow one. Where a partition is
+late, the top's own registers and SRAMs are delayed behind their common tree
+nets. An early partition pin gets delay buffers in front of it. Every level then
+counts its port budgets from the same arrival, so the top's runs and flat timing
+across the levels agree on the die's ports.
+
 Reset distribution
 ------------------
 
@@ -903,6 +918,45 @@ top keeps 100 ps for them and the requantizer gets 359 ps (332 ps after
 uncertainty). With 30% for the top the requantizer kept 159 ps, and the routed
 requantizer missed by 57 ps from ``mem_out_ready`` to the outbound clock gate,
 whose clock arrives early in the tree.
+
+Minimum budgets at the partition boundaries
+-------------------------------------------
+
+Each partition boundary has a pair of minimum budgets for hold: the minimum
+output delay that the driving level guarantees, and the minimum input delay that
+the receiving level assumes. Both count from the mean clock arrival at each
+level's registers, which the top's clock trees make equal (section Clocks as
+built). The die's own ports keep the budgets of the table above, with a minimum
+of 0.
+
+==============================  ======================  ==========  ==========
+Boundary                        Launched by             Driver      Receiver
+                                                        guarantees  assumes
+==============================  ======================  ==========  ==========
+slice ``sum_data`` to           slice output register   40 ps       40 ps
+requantizer ``sumK_data``
+requantizer ``egr_*``, ``res_*``  requantizer output    40 ps       checked at
+to the top                      register                            the top
+top to ``pop_*``, ``hdr_*``,    top register            20 ps       20 ps
+``core_rst_n``, ``d2dP_accept``,
+``d2dP_clear``, ``d2dP_rst_n``
+die pins ``d2dP_valid``,        die pin (0 ps), one     5 ps        5 ps
+``d2dP_data``, ``mem_in_*``,    top buffer
+``mem_out_ready`` to a
+partition
+``scan_in`` into a partition    die pin or scan chain   0 ps        0 ps
+==============================  ======================  ==========  ==========
+
+The 40 ps of a partition's output register are its clock-to-output at the fast
+corner (about 20 ps with the early derate) and its port buffer, less the 8 ps
+of hold uncertainty, and the slice meets it with margin on most of its 832 sum
+bits. A top register reaches a partition pin through its own clock-to-output
+and at least one spine buffer, and a die pin's data through the port buffer of
+the top's edge strip, whose delay is about 7 ps at the fast corner. The top
+adds no delay budget of its own between two partitions, so its wire is margin.
+A partition guarantees its outputs by a negative minimum output delay, and the
+top's runs check every boundary through the partitions' timing views. Flat
+timing across the levels (``make flat-timing``) checks the budgets' sum.
 
 The macros have only a typical timing view, so they take twice the derate of the
 cells, and figures that rest on them are estimates. The 0.9 ns limit on the

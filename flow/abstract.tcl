@@ -25,6 +25,15 @@ puts "wrote the $corner parasitics"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Write the mean clock arrival at this corner's registers, which the top
+# balances its own trees against
+set latency [open $build/abstract/${design}_$corner.latency w]
+foreach clock [all_clocks] {
+  puts $latency [format "%s %.2f" [get_name $clock] [mean_clock_arrival [get_name $clock]]]
+}
+close $latency
+puts "wrote the $corner clock arrivals"
+
 # Write the timing view of this session's corner alone
 write_timing_model -library_name ${design}_$corner -cell_name $design $build/abstract/${design}_$corner.lib
 puts "wrote the $corner view"

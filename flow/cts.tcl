@@ -98,6 +98,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# Balance the partitions' registers against the top's own
+if {[llength $partition_libs]} {
+  source $::env(FLOW_DIR)/balance.tcl
+}
+
 # Repair slew after the tree, then setup and hold at both corners
 estimate_parasitics -placement
 report_stage cts_built

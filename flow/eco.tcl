@@ -2,7 +2,17 @@
 
 source $::env(FLOW_DIR)/load.tcl
 set ::clock_tree_built 1
-load_checkpoint route
+
+# Start from this level's routed stage, or from another routed database where
+# one revision is an ECO on another
+if {[info exists ::env(ECO_START)]} {
+  read_db $::env(ECO_START)
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  apply_routing_layers
+} else {
+  load_checkpoint route
+}
 
 set block [ord::get_db_block]
 

@@ -29,7 +29,7 @@ sdc = ["constraints/are_requant.shift.sdc"]
 [[timing.port]]
 name = ["mem_in_valid", "mem_in_data", "mem_out_ready"]
 modes = ["func"]
-input_ns = [0.0, 0.55]
+input_ns = [0.005, 0.55]
 
 [[timing.port]]
 name = ["mem_in_ready", "mem_out_valid", "mem_out_data"]
@@ -37,9 +37,14 @@ modes = ["func"]
 output_ns = [0.0, 0.55]
 
 [[timing.port]]
-name = ["core_rst_n", "sum*_data", "hdr_*"]
+name = ["core_rst_n", "hdr_*"]
 modes = ["func"]
-input_pct = [0.0, 65.0]
+input_pct = [2.21, 65.0]
+
+[[timing.port]]
+name = ["sum*_data"]
+modes = ["func"]
+input_pct = [4.41, 65.0]
 
 [[timing.port]]
 name = ["egr_*", "res_*"]

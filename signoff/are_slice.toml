@@ -29,12 +29,17 @@ sdc = ["constraints/are_slice.shift.sdc"]
 [[timing.port]]
 name = ["d2d*_valid", "d2d*_data"]
 modes = ["func"]
-input_ns = [0.0, 0.8]
+input_ns = [0.005, 0.8]
 
 [[timing.port]]
-name = ["d2d*_accept", "d2d*_clear", "d2d*_rst_n", "core_rst_n", "pop_*"]
+name = ["d2d*_accept", "d2d*_clear", "d2d*_rst_n"]
 modes = ["func"]
-input_pct = [0.0, 65.0]
+input_pct = [2.0, 65.0]
+
+[[timing.port]]
+name = ["core_rst_n", "pop_*"]
+modes = ["func"]
+input_pct = [2.21, 65.0]
 
 [[timing.port]]
 name = ["sum_data"]

@@ -136,12 +136,6 @@ set supply_pin_layers {M9}
 set feed_step 0.5
 set upper_layer_rc {M8 8.4e-3 M9 8.9e-3}
 
-# ECO hold margin. Flat timing counts a port's budget from the mean clock
-# arrival of all registers of its clock, the slices' included, and at the fast
-# corner that lies up to 25 ps later than the mean of the top's own registers,
-# which the top's runs count from (scan_in[2] missed hold by 16.9 ps there).
-set eco_hold_margin 25
-
 # Scan: the top's own chains, as the constraints time them
 set scan_chains {
   d2d0_clk {0}
@@ -164,3 +158,6 @@ set layer_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.2 M6 0.3 M7 0.2}
 # Partition power at the top's drop analysis: each SRAM at 4 mW plus the
 # logic power of the partition's own placed run, rounded up
 set partition_power_w {are_slice 0.030 are_requant 0.060}
+
+# Delay cells in front of early partition clock pins
+set balance_buffers {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
