@@ -6,6 +6,7 @@
     "build/rev_b/rtl/are_clock_gate.sv",
     "build/rev_b/rtl/are_e4m3_round.sv",
     "build/rev_b/rtl/are_frame.sv",
+    "build/rev_b/rtl/are_lane_random.sv",
     "build/rev_b/rtl/are_leading_one.sv",
     "build/rev_b/rtl/are_normalize.sv",
     "build/rev_b/rtl/are_quantum_shift.sv",

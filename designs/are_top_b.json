@@ -12,6 +12,7 @@
     "build/rev_b/rtl/are_header_fifo.sv",
     "build/rev_b/rtl/are_header_pipe.sv",
     "build/rev_b/rtl/are_lane_align.sv",
+    "build/rev_b/rtl/are_lane_random.sv",
     "build/rev_b/rtl/are_lane_sum.sv",
     "build/rev_b/rtl/are_leading_one.sv",
     "build/rev_b/rtl/are_link_core.sv",
