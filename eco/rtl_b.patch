@@ -283,15 +283,16 @@ diff -ruN a/rtl/are_round.sv b/rtl/are_round.sv
    logic                gap_form;
    logic [4:0]          gap_lead;
    logic                gap_zero;
-@@ -71,6 +75,7 @@
+@@ -70,6 +74,8 @@
+   logic                error_sticky;
    logic [6:0]          error_code;
    logic [7:0]          residual_next;
++  logic [15:0]         carry_generate;
++  logic [15:0]         carry_propagate;
    // verilator lint_off UNUSEDSIGNAL
-+  logic [15:0]         dither_sum;
    logic                up_never;
    logic                up_always;
-   logic                lead_down_zero;
-@@ -114,7 +119,14 @@
+@@ -114,7 +120,26 @@
    end
  
    // Round to nearest, ties to an even count of quanta
@@ -300,14 +301,26 @@ diff -ruN a/rtl/are_round.sv b/rtl/are_round.sv
 +
 +  // Round stochastically. The random value counts 2^-16 of the quantum, so it meets the top
 +  // 16 bits of the fraction, and a carry out of them rounds up. The bits below, the sticky
-+  // bit included, can not complete a carry.
-+  assign {up_random, dither_sum} = {1'b0, fraction[FRACTION-1 -: 16]} + {1'b0, random};
++  // bit included, can not complete a carry. The carry is merged in a tree of four levels,
++  // because a ripple through 16 bits would take the margin that the stage keeps.
++  always_comb begin
++    carry_generate = fraction[FRACTION-1 -: 16] & random;
++    carry_propagate = fraction[FRACTION-1 -: 16] | random;
++    for (int span = 1; span < 16; span = span * 2) begin
++      for (int top = 2 * span - 1; top < 16; top = top + 2 * span) begin
++        carry_generate[top] = carry_generate[top] || (carry_propagate[top] && carry_generate[top - span]);
++        carry_propagate[top] = carry_propagate[top] && carry_propagate[top - span];
++      end
++    end
++  end
++
++  assign up_random = carry_generate[15];
 +
 +  assign up = stochastic ? up_random : up_nearest;
    assign saturated = up ? saturated_up : saturated_down;
  
    always_ff @(posedge clk) begin
-@@ -124,7 +136,7 @@
+@@ -124,7 +149,7 @@
    // Take the rounding error in quanta, with one integer bit. It is the fraction, or one
    // less the fraction when the lane rounded up, and the carry of that complement is left
    // out when bits were lost under the fraction. An inverted bit flips when nothing below
@@ -316,7 +329,7 @@ diff -ruN a/rtl/are_round.sv b/rtl/are_round.sv
    // one quantum.
    function automatic logic [ERROR_W-1:0] complement_of(logic [FRACTION-1:0] value, logic lost);
      complement_of[FRACTION] = 1'b0;
-@@ -135,10 +147,10 @@
+@@ -135,10 +160,10 @@
  
    // Find the leading one of both errors beside the rounding, so that the residual can be
    // finished in one stage. Neither waits for the rounding decision, and neither forms the
@@ -331,7 +344,7 @@ diff -ruN a/rtl/are_round.sv b/rtl/are_round.sv
    are_leading_one #(
      .WIDTH      (FRACTION),
      .POSITION_W (5)
-@@ -148,10 +160,10 @@
+@@ -148,10 +173,10 @@
      .zero     (lead_down_zero)
    );
  
@@ -344,7 +357,7 @@ diff -ruN a/rtl/are_round.sv b/rtl/are_round.sv
      .POSITION_W (5)
    ) u_lead_up (
      .value    (gap),
-@@ -161,7 +173,7 @@
+@@ -161,7 +186,7 @@
  
    always_comb begin
      gap_form = 1'b1;
