@@ -3,8 +3,12 @@
 set level [lindex $argv 0]
 set out_dir [lindex $argv 1]
 set threads [lindex $argv 2]
+set rtl_dir [lindex $argv 3]
+if {$rtl_dir eq ""} {
+  set rtl_dir rtl
+}
 file mkdir $out_dir
-puts "synthesis: $level into $out_dir with $threads threads"
+puts "synthesis: $level from $rtl_dir into $out_dir with $threads threads"
 
 # Read the slow corner libraries
 # The standard cells come first because the first library sets the time unit (ps). The macros'
@@ -37,9 +41,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
 
 # Read the RTL
 # A partition is a black box in the top, which is built from its own netlist.
-set sources [list rtl/are_pkg.sv]
-foreach file [lsort [glob rtl/are_*.sv]] {
-  if {$file ne "rtl/are_pkg.sv"} {
+set sources [list $rtl_dir/are_pkg.sv]
+foreach file [lsort [glob $rtl_dir/are_*.sv]] {
+  if {$file ne "$rtl_dir/are_pkg.sv"} {
     lappend sources $file
   }
 }
@@ -107,6 +111,37 @@ foreach clock [all_clocks] {
   puts $slack_file [format "%s %.1f" $name $worst]
 }
 close $slack_file
+
+# Report the worst slack into each rounding stage of the requantizer's lanes
+# The rounding stage loads the element and the terms of the error, and the residual stage after it
+# loads the residual.
+if {$level eq "are_requant"} {
+  set stages {rounding {u_round\.(element|\w+_s10)\M} residual {u_round\.residual\M}}
+  set stage_file [open $out_dir/round_slack.txt w]
+  puts $stage_file "# worst setup slack in ps into the lanes' rounding stages, ideal clocks, before buffering"
+  set worst_pins {}
+  foreach {stage pattern} $stages {
+    set worst 1e30
+    set endpoint -
+    set worst_pin {}
+    foreach pin [all_registers -clock core_clk -data_pins] {
+      set name [get_full_name $pin]
+      if {![regexp $pattern $name]} {
+        continue
+      }
+      set slack [get_property $pin slack_max]
+      if {$slack < $worst} {
+        set worst $slack
+        set endpoint $name
+        set worst_pin $pin
+      }
+    }
+    puts $stage_file [format "%s %.1f %s" $stage $worst $endpoint]
+    lappend worst_pins $worst_pin
+  }
+  close $stage_file
+  report_checks -to $worst_pins -path_count 2 > $out_dir/round_paths.txt
+}
 
 # Count cells by threshold voltage
 set counts [dict create R 0 L 0 SL 0 other 0]

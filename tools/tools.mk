@@ -11,18 +11,22 @@ RTL_SOURCES := $(wildcard rtl/*.sv)
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-# Synthesize one level from the RTL
+# Synthesize one level from the RTL in a folder, into build/NAME/synth
+# Arguments: level, build name, RTL folder, prerequisites
 define synthesis_rule
-build/$(1)/synth/$(1).v: tools/synth.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $$(RTL_SOURCES)
-	@echo "synthesis: $(1)"
+build/$(2)/synth/$(1).v: tools/synth.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $(4)
+	@echo "synthesis: $(2)"
 	@rm -f $$@
-	@mkdir -p build/$(1)/synth
-	@$$(SYNTHESIS) tools/synth.tcl $(1) build/$(1)/synth $$(THREADS) > build/$(1)/synth/synth.log 2>&1 \
-	  || { tail -20 build/$(1)/synth/synth.log; exit 1; }
-	@grep -h "\[FLOW-040\]" build/$(1)/synth/synth.log
-	@tail -1 build/$(1)/synth/vt_share.txt
+	@mkdir -p build/$(2)/synth
+	@$$(SYNTHESIS) tools/synth.tcl $(1) build/$(2)/synth $$(THREADS) $(3) > build/$(2)/synth/synth.log 2>&1 \
+	  || { tail -20 build/$(2)/synth/synth.log; exit 1; }
+	@grep -h "\[FLOW-040\]" build/$(2)/synth/synth.log
+	@tail -1 build/$(2)/synth/vt_share.txt
 endef
-$(foreach level,$(LEVELS),$(eval $(call synthesis_rule,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call synthesis_rule,$(level),$(level),rtl,$$(RTL_SOURCES))))
+
+# Synthesize revision B's requantizer from the patched copy
+$(eval $(call synthesis_rule,are_requant,are_requant_b,build/rev_b/rtl,build/rev_b/patched))
 
 # Prove a netlist equal to the RTL
 define equivalence_rule
@@ -34,7 +38,11 @@ equiv-place-$(1): build/$(1)/place.v
 endef
 $(foreach level,$(LEVELS),$(eval $(call equivalence_rule,$(level))))
 
-.PHONY: $(foreach level,$(LEVELS),equiv-$(level) equiv-place-$(level))
+# Prove revision B's synthesized requantizer equal to its patched RTL
+equiv-are_requant_b: build/are_requant_b/synth/are_requant.v
+	@RTL_DIR=build/rev_b/rtl BUILD_NAME=are_requant_b tools/eqcheck/run.sh are_requant $< synth $(THREADS)
+
+.PHONY: $(foreach level,$(LEVELS),equiv-$(level) equiv-place-$(level)) equiv-are_requant_b
 
 # Write the netlist of a placed database
 build/%/place.v: build/%/place.odb tools/place_netlist.tcl

@@ -11,12 +11,16 @@ netlist=$2
 name=$3
 threads=${4:-4}
 
+# Read the RTL from RTL_DIR and work in build/BUILD_NAME, by default rtl and the level
+rtl_dir=${RTL_DIR:-rtl}
+build_name=${BUILD_NAME:-$level}
+
 # Work in the real folder, inputs one folder below
 # The checker refuses paths through a symbolic link and inputs in its working folder.
-work=$(readlink -f build)/$level/eq-$name
+work=$(readlink -f build)/$build_name/eq-$name
 rm -rf "$work"
 mkdir -p "$work/in"
-echo "equivalence: $netlist against the RTL of $level, in $work"
+echo "equivalence: $netlist against the RTL of $level in $rtl_dir, in $work"
 
 # Collect the slow corner libraries
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
@@ -45,9 +49,9 @@ case $level in
 esac
 
 # Write the reference without its scan outputs
-sources=(rtl/are_pkg.sv)
-for file in rtl/are_*.sv; do
-  [ "$file" = rtl/are_pkg.sv ] || sources+=("$file")
+sources=("$rtl_dir/are_pkg.sv")
+for file in "$rtl_dir"/are_*.sv; do
+  [ "$file" = "$rtl_dir/are_pkg.sv" ] || sources+=("$file")
 done
 lib_flags=()
 for lib in "${libs[@]}"; do
@@ -75,7 +79,7 @@ open(target, "w").write(text)
 EOF
 
 # Take the synthesis stages as hints
-stages=build/$level/synth/stages
+stages=build/$build_name/synth/stages
 hints=""
 if [ -d "$stages" ]; then
   cp -r "$stages" "$work/in/stages"
