@@ -37,6 +37,9 @@ $(REV_B_DIR)/patched: $(wildcard rtl/*.sv tb/*.sv tb/macro/*.sv) $(REV_B_PATCHES
 
 rev-b: $(REV_B_DIR)/patched
 
+# Revision B's requantizer, synthesized from the patched copy with A's constraints
+synth-are_requant_b: build/are_requant_b/synth/are_requant.v
+
 # Early sign-off of the constraints
 # A level is judged on its placed DEF where one has been written, else on its synthesized netlist.
 define early_rule
@@ -126,4 +129,4 @@ clean:
 	rm -rf build/*
 
 .PHONY: synth $(foreach level,$(LEVELS),synth-$(level) early-$(level) signoff-$(level)) early bench-signoff \
-	ci-check test signoff clean sources check-sources rev-b
+	ci-check test signoff clean sources check-sources rev-b synth-are_requant_b
