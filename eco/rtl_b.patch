@@ -63,7 +63,7 @@ diff -ruN a/rtl/are_requant.sv b/rtl/are_requant.sv
 +  logic [GROUPS-1:0]                        round_stochastic;
 +  logic [GROUPS-1:0]                        random_load;
 +  logic [GROUPS-1:0]                        random_step;
-+  logic [GROUPS-1:0][31:0]                  random_seed;
++  logic [31:0]                              random_seed;
    logic [GROUPS-1:0][1:0]                   scale_gain;
    logic [GROUPS-1:0]                        residual_pass;
    logic                                     write_enable;
@@ -117,7 +117,7 @@ diff -ruN a/rtl/are_requant.sv b/rtl/are_requant.sv
 +    ) u_random (
 +      .clk    (random_clk[GROUP]),
 +      .load   (random_load[GROUP]),
-+      .seed   (random_seed[GROUP]),
++      .seed   (random_seed),
 +      .random (random)
 +    );
 +
@@ -143,7 +143,7 @@ diff -ruN a/rtl/are_requant_ctrl.sv b/rtl/are_requant_ctrl.sv
 +  output logic [COPIES-1:0]        round_stochastic,
 +  output logic [COPIES-1:0]        random_load,
 +  output logic [COPIES-1:0]        random_step,
-+  output logic [COPIES-1:0][31:0]  random_seed,
++  output logic [31:0]              random_seed,
    output logic [COPIES-1:0][1:0]   scale_gain,
    output logic [COPIES-1:0]        residual_pass,
    output logic                     write_enable,
@@ -156,7 +156,7 @@ diff -ruN a/rtl/are_requant_ctrl.sv b/rtl/are_requant_ctrl.sv
    localparam logic [7:0] SCALE_NAN = 8'hFF;
    localparam logic [7:0] RESIDUAL_OFFSET = 8'd2;
  
-@@ -70,9 +74,10 @@
+@@ -70,9 +74,11 @@
    logic [EGRESS-1:FIRST+1]       nan_block;
    logic [8:5][7:0]               frame_q;
    logic [LAST:9][7:0]            scale_q;
@@ -167,10 +167,11 @@ diff -ruN a/rtl/are_requant_ctrl.sv b/rtl/are_requant_ctrl.sv
 +  logic [31:0]                   seed;
 +  logic                          seed_write;
 +  logic                          seed_load;
++  logic                          seed_pass;
    logic [LAST:FIRST]             datapath;
    logic [LAST:FIRST]             pass;
    logic [LAST:FIRST]             access;
-@@ -91,14 +96,12 @@
+@@ -91,14 +97,12 @@
      end
    end
  
@@ -186,7 +187,7 @@ diff -ruN a/rtl/are_requant_ctrl.sv b/rtl/are_requant_ctrl.sv
      cfg_write[FIRST] <= hdr_cfg_write;
      cfg_data <= hdr_cfg_data;
      cfg_error[FIRST] <= hdr_cfg_error;
-@@ -113,15 +116,26 @@
+@@ -113,15 +117,26 @@
      end
    end
  
@@ -216,7 +217,7 @@ diff -ruN a/rtl/are_requant_ctrl.sv b/rtl/are_requant_ctrl.sv
          REG_BLOCKS,
          REG_TAG_DROPS,
          REG_TYPE_DROPS,
-@@ -143,6 +157,7 @@
+@@ -143,6 +158,7 @@
  
    always_ff @(posedge clk) begin
      op[LAST:FIRST+1] <= op[LAST-1:FIRST];
@@ -224,11 +225,10 @@ diff -ruN a/rtl/are_requant_ctrl.sv b/rtl/are_requant_ctrl.sv
      group_end[FIRST+1] <= group_end_next;
      group_end[LAST:FIRST+2] <= group_end[LAST-1:FIRST+1];
      tag[EGRESS-1:FIRST+1] <= tag[EGRESS-2:FIRST];
-@@ -216,6 +231,34 @@
-       end
+@@ -217,6 +233,42 @@
      end
    end
-+
+ 
 +  // Carry the mode bit to the lanes
 +  always_ff @(posedge clk) begin
 +    for (int copy = 0; copy < COPIES; copy++) begin
@@ -246,19 +246,28 @@ diff -ruN a/rtl/are_requant_ctrl.sv b/rtl/are_requant_ctrl.sv
 +      if (!rst_n) begin
 +        random_load[copy] <= 1'b1;
 +        random_step[copy] <= 1'b0;
-+        random_seed[copy] <= '0;
 +      end else begin
 +        random_load[copy] <= seed_load;
 +        random_step[copy] <= valid[7] && op[7] == OP_DATA;
-+        if (seed_load) begin
-+          random_seed[copy] <= answer[7];
-+        end
 +      end
 +    end
 +  end
- 
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      seed_pass <= 1'b0;
++    end else begin
++      seed_pass <= seed_load;
++    end
++  end
++
++  // Take the seed from the write's answer. It reads as zero outside a SEED write, so that
++  // the lanes' seed logic stays still and a core reset loads a seed of zero.
++  assign random_seed = seed_pass ? answer[8] : '0;
++
    // Mark a configuration answer. The mark steers every bit of the egress data, so it has
    // one copy for every four lanes.
+   always_ff @(posedge clk) begin
 diff -ruN a/rtl/are_round.sv b/rtl/are_round.sv
 --- a/rtl/are_round.sv
 +++ b/rtl/are_round.sv
