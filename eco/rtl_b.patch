@@ -30,7 +30,7 @@ diff -ruN a/rtl/are_lane_random.sv b/rtl/are_lane_random.sv
 +  assign second = first ^ (first >> 17);
 +  assign third = second ^ (second << 5);
 +
-+  // The clock only runs for a load or a step, so the state holds between blocks
++  // Load the seeded state or take the next step. The clock runs only when one of them is due.
 +  always_ff @(posedge clk) begin
 +    if (load) begin
 +      state <= seeded == '0 ? 32'd1 : seeded;
@@ -236,11 +236,11 @@ diff -ruN a/rtl/are_requant_ctrl.sv b/rtl/are_requant_ctrl.sv
 +    end
 +  end
 +
-+  assign seed_load = access[7] && cfg_write[7] && !cfg_error[7] && tag[7] == REG_SEED;
-+
 +  // Step the lane generators for each data block, NaN blocks included, as it enters the
 +  // rounding stage, and reseed them when a SEED write enters it. A core reset loads them
 +  // with a seed of zero.
++  assign seed_load = access[7] && cfg_write[7] && !cfg_error[7] && tag[7] == REG_SEED;
++
 +  always_ff @(posedge clk) begin
 +    for (int copy = 0; copy < COPIES; copy++) begin
 +      if (!rst_n) begin
