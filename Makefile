@@ -11,6 +11,7 @@ include tools/tools.mk
 
 -include tools/sim.mk
 -include tools/pnr.mk
+-include tools/views.mk
 -include tools/checks.mk
 -include model/model.mk
 
