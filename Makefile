@@ -38,6 +38,22 @@ $(REV_B_DIR)/patched: $(wildcard rtl/*.sv tb/*.sv tb/macro/*.sv) $(REV_B_PATCHES
 
 rev-b: $(REV_B_DIR)/patched
 
+# Revision comparison
+# Revision B keeps A's outlines, pins, macro placement, power grid and budgets. The budgets are read
+# from the hand-off constraints of both modes, which name no helper. Both pairs run to their end.
+compare_designs := are_requant are_top
+compare_constraints := $(foreach design,$(compare_designs),$(foreach mode,func shift,\
+  $(HANDOFF)/rev_a/$(design).$(mode).sdc $(HANDOFF)/rev_b/$(design).$(mode).sdc))
+
+compare-revisions: $(compare_constraints)
+	@status=0; \
+	for design in $(compare_designs); do \
+	  python3 scripts/compare_revisions.py --name $$design --def build/$$design/final.def build/$${design}_b/final.def \
+	    $(foreach mode,func shift,--sdc $(mode) $(HANDOFF)/rev_a/$$design.$(mode).sdc $(HANDOFF)/rev_b/$$design.$(mode).sdc) \
+	    || status=1; \
+	done; \
+	exit $$status
+
 # Early sign-off of the constraints
 # A level is judged on its placed DEF where one has been written, else on its synthesized netlist.
 define early_rule
@@ -127,4 +143,4 @@ clean:
 	rm -rf build/*
 
 .PHONY: synth $(foreach level,$(LEVELS),synth-$(level) early-$(level) signoff-$(level)) early bench-signoff \
-	ci-check test signoff clean sources check-sources rev-b
+	ci-check test signoff clean sources check-sources rev-b compare-revisions
