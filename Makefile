@@ -54,6 +54,10 @@ compare-revisions: $(compare_constraints)
 	done; \
 	exit $$status
 
+# The comparison on copies of revision A's top with a moved macro, a missing strap and a changed budget
+compare-revisions-test: $(HANDOFF)/rev_a/are_top.func.sdc
+	@tests/compare_revisions build/are_top/final.def $<
+
 # Early sign-off of the constraints
 # A level is judged on its placed DEF where one has been written, else on its synthesized netlist.
 define early_rule
@@ -143,4 +147,4 @@ clean:
 	rm -rf build/*
 
 .PHONY: synth $(foreach level,$(LEVELS),synth-$(level) early-$(level) signoff-$(level)) early bench-signoff \
-	ci-check test signoff clean sources check-sources rev-b compare-revisions
+	ci-check test signoff clean sources check-sources rev-b compare-revisions compare-revisions-test
