@@ -159,11 +159,14 @@ picture-place-%: $(PNR_BUILD)/are_%/place.odb
 	  $(OPENROAD) -exit -no_splash $(CURDIR)/flow/picture.tcl > picture.out 2>&1 \
 	  || { tail -20 picture.out; exit 1; }
 
-# Small pictures of each routed level for the documents, the top's about 800
-# pixels wide
-picture_resolution_top := 0.33
-picture_resolution_slice := 0.1
-picture_resolution_requant := 0.25
+# Small pictures of each routed level for the documents, drawn fine enough for
+# single cells and scaled to a width in pixels
+picture_resolution_top := 0.1
+picture_resolution_slice := 0.05
+picture_resolution_requant := 0.1
+picture_width_top := 800
+picture_width_slice := 420
+picture_width_requant := 800
 
 doc/layout_%.png: $(PNR_BUILD)/are_%/final.def flow/picture.tcl
 	cd $(PNR_BUILD)/are_$* && env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PNR_PLATFORM) \
@@ -172,7 +175,7 @@ doc/layout_%.png: $(PNR_BUILD)/are_%/final.def flow/picture.tcl
 	  PICTURE=$(CURDIR)/$@ PICTURE_RESOLUTION=$(picture_resolution_$*) \
 	  $(OPENROAD) -exit -no_splash $(CURDIR)/flow/picture.tcl > picture_readme.out 2>&1 \
 	  || { tail -20 picture_readme.out; exit 1; }
-	convert $@ -colors 64 PNG8:$@
+	convert $@ -resize $(picture_width_$*)x -colors 64 PNG8:$@
 	@ls -l $@
 
 # Floorplan and scan targets of every placed level
