@@ -14,10 +14,10 @@ with 35 SRAM macros.
 
 ![Routed top level](doc/layout_top.png)
 
-*The routed top level, 241.3 x 206.6 um: the top column with its nine FIFO
-macros on the west, the four slices in a row along the south edge and the
-requantizer above them, under the top's M7 and M9 power straps
-(`make doc/layout_top.png`).*
+*The routed top level, 241.3 x 206.6 um, drawn without its wires: the top
+column with its nine FIFO macros (yellow) and the top's own cells (grey) on
+the west, the four slices in a row along the south edge and the requantizer
+above them (green, hardened) (`make doc/layout_top.png`).*
 
 ## Status
 
