@@ -11,6 +11,18 @@ the ring link and the memory fabric. The pins and protocols are specified in the
 Buncrana-ARE interface document, and the design itself in the Buncrana-ARE
 specification.
 
+The block comes in two revisions with the same outline, pins, macro placement,
+power grid and timing budgets. Revision B adds stochastic rounding to the
+requantizer (section Revision B), and everything else in these notes holds for
+both.
+
+.. figure:: layout_top.png
+   :width: 100%
+
+   Revision A's routed top level, drawn without its wires: the hardened
+   partitions (green), the top column's nine FIFO macros (yellow) and the top's
+   own cells (grey).
+
 The slices are 41.472 x 97.2 um each, in a row at y = 4.608 um, and the
 requantizer is 186.624 x 95.58 um at (50.112, 108.864) um, above them. The top's
 own logic and its nine macros stand in a column at the west edge
@@ -19,45 +31,126 @@ own logic and its nine macros stand in a column at the west edge
 Hand-off views
 ==============
 
-Each level has the same set of views. You need the ``are_top`` views to integrate
-the block, and the partition views when you time the chiplet flat or check the
-hierarchy.
+``make views`` writes the views of every level of both revisions from their
+routed databases. ``make views REVISION=a`` (or ``b``) writes one revision. If a
+level of revision B has not been routed yet, the target stops with the name of
+the missing database and writes nothing for that level.
 
-=================  ==================================================================
-View               Content
-=================  ==================================================================
-GDS                layout, the top with its partitions and macros merged
-LEF                abstract with pins, obstructions and the power pins
-Liberty            one view per corner, slow (SS, 0.63 V, 100 C) for setup and fast
-                   (FF, 0.77 V, 0 C) for hold
-netlist            Verilog after routing, with the scan chains stitched
-SPEF               parasitics of the routed level, one file per corner
-SDC                one file per mode, ``func`` and ``shift``
-=================  ==================================================================
+=============  ======================================  ==========================
+Revision       Levels built from                        Views in
+=============  ======================================  ==========================
+A              ``are_slice``, ``are_requant``,          ``build/handoff/rev_a/``
+               ``are_top``
+B              ``are_slice`` (shared with A),           ``build/handoff/rev_b/``
+               ``are_requant_b``, ``are_top_b``
+=============  ======================================  ==========================
 
-The macros have a typical timing view only, so paths through them are timed with
-a 10% derate and their figures are estimates. The views are built by the Makefile
-from the repository and written under ``build/``, which is not committed.
+The files are named after the design, which is the same in both revisions
+(``are_top.lef`` in each folder, for example). You need the ``are_top`` views to
+integrate the block, and the partition views when you time the chiplet flat or
+check the hierarchy.
+
+======================  ==============================================================
+File                    Content
+======================  ==============================================================
+``LEVEL.gds``           layout, the top merged with its partitions and macros
+``LEVEL.lef``           abstract with the pins, the power pins and every layer that the
+                        level uses blocked over its outline
+``LEVEL_CORNER.lib``    timing model of one corner: ``slow`` (SS, 0.63 V, 100 C),
+                        ``typical`` (TT, 0.7 V, 25 C) or ``fast`` (FF, 0.77 V, 0 C)
+``LEVEL.v``             netlist after routing and the ECO, with the scan chains stitched
+                        and without tap and filler cells
+``LEVEL_CORNER.spef``   parasitics of the level's own wires, one file a corner
+``LEVEL.MODE.sdc``      constraints of one mode (``func`` or ``shift``) as the routed
+                        level reads them
+======================  ==============================================================
+
+Each timing model is written in a session of its own with only that corner's
+libraries loaded, from the functional constraints without their driving cells,
+so that no arc includes a port driver. The top's models time each partition
+through the partition's own model of the same corner. The kit has one set of
+extraction rules, so the three SPEF files of a level hold the same parasitics.
+The timing models leave out the exceptions that end inside the block (the
+0.9 ns bounds into the synchronizers), and the tool warns that a model can
+then be tighter than the block.
+
+The SDC files are written from the routed database with the clocks propagated.
+Each port budget counts from the register whose clock arrives nearest the mean
+of its tree, and the file names that register (``-reference_pin``), so it needs
+no helper script. Its driving cells name the slow library.
+
+The view sessions of revision A (``make views REVISION=a``) read these worst
+slacks, in ps, without port drivers:
+
+===============  ==============  ==============  ==============
+Level            Slow            Typical         Fast
+                 setup / hold    setup / hold    setup / hold
+===============  ==============  ==============  ==============
+``are_top``      36.8 / 35.7     179.0 / 20.5    226.8 / 9.9
+``are_slice``    14.8 / 9.2      71.9 / 4.3      94.6 / 2.1
+``are_requant``  11.6 / 11.5     119.5 / 19.3    148.2 / -8.2
+===============  ==============  ==============  ==============
+
+The requantizer's fast model reads 8.2 ps short of hold without its port
+drivers, as the flow's own partition view does. Its sign-off with the drivers
+passes hold at FF with +6.8 ps (run record Whole sign-off of revision A).
 
 Pins and edges
 ==============
 
-=============================  ======  =========  ==============================================
-Interface                      Edge    Layers     Placement
-=============================  ======  =========  ==============================================
-die-to-die ports 0 to 3        south   M3, M5     data bits ``64k+63:64k`` of each port under
-                                                  slice ``k`` (from x = 50.112 + 48.384k um),
-                                                  the other pins of port ``P`` under slice ``P``
-ring link                      north   M3, M5     above the top column
-memory fabric                  east    M4, M6     beside the requantizer, below the level
-                                                  of its SRAMs
-core clock, reset and scan     west    M4, M6
-=============================  ======  =========  ==============================================
+The table gives the signal pins of ``are_top`` as revision A's routed top places
+them, 2,073 in all. The supply pins are the M9 straps (section Power).
 
-The south pins under a slice stand in lane order, so that element ``i`` of each
-port rises straight into the slice that owns lane ``i``. Bring the port wires to
+===========================  ======  =====  ======  ===========================================
+Interface                    Edge    Pins   Layers  Place along the edge (um)
+===========================  ======  =====  ======  ===========================================
+die-to-die ports 0 to 3      south   1,144  M3, M5  x = 50.8 to 236.1, under the slices
+ring link                    north   286    M3, M5  x = 2.3 to 42.6, above the top column
+memory fabric                east    516    M4, M6  y = 109.9 to 167.7, beside the requantizer
+core clock and reset         west    2      M4, M6  y = 5.8 and 7.3
+scan                         west    125    M4, M6  ``scan_en`` at y = 8.9, ``scan_in`` from
+                                                    10.4 to 104.8, ``scan_out`` from 106.4 to
+                                                    200.8
+===========================  ======  =====  ======  ===========================================
+
+Under slice ``k`` (from x = 50.112 + 48.384k um) stand the data bits
+``64k+63:64k`` of all four ports in lane order, so that element ``i`` of each
+port rises straight into the slice that owns lane ``i``. The other pins of port
+``P`` stand under slice ``P``, between the data pins. Bring the port wires to
 these positions on the chiplet, because the block has no room to reorder its
 1,024 port data bits.
+
+Timing budgets
+==============
+
+The block is closed with the outside delays below, so your logic on the other
+side of a pin may take up to that much of the period. The delays count from the
+clock edge as it reaches the block's reference register of that clock, the one
+nearest the mean arrival of its tree (section Hand-off views).
+
+===============  ===============  ==========  =========  =================================================
+Interface        Clock            ``func``    ``shift``  Pins
+===============  ===============  ==========  =========  =================================================
+port inputs      ``d2dP_clk``     500 ps      3 ns       ``d2dP_valid``, ``d2dP_data``, ``d2dP_scale``,
+                                                         ``d2dP_tag``, ``d2dP_type``
+port credit      ``d2dP_clk``     500 ps      3 ns       ``d2dP_credit``
+ring link        ``ring_clk``     450 ps      3 ns       ``ring_credit`` in, the other ``ring_`` pins out
+memory fabric    ``core_clk``     450 ps      3 ns       every ``mem_`` pin, both ways
+scan enable      ``core_clk``     272.7 ps    3 ns       ``scan_en``
+scan chains      chain's clock    30% of the  3 ns       ``scan_in``, ``scan_out``
+                                  period
+resets           none             0.9 ns      0.9 ns     ``core_rst_n``, ``d2dP_rst_n``, ``ring_rst_n``
+===============  ===============  ==========  =========  =================================================
+
+Each value is the greatest delay outside the block, and the least is 0. The
+reset pins have a bound to their reset synchronizers in place of a budget, and
+no hold check.
+
+Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF.
+The setup uncertainty is 27.3 ps on the core clock, 30 ps on the port and ring
+clocks and 300 ps in ``shift``, and the hold uncertainty is 8 ps. Cells and
+wires take a 5% derate early and late, and the SRAM macros 10%, because they
+have a typical view only.
 
 Clocks and resets
 =================
@@ -78,12 +171,27 @@ In the ``shift`` mode all clocks run at 10 ns and ``scan_en`` is 1. Each of the
 the tester must drive all six clocks.
 
 The resets are active low, asserted asynchronously and released synchronously
-inside the block. A pulse of one cycle of its clock is enough. Keep the clocks on
-both sides of a crossing running while either side is in reset, because each
-reset ends with a handshake across the crossings (the core clock with each link
-clock). At power-up, assert all resets with the clocks running and release them
-in any order. Each reset of one domain alone is allowed at any time, and its
-outcome at the pins is given in the interface document (section Resets).
+inside the block, on the fourth edge of their clock after the pin rises at the
+earliest. A pulse of one cycle of its clock is enough. Keep the clocks on both
+sides of a crossing running while either side is in reset, because each reset
+ends with a handshake across the crossings (the core clock with each link
+clock).
+
+Bring the block up in this order:
+
+1. Start all six clocks and assert all six resets.
+2. Release the resets in any order.
+3. Send the inbound start beat on the memory fabric. The block takes it once
+   ``mem_in_ready`` rises after the core reset.
+4. Grant ring credits from the 8th ``ring_clk`` cycle after ``ring_rst_n``
+   rises.
+5. Send packets on a port only after its first ``d2dP_credit`` pulse. Each port
+   grants 64 credits once both sides of its link are up, within 21 port cycles
+   after the later of its port and core resets is released (specification,
+   section Model check).
+
+A reset of one domain alone is allowed at any time, and its outcome at the pins
+is given in the interface document (section Resets).
 
 Routing over the block
 ======================
@@ -97,13 +205,39 @@ with the chiplet's tracks when the block's origin lies on a 0.576 um grid.
 Power
 =====
 
-The block's M9 straps are its supply pins. Connect the chiplet's upper grid to
-them at pad-width feed points every 25 um along each strap, as the IR analysis of
-the block assumes. The static drop inside the block must stay within 3% of the supply
-(2.0% in the top grid and 1.0% in each partition) from those feed points, so the
-drop of the chiplet's own grid down to them comes on top. Each SRAM is counted at
-4 mW, 140 mW for the 35 macros, and the top column with nine macros is the
-densest region (specification, section Power).
+The block's supply pins are its M9 straps, 1.6 um wide and running from the
+south edge to the north edge.
+
+=======  ====================================  ===========================
+Net      Strap centres (x, um)                 Feed point groups (y, um)
+=======  ====================================  ===========================
+``VDD``  3.74 + 25.6k (k = 0 to 9), and 19.74  12.5 + 25n, and 13.0 + 25n
+         over the top column                   on the column strap
+``VSS``  6.94 + 25.6k (k = 0 to 9), and 22.94  the same
+         over the top column
+=======  ====================================  ===========================
+
+Connect the chiplet's upper grid to each strap at pad-width (2 um) feed points,
+eight groups along each strap (n = 0 to 7), as the drop analysis of the block
+assumes. ``make sources`` writes the list of these points from the grid.
+
+The static drop inside the block must stay within 3% of the 0.7 V supply from
+those feed points, shared as 2.0% in the top grid and 1.0% in each partition.
+The drop of the chiplet's own grid down to the feed points comes on top. Each
+SRAM is counted at 4 mW (140 mW for the 35 macros), and the top column with nine
+macros is the densest region (specification, section Power).
+
+============  =====  ==========================================
+Grid          Share  Static drop at sign-off
+============  =====  ==========================================
+top           2.0%   1.739%
+each slice    1.0%   0.999%
+requantizer   1.0%   0.894%
+============  =====  ==========================================
+
+The top's drop and a slice's own add up to 1.73% at the worst partition pin
+against the 3%. Sign-off put the whole block at 425.9 mW, each slice at 47.3 mW
+and the requantizer at 138.2 mW (run record Whole sign-off of revision A).
 
 What the neighbours must do
 ===========================
@@ -143,14 +277,45 @@ The memory fabric:
 Software sets the bucket length with a write to ``BUCKET`` between buckets. With
 a bucket length of 0, the outbound stream sends only full groups of 32.
 
+Revision B
+==========
+
+Revision B changes only the requantizer. It keeps revision A's pins, outlines,
+macro placement, power grid and budgets, so the same chiplet integration takes
+either revision.
+
+=====================  ===================================  =======================================
+Item                   Revision A                           Revision B
+=====================  ===================================  =======================================
+output rounding        to nearest, ties to even             stochastic when ``BUCKET[16]`` of the
+                                                            block is 1, else as A
+``ID[7:0]``            0x0A                                 0x0B
+``SEED`` (0x0002)      written but read as 0, no effect     seeds the lane generators, read back
+``BUCKET[16]``         written but read as 0                selects stochastic rounding
+latency                11 core cycles                       11, or 12 with the one stage that the
+                                                            specification allows
+=====================  ===================================  =======================================
+
+The residual is rounded to nearest in both revisions, and the generators, their
+seeding and their steps are given in the specification (section Stochastic
+rounding).
+
+``make compare-revisions`` compares revision A's and B's requantizer and top:
+the outlines (die and rows), every pin with its layers, shapes and place, the
+name, place and orientation of every macro, the supply straps and vias by net
+and layer, and the clocks, uncertainty, port delays and derates of both modes.
+It prints each class and fails on any difference, or when a level of revision B
+is not built. ``make compare-revisions-test`` shows it failing on copies of
+revision A's top with one SRAM moved by 0.576 um, one M7 strap removed and one
+port budget tightened.
+
 Open
 ====
 
 The following are not delivered at the time of writing:
 
-* the routed databases of all levels, and with them the GDS, the SPEF and the
-  final netlists and Liberty views,
-* sign-off of any level. The figures of the runs made so far are recorded in
-  ``runs/`` and are not repeated here,
-* revision B (stochastic rounding), which waits for the customer's numerics
-  approval.
+* revision B's routed levels, and with them its views and its comparison with
+  revision A,
+* sign-off of the top. The partitions give SIGNOFF PASS, and the top gives
+  SIGNOFF OPEN because its testbench catches 25 of 30 mutants against the 85%
+  needed (run record Whole sign-off of revision A).
