@@ -114,7 +114,8 @@ check misses it):
   Nothing was padded or cut.
 - The slice's static drop is 0.999% against its 1.0% share, with no margin.
 - Revision B: the stochastic rounding RTL, its sign-off in the same outlines
-  and pins, and the comparison of the two databases.
+  and pins, and its hand-off views and comparison with revision A
+  (`make views`, `make compare-revisions`), which wait for its routed levels.
 - Weaknesses found along the way: the testbench's probes (Gray pointer steps,
   header overwrites, counter saturation) run only in `make bench` and
   `make sim`, not in sign-off's bench or on netlists; a probe judges a link as
@@ -150,6 +151,8 @@ scan check, and the latency and utilization targets.
 | `make synth` | Synthesis of every level |
 | `make top` | Every level through floorplan, power grid, scan, placement, clock tree, routing, ECO and GDS, the partitions' hand-off views first |
 | `make views-slice`, `make views-requant` | A partition's LEF, Liberty for each corner (one corner a session), netlist, SPEF and constraints |
+| `make views` | The hand-off views of every level of both revisions in `build/handoff/rev_a/` and `rev_b/` (`REVISION=a` for one) |
+| `make compare-revisions` | Revision A's and B's requantizer and top compared in outline, pins, macros, power grid and budgets; `make compare-revisions-test` shows it failing on altered copies of A |
 | `make signoff` | The whole sign-off of every level, then the project's own checks; `RECORD=1` records the figures in `runs/signoff.csv` |
 | `make sources` | The top's feed points for sign-off, from its power grid |
 | `make bench`, `make sim TEST=name` | The testbench's runs |
