@@ -11,6 +11,7 @@ include tools/tools.mk
 
 -include tools/sim.mk
 -include tools/pnr.mk
+-include tools/views.mk
 -include tools/checks.mk
 -include model/model.mk
 
@@ -39,6 +40,26 @@ rev-b: $(REV_B_DIR)/patched
 
 # Revision B's requantizer, synthesized from the patched copy with A's constraints
 synth-are_requant_b: build/are_requant_b/synth/are_requant.v
+
+# Revision comparison
+# Revision B keeps A's outlines, pins, macro placement, power grid and budgets. The budgets are read
+# from the hand-off constraints of both modes, which name no helper. Both pairs run to their end.
+compare_designs := are_requant are_top
+compare_constraints := $(foreach design,$(compare_designs),$(foreach mode,func shift,\
+  $(HANDOFF)/rev_a/$(design).$(mode).sdc $(HANDOFF)/rev_b/$(design).$(mode).sdc))
+
+compare-revisions: $(compare_constraints)
+	@status=0; \
+	for design in $(compare_designs); do \
+	  python3 scripts/compare_revisions.py --name $$design --def build/$$design/final.def $(REV_B_BUILD)/$$design/final.def \
+	    $(foreach mode,func shift,--sdc $(mode) $(HANDOFF)/rev_a/$$design.$(mode).sdc $(HANDOFF)/rev_b/$$design.$(mode).sdc) \
+	    || status=1; \
+	done; \
+	exit $$status
+
+# The comparison on copies of revision A's top with a moved macro, a missing strap and a changed budget
+compare-revisions-test: $(HANDOFF)/rev_a/are_top.func.sdc
+	@tests/compare_revisions build/are_top/final.def $<
 
 # Early sign-off of the constraints
 # A level is judged on its placed DEF where one has been written, else on its synthesized netlist.
@@ -129,4 +150,5 @@ clean:
 	rm -rf build/*
 
 .PHONY: synth $(foreach level,$(LEVELS),synth-$(level) early-$(level) signoff-$(level)) early bench-signoff \
-	ci-check test signoff clean sources check-sources rev-b synth-are_requant_b
+	ci-check test signoff clean sources check-sources rev-b synth-are_requant_b compare-revisions \
+	compare-revisions-test
