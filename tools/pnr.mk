@@ -213,7 +213,9 @@ $(foreach d,are_requant are_slice are_top,$(eval $(call pnr_count_rule,$(d))))
 # RTL's netlist, in a build folder of its own. The top is an ECO on revision
 # A's routed top, timed with the new requantizer's views.
 REV_B_BUILD ?= build/rev_b
-rev_b_requant_netlist := $(REV_B_BUILD)/are_requant/synth/are_requant.v
+# A make that lays out revision B itself sees only the stage rules
+ifneq ($(abspath $(PNR_BUILD)),$(abspath $(REV_B_BUILD)))
+rev_b_requant_netlist := build/are_requant_b/synth/are_requant.v
 rev_b_views := $(abspath $(PNR_BUILD)/are_slice/abstract/are_slice.lef $(REV_B_BUILD)/are_requant/abstract/are_requant.lef)
 rev_b_libs := $(abspath $(PNR_BUILD)/are_slice/abstract/are_slice_slow.lib $(REV_B_BUILD)/are_requant/abstract/are_requant_slow.lib)
 
@@ -247,5 +249,7 @@ $(REV_B_BUILD)/are_top/final.gds: $(REV_B_BUILD)/are_top/eco.odb flow/gds.py
 	@tail -1 $(REV_B_BUILD)/are_top/gds.out
 
 top-b: $(REV_B_BUILD)/are_top/final.gds
+
+endif
 
 .PHONY: views-requant-b top-b
