@@ -27,11 +27,25 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
+# Minimum budgets at the partition boundary, as in the functional mode
+set output_min_guarantee 40
+set top_register_min 20
+set die_pin_min 5
+
 # Functional ports, 3 ns each way
-set pins [get_ports "core_rst_n sum0_data sum1_data sum2_data sum3_data hdr_* mem_in_valid mem_in_data mem_out_ready"]
+set pins [get_ports "sum0_data sum1_data sum2_data sum3_data"]
 set_input_delay {*}$outside -max 3000 $pins
-set_input_delay {*}$outside -min 0 $pins
-set pins [get_ports "egr_* res_* mem_in_ready mem_out_valid mem_out_data"]
+set_input_delay {*}$outside -min $output_min_guarantee $pins
+set pins [get_ports "core_rst_n hdr_*"]
+set_input_delay {*}$outside -max 3000 $pins
+set_input_delay {*}$outside -min $top_register_min $pins
+set pins [get_ports "mem_in_valid mem_in_data mem_out_ready"]
+set_input_delay {*}$outside -max 3000 $pins
+set_input_delay {*}$outside -min $die_pin_min $pins
+set pins [get_ports "egr_* res_*"]
+set_output_delay {*}$outside -max 3000 $pins
+set_output_delay {*}$outside -min [expr {-$output_min_guarantee}] $pins
+set pins [get_ports "mem_in_ready mem_out_valid mem_out_data"]
 set_output_delay {*}$outside -max 3000 $pins
 set_output_delay {*}$outside -min 0 $pins
 

@@ -29,21 +29,29 @@ set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
+# Minimum budgets at the partition boundary, as in the functional mode
+set output_min_guarantee 40
+set top_register_min 20
+set die_pin_min 5
+
 # Port write sides, 3 ns each way
 foreach port {0 1 2 3} {
   set outside [at_mean_arrival d2d${port}_clk]
-  set pins [get_ports "d2d${port}_valid d2d${port}_data d2d${port}_accept d2d${port}_clear d2d${port}_rst_n"]
+  set pins [get_ports "d2d${port}_valid d2d${port}_data"]
   set_input_delay {*}$outside -max 3000 $pins
-  set_input_delay {*}$outside -min 0 $pins
+  set_input_delay {*}$outside -min $die_pin_min $pins
+  set pins [get_ports "d2d${port}_accept d2d${port}_clear d2d${port}_rst_n"]
+  set_input_delay {*}$outside -max 3000 $pins
+  set_input_delay {*}$outside -min $top_register_min $pins
 }
 
 # Pop bundle, core reset and lane sums, 3 ns each way
 set outside [at_mean_arrival core_clk]
 set pins [get_ports "core_rst_n pop_valid pop_shift pop_clear"]
 set_input_delay {*}$outside -max 3000 $pins
-set_input_delay {*}$outside -min 0 $pins
+set_input_delay {*}$outside -min $top_register_min $pins
 set_output_delay {*}$outside -max 3000 [get_ports sum_data]
-set_output_delay {*}$outside -min 0 [get_ports sum_data]
+set_output_delay {*}$outside -min [expr {-$output_min_guarantee}] [get_ports sum_data]
 
 # Scan ports
 # Chains 0 to 3 shift on d2d0_clk to d2d3_clk and chains 4 to 7 on core_clk.

@@ -6,11 +6,11 @@ load_checkpoint scan_stitch
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# Put a buffer at each port that meets logic or a partition. Ports that meet
-# only the data pins of registers or buffers keep their wire, since the
-# budgets inside the partitions are short; an asynchronous reset pin counts
-# as logic. The buffers are kept through the repairs, which otherwise take
-# them out of the paths that miss.
+# Put a buffer at every signal port that has a load or a driver. A port that
+# met only a buffer of synthesis or a register's data pin once kept its wire,
+# but the repairs remove such buffers, and with the minimum budgets at the
+# partition boundaries most inputs need no hold buffer that stood in for one.
+# The port buffers are kept through the repairs.
 set db [ord::get_db]
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -21,21 +21,8 @@ foreach clock [all_clocks] {
 set buffered 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
-    continue
-  }
-  set logic 0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$master getName] in $partition_cells} {
-      set logic 1
-    } elseif {[$master isBlock] || [string match BUF* [$master getName]]} {
-      continue
-    } elseif {![$master isSequential] || [[$iterm getMTerm] getName] ni {D SI}} {
-      set logic 1
-    }
-  }
-  if {!$logic} {
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports
+      || [llength [$net getITerms]] == 0} {
     continue
   }
   set name [string map {[ _ ] {}} [$bterm getName]]
@@ -57,7 +44,7 @@ foreach bterm [$block getBTerms] {
   $buffer setPlacementStatus PLACED
   incr buffered
 }
-puts "buffered $buffered ports that meet logic"
+puts "buffered $buffered ports"
 set_dont_touch [get_cells port_buf_*]
 
 # Repair slew, load and fanout

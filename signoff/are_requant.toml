@@ -58,6 +58,21 @@ input_pct = [0.0, 30.0]
 output_pct = [0.0, 30.0]
 
 [[timing.port]]
+name = ["sum*_data"]
+modes = ["shift"]
+input_ns = [0.04, 3.0]
+
+[[timing.port]]
+name = ["core_rst_n", "hdr_*"]
+modes = ["shift"]
+input_ns = [0.02, 3.0]
+
+[[timing.port]]
+name = ["mem_in_valid", "mem_in_data", "mem_out_ready"]
+modes = ["shift"]
+input_ns = [0.005, 3.0]
+
+[[timing.port]]
 name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 3.0]

@@ -53,6 +53,16 @@ input_pct = [0.0, 30.0]
 output_pct = [0.0, 30.0]
 
 [[timing.port]]
+name = ["d2d*_valid", "d2d*_data"]
+modes = ["shift"]
+input_ns = [0.005, 3.0]
+
+[[timing.port]]
+name = ["d2d*_accept", "d2d*_clear", "d2d*_rst_n", "core_rst_n", "pop_*"]
+modes = ["shift"]
+input_ns = [0.02, 3.0]
+
+[[timing.port]]
 name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 3.0]
