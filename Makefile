@@ -88,6 +88,17 @@ bench-signoff: | build/signoff
 	  grep -E "^(PASS|FAIL|ERROR|OPEN|N/A) |^SIGNOFF" build/signoff/ci-$$level.log; \
 	done
 
+# Source, bench and mutant checks of revision B's levels, on the patched copy
+LEVELS_B := are_requant_b are_top_b
+
+bench-signoff-b: $(REV_B_DIR)/patched | build/signoff
+	@for level in $(LEVELS_B); do \
+	  echo "bench: $$level"; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants --out build/signoff/ci-$$level \
+	    > build/signoff/ci-$$level.log 2>&1 || { cat build/signoff/ci-$$level.log; exit 1; }; \
+	  grep -E "^(PASS|FAIL|ERROR|OPEN|N/A) |^SIGNOFF" build/signoff/ci-$$level.log; \
+	done
+
 # Floorplan and scan check of the placed requantizer
 # The layout include holds the placement, its check of unmatched constraints and the floorplan script.
 ci-check:
@@ -97,6 +108,8 @@ ci-check:
 test:
 	@echo "test: sources and bench"
 	@$(MAKE) --no-print-directory bench-signoff
+	@echo "test: revision B sources and bench"
+	@$(MAKE) --no-print-directory bench-signoff-b
 	@echo "test: synthesis"
 	@$(MAKE) --no-print-directory synth
 	@echo "test: placement of are_requant"
@@ -122,6 +135,18 @@ $(foreach level,$(LEVELS),$(eval $(call signoff_rule,$(level))))
 signoff-are_requant: signoff-are_slice
 signoff-are_top: $(foreach partition,$(PARTITIONS),signoff-$(partition)) check-sources
 
+# Revision B after revision A, one level at a time: the requantizer laid out
+# again, then the top's ECO on A's routed top
+signoff-are_requant_b: signoff-are_top | build/signoff
+	@$(MAKE) --no-print-directory views-requant-b
+	@echo "signoff: are_requant_b"
+	signoff run signoff/are_requant_b.toml --out build/signoff/are_requant_b $(if $(RECORD),--record)
+
+signoff-are_top_b: signoff-are_requant_b | build/signoff
+	@$(MAKE) --no-print-directory top-b
+	@echo "signoff: are_top_b"
+	signoff run signoff/are_top_b.toml --out build/signoff/are_top_b $(if $(RECORD),--record)
+
 # Feed points of the top for sign-off's drop analysis. The grid script writes
 # them, and a committed copy is included in the top's configuration, so the
 # copy must follow every move of the M9 straps.
@@ -136,8 +161,9 @@ check-sources: build/are_top/pdn.odb
 	@tail -n +3 signoff/are_top.sources.toml | cmp -s - build/are_top/power_sources.body \
 	  || { echo "signoff/are_top.sources.toml differs from the top's grid: run make sources and commit it"; exit 1; }
 
-# The project's own checks run after the whole sign-off, each to its end
-signoff: signoff-are_top
+# The project's own checks run after the whole sign-off of both revisions,
+# each to its end
+signoff: signoff-are_top_b
 	@status=0; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory latency || status=1; \
@@ -150,5 +176,5 @@ clean:
 	rm -rf build/*
 
 .PHONY: synth $(foreach level,$(LEVELS),synth-$(level) early-$(level) signoff-$(level)) early bench-signoff \
-	ci-check test signoff clean sources check-sources rev-b synth-are_requant_b compare-revisions \
+	bench-signoff-b signoff-are_requant_b signoff-are_top_b ci-check test signoff clean sources check-sources rev-b synth-are_requant_b compare-revisions \
 	compare-revisions-test

@@ -2,7 +2,7 @@ include = "signoff/are_requant_b.limits.toml"
 design = "designs/are_requant_b.json"
 
 [files]
-synth = "build/rev_b/are_requant/synth/are_requant.v"
+synth = "build/are_requant_b/synth/are_requant.v"
 def = "build/rev_b/are_requant/final.def"
 gds = "build/rev_b/are_requant/final.gds"
 
@@ -14,12 +14,12 @@ reason = "revision B changes only the rounding stage, inside revision A's outlin
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["build/rev_b/tb/macro/fakeregfile_128x64.sv"]
+model = ["tb/macro/fakeregfile_128x64.sv"]
 
 # The top's bench also holds the FIFO memories of the top and the slices
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["build/rev_b/tb/macro/fakeregfile_64x64.sv"]
+model = ["tb/macro/fakeregfile_64x64.sv"]
 
 [[mode]]
 name = "func"
@@ -62,6 +62,21 @@ name = ["scan_*"]
 modes = ["func", "shift"]
 input_pct = [0.0, 30.0]
 output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["sum*_data"]
+modes = ["shift"]
+input_ns = [0.04, 3.0]
+
+[[timing.port]]
+name = ["core_rst_n", "hdr_*"]
+modes = ["shift"]
+input_ns = [0.02, 3.0]
+
+[[timing.port]]
+name = ["mem_in_valid", "mem_in_data", "mem_out_ready"]
+modes = ["shift"]
+input_ns = [0.005, 3.0]
 
 [[timing.port]]
 name = ["*"]
