@@ -148,6 +148,39 @@ out_a = model.reduce_block([block(288)] * 4, [100] * 4, ZERO, 0)
 out_b = model.reduce_block([block(288)] * 4, [100] * 4, ZERO, 0, randoms)
 check("exact values are unchanged by stochastic rounding", out_a == out_b)
 
+# Worked by hand from the rule, apart from the model's code
+print("stochastic rounding by hand")
+generator = model.LaneGenerator(0)
+check("seed 0 gives lane 0 the state 0x9E3779B9 and lane 31 0xC6EF3720",
+      generator.states[0] == 0x9E3779B9 and generator.states[31] == 0xC6EF3720)
+first = generator.step()
+second = generator.step()
+check("seed 0 steps lane 0 to 0x510C4619, then 0xE02E553E",
+      first[0] == 0x510C and second[0] == 0xE02E and generator.states[0] == 0xE02E553E)
+check("seed 0 gives lane 31 the values 0x216F and 0xFAFE", first[31] == 0x216F and second[31] == 0xFAFE)
+generator = model.LaneGenerator(0x1B873593)
+check("seed 0x1B873593 gives lane 5 the state 0xAECBEFC5 and then 0xB557",
+      generator.states[5] == 0xAECBEFC5 and generator.step()[5] == 0xB557)
+x = units(300)
+check("300 is 9.375 quanta of 32, so u below 40,960 gives 288 and from it 320",
+      [model.round_magnitude(x, u) for u in (0, 40959, 40960, 65535)] == [units(288), units(288), units(320), units(320)])
+check("2.5 units rounds to 2 below u = 32,768 and to 3 from it",
+      [model.round_magnitude(Fraction(5, 2), u) for u in (0, 32767, 32768)] == [2, 2, 3])
+check("470 and 500 saturate at 448 whatever u",
+      {model.round_magnitude(units(value), u) for value in (470, 500) for u in (0, 65535)} == {units(448)})
+check("zero stays zero at the largest u", model.round_magnitude(0, 65535) == 0)
+
+# R1 with seed 0: 420 at scale 131 is 13.125 quanta of 32, so it rounds up from u = 57,344
+generator = model.LaneGenerator(0)
+out, scale, residual, residual_scale = model.reduce_block([block(448)] * 4, [130, 129, 128, 127], ZERO, 0,
+                                                          generator.step())
+check("R1 first block after seed 0 rounds 420 down to 416 (u 0x510C)",
+      scale == 131 and out[0] == 0x7D and residual[0] == 0x58 and residual_scale == 129)
+out, scale, residual, residual_scale = model.reduce_block([block(448)] * 4, [130, 129, 128, 127], ZERO, 0,
+                                                          generator.step())
+check("R1 second block rounds 420 up to 448 (u 0xE02E), residual -112 at scale 129",
+      out[0] == 0x7E and out[31] == 0x7E and residual[0] == 0xEE and residual_scale == 129)
+
 # Residual streams
 print("streams")
 blocks = [(scale, scale * 3) for scale in range(1, 41)]
