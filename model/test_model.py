@@ -252,6 +252,15 @@ for table, (entries, mode, seed) in gen_cases.tables().items():
         committed = None
     fresh = gen_cases.table_text(table, entries, model.ACC_WIDTH, mode, seed)
     check(f"{table}.hex equals a fresh generation", committed == fresh)
+for table, (entries, steps) in gen_cases.schedules().items():
+    path = os.path.join(gen_cases.CASES, f"{table}.hex")
+    try:
+        with open(path) as handle:
+            committed = handle.read()
+    except OSError:
+        committed = None
+    fresh = gen_cases.schedule_text(table, entries, steps, model.ACC_WIDTH)
+    check(f"{table}.hex equals a fresh generation", committed == fresh)
 
 print(f"{passed} passed, {failed} failed")
 sys.exit(1 if failed else 0)
