@@ -1,20 +1,22 @@
 # Simulation targets
 
 SIMULATOR ?= poppy
-SIM_DIR := build/sim
+SIM_DIR ?= build/sim
 SIM_RTL_DIR ?= rtl
+SIM_TB_DIR ?= tb
 SIM_RTL = $(SIM_RTL_DIR)/are_pkg.sv $(filter-out %/are_pkg.sv,$(sort $(wildcard $(SIM_RTL_DIR)/*.sv)))
-SIM_MACROS := $(sort $(wildcard tb/macro/*.sv))
+SIM_MACROS := $(sort $(wildcard $(SIM_TB_DIR)/macro/*.sv))
 SIM_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 # The probes are bound inside the design, so only these targets compile them;
 # the sign-off bench in design.json leaves them out
-SIM_BENCH := tb/are_tb_pkg.sv tb/are_tb.sv tb/are_tb_probes.sv
+SIM_BENCH := $(SIM_TB_DIR)/are_tb_pkg.sv $(SIM_TB_DIR)/are_tb.sv $(SIM_TB_DIR)/are_tb_probes.sv
 SIM_PERIOD_NS := 0.909
 SIM_BINARY := $(SIM_DIR)/verilator/Vare_tb
 
-# Bench runs as design.json lists them, with a comma between two plusargs of one run
+# Bench runs as the design file lists them, with a comma between two plusargs of one run
+SIM_DESIGN ?= design.json
 BENCH_RUNS := $(shell python3 -c 'import json; \
-	print(" ".join(run.replace("+", "").replace(" ", ",") for run in json.load(open("design.json"))["bench"]["plusargs"]))' \
+	print(" ".join(run.replace("+", "").replace(" ", ",") for run in json.load(open("$(SIM_DESIGN)"))["bench"]["plusargs"]))' \
 	2>/dev/null)
 ifeq ($(BENCH_RUNS),)
 BENCH_RUNS := test=workload test=numerics test=buckets test=config test=tags test=port_reset test=core_reset \
@@ -35,13 +37,24 @@ sim:
 	  verdict=$$(grep -v "^- " $(SIM_DIR)/$(TEST).sim.log | grep -v "^\s*$$" | tail -n 1); \
 	  [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] || { echo "sim: $(TEST) failed, log in $(SIM_DIR)/$(TEST).sim.log"; exit 1; }
 
-# Every bench run in Verilator, as sign-off runs them
-$(SIM_BINARY): $(SIM_RTL) $(SIM_MACROS) $(SIM_BENCH)
+# Source list of the last build. It is rewritten only when it changes, so that a switch
+# between revision A and B sources rebuilds the binary even if no file is newer.
+SIM_SOURCES = $(SIM_RTL) $(SIM_MACROS) $(SIM_BENCH)
+
+$(SIM_DIR)/sources: FORCE
 	@mkdir -p $(SIM_DIR)
-	@echo "bench: building with Verilator"
+	@echo "$(SIM_SOURCES)" | cmp -s - $@ || echo "$(SIM_SOURCES)" > $@
+
+FORCE:
+
+# Every bench run in Verilator, as sign-off runs them
+$(SIM_BINARY): $(SIM_RTL) $(SIM_MACROS) $(SIM_BENCH) $(SIM_DIR)/sources
+	@mkdir -p $(SIM_DIR)
+	@echo "bench: building with Verilator from $(SIM_RTL_DIR) and $(SIM_TB_DIR)"
 	@verilator --binary --timing -Wno-fatal -j 3 --top-module are_tb --timescale 1ns/1ps \
-	  -Mdir $(SIM_DIR)/verilator -o Vare_tb $^ -v $(SIM_CELLS) > $(SIM_DIR)/verilator.log 2>&1 \
+	  -Mdir $(SIM_DIR)/verilator -o Vare_tb $(SIM_SOURCES) -v $(SIM_CELLS) > $(SIM_DIR)/verilator.log 2>&1 \
 	  || { grep -E "%Error" $(SIM_DIR)/verilator.log | head -20; exit 1; }
+	@touch $@
 
 bench: $(SIM_BINARY)
 	@failed=0; total_start=$$(date +%s.%N); \
@@ -76,4 +89,4 @@ scan-shift: $(if $(LEVEL),build/$(LEVEL)/place.v $(SCAN_NETLISTS_$(LEVEL)))
 	@SIMULATE="$(SIMULATOR) sim --top are_scan_tb --timescale 1ns/10ps -nospecify" \
 	  CELL_DIR=$(FLOW_HOME)/platforms/asap7/verilog/stdcell tests/scan_shift $(LEVEL)
 
-.PHONY: sim bench xcheck latency scan-shift
+.PHONY: sim bench xcheck latency scan-shift FORCE
