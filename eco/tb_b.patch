@@ -1,0 +1,335 @@
+diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
+--- a/tb/are_tb.sv	2026-12-22 17:06:11.940290247 +0000
++++ b/tb/are_tb.sv	2026-12-22 17:06:11.942952580 +0000
+@@ -121,6 +121,8 @@
+   entry_t table_mem [TABLE_MAX];
+   int table_size = 0;
+   entry_t directed_line [int];
++  entry_t schedule_mem [TABLE_MAX];
++  step_t schedule_q [$];
+ 
+   // random patterns, one generator per user so runs repeat exactly
+   int unsigned random_state [8] = '{default: 0};
+@@ -159,6 +161,7 @@
+   int in_group = 0;
+   int in_groups [$];
+   int in_gap_pct = 0;
++  int in_hold_tag = 32'h7FFF_FFFF;
+   bit in_pending = '0;
+   logic [255:0] in_beat = '0;
+   bit in_block = '0;
+@@ -181,6 +184,7 @@
+   config_item_t config_q [$];
+   logic [31:0] register_answer [int];
+   logic [16:0] bucket_model = '0;
++  logic [31:0] seed_model = '0;
+   int blocks_model = 0;
+   bit blocks_exact = 1'b1;
+ 
+@@ -449,9 +453,14 @@
+           if (item.write) begin
+             bucket_model = item.value[16:0];
+           end
+-          expected = {16'h0, bucket_model[15:0]};
++          expected = {15'h0, bucket_model};
++        end
++        REG_SEED: begin
++          if (item.write) begin
++            seed_model = item.value;
++          end
++          expected = seed_model;
+         end
+-        REG_SEED: expected = 32'h0;
+         default: begin
+           if (item.write) begin
+             expected = 32'h0;
+@@ -594,7 +603,8 @@
+       in_pending = 1'b0;
+       mem_in_valid = 1'b0;
+     end else begin
+-      if (!in_pending && !in_block && !chance(5, in_gap_pct)) begin
++      if (!in_pending && !in_block && !(in_state == STREAM_SCALES && in_tag >= in_hold_tag) &&
++          !chance(5, in_gap_pct)) begin
+         if (in_state == STREAM_SCALES) begin
+           in_group = in_groups.size() > 0 ? in_groups[0] : 32;
+         end
+@@ -891,6 +901,142 @@
+     end
+   endtask
+ 
++  // Return one field of a table's first line, such as seed=0x1b873593, or "" without it
++  function automatic string header_field(string line, string name);
++    string word;
++    int start;
++    start = 0;
++    for (int i = 0; i <= line.len(); i++) begin
++      if (i == line.len() || line.getc(i) == 8'h20 || line.getc(i) == 8'h0A || line.getc(i) == 8'h0D) begin
++        if (i > start) begin
++          word = line.substr(start, i - 1);
++          if (word.len() > name.len() + 1 && word.substr(0, name.len()) == {name, "="}) begin
++            return word.substr(name.len() + 1, word.len() - 1);
++          end
++        end
++        start = i + 1;
++      end
++    end
++    return "";
++  endfunction
++
++  // Read a number written in decimal or with 0x in front
++  function automatic logic [31:0] number(string text);
++    string digits;
++    if (text.len() > 2 && text.substr(0, 1) == "0x") begin
++      digits = text.substr(2, text.len() - 1);
++      return digits.atohex();
++    end
++    return text.atoi();
++  endfunction
++
++  // Read a revision B table and its schedule, and give its entries to the tags from the
++  // first one on. Load every table before power-up, because the fabric reads the inbound
++  // residuals up to 128 tags ahead of the pops.
++  task automatic load_schedule(string name, int first);
++    string folder;
++    string path;
++    string line;
++    string steps;
++    string item;
++    string kind;
++    int fd;
++    int size;
++    int index;
++    int tag;
++    int start;
++    int colon;
++    logic [31:0] value;
++
++    // Read the first line and the entries
++    if (!$value$plusargs("cases=%s", folder)) begin
++      folder = "tests/cases";
++    end
++    path = {folder, "/", name, ".hex"};
++    line = "";
++    fd = $fopen(path, "r");
++    if (fd == 0) begin
++      report_error({"cannot read ", path});
++      return;
++    end
++    void'($fgets(line, fd));
++    $fclose(fd);
++    for (int i = 0; i < TABLE_MAX; i++) begin
++      schedule_mem[i] = '1;
++    end
++    $readmemh(path, schedule_mem);
++    size = 0;
++    while (size < TABLE_MAX && schedule_mem[size] !== '1) begin
++      size++;
++    end
++
++    // A table without a schedule is one seed in mode 1 for all its entries
++    steps = header_field(line, "schedule");
++    if (steps == "") begin
++      if (header_field(line, "mode") != "1" || header_field(line, "seed") == "") begin
++        report_error({"table ", name, " has neither a schedule nor a seed in mode 1"});
++      end
++      steps = {"seed:", header_field(line, "seed"), ",bucket:0x10000,blocks:", header_field(line, "entries")};
++    end
++
++    // Split the steps and hand out the entries
++    index = 0;
++    tag = first;
++    start = 0;
++    for (int i = 0; i <= steps.len(); i++) begin
++      if (i == steps.len() || steps.getc(i) == ",") begin
++        item = steps.substr(start, i - 1);
++        start = i + 1;
++        colon = -1;
++        for (int j = item.len() - 1; j >= 0; j--) begin
++          if (item.getc(j) == ":") begin
++            colon = j;
++          end
++        end
++        kind = colon < 0 ? item : item.substr(0, colon - 1);
++        value = colon < 0 ? 32'h0 : number(item.substr(colon + 1, item.len() - 1));
++        schedule_q.push_back('{kind: kind, value: value, tag: tag});
++        if (kind == "blocks" || kind == "skip") begin
++          for (int k = 0; k < int'(value); k++) begin
++            if (index < size) begin
++              directed_line[tag] = schedule_mem[index];
++            end
++            index++;
++            tag++;
++          end
++        end else if (kind != "seed" && kind != "bucket" && kind != "reset") begin
++          report_error({"table ", name, " has an unknown step ", item});
++        end
++      end
++    end
++    if (index != size) begin
++      report_error($sformatf("schedule of %s covers %0d of its %0d entries", name, index, size));
++    end
++    $display("table %s: %0d entries for tags %0d to %0d", name, size, first, tag - 1);
++  endtask
++
++  // Send the loaded schedules in order. A reset step waits for the engine to drain, resets
++  // the core and waits for the links before the next step.
++  task automatic send_schedule();
++    step_t step;
++    while (schedule_q.size() > 0) begin
++      step = schedule_q.pop_front();
++      if (step.kind == "seed") begin
++        config_access(1'b1, REG_SEED, step.value);
++      end else if (step.kind == "bucket") begin
++        config_access(1'b1, REG_BUCKET, step.value);
++      end else if (step.kind == "blocks") begin
++        queue_blocks(step.tag, step.value);
++      end else if (step.kind == "reset") begin
++        wait_drained(6000);
++        wait_answers(3000);
++        core_reset(1, step.tag);
++        $display("core reset with the engine drained, fabric restarts at tag %0d", step.tag);
++        core_cycles_wait(300);
++      end
++    end
++  endtask
++
+   // Queue data blocks on one port, or on all four
+   task automatic queue_data(int port, int tag);
+     send_q[port].push_back('{tag: tag, kind: TYPE_DATA, pin_tag: tag[15:0], value: 0});
+@@ -1147,6 +1293,7 @@
+     blocks_model = 0;
+     blocks_exact = 1'b1;
+     bucket_model = '0;
++    seed_model = '0;
+     epoch_out_count = 0;
+     repeat (cycles) @(posedge core_clk);
+     @(negedge core_clk);
+@@ -1165,9 +1312,10 @@
+     first = 256;
+     total = 1344;
+     load_table("random", "");
++    load_schedule("workload_b", first);
+     latency_tag = first;
+     power_up(first);
+-    queue_blocks(first, total);
++    send_schedule();
+ 
+     // Measure over 1,024 ring clocks once the stream is steady
+     while (ring_data_count < 200) @(negedge ring_clk);
+@@ -1255,8 +1403,12 @@
+     total = (table_size + 31) / 32 * 32;
+     add_lane_blocks(total);
+     total += 10 * 32;
++    load_schedule("stochastic", total);
++    load_schedule("numerics_b", total + 256);
+     power_up(0);
+     queue_blocks(0, total);
++    send_schedule();
++    total += 256 + 64;
+     wait_drained(6000);
+     check_outbound_count(total);
+     check_counters(total, 0, 0, 0, 0);
+@@ -1273,6 +1425,7 @@
+     lengths = '{100, 40, 4, 33, 1};
+     first = 4000;
+     load_table("random", "");
++    load_schedule("buckets_b", first);
+ 
+     // Frame both streams by bucket
+     for (int b = 0; b < 5; b++) begin
+@@ -1283,11 +1436,10 @@
+     end
+     power_up(first);
+ 
+-    // Write each bucket's length on port 0 just ahead of its blocks
++    // Write each bucket's length and mode on port 0 just ahead of its blocks
++    send_schedule();
+     tag = first;
+     for (int b = 0; b < 5; b++) begin
+-      config_access(1'b1, REG_BUCKET, b == 3 ? 32'h0001_0000 | lengths[b] : lengths[b]);
+-      queue_blocks(tag, lengths[b]);
+       tag += lengths[b];
+     end
+     config_access(1'b0, REG_BUCKET, 0);
+@@ -1306,8 +1458,24 @@
+     int count;
+     int previous;
+     load_table("random", "");
++    load_schedule("config_b", 100);
++    in_hold_tag = 100;
+     power_up(100);
+-    tag = 100;
++
++    // Hold the inbound residuals until every port has filled, so that the blocks and the
++    // seed and mode writes between them pop back to back
++    $display("seed and mode writes between blocks");
++    send_schedule();
++    count = 0;
++    while (count < 2000 && (send_q[1].size() > 0 || send_q[2].size() > 0 || send_q[3].size() > 0)) begin
++      @(posedge core_clk);
++      count++;
++    end
++    core_cycles_wait(100);
++    in_hold_tag = 32'h7FFF_FFFF;
++    wait_drained(4000);
++    wait_answers(3000);
++    tag = 164;
+ 
+     // Sweep the registers on an idle design
+     $display("register sweep");
+@@ -1405,9 +1573,9 @@
+     tag += (count + 31) / 32 * 32 - count;
+     wait_drained(6000);
+     check_outbound_count(tag - 100);
+-    check_counters(tag - 100, 0, 14, 0, 0);
+-    if (ring_data_count != tag - 100) begin
+-      report_error($sformatf("%0d ring blocks, expected %0d", ring_data_count, tag - 100));
++    check_counters(tag - 164, 0, 14, 0, 0);
++    if (ring_data_count != tag - 100 - 2) begin
++      report_error($sformatf("%0d ring blocks, expected %0d", ring_data_count, tag - 100 - 2));
+     end
+ 
+     check_saturation(tag);
+@@ -1716,6 +1884,14 @@
+     if (drops > 3 * skips) begin
+       report_error($sformatf("%0d tag drops for %0d skips", drops, skips));
+     end
++
++    // Round blocks at a written seed, then reset the core and round with the mode bit alone
++    restart = next_common_tag();
++    load_schedule("core_reset_b", restart);
++    send_schedule();
++    wait_drained(4000);
++    check_outbound_count(64);
++    check_counters(64, 0, 0, 0, 0);
+   endtask
+ 
+   // Ring reset pulses of one and two ring cycles, mid-traffic
+diff -ruN a/tb/are_tb_pkg.sv b/tb/are_tb_pkg.sv
+--- a/tb/are_tb_pkg.sv	2026-12-22 17:06:11.940372791 +0000
++++ b/tb/are_tb_pkg.sv	2026-12-22 17:06:11.943044031 +0000
+@@ -22,8 +22,8 @@
+   int cut_clears_nonzero [4] = '{default: 0};
+   int entry_writes = 0;
+ 
+-  // ring answer values of revision A
+-  localparam logic [31:0] ID_VALUE = 32'h4152_450A;
++  // ring answer values of revision B
++  localparam logic [31:0] ID_VALUE = 32'h4152_450B;
+   localparam int REGISTER_COUNT = 8;
+ 
+   // one item waiting in a port sender
+@@ -42,6 +42,13 @@
+     int after_tag;
+   } config_item_t;
+ 
++  // one step of a revision B schedule: a register write, blocks, skipped tags or a core reset
++  typedef struct {
++    string kind;
++    logic [31:0] value;
++    int tag;
++  } step_t;
++
+   // outbound residual classes
+   localparam byte KIND_DATA = 1;
+   localparam byte KIND_PASS = 2;
