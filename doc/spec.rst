@@ -991,6 +991,34 @@ Test              What it drives
 
 The reset tests also send an access in the first cycle after each reset ends.
 
+Revision B's testbench is revision A's with a patch, applied to the same copy as the
+RTL patch. It expects the identity 0x4152450B, all 17 bits of ``BUCKET`` and the last
+``SEED`` written, and five of the runs send revision B's tables. The first line of each
+of these tables lists its seed and mode writes, blocks, skipped tags and core resets in
+pop order, and every block steps the generators in either mode, so an entry's expected
+values hold only in that order.
+
+================  ==========================================================================
+Test              What revision B adds
+================  ==========================================================================
+``workload``      every block in mode 1 (``workload_b.hex``), with the same throughput
+                  figure and limit
+``numerics``      ``stochastic.hex``, then the edge cases in mode 1 at another seed
+                  (``numerics_b.hex``), after revision A's tables
+``buckets``       the mode bit set in the first, third and fifth bucket (``buckets_b.hex``)
+``config``        first, seed and mode writes between single blocks and two skipped tags
+                  (``config_b.hex``), with the inbound residuals held until every port is
+                  full so that blocks and writes pop in consecutive core cycles (design
+                  review, case R14)
+``core_reset``    last, blocks at a written seed, then a core reset with the engine
+                  drained and blocks in mode 1 with no seed written (``core_reset_b.hex``)
+================  ==========================================================================
+
+To run revision B's bench, apply the patches with ``make rev-b`` and then run
+``make bench SIM_RTL_DIR=build/rev_b/rtl SIM_TB_DIR=build/rev_b/tb
+SIM_DESIGN=designs/are_top_b.json SIM_DIR=build/sim_b``. The same variables select
+revision B for ``make sim``, and ``SIM_DIR`` keeps its logs apart from revision A's.
+
 ``make bench`` and ``make sim`` also compile the probes in
 ``tb/are_tb_probes.sv``, which are bound into the design. At each edge of the
 receiving clock on which a link runs, a Gray pointer in the first synchronizer
