@@ -1003,7 +1003,8 @@ Test              What revision B adds
 ================  ==========================================================================
 ``workload``      every block in mode 1 (``workload_b.hex``), with the same throughput
                   figure and limit
-``numerics``      ``stochastic.hex``, then the edge cases in mode 1 at another seed
+``numerics``      ``stochastic.hex``, then the edge cases in mode 1 at another seed and
+                  each lane at the smallest random value that rounds it up and one less
                   (``numerics_b.hex``), after revision A's tables
 ``buckets``       the mode bit set in the first, third and fifth bucket (``buckets_b.hex``)
 ``config``        first, seed and mode writes between single blocks and two skipped tags

@@ -1,6 +1,6 @@
 diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
---- a/tb/are_tb.sv	2026-12-22 17:06:11.940290247 +0000
-+++ b/tb/are_tb.sv	2026-12-22 17:06:11.942952580 +0000
+--- a/tb/are_tb.sv	2026-12-22 17:42:46.271111737 +0000
++++ b/tb/are_tb.sv	2026-12-22 17:42:46.273789479 +0000
 @@ -121,6 +121,8 @@
    entry_t table_mem [TABLE_MAX];
    int table_size = 0;
@@ -53,7 +53,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
          if (in_state == STREAM_SCALES) begin
            in_group = in_groups.size() > 0 ? in_groups[0] : 32;
          end
-@@ -891,6 +901,142 @@
+@@ -891,6 +901,144 @@
      end
    endtask
  
@@ -86,10 +86,10 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
 +    return text.atoi();
 +  endfunction
 +
-+  // Read a revision B table and its schedule, and give its entries to the tags from the
-+  // first one on. Load every table before power-up, because the fabric reads the inbound
-+  // residuals up to 128 tags ahead of the pops.
-+  task automatic load_schedule(string name, int first);
++  // Read a revision B table and its schedule, give its entries to the tags from the first
++  // one on and return the tag after them. Load every table before power-up, because the
++  // fabric reads the inbound residuals up to 128 tags ahead of the pops.
++  task automatic load_schedule(string name, int first, output int next);
 +    string folder;
 +    string path;
 +    string line;
@@ -111,6 +111,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
 +    path = {folder, "/", name, ".hex"};
 +    line = "";
 +    fd = $fopen(path, "r");
++    next = first;
 +    if (fd == 0) begin
 +      report_error({"cannot read ", path});
 +      return;
@@ -169,6 +170,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
 +      report_error($sformatf("schedule of %s covers %0d of its %0d entries", name, index, size));
 +    end
 +    $display("table %s: %0d entries for tags %0d to %0d", name, size, first, tag - 1);
++    next = tag;
 +  endtask
 +
 +  // Send the loaded schedules in order. A reset step waits for the engine to drain, resets
@@ -196,7 +198,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
    // Queue data blocks on one port, or on all four
    task automatic queue_data(int port, int tag);
      send_q[port].push_back('{tag: tag, kind: TYPE_DATA, pin_tag: tag[15:0], value: 0});
-@@ -1147,6 +1293,7 @@
+@@ -1147,6 +1295,7 @@
      blocks_model = 0;
      blocks_exact = 1'b1;
      bucket_model = '0;
@@ -204,11 +206,14 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
      epoch_out_count = 0;
      repeat (cycles) @(posedge core_clk);
      @(negedge core_clk);
-@@ -1165,9 +1312,10 @@
+@@ -1163,11 +1312,12 @@
+     real window_start;
+     real throughput;
      first = 256;
-     total = 1344;
+-    total = 1344;
      load_table("random", "");
-+    load_schedule("workload_b", first);
++    load_schedule("workload_b", first, total);
++    total -= first;
      latency_tag = first;
      power_up(first);
 -    queue_blocks(first, total);
@@ -216,28 +221,33 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
  
      // Measure over 1,024 ring clocks once the stream is steady
      while (ring_data_count < 200) @(negedge ring_clk);
-@@ -1255,8 +1403,12 @@
+@@ -1251,12 +1401,17 @@
+   // Every edge case, then the random table, then the single-lane blocks
+   task automatic run_numerics();
+     int total;
++    int next;
+     load_table("edges", "random");
      total = (table_size + 31) / 32 * 32;
      add_lane_blocks(total);
      total += 10 * 32;
-+    load_schedule("stochastic", total);
-+    load_schedule("numerics_b", total + 256);
++    load_schedule("stochastic", total, next);
++    load_schedule("numerics_b", next, next);
      power_up(0);
      queue_blocks(0, total);
 +    send_schedule();
-+    total += 256 + 64;
++    total = next;
      wait_drained(6000);
      check_outbound_count(total);
      check_counters(total, 0, 0, 0, 0);
-@@ -1273,6 +1425,7 @@
+@@ -1273,6 +1428,7 @@
      lengths = '{100, 40, 4, 33, 1};
      first = 4000;
      load_table("random", "");
-+    load_schedule("buckets_b", first);
++    load_schedule("buckets_b", first, tag);
  
      // Frame both streams by bucket
      for (int b = 0; b < 5; b++) begin
-@@ -1283,11 +1436,10 @@
+@@ -1283,11 +1439,10 @@
      end
      power_up(first);
  
@@ -251,11 +261,14 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
        tag += lengths[b];
      end
      config_access(1'b0, REG_BUCKET, 0);
-@@ -1306,8 +1458,24 @@
+@@ -1305,9 +1460,26 @@
+     int stalled;
      int count;
      int previous;
++    int schedule_tags;
      load_table("random", "");
-+    load_schedule("config_b", 100);
++    load_schedule("config_b", 100, tag);
++    schedule_tags = tag - 100;
 +    in_hold_tag = 100;
      power_up(100);
 -    tag = 100;
@@ -273,41 +286,48 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
 +    in_hold_tag = 32'h7FFF_FFFF;
 +    wait_drained(4000);
 +    wait_answers(3000);
-+    tag = 164;
  
      // Sweep the registers on an idle design
      $display("register sweep");
-@@ -1405,9 +1573,9 @@
+@@ -1405,9 +1577,9 @@
      tag += (count + 31) / 32 * 32 - count;
      wait_drained(6000);
      check_outbound_count(tag - 100);
 -    check_counters(tag - 100, 0, 14, 0, 0);
 -    if (ring_data_count != tag - 100) begin
 -      report_error($sformatf("%0d ring blocks, expected %0d", ring_data_count, tag - 100));
-+    check_counters(tag - 164, 0, 14, 0, 0);
++    check_counters(tag - 100 - schedule_tags, 0, 14, 0, 0);
 +    if (ring_data_count != tag - 100 - 2) begin
 +      report_error($sformatf("%0d ring blocks, expected %0d", ring_data_count, tag - 100 - 2));
      end
  
      check_saturation(tag);
-@@ -1716,6 +1884,14 @@
+@@ -1665,6 +1837,7 @@
+     int widths [2];
+     int cut;
+     int nonzero;
++    int tag;
+     logic [31:0] skips;
+     logic [31:0] drops;
+     widths = '{1, 12};
+@@ -1716,6 +1889,14 @@
      if (drops > 3 * skips) begin
        report_error($sformatf("%0d tag drops for %0d skips", drops, skips));
      end
 +
 +    // Round blocks at a written seed, then reset the core and round with the mode bit alone
 +    restart = next_common_tag();
-+    load_schedule("core_reset_b", restart);
++    load_schedule("core_reset_b", restart, tag);
 +    send_schedule();
 +    wait_drained(4000);
-+    check_outbound_count(64);
-+    check_counters(64, 0, 0, 0, 0);
++    check_outbound_count(tag - epoch_start_tag);
++    check_counters(tag - epoch_start_tag, 0, 0, 0, 0);
    endtask
  
    // Ring reset pulses of one and two ring cycles, mid-traffic
 diff -ruN a/tb/are_tb_pkg.sv b/tb/are_tb_pkg.sv
---- a/tb/are_tb_pkg.sv	2026-12-22 17:06:11.940372791 +0000
-+++ b/tb/are_tb_pkg.sv	2026-12-22 17:06:11.943044031 +0000
+--- a/tb/are_tb_pkg.sv	2026-12-22 17:42:46.271210122 +0000
++++ b/tb/are_tb_pkg.sv	2026-12-22 17:42:46.273882073 +0000
 @@ -22,8 +22,8 @@
    int cut_clears_nonzero [4] = '{default: 0};
    int entry_writes = 0;

@@ -375,6 +375,68 @@ def schedule_text(table, entries, steps, acc_width):
     return "\n".join(lines) + "\n"
 
 
+def unstep(state):
+    """The generator state one step before the given one."""
+    for shift, left in ((5, True), (17, False), (13, True)):
+        value = state
+        for _ in range(32 // shift):
+            state = value ^ (((state << shift) & 0xFFFFFFFF) if left else (state >> shift))
+    return state
+
+
+def seed_for(lane, random):
+    """A seed after which the first block gives the lane the random value."""
+    state = unstep((random << 16) | (0x5A5A ^ lane))
+    return state ^ ((model.SEED_SPREAD * (lane + 1)) & 0xFFFFFFFF)
+
+
+def first_round_up(entry, lane, acc_width):
+    """The smallest random value that rounds the lane up, or None if none does."""
+    def element(random):
+        randoms = [0] * model.LANES
+        randoms[lane] = random
+        result = model.reduce_block(entry.ports, entry.scales, entry.residual, entry.residual_scale, randoms,
+                                    acc_width)
+        return result[0][lane]
+
+    down = element(0)
+    if element(0xFFFF) == down:
+        return None
+    low, high = 0, 0xFFFF
+    while low < high:
+        middle = (low + high) // 2
+        if element(middle) != down:
+            high = middle
+        else:
+            low = middle + 1
+    return low
+
+
+def carry_steps(stream, acc_width):
+    """Two blocks for each lane, at the smallest random value that rounds it up and one below.
+
+    The lane's 16 fraction bits are odd, so the smallest such value carries from the lowest
+    bit through all 16, and one less carries nowhere.
+    """
+    entries = []
+    steps = []
+    for lane in range(model.LANES):
+        while True:
+            ports = [list(ZERO) for _ in range(model.PORTS)]
+            ports[0][lane] = 0x70 | stream.below(7)
+            for port in range(1, model.PORTS):
+                ports[port][lane] = stream.between(1, 0x6F)
+            scales = [120] + [120 - stream.between(1, 12) for _ in range(model.PORTS - 1)]
+            entry = Entry(f"carry in lane {lane}", ports, scales)
+            random = first_round_up(entry, lane, acc_width)
+            if random is not None and random % 2 == 1:
+                break
+        for value in (random, random - 1):
+            steps += [("seed", seed_for(lane, value)), ("blocks", 1)]
+            entries.append(entry)
+    return entries, steps
+
+
 def schedules(acc_width=model.ACC_WIDTH):
     mixed = random_entries(RANDOM_STREAM, RANDOM_ENTRIES)
     spare = random_entries(STOCHASTIC_STREAM + 1, 192)
@@ -389,10 +451,14 @@ def schedules(acc_width=model.ACC_WIDTH):
     for bucket, length in enumerate((100, 40, 4, 33, 1)):
         buckets_steps += [("bucket", (0x10000 if bucket % 2 == 0 else 0) | length), ("blocks", length)]
 
-    # The edge cases rounded stochastically, with blocks of the spare stream to a whole group
+    # The edge cases rounded stochastically, with blocks of the spare stream to a whole group,
+    # then each lane at both sides of its smallest rounding-up value
     edges = edge_entries(acc_width)
     numerics = edges + spare[:64 - len(edges)]
     numerics_steps = [("seed", 0x7F4A7C15), ("bucket", 0x10000), ("blocks", len(numerics))]
+    carries, carry_writes = carry_steps(Stream(0x43415252), acc_width)
+    numerics += carries
+    numerics_steps += carry_writes
 
     # Seed and mode writes between blocks that pop back to back. Seed 0x9E3779B9 turns lane 0's
     # state to zero and 0xC6EF3720 lane 31's.
