@@ -1,7 +1,7 @@
 # Protocol models and reference model checks
 
 MODEL_BUILD := build/model
-MODEL_NAMES := are_messages are_link_restart
+MODEL_NAMES := are_messages are_link_restart are_egress_restart
 MODEL_CFLAGS := -std=c11 -O2 -mcx16
 
 .PHONY: model model-test
@@ -22,4 +22,4 @@ $(MODEL_BUILD)/%.check: $(MODEL_BUILD)/%.c
 $(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%.check
 	timeout 300 $< > $@.part 2>&1 || { tail -n 60 $@.part; exit 1; }
 	mv $@.part $@
-	grep -E 'No error|error\(s\)|states, ' $@
+	grep -E 'No error|error\(s\)|states, |cover ' $@
