@@ -630,39 +630,83 @@ interface document (section Resets).
 Model check
 -----------
 
-Two Murphi models, run by ``make model``, check the protocols. The message model
-(``model/murphi/are_messages.m``) covers the pop rule, the credits, the residual
-streams, tag realignment and a reset of each domain alone, with two ports
-standing for four. It checks that the credits of a live port add up to the FIFO
-depth, that egress slots add up, that each residual is used by its own tag and
-leaves in tag order, that all tags stay within half the tag space, and that the
-engine drains once the senders keep their tags in step and no reset starts.
+Three Murphi models, run by ``make model``, check the protocols. The message
+model (``model/murphi/are_messages.m``) covers the pop rule, the credits, the
+residual streams, tag realignment and a reset of each domain alone, with two
+ports standing for four. It checks that the credits of a live port add up to the
+FIFO depth, that egress slots add up, that each residual is used by its own tag
+and leaves in tag order, that all tags stay within half the tag space, and that
+the engine drains once the senders keep their tags in step and no reset starts.
 
-The restart model (``model/murphi/are_link_restart.m``) steps the link restart
-that the RTL builds, ``are_link_core`` and ``are_link_remote`` with the port
-receiver, the header FIFO, the pop bundle and the slices' ``rptr``, for one header
-FIFO crossing. Each rule is one clock edge of one domain, and a synchronizer's
-first flop may take the old or the new value of a level. A port reset and a core
-reset can each be asserted at any edge of their own clock and held for two or
-more of its cycles, which covers power-up, overlapping resets and a reset
-asserted again during a restart. The model checks that no Gray pointer jumps
-while the other side uses it, that each side resumes only once the other's
-cleared pointer has reached it, that no entry is overwritten before its pop or
-popped before its write, that each lane entry is read at its header's address,
-that credits never exceed the free entries, and that both sides are up again
-within 21 port cycles after the later of the two resets is released. The sizes,
-results and omissions of both models are listed in the design review (section
-Verification status).
+The two restart models step the link restart that the RTL builds, each for one
+crossing. Each rule is one clock edge of one domain, and a synchronizer's first
+flop may take the old or the new value of a level. Each reset can be asserted at
+any edge of its own clock and held for two or more of its cycles, which covers
+power-up, a reset of either side alone in mid-traffic, overlapping resets in
+either order and a reset asserted again during a restart.
 
-The restart model assumes that the core clock is faster than a port clock but less
-than twice as fast, so two port edges have one or two core edges between them and
-two core edges have at most one port edge. It also assumes that a synchronizer's
-first flop takes the old value of a level only when it samples within 91 ps of the
-change. The restart as built needs the core side, waiting in HALT, to sample a
-port's echo of the core reset, which after overlapping resets can be as short as
-two port cycles. With a port clock twice as fast as the core clock the core side
-can miss the echo, and the link stays down. The results of the restart model are
-recorded in the run record Link restart model.
+The restart model (``model/murphi/are_link_restart.m``) steps one header FIFO
+crossing: ``are_link_core`` and ``are_link_remote`` with the port receiver, the
+header FIFO, the pop bundle and the slices' ``rptr``, through port and core
+resets. It checks that no Gray pointer jumps while the other side uses it, that
+each side resumes only once the other's cleared pointer has reached it, that no
+entry is overwritten before its pop or popped before its write, that each lane
+entry is read at its header's address, that credits never exceed the free
+entries, and that both sides are up again within 21 port cycles after the later
+of the two resets is released.
+
+The egress restart model (``model/murphi/are_egress_restart.m``) steps the
+egress FIFO's crossing through ring and core resets. On the core side it holds
+``are_link_core``, the write pointer, the requantizer's egress register, the
+slots returned to the pop control and the pop control's slot count, and on the
+ring side ``are_link_remote``, the read pointer, the entry held at the memory
+output and the ring credit count, with a ring receiver that grants credits. It
+checks that:
+
+* neither Gray pointer jumps while the other side uses it, and no receiving
+  edge samples a pointer in mid-jump while its own side runs,
+* each side resumes only once the other's cleared pointer has reached it,
+* no write lands on an entry that the ring side has not read, and no read finds
+  an entry that was never written or was written before the clear,
+* the ring receives the entries in the order they were written, each once, and
+  misses only entries that a reset emptied,
+* the pop control never counts more egress slots than the FIFO holds,
+* the ring side's credit count always equals the credits that the receiver has
+  granted and no entry has used, and no entry is sent without a credit,
+* both sides are up again within 21 ring cycles after the later of the two
+  resets is released,
+* once resets and new blocks stop, the FIFO drains and every egress slot and
+  ring credit is back within 23 ring cycles, so no restart deadlocks.
+
+It also confirms that a ring reset alone, a core reset alone and both together
+are reached with an entry in the FIFO, that a write is dropped during a restart,
+and that an entry can still leave on the ring while the core is in reset,
+because the ring side sees the core reset only through its synchronizer.
+
+Both restart models assume that the core clock is faster than a port or ring
+clock but less than twice as fast, so two port or ring edges have one or two
+core edges between them and two core edges have at most one port or ring edge.
+They also assume that a synchronizer's first flop takes the old value of a level
+only when it samples within 91 ps of the change. The restart as built needs the
+core side, waiting in HALT, to sample the echo of the core reset, which after
+overlapping resets can be as short as two port cycles. With a port clock twice
+as fast as the core clock the core side can miss the echo, and the link stays
+down.
+
+The models are cut down to finish in under five minutes each. Both restart
+models leave out a metastable second synchronizer flop, so they do not check
+the synchronizer depth, and the reset synchronizers ahead of the reset
+registers. Their FIFOs are two entries deep with two-bit pointers, and an entry
+holds its own write pointer instead of its contents. The restart model leaves
+out the other ports and the pop rules (any head may be popped), and the port
+grants two credits after its reset instead of 64. The egress restart model
+leaves out the pop rules and the requantizer's pipeline. A slot can be reserved
+at any core edge, and the reserved block or answer reaches the egress register
+at the next edge instead of 11 cycles later, so at most one reserved block is in
+flight. The ring receiver holds two credits instead of up to 255 and grants them
+from the first ring edge after the ring side leaves reset. The sizes and results
+of the models are listed in the design review (section Verification status) and
+in the run records Link restart model and Egress restart model.
 
 The models forced these rules, each given in its own section:
 
