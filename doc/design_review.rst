@@ -125,7 +125,9 @@ First review
      - medium
      - A port or ring reset clears no crossing pointer, which is cleared only
        in the link restart's clear states (extended to all resets by S3).
-     - ``ring_reset`` (pulses of one and two ring cycles in mid-traffic)
+     - ``ring_reset`` (pulses of one and two ring cycles in mid-traffic), and
+       the egress restart model (``make model``), which asserts ring and core
+       resets at any edge
    * - R14
      - A seed or mode write could reach the rounding stage while blocks popped
        before it were still ahead of it. Found by reasoning.
@@ -179,9 +181,10 @@ five more cases.
        synchronizers (specification, section Crossings).
      - ``port_reset``, ``core_reset``, ``ring_reset``, ``restart`` and
        ``overlap`` with the Gray pointer probes of ``make bench`` (every pointer
-       crossing, checked at each receiving edge while its link runs), and the
-       restart model (``make model``), which covers one header FIFO crossing
-       (section Verification status)
+       crossing, checked at each receiving edge while its link runs), the
+       restart model, which covers one header FIFO crossing, and the egress
+       restart model, which covers the egress crossing (``make model``, section
+       Verification status)
    * - S4
      - Revision B reuses revision A's top, whose decoder would drop the mode bit
        and the seed, so B's rounding could not be switched on.
@@ -279,21 +282,24 @@ models. Each changed the plan and is kept here in the same form.
 Verification status
 ===================
 
-The latency check was run at commit ``8492dcb`` and the models at commit
-``e2c373c``, with rumur v2025.02.02 on two threads.
+The latency check was run at commit ``8492dcb``, the message and restart
+models at commit ``e2c373c`` and the egress restart model at commit ``4d3c7fd``,
+with rumur v2025.02.02 on two threads.
 
-===============  =====================================================  ==========================
-Check            Command                                                Result
-===============  =====================================================  ==========================
-latency          ``make latency``                                       11 cycles for each of 256
-                                                                        data blocks and 8
-                                                                        configuration answers,
-                                                                        limit 14
-message model    ``make model`` (``model/murphi/are_messages.m``)       740,634 states, no error,
-                                                                        65 s
-restart model    ``make model`` (``model/murphi/are_link_restart.m``)   1,286,871 states, no
-                                                                        error, 17 s
-===============  =====================================================  ==========================
+===============  =======================================================  ==========================
+Check            Command                                                  Result
+===============  =======================================================  ==========================
+latency          ``make latency``                                         11 cycles for each of 256
+                                                                          data blocks and 8
+                                                                          configuration answers,
+                                                                          limit 14
+message model    ``make model`` (``model/murphi/are_messages.m``)         740,634 states, no error,
+                                                                          65 s
+restart model    ``make model`` (``model/murphi/are_link_restart.m``)     1,286,871 states, no
+                                                                          error, 17 s
+egress restart   ``make model`` (``model/murphi/are_egress_restart.m``)   5,050,608 states, no
+model                                                                     error, 81 s
+===============  =======================================================  ==========================
 
 The message model has two ports standing for four, header FIFOs two entries
 deep, and one inbound residual, one outbound slot and one egress slot standing
@@ -317,10 +323,29 @@ covers power-up and overlapping resets. The core clock is taken as faster than
 a port clock but less than twice as fast, with an aperture below 91 ps
 (specification, section Model check).
 
-The restart model leaves out the ring reset and the egress crossing, which use
-the same two link modules with the core as the writer, the other ports and the
-pop rules (any head may be popped), the reset synchronizers ahead of the reset
+The restart model leaves out the ring reset and the egress crossing, which the
+egress restart model covers, the other ports and the pop rules (any head may be popped), the reset synchronizers ahead of the reset
 registers, the entry contents (an entry holds its write pointer) and a
 metastable second synchronizer flop, so it does not check the synchronizer
 depth. The seven-bit arithmetic of the port receiver's credit count was worked
 out from the RTL and not modeled.
+
+The egress restart model steps the egress FIFO's crossing as the RTL builds it,
+``are_link_core``, the write pointer, the requantizer's egress register, the
+returned slots and the pop control's slot count on the core side, and
+``are_link_remote``, the read pointer, the held entry and the credit count on
+the ring side, with a ring receiver that grants credits. It samples levels and
+asserts resets as the restart model does, with the ring clock in the port
+clock's place. The FIFO is two entries deep with two-bit pointers, and the ring
+receiver holds two credits. It checks the order of the entries on the ring, the
+slot count and the ring credits, and that the restart finishes within 21 ring
+cycles and the drain within 23 once resets stop (specification, section Model
+check).
+
+The egress restart model leaves out the pop rules and the requantizer's
+pipeline (a slot can be reserved at any core edge, and the block reaches the
+egress register at the next edge, so at most one block is in flight), the
+header FIFO crossings, the reset synchronizers ahead of the reset registers, the
+receiver's wait of eight ring cycles before its first credit, the entry
+contents and a metastable second synchronizer flop. The seven-bit pointer
+arithmetic of the slot count was worked out from the RTL and not modeled.

@@ -74,8 +74,9 @@ same build at `9c0cd07`.
 Closed:
 
 - The specification, interface, integration notes and review table, the
-  bit-exact reference model of both roundings, and the message and link restart
-  models (`make model`: no error).
+  bit-exact reference model of both roundings, and the message, link restart
+  and egress restart models (`make model`: no error, the egress restart model
+  through ring and core resets at any edge).
 - The RTL of every level at full size, `ACC_WIDTH` 28, frozen at `5b8e216`.
 - The testbench: twelve runs in about 5 s, throughput 100% with all four ports
   streaming, each reset alone in mid-traffic with an access in the first cycle
@@ -122,9 +123,10 @@ check misses it):
   the link starts would pass; the fabric model restarts its grace count on a
   repeated core reset but not on a repeated port or ring reset; no test drives
   a residual of zeros with a nonzero residual scale from the fabric (rule of
-  case C2); the restart model leaves out the ring reset, the egress crossing
-  and a metastable second synchronizer flop, and holds only for a core clock
-  faster than a port's but less than twice as fast.
+  case C2); the two restart models leave out a metastable second synchronizer
+  flop and hold only for a core clock faster than a port's or the ring's but
+  less than twice as fast, and the egress restart model lets at most one
+  reserved block be in flight in place of the requantizer's pipeline.
 - Sign-off's drop analysis feeds a hardened block's current in at the middle
   of each of its supply pin shapes. The partitions therefore give their M6
   pins in overlapping 4 um pieces, so that the top's figure reflects current
