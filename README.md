@@ -171,7 +171,7 @@ changes.
 | `doc/` | Specification, interface, integration notes and the design review |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/`, `tests/` | Testbench, SRAM models, test vectors and the project's own check scripts |
-| `model/` | Reference model, vector generator and the link restart and message models |
+| `model/` | Reference model, vector generator and the message, link restart and egress restart models |
 | `constraints/` | Constraints by level and mode |
 | `flow/` | Floorplan, power grid, scan, placement, clock tree, routing, ECO and GDS scripts, with their settings |
 | `scripts/` | Floorplan, flat timing and target checks |
