@@ -693,8 +693,8 @@ overlapping resets can be as short as two port cycles. With a port clock twice
 as fast as the core clock the core side can miss the echo, and the link stays
 down.
 
-The models are cut down to finish in under five minutes each. Both restart
-models leave out a metastable second synchronizer flop, so they do not check
+Both restart models are cut down to finish within the five minutes that
+``make model`` allows each checker. They leave out a metastable second synchronizer flop, so they do not check
 the synchronizer depth, and the reset synchronizers ahead of the reset
 registers. Their FIFOs are two entries deep with two-bit pointers, and an entry
 holds its own write pointer instead of its contents. The restart model leaves
