@@ -691,7 +691,9 @@ only when it samples within 91 ps of the change. The restart as built needs the
 core side, waiting in HALT, to sample the echo of the core reset, which after
 overlapping resets can be as short as two port cycles. With a port clock twice
 as fast as the core clock the core side can miss the echo, and the link stays
-down.
+down. Copies of the egress restart model with the ring clock faster than the
+core clock, or with the core clock more than twice as fast, also fail (run record
+Egress restart model).
 
 Both restart models are cut down to finish within the five minutes that
 ``make model`` allows each checker. They leave out a metastable second synchronizer flop, so they do not check

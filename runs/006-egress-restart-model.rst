@@ -62,6 +62,27 @@ core side that leaves DONE without ``up``                   core side resumes be
 ring side's clear that keeps the held entry                 entry sent out of order                         4,938,716   152 s
 ==========================================================  ==============================================  ==========  ========
 
+Other clocks
+------------
+
+Two scratch copies were run outside the clock ratio that the model assumes, on
+one thread each. Neither result applies at the specification's clocks.
+
+* With the core clock up to three times as fast as the ring clock, the copy
+  stops with ``the link comes back up`` after 5,129,300 states (173 s). Right
+  after power-up a core reset is asserted and released within three core
+  edges between two ring edges. The ring side never sees it and never raises
+  ``echo``, so the core side waits in HALT for good.
+* With the ring clock faster than the core clock but less than twice as fast,
+  and the order of edges after an old value left free, the copy stops with
+  ``core side resumes before the cleared read pointer arrived`` after 5,579,646
+  states (177 s, restart and drain limits raised to 60). The ring side's clear
+  of six ring cycles ends while the core side is still in CLEAR, and a second
+  ring reset of two ring cycles follows at once. The core side reaches DONE
+  before it sees that reset, takes the ``up`` raised just before it and runs,
+  while the ring side, out of reset, takes ``ready`` and clears its read
+  pointer.
+
 Note
 ----
 
