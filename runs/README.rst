@@ -29,6 +29,7 @@ Run  Record                      Commit        Stage reached     WNS (ps)       
 6    Revision B requantizer      7de1924       synthesis         +57.8,          not run    not run       not run   not run       netlist
      synthesis                                                   rounding stage                                                   56,085 cells
                                                                  (ideal clocks)
+7    Egress restart model        4d3c7fd       model check       not timed       not timed  not timed     not run   not run       not run
 ===  ==========================  ============  ================  ==============  =========  ============  ========  ============  ==============
 
 ``signoff.csv`` holds the figures of the last recorded whole runs, which
