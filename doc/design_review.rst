@@ -279,6 +279,90 @@ models. Each changed the plan and is kept here in the same form.
        on the RTL before the fix, it lost credits at gaps of 9 to 11 cycles and
        granted 65 at 12.
 
+Review of revision B
+====================
+
+Before revision B's RTL was written, its part of the specification (Stochastic
+rounding, Configuration, Pipeline and latency, Revision B, Verification) was
+reviewed in the same way against the requirements, with the reference model to
+work cases. Cases that showed no fault included mode and seed writes between
+back-to-back blocks, saturation near 448 with the random value added, carries
+into the exponent, NaN lanes and blocks, the residual's range and the
+generator's zero state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 42 8 30 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The plan gives B 270 um² (2,000 cells) and a start of 53.3%. The 1,024
+       generator flip-flops alone take about 299 um², and one xorshift step is
+       61 XOR gates a lane, so B cannot fit the estimate or reach 55% in A's
+       outline.
+     - high
+     - None to the function, since the generator is the specification's and
+       the requirements' cell counts are estimates. The lanes take the seed from
+       the write's answer instead of holding copies (127 registers fewer). B is
+       synthesized at 56,085 cells, 5,978 more than A, and starts at 57.9%
+       against the specification's 55%, reported as it falls.
+     - run record Revision B requantizer synthesis, ``make check-targets-b``
+   * - B2
+     - A's residual path assumes that a lane rounds up only with its round bit
+       set. With x = 8.125 quanta and u = 0xE000 the lane rounds up with the
+       round bit clear, and A's path gives a residual of 0xE4 where the model
+       gives 0xEE.
+     - medium
+     - B's rounding stage takes the inverted round bit into the leading one of
+       the rounded-up complement.
+     - ``numerics`` of revision B (``stochastic.hex`` and, for every lane, the
+       smallest random value that rounds it up and one less)
+   * - B3
+     - The testbench's rule that tag t is checked against entry t mod N cannot
+       check stochastic blocks, whose values follow the count of data blocks
+       since the last seed write, and no run of B was listed.
+     - medium
+     - Revision B's tables are generated from schedules of seed and mode
+       writes, blocks, skipped tags and core resets in pop order. Five runs of
+       B's testbench send them.
+     - ``workload``, ``numerics``, ``buckets``, ``config`` and ``core_reset`` of
+       revision B
+   * - B4
+     - The lanes' seeds differ by an XOR constant and xorshift is linear, so
+       u_i XOR u_j is the same for every seed. Which lanes round up together is
+       fixed by the block count, not by the seed.
+     - low
+     - None. Each lane is unbiased, and the generator is the one the customer's
+       numerics approval covers. The specification states the property.
+     - not tested (a property of the specified generator)
+   * - B5
+     - "Steps once for every data block" could include data heads that the pop
+       control drops.
+     - low
+     - The generator steps for every data operation that the pop control
+       issues, NaN blocks and blocks whose egress write a ring reset later drops
+       included. Dropped heads, residual passes and configuration answers do
+       not step it.
+     - ``tags`` and ``config`` of revision B (skipped tags between stochastic
+       blocks)
+   * - B6
+     - The latency text would be wrong if B used its spare register stage.
+     - low
+     - B keeps 11 cycles. The generator state is a register loaded beside the
+       normalized value, so the rounding reads each u from a register.
+     - ``make latency`` on B's RTL (``make signoff-checks-b``)
+   * - B7
+     - "The rounding stage is kept in one region" does not fit 32 lanes in four
+       lane-group columns 48.4 um apart.
+     - low
+     - No region. Each lane's generator is placed beside its own lane, and the
+       room is spread over the four columns.
+     - B's requantizer layout (run record Revision B layout)
+
 Verification status
 ===================
 

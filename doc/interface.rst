@@ -298,7 +298,10 @@ die-to-die ports          All FIFO entries are emptied. Packets that arrive whil
                           comes in between, these credits are not returned, and the port grants 64
                           after its restart instead.
 ring                      The egress FIFO is emptied, and blocks in the pipeline are lost. The ring
-                          credits you granted stay valid. ``ring_valid`` is 0 until new entries arrive.
+                          credits you granted stay valid. Entries written before the reset can
+                          still be sent until the ring side sees the reset through its synchronizer
+                          (a few ring cycles); from then on ``ring_valid`` is 0 until new entries
+                          arrive.
 memory fabric             ``mem_in_ready`` and ``mem_out_valid`` are 0 while the core is in reset.
                           Both streams restart with a start beat. Discard an outbound group that you
                           did not receive whole, and send nothing of the old inbound stream.

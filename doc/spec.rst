@@ -236,10 +236,14 @@ nearest even.
 Lane ``i`` has a 32-bit xorshift state. A write to ``SEED`` loads the state of lane ``i`` with
 ``seed ^ (0x9E3779B9 * (i + 1) mod 2^32)``, and a state that comes out zero is
 replaced by 1. A core reset loads the states as if 0 had been written. The
-generator steps once for every data block, whatever its mode bit and NaN blocks
-included, by ``x ^= x << 13``, ``x ^= x >> 17``, ``x ^= x << 5`` (32 bits), and
-``u_i`` is the top 16 bits of the state after the step. Residual passes and
-configuration answers do not step it. Revision A holds no generator, ignores the
+generator steps once for every data operation that the pop control issues (each
+count of ``BLOCKS``), whatever its mode bit, NaN blocks and blocks whose egress
+write a ring reset later drops included, by ``x ^= x << 13``, ``x ^= x >> 17``,
+``x ^= x << 5`` (32 bits), and ``u_i`` is the top 16 bits of the state after the
+step. Dropped heads, residual passes and configuration answers do not step it.
+Because the lanes' seeds differ by a constant and the step is linear,
+``u_i XOR u_j`` does not depend on the seed. Each lane is unbiased, but which
+lanes round up together follows the block count. Revision A holds no generator, ignores the
 mode bit and reads the seed as 0.
 
 Pipeline and latency
@@ -882,12 +886,13 @@ starts at 30.3%, and a requantizer of 186.6 x 52.7 um has 5,417 um² of rows, to
 few for its cells (design review, case C1). The height moves from the slices to
 the requantizer within the same die.
 
-Revision B's rounding stage is estimated at 2,000 instances, which was 8% of the
-planned requantizer. At the synthesized requantizer's mean cell area
-(0.135 um²) it adds about 270 um², which takes the start to about 53.3% in the
-same outline. Up to 55% the outline has room for 489 um², about 3,600 such
-cells. These figures are estimates until revision B is synthesized. The rounding
-stage is kept in one region with that room.
+The requirements estimate revision B's rounding stage at 2,000 instances and a
+start of 55% in A's outline. The 32 lane generators of 32 flip-flops each and
+their xorshift logic do not fit that estimate (design review, case B1). B's
+requantizer is synthesized at 56,085 cells, 5,978 more than A's, and starts at
+57.9% in the same outline. That figure is reported as it falls and nothing is
+padded or cut. Each lane's generator is placed beside its own lane, so the room
+is spread over the four lane-group columns rather than held in one region.
 
 Power
 =====
@@ -1039,8 +1044,8 @@ keeps A's pins. At 600 flops a chain and
 Revision B
 ==========
 
-Revision B adds stochastic rounding to the requantizer's rounding stage, about
-2,000 instances (8% of the requantizer as planned, about 4% as synthesized). It
+Revision B adds stochastic rounding to the requantizer's rounding stage, 5,978
+cells as synthesized against the requirements' estimate of about 2,000. It
 keeps revision A's outlines, pins, macro placement, power grid and top-level
 budgets. Its RTL change is a patch that the build applies to a copy, so that
 revision A stays rebuildable. The
@@ -1053,8 +1058,12 @@ the power grid are unchanged.
 The mode bit and seed are held, forwarded and answered in revision A already
 (section Configuration), so B changes nothing in the top. The rounding stage
 keeps at least 15% of the period (136 ps) as slack in A. B may also add one
-register stage inside the requantizer, which makes the latency 12 cycles, still
-within 14 and with no change of any top budget.
+register stage inside the requantizer, which would make the latency 12 cycles,
+still within 14 and with no change of any top budget. B does not use it: each
+lane's generator state is a register loaded beside the normalized value at edge
+9, stepped as a block enters the rounding stage and reloaded there by a SEED
+write's answer, so the rounding that loads the egress register at edge 10 reads
+each random value from a register, and the latency stays 11 cycles.
 
 Verification
 ============
