@@ -71,10 +71,16 @@ set index 0
 foreach entry $sram_pins {
   lassign $entry iterm register
   set parent [$register getNet]
+  # Stop below the net of the clock port, whose pin would then carry the
+  # SRAM buffers' wires: in one requantizer that made the partition's clock
+  # pin 33 fF and its arrival at the top 55 ps later
   for {set level 0} {$level < $sram_clock_levels} {incr level} {
     foreach pin [$parent getITerms] {
       if {[$pin isOutputSignal] && [[[$pin getInst] getMaster] getName] in $clock_buffers} {
-        set parent [[[$pin getInst] findITerm A] getNet]
+        set above [[[$pin getInst] findITerm A] getNet]
+        if {[llength [$above getBTerms]] == 0} {
+          set parent $above
+        }
         break
       }
     }
