@@ -44,11 +44,11 @@ proc pin_class {pin} {
   set inst [$block findInst [string range $full 0 [expr {$cut - 1}]]]
   set port [string range $full [expr {$cut + 1}] end]
   set master [$inst getMaster]
-  if {[$master isBlock]} {
-    return partition
-  }
   if {[string match "fakeregfile*" [$master getName]]} {
     return sram
+  }
+  if {[$master isBlock]} {
+    return partition
   }
   if {$port eq "SI" || $port eq "SE"} {
     return scan
