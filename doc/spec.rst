@@ -979,10 +979,11 @@ Test              What it drives
 ``tags``          senders out of step, skipped and stale tags, across the tag wrap
 ``port_reset``    each port reset alone in mid-traffic, at offsets after a pop of that
                   port, with a packet offered in the first cycle after release
-``core_reset``    core resets in mid-traffic, restart of both streams, credit returns, and a
-                  second core reset at each gap of 1 to 24 core cycles after the first one's
-                  release, after which every sender must hold exactly 64 credits once the
-                  traffic has drained
+``core_reset``    core resets in mid-traffic, restart of both streams, credit returns, a
+                  one-cycle core reset alone at each of eleven phases of the port clocks,
+                  and a second core reset at each gap of 1 to 24 core cycles after the first
+                  one's release, after which every sender must hold exactly 64 credits once
+                  the traffic has drained
 ``ring_reset``    ring reset pulses of one and two ring cycles in mid-traffic
 ``stalls``        random stalls of the fabric in both directions and of the ring, inbound
                   groups of any size including empty ones
@@ -990,6 +991,19 @@ Test              What it drives
 ================  ==========================================================================
 
 The reset tests also send an access in the first cycle after each reset ends.
+
+After a core reset that no other reset comes within 100 ns of, the testbench
+follows each port's restart on its own clock edges and fails the run if the port
+returns a credit before the edge at which its link can run again. The core's
+reset copies fall on the second core edge after the pin. The port side takes two
+port edges to see the reset and one more to raise ``echo``, and ``echo`` takes two
+core edges to cross back. The core side clears from the next core edge, but no
+earlier than the fifth core edge after the pin is released, and raises ``ready``
+four cycles later. ``ready`` takes two port edges to cross, and the port side
+clears from the next port edge for six cycles. A core side that cleared without
+waiting for ``echo`` returns the first credit one or two port cycles early at some
+phases of the port clocks, which is why the ``core_reset`` run steps its lone
+reset through eleven of them.
 
 ``make bench`` and ``make sim`` also compile the probes in
 ``tb/are_tb_probes.sv``, which are bound into the design. At each edge of the

@@ -15,6 +15,8 @@ module are_tb;
   localparam real WATCHDOG_NS = 40000.0;
   localparam int SWEEP_FIRST = 1;
   localparam int SWEEP_LAST = 24;
+  localparam int PHASE_STEPS = 11;
+  localparam int PHASE_WAIT = 163;
 
   // clocks and resets
   bit core_clk = '0;
@@ -831,6 +833,197 @@ module are_tb;
         report_error($sformatf("ring entry sent %0.3f ns after the ring reset, before the restart handshake can have run",
                                $realtime - ring_release_ns));
       end
+    end
+  end
+
+  // Core restart order
+
+  // After a core reset that stands alone, follow each port's restart on the bench's own
+  // clock edges to the earliest edge at which its link can run again, and fail a credit
+  // returned before it
+  localparam int CORE_DOMAIN = 4;
+  localparam int EDGE_HISTORY = 64;
+  localparam real RESTART_QUIET_NS = 100.0;
+
+  real edge_ns [5][EDGE_HISTORY];
+  int edge_count [5] = '{default: 0};
+  real credit_ns [4][EDGE_HISTORY];
+  int credit_count [4] = '{default: 0};
+  int core_pin_falls = 0;
+  int port_pin_falls [4] = '{default: 0};
+  real core_release_ns = 0.0;
+  int order_checked = 0;
+  int order_credits = 0;
+  real order_margin_ns = 1.0e9;
+
+  // Keep the recent rising edges of each clock and the port edges that sampled a credit
+  always @(posedge core_clk) begin
+    edge_ns[CORE_DOMAIN][edge_count[CORE_DOMAIN] % EDGE_HISTORY] = $realtime;
+    edge_count[CORE_DOMAIN]++;
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : edge_record
+    always @(posedge d2d_clk[p]) begin
+      edge_ns[p][edge_count[p] % EDGE_HISTORY] = $realtime;
+      edge_count[p]++;
+    end
+
+    always @(negedge d2d_clk[p]) begin
+      if (d2d_credit[p] === 1'b1) begin
+        credit_ns[p][credit_count[p] % EDGE_HISTORY] = $realtime;
+        credit_count[p]++;
+      end
+    end
+
+    always @(negedge d2d_rst_n[p]) begin
+      port_pin_falls[p]++;
+    end
+  end
+
+  always @(negedge core_rst_n) begin
+    core_pin_falls++;
+  end
+
+  always @(posedge core_rst_n) begin
+    core_release_ns = $realtime;
+  end
+
+  // Find the given rising edge of a clock strictly after a time, since an edge at the same
+  // instant samples the old value, waiting for it where it is still to come
+  task automatic edge_after(int domain, real after_ns, int count, output real found_ns);
+    int seen;
+    int first;
+    forever begin
+      seen = 0;
+      first = edge_count[domain] > EDGE_HISTORY ? edge_count[domain] - EDGE_HISTORY : 0;
+      if (first > 0 && edge_ns[domain][first % EDGE_HISTORY] > after_ns) begin
+        report_error($sformatf("edge history of clock %0d does not reach back to %0.3f ns", domain, after_ns));
+        found_ns = after_ns;
+        return;
+      end
+      for (int i = first; i < edge_count[domain]; i++) begin
+        if (edge_ns[domain][i % EDGE_HISTORY] > after_ns) begin
+          seen++;
+          if (seen == count) begin
+            found_ns = edge_ns[domain][i % EDGE_HISTORY];
+            return;
+          end
+        end
+      end
+      case (domain)
+        0: @(posedge d2d_clk[0]);
+        1: @(posedge d2d_clk[1]);
+        2: @(posedge d2d_clk[2]);
+        3: @(posedge d2d_clk[3]);
+        default: @(posedge core_clk);
+      endcase
+      #0.001;
+    end
+  endtask
+
+  // Return the first credit that a port sampled after a time, or a negative time
+  function automatic real credit_after(int port, real after_ns);
+    int first;
+    first = credit_count[port] > EDGE_HISTORY ? credit_count[port] - EDGE_HISTORY : 0;
+    for (int i = first; i < credit_count[port]; i++) begin
+      if (credit_ns[port][i % EDGE_HISTORY] > after_ns) begin
+        return credit_ns[port][i % EDGE_HISTORY];
+      end
+    end
+    return -1.0;
+  endfunction
+
+  // Follow one port's restart after the core reset and judge its first credit
+  task automatic port_restart_order(int port, int falls, real reset_ns, real release_ns);
+    int port_falls;
+    real fallen_ns;
+    real seen_ns;
+    real echo_ns;
+    real halted_ns;
+    real echo_back_ns;
+    real awake_ns;
+    real clear_ns;
+    real ready_ns;
+    real ready_seen_ns;
+    real port_clear_ns;
+    real run_ns;
+    real first_ns;
+
+    if (!d2d_rst_n[port] || port_age[port] != 0 || reset_ns - port_release_ns[port] < RESTART_QUIET_NS) begin
+      return;
+    end
+    port_falls = port_pin_falls[port];
+
+    // Port side sees the reset and echoes it, and its last credit leaves one edge later
+    edge_after(CORE_DOMAIN, reset_ns, 2, fallen_ns);
+    edge_after(port, fallen_ns, 2, seen_ns);
+    edge_after(port, seen_ns, 1, echo_ns);
+    edge_after(port, echo_ns, 1, halted_ns);
+
+    // Core side takes the echo, once its own logic is out of reset, and clears
+    edge_after(CORE_DOMAIN, echo_ns, 2, echo_back_ns);
+    edge_after(CORE_DOMAIN, release_ns, 5, awake_ns);
+    if (awake_ns > echo_back_ns) begin
+      clear_ns = awake_ns;
+    end else begin
+      edge_after(CORE_DOMAIN, echo_back_ns, 1, clear_ns);
+    end
+    edge_after(CORE_DOMAIN, clear_ns, 4, ready_ns);
+
+    // Port side takes ready, clears and runs
+    edge_after(port, ready_ns, 2, ready_seen_ns);
+    edge_after(port, ready_seen_ns, 1, port_clear_ns);
+    edge_after(port, port_clear_ns, 6, run_ns);
+    if (core_pin_falls != falls || port_pin_falls[port] != port_falls) begin
+      return;
+    end
+    order_checked++;
+    first_ns = credit_after(port, halted_ns);
+    if (first_ns > 0.0 && first_ns < run_ns) begin
+      report_error($sformatf("port %0d returned a credit at %0.3f ns after the core reset at %0.3f ns, before its link can run again at %0.3f ns",
+                             port, first_ns, reset_ns, run_ns));
+      return;
+    end
+
+    // Measure the margin to the first credit, where one is owed
+    port_cycles(port, 40);
+    first_ns = credit_after(port, halted_ns);
+    if (first_ns > 0.0) begin
+      order_credits++;
+      if (first_ns - run_ns < order_margin_ns) begin
+        order_margin_ns = first_ns - run_ns;
+      end
+    end
+  endtask
+
+  // Print what the order check judged, and fail a run whose core resets gave it nothing
+  task automatic report_restart_order(int least);
+    $display("restart order: %0d port restarts after a core reset alone, %0d with a credit owed, the first %0.3f ns or more after the earliest run edge",
+             order_checked, order_credits, order_margin_ns);
+    if (order_credits < least) begin
+      report_error($sformatf("only %0d port restarts after a core reset alone returned a credit, %0d needed", order_credits,
+                             least));
+    end
+  endtask
+
+  always @(negedge core_rst_n) begin
+    int falls;
+    real reset_ns;
+    real release_ns;
+    reset_ns = $realtime;
+    #0.001;
+    falls = core_pin_falls;
+    if (powered && reset_ns - core_release_ns > RESTART_QUIET_NS) begin
+      if (!core_rst_n) begin
+        @(posedge core_rst_n);
+      end
+      release_ns = $realtime;
+      fork
+        port_restart_order(0, falls, reset_ns, release_ns);
+        port_restart_order(1, falls, reset_ns, release_ns);
+        port_restart_order(2, falls, reset_ns, release_ns);
+        port_restart_order(3, falls, reset_ns, release_ns);
+      join
     end
   end
 
@@ -1685,6 +1878,17 @@ module are_tb;
       core_cycles_wait(400);
     end
 
+    // Pulse the core reset alone at every phase of the port clocks. Ten port cycles take
+    // eleven core cycles, and each step takes 164 core cycles, one short of fifteen such
+    // periods, so the phase moves by a tenth of a port cycle from one reset to the next.
+    for (int phase = 0; phase < PHASE_STEPS; phase++) begin
+      restart = next_common_tag();
+      #0.3;
+      core_reset(1, restart);
+      core_cycles_wait(PHASE_WAIT);
+    end
+    $display("core reset alone at %0d phases of the port clocks", PHASE_STEPS);
+
     // Assert a second core reset at each gap around the moment the links come back. It
     // can reach a port side within the first two edges of its clear, before the delayed
     // clear has zeroed the write pointer.
@@ -1705,6 +1909,7 @@ module are_tb;
     end else begin
       $display("port clears cut short: unchecked, no probes bound");
     end
+    report_restart_order(4 * PHASE_STEPS);
 
     check_outbound_count(feed_last - restart + 1);
     check_counters(blocks_model, -1, 0, 0, epoch_passes());
