@@ -245,7 +245,9 @@ models. Each changed the plan and is kept here in the same form.
        section Residual streams). The engine's own zero residuals take scale 0
        by S1.
      - ``numerics`` (the ``edges.hex`` cases of small blocks after a zero
-       residual)
+       residual at scale 0, and after zero and negative zero residuals that
+       the fabric sends 12 to 40 binades above the block, against the
+       reference model's answer)
    * - C3
      - A port reset asserted again while the previous restart finishes. The port
        side takes the core side's level of the previous restart, still high in

@@ -292,6 +292,14 @@ def edge_entries(acc_width):
 
     # All zero
     add("all zero", [ZERO] * 4, [0] * 4)
+
+    # Zero residuals that a fabric sends with a nonzero scale. The frame rises to the
+    # residual's scale, and the floor shift takes small negative sums to -1 unit.
+    add("small block after a zero residual 12 binades up", [small, small, ZERO, small], [60, 58, 59, 60], ZERO, 72)
+    add("small block after a zero residual 20 binades up", [small, small, ZERO, small], [60, 58, 59, 60], ZERO, 80)
+    add("small block after a negative zero residual 15 binades up", [small, small, ZERO, small], [60, 58, 59, 60],
+        [0x80] * 32, 75)
+    add("small block after a zero residual 40 binades up", [small] * 4, [3, 2, 1, 3], ZERO, 43)
     return entries
 
 
