@@ -321,12 +321,13 @@ module are_tb;
 
   // Count edges from a reset pin going low until the design's logic has surely entered
   // reset, which takes up to RESET_GRACE edges and can outlast a short pulse. The
-  // fabric and ring models stay idle until the count ends. A core pin that falls again
+  // fabric and ring models stay idle until the count ends. A pin that falls again
   // before the count has ended starts it again, because the logic can leave reset for a
   // cycle in between with its handshake outputs still high.
   int core_age = 0;
   int ring_age = 0;
   bit core_pin_last = '0;
+  bit ring_pin_last = '0;
 
   always @(posedge core_clk) begin
     core_age <= !core_rst_n ? (core_pin_last ? 1 : core_age + 1) :
@@ -335,17 +336,21 @@ module are_tb;
   end
 
   always @(posedge ring_clk) begin
-    ring_age <= !ring_rst_n ? ring_age + 1 : (ring_age > 0 && ring_age <= RESET_GRACE) ? ring_age + 1 : 0;
+    ring_age <= !ring_rst_n ? (ring_pin_last ? 1 : ring_age + 1) :
+                (ring_age > 0 && ring_age <= RESET_GRACE) ? ring_age + 1 : 0;
+    ring_pin_last <= ring_rst_n;
   end
 
   // A port may still return a credit in the first edges after its pin falls, before the
   // reset has acted. Such a credit is forgotten with the rest.
   int port_age [4] = '{default: 0};
+  bit port_pin_last [4] = '{default: 1'b0};
 
   for (genvar p = 0; p < 4; p++) begin : port_reset_age
     always @(posedge d2d_clk[p]) begin
-      port_age[p] <= !d2d_rst_n[p] ? port_age[p] + 1 :
+      port_age[p] <= !d2d_rst_n[p] ? (port_pin_last[p] ? 1 : port_age[p] + 1) :
                      (port_age[p] > 0 && port_age[p] <= RESET_GRACE) ? port_age[p] + 1 : 0;
+      port_pin_last[p] <= d2d_rst_n[p];
     end
   end
 
