@@ -1006,10 +1006,13 @@ phases of the port clocks, which is why the ``core_reset`` run steps its lone
 reset through eleven of them.
 
 ``make bench`` and ``make sim`` also compile the probes in
-``tb/are_tb_probes.sv``, which are bound into the design. At each edge of the
-receiving clock on which a link runs, a Gray pointer in the first synchronizer
-stage may only move forward, by at most one step for each edge of the sending
-clock since its previous capture. A pointer from a port or the ring into the
+``tb/are_tb_probes.sv``, which are bound into the design. Each capture of a Gray
+pointer in the first synchronizer stage is judged at the receiving edge that first
+uses it, and only if the link runs there. That edge comes one edge after the
+second stage for the header FIFO and egress pointers, and two edges after it for
+the pop pointer, which the port receiver registers once more. The capture may only
+move forward from the one before it, by at most one step for each edge of the
+sending clock in between. A pointer from a port or the ring into the
 core can therefore change by one bit at most, while a pointer from the core can
 take two steps between two port or ring edges, because the core clock is
 faster. Every header FIFO write must land on an entry that was popped since its

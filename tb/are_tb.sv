@@ -2323,7 +2323,7 @@ module are_tb;
     finished = 1'b1;
     error_count += bound_errors;
     if (probes_bound) begin
-      $display("gray pointers: %0d receiving edges checked while the links run, %0d of them with a step", gray_edges,
+      $display("gray pointers: %0d captures checked at the edge where a running link uses them, %0d of them with a step", gray_edges,
                gray_steps);
     end else begin
       $display("gray pointers: unchecked, no probes bound");

@@ -2,7 +2,8 @@
 
 module are_gray_check #(
   parameter string POINTER = "pointer",
-  parameter int    WIDTH = 7
+  parameter int    WIDTH = 7,
+  parameter int    USE_EDGES = 1
 ) (
   input logic             source_clk,
   input logic             clk,
@@ -10,11 +11,13 @@ module are_gray_check #(
   input logic [WIDTH-1:0] stage
 );
 
+  localparam int DEPTH = USE_EDGES + 2;
+
   int               source_edges = 0;
+  int               source_last = 0;
   int               edges_seen = 0;
-  int               edges_before = 0;
-  int               edges_before_last = 0;
-  logic [WIDTH-1:0] last_stage = '0;
+  logic [WIDTH-1:0] captured [DEPTH];
+  int               sent [DEPTH];
   logic [WIDTH-1:0] step;
 
   function automatic logic [WIDTH-1:0] to_binary(logic [WIDTH-1:0] gray);
@@ -32,28 +35,36 @@ module are_gray_check #(
     source_edges <= source_edges + 1;
   end
 
-  // Allow one forward step for each sending edge between the last two captures. The core
-  // clock is faster than the port and ring clocks, so a pointer that it sends can take
-  // two steps between two receiving edges.
+  // Keep the recent captures of the first stage with the sending edges before each. Judge
+  // each capture at the edge where the receiving side first uses it, USE_EDGES edges after
+  // the capture reaches the second stage, and only if the link runs there. Allow one
+  // forward step for each sending edge between that capture and the one before. The core
+  // clock is faster than the port and ring clocks, so a pointer that it sends can take two
+  // steps between two receiving edges.
   always @(posedge clk) begin
-    if (run && edges_seen >= 2) begin
-      step = to_binary(stage) - to_binary(last_stage);
+    for (int i = DEPTH - 1; i > 0; i--) begin
+      captured[i] = captured[i - 1];
+      sent[i] = sent[i - 1];
+    end
+    captured[0] = stage;
+    sent[0] = source_last;
+    source_last = source_edges;
+    edges_seen++;
+
+    if (run && edges_seen > DEPTH) begin
+      step = to_binary(captured[USE_EDGES]) - to_binary(captured[USE_EDGES + 1]);
       are_tb_pkg::gray_edges++;
       if (step != 0) begin
         are_tb_pkg::gray_steps++;
       end
-      if ($isunknown(stage) || int'(step) > edges_before - edges_before_last) begin
+      if ($isunknown(captured[USE_EDGES]) || int'(step) > sent[USE_EDGES] - sent[USE_EDGES + 1]) begin
         are_tb_pkg::bound_errors++;
         if (are_tb_pkg::bound_errors <= 20) begin
-          $display("ERROR at %0.3f ns: %m: %s went from %h to %h in its first synchronizer stage after %0d sending edges, while the link runs",
-                   $realtime, POINTER, last_stage, stage, edges_before - edges_before_last);
+          $display("ERROR at %0.3f ns: %m: %s went from %h to %h in its first synchronizer stage after %0d sending edges, and the running link uses it now",
+                   $realtime, POINTER, captured[USE_EDGES + 1], captured[USE_EDGES], sent[USE_EDGES] - sent[USE_EDGES + 1]);
         end
       end
     end
-    last_stage = stage;
-    edges_before_last = edges_before;
-    edges_before = source_edges;
-    edges_seen++;
   end
 
 endmodule
@@ -178,7 +189,7 @@ endmodule
 
 bind are_tb are_tb_probes u_probes ();
 
-bind are_port_rx are_gray_check #(.POINTER("pop pointer")) u_pop_check (
+bind are_port_rx are_gray_check #(.POINTER("pop pointer"), .USE_EDGES(2)) u_pop_check (
   .source_clk (are_tb.core_clk),
   .clk        (clk),
   .run        (link_run),
