@@ -26,6 +26,7 @@ Run  Record                      Commit        Stage reached     WNS (ps)       
 4c   Whole sign-off of revision  FINALCOMMIT   partitions PASS,  +14.5, slice    0          +6.8,         0         0             49,853
      A, final pass                             top OPEN                                     requantizer
 5    Link restart model          e2c373c       model check       not timed       not timed  not timed     not run   not run       not run
+6    Mutants of the top          920796c       mutants check     not timed       not timed  not timed     not run   not run       not run
 ===  ==========================  ============  ================  ==============  =========  ============  ========  ============  ==============
 
 ``signoff.csv`` holds the figures of the last recorded whole runs, which

@@ -23,9 +23,12 @@ requantizer above them, under the top's M7 and M9 power straps
 
 **Revision A is not signed off.** Every level has been routed to GDS and run
 through the whole sign-off in both modes (functional and scan shift). The slice
-and the requantizer give SIGNOFF PASS. The top gives SIGNOFF OPEN: every check
-passes except `mutants`, where the testbench catches 25 of 30 mutants against the
-85% needed, and that miss stands in `signoff/pending`. Flat timing across the
+and the requantizer give SIGNOFF PASS. The top gave SIGNOFF OPEN: every check
+passed except `mutants`, where the testbench caught 25 of 30 mutants against the
+85% needed. With the core restart check added to the testbench, the mutants
+check alone catches 26 of 30 (86.7%) at commit `920796c` (run record Mutants of
+the top), and that row has left `signoff/pending`. The whole sign-off of the top
+has not been run again since. Flat timing across the
 levels passes at both corners in both modes, and all 28 targets that sign-off
 does not measure pass (`make check-targets`).
 
@@ -67,7 +70,7 @@ same build at `9c0cd07`.
 | Pin edges | ports south, ring north, memory fabric east | met | floorplan check |
 | DRC and LVS | no error beyond a stock block's | 0 markers, LVS clean at every level | sign-off `drc`, `lvs` |
 | Coverage | 90% of lines and branches | 100% lines, 99.7% to 100% branches | sign-off `coverage` |
-| Mutants caught | 85% | 93.3%, 93.3%, 83.3% (top open) | sign-off `mutants` |
+| Mutants caught | 85% | 93.3%, 93.3%, 86.7% (top, mutants check at `920796c`) | sign-off `mutants` |
 
 ## Closed and open
 
@@ -79,7 +82,9 @@ Closed:
 - The RTL of every level at full size, `ACC_WIDTH` 28, frozen at `5b8e216`.
 - The testbench: twelve runs in about 5 s, throughput 100% with all four ports
   streaming, each reset alone in mid-traffic with an access in the first cycle
-  after it, and the tests of the review table. Coverage is 100% of lines and
+  after it, the first credit of each port after a lone core reset against the
+  earliest edge at which its link can run again, and the tests of the review
+  table. Coverage is 100% of lines and
   at least 99.7% of branches at every level.
 - Every level through floorplan, power grid, scan, placement, clock trees,
   routing, ECO and GDS, with the partitions' hand-off views (`make top`).
@@ -93,20 +98,19 @@ Closed:
   S2 (start beats and the expected tag after a core reset), S4 (the top forwards
   revision B's mode and seed) and S5 (credits follow the pop pointer) are fixed
   and tested. S3 (pointers through a reset): no reset clears a crossing
-  pointer, the testbench's probes check every Gray pointer at every receiving
-  edge, and the model of the restart as built found one credit-count fault in
+  pointer, the testbench's probes check every Gray pointer capture at the
+  receiving edge that uses it, and the model of the restart as built found one credit-count fault in
   the port receiver (case C4), now fixed and tested by a sweep of a second core
   reset.
 
 Open (each with its figure in `signoff/pending` where sign-off or a project
 check misses it):
 
-- `are_top` mutants: 25 of 30 caught, 85% needed. The survivors are a redundant
-  term of the rounding overflow, counter saturation after 2^32 events (checked
-  only by a probe of `make bench`, which sign-off's bench may not contain), the
-  slice's own core reset register, a clock gate's test enable held at 1, and a
-  shift of a port restart by a few cycles within the specification's
-  allowance.
+- The whole sign-off of `are_top` after the testbench's changes. Its mutants
+  check alone passes at 26 of 30. The four survivors are a redundant term of
+  the rounding overflow, counter saturation after 2^32 events (checked only by
+  a probe of `make bench`), the slice's own core reset register and a clock
+  gate's test enable held at 1 (run record Mutants of the top).
 - Placed instances: 133,237 (four slices of 13,454, the requantizer's
   61,324 and the top's 18,097) against the requirements' estimate of about
   108,000. `ACC_WIDTH` was set to 28 from the synthesized counts (101,034 cells)
@@ -115,16 +119,14 @@ check misses it):
 - The slice's static drop is 0.999% against its 1.0% share, with no margin.
 - Revision B: the stochastic rounding RTL, its sign-off in the same outlines
   and pins, and the comparison of the two databases.
-- Weaknesses found along the way: the testbench's probes (Gray pointer steps,
+- Weaknesses found along the way. The testbench's probes (Gray pointer steps,
   header overwrites, counter saturation) run only in `make bench` and
-  `make sim`, not in sign-off's bench or on netlists; a probe judges a link as
-  running at the first synchronizer stage, so a jump one or two edges before
-  the link starts would pass; the fabric model restarts its grace count on a
-  repeated core reset but not on a repeated port or ring reset; no test drives
-  a residual of zeros with a nonzero residual scale from the fabric (rule of
-  case C2); the restart model leaves out the ring reset, the egress crossing
-  and a metastable second synchronizer flop, and holds only for a core clock
-  faster than a port's but less than twice as fast.
+  `make sim`, not in sign-off's bench or on netlists. The core restart check
+  bounds only the first credit of a port from below, after a core reset that
+  stands alone, and leaves the ring side out. The restart model leaves out the
+  ring reset, the egress crossing and a metastable second synchronizer flop,
+  and holds only for a core clock faster than a port's but less than twice as
+  fast.
 - Sign-off's drop analysis feeds a hardened block's current in at the middle
   of each of its supply pin shapes. The partitions therefore give their M6
   pins in overlapping 4 um pieces, so that the top's figure reflects current
