@@ -1088,10 +1088,11 @@ Test              What it drives
 ``tags``          senders out of step, skipped and stale tags, across the tag wrap
 ``port_reset``    each port reset alone in mid-traffic, at offsets after a pop of that
                   port, with a packet offered in the first cycle after release
-``core_reset``    core resets in mid-traffic, restart of both streams, credit returns, and a
-                  second core reset at each gap of 1 to 24 core cycles after the first one's
-                  release, after which every sender must hold exactly 64 credits once the
-                  traffic has drained
+``core_reset``    core resets in mid-traffic, restart of both streams, credit returns, a
+                  one-cycle core reset alone at each of eleven phases of the port clocks,
+                  and a second core reset at each gap of 1 to 24 core cycles after the first
+                  one's release, after which every sender must hold exactly 64 credits once
+                  the traffic has drained
 ``ring_reset``    ring reset pulses of one and two ring cycles in mid-traffic
 ``stalls``        random stalls of the fabric in both directions and of the ring, inbound
                   groups of any size including empty ones
@@ -1107,7 +1108,7 @@ of these tables lists its seed and mode writes, blocks, skipped tags and core re
 pop order, and every block steps the generators in either mode, so an entry's expected
 values hold only in that order.
 
-================  ==========================================================================
+================  ===================================================================
 Test              What revision B adds
 ================  ==========================================================================
 ``workload``      every block in mode 1 (``workload_b.hex``), with the same throughput
@@ -1128,12 +1129,28 @@ To run revision B's bench, apply the patches with ``make rev-b`` and then run
 ``make bench SIM_RTL_DIR=build/rev_b/rtl SIM_TB_DIR=build/rev_b/tb
 SIM_DESIGN=designs/are_top_b.json SIM_DIR=build/sim_b``. The same variables select
 revision B for ``make sim``, and ``SIM_DIR`` keeps its logs apart from revision A's.
+=======
+After a core reset that no other reset comes within 100 ns of, the testbench
+follows each port's restart on its own clock edges and fails the run if the port
+returns a credit before the edge at which its link can run again. The core's
+reset copies fall on the second core edge after the pin. The port side takes two
+port edges to see the reset and one more to raise ``echo``, and ``echo`` takes two
+core edges to cross back. The core side clears from the next core edge, but no
+earlier than the fifth core edge after the pin is released, and raises ``ready``
+four cycles later. ``ready`` takes two port edges to cross, and the port side
+clears from the next port edge for six cycles. A core side that cleared without
+waiting for ``echo`` returns the first credit one or two port cycles early at some
+phases of the port clocks, which is why the ``core_reset`` run steps its lone
+reset through eleven of them.
 
 ``make bench`` and ``make sim`` also compile the probes in
-``tb/are_tb_probes.sv``, which are bound into the design. At each edge of the
-receiving clock on which a link runs, a Gray pointer in the first synchronizer
-stage may only move forward, by at most one step for each edge of the sending
-clock since its previous capture. A pointer from a port or the ring into the
+``tb/are_tb_probes.sv``, which are bound into the design. Each capture of a Gray
+pointer in the first synchronizer stage is judged at the receiving edge that first
+uses it, and only if the link runs there. That edge comes one edge after the
+second stage for the header FIFO and egress pointers, and two edges after it for
+the pop pointer, which the port receiver registers once more. The capture may only
+move forward from the one before it, by at most one step for each edge of the
+sending clock in between. A pointer from a port or the ring into the
 core can therefore change by one bit at most, while a pointer from the core can
 take two steps between two port or ring edges, because the core clock is
 faster. Every header FIFO write must land on an entry that was popped since its

@@ -30,6 +30,8 @@ Run  Record                      Commit        Stage reached     WNS (ps)       
      synthesis                                                   rounding stage                                                   56,085 cells
                                                                  (ideal clocks)
 7    Egress restart model        4d3c7fd       model check       not timed       not timed  not timed     not run   not run       not run
+8    Hold repair at its causes   8e36d3a       GDS, every level  +27.2, top      0          +11.0, top    0         0 (router)    49,853
+9    Mutants of the top          920796c       mutants check     not timed       not timed  not timed     not run   not run       not run
 ===  ==========================  ============  ================  ==============  =========  ============  ========  ============  ==============
 
 ``signoff.csv`` holds the figures of the last recorded whole runs, which
