@@ -75,7 +75,7 @@ proc add_buffer {iterms master_name} {
   set name "clock_balance_$balance_index"
   incr balance_index
   set buffer [odb::dbInst_create $block [$db findMaster $master_name] $name]
-  set new_net [odb::dbNet_create $block $name]
+  set new_net [odb::dbNet_create $block "${name}_net"]
   $new_net setSigType CLOCK
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $new_net
