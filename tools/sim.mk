@@ -89,4 +89,31 @@ scan-shift: $(if $(LEVEL),build/$(LEVEL)/place.v $(SCAN_NETLISTS_$(LEVEL)))
 	@SIMULATE="$(SIMULATOR) sim --top are_scan_tb --timescale 1ns/10ps -nospecify" \
 	  CELL_DIR=$(FLOW_HOME)/platforms/asap7/verilog/stdcell tests/scan_shift $(LEVEL)
 
-.PHONY: sim bench xcheck latency scan-shift FORCE
+# Revision B: the same checks on the patched copies of the RTL and testbench. The top's
+# chains are read from revision A's list, since B's top is an ECO on A's routed top, and run
+# through B's routed top, A's slices and B's requantizer.
+SIM_REV_B := build/rev_b
+SIM_REV_B_ENV := RTL_DIR=$(SIM_REV_B)/rtl TB_DIR=$(SIM_REV_B)/tb
+
+xcheck-b: $(SIM_REV_B)/patched
+	@SIMULATE="$(SIMULATOR) sim -v $(SIM_CELLS) --top are_xcheck_tb --timescale 1ns/1ps" $(SIM_REV_B_ENV) tests/xcheck
+
+latency-b: $(SIM_REV_B)/patched
+	@SIMULATE="$(SIMULATOR) sim -v $(SIM_CELLS) --top are_latency_tb --timescale 1ns/1ps" $(SIM_REV_B_ENV) \
+	  tests/latency $(LATENCY_LIMIT)
+
+SCAN_B_NETLIST_are_requant := $(SIM_REV_B)/are_requant/place.v
+SCAN_B_NETLIST_are_top := $(SIM_REV_B)/are_top/final.v
+SCAN_B_NETLISTS_are_requant := $(SCAN_B_NETLIST_are_requant)
+SCAN_B_NETLISTS_are_top := $(SCAN_B_NETLIST_are_top) build/are_slice/place.v $(SCAN_B_NETLIST_are_requant)
+
+scan-shift-b: $(SIM_REV_B)/patched $(SCAN_B_NETLISTS_$(LEVEL))
+	@[ "$(LEVEL)" = are_requant ] || [ "$(LEVEL)" = are_top ] \
+	  || { echo "scan-shift-b: name the level, LEVEL=are_requant or LEVEL=are_top"; exit 2; }
+	@SIMULATE="$(SIMULATOR) sim --top are_scan_tb --timescale 1ns/10ps -nospecify" \
+	  CELL_DIR=$(FLOW_HOME)/platforms/asap7/verilog/stdcell SCAN_RUN=rev_b SCAN_PACKAGE=$(SIM_REV_B)/rtl/are_pkg.sv \
+	  SCAN_NETLIST_are_requant=$(SCAN_B_NETLIST_are_requant) SCAN_CHAINS_are_requant=$(SIM_REV_B)/are_requant/scan_chains.txt \
+	  SCAN_NETLIST_are_top=$(SCAN_B_NETLIST_are_top) SCAN_CHAINS_are_top=build/are_top/scan_chains.txt \
+	  tests/scan_shift $(LEVEL)
+
+.PHONY: sim bench xcheck latency scan-shift FORCE xcheck-b latency-b scan-shift-b
