@@ -15,22 +15,39 @@ flat_signoff_corner_fast := FF
 
 # Each level is read in its newest form: a whole sign-off run, the routed
 # level, its clock tree or its placement. FLAT_INPUT_are_top=place and the
-# like pick one by hand.
-flat_kind = $(or $(FLAT_INPUT_$(1)),$(if $(wildcard build/signoff/$(1)/layout/final.v),signoff,$(if \
-  $(wildcard build/$(1)/final.v),routed,$(if $(wildcard build/$(1)/cts.odb),cts,place))))
+# like pick one by hand, and FLAT_INPUT_B_are_top for revision B. Revision B
+# has a requantizer and a top of its own, and revision A's slice.
+flat_signoff_a = build/signoff/$(1)
+flat_layout_a = build/$(1)
+flat_signoff_b = build/signoff/$(1)$(if $(filter are_slice,$(1)),,_b)
+flat_layout_b = $(if $(filter are_slice,$(1)),build/$(1),$(or $(REV_B_BUILD),build/rev_b)/$(1))
+flat_override_a = $(FLAT_INPUT_$(1))
+flat_override_b = $(FLAT_INPUT_B_$(1))
 
-flat_netlist = $(if $(filter signoff,$(2)),build/signoff/$(1)/layout/final.v,$(if \
-  $(filter routed,$(2)),build/$(1)/final.v,$(CHECKS_BUILD)/estimate/$(1)/$(2).v))
+# Arguments: level, revision
+flat_kind = $(or $(call flat_override_$(2),$(1)),$(if $(wildcard $(call flat_signoff_$(2),$(1))/layout/final.v),signoff,$(if \
+  $(wildcard $(call flat_layout_$(2),$(1))/final.v),routed,$(if $(wildcard $(call flat_layout_$(2),$(1))/cts.odb),cts,place))))
+
+flat_estimate = $(CHECKS_BUILD)/estimate/$(patsubst build/%,%,$(call flat_layout_$(3),$(1)))/$(2)
+
+# Arguments: level, kind, revision
+flat_netlist = $(if $(filter signoff,$(2)),$(call flat_signoff_$(3),$(1))/layout/final.v,$(if \
+  $(filter routed,$(2)),$(call flat_layout_$(3),$(1))/final.v,$(call flat_estimate,$(1),$(2),$(3)).v))
 
 # The routed stage extracts once for both corners, and the ECO stage after it
-flat_spef = $(if $(filter signoff,$(2)),build/signoff/$(1)/parasitics/$(flat_signoff_corner_$(3)).spef,$(if \
-  $(filter routed,$(2)),$(firstword $(wildcard build/$(1)/eco.spef) build/$(1)/route.spef),$(CHECKS_BUILD)/estimate/$(1)/$(2).spef))
+# Arguments: level, kind, corner, revision
+flat_spef = $(if $(filter signoff,$(2)),$(call flat_signoff_$(4),$(1))/parasitics/$(flat_signoff_corner_$(3)).spef,$(if \
+  $(filter routed,$(2)),$(firstword $(wildcard $(call flat_layout_$(4),$(1))/eco.spef) $(call flat_layout_$(4),$(1))/route.spef),$(call \
+  flat_estimate,$(1),$(2),$(4)).spef))
 
-flat_inputs = $(foreach level,$(flat_levels),$(level) $(call flat_kind,$(level)) \
-  $(call flat_netlist,$(level),$(call flat_kind,$(level))) $(call flat_spef,$(level),$(call flat_kind,$(level)),$(1)))
+# Arguments: levels, corner, revision
+flat_inputs = $(foreach level,$(1),$(level) $(call flat_kind,$(level),$(3)) \
+  $(call flat_netlist,$(level),$(call flat_kind,$(level),$(3)),$(3)) \
+  $(call flat_spef,$(level),$(call flat_kind,$(level),$(3)),$(2),$(3)))
 
-flat_estimates := $(foreach level,$(flat_levels),$(if $(filter cts place,$(call flat_kind,$(level))), \
-  $(CHECKS_BUILD)/estimate/$(level)/$(call flat_kind,$(level)).spef))
+# Arguments: levels, revision
+flat_estimates = $(foreach level,$(1),$(if $(filter cts place,$(call flat_kind,$(level),$(2))), \
+  $(call flat_estimate,$(level),$(call flat_kind,$(level),$(2)),$(2)).spef))
 
 # Wires of a placed level, estimated. The database is named by its full path
 # so that this check reads the layout as it stands and never rebuilds it.
@@ -44,37 +61,70 @@ $(CHECKS_BUILD)/estimate/%.spef: $(CURDIR)/build/%.odb scripts/flat_timing.tcl
 # One session for each mode and corner. The script's own lines are shown
 # as it runs. A session records its exit status and leaves the verdict to
 # the targets below, so that every session runs even after one fails.
+# Revision A's targets and reports keep their names, and revision B's end
+# in -b and go to flat_b.
 flat_sessions := $(foreach mode,$(flat_modes),$(foreach corner,$(flat_corners),$(mode)_$(corner)))
+flat_folder_a := $(CHECKS_BUILD)/flat
+flat_folder_b := $(CHECKS_BUILD)/flat_b
+flat_name_a :=
+flat_name_b := -b
 
+# Arguments: mode, corner, revision
 define flat_session_rule
-flat-session-$(1)-$(2): $(flat_estimates)
-	@mkdir -p $(CHECKS_BUILD)/flat/$(1)_$(2)
-	@rm -f $(CHECKS_BUILD)/flat/$(1)_$(2)/result.txt $(CHECKS_BUILD)/flat/$(1)_$(2)/status
+flat-session-$(1)-$(2)$(flat_name_$(3)): $(call flat_estimates,$(flat_levels),$(3))
+	@mkdir -p $(flat_folder_$(3))/$(1)_$(2)
+	@rm -f $(flat_folder_$(3))/$(1)_$(2)/result.txt $(flat_folder_$(3))/$(1)_$(2)/status
 	@{ FLAT_STEP=time PLATFORM_DIR=$(CHECK_PLATFORM) MODE=$(1) CORNER=$(2) SDC=$(CHECK_CONSTRAINTS)/are_top.$(1).sdc \
-	  REPORTS=$(CHECKS_BUILD)/flat/$(1)_$(2) FLAT_INPUTS="$(call flat_inputs,$(2))" \
+	  REPORTS=$(flat_folder_$(3))/$(1)_$(2) FLAT_INPUTS="$(call flat_inputs,$(flat_levels),$(2),$(3))" \
 	  $(CHECK_ROUTER) -exit -no_splash -threads $(CHECK_THREADS) scripts/flat_timing.tcl 2>&1; \
-	  echo $$$$? > $(CHECKS_BUILD)/flat/$(1)_$(2)/status; } \
-	  | tee $(CHECKS_BUILD)/flat/$(1)_$(2)/flat.log | grep --line-buffered "^flat:" || true
+	  echo $$$$? > $(flat_folder_$(3))/$(1)_$(2)/status; } \
+	  | tee $(flat_folder_$(3))/$(1)_$(2)/flat.log | grep --line-buffered "^flat:" || true
 
-flat-timing-$(1)-$(2): flat-session-$(1)-$(2)
-	@$(call flat_verdict,$(1)_$(2))
+flat-timing-$(1)-$(2)$(flat_name_$(3)): flat-session-$(1)-$(2)$(flat_name_$(3))
+	@$(call flat_verdict,$(flat_folder_$(3))/$(1)_$(2))
 endef
 
 # A missing status counts as a failed session
-flat_verdict = status=$$$$(cat $(CHECKS_BUILD)/flat/$(1)/status 2>/dev/null); [ "$$$$status" = 0 ] \
-  || { grep -h "^Error" $(CHECKS_BUILD)/flat/$(1)/flat.log; echo "flat: $(1) ended with status $$$${status:-none}"; exit 1; }
+flat_verdict = status=$$$$(cat $(1)/status 2>/dev/null); [ "$$$$status" = 0 ] \
+  || { grep -h "^Error" $(1)/flat.log; echo "flat: $(notdir $(1)) ended with status $$$${status:-none}"; exit 1; }
 
-$(foreach mode,$(flat_modes),$(foreach corner,$(flat_corners),$(eval $(call flat_session_rule,$(mode),$(corner)))))
+$(foreach revision,a b,$(foreach mode,$(flat_modes),$(foreach corner,$(flat_corners),\
+  $(eval $(call flat_session_rule,$(mode),$(corner),$(revision))))))
 
 # Sessions one at a time, each with its own threads
-.NOTPARALLEL: flat-timing
-flat-timing: $(foreach session,$(flat_sessions),flat-session-$(subst _,-,$(session)))
+# Arguments: revision
+define flat_timing_rule
+flat-timing$(flat_name_$(1)): $(foreach session,$(flat_sessions),flat-session-$(subst _,-,$(session))$(flat_name_$(1)))
 	@failed=0; \
 	for session in $(flat_sessions); do \
-	  status=$$(cat $(CHECKS_BUILD)/flat/$$session/status 2>/dev/null); \
-	  [ "$$status" = 0 ] || { echo "flat: $$session ended with status $${status:-none}"; failed=1; }; \
+	  status=$$$$(cat $(flat_folder_$(1))/$$$$session/status 2>/dev/null); \
+	  [ "$$$$status" = 0 ] || { echo "flat: $$$$session$(flat_name_$(1)) ended with status $$$${status:-none}"; failed=1; }; \
 	done; \
-	exit $$failed
+	exit $$$$failed
+endef
+.NOTPARALLEL: flat-timing flat-timing-b
+$(foreach revision,a b,$(eval $(call flat_timing_rule,$(revision))))
+
+# Worst setup slack into the rounding stage of a requantizer at the slow
+# corner, read from its newest layout. Revision B's is the check, and A's
+# is measured beside it.
+# Arguments: revision
+define round_slack_rule
+round-slack-session-$(1): $(call flat_estimates,are_requant,$(1))
+	@mkdir -p $(CHECKS_BUILD)/round_$(1)
+	@rm -f $(CHECKS_BUILD)/round_$(1)/result.txt $(CHECKS_BUILD)/round_$(1)/status
+	@{ PLATFORM_DIR=$(CHECK_PLATFORM) CORNER=slow SDC=$(CHECK_CONSTRAINTS)/are_requant.func.sdc \
+	  REPORTS=$(CHECKS_BUILD)/round_$(1) ROUND_INPUT="$(wordlist 2,4,$(call flat_inputs,are_requant,slow,$(1)))" \
+	  $(CHECK_ROUTER) -exit -no_splash -threads $(CHECK_THREADS) scripts/round_slack.tcl 2>&1; \
+	  echo $$$$? > $(CHECKS_BUILD)/round_$(1)/status; } \
+	  | tee $(CHECKS_BUILD)/round_$(1)/round.log | grep --line-buffered "^round:" || true
+endef
+$(foreach revision,a b,$(eval $(call round_slack_rule,$(revision))))
+
+.NOTPARALLEL: round-slack-b
+round-slack-b: round-slack-session-b round-slack-session-a
+	@status=$$(cat $(CHECKS_BUILD)/round_b/status 2>/dev/null); [ "$$status" = 0 ] \
+	  || { grep -h "^Error" $(CHECKS_BUILD)/round_b/round.log; echo "round: revision B ended with status $${status:-none}"; exit 1; }
 
 # Targets of the requirements, read from the builds
 check-targets:
@@ -87,5 +137,6 @@ check-targets-ci:
 	@$(MAKE) --no-print-directory latency || echo "check-targets: the latency run failed"
 	@python3 scripts/check_targets.py --build build --ci
 
-.PHONY: flat-timing check-targets check-targets-ci \
-  $(foreach mode,$(flat_modes),$(foreach corner,$(flat_corners),flat-session-$(mode)-$(corner) flat-timing-$(mode)-$(corner)))
+.PHONY: flat-timing flat-timing-b round-slack-b round-slack-session-a round-slack-session-b check-targets check-targets-ci \
+  $(foreach revision,a b,$(foreach mode,$(flat_modes),$(foreach corner,$(flat_corners),\
+  flat-session-$(mode)-$(corner)$(flat_name_$(revision)) flat-timing-$(mode)-$(corner)$(flat_name_$(revision)))))
