@@ -31,6 +31,38 @@ SKEW_GROUPS = ["slice_sum_outputs", "requant_sum_inputs", "slice_pop_inputs"]
 # Files whose change makes a simulation log out of date
 RTL_FILES = ["rtl/*.sv", "tb/macro/*.sv", "tb/are_tb_pkg.sv"]
 
+# Revision B's own targets
+ROUND_SLACK_GOAL_PS = 136.0
+START_UTILIZATION_ROOM_PCT = 55.0
+
+
+class Folders:
+    """Where a revision's levels are built and signed off. Revision B has a
+    requantizer and a top of its own and shares revision A's slice."""
+
+    def __init__(self, build, revision):
+        self.build = build
+        self.revision = revision
+
+    def own(self, level):
+        return self.revision == "b" and level != "are_slice"
+
+    def level(self, level):
+        return os.path.join(self.build, "rev_b", level) if self.own(level) else os.path.join(self.build, level)
+
+    def signoff(self, level, prefix=""):
+        return os.path.join(self.build, "signoff", prefix + level + ("_b" if self.own(level) else ""))
+
+    def sim(self):
+        return os.path.join(self.build, "sim_b" if self.revision == "b" else "sim")
+
+    def latency_log(self):
+        rtl = "build_rev_b_rtl" if self.revision == "b" else "rtl"
+        return os.path.join(self.build, "latency", f"{rtl}_limit{LATENCY_CYCLES}.log")
+
+    def sources(self):
+        return RTL_FILES + (["eco/*.patch"] if self.revision == "b" else [])
+
 
 class Table:
     def __init__(self):
@@ -59,10 +91,12 @@ class Table:
         print(line.format(*("-" * width for width in widths)))
         for row in self.rows:
             print(line.format(*row[:5]) + (f"  {row[5]}" if row[5] else ""))
-        failed = [row for row in self.rows if row[4] != "PASS"]
+        failed = [row for row in self.rows if row[4] not in ("PASS", "REPORTED")]
         print()
-        print(f"{len(self.rows) - len(failed)} of {len(self.rows)} targets pass" if failed
-              else f"all {len(self.rows)} targets pass")
+        reported = sum(row[4] == "REPORTED" for row in self.rows)
+        judged = len(self.rows) - reported
+        print((f"{judged - len(failed)} of {judged} targets pass" if failed else f"all {judged} targets pass")
+              + (f", {reported} reported" if reported else ""))
         return not failed
 
 
@@ -109,13 +143,13 @@ def count_cells(path):
     return total, slvt
 
 
-def check_slvt(table, build):
+def check_slvt(table, folders):
     counts = {}
     bound = f"<= {SLVT_SHARE_PCT:.0f}%"
     for level in LEVELS:
-        source = first_file([os.path.join(build, "signoff", level, "layout", "final.v"),
-                             os.path.join(build, level, "final.v"),
-                             os.path.join(build, level, "place.def")])
+        source = first_file([os.path.join(folders.signoff(level), "layout", "final.v"),
+                             os.path.join(folders.level(level), "final.v"),
+                             os.path.join(folders.level(level), "place.def")])
         target = f"SLVT share {level}"
         if not source:
             table.missing(target, bound, None, "no final or placed layout")
@@ -192,12 +226,12 @@ def lef_sizes(paths):
     return sizes
 
 
-def check_layout_channels(table, build):
+def check_layout_channels(table, folders):
     """Gaps between facing partitions as the top's layout places them."""
     target = "channels in the top's layout"
     bound = f"<= {CHANNEL_UM:.0f} um"
-    source = first_file([os.path.join(build, "are_top", name) for name in ("final.def", "place.def")])
-    views = [os.path.join(build, level, "abstract", f"{level}.lef") for level in ("are_slice", "are_requant")]
+    source = first_file([os.path.join(folders.level("are_top"), name) for name in ("final.def", "place.def")])
+    views = [os.path.join(folders.level(level), "abstract", f"{level}.lef") for level in ("are_slice", "are_requant")]
     if not source or not all(os.path.isfile(view) for view in views):
         table.missing(target, bound, source, "no placed top or no partition views")
         return
@@ -231,14 +265,14 @@ def check_layout_channels(table, build):
 
 
 # Latency and throughput from the simulations
-def check_latency(table, build):
+def check_latency(table, folders):
     target = "latency, pop to egress write"
     bound = f"<= {LATENCY_CYCLES} cycles"
-    source = os.path.join(build, "latency", f"rtl_limit{LATENCY_CYCLES}.log")
+    source = folders.latency_log()
     if not os.path.isfile(source):
-        table.missing(target, bound, source, "run make latency")
+        table.missing(target, bound, source, "run make latency" + ("-b" if folders.revision == "b" else ""))
         return
-    changed = changed_since(source, RTL_FILES + ["tb/are_latency_tb.sv"])
+    changed = changed_since(source, folders.sources() + ["tb/are_latency_tb.sv"])
     if changed:
         table.missing(target, bound, source, f"older than {changed[0]}")
         return
@@ -254,19 +288,19 @@ def check_latency(table, build):
                 "" if verdict.group(1) == "PASS" else "the testbench reported LATENCY FAIL")
 
 
-def check_throughput(table, build):
+def check_throughput(table, folders):
     target = "throughput, all ports streaming"
     bound = f">= {THROUGHPUT_PCT}%"
-    candidates = [os.path.join(build, "signoff", "are_top", "report.json"),
-                  os.path.join(build, "signoff", "ci-are_top", "report.json"),
-                  os.path.join(build, "sim", "test=workload.log"),
-                  os.path.join(build, "sim", "workload.sim.log")]
+    candidates = [os.path.join(folders.signoff("are_top"), "report.json"),
+                  os.path.join(folders.signoff("are_top", "ci-"), "report.json"),
+                  os.path.join(folders.sim(), "test=workload.log"),
+                  os.path.join(folders.sim(), "workload.sim.log")]
     found = [path for path in candidates if os.path.isfile(path)]
     if not found:
         table.missing(target, bound, None, "no workload run")
         return
     source = max(found, key=os.path.getmtime)
-    changed = changed_since(source, RTL_FILES + ["tb/*.sv"])
+    changed = changed_since(source, folders.sources() + ["tb/*.sv"])
     if changed:
         table.missing(target, bound, source, f"older than {changed[0]}")
         return
@@ -294,30 +328,30 @@ def supply_volts():
         return float(re.search(r"^set supply_volts ([\d.]+)", handle.read(), re.M).group(1))
 
 
-def level_drop(build, level):
+def level_drop(folders, level):
     """Worst drop in percent by net, its source, and the top's voltage file pattern."""
-    report = os.path.join(build, "signoff", level, "report.json")
+    report = os.path.join(folders.signoff(level), "report.json")
     if os.path.isfile(report):
         figure = figures_of(report).get("figures", {}).get("ir_drop_pct")
         if figure is not None:
-            return {"VDD": figure, "VSS": figure}, report, os.path.join(build, "signoff", level, "ir", "{net}.voltage.csv")
+            return {"VDD": figure, "VSS": figure}, report, os.path.join(folders.signoff(level), "ir", "{net}.voltage.csv")
     for stage in ("eco", "route", "cts", "place"):
-        log = os.path.join(build, level, f"{stage}.log")
+        log = os.path.join(folders.level(level), f"{stage}.log")
         if not os.path.isfile(log):
             continue
         with open(log) as handle:
             drops = dict(re.findall(r"^static drop (VDD|VSS) ([\d.]+)%", handle.read(), re.M))
         if drops:
-            return {net: float(value) for net, value in drops.items()}, log, os.path.join(build, level, f"{stage}_ir_{{net}}.csv")
+            return {net: float(value) for net, value in drops.items()}, log, os.path.join(folders.level(level), f"{stage}_ir_{{net}}.csv")
     return None, None, None
 
 
-def check_ir(table, build):
+def check_ir(table, folders):
     drops = {}
     for level in LEVELS:
         target = f"static IR drop {level}"
         bound = f"<= {IR_SHARE_PCT[level]:.1f}%"
-        by_net, source, voltages = level_drop(build, level)
+        by_net, source, voltages = level_drop(folders, level)
         if not by_net:
             table.missing(target, bound, None, "no sign-off report and no drop analysis in the flow's logs")
             continue
@@ -428,32 +462,97 @@ def check_flat(table, folder):
                         problem or f"from the mean, worst at {session}")
 
 
+# Revision B's own targets
+def read_round(path):
+    """Kind, slack in ps, end point and inputs of a rounding stage run, or a problem."""
+    if not os.path.isfile(path):
+        return None, "run make round-slack-b"
+    with open(path) as handle:
+        text = handle.read()
+    inputs = re.findall(r"^input \S+ (\S+) (\S+) (\S+)$", text, re.M)
+    slack = re.search(r"^slack (-?[\d.]+) \{(.*)\}$", text, re.M)
+    if not inputs or not slack:
+        return None, "the run did not finish"
+    kind, netlist, spef = inputs[0]
+    changed = changed_since(path, [os.path.join(ROOT, netlist), os.path.join(ROOT, spef)])
+    if changed:
+        return None, f"{changed[0]} changed after the run"
+    return (kind, float(slack.group(1)), slack.group(2)), ""
+
+
+def check_round_slack(table, folder):
+    target = "rounding stage setup slack, slow corner"
+    bound = ">= 0 ps"
+    source = os.path.join(folder, "round_b", "result.txt")
+    found, problem = read_round(source)
+    if not found:
+        table.missing(target, bound, source, problem)
+        return
+    kind, slack, endpoint = found
+    theirs, problem_a = read_round(os.path.join(folder, "round_a", "result.txt"))
+    beside = (f"revision A {theirs[1]:.1f} ps ({theirs[0]})" if theirs else f"revision A not measured, {problem_a}")
+    table.judge(target, bound, f"{slack:.1f} ps", source, slack >= 0,
+                f"{kind} layout, at {endpoint}; {beside}; goal {ROUND_SLACK_GOAL_PS:.0f} ps in revision A")
+
+
+def report_start_utilization(table, folders):
+    """Revision B's requantizer starts in revision A's floorplan, so its
+    utilization is reported against the room the specification leaves."""
+    target = "start utilization are_requant"
+    bound = f"room up to {START_UTILIZATION_ROOM_PCT:.0f}%"
+    source = os.path.join(folders.level("are_requant"), "macros.out")
+    if not os.path.isfile(source):
+        table.missing(target, bound, source, "no floorplan log")
+        return
+    with open(source) as handle:
+        match = re.search(r"^start utilization ([\d.]+)% of (\d+) um2 of rows", handle.read(), re.M)
+    if not match:
+        table.judge(target, bound, "-", source, False, "no start utilization line in the floorplan log")
+        return
+    figure = float(match.group(1))
+    table.add(target, bound, f"{figure:.1f}%", source, "REPORTED",
+              f"{figure - START_UTILIZATION_ROOM_PCT:+.1f} points from the room, of {match.group(2)} um2 of rows")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default=os.path.join(ROOT, "build"), help="build folder")
     parser.add_argument("--settings", help="folder of layout settings, default flow/settings")
-    parser.add_argument("--flat", help="folder of the flat timing results, default BUILD/checks/flat")
+    parser.add_argument("--flat", help="folder of the flat timing results, default BUILD/checks/flat or flat_b")
+    parser.add_argument("--revision", choices=("a", "b"), default="a", help="revision whose levels are read")
+    parser.add_argument("--checks", help="folder of the rounding stage runs of revision B, default BUILD/checks")
     parser.add_argument("--ci", action="store_true",
                         help="only the targets whose inputs continuous integration builds")
     arguments = parser.parse_args()
     build = os.path.abspath(arguments.build)
     settings = os.path.abspath(arguments.settings) if arguments.settings else None
 
+    folders = Folders(build, arguments.revision)
+    revision_b = arguments.revision == "b"
+    if revision_b and arguments.ci:
+        parser.error("--ci reads revision A only")
+
     table = Table()
-    print(f"targets: reading {os.path.relpath(build, ROOT)}" + (", continuous integration set" if arguments.ci else ""),
-          flush=True)
-    requant = run_floorplan_check(build, "are_requant", settings)
-    check_utilization(table, build, "are_requant", requant)
+    print(f"targets: reading {os.path.relpath(build, ROOT)}" + (", continuous integration set" if arguments.ci else "")
+          + (", revision B" if revision_b else ""), flush=True)
+    requant = run_floorplan_check(os.path.dirname(folders.level("are_requant")), "are_requant", settings)
+    if revision_b:
+        report_start_utilization(table, folders)
+    else:
+        check_utilization(table, build, "are_requant", requant)
     check_channels(table, requant, settings)
     if not arguments.ci:
         check_utilization(table, build, "are_slice", run_floorplan_check(build, "are_slice", settings))
-        check_layout_channels(table, build)
-    check_latency(table, build)
-    check_throughput(table, build)
+        check_layout_channels(table, folders)
+    check_latency(table, folders)
+    check_throughput(table, folders)
     if not arguments.ci:
-        check_slvt(table, build)
-        check_ir(table, build)
-        check_flat(table, os.path.abspath(arguments.flat) if arguments.flat else os.path.join(build, "checks", "flat"))
+        check_slvt(table, folders)
+        check_ir(table, folders)
+        flat = os.path.join(build, "checks", "flat_b" if revision_b else "flat")
+        check_flat(table, os.path.abspath(arguments.flat) if arguments.flat else flat)
+    if revision_b:
+        check_round_slack(table, os.path.abspath(arguments.checks) if arguments.checks else os.path.join(build, "checks"))
     return 0 if table.report() else 1
 
 
