@@ -130,6 +130,10 @@ round-slack-b: round-slack-session-b round-slack-session-a
 check-targets:
 	@python3 scripts/check_targets.py --build build --flat $(CHECKS_BUILD)/flat
 
+# Revision B's table, with its rounding stage slack and start utilization
+check-targets-b:
+	@python3 scripts/check_targets.py --build build --revision b --flat $(CHECKS_BUILD)/flat_b --checks $(CHECKS_BUILD)
+
 # The targets whose inputs continuous integration builds: the placed
 # requantizer, the latency run and the testbench. The latency run is judged
 # from its log, so a failed run still reaches the table.
@@ -137,6 +141,6 @@ check-targets-ci:
 	@$(MAKE) --no-print-directory latency || echo "check-targets: the latency run failed"
 	@python3 scripts/check_targets.py --build build --ci
 
-.PHONY: flat-timing flat-timing-b round-slack-b round-slack-session-a round-slack-session-b check-targets check-targets-ci \
+.PHONY: flat-timing flat-timing-b round-slack-b round-slack-session-a round-slack-session-b check-targets check-targets-b check-targets-ci \
   $(foreach revision,a b,$(foreach mode,$(flat_modes),$(foreach corner,$(flat_corners),\
   flat-session-$(mode)-$(corner)$(flat_name_$(revision)) flat-timing-$(mode)-$(corner)$(flat_name_$(revision)))))
