@@ -172,9 +172,21 @@ signoff: signoff-are_top_b
 	$(MAKE) --no-print-directory check-targets || status=1; \
 	exit $$status
 
+# Revision B's own checks, each to its end. They read B's routed levels, or
+# its whole sign-off runs where these exist.
+signoff-checks-b:
+	@status=0; \
+	$(MAKE) --no-print-directory xcheck-b || status=1; \
+	$(MAKE) --no-print-directory latency-b || status=1; \
+	for level in are_requant are_top; do $(MAKE) --no-print-directory scan-shift-b LEVEL=$$level || status=1; done; \
+	$(MAKE) --no-print-directory flat-timing-b || status=1; \
+	$(MAKE) --no-print-directory round-slack-b || status=1; \
+	$(MAKE) --no-print-directory check-targets-b || status=1; \
+	exit $$status
+
 clean:
 	rm -rf build/*
 
 .PHONY: synth $(foreach level,$(LEVELS),synth-$(level) early-$(level) signoff-$(level)) early bench-signoff \
-	bench-signoff-b signoff-are_requant_b signoff-are_top_b ci-check test signoff clean sources check-sources rev-b synth-are_requant_b compare-revisions \
+	bench-signoff-b signoff-are_requant_b signoff-are_top_b signoff-checks-b ci-check test signoff clean sources check-sources rev-b synth-are_requant_b compare-revisions \
 	compare-revisions-test
