@@ -160,6 +160,7 @@ scan check, and the latency and utilization targets.
 | `make bench`, `make sim TEST=name` | The testbench's runs |
 | `make latency`, `make xcheck`, `make scan-shift LEVEL=name` | Latency, unknown-value and scan shift checks |
 | `make flat-timing`, `make check-targets` | Flat timing across the hierarchy and the targets that sign-off does not measure |
+| `make signoff-checks-b` | Revision B's own checks, each to its end: `xcheck-b`, `latency-b`, `scan-shift-b LEVEL=are_requant` and `are_top`, `flat-timing-b` (reports in `build/checks/flat_b`), `round-slack-b` and `check-targets-b` |
 | `make model`, `make model-test` | The protocol models and the reference model's tests (outside continuous integration) |
 
 `THREADS` (default 4) pins the thread count, since a layout run repeats
