@@ -166,10 +166,11 @@ check-sources: build/are_top/pdn.odb
 signoff: signoff-are_top_b
 	@status=0; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
-	$(MAKE) --no-print-directory latency || status=1; \
+	$(MAKE) --no-print-directory latency LATENCY_LIMIT=14 || status=1; \
 	for level in $(LEVELS); do $(MAKE) --no-print-directory scan-shift LEVEL=$$level || status=1; done; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory check-targets || status=1; \
+	$(MAKE) --no-print-directory signoff-checks-b || status=1; \
 	exit $$status
 
 # Revision B's own checks, each to its end. They read B's routed levels, or
