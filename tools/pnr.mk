@@ -58,7 +58,8 @@ pnr_view_inputs_are_top := $(foreach d,are_slice are_requant,$(call pnr_view_fil
 
 # Files that each stage reads besides the checkpoint before it: the netlist
 # only at the floorplan, the rest everywhere
-pnr_stage_inputs = $(pnr_script_$(2)) $(pnr_common) flow/settings/$(1).tcl $(PNR_SDC_$(1)) \
+pnr_helpers_cts := flow/balance.tcl
+pnr_stage_inputs = $(pnr_script_$(2)) $(pnr_helpers_$(2)) $(pnr_common) flow/settings/$(1).tcl $(PNR_SDC_$(1)) \
   $(pnr_view_inputs_$(1)) $(if $(pnr_previous_$(2)),,$(PNR_NETLIST_$(1)))
 
 # A stage reruns when the content of its inputs changes, not their dates. The
