@@ -79,21 +79,9 @@ Each port budget counts from the register whose clock arrives nearest the mean
 of its tree, and the file names that register (``-reference_pin``), so it needs
 no helper script. Its driving cells name the slow library.
 
-The view sessions of revision A (``make views REVISION=a``) read these worst
-slacks, in ps, without port drivers:
-
-===============  ==============  ==============  ==============
-Level            Slow            Typical         Fast
-                 setup / hold    setup / hold    setup / hold
-===============  ==============  ==============  ==============
-``are_top``      36.8 / 35.7     179.0 / 20.5    226.8 / 9.9
-``are_slice``    14.8 / 9.2      71.9 / 4.3      94.6 / 2.1
-``are_requant``  11.6 / 11.5     119.5 / 19.3    148.2 / -8.2
-===============  ==============  ==============  ==============
-
-The requantizer's fast model reads 8.2 ps short of hold without its port
-drivers, as the flow's own partition view does. Its sign-off with the drivers
-passes hold at FF with +6.8 ps (run record Whole sign-off of revision A).
+Each view session prints the level's worst setup and hold slack at its corner,
+read without port drivers, in ``build/handoff/work/``. The figures that sign off
+each level are those of the README's targets tables.
 
 Pins and edges
 ==============
@@ -144,7 +132,12 @@ resets           none             0.9 ns      0.9 ns     ``core_rst_n``, ``d2dP_
 
 Each value is the greatest delay outside the block, and the least is 0. The
 reset pins have a bound to their reset synchronizers in place of a budget, and
-no hold check.
+no hold check. The reference registers of all three levels are clocked at the
+same mean arrival at the fast corner (specification, section Clocks as built),
+so a flat timing run of the block reads these budgets as the block's own runs
+do. Inside the block, each partition boundary has a pair of minimum budgets
+(specification, section Minimum budgets at the partition boundaries), which you
+need only if you time the partitions on their own.
 
 Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF.
 The setup uncertainty is 27.3 ps on the core clock, 30 ps on the port and ring
@@ -292,8 +285,8 @@ output rounding        to nearest, ties to even             stochastic when ``BU
 ``ID[7:0]``            0x0A                                 0x0B
 ``SEED`` (0x0002)      written but read as 0, no effect     seeds the lane generators, read back
 ``BUCKET[16]``         written but read as 0                selects stochastic rounding
-latency                11 core cycles                       11, or 12 with the one stage that the
-                                                            specification allows
+latency                11 core cycles                       11 core cycles (the spare stage that the
+                                                            specification allows is not used)
 =====================  ===================================  =======================================
 
 The residual is rounded to nearest in both revisions, and the generators, their
@@ -312,10 +305,5 @@ port budget tightened.
 Open
 ====
 
-The following are not delivered at the time of writing:
-
-* revision B's routed levels, and with them its views and its comparison with
-  revision A,
-* sign-off of the top. The partitions give SIGNOFF PASS, and the top gives
-  SIGNOFF OPEN because its testbench catches 25 of 30 mutants against the 85%
-  needed (run record Whole sign-off of revision A).
+What is not signed off, with its figure and cause, is listed in the README and
+in ``signoff/pending``.
