@@ -980,23 +980,22 @@ level's registers, which the top's clock trees make equal (section Clocks as
 built). The die's own ports keep the budgets of the table above, with a minimum
 of 0.
 
-==============================  ======================  ==========  ==========
-Boundary                        Launched by             Driver      Receiver
-                                                        guarantees  assumes
-==============================  ======================  ==========  ==========
-slice ``sum_data`` to           slice output register   40 ps       40 ps
-requantizer ``sumK_data``
-requantizer ``egr_*``, ``res_*``  requantizer output    40 ps       checked at
-to the top                      register                            the top
-top to ``pop_*``, ``hdr_*``,    top register            20 ps       20 ps
+====================================  ======================  ==========  ==========
+Boundary                              Launched by             Driver      Receiver
+                                                              guarantees  assumes
+====================================  ======================  ==========  ==========
+slice ``sum_data`` to requantizer     slice output register   40 ps       40 ps
+``sumK_data``
+requantizer ``egr_*``, ``res_*`` to   requantizer output      40 ps       checked at
+the top                               register                            the top
+top to ``pop_*``, ``hdr_*``,          top register            20 ps       20 ps
 ``core_rst_n``, ``d2dP_accept``,
 ``d2dP_clear``, ``d2dP_rst_n``
-die pins ``d2dP_valid``,        die pin (0 ps), one     5 ps        5 ps
-``d2dP_data``, ``mem_in_*``,    top buffer
-``mem_out_ready`` to a
-partition
-``scan_in`` into a partition    die pin or scan chain   0 ps        0 ps
-==============================  ======================  ==========  ==========
+die pins ``d2dP_valid``,              die pin (0 ps), one     5 ps        5 ps
+``d2dP_data``, ``mem_in_*``,          top buffer
+``mem_out_ready`` to a partition
+``scan_in`` into a partition          die pin or scan chain   0 ps        0 ps
+====================================  ======================  ==========  ==========
 
 The 40 ps of a partition's output register are its clock-to-output at the fast
 corner (about 20 ps with the early derate) and its port buffer, less the 8 ps
@@ -1108,7 +1107,7 @@ of these tables lists its seed and mode writes, blocks, skipped tags and core re
 pop order, and every block steps the generators in either mode, so an entry's expected
 values hold only in that order.
 
-================  ===================================================================
+================  ==========================================================================
 Test              What revision B adds
 ================  ==========================================================================
 ``workload``      every block in mode 1 (``workload_b.hex``), with the same throughput

@@ -56,16 +56,16 @@ Fixes
 After
 -----
 
-=============  ======  =====  ============  =====  ======
-Level          Hold    Setup  Port buffers  Tree   Placed
-=============  ======  =====  ============  =====  ======
-are_slice       867      661           231     90  13,454
-  after         680      661           558     87  13,373
-are_requant   7,621    1,841           520    312  61,324
-  after       3,798    1,618         1,897    338  58,872
-are_top       4,522    3,246         1,446    162  18,097
-  after       2,345    2,994         2,067    181  16,128
-=============  ======  =====  ============  =====  ======
+===================  =====  =====  ============  ====  ======
+Level                 Hold  Setup  Port buffers  Tree  Placed
+===================  =====  =====  ============  ====  ======
+are_slice, before      867    661           231    90  13,454
+are_slice, after       680    661           558    87  13,373
+are_requant, before  7,621  1,841           520   312  61,324
+are_requant, after   3,798  1,618         1,897   338  58,872
+are_top, before      4,522  3,246         1,446   162  18,097
+are_top, after       2,345  2,994         2,067   181  16,128
+===================  =====  =====  ============  ====  ======
 
 Hold buffers fall from 15,611 to 8,863, and placed instances from 133,237 to
 128,492 (the placed counts before are sign-off's, after are the script's sum of

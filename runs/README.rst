@@ -32,6 +32,9 @@ Run  Record                      Commit        Stage reached     WNS (ps)       
 7    Egress restart model        4d3c7fd       model check       not timed       not timed  not timed     not run   not run       not run
 8    Hold repair at its causes   8e36d3a       GDS, every level  +27.2, top      0          +11.0, top    0         0 (router)    49,853
 9    Mutants of the top          920796c       mutants check     not timed       not timed  not timed     not run   not run       not run
+10   Whole sign-off of both      48cdfb0       sign-off, every   +14.1,          0          +5.5, flat    0         0             49,853
+     revisions                                 level, both       requantizer B              (FF)
+                                               revisions PASS
 ===  ==========================  ============  ================  ==============  =========  ============  ========  ============  ==============
 
 ``signoff.csv`` holds the figures of the last recorded whole runs, which

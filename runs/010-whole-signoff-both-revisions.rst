@@ -1,0 +1,65 @@
+Whole sign-off of both revisions
+================================
+
+Run: ``make -j2 signoff RECORD=1 PNR_THREADS=6`` on a clean clone of commit
+``48cdfb0`` with an empty build folder, 79 minutes. It synthesized every level,
+laid out revision A, signed off ``are_slice``, ``are_requant`` and ``are_top``,
+laid out revision B's requantizer by A's scripts and ran the top's ECO on A's
+routed top with B's views, signed off ``are_requant_b`` and ``are_top_b``, and
+then ran the project's own checks of both revisions. ``signoff run --release``
+followed on each level, each into a folder of its own, and ``make views
+compare-revisions`` on the same build.
+
+Verdicts
+--------
+
+::
+
+    SIGNOFF PASS are_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS are_requant: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS are_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS are_requant_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS are_top_b: 30 passed; not applicable: antenna, rebuilt, faults, record
+    all 28 targets pass                     (make check-targets)
+    all 28 targets pass, 1 reported         (make check-targets-b)
+    compare are_requant: PASS, all 5 classes the same
+    compare are_top: PASS, all 5 classes the same
+
+With ``--release``:
+
+RELEASELINES
+
+Figures
+-------
+
+=================  ========  ========  ========  ======  ==========  =======
+Level              Setup SS  Hold FF   Drop      Placed  Mutants     Control
+=================  ========  ========  ========  ======  ==========  =======
+``are_slice``      +23.3 ps  +6.7 ps   0.999%    13,369  93.3%       95.0%
+``are_requant``    +32.6 ps  +10.8 ps  0.812%    58,862  93.3%       100%
+``are_top``        +35.5 ps  +8.4 ps   1.740%    16,114  86.7%       90.0%
+``are_requant_b``  +14.1 ps  +8.0 ps   0.923%    65,228  100%        100%
+``are_top_b``      +35.5 ps  +8.4 ps   1.743%    16,494  90.0%       90.0%
+=================  ========  ========  ========  ======  ==========  =======
+
+Flat timing across the levels passes in both modes at both corners: revision A
++22.5 ps setup at SS and +5.5 ps hold at FF (``scan_in[2]`` into the top's port 2
+receiver), revision B +11.7 ps and +5.5 ps. Register skew at the partition
+ports is at most 13.4 ps against 45.5 ps. The rounding stage keeps +134.5 ps in
+revision A and +87.8 ps in revision B at SS. Latency is 11 cycles in both
+revisions, throughput 100%, and B's requantizer starts at 57.9%, reported
+against the specification's 55%.
+
+The frozen check of ``are_requant_b`` compares its ports, pins, pin order and
+outline with revision A's routed requantizer, and that of ``are_top_b`` also
+the top's logic: its ECO added 380 cells and resized one, all of them hold and
+setup repair.
+
+Not checked or weak
+-------------------
+
+- The slice's static drop passes by 0.005 mV of its 7 mV share.
+- Revision A's rounding stage keeps 134.5 ps against the plan's 136 ps. That
+  goal is the plan's, not a limit, and sign-off's setup check passes.
+- The views of both revisions were written and compared on this build, but the
+  views are not read back by any test of their own.
