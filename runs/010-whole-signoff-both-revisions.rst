@@ -27,7 +27,13 @@ Verdicts
 
 With ``--release``:
 
-RELEASELINES
+::
+
+    SIGNOFF PASS are_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS are_requant: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS are_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS are_requant_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS are_top_b: 31 passed; not applicable: antenna, rebuilt, faults
 
 Figures
 -------

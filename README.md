@@ -29,7 +29,7 @@ in the same outlines and pins and give SIGNOFF PASS at every level:
 `make signoff RECORD=1` on a clean checkout of commit `48cdfb0` with an empty
 build folder, which rebuilt every level of both revisions, recorded the figures
 in `runs/signoff.csv` and ran the project's own checks (run record Whole
-sign-off of both revisions). `signoff run --release` then gave RELEASEVERDICT.
+sign-off of both revisions). `signoff run --release` then gave SIGNOFF PASS at all five levels.
 
 RTL freeze of revision A is declared at commit `5b8e216`. Revision B is the
 patch `eco/rtl_b.patch` (and `eco/tb_b.patch` for its testbench), applied by
