@@ -36,13 +36,13 @@ of its first failure went into the next one.
 
 Sign-off's ``--only slack,electrical`` on round 8 (ps, setup / hold):
 
-===========  ===========  ===========  ===========  ============
-Level        func SS      func FF      shift SS     shift FF
-===========  ===========  ===========  ===========  ============
-are_slice    18.3 / 26.8  92.6 / 5.6   6455 / 26.8  6583 / 5.6
-are_requant  17.9 / 28.2  160.4 / 4.3  6403 / 28.2  6548 / 4.3
-are_top      33.9 / 28.2  238.9 / 6.3  345.8 / 28.2 622.1 / 6.3
-===========  ===========  ===========  ===========  ============
+===========  ===========  ===========  ============  ============
+Level        func SS      func FF      shift SS      shift FF
+===========  ===========  ===========  ============  ============
+are_slice    18.3 / 26.8  92.6 / 5.6   6455 / 26.8   6583 / 5.6
+are_requant  17.9 / 28.2  160.4 / 4.3  6403 / 28.2   6548 / 4.3
+are_top      33.9 / 28.2  238.9 / 6.3  345.8 / 28.2  622.1 / 6.3
+===========  ===========  ===========  ============  ============
 
 The worst clock-pin slew at the typical corner was 28 ps (slice), 41 ps
 (requantizer) and 27 ps (top), against 60 ps.
