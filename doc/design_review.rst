@@ -338,8 +338,9 @@ generator's zero state.
        u_i XOR u_j is the same for every seed. Which lanes round up together is
        fixed by the block count, not by the seed.
      - low
-     - None. Each lane is unbiased, and the generator is the one the customer's
-       numerics approval covers. The specification states the property.
+     - None in the first design. Each lane is unbiased, and the specification
+       stated the property. The numerics of revision B await the customer's
+       approval.
      - not tested (a property of the specified generator)
    * - B5
      - "Steps once for every data block" could include data heads that the pop

@@ -227,24 +227,59 @@ Stochastic rounding (revision B)
 --------------------------------
 
 When a block's mode bit (``BUCKET[16]`` as it stood at the block's pop) is set,
-revision B rounds each output element stochastically. A 16-bit value ``u_i`` from
-a generator in each lane is added below the rounding point. The quantum ``q`` is
-split into 2^16 steps, and ``x_i + u_i * q / 2^16`` is truncated to a multiple of
-``q``. Saturation at 448 is unchanged, and the residual is still rounded to
-nearest even.
+revision B rounds each output element stochastically. A 16-bit value ``u_i`` for
+lane ``i`` is added below the rounding point. The quantum ``q`` is split into
+2^16 steps, and ``x_i + u_i * q / 2^16`` is truncated to a multiple of ``q``. A
+lane therefore rounds up when the top 16 bits of its fraction plus ``u_i`` carry
+out of 16 bits, and the fraction's bits below those 16 take no part. Saturation
+at 448 is unchanged, and the residual is still rounded to nearest even.
 
-Lane ``i`` has a 32-bit xorshift state. A write to ``SEED`` loads the state of lane ``i`` with
-``seed ^ (0x9E3779B9 * (i + 1) mod 2^32)``, and a state that comes out zero is
-replaced by 1. A core reset loads the states as if 0 had been written. The
-generator steps once for every data operation that the pop control issues (each
-count of ``BLOCKS``), whatever its mode bit, NaN blocks and blocks whose egress
-write a ring reset later drops included, by ``x ^= x << 13``, ``x ^= x >> 17``,
-``x ^= x << 5`` (32 bits), and ``u_i`` is the top 16 bits of the state after the
-step. Dropped heads, residual passes and configuration answers do not step it.
-Because the lanes' seeds differ by a constant and the step is linear,
-``u_i XOR u_j`` does not depend on the seed. Each lane is unbiased, but which
-lanes round up together follows the block count. Revision A holds no generator, ignores the
-mode bit and reads the seed as 0.
+One random source serves all 32 lanes. It holds a 32-bit state ``S``. A write to
+``SEED`` loads ``S`` with ``seed ^ 0x9E3779B9``, and a state that comes out zero is
+replaced by 1. A core reset loads ``S`` as if 0 had been written. The source steps
+once for every data operation that the pop control issues (each count of
+``BLOCKS``), whatever its mode bit, NaN blocks and blocks whose egress write a
+ring reset later drops included, by ``x ^= x << 13``, ``x ^= x >> 17``,
+``x ^= x << 5`` (32 bits). Dropped heads, residual passes and configuration
+answers do not step it.
+
+The lane values are taken from the state after the step. Its upper half
+``H = S[31:16]`` and lower half ``L = S[15:0]`` are read as elements of GF(2^16)
+with the field polynomial ``p = x^16 + x^5 + x^3 + x^2 + 1``, bit ``k`` being the
+coefficient of ``x^k``. Lane ``i`` has the constant ``a_i`` whose coefficients are
+the five bits of ``i``, and
+
+.. code-block:: text
+
+   u_i = H ^ (a_i * L mod p)
+
+Multiplying by ``x`` is a shift left by one, followed by an XOR with 0x002D when
+bit 15 falls out. For example ``u_0 = H``, ``u_1 = H ^ L`` and ``u_2 = H ^ (x * L)``.
+With ``S = 0x0001_8000`` after the step, ``u_0 = 0x0001``, ``u_1 = 0x8001`` and
+``u_2 = 0x002C``.
+
+The source has these properties, and no others are claimed:
+
+* Each lane is unbiased. The xorshift step passes through all 2^32 - 1 nonzero
+  states, and ``u_i`` takes every 16-bit value 2^16 times over that period (0
+  one time fewer), because ``H`` enters it directly.
+* No relation ties two lanes. For lanes ``i`` and ``j``, ``u_i ^ u_j`` is
+  ``(a_i ^ a_j) * L`` with ``a_i ^ a_j`` not zero, so the pair fixes ``S``. The
+  load and each step are one to one, so at every count of blocks after a seed
+  write the pair takes a different value for each seed that gives a different
+  state. Which lanes round up together therefore changes with the seed.
+* Three lanes are tied. Any two lanes fix ``S``, so at the same step
+  ``(a_j ^ a_k) * u_i ^ (a_k ^ a_i) * u_j ^ (a_i ^ a_j) * u_k = 0`` for every seed.
+  Four lanes whose indices XOR to zero (lanes 0, 1, 2 and 3, for example) have
+  ``u_i ^ u_j ^ u_k ^ u_l = 0``. A 32-bit seed can not give three lanes' 48 bits
+  a free choice, and the design review keeps the relation as an open weakness
+  (case B4).
+* Values of different blocks are fixed functions of the state, so a lane's value
+  at one block count and another lane's at another are not claimed to be free of
+  each other.
+
+The seeds ``0x9E3779B8`` and ``0x9E3779B9`` both load the state 1. Revision A
+holds no random source, ignores the mode bit and reads the seed as 0.
 
 Pipeline and latency
 ====================
@@ -415,8 +450,8 @@ identity. Revision B therefore changes only the requantizer.
 
 Mode, length and seed take effect in pop order. A ``BUCKET`` write applies to
 the operations popped after it, because the values travel with each operation,
-and a ``SEED`` write reseeds the generators when its answer passes the rounding
-stage, between the blocks popped before and after it.
+and a ``SEED`` write reseeds the random source when its answer passes the
+rounding stage, between the blocks popped before and after it.
 
 Residual streams
 ================
@@ -886,13 +921,44 @@ starts at 30.3%, and a requantizer of 186.6 x 52.7 um has 5,417 um² of rows, to
 few for its cells (design review, case C1). The height moves from the slices to
 the requantizer within the same die.
 
-The requirements estimate revision B's rounding stage at 2,000 instances and a
-start of 55% in A's outline. The 32 lane generators of 32 flip-flops each and
-their xorshift logic do not fit that estimate (design review, case B1). B's
-requantizer is synthesized at 56,085 cells, 5,978 more than A's, and starts at
-57.9% in the same outline. That figure is reported as it falls and nothing is
-padded or cut. Each lane's generator is placed beside its own lane, so the room
-is spread over the four lane-group columns rather than held in one region.
+Revision B's budget
+~~~~~~~~~~~~~~~~~~~
+
+The requirements estimate revision B at about 2,000 instances and a start of 55%
+in A's outline. A's requantizer has 6,781.2 um² of cells in 13,219 um² of rows,
+so 55% allows 7,270.4 um², and B may add at most 489.2 um². The first design of
+B, with a 32-bit generator in each lane, added 866.4 um² (design review, case
+B1). The budget below is split by function and estimated from the slow corner
+cells that synthesis may use: a flip-flop of 0.292 um², an XOR of 0.160 um², a
+two-input selection (AO22) of 0.131 um² and a two-input gate or AO21 of
+0.087 um².
+
+=================  ===============================================  ========  ========
+Group              Content                                          Estimate  Budget
+=================  ===============================================  ========  ========
+random source      32 state flip-flops (9.3 um²), the step's 61     116 um²   140 um²
+                   XORs (9.8), the choice between load and step
+                   and the zero check (5.5), the lane values
+                   (572 XORs, 91.5) and one clock gate
+round-up decision  in each lane, the 16-bit carry of the fraction   176 um²   200 um²
+                   and ``u_i`` (32 generate and propagate gates,
+                   26 merge gates), the choice between the two
+                   roundings and the wider leading one of the
+                   rounded-up complement, 5.5 um² a lane
+seed load          ``SEED`` register with its write enable          17 um²    25 um²
+                   (13.5), its read value in the answer (2.8) and
+                   the load strobe
+mode and control   the mode bit's pipe and its four copies at the   6 um²     10 um²
+                   lanes, and the step strobes
+total                                                               315 um²   375 um²
+=================  ===============================================  ========  ========
+
+The lane values count 12 XORs for ``x * L`` to ``x^4 * L``, 48 for the four
+group words ``H ^ (g * x^3 * L)`` of lane group ``g``, 64 for the seven words
+``j * L`` of a lane's place ``j`` in its group (``i = 8g + j``), and 16 in each of
+the 28 lanes whose place is not 0. The budget of 375 um² starts B
+at 54.1%. The remaining 114 um² up to 55% is left to synthesis, which sizes
+cells up where the rounding stage's timing needs it.
 
 Power
 =====
@@ -1036,15 +1102,14 @@ The die has ``TOP_CHAINS`` = 10 + 4 x 8 + 20 = 62 chains. Die chains 0 to 9 are
 the top's own, chains ``10 + 8k`` to ``17 + 8k`` are those of slice ``k`` in the
 slice's order, and chains 42 to 61 are the requantizer's. The requantizer has
 20 chains although revision A's 9,463 flip-flops would fill 16 to within 137
-flops, because revision B adds about 1,024 flip-flops of lane generators and
-keeps A's pins. At 600 flops a chain and
+flops. The pins were fixed while revision B's first design added 1,075
+flip-flops, and B keeps A's pins. At 600 flops a chain and
 10 ns per shift cycle, one load takes at most 6 us.
 
 Revision B
 ==========
 
-Revision B adds stochastic rounding to the requantizer's rounding stage, 5,978
-cells as synthesized against the requirements' estimate of about 2,000. It
+Revision B adds stochastic rounding to the requantizer's rounding stage. It
 keeps revision A's outlines, pins, macro placement, power grid and top-level
 budgets. Its RTL change is a patch that the build applies to a copy, so that
 revision A stays rebuildable. The
@@ -1058,11 +1123,11 @@ The mode bit and seed are held, forwarded and answered in revision A already
 (section Configuration), so B changes nothing in the top. The rounding stage
 keeps at least 15% of the period (136 ps) as slack in A. B may also add one
 register stage inside the requantizer, which would make the latency 12 cycles,
-still within 14 and with no change of any top budget. B does not use it: each
-lane's generator state is a register loaded beside the normalized value at edge
-9, stepped as a block enters the rounding stage and reloaded there by a SEED
-write's answer, so the rounding that loads the egress register at edge 10 reads
-each random value from a register, and the latency stays 11 cycles.
+still within 14 and with no change of any top budget. B does not use it. The random source's state is a register loaded beside the
+normalized value at edge 9, stepped as a block enters the rounding stage and
+reloaded there by a ``SEED`` write's answer. The lane values are formed from that
+register by XORs inside the rounding stage, beside the fraction's carry, and the
+latency stays 11 cycles.
 
 Verification
 ============
@@ -1104,7 +1169,7 @@ Revision B's testbench is revision A's with a patch, applied to the same copy as
 RTL patch. It expects the identity 0x4152450B, all 17 bits of ``BUCKET`` and the last
 ``SEED`` written, and five of the runs send revision B's tables. The first line of each
 of these tables lists its seed and mode writes, blocks, skipped tags and core resets in
-pop order, and every block steps the generators in either mode, so an entry's expected
+pop order, and every block steps the random source in either mode, so an entry's expected
 values hold only in that order.
 
 ================  ==========================================================================
