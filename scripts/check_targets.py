@@ -33,7 +33,7 @@ RTL_FILES = ["rtl/*.sv", "tb/macro/*.sv", "tb/are_tb_pkg.sv"]
 
 # Revision B's own targets
 ROUND_SLACK_GOAL_PS = 136.0
-START_UTILIZATION_ROOM_PCT = 55.0
+START_UTILIZATION_B_PCT = 55.0
 
 
 class Folders:
@@ -91,12 +91,10 @@ class Table:
         print(line.format(*("-" * width for width in widths)))
         for row in self.rows:
             print(line.format(*row[:5]) + (f"  {row[5]}" if row[5] else ""))
-        failed = [row for row in self.rows if row[4] not in ("PASS", "REPORTED")]
+        failed = [row for row in self.rows if row[4] != "PASS"]
         print()
-        reported = sum(row[4] == "REPORTED" for row in self.rows)
-        judged = len(self.rows) - reported
-        print((f"{judged - len(failed)} of {judged} targets pass" if failed else f"all {judged} targets pass")
-              + (f", {reported} reported" if reported else ""))
+        judged = len(self.rows)
+        print(f"{judged - len(failed)} of {judged} targets pass" if failed else f"all {judged} targets pass")
         return not failed
 
 
@@ -495,11 +493,11 @@ def check_round_slack(table, folder):
                 f"{kind} layout, at {endpoint}; {beside}; goal {ROUND_SLACK_GOAL_PS:.0f} ps in revision A")
 
 
-def report_start_utilization(table, folders):
-    """Revision B's requantizer starts in revision A's floorplan, so its
-    utilization is reported against the room the specification leaves."""
+def check_start_utilization_b(table, folders):
+    """Revision B's requantizer starts in revision A's floorplan and must fit
+    the specification's 55% there."""
     target = "start utilization are_requant"
-    bound = f"room up to {START_UTILIZATION_ROOM_PCT:.0f}%"
+    bound = f"<= {START_UTILIZATION_B_PCT:.0f}%"
     source = os.path.join(folders.level("are_requant"), "macros.out")
     if not os.path.isfile(source):
         table.missing(target, bound, source, "no floorplan log")
@@ -510,8 +508,8 @@ def report_start_utilization(table, folders):
         table.judge(target, bound, "-", source, False, "no start utilization line in the floorplan log")
         return
     figure = float(match.group(1))
-    table.add(target, bound, f"{figure:.1f}%", source, "REPORTED",
-              f"{figure - START_UTILIZATION_ROOM_PCT:+.1f} points from the room, of {match.group(2)} um2 of rows")
+    table.judge(target, bound, f"{figure:.1f}%", source, figure <= START_UTILIZATION_B_PCT,
+                f"{figure - START_UTILIZATION_B_PCT:+.1f} points, of {match.group(2)} um2 of rows")
 
 
 def main():
@@ -537,7 +535,7 @@ def main():
           + (", revision B" if revision_b else ""), flush=True)
     requant = run_floorplan_check(os.path.dirname(folders.level("are_requant")), "are_requant", settings)
     if revision_b:
-        report_start_utilization(table, folders)
+        check_start_utilization_b(table, folders)
     else:
         check_utilization(table, build, "are_requant", requant)
     check_channels(table, requant, settings)
