@@ -53,6 +53,12 @@ if {$level eq "are_top"} {
   read_rtl -top $level {*}$sources
 }
 
+# Keep the named modules apart, for a report of their own areas only
+set keep_modules [lindex $argv 4]
+if {$keep_modules ne ""} {
+  set_keep_hierarchy {*}$keep_modules
+}
+
 # Keep every register of the RTL, as written
 # Sign-off compares the final netlist with the RTL register by register, so constant or equal
 # registers must stay and none may hold its complement.

@@ -58,3 +58,20 @@ tool-versions:
 	@$(EQUIVALENCE) --version
 
 .PHONY: tool-versions
+
+# Cells and area of revision B's groups of added logic, from a synthesis of the patched copy
+# that keeps the groups' modules apart. It serves the report alone: the layout takes the flat
+# netlist, whose total the report gives beside the groups.
+GROUP_MODULES_B := are_random_source are_round_up are_seed_load
+
+build/are_requant_b/groups/cells.txt: tools/synth.tcl constraints/are_requant.func.sdc constraints/are_requant.shift.sdc \
+    build/rev_b/patched
+	@echo "synthesis: are_requant_b with its groups kept apart"
+	@mkdir -p $(@D)
+	@$(SYNTHESIS) tools/synth.tcl are_requant $(@D) $(THREADS) build/rev_b/rtl "$(GROUP_MODULES_B)" > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+
+group-area-b: build/are_requant_b/groups/cells.txt
+	@python3 scripts/group_area.py $<
+
+.PHONY: group-area-b
