@@ -307,12 +307,14 @@ generator's zero state.
        61 XOR gates a lane, so B cannot fit the estimate or reach 55% in A's
        outline.
      - high
-     - None to the function, since the generator is the specification's and
-       the requirements' cell counts are estimates. The lanes take the seed from
-       the write's answer instead of holding copies (127 registers fewer). B is
-       synthesized at 56,085 cells, 5,978 more than A, and starts at 57.9%
-       against the specification's 55%, reported as it falls.
-     - run record Revision B requantizer synthesis, ``make check-targets-b``
+     - First design: none to the function. The lanes took the seed from the
+       write's answer instead of holding copies (127 registers fewer), and B
+       was synthesized at 56,085 cells, 5,978 more than A, starting at 57.9%.
+       Fixed by one random source for all lanes (specification, section
+       Stochastic rounding) within a budget derived in the section
+       Utilization. B now starts below 55%.
+     - run record Revision B random source, ``make check-targets-b`` (judged
+       against 55%), ``make group-area-b``
    * - B2
      - A's residual path assumes that a lane rounds up only with its round bit
        set. With x = 8.125 quanta and u = 0xE000 the lane rounds up with the
@@ -338,10 +340,16 @@ generator's zero state.
        u_i XOR u_j is the same for every seed. Which lanes round up together is
        fixed by the block count, not by the seed.
      - low
-     - None in the first design. Each lane is unbiased, and the specification
-       stated the property. The numerics of revision B await the customer's
-       approval.
-     - not tested (a property of the specified generator)
+     - Fixed for pairs. Lane i takes H ^ a_i * L in GF(2^16) from one state,
+       so any two lanes fix the state and no relation between two lanes holds
+       for every seed. Open weakness: three lanes are tied by a linear relation
+       that no seed changes, and four lanes whose indices XOR to zero have
+       values that XOR to zero. A 32-bit seed can not avoid a relation among
+       three lanes' 48 bits. The specification states both. The numerics of
+       revision B await the customer's approval.
+     - the model's checks (``make model-test``) of the two- and four-lane
+       properties, and revision B's test that a ``SEED`` write changes which
+       lanes round up together
    * - B5
      - "Steps once for every data block" could include data heads that the pop
        control drops.
@@ -355,16 +363,107 @@ generator's zero state.
    * - B6
      - The latency text would be wrong if B used its spare register stage.
      - low
-     - B keeps 11 cycles. The generator state is a register loaded beside the
-       normalized value, so the rounding reads each u from a register.
+     - B keeps 11 cycles. The random source's state and the lane values are
+       registers loaded beside the normalized value, so the rounding reads each
+       u from a register.
      - ``make latency`` on B's RTL (``make signoff-checks-b``)
    * - B7
      - "The rounding stage is kept in one region" does not fit 32 lanes in four
        lane-group columns 48.4 um apart.
      - low
-     - No region. Each lane's generator is placed beside its own lane, and the
-       room is spread over the four columns.
+     - No region. The lane values' registers are placed beside their lanes,
+       and the room is spread over the four columns.
      - B's requantizer layout (run record Revision B layout)
+
+Review of the random source
+===========================
+
+Before the single random source was written in RTL, the specification's text on
+it (Stochastic rounding, the budget in Utilization and the pipeline paragraph of
+Revision B) was reviewed against the requirements in the same way, by a reviewer
+who had no part in the new design. Cases were worked with short scripts and a
+static timing run on revision A's and the first design's routed requantizers.
+Cases that showed no fault: a ``SEED`` write between back-to-back blocks (the
+block after it uses the stepped new state, and a read right behind the write
+answers the written value), a core reset in mid-bucket (state 0x9E3779B9,
+``SEED`` and ``BUCKET`` read 0, and the first block uses ``S = 0x510C4619``
+however many blocks were lost), a lane whose top 16 fraction bits are 0xFFFF
+(``u = 1`` rounds up, ``u = 0`` does not, and a lane at 447.5 rounds to 448 from
+``u = 0x0400`` with a residual that fits), the budget's arithmetic, the field
+polynomial (irreducible and primitive), the step's period of 2^32 - 1 and the
+stated relations between lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 42 8 30 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B8
+     - Revision B's ``core_reset`` run resets only with the engine drained, so
+       a core reset with stochastic blocks in flight, followed by a ``BUCKET``
+       write and more stochastic blocks, is not driven. Not a fault of the
+       text, a gap in the tests.
+     - low
+     - A core reset in mid-traffic with mode 1 set is added to revision B's
+       ``core_reset`` run.
+     - ``core_reset`` of revision B
+   * - B9
+     - The text formed the lane values inside the rounding stage. Lane 27's
+       bit 5 is the XOR of nine state bits, at least four XOR levels, and the
+       lanes stand from x = 7 um to x = 151 um. At the synthesis figure of
+       48.7 ps an XOR this adds 195 to 245 ps and a wire to a path that kept
+       114.6 ps in the first design's layout.
+     - high
+     - Each lane's value is formed from the state that the register is about
+       to load and registered beside its lane at the same edge, 512 flip-flops
+       (149.3 um²), inside the revised budget. The latency stays 11.
+     - B's synthesis and layout (run record Revision B random source),
+       ``make round-slack-b``, ``make latency-b``
+   * - B10
+     - The specification said that A's rounding stage keeps at least 136 ps.
+       After layout it keeps 134.5 ps.
+     - low
+     - The text gives the plan's goal of 136 ps and A's figures, 161.5 ps at
+       synthesis and 134.5 ps after layout.
+     - documents
+   * - B11
+     - "Taken from the state after the step" has no example that separates the
+       stepped state from the loaded one for the first block after a seed or a
+       reset (``u_0`` is 0x510C or 0x9E37).
+     - low
+     - The text says that the first block uses a stepped state, with the reset
+       example.
+     - ``core_reset`` of revision B (``core_reset_b.hex``)
+   * - B12
+     - ``x >> 17`` on a signed value: seed 0x1E3779B9 loads 0x80000000, which
+       steps to 0x80084000 with a logical shift and 0x8007C000 with an
+       arithmetic one.
+     - low
+     - The text says logical shifts of an unsigned 32-bit value.
+     - the model's checks (``make model-test``)
+   * - B13
+     - "Steps once for each count of ``BLOCKS``" would stop the source once
+       ``BLOCKS`` saturates at 0xFFFFFFFF or after a write clears it.
+     - low
+     - The text says the source steps whether or not ``BLOCKS`` still counts.
+     - documents
+   * - B14
+     - Stale references: case B4 described the old pairwise relation, cases B6
+       and B7 and the interface document spoke of lane generators.
+     - low
+     - B4 now states the three- and four-lane relations as an open weakness,
+       and B6, B7 and the interface document name the random source.
+     - documents
+   * - B15
+     - A stray line of equal signs stood after the paragraph on ``make sim`` in
+       the specification's Verification section and showed as text.
+     - low
+     - Removed.
+     - documents
 
 Verification status
 ===================

@@ -283,14 +283,14 @@ Item                   Revision A                           Revision B
 output rounding        to nearest, ties to even             stochastic when ``BUCKET[16]`` of the
                                                             block is 1, else as A
 ``ID[7:0]``            0x0A                                 0x0B
-``SEED`` (0x0002)      written but read as 0, no effect     seeds the lane generators, read back
+``SEED`` (0x0002)      written but read as 0, no effect     seeds the random source, read back
 ``BUCKET[16]``         written but read as 0                selects stochastic rounding
 latency                11 core cycles                       11 core cycles (the spare stage that the
                                                             specification allows is not used)
 =====================  ===================================  =======================================
 
-The residual is rounded to nearest in both revisions, and the generators, their
-seeding and their steps are given in the specification (section Stochastic
+The residual is rounded to nearest in both revisions, and the random source, its
+seeding and its steps are given in the specification (section Stochastic
 rounding).
 
 ``make compare-revisions`` compares revision A's and B's requantizer and top:

@@ -306,7 +306,7 @@ memory fabric             ``mem_in_ready`` and ``mem_out_valid`` are 0 while the
                           Both streams restart with a start beat. Discard an outbound group that you
                           did not receive whole, and send nothing of the old inbound stream.
 registers                 ``BUCKET``, ``SEED`` and the counters return to 0, and in revision B the
-                          generators are seeded as if 0 had been written.
+                          random source is seeded as if 0 had been written.
 first access after        Packets that arrive before the ports' crossing is re-enabled are dropped
                           and credited back, and later ones are written, so a packet in the first
                           port cycle after release is always dropped. A tag dropped on any port gets

@@ -237,13 +237,14 @@ at 448 is unchanged, and the residual is still rounded to nearest even.
 One random source serves all 32 lanes. It holds a 32-bit state ``S``. A write to
 ``SEED`` loads ``S`` with ``seed ^ 0x9E3779B9``, and a state that comes out zero is
 replaced by 1. A core reset loads ``S`` as if 0 had been written. The source steps
-once for every data operation that the pop control issues (each count of
-``BLOCKS``), whatever its mode bit, NaN blocks and blocks whose egress write a
-ring reset later drops included, by ``x ^= x << 13``, ``x ^= x >> 17``,
-``x ^= x << 5`` (32 bits). Dropped heads, residual passes and configuration
-answers do not step it.
+once for every data operation that the pop control issues, whatever its mode
+bit, NaN blocks and blocks whose egress write a ring reset later drops included,
+and whether or not ``BLOCKS`` still counts. The step is ``x ^= x << 13``,
+``x ^= x >> 17``, ``x ^= x << 5``, with logical shifts of an unsigned 32-bit
+value. Dropped heads, residual passes and configuration answers do not step it.
 
-The lane values are taken from the state after the step. Its upper half
+Each block's lane values are taken from the state after its own step, so the
+first block after a seed write or a core reset already uses a stepped state. Its upper half
 ``H = S[31:16]`` and lower half ``L = S[15:0]`` are read as elements of GF(2^16)
 with the field polynomial ``p = x^16 + x^5 + x^3 + x^2 + 1``, bit ``k`` being the
 coefficient of ``x^k``. Lane ``i`` has the constant ``a_i`` whose coefficients are
@@ -256,7 +257,8 @@ the five bits of ``i``, and
 Multiplying by ``x`` is a shift left by one, followed by an XOR with 0x002D when
 bit 15 falls out. For example ``u_0 = H``, ``u_1 = H ^ L`` and ``u_2 = H ^ (x * L)``.
 With ``S = 0x0001_8000`` after the step, ``u_0 = 0x0001``, ``u_1 = 0x8001`` and
-``u_2 = 0x002C``.
+``u_2 = 0x002C``. After a core reset the state is 0x9E3779B9, and the first data
+block uses ``S = 0x510C_4619``, so ``u_0 = 0x510C`` and ``u_1 = 0x1715``.
 
 The source has these properties, and no others are claimed:
 
@@ -273,7 +275,8 @@ The source has these properties, and no others are claimed:
   Four lanes whose indices XOR to zero (lanes 0, 1, 2 and 3, for example) have
   ``u_i ^ u_j ^ u_k ^ u_l = 0``. A 32-bit seed can not give three lanes' 48 bits
   a free choice, and the design review keeps the relation as an open weakness
-  (case B4).
+  (case B4). With lanes 0 to 3 at the same fraction of one half, for example, an
+  even number of them rounds up whenever their top bits are equal.
 * Values of different blocks are fixed functions of the state, so a lane's value
   at one block count and another lane's at another are not claimed to be free of
   each other.
@@ -317,7 +320,8 @@ egress register stays at edge 10.
 The block maximum is an OR of 32 magnitudes. Each lane group of eight ORs its
 lanes, and the four group results are combined near the middle of the
 requantizer, so the only wires that span the partition carry four group results
-and one broadcast shift. The new residual is computed after edge 10, off the
+and one broadcast shift. In revision B the random source's lane values span it
+too, a cycle before the rounding stage reads them. The new residual is computed after edge 10, off the
 latency path, and written into the outbound window in operation order.
 
 Flow control and the pop decision
@@ -936,29 +940,32 @@ two-input selection (AO22) of 0.131 um² and a two-input gate or AO21 of
 =================  ===============================================  ========  ========
 Group              Content                                          Estimate  Budget
 =================  ===============================================  ========  ========
-random source      32 state flip-flops (9.3 um²), the step's 61     116 um²   140 um²
+random source      32 state flip-flops (9.3 um²), the step's 61     265 um²   290 um²
                    XORs (9.8), the choice between load and step
                    and the zero check (5.5), the lane values
-                   (572 XORs, 91.5) and one clock gate
-round-up decision  in each lane, the 16-bit carry of the fraction   176 um²   200 um²
-                   and ``u_i`` (32 generate and propagate gates,
-                   26 merge gates), the choice between the two
-                   roundings and the wider leading one of the
-                   rounded-up complement, 5.5 um² a lane
+                   (572 XORs, 91.5), their 512 registers beside
+                   the lanes (149.3) and one clock gate
+round-up decision  in each lane, the 16-bit carry of the fraction   87 um²    120 um²
+                   and ``u_i`` and the choice between the two
+                   roundings, 2.7 um² a lane
 seed load          ``SEED`` register with its write enable          17 um²    25 um²
                    (13.5), its read value in the answer (2.8) and
                    the load strobe
 mode and control   the mode bit's pipe and its four copies at the   6 um²     10 um²
-                   lanes, and the step strobes
-total                                                               315 um²   375 um²
+                   lanes, and the step strobe
+total                                                               375 um²   445 um²
 =================  ===============================================  ========  ========
 
 The lane values count 12 XORs for ``x * L`` to ``x^4 * L``, 48 for the four
 group words ``H ^ (g * x^3 * L)`` of lane group ``g``, 64 for the seven words
 ``j * L`` of a lane's place ``j`` in its group (``i = 8g + j``), and 16 in each of
-the 28 lanes whose place is not 0. The budget of 375 um² starts B
-at 54.1%. The remaining 114 um² up to 55% is left to synthesis, which sizes
-cells up where the rounding stage's timing needs it.
+the 28 lanes whose place is not 0. The lane registers were added after the
+design review showed that the values can not be formed inside the rounding stage
+(case B9). The decision's first estimate, 58 simple gates or 5.5 um² a lane,
+was replaced by 2.7 um² from a trial synthesis of the carry, which synthesis
+builds from complex gates. The estimate of 375 um² starts B at 54.1% and the
+budget of 445 um² at 54.7%. The remaining 44 um² up to 55% is left to
+synthesis, which sizes cells up where timing needs it.
 
 Power
 =====
@@ -1120,14 +1127,20 @@ and outline), and the project's floorplan check shows that macro placement and
 the power grid are unchanged.
 
 The mode bit and seed are held, forwarded and answered in revision A already
-(section Configuration), so B changes nothing in the top. The rounding stage
-keeps at least 15% of the period (136 ps) as slack in A. B may also add one
-register stage inside the requantizer, which would make the latency 12 cycles,
-still within 14 and with no change of any top budget. B does not use it. The random source's state is a register loaded beside the
-normalized value at edge 9, stepped as a block enters the rounding stage and
-reloaded there by a ``SEED`` write's answer. The lane values are formed from that
-register by XORs inside the rounding stage, beside the fraction's carry, and the
-latency stays 11 cycles.
+(section Configuration), so B changes nothing in the top. The plan gives A's
+rounding stage a goal of 15% of the period (136 ps) as slack. A keeps 161.5 ps at
+synthesis (run record Revision B requantizer synthesis) and 134.5 ps after layout
+(run record Whole sign-off of both revisions).
+B may also add one register stage inside the requantizer, which would make the
+latency 12 cycles, still within 14 and with no change of any top budget. B does
+not use it. The random source's state is a register loaded beside the normalized
+value at edge 9, stepped as a block enters the rounding stage and reloaded there
+by a ``SEED`` write's answer. Each lane's value is formed from the state that the
+register is about to load and registered beside its lane at the same edge. The
+rounding that loads the egress register at edge 10 therefore reads ``u_i`` from a
+register, and the latency stays 11 cycles. Formed inside the rounding stage, the
+value would put up to five XOR levels and a wire across the partition ahead of
+the carry (design review, case B9).
 
 Verification
 ============
@@ -1193,7 +1206,7 @@ To run revision B's bench, apply the patches with ``make rev-b`` and then run
 ``make bench SIM_RTL_DIR=build/rev_b/rtl SIM_TB_DIR=build/rev_b/tb
 SIM_DESIGN=designs/are_top_b.json SIM_DIR=build/sim_b``. The same variables select
 revision B for ``make sim``, and ``SIM_DIR`` keeps its logs apart from revision A's.
-=======
+
 After a core reset that no other reset comes within 100 ns of, the testbench
 follows each port's restart on its own clock edges and fails the run if the port
 returns a credit before the edge at which its link can run again. The core's
