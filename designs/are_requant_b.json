@@ -6,17 +6,19 @@
     "build/rev_b/rtl/are_clock_gate.sv",
     "build/rev_b/rtl/are_e4m3_round.sv",
     "build/rev_b/rtl/are_frame.sv",
-    "build/rev_b/rtl/are_lane_random.sv",
     "build/rev_b/rtl/are_leading_one.sv",
     "build/rev_b/rtl/are_normalize.sv",
     "build/rev_b/rtl/are_quantum_shift.sv",
+    "build/rev_b/rtl/are_random_source.sv",
     "build/rev_b/rtl/are_requant.sv",
     "build/rev_b/rtl/are_requant_ctrl.sv",
     "build/rev_b/rtl/are_resid_align.sv",
     "build/rev_b/rtl/are_resid_inbound.sv",
     "build/rev_b/rtl/are_resid_outbound.sv",
     "build/rev_b/rtl/are_resid_ram.sv",
-    "build/rev_b/rtl/are_round.sv"
+    "build/rev_b/rtl/are_round.sv",
+    "build/rev_b/rtl/are_round_up.sv",
+    "build/rev_b/rtl/are_seed_load.sv"
   ],
   "inc": [],
   "clocks": [

@@ -12,7 +12,6 @@
     "build/rev_b/rtl/are_header_fifo.sv",
     "build/rev_b/rtl/are_header_pipe.sv",
     "build/rev_b/rtl/are_lane_align.sv",
-    "build/rev_b/rtl/are_lane_random.sv",
     "build/rev_b/rtl/are_lane_sum.sv",
     "build/rev_b/rtl/are_leading_one.sv",
     "build/rev_b/rtl/are_link_core.sv",
@@ -21,6 +20,7 @@
     "build/rev_b/rtl/are_pop_control.sv",
     "build/rev_b/rtl/are_port_rx.sv",
     "build/rev_b/rtl/are_quantum_shift.sv",
+    "build/rev_b/rtl/are_random_source.sv",
     "build/rev_b/rtl/are_requant.sv",
     "build/rev_b/rtl/are_requant_ctrl.sv",
     "build/rev_b/rtl/are_reset_ctrl.sv",
@@ -30,6 +30,8 @@
     "build/rev_b/rtl/are_resid_outbound.sv",
     "build/rev_b/rtl/are_resid_ram.sv",
     "build/rev_b/rtl/are_round.sv",
+    "build/rev_b/rtl/are_round_up.sv",
+    "build/rev_b/rtl/are_seed_load.sv",
     "build/rev_b/rtl/are_slice.sv",
     "build/rev_b/rtl/are_slice_lane.sv",
     "build/rev_b/rtl/are_slice_read.sv",

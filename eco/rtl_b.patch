@@ -1,29 +1,38 @@
-diff -ruN a/rtl/are_lane_random.sv b/rtl/are_lane_random.sv
---- a/rtl/are_lane_random.sv
-+++ b/rtl/are_lane_random.sv
-@@ -0,0 +1,40 @@
-+// Lane random generator
+diff -ruN a/rtl/are_random_source.sv b/rtl/are_random_source.sv
+--- a/rtl/are_random_source.sv
++++ b/rtl/are_random_source.sv
+@@ -0,0 +1,86 @@
++// Stochastic rounding random source
 +
-+module are_lane_random #(
-+  parameter int LANE = 0
++module are_random_source #(
++  parameter int LANES = 32,
++  parameter int GROUP_LANES = 8
 +) (
-+  input  logic        clk,
-+  input  logic        load,
-+  input  logic [31:0] seed,
-+  output logic [15:0] random
++  input  logic                   clk,
++  input  logic                   load,
++  input  logic [31:0]            seed,
++  output logic [LANES-1:0][15:0] random
 +);
 +
-+  localparam logic [31:0] SPREAD = 32'h9E37_79B9;
-+  localparam logic [31:0] OFFSET = 32'(SPREAD * 32'(LANE + 1));
++  localparam int GROUPS = LANES / GROUP_LANES;
++  localparam int POWERS = $clog2(LANES);
++  localparam int PLACE_POWERS = $clog2(GROUP_LANES);
++  localparam logic [31:0] SEED_OFFSET = 32'h9E37_79B9;
++  localparam logic [15:0] FIELD_LOW = 16'h002D;
 +
-+  logic [31:0] seeded;
-+  logic [31:0] state;
-+  logic [31:0] first;
-+  logic [31:0] second;
-+  logic [31:0] third;
++  logic [31:0]                  seeded;
++  logic [31:0]                  state;
++  logic [31:0]                  state_next;
++  logic [31:0]                  first;
++  logic [31:0]                  second;
++  logic [31:0]                  third;
++  logic [15:0]                  upper;
++  logic [POWERS-1:0][15:0]      power;
++  logic [GROUPS-1:0][15:0]      group_word;
++  logic [GROUP_LANES-1:0][15:0] place_word;
 +
-+  // Spread the seed over the lanes. A zero state would stay zero, so it starts at 1.
-+  assign seeded = seed ^ OFFSET;
++  // Offset the seed. A zero state would stay zero, so it starts at 1.
++  assign seeded = seed ^ SEED_OFFSET;
 +
 +  // Step the xorshift state
 +  assign first = state ^ (state << 13);
@@ -31,15 +40,52 @@ diff -ruN a/rtl/are_lane_random.sv b/rtl/are_lane_random.sv
 +  assign third = second ^ (second << 5);
 +
 +  // Load the seeded state or take the next step. The clock runs only when one of them is due.
++  assign state_next = load ? (seeded == '0 ? 32'd1 : seeded) : third;
++
 +  always_ff @(posedge clk) begin
-+    if (load) begin
-+      state <= seeded == '0 ? 32'd1 : seeded;
-+    end else begin
-+      state <= third;
++    state <= state_next;
++  end
++
++  // Multiply the lower half by x, x^2 and up, in the field of x^16 + x^5 + x^3 + x^2 + 1
++  assign upper = state_next[31:16];
++  assign power[0] = state_next[15:0];
++
++  for (genvar k = 1; k < POWERS; k++) begin : g_power
++    assign power[k] = {power[k-1][14:0], 1'b0} ^ (power[k-1][15] ? FIELD_LOW : 16'd0);
++  end
++
++  // Form the word of each lane group from the upper bits of the lane index
++  always_comb begin
++    for (int g = 0; g < GROUPS; g++) begin
++      group_word[g] = upper;
++      for (int k = PLACE_POWERS; k < POWERS; k++) begin
++        if (((g * GROUP_LANES) >> k) % 2 == 1) begin
++          group_word[g] = group_word[g] ^ power[k];
++        end
++      end
 +    end
 +  end
 +
-+  assign random = state[31:16];
++  // Form the word of each place in a group from the lower bits of the lane index
++  always_comb begin
++    for (int j = 0; j < GROUP_LANES; j++) begin
++      place_word[j] = '0;
++      for (int k = 0; k < PLACE_POWERS; k++) begin
++        if ((j >> k) % 2 == 1) begin
++          place_word[j] = place_word[j] ^ power[k];
++        end
++      end
++    end
++  end
++
++  // Register the value of lane 8g + j, upper ^ (8g + j) * lower, with the state. The rounding
++  // stage then reads it from a register, because the XORs and the wires across the partition
++  // do not fit beside the carry in one stage.
++  always_ff @(posedge clk) begin
++    for (int i = 0; i < LANES; i++) begin
++      random[i] <= group_word[i / GROUP_LANES] ^ place_word[i % GROUP_LANES];
++    end
++  end
 +
 +endmodule
 diff -ruN a/rtl/are_requant.sv b/rtl/are_requant.sv
@@ -56,26 +102,27 @@ diff -ruN a/rtl/are_requant.sv b/rtl/are_requant.sv
    localparam int FRACTION = 17;
  
    logic [2:0]                               core_rst_n_q;
-@@ -68,6 +68,10 @@
+@@ -68,6 +68,11 @@
    logic [31:0]                              round_answer_data;
    logic [GROUPS-1:0]                        round_nan_block;
    logic [GROUPS-1:0]                        round_pass;
 +  logic [GROUPS-1:0]                        round_stochastic;
-+  logic [GROUPS-1:0]                        random_load;
-+  logic [GROUPS-1:0]                        random_step;
++  logic                                     random_load;
++  logic                                     random_step;
 +  logic [31:0]                              random_seed;
++  logic [LANES-1:0][15:0]                   random;
    logic [GROUPS-1:0][1:0]                   scale_gain;
    logic [GROUPS-1:0]                        residual_pass;
    logic                                     write_enable;
-@@ -81,6 +85,7 @@
+@@ -81,6 +86,7 @@
    logic [GROUPS-1:0]                        align_clk;
    logic [GROUPS-1:0]                        normalize_clk;
    logic [GROUPS-1:0]                        round_clk;
-+  logic [GROUPS-1:0]                        random_clk;
++  logic                                     random_clk;
  
    // Register the core reset, once for each of the control units below, so that no copy
    // drives every reset of the partition. Each copy is one register from the pin, like
-@@ -122,6 +127,10 @@
+@@ -122,6 +128,10 @@
      .round_answer_data (round_answer_data),
      .round_nan_block   (round_nan_block),
      .round_pass        (round_pass),
@@ -86,50 +133,37 @@ diff -ruN a/rtl/are_requant.sv b/rtl/are_requant.sv
      .scale_gain        (scale_gain),
      .residual_pass     (residual_pass),
      .write_enable      (write_enable),
-@@ -184,6 +193,13 @@
-       .test_enable (scan_en),
-       .gated_clk   (round_clk[g])
+@@ -186,6 +196,24 @@
      );
-+
-+    are_clock_gate u_random_gate (
-+      .clk         (core_clk),
-+      .enable      (random_load[g] || random_step[g]),
-+      .test_enable (scan_en),
-+      .gated_clk   (random_clk[g])
-+    );
    end
  
-   assign sum_data[0] = sum0_data;
-@@ -205,6 +221,7 @@
-     logic                nan;
-     logic [4:0]          exponent;
-     logic [7:0]          answer_byte;
-+    logic [15:0]         random;
- 
-     are_resid_align u_align (
-       .clk            (align_clk[GROUP]),
-@@ -235,6 +252,15 @@
-       .exponent    (exponent)
-     );
- 
-+    are_lane_random #(
-+      .LANE (i)
-+    ) u_random (
-+      .clk    (random_clk[GROUP]),
-+      .load   (random_load[GROUP]),
-+      .seed   (random_seed),
-+      .random (random)
-+    );
++  // Draw the random values of stochastic rounding
++  are_clock_gate u_random_gate (
++    .clk         (core_clk),
++    .enable      (random_load || random_step),
++    .test_enable (scan_en),
++    .gated_clk   (random_clk)
++  );
 +
-     if (i < 4) begin : g_answer
-       assign answer_byte = round_answer_data[8*i +: 8];
-     end else begin : g_no_answer
-@@ -253,6 +279,8 @@
++  are_random_source #(
++    .LANES       (LANES),
++    .GROUP_LANES (SLICE_LANES)
++  ) u_random (
++    .clk    (random_clk),
++    .load   (random_load),
++    .seed   (random_seed),
++    .random (random)
++  );
++
+   assign sum_data[0] = sum0_data;
+   assign sum_data[1] = sum1_data;
+   assign sum_data[2] = sum2_data;
+@@ -253,6 +281,8 @@
        .exponent    (exponent),
        .nan_block   (round_nan_block[GROUP]),
        .pass        (round_pass[GROUP]),
 +      .stochastic  (round_stochastic[GROUP]),
-+      .random      (random),
++      .random      (random[i]),
        .answer      (round_answer[i / 4]),
        .answer_byte (answer_byte),
        .scale_gain  (scale_gain[GROUP]),
@@ -141,8 +175,8 @@ diff -ruN a/rtl/are_requant_ctrl.sv b/rtl/are_requant_ctrl.sv
    output logic [COPIES-1:0]        round_nan_block,
    output logic [COPIES-1:0]        round_pass,
 +  output logic [COPIES-1:0]        round_stochastic,
-+  output logic [COPIES-1:0]        random_load,
-+  output logic [COPIES-1:0]        random_step,
++  output logic                     random_load,
++  output logic                     random_step,
 +  output logic [31:0]              random_seed,
    output logic [COPIES-1:0][1:0]   scale_gain,
    output logic [COPIES-1:0]        residual_pass,
@@ -156,7 +190,7 @@ diff -ruN a/rtl/are_requant_ctrl.sv b/rtl/are_requant_ctrl.sv
    localparam logic [7:0] SCALE_NAN = 8'hFF;
    localparam logic [7:0] RESIDUAL_OFFSET = 8'd2;
  
-@@ -70,9 +74,11 @@
+@@ -70,9 +74,10 @@
    logic [EGRESS-1:FIRST+1]       nan_block;
    logic [8:5][7:0]               frame_q;
    logic [LAST:9][7:0]            scale_q;
@@ -164,14 +198,13 @@ diff -ruN a/rtl/are_requant_ctrl.sv b/rtl/are_requant_ctrl.sv
 -  logic                          mode;
 -  // verilator lint_on UNUSEDSIGNAL
 +  logic [8:FIRST]                mode;
-+  logic [31:0]                   seed;
 +  logic                          seed_write;
 +  logic                          seed_load;
-+  logic                          seed_pass;
++  logic [31:0]                   seed_read;
    logic [LAST:FIRST]             datapath;
    logic [LAST:FIRST]             pass;
    logic [LAST:FIRST]             access;
-@@ -91,14 +97,12 @@
+@@ -91,14 +96,12 @@
      end
    end
  
@@ -187,20 +220,26 @@ diff -ruN a/rtl/are_requant_ctrl.sv b/rtl/are_requant_ctrl.sv
      cfg_write[FIRST] <= hdr_cfg_write;
      cfg_data <= hdr_cfg_data;
      cfg_error[FIRST] <= hdr_cfg_error;
-@@ -113,15 +117,26 @@
+@@ -113,15 +116,32 @@
      end
    end
  
-+  // Hold the seed. It is written in pop order, so a read right behind a write finds it.
++  // Hold the seed and load the random source with it
 +  assign seed_write = access[FIRST] && cfg_write[FIRST] && !cfg_error[FIRST] && tag[FIRST] == REG_SEED;
++  assign seed_load = access[7] && cfg_write[7] && !cfg_error[7] && tag[7] == REG_SEED;
 +
-+  always_ff @(posedge clk) begin
-+    if (!rst_n) begin
-+      seed <= '0;
-+    end else if (seed_write) begin
-+      seed <= cfg_data;
-+    end
-+  end
++  are_seed_load u_seed (
++    .clk        (clk),
++    .rst_n      (rst_n),
++    .write      (seed_write),
++    .read_write (cfg_write[FIRST]),
++    .write_data (cfg_data),
++    .load_next  (seed_load),
++    .answer     (answer[8]),
++    .read_value (seed_read),
++    .load       (random_load),
++    .load_seed  (random_seed)
++  );
 +
    // Build the register value after the access. The top forwards the write data, or its
 -  // read data, and revision A keeps bit 16 of BUCKET and the seed at zero.
@@ -213,11 +252,11 @@ diff -ruN a/rtl/are_requant_ctrl.sv b/rtl/are_requant_ctrl.sv
 -        REG_BUCKET: answer_next = {16'd0, cfg_data[15:0]};
 -        REG_SEED: answer_next = '0;
 +        REG_BUCKET: answer_next = {15'd0, cfg_data[16:0]};
-+        REG_SEED: answer_next = cfg_write[FIRST] ? cfg_data : seed;
++        REG_SEED: answer_next = seed_read;
          REG_BLOCKS,
          REG_TAG_DROPS,
          REG_TYPE_DROPS,
-@@ -143,6 +158,7 @@
+@@ -143,6 +163,7 @@
  
    always_ff @(posedge clk) begin
      op[LAST:FIRST+1] <= op[LAST-1:FIRST];
@@ -225,7 +264,7 @@ diff -ruN a/rtl/are_requant_ctrl.sv b/rtl/are_requant_ctrl.sv
      group_end[FIRST+1] <= group_end_next;
      group_end[LAST:FIRST+2] <= group_end[LAST-1:FIRST+1];
      tag[EGRESS-1:FIRST+1] <= tag[EGRESS-2:FIRST];
-@@ -217,6 +233,42 @@
+@@ -217,6 +238,23 @@
      end
    end
  
@@ -236,34 +275,15 @@ diff -ruN a/rtl/are_requant_ctrl.sv b/rtl/are_requant_ctrl.sv
 +    end
 +  end
 +
-+  // Step the lane generators for each data block, NaN blocks included, as it enters the
-+  // rounding stage, and reseed them when a SEED write enters it. A core reset loads them
-+  // with a seed of zero.
-+  assign seed_load = access[7] && cfg_write[7] && !cfg_error[7] && tag[7] == REG_SEED;
-+
-+  always_ff @(posedge clk) begin
-+    for (int copy = 0; copy < COPIES; copy++) begin
-+      if (!rst_n) begin
-+        random_load[copy] <= 1'b1;
-+        random_step[copy] <= 1'b0;
-+      end else begin
-+        random_load[copy] <= seed_load;
-+        random_step[copy] <= valid[7] && op[7] == OP_DATA;
-+      end
-+    end
-+  end
-+
++  // Step the random source for each data block, NaN blocks included, as it enters the
++  // rounding stage
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
-+      seed_pass <= 1'b0;
++      random_step <= 1'b0;
 +    end else begin
-+      seed_pass <= seed_load;
++      random_step <= valid[7] && op[7] == OP_DATA;
 +    end
 +  end
-+
-+  // Take the seed from the write's answer. It reads as zero outside a SEED write, so that
-+  // the lanes' seed logic stays still and a core reset loads a seed of zero.
-+  assign random_seed = seed_pass ? answer[8] : '0;
 +
    // Mark a configuration answer. The mark steers every bit of the egress data, so it has
    // one copy for every four lanes.
@@ -280,56 +300,38 @@ diff -ruN a/rtl/are_round.sv b/rtl/are_round.sv
    input  logic                answer,
    input  logic [7:0]          answer_byte,
    input  logic [1:0]          scale_gain,
-@@ -39,8 +41,10 @@
+@@ -39,8 +41,9 @@
    logic [7:0]          element_down;
    logic [7:0]          element_up;
    logic                up;
 +  logic                up_nearest;
-+  logic                up_random;
    logic                saturated;
 -  logic [FRACTION-2:0] gap;
 +  logic [FRACTION-1:0] gap;
    logic                gap_form;
    logic [4:0]          gap_lead;
    logic                gap_zero;
-@@ -70,6 +74,8 @@
-   logic                error_sticky;
-   logic [6:0]          error_code;
-   logic [7:0]          residual_next;
-+  logic [15:0]         carry_generate;
-+  logic [15:0]         carry_propagate;
-   // verilator lint_off UNUSEDSIGNAL
-   logic                up_never;
-   logic                up_always;
-@@ -114,7 +120,26 @@
+@@ -114,7 +117,18 @@
    end
  
    // Round to nearest, ties to an even count of quanta
 -  assign up = fraction[FRACTION-1] && (sticky || fraction[FRACTION-2:0] != '0 || quanta[0]);
 +  assign up_nearest = fraction[FRACTION-1] && (sticky || fraction[FRACTION-2:0] != '0 || quanta[0]);
 +
-+  // Round stochastically. The random value counts 2^-16 of the quantum, so it meets the top
-+  // 16 bits of the fraction, and a carry out of them rounds up. The bits below, the sticky
-+  // bit included, can not complete a carry. The carry is merged in a tree of four levels,
-+  // because a ripple through 16 bits would take the margin that the stage keeps.
-+  always_comb begin
-+    carry_generate = fraction[FRACTION-1 -: 16] & random;
-+    carry_propagate = fraction[FRACTION-1 -: 16] | random;
-+    for (int span = 1; span < 16; span = span * 2) begin
-+      for (int top = 2 * span - 1; top < 16; top = top + 2 * span) begin
-+        carry_generate[top] = carry_generate[top] || (carry_propagate[top] && carry_generate[top - span]);
-+        carry_propagate[top] = carry_propagate[top] && carry_propagate[top - span];
-+      end
-+    end
-+  end
-+
-+  assign up_random = carry_generate[15];
-+
-+  assign up = stochastic ? up_random : up_nearest;
++  // Round stochastically in mode 1. The random value counts 2^-16 of the quantum, so it
++  // meets the top 16 bits of the fraction, and the bits below, the sticky bit included,
++  // can not complete a carry.
++  are_round_up u_up (
++    .fraction   (fraction[FRACTION-1 -: 16]),
++    .random     (random),
++    .stochastic (stochastic),
++    .nearest    (up_nearest),
++    .up         (up)
++  );
    assign saturated = up ? saturated_up : saturated_down;
  
    always_ff @(posedge clk) begin
-@@ -124,7 +149,7 @@
+@@ -124,7 +138,7 @@
    // Take the rounding error in quanta, with one integer bit. It is the fraction, or one
    // less the fraction when the lane rounded up, and the carry of that complement is left
    // out when bits were lost under the fraction. An inverted bit flips when nothing below
@@ -338,7 +340,7 @@ diff -ruN a/rtl/are_round.sv b/rtl/are_round.sv
    // one quantum.
    function automatic logic [ERROR_W-1:0] complement_of(logic [FRACTION-1:0] value, logic lost);
      complement_of[FRACTION] = 1'b0;
-@@ -135,10 +160,10 @@
+@@ -135,10 +149,10 @@
  
    // Find the leading one of both errors beside the rounding, so that the residual can be
    // finished in one stage. Neither waits for the rounding decision, and neither forms the
@@ -353,7 +355,7 @@ diff -ruN a/rtl/are_round.sv b/rtl/are_round.sv
    are_leading_one #(
      .WIDTH      (FRACTION),
      .POSITION_W (5)
-@@ -148,10 +173,10 @@
+@@ -148,10 +162,10 @@
      .zero     (lead_down_zero)
    );
  
@@ -366,7 +368,7 @@ diff -ruN a/rtl/are_round.sv b/rtl/are_round.sv
      .POSITION_W (5)
    ) u_lead_up (
      .value    (gap),
-@@ -161,7 +186,7 @@
+@@ -161,7 +175,7 @@
  
    always_comb begin
      gap_form = 1'b1;
@@ -375,3 +377,88 @@ diff -ruN a/rtl/are_round.sv b/rtl/are_round.sv
        gap_form = gap_form && (gap[i] || !gap[i + 1]);
      end
    end
+diff -ruN a/rtl/are_round_up.sv b/rtl/are_round_up.sv
+--- a/rtl/are_round_up.sv
++++ b/rtl/are_round_up.sv
+@@ -0,0 +1,30 @@
++// Stochastic round-up decision
++
++module are_round_up (
++  input  logic [15:0] fraction,
++  input  logic [15:0] random,
++  input  logic        stochastic,
++  input  logic        nearest,
++  output logic        up
++);
++
++  logic [15:0] carry_generate;
++  logic [15:0] carry_propagate;
++
++  // Add the random value to the top 16 bits of the fraction. A carry out of them rounds
++  // up. The carry is merged in a tree of four levels, because a ripple through 16 bits
++  // would take the margin that the stage keeps.
++  always_comb begin
++    carry_generate = fraction & random;
++    carry_propagate = fraction | random;
++    for (int span = 1; span < 16; span = span * 2) begin
++      for (int top = 2 * span - 1; top < 16; top = top + 2 * span) begin
++        carry_generate[top] = carry_generate[top] || (carry_propagate[top] && carry_generate[top - span]);
++        carry_propagate[top] = carry_propagate[top] && carry_propagate[top - span];
++      end
++    end
++  end
++
++  assign up = stochastic ? carry_generate[15] : nearest;
++
++endmodule
+diff -ruN a/rtl/are_seed_load.sv b/rtl/are_seed_load.sv
+--- a/rtl/are_seed_load.sv
++++ b/rtl/are_seed_load.sv
+@@ -0,0 +1,47 @@
++// Stochastic rounding seed register and load
++
++module are_seed_load (
++  input  logic        clk,
++  input  logic        rst_n,
++  input  logic        write,
++  input  logic        read_write,
++  input  logic [31:0] write_data,
++  input  logic        load_next,
++  input  logic [31:0] answer,
++  output logic [31:0] read_value,
++  output logic        load,
++  output logic [31:0] load_seed
++);
++
++  logic [31:0] seed;
++  logic        pass;
++
++  // Hold the seed. It is written in pop order, so a read right behind a write finds it.
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      seed <= '0;
++    end else if (write) begin
++      seed <= write_data;
++    end
++  end
++
++  // Answer a SEED access with the value written or the value held
++  assign read_value = read_write ? write_data : seed;
++
++  // Load the random source as a SEED write enters the rounding stage. A core reset loads it
++  // with a seed of zero.
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      load <= 1'b1;
++      pass <= 1'b0;
++    end else begin
++      load <= load_next;
++      pass <= load_next;
++    end
++  end
++
++  // Take the seed from the write's answer. It reads as zero outside a SEED write, so that the
++  // source's seed logic stays still and a core reset loads a seed of zero.
++  assign load_seed = pass ? answer : '0;
++
++endmodule
