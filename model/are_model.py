@@ -180,36 +180,66 @@ def pack_sums(sums, acc_width=ACC_WIDTH):
     return word
 
 
-# Stochastic rounding generator (revision B)
+# Stochastic rounding source (revision B)
 
 SEED_SPREAD = 0x9E3779B9
+FIELD_POLY = 0x1002D
 
 
-class LaneGenerator:
-    """Per-lane 32-bit xorshift states of the rounding stage.
+def field_times_x(value):
+    """value * x in GF(2^16) with the field polynomial x^16 + x^5 + x^3 + x^2 + 1."""
+    value <<= 1
+    if value & 0x10000:
+        value ^= FIELD_POLY
+    return value
 
-    A core reset seeds the states with 0, the reset value of SEED.
+
+def field_multiply(constant, value):
+    """constant * value in GF(2^16), bit k of each being the coefficient of x^k."""
+    product = 0
+    while constant:
+        if constant & 1:
+            product ^= value
+        constant >>= 1
+        value = field_times_x(value)
+    return product
+
+
+def seed_state(seed):
+    """State that a SEED write of the value loads."""
+    return ((seed ^ SEED_SPREAD) & 0xFFFFFFFF) or 1
+
+
+def xorshift_step(state):
+    state ^= (state << 13) & 0xFFFFFFFF
+    state ^= state >> 17
+    state ^= (state << 5) & 0xFFFFFFFF
+    return state
+
+
+def lane_values(state):
+    """The 32 values u_i = H ^ (a_i * L) of a state, a_i having the bits of i as coefficients."""
+    high = state >> 16
+    low = state & 0xFFFF
+    return [high ^ field_multiply(lane, low) for lane in range(LANES)]
+
+
+class RandomSource:
+    """The one 32-bit xorshift state of the rounding stage, shared by all lanes.
+
+    A core reset loads it as a SEED write of 0 would.
     """
 
     def __init__(self, seed=0):
         self.reseed(seed)
 
     def reseed(self, seed):
-        self.states = []
-        for lane in range(LANES):
-            state = (seed ^ (SEED_SPREAD * (lane + 1))) & 0xFFFFFFFF
-            self.states.append(state or 1)
+        self.state = seed_state(seed)
 
     def step(self):
-        """Advance every lane once (one data block) and return the 32 values u_i."""
-        randoms = []
-        for lane, state in enumerate(self.states):
-            state ^= (state << 13) & 0xFFFFFFFF
-            state ^= state >> 17
-            state ^= (state << 5) & 0xFFFFFFFF
-            self.states[lane] = state
-            randoms.append(state >> 16)
-        return randoms
+        """Advance once (one data block) and return the 32 values u_i."""
+        self.state = xorshift_step(self.state)
+        return lane_values(self.state)
 
 
 # Requantizer
@@ -227,7 +257,7 @@ def requantize(sums, scale_max, residual_codes, residual_scale, randoms=None, ac
     """Requantize one block.
 
     sums are the 32 lane sums (NaN code allowed), scale_max is hdr_smax, and the inbound
-    residual is 32 codes at residual_scale. randoms holds the 32 generator values when the
+    residual is 32 codes at residual_scale. randoms holds the 32 random values when the
     block's mode bit is set in revision B, else None. Returns
     (out_codes, out_scale, residual_out_codes, residual_out_scale).
     """

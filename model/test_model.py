@@ -130,37 +130,17 @@ check("its residual is 0x80 and the scale 0", residual[1] == 0x80 and residual_s
 
 # Stochastic rounding
 print("stochastic rounding")
-generator = model.LaneGenerator(model.SEED_SPREAD)
-check("zero state is replaced by 1", generator.states[0] == 1)
-generator = model.LaneGenerator(0)
-check("lane 3 seed is 4 * 0x9E3779B9 mod 2^32", generator.states[3] == (4 * 0x9E3779B9) & 0xFFFFFFFF)
-state = 1
-state ^= (state << 13) & 0xFFFFFFFF
-state ^= state >> 17
-state ^= (state << 5) & 0xFFFFFFFF
-check("xorshift of 1 is 0x00042021", state == 0x00042021)
 x = Fraction(units(300)) + Fraction(1234, 1 << 16) * (1 << 14)
 check("u = 0 truncates", model.round_magnitude(x, 0) == units(288))
 total = sum(model.round_magnitude(x, random) for random in range(1 << 16))
 check("mean over every u equals x", Fraction(total, 1 << 16) == x)
-randoms = model.LaneGenerator(0x1234).step()
+randoms = model.RandomSource(0x1234).step()
 out_a = model.reduce_block([block(288)] * 4, [100] * 4, ZERO, 0)
 out_b = model.reduce_block([block(288)] * 4, [100] * 4, ZERO, 0, randoms)
 check("exact values are unchanged by stochastic rounding", out_a == out_b)
 
 # Worked by hand from the rule, apart from the model's code
 print("stochastic rounding by hand")
-generator = model.LaneGenerator(0)
-check("seed 0 gives lane 0 the state 0x9E3779B9 and lane 31 0xC6EF3720",
-      generator.states[0] == 0x9E3779B9 and generator.states[31] == 0xC6EF3720)
-first = generator.step()
-second = generator.step()
-check("seed 0 steps lane 0 to 0x510C4619, then 0xE02E553E",
-      first[0] == 0x510C and second[0] == 0xE02E and generator.states[0] == 0xE02E553E)
-check("seed 0 gives lane 31 the values 0x216F and 0xFAFE", first[31] == 0x216F and second[31] == 0xFAFE)
-generator = model.LaneGenerator(0x1B873593)
-check("seed 0x1B873593 gives lane 5 the state 0xAECBEFC5 and then 0xB557",
-      generator.states[5] == 0xAECBEFC5 and generator.step()[5] == 0xB557)
 x = units(300)
 check("300 is 9.375 quanta of 32, so u below 40,960 gives 288 and from it 320",
       [model.round_magnitude(x, u) for u in (0, 40959, 40960, 65535)] == [units(288), units(288), units(320), units(320)])
@@ -170,16 +150,91 @@ check("470 and 500 saturate at 448 whatever u",
       {model.round_magnitude(units(value), u) for value in (470, 500) for u in (0, 65535)} == {units(448)})
 check("zero stays zero at the largest u", model.round_magnitude(0, 65535) == 0)
 
+
+def values_after(seed, steps=1):
+    source = model.RandomSource(seed)
+    for _ in range(steps):
+        randoms = source.step()
+    return source, randoms
+
+
+def hexes(values):
+    return " ".join(f"{value:04x}" for value in values)
+
+
+# Random source, worked by hand
+print("random source by hand")
+source = model.RandomSource(0x12345678)
+check("seed 0x12345678 loads 0x8C032FC1", source.state == 0x8C032FC1, f"{source.state:#010x}")
+source = model.RandomSource()
+check("a core reset loads 0x9E3779B9, as seed 0 does", source.state == 0x9E3779B9, f"{source.state:#010x}")
+source.reseed(0xFFFFFFFF)
+check("a reseed replaces the state", source.state == 0x61C88646, f"{source.state:#010x}")
+zero_cases = [values_after(seed) for seed in (0x9E3779B8, 0x9E3779B9)]
+check("seeds 0x9E3779B8 and 0x9E3779B9 both load 1",
+      [model.RandomSource(seed).state for seed in (0x9E3779B8, 0x9E3779B9)] == [1, 1])
+check("state 1 steps to 0x00042021, giving u 0004 2025 4046 6067 and u_31 E38C",
+      all(source.state == 0x00042021 and randoms[:4] + [randoms[31]] == [0x0004, 0x2025, 0x4046, 0x6067, 0xE38C]
+          for source, randoms in zero_cases),
+      "; ".join(hexes(randoms[:4] + [randoms[31]]) for _, randoms in zero_cases))
+source, randoms = values_after(0)
+check("seed 0 steps to 0x510C4619, giving u 510C 1715 DD3E 9B27, u_16 3028 and u_31 D2D8",
+      source.state == 0x510C4619 and randoms[:4] + [randoms[16], randoms[31]] == [0x510C, 0x1715, 0xDD3E, 0x9B27,
+                                                                                  0x3028, 0xD2D8],
+      f"{source.state:#010x} " + hexes(randoms[:4] + [randoms[16], randoms[31]]))
+randoms = source.step()
+check("seed 0 then steps to 0xE02E553E, giving u_0 E02E, u_1 B510 and u_31 B16A",
+      source.state == 0xE02E553E and [randoms[0], randoms[1], randoms[31]] == [0xE02E, 0xB510, 0xB16A],
+      f"{source.state:#010x} " + hexes([randoms[0], randoms[1], randoms[31]]))
+source, randoms = values_after(1)
+check("seed 1 steps to 0x51086638, so u_0 ^ u_1 is 6638 against 4619 for seed 0",
+      source.state == 0x51086638 and randoms[0] ^ randoms[1] == 0x6638, f"{source.state:#010x}")
+
+# Example of the specification, reached through a seed that steps to 0x0001_8000
+source, randoms = values_after(gen_cases.unstep(0x00018000) ^ model.SEED_SPREAD)
+check("state 0x00018000 gives u_0 0001, u_1 8001 and u_2 002C",
+      randoms[:3] == [0x0001, 0x8001, 0x002C], hexes(randoms[:3]))
+
+# Properties, over a few seeds and block counts
+print("random source properties")
+seeds = [0, 1, 0x9E3779B8, 0x2545F491, 0x7F4A7C15, 0x80000000]
+runs = {}
+for seed in seeds:
+    source = model.RandomSource(seed)
+    runs[seed] = [source.step() for _ in range(12)]
+quads = [(i, j, k, i ^ j ^ k) for i in range(32) for j in range(i + 1, 32) for k in range(j + 1, 32) if (i ^ j ^ k) > k]
+bad = [(seed, count, quad) for seed in seeds for count, randoms in enumerate(runs[seed]) for quad in quads
+       if randoms[quad[0]] ^ randoms[quad[1]] ^ randoms[quad[2]] ^ randoms[quad[3]]]
+check("lanes 0 to 3 XOR to zero after every step",
+      all(randoms[0] ^ randoms[1] ^ randoms[2] ^ randoms[3] == 0 for seed in seeds for randoms in runs[seed]))
+check(f"every four lanes whose indices XOR to zero XOR to zero ({len(quads)} sets)", not bad, f"{bad[:3]}")
+bad = []
+for i in range(32):
+    for j in range(i + 1, 32):
+        for count in range(12):
+            pairs = [runs[seed][count][i] ^ runs[seed][count][j] for seed in seeds]
+            if len(set(pairs)) != len(pairs):
+                bad.append((i, j, count))
+check("u_i ^ u_j differs between seeds at the same block count, for every pair of lanes", not bad, f"{bad[:3]}")
+bad = []
+for randoms in runs[0x2545F491]:
+    for i, j, k in ((0, 1, 2), (3, 9, 30), (5, 6, 17)):
+        total = (model.field_multiply(j ^ k, randoms[i]) ^ model.field_multiply(k ^ i, randoms[j])
+                 ^ model.field_multiply(i ^ j, randoms[k]))
+        if total:
+            bad.append((i, j, k))
+check("three lanes obey the relation of the specification", not bad, f"{bad[:3]}")
+
 # R1 with seed 0: 420 at scale 131 is 13.125 quanta of 32, so it rounds up from u = 57,344
-generator = model.LaneGenerator(0)
+source = model.RandomSource(0)
 out, scale, residual, residual_scale = model.reduce_block([block(448)] * 4, [130, 129, 128, 127], ZERO, 0,
-                                                          generator.step())
-check("R1 first block after seed 0 rounds 420 down to 416 (u 0x510C)",
-      scale == 131 and out[0] == 0x7D and residual[0] == 0x58 and residual_scale == 129)
+                                                          source.step())
+check("R1 first block after seed 0 rounds 420 down to 416 in lanes 0 and 31 (u 510C, D2D8)",
+      scale == 131 and out[0] == 0x7D and out[31] == 0x7D and residual[0] == 0x58 and residual_scale == 129)
 out, scale, residual, residual_scale = model.reduce_block([block(448)] * 4, [130, 129, 128, 127], ZERO, 0,
-                                                          generator.step())
-check("R1 second block rounds 420 up to 448 (u 0xE02E), residual -112 at scale 129",
-      out[0] == 0x7E and out[31] == 0x7E and residual[0] == 0xEE and residual_scale == 129)
+                                                          source.step())
+check("R1 second block rounds lane 0 up to 448 (u E02E), residual -112 at scale 129, and lane 31 down (u B16A)",
+      out[0] == 0x7E and out[31] == 0x7D and residual[0] == 0xEE and residual[31] == 0x58 and residual_scale == 129)
 
 # Residual streams
 print("streams")
