@@ -1179,7 +1179,9 @@ Test              What revision B adds
                   figure and limit
 ``numerics``      ``stochastic.hex``, then the edge cases in mode 1 at another seed and
                   each lane at the smallest random value that rounds it up and one less
-                  (``numerics_b.hex``), after revision A's tables
+                  (``numerics_b.hex``), after revision A's tables, then 16 blocks with
+                  one value in every lane after each of two seeds (``reseed_b.hex``), where
+                  the lanes that round up must differ between the seeds at every block
 ``buckets``       the mode bit set in the first, third and fifth bucket (``buckets_b.hex``)
 ``config``        first, seed and mode writes between single blocks and two skipped tags
                   (``config_b.hex``), with the inbound residuals held until every port is

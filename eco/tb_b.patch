@@ -1,6 +1,6 @@
 diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
---- a/tb/are_tb.sv	2026-12-22 18:41:20.635293940 +0000
-+++ b/tb/are_tb.sv	2026-12-22 18:41:20.639408201 +0000
+--- a/tb/are_tb.sv	2026-12-23 00:12:04.359551904 +0000
++++ b/tb/are_tb.sv	2026-12-23 00:12:04.363316441 +0000
 @@ -123,6 +123,8 @@
    entry_t table_mem [TABLE_MAX];
    int table_size = 0;
@@ -10,7 +10,17 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
  
    // random patterns, one generator per user so runs repeat exactly
    int unsigned random_state [8] = '{default: 0};
-@@ -161,6 +163,7 @@
+@@ -152,6 +154,9 @@
+   int last_ring_tag = 0;
+   bit have_ring_tag = '0;
+   bit ring_seen [int];
++  block_t ring_kept [int];
++  int keep_first = 0;
++  int keep_last = -1;
+ 
+   // memory fabric
+   int fabric_start = 0;
+@@ -161,6 +166,7 @@
    int in_group = 0;
    int in_groups [$];
    int in_gap_pct = 0;
@@ -18,7 +28,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
    bit in_pending = '0;
    logic [255:0] in_beat = '0;
    bit in_block = '0;
-@@ -183,6 +186,7 @@
+@@ -183,6 +189,7 @@
    config_item_t config_q [$];
    logic [31:0] register_answer [int];
    logic [16:0] bucket_model = '0;
@@ -26,7 +36,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
    int blocks_model = 0;
    bit blocks_exact = 1'b1;
  
-@@ -456,9 +460,14 @@
+@@ -456,9 +463,14 @@
            if (item.write) begin
              bucket_model = item.value[16:0];
            end
@@ -43,7 +53,17 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
          default: begin
            if (item.write) begin
              expected = 32'h0;
-@@ -601,7 +610,8 @@
+@@ -499,6 +511,9 @@
+       latency_ring_ns = $realtime - port_period_ns / 2;
+     end
+     ring_seen[tag] = 1'b1;
++    if (tag >= keep_first && tag <= keep_last) begin
++      ring_kept[tag] = {ring_data, ring_scale};
++    end
+     last_ring_tag = tag;
+     have_ring_tag = 1'b1;
+     ring_data_count++;
+@@ -601,7 +616,8 @@
        in_pending = 1'b0;
        mem_in_valid = 1'b0;
      end else begin
@@ -53,7 +73,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
          if (in_state == STREAM_SCALES) begin
            in_group = in_groups.size() > 0 ? in_groups[0] : 32;
          end
-@@ -1089,6 +1099,144 @@
+@@ -1089,6 +1105,144 @@
      end
    endtask
  
@@ -198,7 +218,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
    // Queue data blocks on one port, or on all four
    task automatic queue_data(int port, int tag);
      send_q[port].push_back('{tag: tag, kind: TYPE_DATA, pin_tag: tag[15:0], value: 0});
-@@ -1345,6 +1493,7 @@
+@@ -1345,6 +1499,7 @@
      blocks_model = 0;
      blocks_exact = 1'b1;
      bucket_model = '0;
@@ -206,7 +226,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
      epoch_out_count = 0;
      repeat (cycles) @(posedge core_clk);
      @(negedge core_clk);
-@@ -1361,11 +1510,12 @@
+@@ -1361,11 +1516,12 @@
      real window_start;
      real throughput;
      first = 256;
@@ -221,25 +241,127 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
  
      // Measure over 1,024 ring clocks once the stream is steady
      while (ring_data_count < 200) @(negedge ring_clk);
-@@ -1449,12 +1599,17 @@
-   // Every edge case, then the random table, then the single-lane blocks
+@@ -1446,16 +1602,118 @@
+     $display("%0d single-lane blocks from tag %0d", tag - first, first);
+   endtask
+ 
+-  // Every edge case, then the random table, then the single-lane blocks
++  // Find the seed written just ahead of a tag in the loaded schedule
++  function automatic logic [31:0] seed_before(int tag);
++    foreach (schedule_q[i]) begin
++      if (schedule_q[i].kind == "seed" && schedule_q[i].tag == tag) begin
++        return schedule_q[i].value;
++      end
++    end
++    report_error($sformatf("no seed is written ahead of tag %0d", tag));
++    return 32'hx;
++  endfunction
++
++  // Compare the lanes that round up in the same blocks after two seeds. Every lane of these
++  // blocks holds one value, so a ring block takes at most two element codes, and a lane
++  // rounded up when its code is the larger of the two that the pair of blocks holds.
++  task automatic check_reseed(int first, int count, logic [31:0] seeds [2]);
++    entry_t lines [2];
++    block_t blocks [2];
++    block_t port_block;
++    logic [6:0] code;
++    logic [6:0] low;
++    logic [6:0] high;
++    logic [31:0] up [2];
++    int tags [2];
++    int differ;
++    differ = 0;
++    for (int k = 0; k < count; k++) begin
++      tags[0] = first + k;
++      tags[1] = first + count + k;
++
++      // Check that both tags carry the same block with one value in every lane. The pairs are
++      // filled one element at a time, because Verilator 5.046 left the second element of an
++      // assignment pattern of two function calls at zero.
++      lines[0] = table_line(tags[0]);
++      lines[1] = table_line(tags[1]);
++      if (lines[0][1847 -: 5 * 264] !== lines[1][1847 -: 5 * 264]) begin
++        report_error($sformatf("tags %0d and %0d do not carry the same block", tags[0], tags[1]));
++      end
++      for (int p = 0; p < 4; p++) begin
++        port_block = field(lines[0], p);
++        if (block_data(port_block) !== {32{port_block[15:8]}}) begin
++          report_error($sformatf("tag %0d port %0d does not hold one value in every lane", tags[0], p));
++        end
++      end
++      if (!ring_kept.exists(tags[0]) || !ring_kept.exists(tags[1])) begin
++        report_error($sformatf("no ring block kept for tag %0d or %0d", tags[0], tags[1]));
++        continue;
++      end
++      blocks[0] = ring_kept[tags[0]];
++      blocks[1] = ring_kept[tags[1]];
++      if (block_scale(blocks[0]) !== block_scale(blocks[1])) begin
++        report_error($sformatf("tags %0d and %0d come out at scales %02h and %02h", tags[0], tags[1],
++                               block_scale(blocks[0]), block_scale(blocks[1])));
++      end
++
++      // Mark the lanes whose code is the larger one
++      low = 7'h7F;
++      high = 7'h00;
++      for (int b = 0; b < 2; b++) begin
++        for (int i = 0; i < 32; i++) begin
++          code = blocks[b][8 + 8 * i +: 7];
++          low = code < low ? code : low;
++          high = code > high ? code : high;
++        end
++      end
++      for (int b = 0; b < 2; b++) begin
++        for (int i = 0; i < 32; i++) begin
++          code = blocks[b][8 + 8 * i +: 7];
++          up[b][i] = code != low;
++          if (code != low && code != high) begin
++            report_error($sformatf("tag %0d lane %0d holds a third code %02h", tags[b], i, code));
++          end
++        end
++      end
++      $display("reseed block %0d: lanes rounding up %08h after seed %08h (tag %0d), %08h after seed %08h (tag %0d)",
++               k, up[0], seeds[0], tags[0], up[1], seeds[1], tags[1]);
++      if (up[0] == up[1]) begin
++        report_error($sformatf("block %0d after seeds %08h and %08h rounds up the same lanes %08h", k, seeds[0],
++                               seeds[1], up[0]));
++      end else begin
++        differ++;
++      end
++    end
++    $display("reseed: %0d of %0d blocks round up other lanes after the second seed", differ, count);
++  endtask
++
++  // Every edge case, then the random table, then the single-lane blocks, then the stochastic
++  // tables, the last of which sends the same blocks after two seeds
    task automatic run_numerics();
      int total;
 +    int next;
++    int reseed_first;
++    int reseed_count;
++    logic [31:0] reseed_seeds [2];
      load_table("edges", "random");
      total = (table_size + 31) / 32 * 32;
      add_lane_blocks(total);
      total += 10 * 32;
 +    load_schedule("stochastic", total, next);
 +    load_schedule("numerics_b", next, next);
++    reseed_first = next;
++    load_schedule("reseed_b", reseed_first, next);
++    reseed_count = (next - reseed_first) / 2;
++    reseed_seeds[0] = seed_before(reseed_first);
++    reseed_seeds[1] = seed_before(reseed_first + reseed_count);
++    keep_first = reseed_first;
++    keep_last = next - 1;
      power_up(0);
      queue_blocks(0, total);
 +    send_schedule();
 +    total = next;
      wait_drained(6000);
++    check_reseed(reseed_first, reseed_count, reseed_seeds);
      check_outbound_count(total);
      check_counters(total, 0, 0, 0, 0);
-@@ -1471,6 +1626,7 @@
+     if (ring_data_count != total) begin
+@@ -1471,6 +1729,7 @@
      lengths = '{100, 40, 4, 33, 1};
      first = 4000;
      load_table("random", "");
@@ -247,7 +369,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
  
      // Frame both streams by bucket
      for (int b = 0; b < 5; b++) begin
-@@ -1481,11 +1637,10 @@
+@@ -1481,11 +1740,10 @@
      end
      power_up(first);
  
@@ -261,7 +383,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
        tag += lengths[b];
      end
      config_access(1'b0, REG_BUCKET, 0);
-@@ -1503,9 +1658,26 @@
+@@ -1503,9 +1761,26 @@
      int stalled;
      int count;
      int previous;
@@ -289,7 +411,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
  
      // Sweep the registers on an idle design
      $display("register sweep");
-@@ -1603,9 +1775,9 @@
+@@ -1603,9 +1878,9 @@
      tag += (count + 31) / 32 * 32 - count;
      wait_drained(6000);
      check_outbound_count(tag - 100);
@@ -302,7 +424,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
      end
  
      check_saturation(tag);
-@@ -1863,6 +2035,7 @@
+@@ -1863,6 +2138,7 @@
      int widths [2];
      int cut;
      int nonzero;
@@ -310,7 +432,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
      logic [31:0] skips;
      logic [31:0] drops;
      widths = '{1, 12};
-@@ -1926,6 +2099,14 @@
+@@ -1926,6 +2202,14 @@
      if (drops > 3 * skips) begin
        report_error($sformatf("%0d tag drops for %0d skips", drops, skips));
      end
@@ -326,8 +448,8 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
  
    // Ring reset pulses of one and two ring cycles, mid-traffic
 diff -ruN a/tb/are_tb_pkg.sv b/tb/are_tb_pkg.sv
---- a/tb/are_tb_pkg.sv	2026-12-22 18:41:20.635922446 +0000
-+++ b/tb/are_tb_pkg.sv	2026-12-22 18:41:20.640166750 +0000
+--- a/tb/are_tb_pkg.sv	2026-12-23 00:12:04.359649868 +0000
++++ b/tb/are_tb_pkg.sv	2026-12-23 00:12:04.363000770 +0000
 @@ -22,8 +22,8 @@
    int cut_clears_nonzero [4] = '{default: 0};
    int entry_writes = 0;

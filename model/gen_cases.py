@@ -452,6 +452,40 @@ def carry_steps(stream, acc_width):
     return entries, steps
 
 
+def rounding_up(entry, seed, count, acc_width):
+    """Mask of the lanes that round up in each of the first count blocks after the seed."""
+    source = model.RandomSource(seed)
+    down = model.reduce_block(entry.ports, entry.scales, entry.residual, entry.residual_scale, [0] * model.LANES,
+                              acc_width)[0]
+    masks = []
+    for _ in range(count):
+        out = model.reduce_block(entry.ports, entry.scales, entry.residual, entry.residual_scale, source.step(),
+                                 acc_width)[0]
+        masks.append(sum(1 << lane for lane in range(model.LANES) if out[lane] != down[lane]))
+    return masks
+
+
+def reseed_steps(stream, seeds, count, acc_width):
+    """The same blocks after each of two seeds, every lane of a block at one value.
+
+    Each block's lanes round up from a random value between 0x2000 and 0xE000, so either
+    outcome is likely in every lane and the two seeds must give different sets of lanes.
+    """
+    entries = []
+    while len(entries) < count:
+        scales = [120 - stream.below(8) for _ in range(model.PORTS)]
+        ports = [[stream.between(0x30, 0x6F)] * model.LANES for _ in range(model.PORTS)]
+        entry = Entry(f"reseed {len(entries)}", ports, scales)
+        random = first_round_up(entry, 0, acc_width)
+        if random is not None and 0x2000 <= random <= 0xE000:
+            entries.append(entry)
+    masks = [[rounding_up(entry, seed, index + 1, acc_width)[index] for index, entry in enumerate(entries)]
+             for seed in seeds]
+    assert all(first != second for first, second in zip(*masks)), "the two seeds round up the same lanes"
+    steps = [("seed", seeds[0]), ("bucket", 0x10000), ("blocks", count), ("seed", seeds[1]), ("blocks", count)]
+    return entries + entries, steps
+
+
 def schedules(acc_width=model.ACC_WIDTH):
     mixed = random_entries(RANDOM_STREAM, RANDOM_ENTRIES)
     spare = random_entries(STOCHASTIC_STREAM + 1, 192)
@@ -494,6 +528,9 @@ def schedules(acc_width=model.ACC_WIDTH):
     ]
     config = spare[64:128]
 
+    # The same 16 blocks after each of two seeds, which close one outbound group
+    reseed, reseed_writes = reseed_steps(Stream(0x52534544), (0x243F6A88, 0x85A308D3), 16, acc_width)
+
     # A core reset loads the state of seed 0 after blocks at another seed
     core_reset_steps = [("reset", None), ("seed", 0x5BE0CD19), ("bucket", 0x10000), ("blocks", 32),
                         ("reset", None), ("bucket", 0x10000), ("blocks", 64)]
@@ -504,6 +541,7 @@ def schedules(acc_width=model.ACC_WIDTH):
         "buckets_b": (buckets, buckets_steps),
         "numerics_b": (numerics, numerics_steps),
         "config_b": (config, config_steps),
+        "reseed_b": (reseed, reseed_writes),
         "core_reset_b": (core_reset, core_reset_steps),
     }
 
