@@ -247,8 +247,8 @@ Each block's lane values are taken from the state after its own step, so the
 first block after a seed write or a core reset already uses a stepped state. Its upper half
 ``H = S[31:16]`` and lower half ``L = S[15:0]`` are read as elements of GF(2^16)
 with the field polynomial ``p = x^16 + x^5 + x^3 + x^2 + 1``, bit ``k`` being the
-coefficient of ``x^k``. Lane ``i`` has the constant ``a_i`` whose coefficients are
-the five bits of ``i``, and
+coefficient of ``x^k``. Lane ``i`` has the constant ``a_i`` whose coefficient of
+``x^b`` is bit ``b`` of ``i`` (``b`` from 0 to 4), and
 
 .. code-block:: text
 
@@ -269,7 +269,8 @@ The source has these properties, and no others are claimed:
   ``(a_i ^ a_j) * L`` with ``a_i ^ a_j`` not zero, so the pair fixes ``S``. The
   load and each step are one to one, so at every count of blocks after a seed
   write the pair takes a different value for each seed that gives a different
-  state. Which lanes round up together therefore changes with the seed.
+  state. Which lanes round up together therefore depends on the seed, although
+  two seeds can still give the same set at some block.
 * Three lanes are tied. Any two lanes fix ``S``, so at the same step
   ``(a_j ^ a_k) * u_i ^ (a_k ^ a_i) * u_j ^ (a_i ^ a_j) * u_k = 0`` for every seed.
   Four lanes whose indices XOR to zero (lanes 0, 1, 2 and 3, for example) have
