@@ -1182,9 +1182,9 @@ The reset tests also send an access in the first cycle after each reset ends.
 Revision B's testbench is revision A's with a patch, applied to the same copy as the
 RTL patch. It expects the identity 0x4152450B, all 17 bits of ``BUCKET`` and the last
 ``SEED`` written, and five of the runs send revision B's tables. The first line of each
-of these tables lists its seed and mode writes, blocks, skipped tags and core resets in
-pop order, and every block steps the random source in either mode, so an entry's expected
-values hold only in that order.
+of these tables lists its seed and mode writes, register reads, blocks, skipped tags and
+core resets in pop order, and every block steps the random source in either mode, so an
+entry's expected values hold only in that order.
 
 ================  ==========================================================================
 Test              What revision B adds
@@ -1197,10 +1197,11 @@ Test              What revision B adds
                   one value in every lane after each of two seeds (``reseed_b.hex``), where
                   the lanes that round up must differ between the seeds at every block
 ``buckets``       the mode bit set in the first, third and fifth bucket (``buckets_b.hex``)
-``config``        first, seed and mode writes between single blocks and two skipped tags
-                  (``config_b.hex``), with the inbound residuals held until every port is
-                  full so that blocks and writes pop in consecutive core cycles (design
-                  review, case R14)
+``config``        first, seed and mode writes between single blocks, a ``SEED`` read popped
+                  right behind a write, which must answer with the value just written, and
+                  two skipped tags (``config_b.hex``), with the inbound residuals held until
+                  every port is full so that blocks and writes pop in consecutive core
+                  cycles (design review, case R14)
 ``core_reset``    last, blocks at a written seed, then a core reset with the engine
                   drained and blocks in mode 1 with no seed written (``core_reset_b.hex``)
 ================  ==========================================================================

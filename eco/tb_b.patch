@@ -1,6 +1,6 @@
 diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
---- a/tb/are_tb.sv	2026-12-23 00:12:04.359551904 +0000
-+++ b/tb/are_tb.sv	2026-12-23 00:12:04.363316441 +0000
+--- a/tb/are_tb.sv	2026-12-23 00:28:16.984871551 +0000
++++ b/tb/are_tb.sv	2026-12-23 00:28:17.158120015 +0000
 @@ -123,6 +123,8 @@
    entry_t table_mem [TABLE_MAX];
    int table_size = 0;
@@ -73,7 +73,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
          if (in_state == STREAM_SCALES) begin
            in_group = in_groups.size() > 0 ? in_groups[0] : 32;
          end
-@@ -1089,6 +1105,144 @@
+@@ -1089,6 +1105,146 @@
      end
    endtask
  
@@ -181,7 +181,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
 +            index++;
 +            tag++;
 +          end
-+        end else if (kind != "seed" && kind != "bucket" && kind != "reset") begin
++        end else if (kind != "seed" && kind != "bucket" && kind != "read" && kind != "reset") begin
 +          report_error({"table ", name, " has an unknown step ", item});
 +        end
 +      end
@@ -203,6 +203,8 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
 +        config_access(1'b1, REG_SEED, step.value);
 +      end else if (step.kind == "bucket") begin
 +        config_access(1'b1, REG_BUCKET, step.value);
++      end else if (step.kind == "read") begin
++        config_access(1'b0, step.value[15:0], 32'h0);
 +      end else if (step.kind == "blocks") begin
 +        queue_blocks(step.tag, step.value);
 +      end else if (step.kind == "reset") begin
@@ -218,7 +220,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
    // Queue data blocks on one port, or on all four
    task automatic queue_data(int port, int tag);
      send_q[port].push_back('{tag: tag, kind: TYPE_DATA, pin_tag: tag[15:0], value: 0});
-@@ -1345,6 +1499,7 @@
+@@ -1345,6 +1501,7 @@
      blocks_model = 0;
      blocks_exact = 1'b1;
      bucket_model = '0;
@@ -226,7 +228,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
      epoch_out_count = 0;
      repeat (cycles) @(posedge core_clk);
      @(negedge core_clk);
-@@ -1361,11 +1516,12 @@
+@@ -1361,11 +1518,12 @@
      real window_start;
      real throughput;
      first = 256;
@@ -241,7 +243,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
  
      // Measure over 1,024 ring clocks once the stream is steady
      while (ring_data_count < 200) @(negedge ring_clk);
-@@ -1446,16 +1602,118 @@
+@@ -1446,16 +1604,118 @@
      $display("%0d single-lane blocks from tag %0d", tag - first, first);
    endtask
  
@@ -361,7 +363,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
      check_outbound_count(total);
      check_counters(total, 0, 0, 0, 0);
      if (ring_data_count != total) begin
-@@ -1471,6 +1729,7 @@
+@@ -1471,6 +1731,7 @@
      lengths = '{100, 40, 4, 33, 1};
      first = 4000;
      load_table("random", "");
@@ -369,7 +371,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
  
      // Frame both streams by bucket
      for (int b = 0; b < 5; b++) begin
-@@ -1481,11 +1740,10 @@
+@@ -1481,11 +1742,10 @@
      end
      power_up(first);
  
@@ -383,7 +385,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
        tag += lengths[b];
      end
      config_access(1'b0, REG_BUCKET, 0);
-@@ -1503,9 +1761,26 @@
+@@ -1503,9 +1763,26 @@
      int stalled;
      int count;
      int previous;
@@ -411,7 +413,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
  
      // Sweep the registers on an idle design
      $display("register sweep");
-@@ -1603,9 +1878,9 @@
+@@ -1603,9 +1880,9 @@
      tag += (count + 31) / 32 * 32 - count;
      wait_drained(6000);
      check_outbound_count(tag - 100);
@@ -424,7 +426,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
      end
  
      check_saturation(tag);
-@@ -1863,6 +2138,7 @@
+@@ -1863,6 +2140,7 @@
      int widths [2];
      int cut;
      int nonzero;
@@ -432,7 +434,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
      logic [31:0] skips;
      logic [31:0] drops;
      widths = '{1, 12};
-@@ -1926,6 +2202,14 @@
+@@ -1926,6 +2204,14 @@
      if (drops > 3 * skips) begin
        report_error($sformatf("%0d tag drops for %0d skips", drops, skips));
      end
@@ -448,8 +450,8 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
  
    // Ring reset pulses of one and two ring cycles, mid-traffic
 diff -ruN a/tb/are_tb_pkg.sv b/tb/are_tb_pkg.sv
---- a/tb/are_tb_pkg.sv	2026-12-23 00:12:04.359649868 +0000
-+++ b/tb/are_tb_pkg.sv	2026-12-23 00:12:04.363000770 +0000
+--- a/tb/are_tb_pkg.sv	2026-12-23 00:28:16.984966228 +0000
++++ b/tb/are_tb_pkg.sv	2026-12-23 00:28:16.996998820 +0000
 @@ -22,8 +22,8 @@
    int cut_clears_nonzero [4] = '{default: 0};
    int entry_writes = 0;

@@ -348,15 +348,16 @@ def tables(acc_width=model.ACC_WIDTH):
 def schedule_text(table, entries, steps, acc_width):
     """A table for a sequence of register writes and blocks in pop order.
 
-    steps holds ("seed", value), ("bucket", value), ("blocks", count), ("skip", count) and
-    ("reset", None). A block steps the random source whatever its mode bit, a skipped tag is
-    a residual pass and steps nothing, and a core reset seeds it with 0 and clears BUCKET.
+    steps holds ("seed", value), ("bucket", value), ("read", address), ("blocks", count),
+    ("skip", count) and ("reset", None). A block steps the random source whatever its mode
+    bit, a skipped tag is a residual pass and steps nothing, a read changes nothing, and a
+    core reset seeds the source with 0 and clears BUCKET.
     """
     words = []
     for kind, value in steps:
         if kind == "reset":
             words.append(kind)
-        elif kind in ("seed", "bucket"):
+        elif kind in ("seed", "bucket", "read"):
             words.append(f"{kind}:0x{value:x}")
         else:
             words.append(f"{kind}:{value}")
@@ -374,6 +375,8 @@ def schedule_text(table, entries, steps, acc_width):
             source.reseed(value)
         elif kind == "bucket":
             mode = (value >> 16) & 1
+        elif kind == "read":
+            continue
         else:
             for _ in range(value):
                 randoms = source.step() if kind == "blocks" else None
@@ -510,11 +513,13 @@ def schedules(acc_width=model.ACC_WIDTH):
     numerics_steps += carry_writes
 
     # Seed and mode writes between blocks that pop back to back. Seeds 0x9E3779B9 and 0x9E3779B8
-    # both load the state 1, the first by replacing a zero state.
+    # both load the state 1, the first by replacing a zero state. A SEED read pops right
+    # behind one write and must answer with the value just written, and the block behind it
+    # rounds differently without that write.
     config_steps = [
         ("seed", 0x6A09E667), ("bucket", 0x10000), ("blocks", 6),
         ("seed", 0xBB67AE85), ("blocks", 1),
-        ("seed", 0x3C6EF372), ("blocks", 1),
+        ("seed", 0x3C6EF372), ("read", model.REG_SEED), ("blocks", 1),
         ("seed", 0xA54FF53A), ("seed", 0x510E527F), ("blocks", 4),
         ("bucket", 0), ("blocks", 1),
         ("bucket", 0x10000), ("blocks", 3),
