@@ -1203,7 +1203,9 @@ Test              What revision B adds
                   every port is full so that blocks and writes pop in consecutive core
                   cycles (design review, case R14)
 ``core_reset``    last, blocks at a written seed, then a core reset with the engine
-                  drained and blocks in mode 1 with no seed written (``core_reset_b.hex``)
+                  drained and blocks in mode 1 with no seed written, then a core reset with
+                  blocks of another seed in flight and more blocks in mode 1, each of which
+                  must reach the ring (``core_reset_b.hex``)
 ================  ==========================================================================
 
 To run revision B's bench, apply the patches with ``make rev-b`` and then run

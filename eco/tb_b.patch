@@ -1,16 +1,18 @@
 diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
---- a/tb/are_tb.sv	2026-12-23 00:28:16.984871551 +0000
-+++ b/tb/are_tb.sv	2026-12-23 00:28:17.158120015 +0000
-@@ -123,6 +123,8 @@
+--- a/tb/are_tb.sv	2026-12-23 00:19:13.168079989 +0000
++++ b/tb/are_tb.sv	2026-12-23 00:22:41.225447504 +0000
+@@ -123,6 +123,10 @@
    entry_t table_mem [TABLE_MAX];
    int table_size = 0;
    entry_t directed_line [int];
 +  entry_t schedule_mem [TABLE_MAX];
 +  step_t schedule_q [$];
++  int flight_first = 0;
++  int flight_end = 0;
  
    // random patterns, one generator per user so runs repeat exactly
    int unsigned random_state [8] = '{default: 0};
-@@ -152,6 +154,9 @@
+@@ -152,6 +156,9 @@
    int last_ring_tag = 0;
    bit have_ring_tag = '0;
    bit ring_seen [int];
@@ -20,7 +22,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
  
    // memory fabric
    int fabric_start = 0;
-@@ -161,6 +166,7 @@
+@@ -161,6 +168,7 @@
    int in_group = 0;
    int in_groups [$];
    int in_gap_pct = 0;
@@ -28,7 +30,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
    bit in_pending = '0;
    logic [255:0] in_beat = '0;
    bit in_block = '0;
-@@ -183,6 +189,7 @@
+@@ -183,6 +191,7 @@
    config_item_t config_q [$];
    logic [31:0] register_answer [int];
    logic [16:0] bucket_model = '0;
@@ -36,7 +38,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
    int blocks_model = 0;
    bit blocks_exact = 1'b1;
  
-@@ -456,9 +463,14 @@
+@@ -456,9 +465,14 @@
            if (item.write) begin
              bucket_model = item.value[16:0];
            end
@@ -53,7 +55,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
          default: begin
            if (item.write) begin
              expected = 32'h0;
-@@ -499,6 +511,9 @@
+@@ -499,6 +513,9 @@
        latency_ring_ns = $realtime - port_period_ns / 2;
      end
      ring_seen[tag] = 1'b1;
@@ -63,7 +65,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
      last_ring_tag = tag;
      have_ring_tag = 1'b1;
      ring_data_count++;
-@@ -601,7 +616,8 @@
+@@ -601,7 +618,8 @@
        in_pending = 1'b0;
        mem_in_valid = 1'b0;
      end else begin
@@ -73,7 +75,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
          if (in_state == STREAM_SCALES) begin
            in_group = in_groups.size() > 0 ? in_groups[0] : 32;
          end
-@@ -1089,6 +1105,146 @@
+@@ -1089,6 +1107,178 @@
      end
    endtask
  
@@ -181,7 +183,8 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
 +            index++;
 +            tag++;
 +          end
-+        end else if (kind != "seed" && kind != "bucket" && kind != "read" && kind != "reset") begin
++        end else if (kind != "seed" && kind != "bucket" && kind != "read" && kind != "reset" &&
++                     kind != "live_reset") begin
 +          report_error({"table ", name, " has an unknown step ", item});
 +        end
 +      end
@@ -194,9 +197,15 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
 +  endtask
 +
 +  // Send the loaded schedules in order. A reset step waits for the engine to drain, resets
-+  // the core and waits for the links before the next step.
++  // the core and waits for the links before the next step. A live reset waits only until
++  // every port has sent the blocks before it, so that the last of them are still in flight.
 +  task automatic send_schedule();
 +    step_t step;
++    int blocks_tag;
++    int cycles;
++    int restart;
++    int seen;
++    blocks_tag = 0;
 +    while (schedule_q.size() > 0) begin
 +      step = schedule_q.pop_front();
 +      if (step.kind == "seed") begin
@@ -206,12 +215,37 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
 +      end else if (step.kind == "read") begin
 +        config_access(1'b0, step.value[15:0], 32'h0);
 +      end else if (step.kind == "blocks") begin
++        blocks_tag = step.tag;
 +        queue_blocks(step.tag, step.value);
 +      end else if (step.kind == "reset") begin
 +        wait_drained(6000);
 +        wait_answers(3000);
 +        core_reset(1, step.tag);
 +        $display("core reset with the engine drained, fabric restarts at tag %0d", step.tag);
++        core_cycles_wait(300);
++      end else if (step.kind == "live_reset") begin
++        cycles = 0;
++        while (cycles < 3000 && (send_q[0].size() > 0 || send_q[1].size() > 0 || send_q[2].size() > 0 ||
++                                 send_q[3].size() > 0)) begin
++          @(posedge core_clk);
++          cycles++;
++        end
++
++        // Restart the fabric at the first tag that no port has sent, as in mid-traffic
++        #0.3;
++        restart = next_common_tag();
++        if (restart != step.tag) begin
++          report_error($sformatf("live reset with the ports at tag %0d, expected %0d", restart, step.tag));
++        end
++        flight_first = blocks_tag;
++        flight_end = restart;
++        seen = 0;
++        for (int t = blocks_tag; t < restart; t++) begin
++          seen += ring_seen.exists(t);
++        end
++        core_reset(1, restart);
++        $display("core reset in mid-traffic with %0d of the %0d blocks from tag %0d on the ring, fabric restarts at tag %0d",
++                 seen, restart - blocks_tag, blocks_tag, restart);
 +        core_cycles_wait(300);
 +      end
 +    end
@@ -220,7 +254,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
    // Queue data blocks on one port, or on all four
    task automatic queue_data(int port, int tag);
      send_q[port].push_back('{tag: tag, kind: TYPE_DATA, pin_tag: tag[15:0], value: 0});
-@@ -1345,6 +1501,7 @@
+@@ -1345,6 +1535,7 @@
      blocks_model = 0;
      blocks_exact = 1'b1;
      bucket_model = '0;
@@ -228,7 +262,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
      epoch_out_count = 0;
      repeat (cycles) @(posedge core_clk);
      @(negedge core_clk);
-@@ -1361,11 +1518,12 @@
+@@ -1361,11 +1552,12 @@
      real window_start;
      real throughput;
      first = 256;
@@ -243,7 +277,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
  
      // Measure over 1,024 ring clocks once the stream is steady
      while (ring_data_count < 200) @(negedge ring_clk);
-@@ -1446,16 +1604,118 @@
+@@ -1446,16 +1638,118 @@
      $display("%0d single-lane blocks from tag %0d", tag - first, first);
    endtask
  
@@ -363,7 +397,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
      check_outbound_count(total);
      check_counters(total, 0, 0, 0, 0);
      if (ring_data_count != total) begin
-@@ -1471,6 +1731,7 @@
+@@ -1471,6 +1765,7 @@
      lengths = '{100, 40, 4, 33, 1};
      first = 4000;
      load_table("random", "");
@@ -371,7 +405,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
  
      // Frame both streams by bucket
      for (int b = 0; b < 5; b++) begin
-@@ -1481,11 +1742,10 @@
+@@ -1481,11 +1776,10 @@
      end
      power_up(first);
  
@@ -385,7 +419,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
        tag += lengths[b];
      end
      config_access(1'b0, REG_BUCKET, 0);
-@@ -1503,9 +1763,26 @@
+@@ -1503,9 +1797,26 @@
      int stalled;
      int count;
      int previous;
@@ -413,7 +447,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
  
      // Sweep the registers on an idle design
      $display("register sweep");
-@@ -1603,9 +1880,9 @@
+@@ -1603,9 +1914,9 @@
      tag += (count + 31) / 32 * 32 - count;
      wait_drained(6000);
      check_outbound_count(tag - 100);
@@ -426,32 +460,51 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
      end
  
      check_saturation(tag);
-@@ -1863,6 +2140,7 @@
+@@ -1863,6 +2174,8 @@
      int widths [2];
      int cut;
      int nonzero;
 +    int tag;
++    int flight_lost;
      logic [31:0] skips;
      logic [31:0] drops;
      widths = '{1, 12};
-@@ -1926,6 +2204,14 @@
+@@ -1926,6 +2239,32 @@
      if (drops > 3 * skips) begin
        report_error($sformatf("%0d tag drops for %0d skips", drops, skips));
      end
 +
-+    // Round blocks at a written seed, then reset the core and round with the mode bit alone
++    // Round blocks at a written seed, reset the core and round with the mode bit alone, then
++    // reset it again with blocks of another seed in flight
 +    restart = next_common_tag();
 +    load_schedule("core_reset_b", restart, tag);
 +    send_schedule();
 +    wait_drained(4000);
 +    check_outbound_count(tag - epoch_start_tag);
 +    check_counters(tag - epoch_start_tag, 0, 0, 0, 0);
++
++    // Count the blocks that the live reset cut, and check that every block after it reached the ring
++    flight_lost = 0;
++    for (int t = flight_first; t < flight_end; t++) begin
++      if (!ring_seen.exists(t)) begin
++        flight_lost++;
++      end
++    end
++    $display("live reset: %0d of the blocks from tag %0d to %0d lost in flight", flight_lost, flight_first, flight_end - 1);
++    if (flight_lost == 0) begin
++      report_error("the live reset found no block in flight");
++    end
++    for (int t = epoch_start_tag; t < tag; t++) begin
++      if (!ring_seen.exists(t)) begin
++        report_error($sformatf("tag %0d after the live reset never reached the ring", t));
++      end
++    end
    endtask
  
    // Ring reset pulses of one and two ring cycles, mid-traffic
 diff -ruN a/tb/are_tb_pkg.sv b/tb/are_tb_pkg.sv
---- a/tb/are_tb_pkg.sv	2026-12-23 00:28:16.984966228 +0000
-+++ b/tb/are_tb_pkg.sv	2026-12-23 00:28:16.996998820 +0000
+--- a/tb/are_tb_pkg.sv	2026-12-23 00:19:13.168144009 +0000
++++ b/tb/are_tb_pkg.sv	2026-12-23 00:19:13.174171151 +0000
 @@ -22,8 +22,8 @@
    int cut_clears_nonzero [4] = '{default: 0};
    int entry_writes = 0;

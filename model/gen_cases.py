@@ -349,13 +349,13 @@ def schedule_text(table, entries, steps, acc_width):
     """A table for a sequence of register writes and blocks in pop order.
 
     steps holds ("seed", value), ("bucket", value), ("read", address), ("blocks", count),
-    ("skip", count) and ("reset", None). A block steps the random source whatever its mode
-    bit, a skipped tag is a residual pass and steps nothing, a read changes nothing, and a
-    core reset seeds the source with 0 and clears BUCKET.
+    ("skip", count), ("reset", None) and ("live_reset", None). A block steps the random source
+    whatever its mode bit, a skipped tag is a residual pass and steps nothing, a read changes
+    nothing, and either core reset seeds the source with 0 and clears BUCKET.
     """
     words = []
     for kind, value in steps:
-        if kind == "reset":
+        if kind in ("reset", "live_reset"):
             words.append(kind)
         elif kind in ("seed", "bucket", "read"):
             words.append(f"{kind}:0x{value:x}")
@@ -368,7 +368,7 @@ def schedule_text(table, entries, steps, acc_width):
     mode = 0
     index = 0
     for kind, value in steps:
-        if kind == "reset":
+        if kind in ("reset", "live_reset"):
             source = model.RandomSource(0)
             mode = 0
         elif kind == "seed":
@@ -536,10 +536,13 @@ def schedules(acc_width=model.ACC_WIDTH):
     # The same 16 blocks after each of two seeds, which close one outbound group
     reseed, reseed_writes = reseed_steps(Stream(0x52534544), (0x243F6A88, 0x85A308D3), 16, acc_width)
 
-    # A core reset loads the state of seed 0 after blocks at another seed
+    # A core reset loads the state of seed 0 after blocks at another seed, first with the
+    # engine drained and then with blocks of a third seed still in flight
     core_reset_steps = [("reset", None), ("seed", 0x5BE0CD19), ("bucket", 0x10000), ("blocks", 32),
-                        ("reset", None), ("bucket", 0x10000), ("blocks", 64)]
-    core_reset = spare[128:192] + mixed[:32]
+                        ("reset", None), ("bucket", 0x10000), ("blocks", 64),
+                        ("seed", 0x428A2F98), ("bucket", 0x10000), ("blocks", 64),
+                        ("live_reset", None), ("bucket", 0x10000), ("blocks", 64)]
+    core_reset = spare[128:192] + mixed[:160]
 
     return {
         "workload_b": (workload, workload_steps),
