@@ -348,15 +348,16 @@ def tables(acc_width=model.ACC_WIDTH):
 def schedule_text(table, entries, steps, acc_width):
     """A table for a sequence of register writes and blocks in pop order.
 
-    steps holds ("seed", value), ("bucket", value), ("blocks", count), ("skip", count) and
-    ("reset", None). A block steps the random source whatever its mode bit, a skipped tag is
-    a residual pass and steps nothing, and a core reset seeds it with 0 and clears BUCKET.
+    steps holds ("seed", value), ("bucket", value), ("read", address), ("blocks", count),
+    ("skip", count), ("reset", None) and ("live_reset", None). A block steps the random source
+    whatever its mode bit, a skipped tag is a residual pass and steps nothing, a read changes
+    nothing, and either core reset seeds the source with 0 and clears BUCKET.
     """
     words = []
     for kind, value in steps:
-        if kind == "reset":
+        if kind in ("reset", "live_reset"):
             words.append(kind)
-        elif kind in ("seed", "bucket"):
+        elif kind in ("seed", "bucket", "read"):
             words.append(f"{kind}:0x{value:x}")
         else:
             words.append(f"{kind}:{value}")
@@ -367,13 +368,15 @@ def schedule_text(table, entries, steps, acc_width):
     mode = 0
     index = 0
     for kind, value in steps:
-        if kind == "reset":
+        if kind in ("reset", "live_reset"):
             source = model.RandomSource(0)
             mode = 0
         elif kind == "seed":
             source.reseed(value)
         elif kind == "bucket":
             mode = (value >> 16) & 1
+        elif kind == "read":
+            continue
         else:
             for _ in range(value):
                 randoms = source.step() if kind == "blocks" else None
@@ -510,11 +513,13 @@ def schedules(acc_width=model.ACC_WIDTH):
     numerics_steps += carry_writes
 
     # Seed and mode writes between blocks that pop back to back. Seeds 0x9E3779B9 and 0x9E3779B8
-    # both load the state 1, the first by replacing a zero state.
+    # both load the state 1, the first by replacing a zero state. A SEED read pops right
+    # behind one write and must answer with the value just written, and the block behind it
+    # rounds differently without that write.
     config_steps = [
         ("seed", 0x6A09E667), ("bucket", 0x10000), ("blocks", 6),
         ("seed", 0xBB67AE85), ("blocks", 1),
-        ("seed", 0x3C6EF372), ("blocks", 1),
+        ("seed", 0x3C6EF372), ("read", model.REG_SEED), ("blocks", 1),
         ("seed", 0xA54FF53A), ("seed", 0x510E527F), ("blocks", 4),
         ("bucket", 0), ("blocks", 1),
         ("bucket", 0x10000), ("blocks", 3),
@@ -531,10 +536,13 @@ def schedules(acc_width=model.ACC_WIDTH):
     # The same 16 blocks after each of two seeds, which close one outbound group
     reseed, reseed_writes = reseed_steps(Stream(0x52534544), (0x243F6A88, 0x85A308D3), 16, acc_width)
 
-    # A core reset loads the state of seed 0 after blocks at another seed
+    # A core reset loads the state of seed 0 after blocks at another seed, first with the
+    # engine drained and then with blocks of a third seed still in flight
     core_reset_steps = [("reset", None), ("seed", 0x5BE0CD19), ("bucket", 0x10000), ("blocks", 32),
-                        ("reset", None), ("bucket", 0x10000), ("blocks", 64)]
-    core_reset = spare[128:192] + mixed[:32]
+                        ("reset", None), ("bucket", 0x10000), ("blocks", 64),
+                        ("seed", 0x428A2F98), ("bucket", 0x10000), ("blocks", 64),
+                        ("live_reset", None), ("bucket", 0x10000), ("blocks", 64)]
+    core_reset = spare[128:192] + mixed[:160]
 
     return {
         "workload_b": (workload, workload_steps),
