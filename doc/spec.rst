@@ -1206,6 +1206,9 @@ Test              What revision B adds
                   drained and blocks in mode 1 with no seed written, then a core reset with
                   blocks of another seed in flight and more blocks in mode 1, each of which
                   must reach the ring (``core_reset_b.hex``)
+``stalls``        then 384 more blocks behind a backlog of outbound groups, with the last
+                  beat of each group refused for one cycle, so that the next group's scale
+                  beat reaches the outbound side while that beat waits
 ================  ==========================================================================
 
 To run revision B's bench, apply the patches with ``make rev-b`` and then run

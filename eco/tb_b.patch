@@ -1,6 +1,6 @@
 diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
---- a/tb/are_tb.sv	2026-12-23 00:19:13.168079989 +0000
-+++ b/tb/are_tb.sv	2026-12-23 00:22:41.225447504 +0000
+--- a/tb/are_tb.sv	2026-12-23 00:47:26.350211607 +0000
++++ b/tb/are_tb.sv	2026-12-23 00:47:26.353825722 +0000
 @@ -123,6 +123,10 @@
    entry_t table_mem [TABLE_MAX];
    int table_size = 0;
@@ -22,7 +22,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
  
    // memory fabric
    int fabric_start = 0;
-@@ -161,6 +168,7 @@
+@@ -161,11 +168,15 @@
    int in_group = 0;
    int in_groups [$];
    int in_gap_pct = 0;
@@ -30,7 +30,15 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
    bit in_pending = '0;
    logic [255:0] in_beat = '0;
    bit in_block = '0;
-@@ -183,6 +191,7 @@
+   int out_ready_pct = 100;
+   bit out_block = '0;
++  bit out_hold_last = '0;
++  bit out_held = '0;
++  int out_holds = 0;
+   int out_state = 0;
+   int out_next_tag = 0;
+   int out_index = 0;
+@@ -183,6 +194,7 @@
    config_item_t config_q [$];
    logic [31:0] register_answer [int];
    logic [16:0] bucket_model = '0;
@@ -38,7 +46,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
    int blocks_model = 0;
    bit blocks_exact = 1'b1;
  
-@@ -456,9 +465,14 @@
+@@ -456,9 +468,14 @@
            if (item.write) begin
              bucket_model = item.value[16:0];
            end
@@ -55,7 +63,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
          default: begin
            if (item.write) begin
              expected = 32'h0;
-@@ -499,6 +513,9 @@
+@@ -499,6 +516,9 @@
        latency_ring_ns = $realtime - port_period_ns / 2;
      end
      ring_seen[tag] = 1'b1;
@@ -65,7 +73,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
      last_ring_tag = tag;
      have_ring_tag = 1'b1;
      ring_data_count++;
-@@ -601,7 +618,8 @@
+@@ -601,7 +621,8 @@
        in_pending = 1'b0;
        mem_in_valid = 1'b0;
      end else begin
@@ -75,7 +83,26 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
          if (in_state == STREAM_SCALES) begin
            in_group = in_groups.size() > 0 ? in_groups[0] : 32;
          end
-@@ -1089,6 +1107,178 @@
+@@ -723,6 +744,18 @@
+       end
+ 
+       mem_out_ready = !out_block && chance(6, out_ready_pct);
++
++      // Refuse the last beat of each group once
++      if (out_hold_last && mem_out_valid === 1'b1 && out_state == STREAM_ELEMENTS && out_index == out_group - 1) begin
++        if (!out_held) begin
++          mem_out_ready = 1'b0;
++          out_held = 1'b1;
++          out_holds++;
++        end else if (mem_out_ready) begin
++          out_held = 1'b0;
++        end
++      end
++
+       out_waiting = mem_out_valid === 1'b1 && !mem_out_ready;
+       out_waiting_beat = mem_out_data;
+       if (mem_out_valid === 1'b1 && mem_out_ready) begin
+@@ -1089,6 +1122,178 @@
      end
    endtask
  
@@ -254,7 +281,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
    // Queue data blocks on one port, or on all four
    task automatic queue_data(int port, int tag);
      send_q[port].push_back('{tag: tag, kind: TYPE_DATA, pin_tag: tag[15:0], value: 0});
-@@ -1345,6 +1535,7 @@
+@@ -1345,6 +1550,7 @@
      blocks_model = 0;
      blocks_exact = 1'b1;
      bucket_model = '0;
@@ -262,7 +289,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
      epoch_out_count = 0;
      repeat (cycles) @(posedge core_clk);
      @(negedge core_clk);
-@@ -1361,11 +1552,12 @@
+@@ -1361,11 +1567,12 @@
      real window_start;
      real throughput;
      first = 256;
@@ -277,7 +304,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
  
      // Measure over 1,024 ring clocks once the stream is steady
      while (ring_data_count < 200) @(negedge ring_clk);
-@@ -1446,16 +1638,118 @@
+@@ -1446,16 +1653,118 @@
      $display("%0d single-lane blocks from tag %0d", tag - first, first);
    endtask
  
@@ -397,7 +424,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
      check_outbound_count(total);
      check_counters(total, 0, 0, 0, 0);
      if (ring_data_count != total) begin
-@@ -1471,6 +1765,7 @@
+@@ -1471,6 +1780,7 @@
      lengths = '{100, 40, 4, 33, 1};
      first = 4000;
      load_table("random", "");
@@ -405,7 +432,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
  
      // Frame both streams by bucket
      for (int b = 0; b < 5; b++) begin
-@@ -1481,11 +1776,10 @@
+@@ -1481,11 +1791,10 @@
      end
      power_up(first);
  
@@ -419,7 +446,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
        tag += lengths[b];
      end
      config_access(1'b0, REG_BUCKET, 0);
-@@ -1503,9 +1797,26 @@
+@@ -1503,9 +1812,26 @@
      int stalled;
      int count;
      int previous;
@@ -447,7 +474,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
  
      // Sweep the registers on an idle design
      $display("register sweep");
-@@ -1603,9 +1914,9 @@
+@@ -1603,9 +1929,9 @@
      tag += (count + 31) / 32 * 32 - count;
      wait_drained(6000);
      check_outbound_count(tag - 100);
@@ -460,7 +487,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
      end
  
      check_saturation(tag);
-@@ -1863,6 +2174,8 @@
+@@ -1863,6 +2189,8 @@
      int widths [2];
      int cut;
      int nonzero;
@@ -469,7 +496,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
      logic [31:0] skips;
      logic [31:0] drops;
      widths = '{1, 12};
-@@ -1926,6 +2239,32 @@
+@@ -1926,6 +2254,32 @@
      if (drops > 3 * skips) begin
        report_error($sformatf("%0d tag drops for %0d skips", drops, skips));
      end
@@ -502,9 +529,32 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
    endtask
  
    // Ring reset pulses of one and two ring cycles, mid-traffic
+@@ -2270,8 +2624,22 @@
+     ring_hold = 1'b1;
+     core_cycles_wait(200);
+     ring_hold = 1'b0;
++    wait_drained(8000);
+ 
++    // Refuse the last beat of each outbound group for one cycle behind a backlog. The next
++    // group's scale beat then reaches the empty read stage while the beat waits.
++    send_gap_pct = 0;
++    in_gap_pct = 0;
++    out_ready_pct = 100;
++    out_hold_last = 1'b1;
++    out_block = 1'b1;
++    queue_blocks(300 + total, 384);
++    total += 384;
++    core_cycles_wait(300);
++    out_block = 1'b0;
+     wait_drained(8000);
++    out_hold_last = 1'b0;
++    $display("stalls: last beat of %0d outbound groups refused for one cycle", out_holds);
+     check_outbound_count(total);
+     check_counters(total, 0, 0, 0, 0);
+     if (ring_data_count != total) begin
 diff -ruN a/tb/are_tb_pkg.sv b/tb/are_tb_pkg.sv
---- a/tb/are_tb_pkg.sv	2026-12-23 00:19:13.168144009 +0000
-+++ b/tb/are_tb_pkg.sv	2026-12-23 00:19:13.174171151 +0000
+--- a/tb/are_tb_pkg.sv	2026-12-23 00:47:26.350293490 +0000
++++ b/tb/are_tb_pkg.sv	2026-12-23 00:47:26.353509690 +0000
 @@ -22,8 +22,8 @@
    int cut_clears_nonzero [4] = '{default: 0};
    int entry_writes = 0;
