@@ -1193,7 +1193,9 @@ Test              What revision B adds
                   figure and limit
 ``numerics``      ``stochastic.hex``, then the edge cases in mode 1 at another seed and
                   each lane at the smallest random value that rounds it up and one less
-                  (``numerics_b.hex``), after revision A's tables, then 16 blocks with
+                  (``numerics_b.hex``), and 16 blocks at scale 254 with every lane 1,024
+                  to 2,240 units, rounded to nearest and then stochastically, after
+                  revision A's tables, then 16 blocks with
                   one value in every lane after each of two seeds (``reseed_b.hex``), where
                   the lanes that round up must differ between the seeds at every block
 ``buckets``       the mode bit set in the first, third and fifth bucket (``buckets_b.hex``)

@@ -489,6 +489,23 @@ def reseed_steps(stream, seeds, count, acc_width):
     return entries + entries, steps
 
 
+def overflow_entries(stream, count):
+    """Blocks whose new scale saturates at 254 with every lane one or two binades above 448.
+
+    Every port and the residual sit at scale 254, and each lane adds magnitudes of 256 to
+    448 of one sign, so each lane lies between 1024 and 2240 units.
+    """
+    entries = []
+    for index in range(count):
+        signs = [stream.below(2) for _ in range(model.LANES)]
+        ports = [[(signs[lane] << 7) | (15 << 3) | stream.below(7) for lane in range(model.LANES)]
+                 for _ in range(model.PORTS)]
+        residual = [(signs[lane] << 7) | (15 << 3) | stream.below(7) if stream.chance(500) else 0
+                    for lane in range(model.LANES)]
+        entries.append(Entry(f"scale overflow {index}", ports, [254] * model.PORTS, residual, 254))
+    return entries
+
+
 def schedules(acc_width=model.ACC_WIDTH):
     mixed = random_entries(RANDOM_STREAM, RANDOM_ENTRIES)
     spare = random_entries(STOCHASTIC_STREAM + 1, 192)
@@ -511,6 +528,11 @@ def schedules(acc_width=model.ACC_WIDTH):
     carries, carry_writes = carry_steps(Stream(0x43415252), acc_width)
     numerics += carries
     numerics_steps += carry_writes
+
+    # Lanes far above the top binade at scale 254, rounded to nearest and then stochastically
+    overflow = overflow_entries(Stream(0x4F564552), 16)
+    numerics += overflow + overflow
+    numerics_steps += [("bucket", 0), ("blocks", 16), ("bucket", 0x10000), ("blocks", 16)]
 
     # Seed and mode writes between blocks that pop back to back. Seeds 0x9E3779B9 and 0x9E3779B8
     # both load the state 1, the first by replacing a zero state. A SEED read pops right
