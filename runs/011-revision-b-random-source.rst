@@ -143,9 +143,29 @@ Numbers 14, 18 and 27 were judged by reading the RTL, not by a run.
 Sign-off
 --------
 
-Filled from the whole sign-off of release 1.1 (run record Whole sign-off of
-release 1.1).
+The whole sign-off of release 1.1 (run record Whole sign-off of release 1.1)
+rebuilt both B levels from a clean clone of ``9b182d4``, with the layout on five
+threads, and gave:
 
-Not checked here: power and drop of B's requantizer in the first run above,
-which simulated the workload with the tables of the old random source and
-stopped on its first stochastic block.
+::
+
+    SIGNOFF PASS are_requant_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS are_top_b: 30 passed; not applicable: antenna, rebuilt, faults, record
+    start utilization are_requant                <= 55%        54.5%      build/rev_b/are_requant/macros.out          PASS    -0.5 points, of 13219 um2 of rows
+    rounding stage setup slack, slow corner      >= 0 ps       88.2 ps    build/checks/round_b/result.txt             PASS    signoff layout, at g_lane[30].u_round.element[2]$_DFF_P_/D; revision A 134.5 ps (signoff); goal 136 ps in revision A
+    all 29 targets pass
+
+=================  ========  ========  ========  ======  ==========  =======
+Level              Setup SS  Hold FF   Drop      Placed  Mutants     Control
+=================  ========  ========  ========  ======  ==========  =======
+``are_requant_b``  +21.5 ps  +10.7 ps  0.842%    62,140  100%        100%
+``are_top_b``      +35.5 ps  +8.4 ps   1.742%    16,219  86.7%       90.0%
+=================  ========  ========  ========  ======  ==========  =======
+
+B's requantizer came out of routing at -28.3 ps on five threads, and its ECO
+ended at +9.0 ps setup and +11.2 ps hold, as in the run on eight threads above.
+
+The first partial sign-off of B's requantizer did not check power and drop: it
+simulated the workload with the tables of the old random source and stopped on
+its first stochastic block. In the whole sign-off, with the new source's
+tables, both pass.

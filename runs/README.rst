@@ -35,6 +35,12 @@ Run  Record                      Commit        Stage reached     WNS (ps)       
 10   Whole sign-off of both      48cdfb0       sign-off, every   +14.1,          0          +5.5, flat    0         0             49,853
      revisions                                 level, both       requantizer B              (FF)
                                                revisions PASS
+11   Revision B random source    467f076       GDS, both B       +9.0,           0          +11.0, top B  not       0 (router)    49,853
+                                               levels            requantizer B                            recorded
+                                                                 (ECO)
+12   Whole sign-off of release   9b182d4       sign-off, every   +21.5,          0          +5.5, flat    0         0             49,853
+     1.1                                       level, both       requantizer B              (FF)
+                                               revisions PASS
 ===  ==========================  ============  ================  ==============  =========  ============  ========  ============  ==============
 
 ``signoff.csv`` holds the figures of the last recorded whole runs, which

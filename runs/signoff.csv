@@ -17,18 +17,18 @@ are_requant,wire_length_um,385681
 are_requant_b,bench_cycles,1917
 are_requant_b,bench_port_to_ring_cycles,21.2
 are_requant_b,bench_throughput_pct,100
-are_requant_b,cell_area_um2,9259.32
+are_requant_b,cell_area_um2,8770.64
 are_requant_b,core_area_um2,17533.9
 are_requant_b,die_area_um2,17837.5
 are_requant_b,excepted_endpoints,0
 are_requant_b,exceptions,2
-are_requant_b,hold_slack_ns,0.00803
+are_requant_b,hold_slack_ns,0.010749
 are_requant_b,period_ns,0.909
-are_requant_b,power_mw,141.639
-are_requant_b,setup_slack_ns,0.014107
-are_requant_b,synth_cells,56075
-are_requant_b,timed_endpoints,44953
-are_requant_b,wire_length_um,422563
+are_requant_b,power_mw,140.441
+are_requant_b,setup_slack_ns,0.02152
+are_requant_b,synth_cells,53221
+are_requant_b,timed_endpoints,43003
+are_requant_b,wire_length_um,418609
 are_slice,bench_cycles,1917
 are_slice,bench_port_to_ring_cycles,21
 are_slice,bench_throughput_pct,100
@@ -63,7 +63,7 @@ are_top,wire_length_um,162637
 are_top_b,bench_cycles,1917
 are_top_b,bench_port_to_ring_cycles,21.2
 are_top_b,bench_throughput_pct,100
-are_top_b,cell_area_um2,1968.2
+are_top_b,cell_area_um2,1947.55
 are_top_b,core_area_um2,49352.3
 are_top_b,die_area_um2,49852.6
 are_top_b,excepted_endpoints,428
@@ -71,8 +71,8 @@ are_top_b,exceptions,10
 are_top_b,hold_slack_ns,0.008365
 are_top_b,max_delays_ns,0.9
 are_top_b,period_ns,0.909
-are_top_b,power_mw,428.567
-are_top_b,setup_slack_ns,0.03553
+are_top_b,power_mw,427.286
+are_top_b,setup_slack_ns,0.035525
 are_top_b,synth_cells,6697
 are_top_b,timed_endpoints,14644
-are_top_b,wire_length_um,162918
+are_top_b,wire_length_um,162643
