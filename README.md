@@ -21,15 +21,20 @@ above them (green, hardened) (`make doc/layout_top.png`).*
 
 ## Status
 
-**Release 1.0** is the commit that carries this README; its RTL, testbench,
-constraints and flow are those of commit `48cdfb0`. Both revisions are routed to GDS
-in the same outlines and pins and give SIGNOFF PASS at every level:
-`are_slice`, `are_requant` and `are_top` (revision A), and `are_requant_b` and
-`are_top_b` (revision B, stochastic rounding). The figures below come from one
-`make signoff RECORD=1` on a clean checkout of commit `48cdfb0` with an empty
-build folder, which rebuilt every level of both revisions, recorded the figures
-in `runs/signoff.csv` and ran the project's own checks (run record Whole
-sign-off of both revisions). `signoff run --release` then gave SIGNOFF PASS at all five levels.
+**Release 1.1** is the commit that carries this README; its RTL, testbench,
+constraints and flow are those of commit `9b182d4`. It brings revision B's
+requantizer to the specification's 55% start in revision A's outline by one
+random source for the stochastic rounding of all lanes (run record Revision B
+random source). Both revisions are routed to GDS in the same outlines and pins
+and give SIGNOFF PASS at every level: `are_slice`, `are_requant` and `are_top`
+(revision A), and `are_requant_b` and `are_top_b` (revision B, stochastic
+rounding). The figures below come from one `make signoff RECORD=1` on a clean
+checkout of commit `9b182d4` with an empty build folder, which rebuilt every
+level of both revisions, recorded the figures in `runs/signoff.csv` and ran the
+project's own checks of both revisions (run record Whole sign-off of release
+1.1). `signoff run --release` then gave SIGNOFF PASS at all five levels.
+Revision A's RTL, scripts and layout are those of release 1.0 (commit
+`48cdfb0`), and its levels rebuilt to the same figures.
 
 RTL freeze of revision A is declared at commit `5b8e216`. Revision B is the
 patch `eco/rtl_b.patch` (and `eco/tb_b.patch` for its testbench), applied by
@@ -39,7 +44,7 @@ The die is 241.3 x 206.6 um.
 ## Targets
 
 Revision A, from the sign-off runs and project checks of the release run at
-`48cdfb0`:
+`9b182d4`:
 
 | Target | Requirement | Measured | From |
 |---|---|---|---|
@@ -60,22 +65,32 @@ Revision A, from the sign-off runs and project checks of the release run at
 | DRC and LVS | no error beyond a stock block's | 0 markers, LVS clean at every level | sign-off `drc`, `lvs` |
 | Mutants caught | 85% | 93.3%, 93.3%, 86.7% | sign-off `mutants` |
 
-Revision B, from the same run:
+Revision B, from the same run. The column Release 1.0 gives the figures of
+release 1.0's run at `48cdfb0`, with one generator in each lane (run record
+Whole sign-off of both revisions); the groups come from `make group-area-b`,
+a synthesis that keeps the groups' modules apart (run record Revision B random
+source).
 
-| Target | Requirement | Measured | From |
-|---|---|---|---|
-| Outlines, pins, pin order, ports | as revision A | unchanged | sign-off `frozen` at both levels |
-| Macro placement, power grid, top-level budgets | as revision A | unchanged | `make compare-revisions` |
-| Setup at SS, core clock | slack >= 0 | +14.1 ps requantizer, +35.5 ps top | sign-off `slack` |
-| Hold at SS and FF | slack >= 0 | +8.0 ps requantizer, +8.4 ps (FF) top | sign-off `slack` |
-| Rounding stage slack at SS | >= 0, and the plan's 136 ps | +87.8 ps (A: 134.5 ps) | `make round-slack-b` |
-| Latency | <= 14 core cycles | 11 | `make latency-b` |
-| Throughput, stochastic rounding on | one block per port clock | 100% | B testbench `workload` |
-| Starting utilization of the requantizer | 55% (reported as it falls) | 57.9% | `make check-targets-b` |
-| Static IR drop | 1.0% requantizer, 2.0% top | 0.923% requantizer, 1.743% top | sign-off `ir` |
-| Flat timing across the levels | slack >= 0 | +11.7 ps setup (SS), +5.5 ps hold (FF) | `make flat-timing-b` |
-| Placed instances | about 108,000 (estimate), requantizer about 26,000 | 135,198 (requantizer 65,228, top 16,494) | sign-off `placed_cells` |
-| Mutants caught | 85% | 100% requantizer, 90.0% top | sign-off `mutants` |
+| Target | Requirement | Release 1.0 | Measured | From |
+|---|---|---|---|---|
+| Outlines, pins, pin order, ports | as revision A | unchanged | unchanged | sign-off `frozen` at both levels |
+| Macro placement, power grid, top-level budgets | as revision A | unchanged | unchanged | `make compare-revisions` |
+| Starting utilization of the requantizer | <= 55% | 57.9% (missed) | 54.5% | `make check-targets-b` |
+| Cells of the requantizer, synthesized | about 2,000 more than A (estimate) | 56,075 (+5,978) | 53,221 (+3,124) | sign-off `size` |
+| Cell area added to A's 6,781 um², macros left out | <= 489.2 um² (55%) | 866.4 um² | 425.4 um² | `make group-area-b` |
+| Random source, kept apart | 290 um² | 818.4 um², 5,732 cells (lane generators) | 282.6 um², 1,750 cells | `make group-area-b` |
+| Round-up decision, kept apart | 120 um² | not a module | 91.5 um², 736 cells | `make group-area-b` |
+| Seed load, kept apart | 25 um² | not a module | 22.0 um², 169 cells | `make group-area-b` |
+| Rest (mode, strobes, wider leading one) | 10 um² | not a module | 29.3 um² | `make group-area-b` |
+| Setup at SS, core clock | slack >= 0 | +14.1 ps requantizer, +35.5 ps top | +21.5 ps requantizer, +35.5 ps top | sign-off `slack` |
+| Hold at SS and FF | slack >= 0 | +8.0 ps requantizer, +8.4 ps (FF) top | +10.7 ps requantizer, +8.4 ps top (FF) | sign-off `slack` |
+| Rounding stage slack at SS | >= 0, and the plan's 136 ps | +87.8 ps | +88.2 ps (A: 134.5 ps) | `make round-slack-b` |
+| Latency | <= 14 core cycles | 11 | 11 | `make latency-b` |
+| Throughput, stochastic rounding on | one block per port clock | 100% | 100% | B testbench `workload` |
+| Static IR drop | 1.0% requantizer, 2.0% top | 0.923%, 1.743% | 0.842% requantizer, 1.742% top | sign-off `ir` |
+| Flat timing across the levels | slack >= 0 | +11.7 ps setup (SS), +5.5 ps hold (FF) | +18.5 ps setup (SS), +5.5 ps hold (FF) | `make flat-timing-b` |
+| Placed instances | about 108,000 (estimate), requantizer about 26,000 | 135,198 (requantizer 65,228, top 16,494) | 131,835 (requantizer 62,140, top 16,219) | sign-off `placed_cells` |
+| Mutants caught | 85%, and B's levels at release 1.0's figures or above | 100% requantizer, 90.0% top | 100% requantizer, 86.7% top (open) | sign-off `mutants` |
 
 ### Placed instances and hold buffers
 
@@ -106,10 +121,18 @@ Closed:
   with all four ports streaming, each reset alone in mid-traffic with an access
   in the first cycle after it, the tests of the review tables, and in revision
   B every block and residual against the model with the mode bit switched
-  between buckets.
+  between buckets, core resets with stochastic blocks in flight, a `SEED` read
+  right after its write, and a test that a `SEED` write changes which lanes
+  round up together.
 - Mutants at the top: 26 of 30 caught from the main bench alone. The four
   survivors are shown to leave every output unchanged or out of reach (run
-  record Mutants of the top).
+  record Mutants of the top). Revision B's requantizer: 30 of 30.
+- Revision B's requantizer at 54.5% start in revision A's outline, against the
+  specification's 55%: one random source for all lanes in place of a
+  generator in each lane, within a budget derived in the specification's
+  section Utilization before the RTL and reviewed (design review, cases B8 to
+  B15), laid out again by A's floorplan, pin and grid scripts, with the top's
+  ECO on A's routed top (run record Revision B random source).
 - Hold repair at its causes: minimum budget pairs at every partition boundary,
   the top's trees balanced against the partitions' mean register arrivals, and
   no ECO margin beyond every level's 5 ps (run record Hold repair at its
@@ -124,8 +147,21 @@ Open:
 
 - The slice's static drop is 0.999% against its 1.0% share, a margin of
   0.005 mV. It passes, but a change of the slice's current would fail it.
-- Revision B starts at 57.9% against the specification's 55% and adds 5,978
-  cells against the requirements' estimate of 2,000 (design review, case B1).
+- Mutants of revision B's top: 26 of 30 (86.7%, control 18 of 20) from the
+  main bench, below release 1.0's 27 of 30 for the same level. The new
+  modules gave sign-off a new draw, and its four survivors are argued to be
+  unseen at the ports (run record Revision B random source). Numbers 14, 18
+  and 27 of them were judged by reading the RTL, number 1 by a run with the
+  mutation applied.
+- Revision B adds 3,124 cells to revision A's requantizer against the
+  requirements' estimate of about 2,000 (design review, case B1); the area
+  target, 55%, is met. Of the budget's lines, the rest (mode, strobes and the
+  wider leading one) takes 29.3 um² against its 10 um², inside the total.
+- Lanes of revision B are still tied beyond pairs: three lanes by a linear
+  relation that no seed changes, and four lanes whose indices XOR to zero by
+  values that XOR to zero. The specification states both, and case B4 of the
+  design review keeps them as an open weakness. The numerics of revision B
+  await the customer's approval.
 - Revision A's rounding stage keeps 134.5 ps of slack on the routed layout against
   the plan's 136 ps, which was met at synthesis (161.5 ps).
 - Weaknesses found along the way: the testbench's probes (Gray pointer steps,
@@ -137,8 +173,7 @@ Open:
   Both restart models leave out a metastable second synchronizer flop and hold
   only for a core clock faster than a port's or the ring's but less than twice
   as fast, and the egress model lets one reserved block be in flight in place
-  of the requantizer's pipeline. Revision B's resets in mid-traffic run only
-  with stochastic rounding off.
+  of the requantizer's pipeline.
 - Sign-off's drop analysis feeds a hardened block's current in at the middle
   of each of its supply pin shapes. The partitions give their M6 pins in
   overlapping 4 um pieces, so that the top's figure reflects current drawn
@@ -174,6 +209,7 @@ scan check, and the latency and utilization targets.
 | `make bench`, `make sim TEST=name` | The testbench's runs |
 | `make latency`, `make xcheck`, `make scan-shift LEVEL=name` | Latency, unknown-value and scan shift checks |
 | `make flat-timing`, `make check-targets` | Flat timing across the hierarchy and the targets that sign-off does not measure |
+| `make group-area-b` | Revision B's requantizer synthesized with the random source, round-up decision and seed load kept apart, and the cells and cell area of each group |
 | `make signoff-checks-b` | Revision B's own checks, each to its end: `xcheck-b`, `latency-b`, `scan-shift-b LEVEL=are_requant` and `are_top`, `flat-timing-b` (reports in `build/checks/flat_b`), `round-slack-b` and `check-targets-b` |
 | `make model`, `make model-test` | The protocol models and the reference model's tests (outside continuous integration) |
 
