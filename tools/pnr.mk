@@ -251,6 +251,17 @@ $(REV_B_BUILD)/are_top/final.gds: $(REV_B_BUILD)/are_top/eco.odb flow/gds.py
 
 top-b: $(REV_B_BUILD)/are_top/final.gds
 
+# Picture of revision B's routed requantizer for the documents, drawn as A's
+doc/layout_requant_b.png: $(REV_B_BUILD)/are_requant/final.def flow/picture.tcl
+	cd $(REV_B_BUILD)/are_requant && env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PNR_PLATFORM) \
+	  FLOW_DIR=$(CURDIR)/flow SETTINGS=$(CURDIR)/flow/settings/are_requant.tcl STAGE=final \
+	  BUILD_DIR=$(abspath $(REV_B_BUILD)/are_requant) PARTITION_VIEWS="" \
+	  PICTURE=$(CURDIR)/$@ PICTURE_RESOLUTION=$(picture_resolution_requant) \
+	  $(OPENROAD) -exit -no_splash $(CURDIR)/flow/picture.tcl > picture_readme.out 2>&1 \
+	  || { tail -20 picture_readme.out; exit 1; }
+	convert $@ -resize $(picture_width_requant)x -colors 64 PNG8:$@
+	@ls -l $@
+
 endif
 
 .PHONY: views-requant-b top-b
