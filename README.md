@@ -92,6 +92,13 @@ source).
 | Placed instances | about 108,000 (estimate), requantizer about 26,000 | 135,198 (requantizer 65,228, top 16,494) | 131,835 (requantizer 62,140, top 16,219) | sign-off `placed_cells` |
 | Mutants caught | 85%, and B's levels at release 1.0's figures or above | 100% requantizer, 90.0% top | 100% requantizer, 86.7% top (open) | sign-off `mutants` |
 
+![Routed requantizer of revision B](doc/layout_requant_b.png)
+
+*Revision B's routed requantizer, 186.6 x 95.6 um, drawn without its wires,
+in revision A's outline with its ten residual SRAM macros (yellow) along the north edge
+and its cells (grey) below them, from the run at `9b182d4`
+(`make doc/layout_requant_b.png`; A's is `doc/layout_requant.png`).*
+
 ### Placed instances and hold buffers
 
 Hold repair is counted apart by `make count-cells-LEVEL` (run record Hold repair
