@@ -138,7 +138,13 @@ Number   Mutation                                     Why no port sees it
                                                       through
 =======  ===========================================  ===============================================
 
-Numbers 14, 18 and 27 were judged by reading the RTL, not by a run.
+Number 14 was judged by reading the RTL, not by a run. Numbers 18 and 27 were
+then run by hand on copies of B's patched RTL from the release build, each
+mutation applied to all four slices (``core_rst_n_q <= 1'b1`` and the sum gate's
+``test_enable`` tied to 1), with B's bench built by ``make bench
+SIM_RTL_DIR=COPY SIM_TB_DIR=build/rev_b/tb SIM_DESIGN=designs/are_top_b.json``:
+all twelve runs pass for both. The same bench on a copy with the registered
+reset held at 0 fails its runs, so the copies were the ones simulated.
 
 Sign-off
 --------

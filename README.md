@@ -157,9 +157,11 @@ Open:
 - Mutants of revision B's top: 26 of 30 (86.7%, control 18 of 20) from the
   main bench, below release 1.0's 27 of 30 for the same level. The new
   modules gave sign-off a new draw, and its four survivors are argued to be
-  unseen at the ports (run record Revision B random source). Numbers 14, 18
-  and 27 of them were judged by reading the RTL, number 1 by a run with the
-  mutation applied.
+  unseen at the ports (run record Revision B random source). Number 14
+  (a counter that saturates only after 2^32 blocks) was judged by reading the
+  RTL; numbers 1, 18 and 27 pass B's bench with the mutation applied by hand
+  to a copy of the RTL. No bench run of practical length can catch them, and
+  neither the design nor the draw is changed to remove a survivor.
 - Revision B adds 3,124 cells to revision A's requantizer against the
   requirements' estimate of about 2,000 (design review, case B1); the area
   target, 55%, is met. Of the budget's lines, the rest (mode, strobes and the
