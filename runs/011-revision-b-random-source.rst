@@ -138,13 +138,34 @@ Number   Mutation                                     Why no port sees it
                                                       through
 =======  ===========================================  ===============================================
 
-Number 14 was judged by reading the RTL, not by a run. Numbers 18 and 27 were
-then run by hand on copies of B's patched RTL from the release build, each
-mutation applied to all four slices (``core_rst_n_q <= 1'b1`` and the sum gate's
-``test_enable`` tied to 1), with B's bench built by ``make bench
+Numbers 18 and 27 were run by hand on copies of B's patched RTL from the release
+build, each mutation applied to all four slices (``core_rst_n_q <= 1'b1`` and
+the sum gate's ``test_enable`` tied to 1), with B's bench built by ``make bench
 SIM_RTL_DIR=COPY SIM_TB_DIR=build/rev_b/tb SIM_DESIGN=designs/are_top_b.json``:
 all twelve runs pass for both. The same bench on a copy with the registered
 reset held at 0 fails its runs, so the copies were the ones simulated.
+
+Number 14 was first judged by reading the RTL. It was then run by hand in the
+same way, on a copy of B's patched RTL from the release build at ``9b182d4``
+with counter 0's saturation term tied to 0 (``(i == 0) ? 1'b0 :
+(&counter[i][31:3])`` in ``are_config.sv``), in B's ``config`` run of ``make
+bench``. That bench binds the probes, which preload the counters just below
+their top, and the run fails:
+
+::
+
+    ERROR at 3450.614 ns: counter 0003 reads 00000017 after 31 events from fffffff8, expected ffffffff
+
+The same run on the unchanged copy passes and reads ``ffffffff``. Sign-off's
+bench compiles the design without the probes, because its mutant runs simulate
+a flattened netlist in which the counters' names are gone, so there the counter
+counts from zero and the survivor stands. By the reasons in the table, read in
+the RTL, and by these hand runs, numbers 1, 18 and 27 leave the ports
+unchanged: a lane exceeds exponent 15 only at scale 254, where the residual's
+scale gain is 2 and its code saturates without the term; the link clear after
+every core reset does what the slice's registered reset does; and the ungated
+sum register reloads the value it holds. Number 14 is out of reach of
+sign-off's bench: 2^32 blocks, or a preload that only the probes can make.
 
 Sign-off
 --------

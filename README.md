@@ -155,13 +155,16 @@ Open:
 - The slice's static drop is 0.999% against its 1.0% share, a margin of
   0.005 mV. It passes, but a change of the slice's current would fail it.
 - Mutants of revision B's top: 26 of 30 (86.7%, control 18 of 20) from the
-  main bench, below release 1.0's 27 of 30 for the same level. The new
-  modules gave sign-off a new draw, and its four survivors are argued to be
-  unseen at the ports (run record Revision B random source). Number 14
-  (a counter that saturates only after 2^32 blocks) was judged by reading the
-  RTL; numbers 1, 18 and 27 pass B's bench with the mutation applied by hand
-  to a copy of the RTL. No bench run of practical length can catch them, and
-  neither the design nor the draw is changed to remove a survivor.
+  main bench, below release 1.0's 27 of 30 for the same level. The new modules
+  gave sign-off a new draw, and its four survivors are argued to be unseen at
+  the ports or out of reach (run record Revision B random source). Numbers 1,
+  18 and 27 pass B's bench with the mutation applied by hand to a copy of the
+  RTL, and the RTL shows why no port sees them. Number 14, a counter that
+  saturates only after 2^32 blocks, applied by hand fails B's `config` run of
+  `make bench`, whose probes preload the counters, but sign-off's bench
+  simulates a flattened netlist without the probes. No run of sign-off's bench
+  of practical length can catch the four, and neither the design nor the draw
+  is changed to remove a survivor, so this item of release 1.1 stays open.
 - Revision B adds 3,124 cells to revision A's requantizer against the
   requirements' estimate of about 2,000 (design review, case B1); the area
   target, 55%, is met. Of the budget's lines, the rest (mode, strobes and the
