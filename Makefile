@@ -104,6 +104,18 @@ bench-signoff-b: $(REV_B_DIR)/patched | build/signoff
 ci-check:
 	@$(MAKE) --no-print-directory place-requant-ci
 
+# Power by class
+# Where each level's power goes, read from its sign-off run alone. Every level
+# runs, and the target fails after them if one failed.
+power_breakdown_levels := are_slice are_requant are_top are_requant_b are_top_b
+
+power-breakdown:
+	@status=0; \
+	for level in $(power_breakdown_levels); do \
+	  python3 scripts/power_breakdown.py --level $$level --signoff build/signoff/$$level --out build/breakdown || status=1; \
+	done; \
+	exit $$status
+
 # Tests that continuous integration runs, in order
 test:
 	@echo "test: sources and bench"
