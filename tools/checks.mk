@@ -126,6 +126,83 @@ round-slack-b: round-slack-session-b round-slack-session-a
 	@status=$$(cat $(CHECKS_BUILD)/round_b/status 2>/dev/null); [ "$$status" = 0 ] \
 	  || { grep -h "^Error" $(CHECKS_BUILD)/round_b/round.log; echo "round: revision B ended with status $${status:-none}"; exit 1; }
 
+# Partition views read back against the routed partitions: each abstract
+# against its routed DEF, and the top's boundary timing through the timing
+# views against flat timing, one session for each corner and kind.
+# CHECK_VIEWS_DIR names other views and CHECK_VIEWS_OUT another folder, as
+# the test does. Every part runs to its end before the verdict.
+views_partitions := are_slice are_requant
+views_corners := slow fast
+views_kinds := views flat
+views_revisions := $(or $(REVISION),a b)
+views_dir = $(or $(CHECK_VIEWS_DIR),build/handoff/rev_$(1))
+views_out = $(or $(CHECK_VIEWS_OUT),$(CHECKS_BUILD)/views)/rev_$(1)
+
+# The views session reads the top alone and the partitions' views of its corner
+# Arguments: kind, corner, revision
+views_timing_inputs = $(if $(filter flat,$(1)),$(call flat_inputs,$(flat_levels),$(2),$(3)),$(wordlist 1,4,$(call \
+  flat_inputs,are_top,$(2),$(3))))
+views_timing_views = $(if $(filter views,$(1)),$(foreach partition,$(views_partitions),$(partition) \
+  $(call views_dir,$(3))/$(partition)_$(2).lib))
+
+# Arguments: partition, revision
+define views_lef_rule
+check-views-lef-$(1)-$(2):
+	@mkdir -p $(call views_out,$(2))/lef_$(1)
+	@rm -f $(call views_out,$(2))/lef_$(1)/status
+	@{ python3 scripts/check_lef_view.py --name $(1) --lef $(call views_dir,$(2))/$(1).lef \
+	  --def $(call flat_layout_$(2),$(1))/final.def --database $(call flat_layout_$(2),$(1))/final.odb; \
+	  echo $$$$? > $(call views_out,$(2))/lef_$(1)/status; } | tee $(call views_out,$(2))/lef_$(1)/check.log
+endef
+
+# Arguments: kind, corner, revision
+define views_session_rule
+check-views-session-$(1)-$(2)-$(3):
+	@mkdir -p $(call views_out,$(3))/$(1)_$(2)
+	@rm -f $(call views_out,$(3))/$(1)_$(2)/result.txt $(call views_out,$(3))/$(1)_$(2)/status
+	@{ SESSION=$(1) CORNER=$(2) PLATFORM_DIR=$(CHECK_PLATFORM) PARTITIONS="$(views_partitions)" \
+	  SDC=$(CHECK_CONSTRAINTS)/are_top.func.sdc REFERENCES=$(call views_dir,$(3))/are_top.func.sdc \
+	  REPORTS=$(call views_out,$(3))/$(1)_$(2) TIMING_INPUTS="$(call views_timing_inputs,$(1),$(2),$(3))" \
+	  TIMING_VIEWS="$(call views_timing_views,$(1),$(2),$(3))" \
+	  $(CHECK_ROUTER) -exit -no_splash -threads $(CHECK_THREADS) scripts/view_timing.tcl 2>&1; \
+	  echo $$$$? > $(call views_out,$(3))/$(1)_$(2)/status; } \
+	  | tee $(call views_out,$(3))/$(1)_$(2)/session.log | grep --line-buffered "^views:" || true
+endef
+
+# Arguments: revision
+define views_check_rule
+check-views-rev-$(1): $(foreach partition,$(views_partitions),check-views-lef-$(partition)-$(1)) \
+    $(foreach corner,$(views_corners),$(foreach kind,$(views_kinds),check-views-session-$(kind)-$(corner)-$(1)))
+	@status=0; \
+	for partition in $(views_partitions); do \
+	  lef=$$$$(cat $(call views_out,$(1))/lef_$$$$partition/status 2>/dev/null); \
+	  [ "$$$$lef" = 0 ] || { echo "views: rev_$(1) $$$$partition abstract ended with status $$$${lef:-none}"; status=1; }; \
+	done; \
+	python3 scripts/check_view_timing.py --name rev_$(1) --partitions $(views_partitions) \
+	  $(foreach corner,$(views_corners),$(foreach kind,$(views_kinds),--session $(kind) $(corner) \
+	  $(call views_out,$(1))/$(kind)_$(corner))) || status=1; \
+	if [ $$$$status = 0 ]; then echo "views: rev_$(1) PASS"; else echo "views: rev_$(1) FAIL"; fi; \
+	exit $$$$status
+endef
+
+$(foreach revision,a b,$(foreach partition,$(views_partitions),$(eval $(call views_lef_rule,$(partition),$(revision)))))
+$(foreach revision,a b,$(foreach corner,$(views_corners),$(foreach kind,$(views_kinds),\
+  $(eval $(call views_session_rule,$(kind),$(corner),$(revision))))))
+$(foreach revision,a b,$(eval $(call views_check_rule,$(revision))))
+
+check-views-rev-%:
+	@echo "views: REVISION takes a, b or both, not $*"
+	@exit 1
+
+# Revisions one at a time, each part one at a time with its own threads
+.NOTPARALLEL: check-views check-views-rev-a check-views-rev-b
+check-views: $(foreach revision,$(views_revisions),check-views-rev-$(revision))
+
+# The check on revision A's views, on copies with one slice pin moved and one
+# arc of the slice's slow view made later, and on copies that lack two files
+check-views-test:
+	@tests/check_views build/handoff/rev_a $(CHECKS_BUILD)/views/test
+
 # Targets of the requirements, read from the builds
 check-targets:
 	@python3 scripts/check_targets.py --build build --flat $(CHECKS_BUILD)/flat
@@ -141,6 +218,9 @@ check-targets-ci:
 	@$(MAKE) --no-print-directory latency || echo "check-targets: the latency run failed"
 	@python3 scripts/check_targets.py --build build --ci
 
+.PHONY: check-views check-views-test check-views-rev-a check-views-rev-b \
+  $(foreach revision,a b,$(foreach partition,$(views_partitions),check-views-lef-$(partition)-$(revision)) \
+  $(foreach corner,$(views_corners),$(foreach kind,$(views_kinds),check-views-session-$(kind)-$(corner)-$(revision))))
 .PHONY: flat-timing flat-timing-b round-slack-b round-slack-session-a round-slack-session-b check-targets check-targets-b check-targets-ci \
   $(foreach revision,a b,$(foreach mode,$(flat_modes),$(foreach corner,$(flat_corners),\
   flat-session-$(mode)-$(corner)$(flat_name_$(revision)) flat-timing-$(mode)-$(corner)$(flat_name_$(revision)))))
