@@ -83,6 +83,21 @@ Each view session prints the level's worst setup and hold slack at its corner,
 read without port drivers, in ``build/handoff/work/``. The figures that sign off
 each level are those of the README's targets tables.
 
+``make check-views`` reads the partition views of both revisions back
+(``REVISION=a`` or ``b`` for one). Each partition's LEF must give its routed die
+area as its size and origin, and every pin of its routed DEF with the same
+direction and use and the same shapes, to the database unit. The top is then
+timed in the functional mode with the partitions as their timing views and
+again flat on their netlists and sign-off parasitics, at the slow corner for
+setup and at the fast one for hold, one session each, with the port budgets
+counted from the registers that the top's constraints in the views folder
+name. For each partition the worst slack of the paths into its pins and of the
+paths out of them must agree within 12 ps. The check fails on any difference
+and on any file or report that it can't read, and its reports are in
+``build/checks/views/``. ``make check-views-test`` shows it failing on copies of
+revision A's views with one slice pin moved and one arc made 50 ps later, and
+on copies that lack two files.
+
 Pins and edges
 ==============
 
