@@ -52,6 +52,20 @@ synchronizers behind ``are_sync`` and reset synchronizers behind
 ``are_reset_sync``. Both macros have separate write and read clocks and a
 registered read. The residual SRAMs run both ports on ``core_clk``.
 
+Each wrapper gates its write clock by its write enable and its read clock by
+its read enable, through ``are_clock_gate``. A macro writes only on a write
+clock edge with ``wen_in`` high, and its read register loads only on a read
+clock edge with ``ren_in`` high and holds otherwise, so an edge with the enable
+low changes nothing and the gates keep the function exactly. They were added in
+release 1.2, because the macros' Liberty views charge 1.345 pJ on each edge of
+each clock pin whatever the enables are, about 200 mW for the 35 macros on the
+workload, while the enables are high in only 70% to 77% of its cycles (run
+record Power breakdown of release 1.1). The saving comes from the idle cycles
+at the start and end of a stream. While all four ports stream at one block per
+port clock the port and ring clock pins are enabled in almost every cycle and
+the core clock pins in about 91% of them, so the sustained saving is about
+12 mW, an estimate that rests on the macros' typical-only views.
+
 Sizes
 -----
 
@@ -1094,7 +1108,9 @@ DFT
 Scan is inserted after synthesis, and the RTL of each level carries ``scan_en``,
 ``scan_in`` and ``scan_out`` (tied low until the chains are stitched). A chain
 holds flops of one clock domain only, and at most 600 of them. Clock gates pass
-the clock while ``scan_en`` is 1.
+the clock while ``scan_en`` is 1, except the SRAM clock gates, whose test enable
+is tied low. No SRAM lies on a chain, and the macros take arbitrary accesses
+from the shifting enables in shift mode with or without their gates.
 
 =================  ======  ===========================================================
 Level              Chains  Clock of each chain

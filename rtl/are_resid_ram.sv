@@ -12,13 +12,33 @@ module are_resid_ram (
   output logic [63:0] read_data
 );
 
+  logic write_gated_clk;
+  logic read_gated_clk;
+
+  // Gate each clock by its enable
+  // An edge with its enable low neither writes nor loads the read register,
+  // so the gates save the macro's clock power and change nothing it does.
+  are_clock_gate u_write_gate (
+    .clk         (write_clk),
+    .enable      (write_enable),
+    .test_enable (1'b0),
+    .gated_clk   (write_gated_clk)
+  );
+
+  are_clock_gate u_read_gate (
+    .clk         (read_clk),
+    .enable      (read_enable),
+    .test_enable (1'b0),
+    .gated_clk   (read_gated_clk)
+  );
+
   fakeregfile_128x64 u_ram (
-    .wclk      (write_clk),
+    .wclk      (write_gated_clk),
     .wen_in    (write_enable),
     .waddr_in  (write_address),
     .wdata_in  (write_data),
     .wmask_in  (write_mask),
-    .rclk      (read_clk),
+    .rclk      (read_gated_clk),
     .ren_in    (read_enable),
     .raddr_in  (read_address),
     .rdata_out (read_data)
