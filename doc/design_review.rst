@@ -465,6 +465,176 @@ stated relations between lanes.
      - Removed.
      - documents
 
+Review of the SRAM clock gates
+==============================
+
+Release 1.2 gates each SRAM clock by the macro's own enable and hangs each gate
+at a set depth of its level's clock tree. Before the change was built, its
+proposal was reviewed against the requirements and the specification by a
+reviewer who had no part in it. Cases that showed no fault: a core, port or ring
+reset while clocks are gated (the gate's latch follows its enable in every low
+phase, and every SRAM enable is low during a reset and in the first cycle after
+it), the first block after a long idle (the macro's read register has held since
+its last read, as without the gate), the crossings of the two-clock FIFOs (each
+enable comes from the domain of the clock that it gates, and the Gray pointers
+stay on ungated clocks) and a read whose data is used a cycle later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 42 8 30 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - At the top, a gate hung on a tree net that also leads to partition clock
+       pins loads that net, so the partitions' registers come later than the
+       top's own at FF. Each partition input assumes exactly the minimum that
+       its driver guarantees, so every picosecond comes off their hold slack.
+     - high
+     - A gate never hangs on a net that leads to a partition pin, and takes the
+       next net down its path instead. The gates are hung before the partition
+       pins are balanced, so the balance step sees their load.
+     - sign-off ``slack`` of ``are_top`` at FF, ``make flat-timing``
+   * - G2
+     - With the macros clocked ahead of their registers, the paths from the
+       macros' outputs lose the same lead in hold. The macros have a
+       typical-only view, so their clock-to-output does not grow at SS.
+     - medium
+     - None needed: the read data leaves the macro at least 216 ps after its
+       clock at FF, against a lead of at most about 60 ps. Hold from the macros
+       is judged at both corners.
+     - sign-off ``slack`` at SS and FF of every level
+   * - G3
+     - The gate checks its enable at its own clock pin, earlier than the
+       macro's. An enable formed from a boundary input keeps only that input's
+       budget less the lead.
+     - medium
+     - Every new gate's clock gating check is timed and repaired with the
+       other endpoints at every level. Each enable is formed from registers of
+       its own level, except the top's egress write enable, which comes from
+       the requantizer's egress valid register across the partition boundary,
+       within that boundary's budget.
+     - sign-off ``slack`` (gating checks) of every level
+   * - G4
+     - The saving of about a quarter of the SRAM clock power holds for the
+       workload run, whose enables are high in 70% to 77% of its cycles
+       because of its start and drain. While all four ports stream, the port
+       and ring clock pins are enabled in almost every cycle, and the core
+       clock pins in about 91%, so the sustained saving is about 12 mW.
+     - medium
+     - The specification states both figures, the sustained one as an estimate.
+     - specification, section Levels and units
+   * - G5
+     - Static IR counts each SRAM at 4 mW, so the gates cannot lower the
+       slice's drop, which lies on a lane FIFO.
+     - low
+     - The slice's lane FIFOs get M5 straps between the grid's own, as the
+       top's SRAMs have.
+     - sign-off ``ir`` of ``are_slice``
+   * - G6
+     - The proposal's count of hold buffers on SRAM pins was 2,779, where the
+       classes sum to 2,756.
+     - low
+     - The run record gives the count by class from ``make count-cells-LEVEL``.
+     - run record Power and hold recovery
+   * - G7
+     - The gates' test enable was tied low, while the specification says that
+       clock gates pass the clock while ``scan_en`` is 1.
+     - low
+     - Each wrapper takes ``scan_en`` and gives it to both gates, so the
+       macros' clocks run freely in shift mode as before. No chain runs
+       through a macro or its gate.
+     - ``make scan-shift LEVEL=name``, sign-off ``slack`` in ``shift``
+   * - G8
+     - A mutant that forces a gate's enable to 1 changes no access, because
+       ``wen_in`` and ``ren_in`` still decide.
+     - low
+     - None needed: sign-off replaces a mutant that a proof shows changes no
+       output.
+     - sign-off ``mutants``
+   * - G9
+     - Function on the netlists holds only while every gate's enable meets its
+       setup (G3).
+     - low
+     - As G3.
+     - sign-off ``gatesim``, ``equiv`` and ``rtl``
+
+The first trial layouts showed that a gate hung directly on a tree net, at the
+far end of a long wire, took 134 ps to switch, and that the slice's two-level
+port clock trees left any gate below the root buffer behind its write
+registers. The amended structure gives each gate a BUFx16f of its own on the
+chosen net, a third of the way towards the macro, sizes the gate ICGx8DC and
+hangs the slice's gates on the clock port's own net. It was reviewed in the
+same way before it was built. Cases that showed no fault: the slice's macros
+clocked ahead of their registers (setup into the macros loses at most the lead,
+and read data leaves a macro about 196 ps after its clock with the early
+derate), scan shift, resets while clocks are gated, the first block after a
+long idle (the buffers are never gated, so the first enabled edge has the same
+slew as any other) and OCV on the new paths that are not common. No lock-up
+latch was added by this release, since the scan chains were reordered instead
+(run record Power and hold recovery).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 42 8 30 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - Each slice clock pin gains a BUFx16f input for each of its macro clocks,
+       11 fF on ``core_clk``, which makes the pin a few ps later at the top
+       than before. Die pin data into a slice has only a few ps of hold margin.
+     - medium
+     - None beyond the flow's order: the slice's views and mean arrivals are
+       written from the layout with its gates, and the top hangs its own gates
+       before the balance step brings each partition pin to the top's mean.
+       Revision B's top, an ECO on revision A's, keeps the same slice.
+     - sign-off ``slack`` of ``are_top`` at FF, ``make flat-timing``
+   * - H2
+     - The wire from the buffer to the gate can be long enough to slow the
+       gate's clock edge past sign-off's 60 ps clock pin slew at TT.
+     - high
+     - The buffer stands a third of the way from the tree net's driver to the
+       macro, so the wire that it drives is two thirds of the distance. Each
+       level's clock pin slews are judged by sign-off.
+     - sign-off ``clocks`` and ``electrical`` of every level
+   * - H3
+     - The egress macros' read data leaves on the ring, so their read clocks
+       count as the registers of the ring output paths, which sign-off holds
+       within 30 ps of the mean.
+     - medium
+     - None needed if sign-off's port skew check passes. Where it fails, the
+       egress read gates hang nearer the ring registers' mean.
+     - sign-off ``clocks`` of ``are_top``
+   * - H4
+     - At the top, where every net of the chosen level leads to partition
+       pins, the gate takes a deeper net and comes later.
+     - medium
+     - The flow takes the next net down the path to the nearest register and
+       reports each gate's net and level in its log. Hold into the top's
+       macros is repaired and counted.
+     - ``make count-cells-are_top`` (register and partition to SRAM)
+   * - H5
+     - The saving quoted for the trial is that of the whole workload run, not
+       of steady streaming, and the gates and buffers draw power of their own.
+     - medium
+     - The specification gives the sustained saving, before the gates' own
+       power, as an estimate.
+     - specification, section Levels and units
+   * - H6
+     - Figures of the amendment disagreed with each other (the 25 fF pin
+       against a 23 fF table point, the balance rule stated as pin arrival
+       alone).
+     - low
+     - The specification's section Clocks as built states the balance rule.
+     - documents
+
 Verification status
 ===================
 

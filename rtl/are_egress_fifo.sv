@@ -17,7 +17,8 @@ module are_egress_fifo (
   output logic [1:0]   ring_type,
   output logic [15:0]  ring_tag,
   output logic [7:0]   ring_scale,
-  output logic [255:0] ring_data
+  output logic [255:0] ring_data,
+  input  logic         scan_en
 );
 
   localparam int BANKS = 5;
@@ -69,7 +70,8 @@ module are_egress_fifo (
       .read_clk      (ring_clk),
       .read_enable   (read_enable),
       .read_address  (read_ptr[5:0]),
-      .read_data     (read_data[64*b +: 64])
+      .read_data     (read_data[64*b +: 64]),
+      .scan_en       (scan_en)
     );
   end
 

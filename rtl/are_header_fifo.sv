@@ -18,7 +18,8 @@ module are_header_fifo #(
   output logic                  head_valid,
   output logic [HEAD_WIDTH-1:0] head,
   input  logic                  pop,
-  output logic                  link_clear
+  output logic                  link_clear,
+  input  logic                  scan_en
 );
 
   logic [6:0]            write_gray_sync;
@@ -51,7 +52,8 @@ module are_header_fifo #(
     .read_clk      (core_clk),
     .read_enable   (read_enable),
     .read_address  (read_ptr[5:0]),
-    .read_data     (read_data)
+    .read_data     (read_data),
+    .scan_en       (scan_en)
   );
 
   // Synchronize the port side

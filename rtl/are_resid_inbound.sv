@@ -189,7 +189,8 @@ module are_resid_inbound
       .read_clk      (clk),
       .read_enable   (read_enable),
       .read_address  (read_pointer[6:0]),
-      .read_data     (read_data[64*g +: 64])
+      .read_data     (read_data[64*g +: 64]),
+      .scan_en       (scan_en)
     );
   end
 
@@ -204,7 +205,8 @@ module are_resid_inbound
     .read_clk      (clk),
     .read_enable   (scale_fetch),
     .read_address  (read_pointer_next[6:0]),
-    .read_data     (scale_word)
+    .read_data     (scale_word),
+    .scan_en       (scan_en)
   );
 
   assign read_scale = scale_word[7:0];

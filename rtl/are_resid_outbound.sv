@@ -94,7 +94,8 @@ module are_resid_outbound
       .read_clk      (clk),
       .read_enable   (element_issue),
       .read_address  (element_pointer[6:0]),
-      .read_data     (element_data[64*g +: 64])
+      .read_data     (element_data[64*g +: 64]),
+      .scan_en       (scan_en)
     );
   end
 
@@ -109,7 +110,8 @@ module are_resid_outbound
     .read_clk      (clk),
     .read_enable   (gather_read),
     .read_address  (gather_pointer[6:0]),
-    .read_data     (scale_word)
+    .read_data     (scale_word),
+    .scan_en       (scan_en)
   );
 
   // Gather the scales of the next closed group, one slot a cycle. The end mark of the slot

@@ -9,7 +9,8 @@ module are_resid_ram (
   input  logic        read_clk,
   input  logic        read_enable,
   input  logic [6:0]  read_address,
-  output logic [63:0] read_data
+  output logic [63:0] read_data,
+  input  logic        scan_en
 );
 
   logic write_gated_clk;
@@ -18,17 +19,18 @@ module are_resid_ram (
   // Gate each clock by its enable
   // An edge with its enable low neither writes nor loads the read register,
   // so the gates save the macro's clock power and change nothing it does.
+  // In scan shift they pass the clock, as every clock gate does.
   are_clock_gate u_write_gate (
     .clk         (write_clk),
     .enable      (write_enable),
-    .test_enable (1'b0),
+    .test_enable (scan_en),
     .gated_clk   (write_gated_clk)
   );
 
   are_clock_gate u_read_gate (
     .clk         (read_clk),
     .enable      (read_enable),
-    .test_enable (1'b0),
+    .test_enable (scan_en),
     .gated_clk   (read_gated_clk)
   );
 

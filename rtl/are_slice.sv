@@ -116,7 +116,8 @@ module are_slice
     .read_clk      (core_clk),
     .read_enable   (read_enable[0]),
     .read_address  (read_address[0]),
-    .read_data     (read_data[0])
+    .read_data     (read_data[0]),
+    .scan_en       (scan_en)
   );
 
   are_fifo_ram u_fifo1 (
@@ -127,7 +128,8 @@ module are_slice
     .read_clk      (core_clk),
     .read_enable   (read_enable[1]),
     .read_address  (read_address[1]),
-    .read_data     (read_data[1])
+    .read_data     (read_data[1]),
+    .scan_en       (scan_en)
   );
 
   are_fifo_ram u_fifo2 (
@@ -138,7 +140,8 @@ module are_slice
     .read_clk      (core_clk),
     .read_enable   (read_enable[2]),
     .read_address  (read_address[2]),
-    .read_data     (read_data[2])
+    .read_data     (read_data[2]),
+    .scan_en       (scan_en)
   );
 
   are_fifo_ram u_fifo3 (
@@ -149,7 +152,8 @@ module are_slice
     .read_clk      (core_clk),
     .read_enable   (read_enable[3]),
     .read_address  (read_address[3]),
-    .read_data     (read_data[3])
+    .read_data     (read_data[3]),
+    .scan_en       (scan_en)
   );
 
   // Read the FIFOs in pop order

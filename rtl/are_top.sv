@@ -194,7 +194,8 @@ module are_top
     .head_valid    (head_valid[0]),
     .head          (head0),
     .pop           (pop[0]),
-    .link_clear    (link_clear[0])
+    .link_clear    (link_clear[0]),
+    .scan_en       (scan_en)
   );
 
   // Port 1
@@ -247,7 +248,8 @@ module are_top
     .head_valid    (head_valid[1]),
     .head          (head1),
     .pop           (pop[1]),
-    .link_clear    (link_clear[1])
+    .link_clear    (link_clear[1]),
+    .scan_en       (scan_en)
   );
 
   // Port 2
@@ -300,7 +302,8 @@ module are_top
     .head_valid    (head_valid[2]),
     .head          (head2),
     .pop           (pop[2]),
-    .link_clear    (link_clear[2])
+    .link_clear    (link_clear[2]),
+    .scan_en       (scan_en)
   );
 
   // Port 3
@@ -353,7 +356,8 @@ module are_top
     .head_valid    (head_valid[3]),
     .head          (head3),
     .pop           (pop[3]),
-    .link_clear    (link_clear[3])
+    .link_clear    (link_clear[3]),
+    .scan_en       (scan_en)
   );
 
   // Split the heads into fields
@@ -636,7 +640,8 @@ module are_top
     .ring_type   (ring_type),
     .ring_tag    (ring_tag),
     .ring_scale  (ring_scale),
-    .ring_data   (ring_data)
+    .ring_data   (ring_data),
+    .scan_en     (scan_en)
   );
 
   // Tie off the top's own chains until scan is inserted
