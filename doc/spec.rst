@@ -64,7 +64,8 @@ record Power breakdown of release 1.1). The saving comes from the idle cycles
 at the start and end of a stream. While all four ports stream at one block per
 port clock the port and ring clock pins are enabled in almost every cycle and
 the core clock pins in about 91% of them, so the sustained saving is about
-12 mW, an estimate that rests on the macros' typical-only views.
+12 mW before the gates' own power, an estimate that rests on the macros'
+typical-only views.
 
 Sizes
 -----
@@ -547,6 +548,15 @@ late, the top's own registers and SRAMs are delayed behind their common tree
 nets. An early partition pin gets delay buffers in front of it. Every level then
 counts its port budgets from the same arrival, so the top's runs and flat timing
 across the levels agree on the die's ports.
+
+The SRAM clock gates are taken off the trees while they are built and then
+hung on them, each through a BUFx16f of its own, a third of the way from the
+chosen tree net's driver towards the macro, with the gate (ICGx8DC) beside the
+macro's clock pin. The net lies on the path from the clock port to the nearest
+register of the same clock, on the port's own net in the slice and two levels
+below it in the requantizer and the top, and at the top never on a net that
+leads to a partition pin. Each macro input needs 50 ps of hold, and so clocked
+the macros lead the registers that launch into them.
 
 Reset distribution
 ------------------
@@ -1096,6 +1106,12 @@ A partition guarantees its outputs by a negative minimum output delay, and the
 top's runs check every boundary through the partitions' timing views. Flat
 timing across the levels (``make flat-timing``) checks the budgets' sum.
 
+Each level keeps its own 8 ps of uncertainty and its derates on these budgets,
+so most boundary paths come a few ps short of hold at FF. After the tree is
+built, a port buffer that is short of hold becomes the slowest delay cell of
+no more area that its setup allows (HB2xp67 to HB4xp67), in place of one or
+two hold buffers at each level that the boundary joins.
+
 The macros have only a typical timing view, so they take twice the derate of the
 cells, and figures that rest on them are estimates. The 0.9 ns limit on the
 crossings lies below both periods, so the bits of a Gray pointer reach the
@@ -1107,10 +1123,16 @@ DFT
 
 Scan is inserted after synthesis, and the RTL of each level carries ``scan_en``,
 ``scan_in`` and ``scan_out`` (tied low until the chains are stitched). A chain
-holds flops of one clock domain only, and at most 600 of them. Clock gates pass
-the clock while ``scan_en`` is 1, except the SRAM clock gates, whose test enable
-is tied low. No SRAM lies on a chain, and the macros take arbitrary accesses
-from the shifting enables in shift mode with or without their gates.
+holds flops of one clock domain only, and at most 600 of them. The flops of a
+domain are ordered branch by branch of its clock tree (the flops behind one
+clock gate, or those on the ungated net), each branch in bands away from the
+scan ports' edge, and the chains are cut from that order. A shift path between
+two branches loses 10% of their latency below the split to the derates, so
+chains in stripes across a level took about 1,100 hold buffers in the
+requantizer (run record Power breakdown of release 1.1). Clock gates pass
+the clock while ``scan_en`` is 1. The SRAM clock gates do too, so the macros'
+clocks run freely in shift mode as they did before the gates. No SRAM lies on a
+chain, and the macros take arbitrary accesses from the shifting enables there.
 
 =================  ======  ===========================================================
 Level              Chains  Clock of each chain

@@ -57,8 +57,8 @@ proc balance_cost {offsets} {
 }
 
 proc is_tree_buffer {inst} {
-  global clock_buffers clock_root_buffer balance_buffers sram_clock_buffer
-  expr {[[$inst getMaster] getName] in [concat $clock_buffers $clock_root_buffer $balance_buffers $sram_clock_buffer]}
+  global clock_buffers clock_root_buffer balance_buffers
+  expr {[[$inst getMaster] getName] in [concat $clock_buffers $clock_root_buffer $balance_buffers]}
 }
 
 # Edits of the tree, each with its undo

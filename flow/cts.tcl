@@ -16,26 +16,40 @@ proc distance {first second} {
   expr {abs($x1 - $x2) + abs($y1 - $y2)}
 }
 
-# Take the SRAM clock pins off their clock nets. The tree builder would put
-# them on a macro tree of their own, clocked well ahead of the registers, so
-# each is hung on the register tree once it is built, beside the register
-# that stood nearest to it on the same clock net.
-set sram_pins {}
+# Take the SRAM clock gates off their clock nets. The tree builder would put
+# them on a tree of their own, clocked well ahead of the registers, so each
+# is hung on the register tree once it is built, on the path to the register
+# that stood nearest to its macro on the same clock net.
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $macro_masters} {
     continue
   }
   foreach pin_name {wclk rclk} {
     set iterm [$inst findITerm $pin_name]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
+    set gated [$iterm getNet]
+    if {$gated eq "NULL"} {
       continue
     }
+    set gate ""
+    foreach driver [$gated getITerms] {
+      if {[$driver isOutputSignal] && [string match "ICG*" [[[$driver getInst] getMaster] getName]]} {
+        set gate [$driver getInst]
+      }
+    }
+    if {$gate eq ""} {
+      error "cts: [$inst getName]/$pin_name is not driven by a clock gate"
+    }
+    set gate_clock [$gate findITerm CLK]
+    set net [$gate_clock getNet]
     set place [center $inst]
     set nearest ""
     foreach sink [$net getITerms] {
       set master [[$sink getInst] getMaster]
       if {[$master isBlock] || ![$master isSequential] || [[$sink getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      if {[string match "ICG*" [$master getName]]} {
         continue
       }
       set gap [distance $place [center [$sink getInst]]]
@@ -44,13 +58,13 @@ foreach inst [$block getInsts] {
       }
     }
     if {$nearest eq ""} {
-      continue
+      error "cts: no register shares the clock of [$gate getName]"
     }
-    $iterm disconnect
-    lappend sram_pins [list $iterm [lindex $nearest 1]]
+    $gate_clock disconnect
+    lappend sram_gates [list $gate $iterm [lindex $nearest 1]]
   }
 }
-puts "took [llength $sram_pins] SRAM clock pins off the tree"
+puts "took [llength $sram_gates] SRAM clock gates off the tree"
 
 # Build the trees with clock wires priced on their routing layer. The clock
 # buffers are freed from the repairs' list for this step alone.
@@ -60,41 +74,85 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew
 set_dont_use $clock_buffers
 
-# Hang each SRAM clock pin on the register tree through a buffer of its own
-# beside the pin, driven from the net two levels above the leaf that clocks
-# its nearest register. Hung on the leaf itself, its long wire slowed every
-# register on that leaf, and one level up the SRAM was still clocked after
-# its registers, which costs hold buffers on all of its 200 inputs. Each
-# clock pin loads 25 fF, so it gets a buffer alone.
-set db [ord::get_db]
-set index 0
-foreach entry $sram_pins {
-  lassign $entry iterm register
-  set parent [$register getNet]
-  # Stop below the net of the clock port, whose pin would then carry the
-  # SRAM buffers' wires: in one requantizer that made the partition's clock
-  # pin 33 fF and its arrival at the top 55 ps later
-  for {set level 0} {$level < $sram_clock_levels} {incr level} {
-    foreach pin [$parent getITerms] {
-      if {[$pin isOutputSignal] && [[[$pin getInst] getMaster] getName] in $clock_buffers} {
-        set above [[[$pin getInst] findITerm A] getNet]
-        if {[llength [$above getBTerms]] == 0} {
-          set parent $above
-        }
-        break
-      }
+# At the top, a gate never hangs on a net that also leads to a partition
+# pin, whose arrival the balance step below sets against the top's own
+# registers, and takes the next net down its path instead
+proc leads_to_partition {net} {
+  global partition_cells clock_buffers clock_root_buffer
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master getName] in $partition_cells} {
+      return 1
+    }
+    if {[$master getName] in [concat $clock_buffers $clock_root_buffer] && [leads_to_partition [[[$iterm getInst] findITerm Y] getNet]]} {
+      return 1
     }
   }
+  return 0
+}
+
+# Hang each SRAM clock gate on the register tree beside its macro's clock
+# pin, on the net a set number of levels below the clock port along the path
+# to its nearest register. Each macro input needs 50 ps of hold, so the
+# macros are clocked ahead of the registers that launch into them; below the
+# leaf's parent a macro came 58 ps after them and cost hold buffers on all of
+# its 200 inputs. A buffer a third of the way from the net's driver drives
+# the long wire to the gate, which at its far end alone took 134 ps to switch.
+# Placed beside the driver, the requantizer's 20 buffers drew its worst drop
+# there. Level 0 is the clock port's own net.
+set db [ord::get_db]
+set index 0
+foreach entry $sram_gates {
+  lassign $entry gate iterm register
+  set path [list [$register getNet]]
+  while 1 {
+    set driver ""
+    foreach pin [[lindex $path end] getITerms] {
+      if {[$pin isOutputSignal] && [[[$pin getInst] getMaster] getName] in [concat $clock_buffers $clock_root_buffer]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set above [[$driver findITerm A] getNet]
+    lappend path $above
+    if {[llength [$above getBTerms]] > 0} {
+      break
+    }
+  }
+  set level [expr {max(0, [llength $path] - 1 - $sram_clock_depth)}]
+  while {$level > 0 && [leads_to_partition [lindex $path $level]]} {
+    incr level -1
+  }
+  set parent [lindex $path $level]
   set buffer [odb::dbInst_create $block [$db findMaster $sram_clock_buffer] "sram_clkbuf_$index"]
   set net [odb::dbNet_create $block "sram_clk_$index"]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
-  lassign [$iterm getAvgXY] found x y
-  $buffer setLocation $x $y
+  foreach pin [$parent getITerms] {
+    if {[$pin isOutputSignal]} {
+      set start [center [$pin getInst]]
+    }
+  }
+  foreach port [$parent getBTerms] {
+    set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+    set start [list [$box xCenter] [$box yCenter]]
+  }
+  lassign $start x0 y0
+  lassign [$iterm getAvgXY] found x1 y1
+  $buffer setLocation [expr {round($x0 + ($x1 - $x0) / 3.0)}] [expr {round($y0 + ($y1 - $y0) / 3.0)}]
   $buffer setPlacementStatus PLACED
-  $iterm connect $net
-  puts "hung [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$parent getName] through [$net getName]"
+  $gate swapMaster [$db findMaster $sram_clock_gate]
+  [$gate findITerm CLK] connect $net
+  lassign [$iterm getAvgXY] found x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  puts "hung [$gate getName] for [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$parent getName], [expr {[llength $path] - 1 - $level}] levels below the port"
   incr index
 }
 detailed_placement
@@ -113,7 +171,40 @@ if {[llength $partition_libs]} {
 estimate_parasitics -placement
 report_stage cts_built
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$cts_setup_options
+
+# Give each port buffer short of hold the slowest delay cell of its area
+# that setup allows. The minimum budgets at the partition boundaries leave
+# most port paths a few ps short at FF, which hold repair closed with one or
+# two buffers a bit at both levels that a boundary joins.
+set swapped 0
+foreach cell [get_cells port_buf_*] {
+  set name [get_full_name $cell]
+  set pin [get_pins $name/Y]
+  set hold [get_property $pin slack_min]
+  if {![string is double -strict $hold] || $hold >= $hold_margin} {
+    continue
+  }
+  set inst [$block findInst $name]
+  set best [[$inst getMaster] getName]
+  unset_dont_touch $cell
+  foreach master $port_delay_cells {
+    $inst swapMaster [$db findMaster $master]
+    if {[get_property $pin slack_max] < $setup_margin} {
+      break
+    }
+    set best $master
+    if {[get_property $pin slack_min] >= $hold_margin} {
+      break
+    }
+  }
+  $inst swapMaster [$db findMaster $best]
+  set_dont_touch $cell
+  if {$best ne $port_buffer} {
+    incr swapped
+  }
+}
+puts "gave $swapped port buffers a delay cell"
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

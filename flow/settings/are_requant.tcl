@@ -82,6 +82,12 @@ set scan_chains {core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19}}
 set place_density 0.62
 set cell_padding 0
 
+# Clock tree
+# The register trees run two levels deeper here than in the slice, so the
+# SRAM gates hang below the root's first buffers and still reach their
+# macros ahead of the registers.
+set sram_clock_depth 2
+
 # Routing
 set route_layers $partition_layers
 set clock_layers {M4 M6}

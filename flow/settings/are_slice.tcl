@@ -67,8 +67,12 @@ proc pin_plan {ports} {
 }
 
 # Power grid
+# Each lane FIFO gets M5 straps between the grid's own, as the top's SRAMs
+# do. Its 4 mW otherwise reaches M6 through the two or three straps that
+# cross its pins, and the slice's worst drop lay on a FIFO.
 set strap_m5 {width 0.12 spacing 0.36 pitch 2.88 offset 1.44}
 set strap_m6 {pitch 2.304}
+set macro_m5_width 0.216
 set supply_pin_layers {M6}
 set feed_step 2.0
 
@@ -84,6 +88,16 @@ set scan_chains {
 # Placement
 set place_density 0.65
 set cell_padding 0
+
+# Clock tree
+# The port clocks' trees are two levels deep here, so the SRAM gates' buffers
+# take the clock port's net itself, beside the root buffer, to clock the lane
+# FIFOs ahead of the write registers.
+set sram_clock_depth 0
+
+# The lane adders come a few ps short after the tree. Rebuilding their logic
+# there grew the slice's cells by 3%, where sizing and buffers close them.
+set cts_setup_options {-skip_remap}
 
 # Routing
 set route_layers $partition_layers

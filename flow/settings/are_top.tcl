@@ -150,6 +150,12 @@ set scan_chains {
 set place_density 0.60
 set cell_padding 0
 
+# Clock tree
+# The register trees run two levels deeper here than in the slice, so the
+# SRAM gates hang below the root's first buffers and still reach their
+# macros ahead of the registers.
+set sram_clock_depth 2
+
 # Routing: never over the partitions on M6, which their views block
 set route_layers $top_layers
 set clock_layers {M4 M7}

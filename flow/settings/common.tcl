@@ -132,8 +132,10 @@ set sync_first_stage {*sync_stage1* *reset_stage1*}
 # which synthesis and the clock tree alone spend.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_SL}
 
-# Buffer between a port and the logic it meets
+# Buffer between a port and the logic it meets, and the delay cells of no
+# more area that take its place where hold asks for delay, fastest first
 set port_buffer BUFx4_ASAP7_75t_R
+set port_delay_cells {HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Setup margin of the repair at placement, in ps; ideal clocks leave out
 # the skew of the tree to come
@@ -150,14 +152,25 @@ set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew 30
 set clock_sink_slew 50
 set clock_wire_layer M5
+
+# SRAM clock gates
+# Each gate drives its macro's 25 fF clock pin alone. ICGx8DC switches it in
+# 14 ps at FF where ICGx2 takes 32, and a BUFx16f drives the long wire to
+# the gate with a sharp edge, since a BUFx4 there left the slice's write
+# gates 18 ps behind their registers. Both hang this many levels below the
+# clock port: 0 is the port's own net, and 1 the root buffer's output.
+set sram_clock_gate ICGx8DC_ASAP7_75t_SL
 set sram_clock_buffer BUFx16f_ASAP7_75t_SL
-set sram_clock_levels 2
+set sram_clock_depth 1
 
 # Repairs after the tree, in ps. Hold is repaired at the fast corner with a
 # margin, because flat timing reads hold inside a partition a few ps worse.
 set setup_margin 5
 set hold_margin 6
 set eco_hold_margin 5
+
+# Options of the setup repair after the tree
+set cts_setup_options {}
 
 # Routing
 # Rows are filled with plain fillers only, since decaps placed after routing
