@@ -63,33 +63,51 @@ dict for {clock insts} $domains {
   }
 }
 
-# Order flops in stripes, one a chain, each stripe running away from the
-# edge that holds the scan ports and back again, so a chain starts and ends
-# near its ports and neighbours in a chain are neighbours in the layout
+# Order flops branch by branch of the clock tree, each branch being the
+# flops behind one clock gate or those on the ungated net, and cut the
+# chains from that one order. A shift path between two branches loses 10% of
+# their latency below the split to the derates, and with chains in stripes
+# across the level such links took about 1,100 hold buffers in the
+# requantizer. A branch is ordered in bands of distance from the edge that
+# holds the scan ports, alternating direction in each band, and branches
+# follow one another away from that edge, so neighbours in a chain are
+# neighbours in the layout but for a few links between branches.
 proc order_chains {insts chains edge band} {
   global die_box dbu
   lassign $die_box die_lx die_ly die_ux die_uy
-  set keyed {}
+  set branches [dict create]
   foreach inst $insts {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     switch $edge {
-      north { lappend keyed [list $inst $x [expr {$die_uy - $y}]] }
-      south { lappend keyed [list $inst $x $y] }
-      west  { lappend keyed [list $inst $y $x] }
-      east  { lappend keyed [list $inst $y [expr {$die_ux - $x}]] }
+      north { set item [list $inst $x [expr {$die_uy - $y}]] }
+      south { set item [list $inst $x $y] }
+      west  { set item [list $inst $y $x] }
+      east  { set item [list $inst $y [expr {$die_ux - $x}]] }
     }
+    dict lappend branches [[[$inst findITerm CLK] getNet] getName] $item
   }
-  set keyed [lsort -real -index 1 $keyed]
-  set count [llength $keyed]
+
+  # Branches in order of their mean distance from the edge
+  set keyed {}
+  dict for {net items} $branches {
+    set sum 0.0
+    foreach item $items {
+      set sum [expr {$sum + [lindex $item 2]}]
+    }
+    lappend keyed [list $net [expr {$sum / [llength $items]}]]
+  }
+  set order {}
+  foreach entry [lsort -real -index 1 $keyed] {
+    lappend order {*}[serpentine [dict get $branches [lindex $entry 0]] $band 0]
+  }
+
+  # Cut the chains
+  set count [llength $order]
   set result {}
   for {set chain 0} {$chain < $chains} {incr chain} {
-    set stripe [lrange $keyed [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
-    set half [expr {[llength $stripe] / 2}]
-    set outward [serpentine [lrange $stripe 0 [expr {$half - 1}]] $band 0]
-    set inward [serpentine [lrange $stripe $half end] $band 1]
-    lappend result [concat $outward $inward]
+    lappend result [lrange $order [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
   }
   return $result
 }
