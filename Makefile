@@ -116,6 +116,11 @@ power-breakdown:
 	done; \
 	exit $$status
 
+# Release 1.2's targets on altered copies of the sign-off figures, which must
+# fail each
+check-recovery-test:
+	@tests/check_recovery build
+
 # Tests that continuous integration runs, in order
 test:
 	@echo "test: sources and bench"
@@ -181,6 +186,7 @@ signoff: signoff-are_top_b
 	$(MAKE) --no-print-directory latency LATENCY_LIMIT=14 || status=1; \
 	for level in $(LEVELS); do $(MAKE) --no-print-directory scan-shift LEVEL=$$level || status=1; done; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
+	for level in $(LEVELS); do $(MAKE) --no-print-directory count-cells-$$level > /dev/null || status=1; done; \
 	$(MAKE) --no-print-directory check-targets || status=1; \
 	$(MAKE) --no-print-directory signoff-checks-b || status=1; \
 	exit $$status
@@ -194,6 +200,7 @@ signoff-checks-b:
 	for level in are_requant are_top; do $(MAKE) --no-print-directory scan-shift-b LEVEL=$$level || status=1; done; \
 	$(MAKE) --no-print-directory flat-timing-b || status=1; \
 	$(MAKE) --no-print-directory round-slack-b || status=1; \
+	$(MAKE) --no-print-directory count-cells-are_requant_b count-cells-are_top_b > /dev/null || status=1; \
 	$(MAKE) --no-print-directory check-targets-b || status=1; \
 	exit $$status
 
@@ -202,4 +209,4 @@ clean:
 
 .PHONY: synth $(foreach level,$(LEVELS),synth-$(level) early-$(level) signoff-$(level)) early bench-signoff \
 	bench-signoff-b signoff-are_requant_b signoff-are_top_b signoff-checks-b ci-check test signoff clean sources check-sources rev-b synth-are_requant_b compare-revisions \
-	compare-revisions-test
+	compare-revisions-test power-breakdown check-recovery-test

@@ -35,6 +35,25 @@ RTL_FILES = ["rtl/*.sv", "tb/macro/*.sv", "tb/are_tb_pkg.sv"]
 ROUND_SLACK_GOAL_PS = 136.0
 START_UTILIZATION_B_PCT = 55.0
 
+# Release 1.2 against the sign-off of release 1.1 at 9b182d4 (run record Whole
+# sign-off of release 1.1): own logic power (power less macros, mW), placed
+# instances, cell area (um2) and static drop (%) of each level, and the hold
+# buffers of each revision
+SRAM_MW = 140.0
+RELEASE_11 = {
+    "are_slice": {"own_mw": 7.9026, "placed": 13369, "area_um2": 1802.934, "drop_pct": 0.9993},
+    "are_requant": {"own_mw": 36.9393, "placed": 58862, "area_um2": 8309.711, "drop_pct": 0.8116},
+    "are_top": {"own_mw": 9.4901, "placed": 16114, "area_um2": 1938.703, "drop_pct": 1.7400},
+    "are_requant_b": {"own_mw": 39.3825, "placed": 62140, "area_um2": 8770.643, "drop_pct": 0.8419},
+    "are_top_b": {"own_mw": 9.5193, "placed": 16219, "area_um2": 1947.553, "drop_pct": 1.7420},
+}
+LOGIC_11_MW = {"a": 424.8025 - SRAM_MW, "b": 427.2861 - SRAM_MW}
+LOGIC_CUT = 0.10
+HOLD_11 = {"a": {("are_slice", "are_requant", "are_top"): 8863},
+           "b": {("are_requant",): 3704, ("are_top",): 2450}}
+SLICE_DROP_PCT = 0.95
+SETUP_FLOOR_PS = 10.0
+
 
 class Folders:
     """Where a revision's levels are built and signed off. Revision B has a
@@ -512,6 +531,113 @@ def check_start_utilization_b(table, folders):
                 f"{figure - START_UTILIZATION_B_PCT:+.1f} points, of {match.group(2)} um2 of rows")
 
 
+# Release 1.2 power, hold, area and drop against release 1.1
+def signoff_figure(report, check, name):
+    figure = report.get("checks", {}).get(check, {}).get("figures", {}).get(name, {}).get("value")
+    return figure if isinstance(figure, (int, float)) else None
+
+
+def hold_buffers(path, layout):
+    """Hold buffers of a count report that is newer than its layout."""
+    if not os.path.isfile(path):
+        return None, "no count report: run make count-cells-LEVEL"
+    if os.path.isfile(layout) and os.path.getmtime(layout) > os.path.getmtime(path):
+        return None, "count report older than its layout"
+    with open(path) as handle:
+        match = re.search(r"^\s+hold\s+(\d+)$", handle.read(), re.M)
+    if not match:
+        return None, "no hold line in the count report"
+    return int(match.group(1)), ""
+
+
+def check_recovery(table, folders):
+    revision = folders.revision
+    levels = ["are_requant", "are_top"] if revision == "b" else LEVELS
+    reports = {}
+    for level in levels:
+        name = level + ("_b" if folders.own(level) else "")
+        source = os.path.join(folders.signoff(level), "report.json")
+        if not os.path.isfile(source):
+            table.missing(f"release 1.2 figures {name}", "sign-off run", source, "no sign-off report")
+            continue
+        report = figures_of(source)
+        reports[level] = (name, source, report)
+        before = RELEASE_11[name]
+
+        # Own logic power
+        total = signoff_figure(report, "power", "power_mw")
+        macros = signoff_figure(report, "power", "macro_power_mw")
+        bound = f"<= {before['own_mw']:.2f} mW"
+        if total is None or macros is None:
+            table.judge(f"own logic power {name}", bound, "-", source, False, "no power figures")
+        else:
+            table.judge(f"own logic power {name}", bound, f"{total - macros:.2f} mW", source,
+                        total - macros <= before["own_mw"], f"release 1.1 {before['own_mw']:.2f} mW")
+
+        # Placed instances and cell area
+        for key, figure_name, unit in (("placed", "placed_cells", ""), ("area_um2", "cell_area_um2", " um2")):
+            figure = signoff_figure(report, "placement", figure_name)
+            bound = f"<= {before[key]:,}{unit}"
+            if figure is None:
+                table.judge(f"{figure_name} {name}", bound, "-", source, False, "no placement figure")
+            else:
+                table.judge(f"{figure_name} {name}", bound, f"{figure:,}{unit}", source, figure <= before[key])
+
+        # Static drop
+        drop = signoff_figure(report, "ir", "ir_drop_pct")
+        limit = SLICE_DROP_PCT if level == "are_slice" else before["drop_pct"]
+        bound = f"<= {limit:.3f}%"
+        if drop is None:
+            table.judge(f"static drop {name}", bound, "-", source, False, "no drop figure")
+        else:
+            table.judge(f"static drop {name}", bound, f"{drop:.3f}%", source, drop <= limit,
+                        f"release 1.1 {before['drop_pct']:.3f}%")
+
+        # Setup kept in hand for later ECOs
+        setup = signoff_figure(report, "slack", "setup_slack_ns")
+        bound = f">= {SETUP_FLOOR_PS:.0f} ps"
+        if setup is None:
+            table.judge(f"setup slack {name}", bound, "-", source, False, "no setup figure")
+        else:
+            table.judge(f"setup slack {name}", bound, f"{1000 * setup:.1f} ps", source,
+                        1000 * setup >= SETUP_FLOOR_PS, "worst of every mode and corner")
+
+    # Logic power of the whole block
+    if "are_top" in reports:
+        name, source, report = reports["are_top"]
+        total = signoff_figure(report, "power", "power_mw")
+        limit = (1 - LOGIC_CUT) * LOGIC_11_MW[revision]
+        bound = f"<= {limit:.1f} mW"
+        if total is None:
+            table.judge(f"logic power of the block, revision {revision.upper()}", bound, "-", source, False,
+                        "no power figure")
+        else:
+            table.judge(f"logic power of the block, revision {revision.upper()}", bound, f"{total - SRAM_MW:.1f} mW",
+                        source, total - SRAM_MW <= limit,
+                        f"total less {SRAM_MW:.0f} mW for the SRAMs; release 1.1 {LOGIC_11_MW[revision]:.1f} mW")
+
+    # Hold buffers, slices counted four times
+    copies = {"are_slice": 4, "are_requant": 1, "are_top": 1}
+    for group, before in HOLD_11[revision].items():
+        names = "+".join(level + ("_b" if folders.own(level) else "") for level in group)
+        target = f"hold buffers {names}"
+        bound = f"<= {before // 2:,}"
+        count = 0
+        problems = []
+        for level in group:
+            path = os.path.join(folders.level(level), "count_added_cells.rpt")
+            found, problem = hold_buffers(path, os.path.join(folders.level(level), "final.def"))
+            if found is None:
+                problems.append(f"{level}: {problem}")
+            else:
+                count += copies[level] * found
+        if problems:
+            table.missing(target, bound, None, "; ".join(problems))
+        else:
+            table.judge(target, bound, f"{count:,}", None, count <= before // 2,
+                        f"release 1.1 {before:,}" + (", slices counted four times" if "are_slice" in group else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default=os.path.join(ROOT, "build"), help="build folder")
@@ -521,6 +647,8 @@ def main():
     parser.add_argument("--checks", help="folder of the rounding stage runs of revision B, default BUILD/checks")
     parser.add_argument("--ci", action="store_true",
                         help="only the targets whose inputs continuous integration builds")
+    parser.add_argument("--recovery", action="store_true",
+                        help="only release 1.2's power, hold, area, drop and setup targets")
     arguments = parser.parse_args()
     build = os.path.abspath(arguments.build)
     settings = os.path.abspath(arguments.settings) if arguments.settings else None
@@ -533,6 +661,9 @@ def main():
     table = Table()
     print(f"targets: reading {os.path.relpath(build, ROOT)}" + (", continuous integration set" if arguments.ci else "")
           + (", revision B" if revision_b else ""), flush=True)
+    if arguments.recovery:
+        check_recovery(table, folders)
+        return 0 if table.report() else 1
     requant = run_floorplan_check(os.path.dirname(folders.level("are_requant")), "are_requant", settings)
     if revision_b:
         check_start_utilization_b(table, folders)
@@ -551,6 +682,8 @@ def main():
         check_flat(table, os.path.abspath(arguments.flat) if arguments.flat else flat)
     if revision_b:
         check_round_slack(table, os.path.abspath(arguments.checks) if arguments.checks else os.path.join(build, "checks"))
+    if not arguments.ci:
+        check_recovery(table, folders)
     return 0 if table.report() else 1
 
 
