@@ -251,6 +251,22 @@ $(REV_B_BUILD)/are_top/final.gds: $(REV_B_BUILD)/are_top/eco.odb flow/gds.py
 
 top-b: $(REV_B_BUILD)/are_top/final.gds
 
+# Cells that the layout added to revision B's levels, counted as A's are
+rev_b_count = cd $(1) && env \
+	  PLATFORM_DIR=$(PNR_PLATFORM) FLOW_DIR=$(CURDIR)/flow LEVEL=$(2) CORNERS=fast \
+	  BUILD_DIR=$(abspath $(1)) SETTINGS=$(CURDIR)/flow/settings/$(2).tcl SDC=$(abspath $(PNR_SDC_$(2))) \
+	  PARTITION_VIEWS="$(3)" PARTITION_LIBS="$(4)" \
+	  $(LAYPNR) -exit -no_splash -threads 2 -log count_added_cells.log \
+	  $(CURDIR)/scripts/count_added_cells.tcl > count_added_cells.out 2>&1 || { tail -20 count_added_cells.out; exit 1; }
+
+count-cells-are_requant_b: $(rev_b_requant_views)
+	@$(call rev_b_count,$(REV_B_BUILD)/are_requant,are_requant,,)
+	@cat $(REV_B_BUILD)/are_requant/count_added_cells.rpt
+
+count-cells-are_top_b: $(REV_B_BUILD)/are_top/final.gds
+	@$(call rev_b_count,$(REV_B_BUILD)/are_top,are_top,$(rev_b_views),$(rev_b_libs))
+	@cat $(REV_B_BUILD)/are_top/count_added_cells.rpt
+
 # Picture of revision B's routed requantizer for the documents, drawn as A's
 doc/layout_requant_b.png: $(REV_B_BUILD)/are_requant/final.def flow/picture.tcl
 	cd $(REV_B_BUILD)/are_requant && env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PNR_PLATFORM) \
@@ -264,4 +280,4 @@ doc/layout_requant_b.png: $(REV_B_BUILD)/are_requant/final.def flow/picture.tcl
 
 endif
 
-.PHONY: views-requant-b top-b
+.PHONY: views-requant-b top-b count-cells-are_requant_b count-cells-are_top_b
