@@ -204,7 +204,9 @@ if {[info exists macro_m5_width]} {
   set half5 [expr {round($macro_m5_width * $dbu / 2)}]
   set shift [expr {round([dict get $strap_m5 pitch] * $dbu / 2)}]
   set margin [expr {round(0.2 * $dbu)}]
-  set cut_step [expr {round(0.08 * $dbu)}]
+  # Two cuts 80 nm apart left their M4 landings 34 nm apart, under M4's 40 nm
+  # spacing, since the macro's pin stripe between them is in its LEF alone
+  set cut_step [expr {round(0.096 * $dbu)}]
   set added 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $macro_masters} {
