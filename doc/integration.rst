@@ -235,17 +235,20 @@ The drop of the chiplet's own grid down to the feed points comes on top. Each
 SRAM is counted at 4 mW (140 mW for the 35 macros), and the top column with nine
 macros is the densest region (specification, section Power).
 
-============  =====  ==========================================
-Grid          Share  Static drop at sign-off
-============  =====  ==========================================
-top           2.0%   1.739%
-each slice    1.0%   0.999%
-requantizer   1.0%   0.894%
-============  =====  ==========================================
+============  =====  ==============================  ==============================
+Grid          Share  Static drop, revision A         Static drop, revision B
+============  =====  ==============================  ==============================
+top           2.0%   1.477%                          1.481%
+each slice    1.0%   0.541%                          0.541%
+requantizer   1.0%   0.686%                          0.686%
+============  =====  ==============================  ==============================
 
-The top's drop and a slice's own add up to 1.73% at the worst partition pin
-against the 3%. Sign-off put the whole block at 425.9 mW, each slice at 47.3 mW
-and the requantizer at 138.2 mW (run record Whole sign-off of revision A).
+The top's drop and a slice's own add up to 1.17% at the worst partition pin
+against the 3%. Sign-off put the whole block at 369.0 mW in revision A and
+372.0 mW in revision B, each slice at 41.1 mW and the requantizer at 120.9 mW
+(123.8 mW in revision B), all on the workload test at the typical corner and
+resting on the macros' typical-only views (run record Whole sign-off of
+release 1.2).
 
 What the neighbours must do
 ===========================

@@ -41,6 +41,13 @@ Run  Record                      Commit        Stage reached     WNS (ps)       
 12   Whole sign-off of release   9b182d4       sign-off, every   +21.5,          0          +5.5, flat    0         0             49,853
      1.1                                       level, both       requantizer B              (FF)
                                                revisions PASS
+13   Power breakdown of release  9b182d4       sign-off, every   +21.5,          0          +5.5, flat    0         0             49,853
+     1.1                                       level (read)      requantizer B              (FF)
+14   Power and hold recovery     6ad2da6 to    GDS, every level  +9.9,           0          +7.0, slice   0         0 (router)    49,853
+                                 457bd33       (trials)          requantizer B
+15   Whole sign-off of release   457bd33       sign-off, every   +9.9,           0          +5.2, flat    0         0             49,853
+     1.2                                       level, both       requantizer B              (FF)
+                                               revisions PASS
 ===  ==========================  ============  ================  ==============  =========  ============  ========  ============  ==============
 
 ``signoff.csv`` holds the figures of the last recorded whole runs, which

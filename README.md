@@ -17,112 +17,145 @@ with 35 SRAM macros.
 *The routed top level, 241.3 x 206.6 um, drawn without its wires: the top
 column with its nine FIFO macros (yellow) and the top's own cells (grey) on
 the west, the four slices in a row along the south edge and the requantizer
-above them (green, hardened) (`make doc/layout_top.png`).*
+above them (green, hardened), from the run at `457bd33`
+(`make doc/layout_top.png`).*
 
 ## Status
 
-**Release 1.1** is the commit that carries this README; its RTL, testbench,
-constraints and flow are those of commit `9b182d4`. It brings revision B's
-requantizer to the specification's 55% start in revision A's outline by one
-random source for the stochastic rounding of all lanes (run record Revision B
-random source). Both revisions are routed to GDS in the same outlines and pins
-and give SIGNOFF PASS at every level: `are_slice`, `are_requant` and `are_top`
-(revision A), and `are_requant_b` and `are_top_b` (revision B, stochastic
-rounding). The figures below come from one `make signoff RECORD=1` on a clean
-checkout of commit `9b182d4` with an empty build folder, which rebuilt every
-level of both revisions, recorded the figures in `runs/signoff.csv` and ran the
-project's own checks of both revisions (run record Whole sign-off of release
-1.1). `signoff run --release` then gave SIGNOFF PASS at all five levels.
-Revision A's RTL, scripts and layout are those of release 1.0 (commit
-`48cdfb0`), and its levels rebuilt to the same figures.
+**Release 1.2** is the commit that carries this README; its RTL, testbench,
+constraints and flow are those of commit `457bd33`. It recovers power and area
+in both revisions at the causes that a breakdown of release 1.1 showed (run
+records Power breakdown of release 1.1, and Power and hold recovery):
 
-RTL freeze of revision A is declared at commit `5b8e216`. Revision B is the
-patch `eco/rtl_b.patch` (and `eco/tb_b.patch` for its testbench), applied by
-`make rev-b` to a copy in `build/rev_b/`, so `rtl/` and `tb/` build revision A.
-The die is 241.3 x 206.6 um.
+- Each SRAM clock is gated by the macro's own enable in its wrapper, since the
+  macros' views charge every clock edge (specification, section Levels and
+  units). The gates were reviewed before they were built (design review,
+  cases G1 to G9 and H1 to H6).
+- Each macro is clocked ahead of the registers that launch into it, through a
+  buffer of its own high in its tree, so its 50 ps of hold needs few buffers.
+- The scan chains are cut from one order that takes the flops branch by branch
+  of the clock tree.
+- A port buffer that is short of hold becomes a delay cell of no more area.
+- The slice's lane FIFOs get M5 straps between the grid's own.
+
+Both revisions are routed to GDS in the same outlines and pins and give SIGNOFF
+PASS at every level: `are_slice`, `are_requant` and `are_top` (revision A), and
+`are_requant_b` and `are_top_b` (revision B, stochastic rounding). The figures
+below come from one `make signoff RECORD=1` with the default thread counts
+(`THREADS=4`, `PNR_THREADS=4`) on a clean checkout of commit `457bd33` with an
+empty build folder. It rebuilt every level of both revisions, recorded the
+figures in `runs/signoff.csv` and ran the project's own checks of both
+revisions (run record Whole sign-off of release 1.2). `signoff run --release` then ran on each level (run record Whole sign-off of release 1.2).
+
+RTL freeze of revision A was declared at commit `5b8e216`, and release 1.2
+changes its RTL only in the two memory wrappers (and the ports that bring
+`scan_en` to them). Revision B is the patch `eco/rtl_b.patch` (and
+`eco/tb_b.patch` for its testbench), applied by `make rev-b` to a copy in
+`build/rev_b/`, so `rtl/` and `tb/` build revision A. The die is 241.3 x
+206.6 um.
+
+### Release 1.2 against release 1.1
+
+Release 1.1's figures are those of its sign-off at `9b182d4`. Logic power is
+the whole block's sign-off power on the workload less the 140 mW counted for
+the 35 SRAMs, so it holds the macros' own Liberty power. A level's own logic is
+its power less its macros' and partitions' power. Power rests on the macros'
+typical-only views, so its figures are estimates.
+
+| Target | Bound | Release 1.1 | Release 1.2 | From |
+|---|---|---|---|---|
+| Logic power of the block, revision A | <= 256.3 mW | 284.8 mW | 229.0 mW | sign-off `power`, `make check-targets` |
+| Logic power of the block, revision B | <= 258.6 mW | 287.3 mW | 232.0 mW | sign-off `power`, `make check-targets-b` |
+| Own logic power, each level | no rise | 7.90, 36.94, 9.49; B 39.38, 9.52 mW | 7.75, 36.59, 8.80; B 39.42 (missed), 8.87 mW | sign-off `power` |
+| Hold buffers, revision A (four slices) | <= 4,431 | 8,863 | 3,638 | `make count-cells-LEVEL` |
+| Hold buffers, B's requantizer and top | <= 1,852 and <= 1,225 | 3,704 and 2,450 | 1,844 and 728 | `make count-cells-are_requant_b`, `-are_top_b` |
+| Static drop of the slice | <= 0.95% | 0.999% | 0.541% | sign-off `ir` |
+| Static drop of the other levels | no rise | 0.812%, 1.740%; B 0.842%, 1.742% | 0.686%, 1.477%; B 0.686%, 1.481% | sign-off `ir` |
+| Placed instances, each level | no rise | 13,369, 58,862, 16,114; B 62,140, 16,219 | 12,950, 57,536, 14,458; B 60,675, 14,681 | sign-off `placed_cells` |
+| Cell area, each level | no rise | 1,802.9, 8,309.7, 1,938.7; B 8,770.6, 1,947.6 um² | 1,774.6, 8,168.9, 1,806.3; B 8,693.7, 1,824.1 um² | sign-off `cell_area_um2` |
+| Setup at SS, every level | >= +10 ps | +21.5 to +35.5 ps | +23.6, +34.9, +44.2; B +9.9 (missed), +32.8 ps | sign-off `slack` |
+| B's requantizer start | <= 55% | 54.5% | 54.7% | `make check-targets-b` |
 
 ## Targets
 
 Revision A, from the sign-off runs and project checks of the release run at
-`9b182d4`:
+`457bd33`:
 
 | Target | Requirement | Measured | From |
 |---|---|---|---|
-| Core clock 909 ps, setup at SS with 5% OCV and 3% uncertainty | slack >= 0 | +23.3 ps slice, +32.6 ps requantizer, +35.5 ps top | sign-off `slack` |
+| Core clock 909 ps, setup at SS with 5% OCV and 3% uncertainty | slack >= 0 | +23.6 ps slice, +34.9 ps requantizer, +44.2 ps top | sign-off `slack` |
 | Port and ring clocks 1.0 ns | slack >= 0 | met, in the same runs | sign-off `slack` |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +6.7 ps, +10.8 ps, +8.4 ps (FF) | sign-off `slack` |
-| Scan shift mode, 100 MHz | slack >= 0 | +6.43 ns, +6.39 ns, +0.37 ns setup | sign-off `slack` |
-| Flat timing across the levels | slack >= 0 | +22.5 ps setup (SS), +5.5 ps hold (FF) | `make flat-timing` |
-| SLVT share | <= 35% of cells | 4.3% (7.9%, 1.7%, 1.7%) | `make check-targets` |
-| Starting utilization | slice 53%, requantizer about 51% | 53.0%, 51.3% | `make check-targets` |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +7.0 ps, +10.7 ps, +11.1 ps (FF) | sign-off `slack` |
+| Scan shift mode, 100 MHz | slack >= 0 | +6.35 ns, +6.30 ns, +0.44 ns setup | sign-off `slack` |
+| Flat timing across the levels | slack >= 0 | +22.2 ps setup (SS), +5.2 ps hold (FF) | `make flat-timing` |
+| SLVT share | <= 35% of cells | 4.2% (7.5%, 1.8%, 1.7%) | `make check-targets` |
+| Starting utilization | slice 53%, requantizer about 51% | 53.2%, 51.5% | `make check-targets` |
 | Channels between partitions | <= 12 um | 7.056 um | `make check-targets` |
-| Static IR drop per rail | <= 3%, shared 2.0% top and 1.0% each partition | 1.740% top, 0.999% slice, 0.812% requantizer | sign-off `ir` |
+| Static IR drop per rail | <= 3%, shared 2.0% top and 1.0% each partition | 1.477% top, 0.541% slice, 0.686% requantizer | sign-off `ir` |
 | Latency, port FIFO pop to egress write | <= 14 core cycles | 11 | `make latency` |
 | Throughput, all four ports streaming | one block per port clock | 100% | testbench `workload` |
-| Placed instances | about 108,000 (estimate) | 128,452 (slices 13,369, requantizer 58,862, top 16,114) | sign-off `placed_cells` |
+| Placed instances | about 108,000 (estimate) | 123,794 (slices 12,950, requantizer 57,536, top 14,458) | sign-off `placed_cells` |
 | SRAM macros | 35 | 35 | sign-off `macros` |
 | Routing layers | partitions M1 to M6 less a third of M6, top to M7, M8 and M9 power | met | sign-off `routing`, floorplan check |
 | DRC and LVS | no error beyond a stock block's | 0 markers, LVS clean at every level | sign-off `drc`, `lvs` |
-| Mutants caught | 85% | 93.3%, 93.3%, 86.7% | sign-off `mutants` |
+| Mutants caught | 85% | 93.3%, 93.3%, 90.0% | sign-off `mutants` |
 
-Revision B, from the same run. The column Release 1.0 gives the figures of
-release 1.0's run at `48cdfb0`, with one generator in each lane (run record
-Whole sign-off of both revisions); the groups come from `make group-area-b`,
-a synthesis that keeps the groups' modules apart (run record Revision B random
-source).
+Revision B, from the same run. The column Release 1.1 gives the figures of
+release 1.1's run at `9b182d4` (run record Whole sign-off of release 1.1); the
+groups come from `make group-area-b`, a synthesis that keeps the groups'
+modules apart (run record Revision B random source).
 
-| Target | Requirement | Release 1.0 | Measured | From |
+| Target | Requirement | Release 1.1 | Measured | From |
 |---|---|---|---|---|
 | Outlines, pins, pin order, ports | as revision A | unchanged | unchanged | sign-off `frozen` at both levels |
 | Macro placement, power grid, top-level budgets | as revision A | unchanged | unchanged | `make compare-revisions` |
-| Starting utilization of the requantizer | <= 55% | 57.9% (missed) | 54.5% | `make check-targets-b` |
-| Cells of the requantizer, synthesized | about 2,000 more than A (estimate) | 56,075 (+5,978) | 53,221 (+3,124) | sign-off `size` |
-| Cell area added to A's 6,781 um², macros left out | <= 489.2 um² (55%) | 866.4 um² | 425.4 um² | `make group-area-b` |
-| Random source, kept apart | 290 um² | 818.4 um², 5,732 cells (lane generators) | 282.6 um², 1,750 cells | `make group-area-b` |
-| Round-up decision, kept apart | 120 um² | not a module | 91.5 um², 736 cells | `make group-area-b` |
-| Seed load, kept apart | 25 um² | not a module | 22.0 um², 169 cells | `make group-area-b` |
-| Rest (mode, strobes, wider leading one) | 10 um² | not a module | 29.3 um² | `make group-area-b` |
-| Setup at SS, core clock | slack >= 0 | +14.1 ps requantizer, +35.5 ps top | +21.5 ps requantizer, +35.5 ps top | sign-off `slack` |
-| Hold at SS and FF | slack >= 0 | +8.0 ps requantizer, +8.4 ps (FF) top | +10.7 ps requantizer, +8.4 ps top (FF) | sign-off `slack` |
-| Rounding stage slack at SS | >= 0, and the plan's 136 ps | +87.8 ps | +88.2 ps (A: 134.5 ps) | `make round-slack-b` |
+| Starting utilization of the requantizer | <= 55% | 54.5% | 54.7% | `make check-targets-b` |
+| Cells of the requantizer, synthesized | about 2,000 more than A (estimate) | 53,221 (+3,124) | 53,552 (+2,828) | sign-off `size` |
+| Cell area added to A's requantizer, macros left out | <= 489.2 um² (55%) | 425.4 um² | 487.0 um² (55.0% start in the groups' own synthesis) | `make group-area-b` |
+| Setup at SS, core clock | slack >= 0 | +21.5 ps requantizer, +35.5 ps top | +9.9 ps requantizer, +32.8 ps top | sign-off `slack` |
+| Hold at SS and FF | slack >= 0 | +10.7 ps requantizer, +8.4 ps top (FF) | +9.6 ps requantizer, +11.1 ps top (FF) | sign-off `slack` |
+| Rounding stage slack at SS | >= 0, and the plan's 136 ps | +88.2 ps (A: 134.5 ps) | +97.0 ps (A: 143.1 ps) | `make round-slack-b` |
 | Latency | <= 14 core cycles | 11 | 11 | `make latency-b` |
 | Throughput, stochastic rounding on | one block per port clock | 100% | 100% | B testbench `workload` |
-| Static IR drop | 1.0% requantizer, 2.0% top | 0.923%, 1.743% | 0.842% requantizer, 1.742% top | sign-off `ir` |
-| Flat timing across the levels | slack >= 0 | +11.7 ps setup (SS), +5.5 ps hold (FF) | +18.5 ps setup (SS), +5.5 ps hold (FF) | `make flat-timing-b` |
-| Placed instances | about 108,000 (estimate), requantizer about 26,000 | 135,198 (requantizer 65,228, top 16,494) | 131,835 (requantizer 62,140, top 16,219) | sign-off `placed_cells` |
-| Mutants caught | 85%, and B's levels at release 1.0's figures or above | 100% requantizer, 90.0% top | 100% requantizer, 86.7% top (open) | sign-off `mutants` |
+| Static IR drop | 1.0% requantizer, 2.0% top | 0.842% requantizer, 1.742% top | 0.686% requantizer, 1.481% top | sign-off `ir` |
+| Flat timing across the levels | slack >= 0 | +18.5 ps setup (SS), +5.5 ps hold (FF) | +1.6 ps setup (SS), +5.2 ps hold (FF) | `make flat-timing-b` |
+| Placed instances | about 108,000 (estimate), requantizer about 26,000 | 131,835 (requantizer 62,140, top 16,219) | 127,156 (requantizer 60,675, top 14,681) | sign-off `placed_cells` |
+| Mutants caught | 85%, and B's levels at release 1.0's figures or above | 100% requantizer, 86.7% top | 100% requantizer, 90.0% top | sign-off `mutants` |
 
 ![Routed requantizer of revision B](doc/layout_requant_b.png)
 
 *Revision B's routed requantizer, 186.6 x 95.6 um, drawn without its wires,
 in revision A's outline with its ten residual SRAM macros (yellow) along the north edge
-and its cells (grey) below them, from the run at `9b182d4`
+and its cells (grey) below them, from the run at `457bd33`
 (`make doc/layout_requant_b.png`; A's is `doc/layout_requant.png`).*
 
 ### Placed instances and hold buffers
 
-Hold repair is counted apart by `make count-cells-LEVEL` (run record Hold repair
-at its causes). Before is the sign-off of `9c0cd07`, after the layout of
-`48cdfb0`.
+Layout's additions are counted by `make count-cells-LEVEL` on the routed levels
+(run records Hold repair at its causes, and Power breakdown of release 1.1).
+Release 1.1 is the layout of `9b182d4`, release 1.2 that of `457bd33`.
 
-| Level | Placed before | Hold buffers before | Placed after | Hold buffers after |
+| Level | Placed, 1.1 | Hold buffers, 1.1 | Placed, 1.2 | Hold buffers, 1.2 |
 |---|---|---|---|---|
-| `are_slice` (each of four) | 13,454 | 867 | 13,369 | 680 |
-| `are_requant` | 61,324 | 7,621 | 58,862 | 3,798 |
-| `are_top` (own) | 18,097 | 4,522 | 16,114 | 2,345 |
-| All levels | 133,237 | 15,611 | 128,452 | 8,863 |
+| `are_slice` (each of four) | 13,369 | 680 | 12,950 | 331 |
+| `are_requant` | 58,862 | 3,798 | 57,536 | 1,809 |
+| `are_top` (own) | 16,114 | 2,345 | 14,458 | 505 |
+| Revision A, all levels | 128,452 | 8,863 | 123,794 | 3,638 |
+| `are_requant_b` | 62,140 | 3,704 | 60,675 | 1,844 |
+| `are_top_b` (own) | 16,219 | 2,450 | 14,681 | 728 |
 
-`ACC_WIDTH` is 28, set from the synthesized counts (101,034 cells) before the
-layout's additions were seen. The design stays above the requirements' estimate
-of about 108,000, with nothing padded or cut.
+`ACC_WIDTH` is 28, set from the synthesized counts before the layout's
+additions were seen. The design stays above the requirements' estimate of about
+108,000 placed instances, with nothing padded or cut.
 
 ## Closed and open
 
 Closed:
 
 - The specification, interface, integration notes and review table (with the
-  review of revision B), the bit-exact reference model of both roundings, and
-  the message, link restart and egress restart models (`make model`).
+  reviews of revision B and of the SRAM clock gates), the bit-exact reference
+  model of both roundings, and the message, link restart and egress restart
+  models (`make model`).
 - The RTL of every level at full size, and revision B as a patch on it.
 - The testbench of each revision: twelve runs in about 5 s, throughput 100%
   with all four ports streaming, each reset alone in mid-traffic with an access
@@ -130,62 +163,59 @@ Closed:
   B every block and residual against the model with the mode bit switched
   between buckets, core resets with stochastic blocks in flight, a `SEED` read
   right after its write, and a test that a `SEED` write changes which lanes
-  round up together.
-- Mutants at the top: 26 of 30 caught from the main bench alone. The four
-  survivors are shown to leave every output unchanged or out of reach (run
-  record Mutants of the top). Revision B's requantizer: 30 of 30.
-- Revision B's requantizer at 54.5% start in revision A's outline, against the
-  specification's 55%: one random source for all lanes in place of a
-  generator in each lane, within a budget derived in the specification's
-  section Utilization before the RTL and reviewed (design review, cases B8 to
-  B15), laid out again by A's floorplan, pin and grid scripts, with the top's
-  ECO on A's routed top (run record Revision B random source).
-- Hold repair at its causes: minimum budget pairs at every partition boundary,
-  the top's trees balanced against the partitions' mean register arrivals, and
-  no ECO margin beyond every level's 5 ps (run record Hold repair at its
-  causes).
-- Every level of both revisions through floorplan, power grid, scan,
-  placement, clock trees, routing, ECO and GDS, and the hand-off views
-  (`make views`).
+  round up together. The locked testbench runs unchanged on release 1.2.
+- Mutants: 28 of 30 in each partition and 27 of 30 at the top, and in revision
+  B 30 of 30 and 27 of 30. The wrappers' new ports moved sign-off's draw at
+  B's top, which now catches 27 of 30, release 1.0's figure, where release 1.1
+  caught 26.
+- Release 1.2's power and hold recovery (run records Power breakdown of release
+  1.1, and Power and hold recovery): the block's logic power 19.6% below
+  release 1.1 in revision A and 19.2% in B, hold buffers down 59% in A and by
+  half or more in each of B's levels, the slice's drop at 0.541%, every placed
+  count and cell area below release 1.1's, and every level's own logic power
+  below release 1.1's but that of B's requantizer.
+- The hand-off views of both revisions (`make views`), read back by
+  `make check-views` against the routed levels and flat timing, which
+  `make check-views-test` shows failing on an altered LEF and Liberty view.
 - The whole sign-off: SIGNOFF PASS at all five levels, and the project's own
-  checks for both revisions.
+  checks of revision A (45 of 45 targets) and of revision B but two targets
+  (40 of 42), listed below.
 
 Open:
 
-- The slice's static drop is 0.999% against its 1.0% share, a margin of
-  0.005 mV. It passes, but a change of the slice's current would fail it.
-- Mutants of revision B's top: 26 of 30 (86.7%, control 18 of 20) from the
-  main bench, below release 1.0's 27 of 30 for the same level. The new modules
-  gave sign-off a new draw, and its four survivors are argued to be unseen at
-  the ports or out of reach (run record Revision B random source). Numbers 1,
-  18 and 27 pass B's bench with the mutation applied by hand to a copy of the
-  RTL, and the RTL shows why no port sees them. Number 14, a counter that
-  saturates only after 2^32 blocks, applied by hand fails B's `config` run of
-  `make bench`, whose probes preload the counters, but sign-off's bench
-  simulates a flattened netlist without the probes. No run of sign-off's bench
-  of practical length can catch the four, and neither the design nor the draw
-  is changed to remove a survivor, so this item of release 1.1 stays open.
-- Revision B adds 3,124 cells to revision A's requantizer against the
+- Revision B's requantizer misses two of release 1.2's targets by little, and
+  they stand in `signoff/pending`. Its own logic power is 39.42 mW against
+  release 1.1's 39.38 mW: its hold buffers draw 0.57 mW less, but its 20 SRAM
+  gates add 0.32 mW and its setup repair 0.31 mW more.
+  Its setup slack at SS is +9.9 ps against the +10 ps kept for later ECOs
+  (sign-off's limit is 0). One set of fixes has been made, and both figures
+  are the first layout's.
+- The sustained saving of the SRAM gates while all four ports stream is about
+  12 mW before the gates' own power, an estimate. The workload run's saving
+  comes mostly from its start and drain, when the enables are low.
+- Revision B adds 2,828 cells to revision A's requantizer against the
   requirements' estimate of about 2,000 (design review, case B1); the area
-  target, 55%, is met. Of the budget's lines, the rest (mode, strobes and the
-  wider leading one) takes 29.3 um² against its 10 um², inside the total.
+  target, 55%, is met.
 - Lanes of revision B are still tied beyond pairs: three lanes by a linear
   relation that no seed changes, and four lanes whose indices XOR to zero by
   values that XOR to zero. The specification states both, and case B4 of the
   design review keeps them as an open weakness. The numerics of revision B
   await the customer's approval.
-- Revision A's rounding stage keeps 134.5 ps of slack on the routed layout against
-  the plan's 136 ps, which was met at synthesis (161.5 ps).
+- Flat timing of revision B keeps +1.6 ps of setup at SS, against +18.5 ps in
+  release 1.1. It passes, with little margin.
 - Weaknesses found along the way: the testbench's probes (Gray pointer steps,
   header overwrites, counter saturation) run only in `make bench` and
   `make sim`, not in sign-off's bench or on netlists. The core restart check
   bounds only the first credit of a port from below, after a core reset that
-  stands alone, and leaves the ring side out. The repeated port and ring reset
-  counts of the fabric model were fixed, but no run's verdict depends on them.
-  Both restart models leave out a metastable second synchronizer flop and hold
-  only for a core clock faster than a port's or the ring's but less than twice
-  as fast, and the egress model lets one reserved block be in flight in place
-  of the requantizer's pipeline.
+  stands alone, and leaves the ring side out. Both restart models leave out a
+  metastable second synchronizer flop and hold only for a core clock faster
+  than a port's or the ring's but less than twice as fast, and the egress model
+  lets one reserved block be in flight in place of the requantizer's pipeline.
+  `make check-views` judges only the worst path of each partition's pin group,
+  and `make flat-timing` counts the die ports' budgets from other reference
+  registers than the hand-off constraints do. Sign-off's DRC samples windows,
+  so a slice-level run passed the M4 spacing fault that the top's run found
+  (run record Whole sign-off of release 1.2).
 - Sign-off's drop analysis feeds a hardened block's current in at the middle
   of each of its supply pin shapes. The partitions give their M6 pins in
   overlapping 4 um pieces, so that the top's figure reflects current drawn
@@ -215,8 +245,11 @@ scan check, and the latency and utilization targets.
 | `make top` | Every level through floorplan, power grid, scan, placement, clock tree, routing, ECO and GDS, the partitions' hand-off views first |
 | `make views-slice`, `make views-requant` | A partition's LEF, Liberty for each corner (one corner a session), netlist, SPEF and constraints |
 | `make views` | The hand-off views of every level of both revisions in `build/handoff/rev_a/` and `rev_b/` (`REVISION=a` for one) |
+| `make check-views` | The partitions' hand-off views read back (`REVISION=a` for one): each LEF against its routed DEF, and the top's boundary timing through the Liberty views against flat timing; `make check-views-test` shows it failing on an altered LEF and Liberty file |
 | `make compare-revisions` | Revision A's and B's requantizer and top compared in outline, pins, macros, power grid and budgets; `make compare-revisions-test` shows it failing on altered copies of A |
-| `make signoff` | The whole sign-off of every level of both revisions, then the project's own checks of both; `RECORD=1` records the figures in `runs/signoff.csv` |
+| `make signoff` | The whole sign-off of every level of both revisions, then the project's own checks of both; `RECORD=1` records the figures in `runs/signoff.csv`. Release 1.2's figures come from `make signoff RECORD=1` at the default thread counts |
+| `make power-breakdown` | Each level's sign-off power by kind and by class of cell, in `build/breakdown/` |
+| `make check-recovery-test` | Release 1.2's power, hold, area, drop and setup targets failing on altered sign-off figures |
 | `make sources` | The top's feed points for sign-off, from its power grid |
 | `make bench`, `make sim TEST=name` | The testbench's runs |
 | `make latency`, `make xcheck`, `make scan-shift LEVEL=name` | Latency, unknown-value and scan shift checks |
@@ -225,8 +258,9 @@ scan check, and the latency and utilization targets.
 | `make signoff-checks-b` | Revision B's own checks, each to its end: `xcheck-b`, `latency-b`, `scan-shift-b LEVEL=are_requant` and `are_top`, `flat-timing-b` (reports in `build/checks/flat_b`), `round-slack-b` and `check-targets-b` |
 | `make model`, `make model-test` | The protocol models and the reference model's tests (outside continuous integration) |
 
-`THREADS` (default 4) pins the thread count, since a layout run repeats
-exactly only at a fixed count. Results go to `build/`, which you can make a
+`THREADS` and `PNR_THREADS` (default 4 each) pin the thread counts, since a
+layout run repeats exactly only at a fixed count, and the recorded figures are
+those of the defaults. Results go to `build/`, which you can make a
 link to a scratch disk. A stage runs again when the content of its inputs
 changes.
 
