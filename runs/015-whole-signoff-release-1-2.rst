@@ -54,6 +54,13 @@ With ``--release``, run on each level after the whole sign-off:
 ::
 
     SIGNOFF PASS are_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS are_requant: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS are_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS are_requant_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS are_top_b: 31 passed; not applicable: antenna, rebuilt, faults
+
+The release bars judge sign-off's own checks, so the two project targets that
+revision B misses do not stand in their way.
 
 Targets before and after
 ------------------------

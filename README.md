@@ -45,7 +45,8 @@ below come from one `make signoff RECORD=1` with the default thread counts
 (`THREADS=4`, `PNR_THREADS=4`) on a clean checkout of commit `457bd33` with an
 empty build folder. It rebuilt every level of both revisions, recorded the
 figures in `runs/signoff.csv` and ran the project's own checks of both
-revisions (run record Whole sign-off of release 1.2). `signoff run --release` then ran on each level (run record Whole sign-off of release 1.2).
+revisions (run record Whole sign-off of release 1.2). `signoff run --release` then gave SIGNOFF PASS at all five levels (run record
+Whole sign-off of release 1.2).
 
 RTL freeze of revision A was declared at commit `5b8e216`, and release 1.2
 changes its RTL only in the two memory wrappers (and the ports that bring
