@@ -47,7 +47,11 @@ PNR_NETLIST_are_top ?= $(PNR_BUILD)/are_top/synth/are_top.v
 PNR_SDC_are_requant ?= constraints/are_requant.func.sdc
 PNR_SDC_are_slice ?= constraints/are_slice.func.sdc
 PNR_SDC_are_top ?= constraints/are_top.func.sdc
-pnr_common := flow/load.tcl flow/settings/common.tcl
+pnr_common := flow/load.tcl flow/settings/common.tcl tools/router_options.tcl
+
+# Options that the router adds to OpenROAD's commands, read by every layout
+# session after the level's settings
+export ROUTER_OPTIONS := $(CURDIR)/tools/router_options.tcl
 
 # Partition views that the top reads, one corner a file
 pnr_corners := slow typical fast
