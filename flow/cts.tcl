@@ -70,8 +70,7 @@ puts "took [llength $sram_gates] SRAM clock gates off the tree"
 # buffers are freed from the repairs' list for this step alone.
 set_wire_rc -clock -layer $clock_wire_layer
 unset_dont_use $clock_buffers
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$cts_options
 set_dont_use $clock_buffers
 
 # At the top, a gate never hangs on a net that also leads to a partition
@@ -205,7 +204,7 @@ foreach cell [get_cells port_buf_*] {
   }
 }
 puts "gave $swapped port buffers a delay cell"
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 global_connect

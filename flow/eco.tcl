@@ -58,7 +58,7 @@ if {$limits > 0} {
   repair_design
 }
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
 
 # Lock every cell that the repairs left as it was, so that only new and
 # resized cells move

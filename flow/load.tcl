@@ -4,6 +4,15 @@ set platform $::env(PLATFORM_DIR)
 set build $::env(BUILD_DIR)
 source $::env(SETTINGS)
 
+# Options that the router adds to the tree builder and the repairs, from the
+# tool include; without it the commands run with OpenROAD's own options
+set cts_options {}
+set hold_repair_options {}
+set cts_setup_options {}
+if {[info exists ::env(ROUTER_OPTIONS)] && $::env(ROUTER_OPTIONS) ne ""} {
+  source $::env(ROUTER_OPTIONS)
+}
+
 # Technology and cells
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {

@@ -97,7 +97,7 @@ set sram_clock_depth 0
 
 # The lane adders come a few ps short after the tree. Rebuilding their logic
 # there grew the slice's cells by 3%, where sizing and buffers close them.
-set cts_setup_options {-skip_remap}
+set cts_setup_rebuilds 0
 
 # Routing
 set route_layers $partition_layers

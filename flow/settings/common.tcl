@@ -169,8 +169,8 @@ set setup_margin 5
 set hold_margin 6
 set eco_hold_margin 5
 
-# Options of the setup repair after the tree
-set cts_setup_options {}
+# Whether the setup repair after the tree may rebuild logic
+set cts_setup_rebuilds 1
 
 # Routing
 # Rows are filled with plain fillers only, since decaps placed after routing
