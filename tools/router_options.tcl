@@ -12,8 +12,9 @@ set cts_options [list -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew]
 # requantizer for 6 failing ends, and 135 at its ECO with none failing, and
 # the buffers on its memory fabric inputs left its worst setup path at
 # +9.9 ps. With -hold_missed_only only the ends short of the margin are
-# repaired, and the margin itself stays as the settings give it.
-set hold_repair_options {-hold_missed_only}
+# repaired, and the margin itself stays as the settings give it. It is
+# given where a level's settings set hold_pads_met_ends to 0.
+set hold_repair_options [expr {$hold_pads_met_ends ? {} : {-hold_missed_only}}]
 
 # Setup repair after the tree: -skip_remap where a level's settings ask for
 # no rebuilt logic
