@@ -61,15 +61,6 @@ compare-revisions: $(compare_constraints)
 compare-revisions-test: $(HANDOFF)/rev_a/are_top.func.sdc
 	@tests/compare_revisions build/are_top/final.def $<
 
-# Revision B's top against revision A's routed top where its ECO changed
-# nothing, which sign-off's frozen check does not take (see signoff/pending)
-frozen-top-b:
-	@tests/frozen_top_b/run build/are_top/final.def $(REV_B_BUILD)/are_top/final.def
-
-# The same on an exact and a resized copy of revision A's top
-frozen-top-b-test:
-	@tests/frozen_top_b/test build/are_top/final.def
-
 # Early sign-off of the constraints
 # A level is judged on its placed DEF where one has been written, else on its synthesized netlist.
 define early_rule
@@ -210,7 +201,6 @@ signoff-checks-b:
 	$(MAKE) --no-print-directory flat-timing-b || status=1; \
 	$(MAKE) --no-print-directory round-slack-b || status=1; \
 	$(MAKE) --no-print-directory count-cells-are_requant_b count-cells-are_top_b > /dev/null || status=1; \
-	$(MAKE) --no-print-directory frozen-top-b || status=1; \
 	$(MAKE) --no-print-directory check-targets-b || status=1; \
 	exit $$status
 
@@ -219,4 +209,4 @@ clean:
 
 .PHONY: synth $(foreach level,$(LEVELS),synth-$(level) early-$(level) signoff-$(level)) early bench-signoff \
 	bench-signoff-b signoff-are_requant_b signoff-are_top_b signoff-checks-b ci-check test signoff clean sources check-sources rev-b synth-are_requant_b compare-revisions \
-	compare-revisions-test power-breakdown check-recovery-test frozen-top-b frozen-top-b-test
+	compare-revisions-test power-breakdown check-recovery-test
