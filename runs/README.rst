@@ -48,6 +48,10 @@ Run  Record                      Commit        Stage reached     WNS (ps)       
 15   Whole sign-off of release   457bd33       sign-off, every   +9.9,           0          +5.2, flat    0         0             49,853
      1.2                                       level, both       requantizer B              (FF)
                                                revisions PASS
+16   Hold repair of failing      d3aa7e8,      sign-off, every   +14.0,          0          -0.6, flat    0         0             49,853
+     ends only (second and       a6d96e8,      level (second     requantizer B              (FF),
+     third sets, dropped)        trial         set); GDS                                    second set
+                                               (third)
 ===  ==========================  ============  ================  ==============  =========  ============  ========  ============  ==============
 
 ``signoff.csv`` holds the figures of the last recorded whole runs, which

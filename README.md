@@ -22,8 +22,12 @@ above them (green, hardened), from the run at `457bd33`
 
 ## Status
 
-**Release 1.2** is the commit that carries this README; its RTL, testbench,
-constraints and flow are those of commit `457bd33`. It recovers power and area
+**Release 1.2** is the commit that carries this README; its RTL, testbench and
+constraints are those of commit `457bd33`, and so is its layout: the layout
+scripts now take the router's own options from `tools/router_options.tcl`,
+which gives the router the same commands and options, and a rebuild of every
+level of both revisions from a clean clone of `0b8700c` gave DEF files byte for
+byte equal to those of the release run at `457bd33`. It recovers power and area
 in both revisions at the causes that a breakdown of release 1.1 showed (run
 records Power breakdown of release 1.1, and Power and hold recovery):
 
@@ -178,6 +182,10 @@ Closed:
 - The hand-off views of both revisions (`make views`), read back by
   `make check-views` against the routed levels and flat timing, which
   `make check-views-test` shows failing on an altered LEF and Liberty view.
+- The layout scripts keep to OpenROAD's commands: the router's own options
+  (the tree builder's skew and slew bounds, the slice's setup repair without
+  rebuilt logic, and the hold repair's option that leaves met ends unpadded,
+  which no level takes) stand in `tools/router_options.tcl`.
 - The whole sign-off: SIGNOFF PASS at all five levels, and the project's own
   checks of revision A (45 of 45 targets) and of revision B but two targets
   (40 of 42), listed below.
@@ -189,8 +197,16 @@ Open:
   release 1.1's 39.38 mW: its hold buffers draw 0.57 mW less, but its 20 SRAM
   gates add 0.32 mW and its setup repair 0.31 mW more.
   Its setup slack at SS is +9.9 ps against the +10 ps kept for later ECOs
-  (sign-off's limit is 0). One set of fixes has been made, and both figures
-  are the first layout's.
+  (sign-off's limit is 0). Three sets of fixes have been made (run record
+  Hold repair of failing ends only). The router's hold repair pads ends that
+  already meet its margin; without that padding the requantizer gives
+  39.01 mW and +14.0 ps, but flat timing then misses hold by 0.6 ps at a die
+  port (`scan_in[2]` into `u_rx2` on `d2d2_clk`), and with the padding kept
+  at the top alone flat timing misses setup by 0.9 ps at `scan_out[61]`.
+  Both misses lie on boundary paths whose budgets do not compose with flat
+  timing's reading (below), so the best figures of a layout that keeps every
+  target of release 1.1 remain 39.42 mW and +9.9 ps, those of the release
+  run.
 - The sustained saving of the SRAM gates while all four ports stream is about
   12 mW before the gates' own power, an estimate. The workload run's saving
   comes mostly from its start and drain, when the enables are low.
@@ -214,7 +230,18 @@ Open:
   lets one reserved block be in flight in place of the requantizer's pipeline.
   `make check-views` judges only the worst path of each partition's pin group,
   and `make flat-timing` counts the die ports' budgets from other reference
-  registers than the hand-off constraints do. Sign-off's DRC samples windows,
+  registers than the hand-off constraints do: from the register nearest the
+  mean arrival of all of a clock's sinks, the partitions' included, so that a
+  die port that the top's own timing meets with its margin read 0.6 ps short
+  of hold without the hold repair's padding. The scan outputs' budgets do not
+  compose either: the requantizer may use 0.30 of the period after its mean
+  clock arrival for `scan_out` and the top keeps another 0.30 at the die pin,
+  so the top's path from the requantizer's `scan_out[19]` holds only while
+  the requantizer stays far inside its budget (its arc grew by 54 ps in a
+  layout without the padding, and the top's setup fell to +13.5 ps).
+  Sign-off's frozen check does not take a start layout equal to the final one
+  (`frozen.start is the final layout itself`), which revision B's top would
+  be if its ECO changed nothing, as it did without the padding. Sign-off's DRC samples windows,
   so a slice-level run passed the M4 spacing fault that the top's run found
   (run record Whole sign-off of release 1.2).
 - Sign-off's drop analysis feeds a hardened block's current in at the middle
