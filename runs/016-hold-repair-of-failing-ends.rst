@@ -179,7 +179,9 @@ Third set: padding at the top alone
 The top holds the die ports and the partitions' boundaries, where flat timing
 reads other budgets than the levels do, so the third set kept the padding at
 the top (and B's top, which its settings lay out) and left it out of the
-partitions. The partitions came out as in the second set. At the top:
+partitions. The partitions' DEF files came out byte for byte those of the
+second set's whole run, so B's requantizer met its two targets again. At the
+top:
 
 ============================  ===========  ==========  ==========
 Figure                        Second set   Third set   Bound
@@ -215,3 +217,16 @@ padded port path, while the padding is what keeps flat timing's boundary
 paths above zero. A fix that keeps both needs the die ports' and the scan
 outputs' budgets to compose with flat timing, a change of constraints that
 this release does not make.
+
+Release 1.2's layout from the head
+----------------------------------
+
+With the padding at every level the layout scripts give the router release
+1.2's commands and options from the tool include. ``make -j2 top`` and
+``make top-b`` on a clean clone of ``0b8700c`` wrote every level's
+``final.def`` byte for byte equal to the release run's at ``457bd33``
+(slice, requantizer, top, and B's requantizer and top, by md5), and KLayout's
+layout comparison found the slice's and the top's GDS the same; the GDS files
+differ only in their time stamps. Release 1.2's sign-off figures therefore
+stand for the head.
+
