@@ -47,6 +47,12 @@ PNR_NETLIST_are_top ?= $(PNR_BUILD)/are_top/synth/are_top.v
 PNR_SDC_are_requant ?= constraints/are_requant.func.sdc
 PNR_SDC_are_slice ?= constraints/are_slice.func.sdc
 PNR_SDC_are_top ?= constraints/are_top.func.sdc
+# Settings of every level. Revision B's requantizer is laid out with a file of
+# its own, which takes revision A's and changes only what its targets need.
+PNR_SETTINGS_are_requant ?= flow/settings/are_requant.tcl
+PNR_SETTINGS_are_slice ?= flow/settings/are_slice.tcl
+PNR_SETTINGS_are_top ?= flow/settings/are_top.tcl
+pnr_settings_inputs = $(sort flow/settings/$(1).tcl $(PNR_SETTINGS_$(1)))
 pnr_common := flow/load.tcl flow/settings/common.tcl tools/router_options.tcl
 
 # Options that the router adds to OpenROAD's commands, read by every layout
@@ -63,7 +69,7 @@ pnr_view_inputs_are_top := $(foreach d,are_slice are_requant,$(call pnr_view_fil
 # Files that each stage reads besides the checkpoint before it: the netlist
 # only at the floorplan, the rest everywhere
 pnr_helpers_cts := flow/balance.tcl
-pnr_stage_inputs = $(pnr_script_$(2)) $(pnr_helpers_$(2)) $(pnr_common) flow/settings/$(1).tcl $(PNR_SDC_$(1)) \
+pnr_stage_inputs = $(pnr_script_$(2)) $(pnr_helpers_$(2)) $(pnr_common) $(call pnr_settings_inputs,$(1)) $(PNR_SDC_$(1)) \
   $(pnr_view_inputs_$(1)) $(if $(pnr_previous_$(2)),,$(PNR_NETLIST_$(1)))
 
 # A stage reruns when the content of its inputs changes, not their dates. The
@@ -80,7 +86,7 @@ $(PNR_BUILD)/$(1)/$(2).odb: $(PNR_BUILD)/$(1)/$(2).inputs \
 	@echo "== $(1) $(2)"
 	cd $(PNR_BUILD)/$(1) && env \
 	  PLATFORM_DIR=$(PNR_PLATFORM) FLOW_DIR=$(CURDIR)/flow LEVEL=$(1) \
-	  BUILD_DIR=$(abspath $(PNR_BUILD)/$(1)) SETTINGS=$(CURDIR)/flow/settings/$(1).tcl \
+	  BUILD_DIR=$(abspath $(PNR_BUILD)/$(1)) SETTINGS=$(CURDIR)/$(PNR_SETTINGS_$(1)) \
 	  NETLIST=$(abspath $(PNR_NETLIST_$(1))) SDC=$(abspath $(PNR_SDC_$(1))) \
 	  CORNERS="$(or $(pnr_corners_$(2)),slow)" \
 	  PARTITION_VIEWS="$(abspath $(pnr_views_$(1)))" PARTITION_LIBS="$(abspath $(pnr_libs_$(1)))" \
@@ -129,11 +135,11 @@ $(foreach l,$(pnr_levels),$(eval $(call pnr_eco_target,$(l))))
 # Views of a routed partition for the top, one corner a session
 define pnr_view_rules
 $(call pnr_view_files,$(1)) $(PNR_BUILD)/$(1)/abstract/$(1).v &: \
-    $(PNR_BUILD)/$(1)/eco.odb flow/abstract.tcl $(pnr_common) flow/settings/$(1).tcl $(PNR_SDC_$(1))
+    $(PNR_BUILD)/$(1)/eco.odb flow/abstract.tcl $(pnr_common) $(call pnr_settings_inputs,$(1)) $(PNR_SDC_$(1))
 	@mkdir -p $$(@D)
 	$(foreach c,$(pnr_corners),cd $(PNR_BUILD)/$(1) && env \
 	  PLATFORM_DIR=$(PNR_PLATFORM) FLOW_DIR=$(CURDIR)/flow LEVEL=$(1) CORNERS=$(c) \
-	  BUILD_DIR=$(abspath $(PNR_BUILD)/$(1)) SETTINGS=$(CURDIR)/flow/settings/$(1).tcl \
+	  BUILD_DIR=$(abspath $(PNR_BUILD)/$(1)) SETTINGS=$(CURDIR)/$(PNR_SETTINGS_$(1)) \
 	  SDC=$(abspath $(PNR_SDC_$(1))) \
 	  $(LAYPNR) -exit -no_splash -threads $(PNR_THREADS) -log abstract_$(c).log \
 	  $(CURDIR)/flow/abstract.tcl > abstract_$(c).out 2>&1 || { tail -20 abstract_$(c).out; exit 1; }; \
@@ -215,8 +221,9 @@ $(foreach d,are_requant are_slice are_top,$(eval $(call pnr_count_rule,$(d))))
 
 # Revision B
 # The requantizer is laid out again by revision A's scripts from the patched
-# RTL's netlist, in a build folder of its own. The top is an ECO on revision
-# A's routed top, timed with the new requantizer's views.
+# RTL's netlist, in a build folder of its own and with a settings file of its
+# own. The top is an ECO on revision A's routed top, timed with the new
+# requantizer's views.
 REV_B_BUILD ?= build/rev_b
 # A make that lays out revision B itself sees only the stage rules
 ifneq ($(abspath $(PNR_BUILD)),$(abspath $(REV_B_BUILD)))
@@ -226,7 +233,8 @@ rev_b_libs := $(abspath $(PNR_BUILD)/are_slice/abstract/are_slice_slow.lib $(REV
 
 views-requant-b: $(rev_b_requant_netlist)
 	@$(MAKE) --no-print-directory views-requant $(REV_B_BUILD)/are_requant/final.gds \
-	  PNR_BUILD=$(REV_B_BUILD) PNR_NETLIST_are_requant=$(rev_b_requant_netlist)
+	  PNR_BUILD=$(REV_B_BUILD) PNR_NETLIST_are_requant=$(rev_b_requant_netlist) \
+	  PNR_SETTINGS_are_requant=flow/settings/are_requant_b.tcl
 
 rev_b_requant_views := $(foreach c,slow fast,$(REV_B_BUILD)/are_requant/abstract/are_requant_$(c).lib)
 
