@@ -170,10 +170,11 @@ set hold_margin 6
 set eco_hold_margin 5
 
 # Whether hold repair also pads ends that meet the margin narrowly. It does
-# at every level. Without the padding revision B's requantizer met its power
-# and setup targets, but flat timing then missed hold at a die port by 0.6 ps,
-# and with the padding kept at the top alone flat timing missed setup at a
-# scan output by 0.9 ps (run record Hold repair of failing ends only).
+# at every level of revision A and at revision B's top: without the padding
+# in revision A flat timing missed hold at a die port by 0.6 ps, and with it
+# kept at the top alone flat timing missed setup at a scan output by 0.9 ps
+# (run record Hold repair of failing ends only). Revision B's requantizer
+# leaves it out in its own settings.
 set hold_pads_met_ends 1
 
 # Whether the setup repair after the tree may rebuild logic
