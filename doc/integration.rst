@@ -245,10 +245,10 @@ requantizer   1.0%   0.686%                          0.686%
 
 The top's drop and a slice's own add up to 1.17% at the worst partition pin
 against the 3%. Sign-off put the whole block at 369.0 mW in revision A and
-372.0 mW in revision B, each slice at 41.1 mW and the requantizer at 120.9 mW
-(123.8 mW in revision B), all on the workload test at the typical corner and
-resting on the macros' typical-only views (run record Whole sign-off of
-release 1.2).
+371.6 mW in revision B, each slice at 41.1 mW and the requantizer at 120.9 mW
+(123.3 mW in revision B), all on the workload test at the typical corner and
+resting on the macros' typical-only views (release run at ``3a7b9c7``, run
+record Hold repair of revision B's requantizer).
 
 What the neighbours must do
 ===========================

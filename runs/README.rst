@@ -52,6 +52,9 @@ Run  Record                      Commit        Stage reached     WNS (ps)       
      ends only (second and       a6d96e8,      level (second     requantizer B              (FF),
      third sets, dropped)        trial         set); GDS                                    second set
                                                (third)
+17   Hold repair of revision     3a7b9c7       sign-off, every   +14.0,          0          +1.8,         0         0             49,853
+     B's requantizer (fourth                   level, both       requantizer B              requantizer
+     set)                                      revisions PASS                               B (FF)
 ===  ==========================  ============  ================  ==============  =========  ============  ========  ============  ==============
 
 ``signoff.csv`` holds the figures of the last recorded whole runs, which

@@ -17,18 +17,18 @@ are_requant,wire_length_um,386445
 are_requant_b,bench_cycles,1917
 are_requant_b,bench_port_to_ring_cycles,21.2
 are_requant_b,bench_throughput_pct,100
-are_requant_b,cell_area_um2,8693.67
+are_requant_b,cell_area_um2,8598
 are_requant_b,core_area_um2,17533.9
 are_requant_b,die_area_um2,17837.5
 are_requant_b,excepted_endpoints,0
 are_requant_b,exceptions,2
-are_requant_b,hold_slack_ns,0.009646
+are_requant_b,hold_slack_ns,0.001764
 are_requant_b,period_ns,0.909
-are_requant_b,power_mw,123.762
-are_requant_b,setup_slack_ns,0.009927
+are_requant_b,power_mw,123.344
+are_requant_b,setup_slack_ns,0.014008
 are_requant_b,synth_cells,53552
 are_requant_b,timed_endpoints,43043
-are_requant_b,wire_length_um,423041
+are_requant_b,wire_length_um,421460
 are_slice,bench_cycles,1917
 are_slice,bench_port_to_ring_cycles,21
 are_slice,bench_throughput_pct,100
@@ -63,7 +63,7 @@ are_top,wire_length_um,158864
 are_top_b,bench_cycles,1917
 are_top_b,bench_port_to_ring_cycles,21.2
 are_top_b,bench_throughput_pct,100
-are_top_b,cell_area_um2,1824.1
+are_top_b,cell_area_um2,1827.88
 are_top_b,core_area_um2,49352.3
 are_top_b,die_area_um2,49852.6
 are_top_b,excepted_endpoints,428
@@ -71,8 +71,8 @@ are_top_b,exceptions,10
 are_top_b,hold_slack_ns,0.01111
 are_top_b,max_delays_ns,0.9
 are_top_b,period_ns,0.909
-are_top_b,power_mw,371.982
-are_top_b,setup_slack_ns,0.032755
+are_top_b,power_mw,371.581
+are_top_b,setup_slack_ns,0.044183
 are_top_b,synth_cells,6758
 are_top_b,timed_endpoints,14680
-are_top_b,wire_length_um,158929
+are_top_b,wire_length_um,158949

@@ -22,14 +22,14 @@ above them (green, hardened), from the run at `457bd33`
 
 ## Status
 
-**Release 1.2** is the commit that carries this README; its RTL, testbench and
-constraints are those of commit `457bd33`, and so is its layout: the layout
-scripts now take the router's own options from `tools/router_options.tcl`,
-which gives the router the same commands and options, and a rebuild of every
-level of both revisions from a clean clone of `0b8700c` gave DEF files byte for
-byte equal to those of the release run at `457bd33`. It recovers power and area
-in both revisions at the causes that a breakdown of release 1.1 showed (run
-records Power breakdown of release 1.1, and Power and hold recovery):
+**Release 1.2** is the commit that carries this README. Its RTL, testbench and
+constraints are those of commit `457bd33`, and its figures come from the
+release run at commit `3a7b9c7` (run record Hold repair of revision B's
+requantizer), whose layout of revision A is byte for byte that of `457bd33`
+in every DEF. It recovers power and area in both revisions at the causes that
+a breakdown of release 1.1 showed (run records Power breakdown of release 1.1,
+Power and hold recovery, Hold repair of failing ends only, and Hold repair of
+revision B's requantizer):
 
 - Each SRAM clock is gated by the macro's own enable in its wrapper, since the
   macros' views charge every clock edge (specification, section Levels and
@@ -41,16 +41,21 @@ records Power breakdown of release 1.1, and Power and hold recovery):
   of the clock tree.
 - A port buffer that is short of hold becomes a delay cell of no more area.
 - The slice's lane FIFOs get M5 straps between the grid's own.
+- Revision B's requantizer, laid out by revision A's scripts with a settings
+  file of its own, repairs hold only at the ends short of the margin, where the
+  router's hold repair otherwise pads ends that already meet it. Revision A and
+  B's top keep that padding, which flat timing's die port and scan output
+  paths need.
 
 Both revisions are routed to GDS in the same outlines and pins and give SIGNOFF
 PASS at every level: `are_slice`, `are_requant` and `are_top` (revision A), and
 `are_requant_b` and `are_top_b` (revision B, stochastic rounding). The figures
 below come from one `make signoff RECORD=1` with the default thread counts
-(`THREADS=4`, `PNR_THREADS=4`) on a clean checkout of commit `457bd33` with an
+(`THREADS=4`, `PNR_THREADS=4`) on a clean checkout of commit `3a7b9c7` with an
 empty build folder. It rebuilt every level of both revisions, recorded the
 figures in `runs/signoff.csv` and ran the project's own checks of both
-revisions (run record Whole sign-off of release 1.2). `signoff run --release` then gave SIGNOFF PASS at all five levels (run record
-Whole sign-off of release 1.2).
+revisions, and `signoff run --release` then gave SIGNOFF PASS at all five
+levels (run record Hold repair of revision B's requantizer).
 
 RTL freeze of revision A was declared at commit `5b8e216`, and release 1.2
 changes its RTL only in the two memory wrappers (and the ports that bring
@@ -61,7 +66,8 @@ changes its RTL only in the two memory wrappers (and the ports that bring
 
 ### Release 1.2 against release 1.1
 
-Release 1.1's figures are those of its sign-off at `9b182d4`. Logic power is
+Release 1.1's figures are those of its sign-off at `9b182d4`, release 1.2's
+those of the run at `3a7b9c7`. Logic power is
 the whole block's sign-off power on the workload less the 140 mW counted for
 the 35 SRAMs, so it holds the macros' own Liberty power. A level's own logic is
 its power less its macros' and partitions' power. Power rests on the macros'
@@ -70,21 +76,21 @@ typical-only views, so its figures are estimates.
 | Target | Bound | Release 1.1 | Release 1.2 | From |
 |---|---|---|---|---|
 | Logic power of the block, revision A | <= 256.3 mW | 284.8 mW | 229.0 mW | sign-off `power`, `make check-targets` |
-| Logic power of the block, revision B | <= 258.6 mW | 287.3 mW | 232.0 mW | sign-off `power`, `make check-targets-b` |
-| Own logic power, each level | no rise | 7.90, 36.94, 9.49; B 39.38, 9.52 mW | 7.75, 36.59, 8.80; B 39.42 (missed), 8.87 mW | sign-off `power` |
+| Logic power of the block, revision B | <= 258.6 mW | 287.3 mW | 231.6 mW | sign-off `power`, `make check-targets-b` |
+| Own logic power, each level | no rise | 7.90, 36.94, 9.49; B 39.38, 9.52 mW | 7.75, 36.59, 8.80; B 39.01, 8.89 mW | sign-off `power` |
 | Hold buffers, revision A (four slices) | <= 4,431 | 8,863 | 3,638 | `make count-cells-LEVEL` |
-| Hold buffers, B's requantizer and top | <= 1,852 and <= 1,225 | 3,704 and 2,450 | 1,844 and 728 | `make count-cells-are_requant_b`, `-are_top_b` |
+| Hold buffers, B's requantizer and top | <= 1,852 and <= 1,225 | 3,704 and 2,450 | 958 and 768 | `make count-cells-are_requant_b`, `-are_top_b` |
 | Static drop of the slice | <= 0.95% | 0.999% | 0.541% | sign-off `ir` |
 | Static drop of the other levels | no rise | 0.812%, 1.740%; B 0.842%, 1.742% | 0.686%, 1.477%; B 0.686%, 1.481% | sign-off `ir` |
-| Placed instances, each level | no rise | 13,369, 58,862, 16,114; B 62,140, 16,219 | 12,950, 57,536, 14,458; B 60,675, 14,681 | sign-off `placed_cells` |
-| Cell area, each level | no rise | 1,802.9, 8,309.7, 1,938.7; B 8,770.6, 1,947.6 um² | 1,774.6, 8,168.9, 1,806.3; B 8,693.7, 1,824.1 um² | sign-off `cell_area_um2` |
-| Setup at SS, every level | >= +10 ps | +21.5 to +35.5 ps | +23.6, +34.9, +44.2; B +9.9 (missed), +32.8 ps | sign-off `slack` |
+| Placed instances, each level | no rise | 13,369, 58,862, 16,114; B 62,140, 16,219 | 12,950, 57,536, 14,458; B 59,777, 14,721 | sign-off `placed_cells` |
+| Cell area, each level | no rise | 1,802.9, 8,309.7, 1,938.7; B 8,770.6, 1,947.6 um² | 1,774.6, 8,168.9, 1,806.3; B 8,598.0, 1,827.9 um² | sign-off `cell_area_um2` |
+| Setup at SS, every level | >= +10 ps | +21.5 to +35.5 ps | +23.6, +34.9, +44.2; B +14.0, +44.2 ps | sign-off `slack` |
 | B's requantizer start | <= 55% | 54.5% | 54.7% | `make check-targets-b` |
 
 ## Targets
 
 Revision A, from the sign-off runs and project checks of the release run at
-`457bd33`:
+`3a7b9c7`:
 
 | Target | Requirement | Measured | From |
 |---|---|---|---|
@@ -117,28 +123,28 @@ modules apart (run record Revision B random source).
 | Starting utilization of the requantizer | <= 55% | 54.5% | 54.7% | `make check-targets-b` |
 | Cells of the requantizer, synthesized | about 2,000 more than A (estimate) | 53,221 (+3,124) | 53,552 (+2,828) | sign-off `size` |
 | Cell area added to A's requantizer, macros left out | <= 489.2 um² (55%) | 425.4 um² | 487.0 um² (55.0% start in the groups' own synthesis) | `make group-area-b` |
-| Setup at SS, core clock | slack >= 0 | +21.5 ps requantizer, +35.5 ps top | +9.9 ps requantizer, +32.8 ps top | sign-off `slack` |
-| Hold at SS and FF | slack >= 0 | +10.7 ps requantizer, +8.4 ps top (FF) | +9.6 ps requantizer, +11.1 ps top (FF) | sign-off `slack` |
-| Rounding stage slack at SS | >= 0, and the plan's 136 ps | +88.2 ps (A: 134.5 ps) | +97.0 ps (A: 143.1 ps) | `make round-slack-b` |
+| Setup at SS, core clock | slack >= 0 | +21.5 ps requantizer, +35.5 ps top | +14.0 ps requantizer, +44.2 ps top | sign-off `slack` |
+| Hold at SS and FF | slack >= 0 | +10.7 ps requantizer, +8.4 ps top (FF) | +1.8 ps requantizer, +11.1 ps top (FF) | sign-off `slack` |
+| Rounding stage slack at SS | >= 0, and the plan's 136 ps | +88.2 ps (A: 134.5 ps) | +103.1 ps (A: 143.1 ps) | `make round-slack-b` |
 | Latency | <= 14 core cycles | 11 | 11 | `make latency-b` |
 | Throughput, stochastic rounding on | one block per port clock | 100% | 100% | B testbench `workload` |
 | Static IR drop | 1.0% requantizer, 2.0% top | 0.842% requantizer, 1.742% top | 0.686% requantizer, 1.481% top | sign-off `ir` |
-| Flat timing across the levels | slack >= 0 | +18.5 ps setup (SS), +5.5 ps hold (FF) | +1.6 ps setup (SS), +5.2 ps hold (FF) | `make flat-timing-b` |
-| Placed instances | about 108,000 (estimate), requantizer about 26,000 | 131,835 (requantizer 62,140, top 16,219) | 127,156 (requantizer 60,675, top 14,681) | sign-off `placed_cells` |
+| Flat timing across the levels | slack >= 0 | +18.5 ps setup (SS), +5.5 ps hold (FF) | +13.9 ps setup (SS), +5.2 ps hold (FF) | `make flat-timing-b` |
+| Placed instances | about 108,000 (estimate), requantizer about 26,000 | 131,835 (requantizer 62,140, top 16,219) | 126,298 (requantizer 59,777, top 14,721) | sign-off `placed_cells` |
 | Mutants caught | 85%, and B's levels at release 1.0's figures or above | 100% requantizer, 86.7% top | 100% requantizer, 90.0% top | sign-off `mutants` |
 
 ![Routed requantizer of revision B](doc/layout_requant_b.png)
 
 *Revision B's routed requantizer, 186.6 x 95.6 um, drawn without its wires,
 in revision A's outline with its ten residual SRAM macros (yellow) along the north edge
-and its cells (grey) below them, from the run at `457bd33`
+and its cells (grey) below them, from the run at `3a7b9c7`
 (`make doc/layout_requant_b.png`; A's is `doc/layout_requant.png`).*
 
 ### Placed instances and hold buffers
 
 Layout's additions are counted by `make count-cells-LEVEL` on the routed levels
 (run records Hold repair at its causes, and Power breakdown of release 1.1).
-Release 1.1 is the layout of `9b182d4`, release 1.2 that of `457bd33`.
+Release 1.1 is the layout of `9b182d4`, release 1.2 that of `3a7b9c7`.
 
 | Level | Placed, 1.1 | Hold buffers, 1.1 | Placed, 1.2 | Hold buffers, 1.2 |
 |---|---|---|---|---|
@@ -146,8 +152,8 @@ Release 1.1 is the layout of `9b182d4`, release 1.2 that of `457bd33`.
 | `are_requant` | 58,862 | 3,798 | 57,536 | 1,809 |
 | `are_top` (own) | 16,114 | 2,345 | 14,458 | 505 |
 | Revision A, all levels | 128,452 | 8,863 | 123,794 | 3,638 |
-| `are_requant_b` | 62,140 | 3,704 | 60,675 | 1,844 |
-| `are_top_b` (own) | 16,219 | 2,450 | 14,681 | 728 |
+| `are_requant_b` | 62,140 | 3,704 | 59,777 | 958 |
+| `are_top_b` (own) | 16,219 | 2,450 | 14,721 | 768 |
 
 `ACC_WIDTH` is 28, set from the synthesized counts before the layout's
 additions were seen. The design stays above the requirements' estimate of about
@@ -175,38 +181,28 @@ Closed:
   caught 26.
 - Release 1.2's power and hold recovery (run records Power breakdown of release
   1.1, and Power and hold recovery): the block's logic power 19.6% below
-  release 1.1 in revision A and 19.2% in B, hold buffers down 59% in A and by
+  release 1.1 in revision A and 19.4% in B, hold buffers down 59% in A and by
   half or more in each of B's levels, the slice's drop at 0.541%, every placed
-  count and cell area below release 1.1's, and every level's own logic power
-  below release 1.1's but that of B's requantizer.
+  count and cell area below release 1.1's, every level's own logic power below
+  release 1.1's, and setup at SS of +14.0 ps or more at every level.
+- Revision B's requantizer's own logic power (39.01 mW against release 1.1's
+  39.38 mW) and its setup floor (+14.0 ps against +10 ps), missed by 0.04 mW
+  and 0.1 ps in the first release run, met by the fourth set of fixes (run
+  records Hold repair of failing ends only, and Hold repair of revision B's
+  requantizer).
 - The hand-off views of both revisions (`make views`), read back by
   `make check-views` against the routed levels and flat timing, which
   `make check-views-test` shows failing on an altered LEF and Liberty view.
 - The layout scripts keep to OpenROAD's commands: the router's own options
   (the tree builder's skew and slew bounds, the slice's setup repair without
   rebuilt logic, and the hold repair's option that leaves met ends unpadded,
-  which no level takes) stand in `tools/router_options.tcl`.
+  which revision B's requantizer takes) stand in `tools/router_options.tcl`.
 - The whole sign-off: SIGNOFF PASS at all five levels, and the project's own
-  checks of revision A (45 of 45 targets) and of revision B but two targets
-  (40 of 42), listed below.
+  checks of revision A (45 of 45 targets) and of revision B (42 of 42).
 
 Open:
 
-- Revision B's requantizer misses two of release 1.2's targets by little, and
-  they stand in `signoff/pending`. Its own logic power is 39.42 mW against
-  release 1.1's 39.38 mW: its hold buffers draw 0.57 mW less, but its 20 SRAM
-  gates add 0.32 mW and its setup repair 0.31 mW more.
-  Its setup slack at SS is +9.9 ps against the +10 ps kept for later ECOs
-  (sign-off's limit is 0). Three sets of fixes have been made (run record
-  Hold repair of failing ends only). The router's hold repair pads ends that
-  already meet its margin; without that padding the requantizer gives
-  39.01 mW and +14.0 ps, but flat timing then misses hold by 0.6 ps at a die
-  port (`scan_in[2]` into `u_rx2` on `d2d2_clk`), and with the padding kept
-  at the top alone flat timing misses setup by 0.9 ps at `scan_out[61]`.
-  Both misses lie on boundary paths whose budgets do not compose with flat
-  timing's reading (below), so the best figures of a layout that keeps every
-  target of release 1.1 remain 39.42 mW and +9.9 ps, those of the release
-  run.
+- No target of release 1.2 is open, and `signoff/pending` is empty.
 - The sustained saving of the SRAM gates while all four ports stream is about
   12 mW before the gates' own power, an estimate. The workload run's saving
   comes mostly from its start and drain, when the enables are low.
@@ -218,8 +214,12 @@ Open:
   values that XOR to zero. The specification states both, and case B4 of the
   design review keeps them as an open weakness. The numerics of revision B
   await the customer's approval.
-- Flat timing of revision B keeps +1.6 ps of setup at SS, against +18.5 ps in
-  release 1.1. It passes, with little margin.
+- Revision B's requantizer keeps +1.8 ps of hold at FF at its sign-off
+  (limit 0), on `mem_in_data[44]`: with hold repaired only where it misses,
+  the ECO left four ends short of its 5 ps margin, since a buffer would break
+  their setup margin, so a later ECO has less room there. Flat timing of
+  revision B rose from +1.6 to +13.9 ps of setup at SS because this layout's
+  requantizer came out with shorter scan-out arcs, not by a change of budget.
 - Weaknesses found along the way: the testbench's probes (Gray pointer steps,
   header overwrites, counter saturation) run only in `make bench` and
   `make sim`, not in sign-off's bench or on netlists. The core restart check
@@ -238,7 +238,8 @@ Open:
   clock arrival for `scan_out` and the top keeps another 0.30 at the die pin,
   so the top's path from the requantizer's `scan_out[19]` holds only while
   the requantizer stays far inside its budget (its arc grew by 54 ps in a
-  layout without the padding, and the top's setup fell to +13.5 ps).
+  layout without the padding, and the top's setup fell to +13.5 ps); this is
+  why revision A keeps the padding.
   Sign-off's frozen check does not take a start layout equal to the final one
   (`frozen.start is the final layout itself`), which revision B's top would
   be if its ECO changed nothing, as it did without the padding. Sign-off's DRC samples windows,
