@@ -129,10 +129,59 @@ foreach instance $requant {
     {*}[clock_pins [get_fanout -from [get_pins $instance/sum*_data*] -endpoints_only -only_cells]]
 }
 
+# Count the port budgets from the top's own registers
+# The budget helper takes the register nearest the mean arrival of all the
+# registers that it sees, which flat are mostly the partitions'. The top's
+# sign-off reads its partitions as blocks and picks among its own registers
+# at its corner, so this session makes the same choice.
+proc top_reference {clock} {
+  if {!$::clock_tree_built} {
+    return [list -clock $clock]
+  }
+  set_propagated_clock [all_clocks]
+  set arrivals {}
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    set cell [get_cells -of_objects $pin]
+    if {[string first / [get_full_name $cell]] >= 0 || [get_property $cell is_macro]} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {[string is double -strict $early] && [string is double -strict $late]} {
+      lappend arrivals [list $name [expr {($early + $late) / 2.0}]]
+    }
+  }
+  if {![llength $arrivals]} {
+    error "no register of the top is clocked by $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap each $arrivals { lindex $each 1 }]] / [llength $arrivals]}]
+  set ranked [lmap each $arrivals { list [expr {abs([lindex $each 1] - $mean)}] [lindex $each 0] }]
+  set label [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+  dict set ::references $clock $label
+  return [list -clock $clock -reference_pin [get_pins $label]]
+}
+set ::references {}
+set source [open $::env(SDC)]
+set constraints [open $reports/[file tail $::env(SDC)] w]
+set helpers 0
+foreach line [split [read $source] \n] {
+  puts $constraints $line
+  if {[regexp {^source \S+/sdc\.tcl$} $line]} {
+    puts $constraints "proc at_mean_arrival {clock} { ::top_reference \$clock }"
+    incr helpers
+  }
+}
+close $source
+close $constraints
+if {$helpers != 1} {
+  error "$::env(SDC) sources the budget helper $helpers times, not once"
+}
+
 # Read the constraints of the mode as sign-off does, with clocks propagated
 # through the built trees
 set ::clock_tree_built $clock_tree
-read_sdc $::env(SDC)
+read_sdc $reports/[file tail $::env(SDC)]
 if {$clock_tree} {
   set_propagated_clock [all_clocks]
   puts $result "clocks propagated"
@@ -186,6 +235,65 @@ foreach {check delay} {setup max hold min} {
     lassign $path group start end slack
     puts [format "flat: %-5s %-14s crossing %8.1f ps, %s to %s" $check $group $slack $start $end]
     puts $result [format "crossing %s {%s} %.1f {%s} {%s}" $check $group $slack $start $end]
+  }
+}
+
+# Record each reference register and its clock arrival, midway between the
+# early and the late one
+dict for {clock label} $::references {
+  set pin [get_pins $label]
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late]} {
+    error "no clock reaches the reference register $label"
+  }
+  puts [format "flat: budgets of %s count from %s, clock arrival %.1f ps" $clock $label [expr {($early + $late) / 2.0}]]
+  puts $result [format "reference %s {%s} %.1f" $clock $label [expr {($early + $late) / 2.0}]]
+}
+
+# Report the worst path to every end of each class of boundary paths
+set boundary_classes {
+  die_port_inputs  {d2d*_valid d2d*_data} {u_slice*/d2d*_valid u_slice*/d2d*_data*} {}
+  port_controls    {} {u_slice*/d2d*_accept u_slice*/d2d*_clear u_slice*/d2d*_rst_n} {}
+  credit_outputs   {} {} {d2d*_credit}
+  ring_outputs     {} {} {ring_valid ring_type ring_tag ring_scale ring_data}
+  ring_credit      {ring_credit} {} {}
+  fabric_inputs    {mem_in_valid mem_in_data mem_out_ready} {u_requant/mem_*} {}
+  fabric_outputs   {} {u_requant/mem_*} {mem_in_ready mem_out_valid mem_out_data}
+  scan_inputs      {scan_in} {} {}
+  scan_enable      {scan_en} {} {}
+  scan_outputs     {} {} {scan_out}
+  lane_sums        {} {u_requant/sum*_data*} {}
+  header_pipe      {} {u_requant/hdr_*} {}
+  pop_control      {} {u_slice*/pop_*} {}
+  egress_writes    {} {u_requant/egr_*} {}
+  residual_credits {} {u_requant/res_*} {}
+}
+file mkdir $reports/classes
+foreach {name from through to} $boundary_classes {
+  set selection {}
+  if {$from ne ""} {
+    lappend selection -from [get_ports $from]
+  }
+  if {$through ne ""} {
+    lappend selection -through [get_pins $through]
+  }
+  if {$to ne ""} {
+    lappend selection -to [get_ports $to]
+  }
+  foreach {check delay} {setup max hold min} {
+    report_checks -path_delay $delay {*}$selection -group_path_count 5000 -endpoint_path_count 1 \
+      -format json > $reports/classes/${name}_$check.json
+    set paths [read_paths $reports/classes/${name}_$check.json]
+    if {![llength $paths]} {
+      puts [format "flat: %-5s %-16s no paths" $check $name]
+      puts $result [format "class %s %s none" $check $name]
+      continue
+    }
+    set worst [lindex [lsort -real -index 3 $paths] 0]
+    puts [format "flat: %-5s %-16s %5d ends, worst %8.1f ps, %s to %s" $check $name [llength $paths] \
+      [lindex $worst 3] [lindex $worst 1] [lindex $worst 2]]
+    puts $result [format "class %s %s %d %.1f" $check $name [llength $paths] [lindex $worst 3]]
   }
 }
 
