@@ -31,10 +31,11 @@ set partition_budget [expr {0.65 * $core_period}]
 # Minimum budgets at the partition boundary, in ps after each level's mean
 # clock arrival. A register-driven output guarantees 40 ps, a top register's
 # output reaches a partition pin no sooner than 20 ps, and a die pin's data
-# crosses the top's east strip buffer in at least 5 ps.
+# crosses the top's east strip buffer in at least 10 ps (integration notes,
+# section Budgets across the boundaries).
 set output_min_guarantee 40
 set top_register_min 20
-set die_pin_min 5
+set die_pin_min 10
 
 # Lane sums from the slices' output registers
 set pins [get_ports "sum0_data sum1_data sum2_data sum3_data"]
@@ -67,8 +68,20 @@ set_output_delay {*}$outside -max $fabric_budget $pins
 set_output_delay {*}$outside -min 0 $pins
 
 # Scan ports, every chain on core_clk
-set pins [get_ports "scan_en scan_in"]
-set_input_delay {*}$outside -max [expr {0.30 * $core_period}] $pins
-set_input_delay {*}$outside -min 0 $pins
-set_output_delay {*}$outside -max [expr {0.30 * $core_period}] [get_ports scan_out]
-set_output_delay {*}$outside -min 0 [get_ports scan_out]
+# Each chain's die budget of 30% of the period is followed by the top's wires
+# from the west edge, whose share differs by chain. The lists give it in ps,
+# the greatest at the slow corner and the least at the fast one
+# (scripts/scan_budgets.py on the flat timing of the layout at 3c2a83c).
+set scan_in_top_max {155 155 135 140 150 150 140 170 140 150 135 135 135 135 135 105 105 110 135 105}
+set scan_out_top_max {230 225 245 260 225 185 190 235 205 170 190 175 155 170 155 175 150 225 165 180}
+set scan_in_top_min {45 45 40 45 45 45 45 60 45 45 40 40 40 40 45 30 30 30 40 30}
+set_input_delay {*}$outside -max [expr {0.30 * $core_period}] [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+for {set chain 0} {$chain < 20} {incr chain} {
+  set pin [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$outside -max [expr {0.30 * $core_period + [lindex $scan_in_top_max $chain]}] $pin
+  set_input_delay {*}$outside -min [lindex $scan_in_top_min $chain] $pin
+  set pin [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$outside -max [expr {0.30 * $core_period + [lindex $scan_out_top_max $chain]}] $pin
+  set_output_delay {*}$outside -min 0 $pin
+}

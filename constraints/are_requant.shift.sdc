@@ -30,9 +30,11 @@ set outside [at_mean_arrival core_clk]
 # Minimum budgets at the partition boundary, as in the functional mode
 set output_min_guarantee 40
 set top_register_min 20
-set die_pin_min 5
+set die_pin_min 10
 
 # Functional ports, 3 ns each way
+# The memory fabric's pins also take the top's 100 ps of the functional mode
+# after the 3 ns at the die.
 set pins [get_ports "sum0_data sum1_data sum2_data sum3_data"]
 set_input_delay {*}$outside -max 3000 $pins
 set_input_delay {*}$outside -min $output_min_guarantee $pins
@@ -40,18 +42,28 @@ set pins [get_ports "core_rst_n hdr_*"]
 set_input_delay {*}$outside -max 3000 $pins
 set_input_delay {*}$outside -min $top_register_min $pins
 set pins [get_ports "mem_in_valid mem_in_data mem_out_ready"]
-set_input_delay {*}$outside -max 3000 $pins
+set_input_delay {*}$outside -max 3100 $pins
 set_input_delay {*}$outside -min $die_pin_min $pins
 set pins [get_ports "egr_* res_*"]
 set_output_delay {*}$outside -max 3000 $pins
 set_output_delay {*}$outside -min [expr {-$output_min_guarantee}] $pins
 set pins [get_ports "mem_in_ready mem_out_valid mem_out_data"]
-set_output_delay {*}$outside -max 3000 $pins
+set_output_delay {*}$outside -max 3100 $pins
 set_output_delay {*}$outside -min 0 $pins
 
 # Scan ports, every chain on core_clk
-set pins [get_ports "scan_en scan_in"]
-set_input_delay {*}$outside -max [expr {0.30 * $shift_period}] $pins
-set_input_delay {*}$outside -min 0 $pins
-set_output_delay {*}$outside -max [expr {0.30 * $shift_period}] [get_ports scan_out]
-set_output_delay {*}$outside -min 0 [get_ports scan_out]
+# Each chain's 3 ns at the die is followed by the top's share of the
+# functional mode.
+set scan_in_top_max {155 155 135 140 150 150 140 170 140 150 135 135 135 135 135 105 105 110 135 105}
+set scan_out_top_max {230 225 245 260 225 185 190 235 205 170 190 175 155 170 155 175 150 225 165 180}
+set scan_in_top_min {45 45 40 45 45 45 45 60 45 45 40 40 40 40 45 30 30 30 40 30}
+set_input_delay {*}$outside -max [expr {0.30 * $shift_period}] [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+for {set chain 0} {$chain < 20} {incr chain} {
+  set pin [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$outside -max [expr {0.30 * $shift_period + [lindex $scan_in_top_max $chain]}] $pin
+  set_input_delay {*}$outside -min [lindex $scan_in_top_min $chain] $pin
+  set pin [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$outside -max [expr {0.30 * $shift_period + [lindex $scan_out_top_max $chain]}] $pin
+  set_output_delay {*}$outside -min 0 $pin
+}

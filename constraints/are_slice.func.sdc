@@ -34,12 +34,14 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # Minimum budgets at the partition boundary, in ps after each level's mean
-# clock arrival. A register-driven output guarantees 40 ps, a top register's
-# output reaches a partition pin no sooner than 20 ps, and a die pin's data
-# crosses the top's port buffer in at least 5 ps.
+# clock arrival. A register-driven output guarantees 40 ps. A top register's
+# output reaches a pop pin no sooner than 20 ps and a port control pin no
+# sooner than 12 ps, and a die pin's data crosses the top's port buffer in at
+# least 10 ps (integration notes, section Budgets across the boundaries).
 set output_min_guarantee 40
 set top_register_min 20
-set die_pin_min 5
+set port_control_min 12
+set die_pin_min 10
 
 # Port write sides
 # Valid and data come straight from the die pins: 500 ps outside the die and 30% of the period
@@ -51,13 +53,15 @@ foreach port {0 1 2 3} {
   set_input_delay {*}$outside -min $die_pin_min $pins
   set pins [get_ports "d2d${port}_accept d2d${port}_clear d2d${port}_rst_n"]
   set_input_delay {*}$outside -max [expr {0.65 * $port_period}] $pins
-  set_input_delay {*}$outside -min $top_register_min $pins
+  set_input_delay {*}$outside -min $port_control_min $pins
 }
 
 # Pop bundle and core reset
+# The pop control in the top column reaches the farthest slice in up to 592 ps,
+# so the top keeps 70% of the period for it.
 set outside [at_mean_arrival core_clk]
 set pins [get_ports "core_rst_n pop_valid pop_shift pop_clear"]
-set_input_delay {*}$outside -max [expr {0.65 * $core_period}] $pins
+set_input_delay {*}$outside -max [expr {0.70 * $core_period}] $pins
 set_input_delay {*}$outside -min $top_register_min $pins
 
 # Lane sums
@@ -68,6 +72,13 @@ set_output_delay {*}$outside -min [expr {-$output_min_guarantee}] [get_ports sum
 
 # Scan ports
 # Chains 0 to 3 shift on d2d0_clk to d2d3_clk and chains 4 to 7 on core_clk.
+# Each chain's die budget of 30% of the period is followed by the top's wires
+# from the west edge, whose share differs by chain. The lists give it in ps,
+# the greatest at the slow corner and the least at the fast one
+# (scripts/scan_budgets.py on the flat timing of the layout at 3c2a83c).
+set scan_in_top_max {380 255 390 300 320 295 270 275}
+set scan_out_top_max {285 320 260 240 260 270 280 245}
+set scan_in_top_min {70 90 85 70 75 75 70 75}
 set_input_delay {*}$outside -max [expr {0.30 * $core_period}] [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 foreach chain {0 1 2 3 4 5 6 7} {
@@ -79,8 +90,10 @@ foreach chain {0 1 2 3 4 5 6 7} {
     set period $core_period
   }
   set outside [at_mean_arrival $clock]
-  set_input_delay {*}$outside -max [expr {0.30 * $period}] [get_ports "scan_in\[$chain\]"]
-  set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
-  set_output_delay {*}$outside -max [expr {0.30 * $period}] [get_ports "scan_out\[$chain\]"]
-  set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
+  set pin [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$outside -max [expr {0.30 * $period + [lindex $scan_in_top_max $chain]}] $pin
+  set_input_delay {*}$outside -min [lindex $scan_in_top_min $chain] $pin
+  set pin [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$outside -max [expr {0.30 * $period + [lindex $scan_out_top_max $chain]}] $pin
+  set_output_delay {*}$outside -min 0 $pin
 }

@@ -32,17 +32,20 @@ source /opt/signoff/sdc.tcl
 # Minimum budgets at the partition boundary, as in the functional mode
 set output_min_guarantee 40
 set top_register_min 20
-set die_pin_min 5
+set port_control_min 12
+set die_pin_min 10
 
-# Port write sides, 3 ns each way
+# Port write sides
+# Valid and data come from the die pins, 3 ns outside and 300 ps on the
+# top's wires as in the functional mode. The top's registers take 3 ns.
 foreach port {0 1 2 3} {
   set outside [at_mean_arrival d2d${port}_clk]
   set pins [get_ports "d2d${port}_valid d2d${port}_data"]
-  set_input_delay {*}$outside -max 3000 $pins
+  set_input_delay {*}$outside -max 3300 $pins
   set_input_delay {*}$outside -min $die_pin_min $pins
   set pins [get_ports "d2d${port}_accept d2d${port}_clear d2d${port}_rst_n"]
   set_input_delay {*}$outside -max 3000 $pins
-  set_input_delay {*}$outside -min $top_register_min $pins
+  set_input_delay {*}$outside -min $port_control_min $pins
 }
 
 # Pop bundle, core reset and lane sums, 3 ns each way
@@ -55,6 +58,11 @@ set_output_delay {*}$outside -min [expr {-$output_min_guarantee}] [get_ports sum
 
 # Scan ports
 # Chains 0 to 3 shift on d2d0_clk to d2d3_clk and chains 4 to 7 on core_clk.
+# Each chain's 3 ns at the die is followed by the top's share of the
+# functional mode.
+set scan_in_top_max {380 255 390 300 320 295 270 275}
+set scan_out_top_max {285 320 260 240 260 270 280 245}
+set scan_in_top_min {70 90 85 70 75 75 70 75}
 set_input_delay {*}$outside -max [expr {0.30 * $shift_period}] [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 foreach chain {0 1 2 3 4 5 6 7} {
@@ -63,8 +71,10 @@ foreach chain {0 1 2 3 4 5 6 7} {
   } else {
     set outside [at_mean_arrival core_clk]
   }
-  set_input_delay {*}$outside -max [expr {0.30 * $shift_period}] [get_ports "scan_in\[$chain\]"]
-  set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
-  set_output_delay {*}$outside -max [expr {0.30 * $shift_period}] [get_ports "scan_out\[$chain\]"]
-  set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
+  set pin [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$outside -max [expr {0.30 * $shift_period + [lindex $scan_in_top_max $chain]}] $pin
+  set_input_delay {*}$outside -min [lindex $scan_in_top_min $chain] $pin
+  set pin [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$outside -max [expr {0.30 * $shift_period + [lindex $scan_out_top_max $chain]}] $pin
+  set_output_delay {*}$outside -min 0 $pin
 }

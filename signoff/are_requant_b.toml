@@ -35,7 +35,7 @@ sdc = ["constraints/are_requant.shift.sdc"]
 [[timing.port]]
 name = ["mem_in_valid", "mem_in_data", "mem_out_ready"]
 modes = ["func"]
-input_ns = [0.005, 0.55]
+input_ns = [0.01, 0.55]
 
 [[timing.port]]
 name = ["mem_in_ready", "mem_out_valid", "mem_out_data"]
@@ -58,9 +58,18 @@ modes = ["func"]
 output_pct = [0.0, 65.0]
 
 [[timing.port]]
-name = ["scan_*"]
+name = ["scan_en"]
 modes = ["func", "shift"]
 input_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["scan_in"]
+modes = ["func", "shift"]
+input_pct = [6.6, 30.0]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func", "shift"]
 output_pct = [0.0, 30.0]
 
 [[timing.port]]
@@ -76,7 +85,7 @@ input_ns = [0.02, 3.0]
 [[timing.port]]
 name = ["mem_in_valid", "mem_in_data", "mem_out_ready"]
 modes = ["shift"]
-input_ns = [0.005, 3.0]
+input_ns = [0.01, 3.1]
 
 [[timing.port]]
 name = ["*"]

@@ -29,17 +29,17 @@ sdc = ["constraints/are_slice.shift.sdc"]
 [[timing.port]]
 name = ["d2d*_valid", "d2d*_data"]
 modes = ["func"]
-input_ns = [0.005, 0.8]
+input_ns = [0.01, 0.8]
 
 [[timing.port]]
 name = ["d2d*_accept", "d2d*_clear", "d2d*_rst_n"]
 modes = ["func"]
-input_pct = [2.0, 65.0]
+input_pct = [1.2, 65.0]
 
 [[timing.port]]
 name = ["core_rst_n", "pop_*"]
 modes = ["func"]
-input_pct = [2.21, 65.0]
+input_pct = [2.21, 70.0]
 
 [[timing.port]]
 name = ["sum_data"]
@@ -47,18 +47,32 @@ modes = ["func"]
 output_pct = [0.0, 65.0]
 
 [[timing.port]]
-name = ["scan_*"]
+name = ["scan_en"]
 modes = ["func", "shift"]
 input_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["scan_in"]
+modes = ["func", "shift"]
+input_pct = [9.9, 30.0]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func", "shift"]
 output_pct = [0.0, 30.0]
 
 [[timing.port]]
 name = ["d2d*_valid", "d2d*_data"]
 modes = ["shift"]
-input_ns = [0.005, 3.0]
+input_ns = [0.01, 3.3]
 
 [[timing.port]]
-name = ["d2d*_accept", "d2d*_clear", "d2d*_rst_n", "core_rst_n", "pop_*"]
+name = ["d2d*_accept", "d2d*_clear", "d2d*_rst_n"]
+modes = ["shift"]
+input_ns = [0.012, 3.0]
+
+[[timing.port]]
+name = ["core_rst_n", "pop_*"]
 modes = ["shift"]
 input_ns = [0.02, 3.0]
 
