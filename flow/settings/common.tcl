@@ -164,18 +164,12 @@ set sram_clock_buffer BUFx16f_ASAP7_75t_SL
 set sram_clock_depth 1
 
 # Repairs after the tree, in ps. Hold is repaired at the fast corner with a
-# margin, because flat timing reads hold inside a partition a few ps worse.
+# margin, because flat timing reads hold inside a partition a few ps worse
+# and sign-off read it up to 3.7 ps worse than the router after an ECO.
+# Only the ends short of the margin are repaired.
 set setup_margin 5
-set hold_margin 6
-set eco_hold_margin 5
-
-# Whether hold repair also pads ends that meet the margin narrowly. It does
-# at every level of revision A and at revision B's top: without the padding
-# in revision A flat timing missed hold at a die port by 0.6 ps, and with it
-# kept at the top alone flat timing missed setup at a scan output by 0.9 ps
-# (run record Hold repair of failing ends only). Revision B's requantizer
-# leaves it out in its own settings.
-set hold_pads_met_ends 1
+set hold_margin 8
+set eco_hold_margin 8
 
 # Whether the setup repair after the tree may rebuild logic
 set cts_setup_rebuilds 1
