@@ -47,8 +47,7 @@ PNR_NETLIST_are_top ?= $(PNR_BUILD)/are_top/synth/are_top.v
 PNR_SDC_are_requant ?= constraints/are_requant.func.sdc
 PNR_SDC_are_slice ?= constraints/are_slice.func.sdc
 PNR_SDC_are_top ?= constraints/are_top.func.sdc
-# Settings of every level. Revision B's requantizer is laid out with a file of
-# its own, which takes revision A's and changes only what its targets need.
+# Settings of every level. A level of revision B may take a file of its own.
 PNR_SETTINGS_are_requant ?= flow/settings/are_requant.tcl
 PNR_SETTINGS_are_slice ?= flow/settings/are_slice.tcl
 PNR_SETTINGS_are_top ?= flow/settings/are_top.tcl
@@ -233,8 +232,7 @@ rev_b_libs := $(abspath $(PNR_BUILD)/are_slice/abstract/are_slice_slow.lib $(REV
 
 views-requant-b: $(rev_b_requant_netlist)
 	@$(MAKE) --no-print-directory views-requant $(REV_B_BUILD)/are_requant/final.gds \
-	  PNR_BUILD=$(REV_B_BUILD) PNR_NETLIST_are_requant=$(rev_b_requant_netlist) \
-	  PNR_SETTINGS_are_requant=flow/settings/are_requant_b.tcl
+	  PNR_BUILD=$(REV_B_BUILD) PNR_NETLIST_are_requant=$(rev_b_requant_netlist)
 
 rev_b_requant_views := $(foreach c,slow fast,$(REV_B_BUILD)/are_requant/abstract/are_requant_$(c).lib)
 
@@ -254,7 +252,8 @@ $(REV_B_BUILD)/are_top/eco.odb: $(PNR_BUILD)/are_top/eco.odb flow/eco.tcl $(pnr_
 	  $(CURDIR)/flow/eco.tcl > eco.out 2>&1 || { tail -20 eco.out; exit 1; }
 	@grep -h "^worst slack\|^tns\|^eco:" $(@D)/eco.out | cut -c1-160 || true
 
-$(REV_B_BUILD)/are_top/final.gds: $(REV_B_BUILD)/are_top/eco.odb flow/gds.py
+$(REV_B_BUILD)/are_top/final.gds: $(REV_B_BUILD)/are_top/eco.odb flow/gds.py $(PNR_BUILD)/are_slice/final.gds \
+    $(rev_b_requant_views)
 	@echo "== are_top revision B gds"
 	PLATFORM_DIR=$(PNR_PLATFORM) python3 flow/gds.py --def $(REV_B_BUILD)/are_top/final.def --out $@ \
 	  --block $(abspath $(PNR_BUILD)/are_slice/final.gds) --block $(abspath $(REV_B_BUILD)/are_requant/final.gds) \
