@@ -48,9 +48,15 @@ set_input_delay {*}$outside -max $partition_budget $pins
 set_input_delay {*}$outside -min $top_register_min $pins
 
 # Egress block and residual credits to the top
-# A negative minimum output delay makes them leave no sooner than the guarantee.
-set pins [get_ports "egr_* res_*"]
-set_output_delay {*}$outside -max $partition_budget $pins
+# The top's wires take up to 433 ps to the egress FIFO macros, which are
+# clocked ahead of its registers, and 87 ps to the pop control's credit
+# registers, so the top keeps 55% and 35% of the period for them. A negative
+# minimum output delay makes them leave no sooner than the guarantee.
+set pins [get_ports "egr_*"]
+set_output_delay {*}$outside -max [expr {0.55 * $core_period}] $pins
+set_output_delay {*}$outside -min [expr {-$output_min_guarantee}] $pins
+set pins [get_ports "res_*"]
+set_output_delay {*}$outside -max [expr {0.35 * $core_period}] $pins
 set_output_delay {*}$outside -min [expr {-$output_min_guarantee}] $pins
 
 # Memory fabric

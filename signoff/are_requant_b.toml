@@ -53,9 +53,14 @@ modes = ["func"]
 input_pct = [4.41, 65.0]
 
 [[timing.port]]
-name = ["egr_*", "res_*"]
+name = ["egr_*"]
 modes = ["func"]
-output_pct = [0.0, 65.0]
+output_pct = [0.0, 55.0]
+
+[[timing.port]]
+name = ["res_*"]
+modes = ["func"]
+output_pct = [0.0, 35.0]
 
 [[timing.port]]
 name = ["scan_en"]
