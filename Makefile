@@ -116,7 +116,7 @@ power-breakdown:
 	done; \
 	exit $$status
 
-# Release 1.2's targets on altered copies of the sign-off figures, which must
+# Release 1.3's targets on altered copies of the sign-off figures, which must
 # fail each
 check-recovery-test:
 	@tests/check_recovery build
@@ -186,6 +186,7 @@ signoff: signoff-are_top_b
 	$(MAKE) --no-print-directory latency LATENCY_LIMIT=14 || status=1; \
 	for level in $(LEVELS); do $(MAKE) --no-print-directory scan-shift LEVEL=$$level || status=1; done; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
+	python3 scripts/budget_shares.py --flat build/checks/flat || status=1; \
 	for level in $(LEVELS); do $(MAKE) --no-print-directory count-cells-$$level > /dev/null || status=1; done; \
 	$(MAKE) --no-print-directory check-targets || status=1; \
 	$(MAKE) --no-print-directory signoff-checks-b || status=1; \
@@ -199,6 +200,7 @@ signoff-checks-b:
 	$(MAKE) --no-print-directory latency-b || status=1; \
 	for level in are_requant are_top; do $(MAKE) --no-print-directory scan-shift-b LEVEL=$$level || status=1; done; \
 	$(MAKE) --no-print-directory flat-timing-b || status=1; \
+	python3 scripts/budget_shares.py --flat build/checks/flat_b || status=1; \
 	$(MAKE) --no-print-directory round-slack-b || status=1; \
 	$(MAKE) --no-print-directory count-cells-are_requant_b count-cells-are_top_b > /dev/null || status=1; \
 	$(MAKE) --no-print-directory check-targets-b || status=1; \

@@ -35,24 +35,26 @@ RTL_FILES = ["rtl/*.sv", "tb/macro/*.sv", "tb/are_tb_pkg.sv"]
 ROUND_SLACK_GOAL_PS = 136.0
 START_UTILIZATION_B_PCT = 55.0
 
-# Release 1.2 against the sign-off of release 1.1 at 9b182d4 (run record Whole
-# sign-off of release 1.1): own logic power (power less macros, mW), placed
-# instances, cell area (um2) and static drop (%) of each level, and the hold
-# buffers of each revision
+# Release 1.3 against the sign-off of release 1.2 at 3a7b9c7 (run record Hold
+# repair of revision B's requantizer): own logic power (power less macros,
+# mW), placed instances and cell area (um2) without the spare cells, static
+# drop (%) of each level, and the hold buffers of each revision
 SRAM_MW = 140.0
-RELEASE_11 = {
-    "are_slice": {"own_mw": 7.9026, "placed": 13369, "area_um2": 1802.934, "drop_pct": 0.9993},
-    "are_requant": {"own_mw": 36.9393, "placed": 58862, "area_um2": 8309.711, "drop_pct": 0.8116},
-    "are_top": {"own_mw": 9.4901, "placed": 16114, "area_um2": 1938.703, "drop_pct": 1.7400},
-    "are_requant_b": {"own_mw": 39.3825, "placed": 62140, "area_um2": 8770.643, "drop_pct": 0.8419},
-    "are_top_b": {"own_mw": 9.5193, "placed": 16219, "area_um2": 1947.553, "drop_pct": 1.7420},
+RELEASE_12 = {
+    "are_slice": {"own_mw": 7.75, "placed": 12950, "area_um2": 1774.62, "drop_pct": 0.541},
+    "are_requant": {"own_mw": 36.59, "placed": 57536, "area_um2": 8168.93, "drop_pct": 0.686},
+    "are_top": {"own_mw": 8.80, "placed": 14458, "area_um2": 1806.32, "drop_pct": 1.477},
+    "are_requant_b": {"own_mw": 39.01, "placed": 59777, "area_um2": 8598.0, "drop_pct": 0.686},
+    "are_top_b": {"own_mw": 8.89, "placed": 14721, "area_um2": 1827.88, "drop_pct": 1.481},
 }
-LOGIC_11_MW = {"a": 424.8025 - SRAM_MW, "b": 427.2861 - SRAM_MW}
-LOGIC_CUT = 0.10
-HOLD_11 = {"a": {("are_slice", "are_requant", "are_top"): 8863},
-           "b": {("are_requant",): 3704, ("are_top",): 2450}}
+LOGIC_12_MW = {"a": 369.022 - SRAM_MW, "b": 371.581 - SRAM_MW}
+HOLD_BOUND = {"a": {("are_slice", "are_requant", "are_top"): 1819},
+              "b": {("are_requant",): 958, ("are_top",): 768}}
 SLICE_DROP_PCT = 0.95
 SETUP_FLOOR_PS = 10.0
+HOLD_FLOOR_PS = 3.0
+FLAT_SETUP_FLOOR_PS = 10.0
+SPARE_PREFIX = "spare_"
 
 
 class Folders:
@@ -452,8 +454,9 @@ def check_flat(table, folder):
                 table.judge(target, ">= 0 ps", "-", source, False, problem or "no paths")
                 continue
             worst = min(slacks)
-            table.judge(target, ">= 0 ps", f"{worst[0]:.1f} ps", source, worst[0] >= 0 and not problem,
-                        problem or f"{worst[1]}; {kinds}")
+            floor = FLAT_SETUP_FLOOR_PS if check == "setup" and corner == "slow" else 0.0
+            table.judge(target, f">= {floor:.0f} ps", f"{worst[0]:.1f} ps", source,
+                        worst[0] >= floor and not problem, problem or f"{worst[1]}; {kinds}")
         for line in lines["skew"]:
             words = line.split()
             measured = len(words) >= 3
@@ -531,7 +534,7 @@ def check_start_utilization_b(table, folders):
                 f"{figure - START_UTILIZATION_B_PCT:+.1f} points, of {match.group(2)} um2 of rows")
 
 
-# Release 1.2 power, hold, area and drop against release 1.1
+# Release 1.3 power, hold, area, drop and slack against release 1.2
 def signoff_figure(report, check, name):
     figure = report.get("checks", {}).get(check, {}).get("figures", {}).get(name, {}).get("value")
     return figure if isinstance(figure, (int, float)) else None
@@ -550,6 +553,34 @@ def hold_buffers(path, layout):
     return int(match.group(1)), ""
 
 
+def spare_cells(layout):
+    """Count and area of the spare cells of a routed DEF."""
+    if not os.path.isfile(layout):
+        return None, None, f"no layout {layout}"
+    platform = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                           "platforms", "asap7"))
+    sizes = lef_sizes(sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))))
+    if not sizes:
+        return None, None, f"no cell LEF in {platform}/lef"
+    count = 0
+    area = 0.0
+    inside = False
+    with open(layout) as handle:
+        for line in handle:
+            if line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            match = re.match(r"^\s*-\s+(\S+)\s+(\S+)", line) if inside else None
+            if match and match.group(1).startswith(SPARE_PREFIX):
+                if match.group(2) not in sizes:
+                    return None, None, f"no size of {match.group(2)}"
+                width, height = sizes[match.group(2)]
+                count += 1
+                area += width * height
+    return count, area, ""
+
+
 def check_recovery(table, folders):
     revision = folders.revision
     levels = ["are_requant", "are_top"] if revision == "b" else LEVELS
@@ -558,11 +589,11 @@ def check_recovery(table, folders):
         name = level + ("_b" if folders.own(level) else "")
         source = os.path.join(folders.signoff(level), "report.json")
         if not os.path.isfile(source):
-            table.missing(f"release 1.2 figures {name}", "sign-off run", source, "no sign-off report")
+            table.missing(f"release 1.3 figures {name}", "sign-off run", source, "no sign-off report")
             continue
         report = figures_of(source)
         reports[level] = (name, source, report)
-        before = RELEASE_11[name]
+        before = RELEASE_12[name]
 
         # Own logic power
         total = signoff_figure(report, "power", "power_mw")
@@ -571,17 +602,28 @@ def check_recovery(table, folders):
         if total is None or macros is None:
             table.judge(f"own logic power {name}", bound, "-", source, False, "no power figures")
         else:
-            table.judge(f"own logic power {name}", bound, f"{total - macros:.2f} mW", source,
-                        total - macros <= before["own_mw"], f"release 1.1 {before['own_mw']:.2f} mW")
+            own = round(total - macros, 2)
+            table.judge(f"own logic power {name}", bound, f"{own:.2f} mW", source, own <= before["own_mw"],
+                        "spare cells included")
 
-        # Placed instances and cell area
-        for key, figure_name, unit in (("placed", "placed_cells", ""), ("area_um2", "cell_area_um2", " um2")):
-            figure = signoff_figure(report, "placement", figure_name)
-            bound = f"<= {before[key]:,}{unit}"
-            if figure is None:
-                table.judge(f"{figure_name} {name}", bound, "-", source, False, "no placement figure")
-            else:
-                table.judge(f"{figure_name} {name}", bound, f"{figure:,}{unit}", source, figure <= before[key])
+        # Placed instances and cell area without the spare cells
+        count, area, problem = spare_cells(os.path.join(folders.level(level), "final.def"))
+        placed = signoff_figure(report, "placement", "placed_cells")
+        bound = f"<= {before['placed']:,}"
+        if placed is None or count is None:
+            table.judge(f"placed cells without spares {name}", bound, "-", source, False,
+                        problem or "no placement figure")
+        else:
+            table.judge(f"placed cells without spares {name}", bound, f"{placed - count:,}", source,
+                        placed - count <= before["placed"], f"{placed:,} less {count:,} spare cells")
+        cells = signoff_figure(report, "placement", "cell_area_um2")
+        bound = f"<= {before['area_um2']:,.2f} um2"
+        if cells is None or area is None:
+            table.judge(f"cell area without spares {name}", bound, "-", source, False,
+                        problem or "no placement figure")
+        else:
+            table.judge(f"cell area without spares {name}", bound, f"{cells - area:,.2f} um2", source,
+                        cells - area <= before["area_um2"], f"{cells:,.2f} less {area:,.2f} of spare cells")
 
         # Static drop
         drop = signoff_figure(report, "ir", "ir_drop_pct")
@@ -590,38 +632,38 @@ def check_recovery(table, folders):
         if drop is None:
             table.judge(f"static drop {name}", bound, "-", source, False, "no drop figure")
         else:
-            table.judge(f"static drop {name}", bound, f"{drop:.3f}%", source, drop <= limit,
-                        f"release 1.1 {before['drop_pct']:.3f}%")
+            table.judge(f"static drop {name}", bound, f"{drop:.3f}%", source, round(drop, 3) <= limit,
+                        f"release 1.2 {before['drop_pct']:.3f}%")
 
-        # Setup kept in hand for later ECOs
-        setup = signoff_figure(report, "slack", "setup_slack_ns")
-        bound = f">= {SETUP_FLOOR_PS:.0f} ps"
-        if setup is None:
-            table.judge(f"setup slack {name}", bound, "-", source, False, "no setup figure")
-        else:
-            table.judge(f"setup slack {name}", bound, f"{1000 * setup:.1f} ps", source,
-                        1000 * setup >= SETUP_FLOOR_PS, "worst of every mode and corner")
+        # Setup and hold kept in hand for later ECOs
+        for check, floor in (("setup", SETUP_FLOOR_PS), ("hold", HOLD_FLOOR_PS)):
+            slack = signoff_figure(report, "slack", f"{check}_slack_ns")
+            bound = f">= {floor:.0f} ps"
+            if slack is None:
+                table.judge(f"{check} slack {name}", bound, "-", source, False, f"no {check} figure")
+            else:
+                table.judge(f"{check} slack {name}", bound, f"{1000 * slack:.1f} ps", source,
+                            1000 * slack >= floor, "worst of every mode and corner")
 
     # Logic power of the whole block
     if "are_top" in reports:
         name, source, report = reports["are_top"]
         total = signoff_figure(report, "power", "power_mw")
-        limit = (1 - LOGIC_CUT) * LOGIC_11_MW[revision]
+        limit = LOGIC_12_MW[revision]
         bound = f"<= {limit:.1f} mW"
+        target = f"logic power of the block, revision {revision.upper()}"
         if total is None:
-            table.judge(f"logic power of the block, revision {revision.upper()}", bound, "-", source, False,
-                        "no power figure")
+            table.judge(target, bound, "-", source, False, "no power figure")
         else:
-            table.judge(f"logic power of the block, revision {revision.upper()}", bound, f"{total - SRAM_MW:.1f} mW",
-                        source, total - SRAM_MW <= limit,
-                        f"total less {SRAM_MW:.0f} mW for the SRAMs; release 1.1 {LOGIC_11_MW[revision]:.1f} mW")
+            table.judge(target, bound, f"{total - SRAM_MW:.1f} mW", source, total - SRAM_MW <= limit,
+                        f"total less {SRAM_MW:.0f} mW for the SRAMs, spare cells included")
 
     # Hold buffers, slices counted four times
     copies = {"are_slice": 4, "are_requant": 1, "are_top": 1}
-    for group, before in HOLD_11[revision].items():
+    for group, bound_count in HOLD_BOUND[revision].items():
         names = "+".join(level + ("_b" if folders.own(level) else "") for level in group)
         target = f"hold buffers {names}"
-        bound = f"<= {before // 2:,}"
+        bound = f"<= {bound_count:,}"
         count = 0
         problems = []
         for level in group:
@@ -634,8 +676,8 @@ def check_recovery(table, folders):
         if problems:
             table.missing(target, bound, None, "; ".join(problems))
         else:
-            table.judge(target, bound, f"{count:,}", None, count <= before // 2,
-                        f"release 1.1 {before:,}" + (", slices counted four times" if "are_slice" in group else ""))
+            table.judge(target, bound, f"{count:,}", None, count <= bound_count,
+                        "slices counted four times" if "are_slice" in group else "")
 
 
 def main():
@@ -648,7 +690,7 @@ def main():
     parser.add_argument("--ci", action="store_true",
                         help="only the targets whose inputs continuous integration builds")
     parser.add_argument("--recovery", action="store_true",
-                        help="only release 1.2's power, hold, area, drop and setup targets")
+                        help="only release 1.3's power, hold, area, drop and slack targets")
     arguments = parser.parse_args()
     build = os.path.abspath(arguments.build)
     settings = os.path.abspath(arguments.settings) if arguments.settings else None
