@@ -190,6 +190,17 @@ if {$clock_tree} {
   puts $result "clocks ideal"
 }
 
+# Take the timer's options from the tool include
+set flat_timing_options {}
+set flat_timing_second_view {}
+if {[info exists ::env(TIMING_OPTIONS)] && $::env(TIMING_OPTIONS) ne ""} {
+  source $::env(TIMING_OPTIONS)
+}
+foreach command $flat_timing_options {
+  eval $command
+}
+puts $result "options [join $flat_timing_options {; }]"
+
 # Read the group, start, end and slack in ps of each path in a JSON report.
 # The report's own keys stand two spaces in, and the keys of its pins deeper.
 proc read_paths {file} {
@@ -235,6 +246,26 @@ foreach {check delay} {setup max hold min} {
     lassign $path group start end slack
     puts [format "flat: %-5s %-14s crossing %8.1f ps, %s to %s" $check $group $slack $start $end]
     puts $result [format "crossing %s {%s} %.1f {%s} {%s}" $check $group $slack $start $end]
+  }
+}
+
+# Report the worst slack of the timer's second view beside the figures
+if {[llength $flat_timing_second_view]} {
+  foreach command $flat_timing_second_view {
+    eval $command
+  }
+  foreach {check delay} {setup max hold min} {
+    report_checks -path_delay $delay -group_path_count 1 -format json > $reports/${check}_second_view.json
+    set paths [lsort -real -index 3 [read_paths $reports/${check}_second_view.json]]
+    if {![llength $paths]} {
+      error "no $check paths were found with [join $flat_timing_second_view {; }]"
+    }
+    lassign [lindex $paths 0] group start end slack
+    puts [format "flat: %-5s with %s, worst %8.1f ps, %s to %s" $check [join $flat_timing_second_view {; }] $slack $start $end]
+    puts $result [format "second_view %s %.1f {%s} {%s}" $check $slack $start $end]
+  }
+  foreach command $flat_timing_options {
+    eval $command
   }
 }
 
