@@ -75,6 +75,7 @@ flat-session-$(1)-$(2)$(flat_name_$(3)): $(call flat_estimates,$(flat_levels),$(
 	@mkdir -p $(flat_folder_$(3))/$(1)_$(2)
 	@rm -f $(flat_folder_$(3))/$(1)_$(2)/result.txt $(flat_folder_$(3))/$(1)_$(2)/status
 	@{ FLAT_STEP=time PLATFORM_DIR=$(CHECK_PLATFORM) MODE=$(1) CORNER=$(2) SDC=$(CHECK_CONSTRAINTS)/are_top.$(1).sdc \
+	  TIMING_OPTIONS=$(CURDIR)/tools/timing_options.tcl \
 	  REPORTS=$(flat_folder_$(3))/$(1)_$(2) FLAT_INPUTS="$(call flat_inputs,$(flat_levels),$(2),$(3))" \
 	  $(CHECK_ROUTER) -exit -no_splash -threads $(CHECK_THREADS) scripts/flat_timing.tcl 2>&1; \
 	  echo $$$$? > $(flat_folder_$(3))/$(1)_$(2)/status; } \
