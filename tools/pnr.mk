@@ -12,7 +12,7 @@ pnr_design_slice := are_slice
 pnr_design_top := are_top
 
 # Stages in order: checkpoint name and script
-pnr_stages := floorplan macros pins pdn scan_swap global_place scan_stitch place cts route eco
+pnr_stages := floorplan macros pins pdn scan_swap global_place scan_stitch spares place cts route eco
 pnr_script_floorplan := flow/floorplan.tcl
 pnr_script_macros := flow/macros.tcl
 pnr_script_pins := flow/pins.tcl
@@ -20,6 +20,7 @@ pnr_script_pdn := flow/pdn.tcl
 pnr_script_scan_swap := flow/scan_swap.tcl
 pnr_script_global_place := flow/place.tcl
 pnr_script_scan_stitch := flow/scan_stitch.tcl
+pnr_script_spares := flow/spares.tcl
 pnr_script_place := flow/legalize.tcl
 pnr_script_cts := flow/cts.tcl
 pnr_script_route := flow/route.tcl
@@ -30,7 +31,8 @@ pnr_previous_pdn := pins
 pnr_previous_scan_swap := pdn
 pnr_previous_global_place := scan_swap
 pnr_previous_scan_stitch := global_place
-pnr_previous_place := scan_stitch
+pnr_previous_spares := scan_stitch
+pnr_previous_place := spares
 pnr_previous_cts := place
 pnr_previous_route := cts
 pnr_previous_eco := route
@@ -68,6 +70,7 @@ pnr_view_inputs_are_top := $(foreach d,are_slice are_requant,$(call pnr_view_fil
 # Files that each stage reads besides the checkpoint before it: the netlist
 # only at the floorplan, the rest everywhere
 pnr_helpers_cts := flow/balance.tcl
+pnr_helpers_spares := flow/settings/spare_cells.tcl
 pnr_stage_inputs = $(pnr_script_$(2)) $(pnr_helpers_$(2)) $(pnr_common) $(call pnr_settings_inputs,$(1)) $(PNR_SDC_$(1)) \
   $(pnr_view_inputs_$(1)) $(if $(pnr_previous_$(2)),,$(PNR_NETLIST_$(1)))
 
@@ -92,7 +95,7 @@ $(PNR_BUILD)/$(1)/$(2).odb: $(PNR_BUILD)/$(1)/$(2).inputs \
 	  $(LAYPNR) -exit -no_splash -threads $(PNR_THREADS) -log $(2).log \
 	  $(CURDIR)/$(pnr_script_$(2)) > $(2).out 2>&1 \
 	  || { tail -20 $(2).out; exit 1; }
-	@grep -h "^start utilization\|^placed [0-9]\|^swapped\|^stitched\|^static drop\|^Design area\|^worst slack\|^tns\|^stage \|GRT-9010\|GRT-9012\|GPL-0301" \
+	@grep -h "^start utilization\|^placed [0-9]\|^swapped\|^stitched\|^spares:\|^static drop\|^Design area\|^worst slack\|^tns\|^stage \|GRT-9010\|GRT-9012\|GPL-0301" \
 	  $(PNR_BUILD)/$(1)/$(2).out | cut -c1-160 || true
 endef
 
@@ -192,6 +195,11 @@ doc/layout_%.png: $(PNR_BUILD)/are_%/final.def flow/picture.tcl
 check-floorplan-%: $(PNR_BUILD)/are_%/place.odb
 	PARTITION_VIEWS="$(abspath $(pnr_views_are_$*))" python3 scripts/check_floorplan.py --level are_$* --build $(PNR_BUILD)
 
+# The spare checks on altered copies of the placed requantizer, each of
+# which must fail
+check-floorplan-spares-test: $(PNR_BUILD)/are_requant/place.odb
+	@tests/check_floorplan_spares are_requant $(PNR_BUILD)
+
 # What CI runs: the requantizer through placement, held to its targets
 place-requant-ci: place-requant
 	@if grep -q "STA-0366\|not found" $(PNR_BUILD)/are_requant/floorplan.log; then \
@@ -199,7 +207,7 @@ place-requant-ci: place-requant
 	  echo "a constraint matches nothing"; exit 1; fi
 	python3 scripts/check_floorplan.py --level are_requant --build $(PNR_BUILD)
 
-.PHONY: FORCE place-requant-ci abstract-requant abstract-slice views-requant views-slice views-top top \
+.PHONY: FORCE place-requant-ci check-floorplan-spares-test abstract-requant abstract-slice views-requant views-slice views-top top \
   $(foreach l,$(pnr_levels),$(foreach s,$(pnr_stages),$(s)-$(l)) final-$(l) eco-$(l) picture-$(l))
 FORCE:
 
