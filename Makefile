@@ -137,6 +137,8 @@ test:
 	@$(MAKE) --no-print-directory early
 	@echo "test: floorplan and scan"
 	@$(MAKE) --no-print-directory ci-check
+	@echo "test: spare checks on altered layouts"
+	@$(MAKE) --no-print-directory check-floorplan-spares-test
 	@echo "test: latency, throughput, utilization and channels"
 	@$(MAKE) --no-print-directory check-targets-ci
 	@echo "test: passed"

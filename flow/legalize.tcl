@@ -1,7 +1,7 @@
 # Repair and detailed placement
 
 source $::env(FLOW_DIR)/load.tcl
-load_checkpoint scan_stitch
+load_checkpoint spares
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

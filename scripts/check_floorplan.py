@@ -66,20 +66,28 @@ def tcl_floats(interpreter, name):
     return [float(value) for value in tcl_list(interpreter, name)]
 
 
-def read_lef_sizes(paths):
+def read_lef_sizes(paths, inputs=None):
     sizes = {}
     classes = {}
     for path in paths:
         name = None
+        pin = None
         with open(path) as lef:
             for line in lef:
                 words = line.split()
                 if len(words) >= 2 and words[0] == "MACRO":
                     name = words[1]
+                    pin = None
                 elif name and len(words) >= 4 and words[0] == "SIZE":
                     sizes[name] = (float(words[1]), float(words[3]))
-                elif name and len(words) >= 2 and words[0] == "CLASS":
+                elif name and len(words) >= 2 and words[0] == "CLASS" and pin is None:
                     classes[name] = " ".join(words[1:]).rstrip(" ;")
+                elif name and len(words) >= 2 and words[0] == "PIN":
+                    pin = words[1]
+                elif name and pin and len(words) >= 2 and words[0] == "END" and words[1] == pin:
+                    pin = None
+                elif name and pin and inputs is not None and words[:2] == ["DIRECTION", "INPUT"]:
+                    inputs.setdefault(name, set()).add(pin)
     return sizes, classes
 
 
@@ -350,12 +358,9 @@ def trace_clock(design, drivers, instance, limit=16):
     return None
 
 
-def check_scan(report, design, chains_path, settings, classes):
-    if not os.path.exists(chains_path):
-        report.check("scan chains", False, f"no chain list {chains_path}")
-        return
+def read_chains(path):
     chains = []
-    with open(chains_path) as handle:
+    with open(path) as handle:
         for line in handle:
             if line.startswith("#") or not line.strip():
                 continue
@@ -365,7 +370,10 @@ def check_scan(report, design, chains_path, settings, classes):
                                "count": int(count), "flops": []})
             else:
                 chains[-1]["flops"].append(line.strip())
+    return chains
 
+
+def check_scan(report, design, chains, settings, classes):
     # Connectivity tables from the DEF
     pin_net = {}
     pins = {}
@@ -384,10 +392,12 @@ def check_scan(report, design, chains_path, settings, classes):
 
     limit = int(settings.getvar("scan_max_flops"))
     sync_patterns = tcl_list(settings, "sync_first_stage")
-    scan_flops = {name for name, c in design["components"].items() if c["master"].startswith("SDFH")}
+    prefix = settings.getvar("spare_prefix")
+    scan_flops = {name for name, c in design["components"].items()
+                  if c["master"].startswith("SDFH") and not name.startswith(prefix)}
     listed = [flop for chain in chains for flop in chain["flops"]]
     report.check("scan flops chained", set(listed) == scan_flops and len(listed) == len(set(listed)),
-                 f"{len(listed)} of {len(scan_flops)} scan flops, each once")
+                 f"{len(listed)} of {len(scan_flops)} scan flops, each once, spares aside")
     longest = max((chain["count"] for chain in chains), default=0)
     report.check("chain length", longest <= limit and all(c["count"] == len(c["flops"]) for c in chains),
                  f"{len(chains)} chains, longest {longest} flops, at most {limit}")
@@ -434,11 +444,123 @@ def check_scan(report, design, chains_path, settings, classes):
                  else "; ".join(ends))
 
 
+def spare_plan(settings):
+    """Cells that the plan puts in each group, by kind and master, and the pins tied high."""
+    kinds = {"tielo": (settings.getvar("spare_tie_low"), set()),
+             "tiehi": (settings.getvar("spare_tie_high"), set())}
+    cells = []
+    for kind, master, count, high in zip(*[iter(tcl_list(settings, "spare_cells"))] * 4):
+        for index in range(int(count)):
+            cells.append((f"{kind}_{index}", master, set(settings.splitlist(high))))
+    cells += [(kind, master, high) for kind, (master, high) in kinds.items()]
+    groups = []
+    for unit, count in zip(*[iter(tcl_list(settings, "spare_groups"))] * 2):
+        label = unit.replace("u_", "").replace("_", "") if unit else "any"
+        groups += [f"{label}{index}" for index in range(int(count))]
+    return groups, cells
+
+
+def check_spares(report, design, chains, settings, sizes, classes, inputs):
+    prefix = settings.getvar("spare_prefix")
+    groups, cells = spare_plan(settings)
+    spares = {name: c for name, c in design["components"].items() if name.startswith(prefix)}
+    expected = {f"{prefix}{group}_{kind}": master for group in groups for kind, master, _ in cells}
+    missing = sorted(set(expected) - set(spares))
+    extra = sorted(set(spares) - set(expected))
+    wrong = sorted(name for name in set(spares) & set(expected) if spares[name]["master"] != expected[name])
+    problems = [f"{len(missing)} missing, first {missing[0]}" if missing else "",
+                f"{len(extra)} not in the plan, first {extra[0]}" if extra else "",
+                f"{len(wrong)} of another master, first {wrong[0]}" if wrong else ""]
+    problems = [problem for problem in problems if problem]
+    report.check("spare count", not problems,
+                 f"{len(spares)} cells in {len(groups)} groups, as planned" if not problems else "; ".join(problems))
+    if not spares:
+        return
+
+    pin_net = {}
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            pin_net[(instance, pin)] = net
+    tie_nets = {}
+    for group in groups:
+        for kind, pin in (("tielo", "L"), ("tiehi", "H")):
+            net = pin_net.get((f"{prefix}{group}_{kind}", pin))
+            if net is not None:
+                tie_nets[net] = (group, kind)
+
+    # Every input on the tie of its group that the plan gives it
+    floating = []
+    untied = []
+    clocked = []
+    for group in groups:
+        for kind, master, high in cells:
+            name = f"{prefix}{group}_{kind}"
+            if name not in spares or kind in ("tielo", "tiehi"):
+                continue
+            for pin in sorted(inputs.get(master, set())):
+                net = pin_net.get((name, pin))
+                tie = "tiehi" if pin in high else "tielo"
+                if net is None:
+                    floating.append(f"{name}/{pin}")
+                elif tie_nets.get(net) != (group, tie):
+                    (clocked if pin == "CLK" else untied).append(f"{name}/{pin} on {net}")
+    report.check("spare flops unclocked", not clocked,
+                 "every spare clock pin on its group's tie" if not clocked
+                 else f"{len(clocked)} clocked, first {clocked[0]}")
+    report.check("spare inputs tied", not floating and not untied,
+                 "every spare input on its group's tie" if not floating and not untied
+                 else "; ".join(part for part in (
+                     f"{len(floating)} floating, first {floating[0]}" if floating else "",
+                     f"{len(untied)} off their tie, first {untied[0]}" if untied else "") if part))
+
+    # No pin of a spare on a scan chain's nets
+    chain_nets = set()
+    for chain in chains or []:
+        for port in (chain["in"], chain["out"]):
+            chain_nets.add(pin_net.get(("PIN", port)))
+        for flop in chain["flops"]:
+            for pin in ("SI", "SE", "Q", "QN"):
+                chain_nets.add(pin_net.get((flop, pin)))
+    chain_nets.add(pin_net.get(("PIN", "scan_en")))
+    chain_nets.discard(None)
+    listed = {flop for chain in chains or [] for flop in chain["flops"]}
+    chained = sorted(f"{name}/{pin}" for name in spares for pin in ("SI", "SE", "Q", "QN")
+                     if pin_net.get((name, pin)) in chain_nets)
+    chained += sorted(name for name in spares if name in listed)
+    report.check("spares off the chains", chains is not None and not chained,
+                 "no chain list" if chains is None else
+                 f"no spare on the nets of {len(chains)} chains" if not chained
+                 else f"{len(chained)} on a chain, first {chained[0]}")
+
+    # No spare on a keep-out, a blockage or outside the logic area
+    halo_x, halo_y = tcl_floats(settings, "macro_halo")
+    keepouts = []
+    for name, component in design["components"].items():
+        if classes.get(component["master"]) == "BLOCK" and component["place"]:
+            box = cell_box(component, sizes)
+            keepouts.append((f"{name} keep-out", (box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y)))
+    keepouts += [("placement blockage", box) for kind, box in design["blockages"] if kind == "PLACEMENT"]
+    area = tcl_floats(settings, "spare_area")
+    misplaced = []
+    for name, component in sorted(spares.items()):
+        if not component["place"]:
+            misplaced.append(f"{name} unplaced")
+            continue
+        box = cell_box(component, sizes)
+        if box[0] < area[0] - 1e-6 or box[1] < area[1] - 1e-6 or box[2] > area[2] + 1e-6 or box[3] > area[3] + 1e-6:
+            misplaced.append(f"{name} outside the logic area")
+        misplaced += [f"{name} on {what}" for what, keepout in keepouts if overlaps(box, keepout)]
+    report.check("spare places", not misplaced,
+                 f"{len(spares)} spares clear of {len(keepouts)} keep-outs, inside the logic area" if not misplaced
+                 else f"{len(misplaced)} misplaced, first {misplaced[0]}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True, choices=sorted(PIN_SIDES))
     parser.add_argument("--build", default="build")
     parser.add_argument("--settings", help="settings file, default flow/settings/LEVEL.tcl")
+    parser.add_argument("--def", dest="def_file", help="placed DEF, default BUILD/LEVEL/place.def")
     arguments = parser.parse_args()
 
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -447,28 +569,37 @@ def main():
     print(f"checking {arguments.level} in {level_build} against {settings_path}", flush=True)
 
     settings = read_settings(settings_path)
+    settings.eval(f"source {{{os.path.join(root, 'flow', 'settings', 'spare_cells.tcl')}}}")
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
     lefs = [os.path.join(platform, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
     lefs += [os.path.join(platform, f"{macro}.lef") for macro in tcl_list(settings, "macro_masters")]
     lefs += list(tcl_list(settings, "partition_views"))
-    sizes, classes = read_lef_sizes(lefs)
+    inputs = {}
+    sizes, classes = read_lef_sizes(lefs, inputs)
 
     report = Report()
     check_partition_floorplan(report, settings)
-    needed = [os.path.join(level_build, name) for name in ("place.def", "macros.def")]
+    placed = arguments.def_file or os.path.join(level_build, "place.def")
+    needed = [placed, os.path.join(level_build, "macros.def")]
     missing = [path for path in needed if not os.path.exists(path)]
     report.check("layout files", not missing, "placed and floorplan DEF found" if not missing
                  else "missing " + ", ".join(missing))
     if missing:
         return 1
-    design = read_def(os.path.join(level_build, "place.def"))
+    design = read_def(placed)
     if arguments.level in UTILIZATION_TARGET:
         check_utilization(report, arguments.level, os.path.join(level_build, "macros.def"), sizes, classes,
                           float(settings.getvar("row_height")))
     check_macros(report, design, sizes, classes, settings)
     check_pins(report, arguments.level, design)
     check_layers(report, arguments.level, design, settings)
-    check_scan(report, design, os.path.join(level_build, "scan_chains.txt"), settings, classes)
+    chains_path = os.path.join(level_build, "scan_chains.txt")
+    chains = read_chains(chains_path) if os.path.exists(chains_path) else None
+    if chains is None:
+        report.check("scan chains", False, f"no chain list {chains_path}")
+    else:
+        check_scan(report, design, chains, settings, classes)
+    check_spares(report, design, chains, settings, sizes, classes, inputs)
 
     print(f"{report.failures} checks failed" if report.failures else "all checks passed", flush=True)
     return 1 if report.failures else 0
