@@ -147,18 +147,106 @@ resets           none             0.9 ns      0.9 ns     ``core_rst_n``, ``d2dP_
 
 Each value is the greatest delay outside the block, and the least is 0. The
 reset pins have a bound to their reset synchronizers in place of a budget, and
-no hold check. The reference registers of all three levels are clocked at the
-same mean arrival at the fast corner (specification, section Clocks as built),
-so a flat timing run of the block reads these budgets as the block's own runs
-do. Inside the block, each partition boundary has a pair of minimum budgets
-(specification, section Minimum budgets at the partition boundaries), which you
-need only if you time the partitions on their own.
+no hold check. A flat timing run of the block must count them from the same
+registers as the block's own runs, the top's own registers nearest the mean
+arrival of each clock. The partitions' budgets inside the block (section
+Budgets across the boundaries) matter only if you time the partitions on their
+own.
 
 Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF.
 The setup uncertainty is 27.3 ps on the core clock, 30 ps on the port and ring
 clocks and 300 ps in ``shift``, and the hold uncertainty is 8 ps. Cells and
 wires take a 5% derate early and late, and the SRAM macros 10%, because they
 have a typical view only.
+
+Budgets across the boundaries
+=============================
+
+A path that crosses a level boundary shares its period between the outside
+(the specification's budget at a die pin), the top (its wires, port buffers and
+registers) and the partition. Each partition's constraints give it the period
+less the outside budget and the top's share, so every level closed on its own
+budgets also closes flat. The top's shares were measured on release 1.2's
+routed top, flat at the slow corner for setup and at the fast corner for hold
+(``make flat-timing``, then ``scripts/budget_shares.py``), and each budget lies
+above the greatest share or below the least one. OCV is no share of its own,
+because every level times its share with the 5% derates. The setup uncertainty
+is taken once for each level that closes a share, so a path between two
+partitions leaves the top 27 ps of it unused.
+
+All figures are in ps, on the core clock (909 ps, 881.7 ps after uncertainty)
+unless the port or ring clock (1,000 ps, 970 ps) is named.
+
+=================================  ========  ==================  ==============  ==============
+Path class, setup at SS            Outside   Top, budget         Top, measured   Partition
+=================================  ========  ==================  ==============  ==============
+port data to a slice (port clock)  500       300                 190             170
+port controls to a slice (port)    none      650                 623             320
+pop bundle and core reset to a     none      636 (70%)           592             245
+slice, to the FIFO read ports
+credit outputs (port clock)        500       470                 372             top only
+ring outputs (ring clock)          450       520                 360             top only
+``ring_credit`` (ring clock)       450       520                 131             top only
+memory fabric inputs               450       100                 43              332
+memory fabric outputs              450       100                 88              332
+scan inputs of slice chains        30%       255 to 390          up to 374       219 to 354
+scan inputs of requantizer chains  30%       105 to 170          up to 155       439 to 504
+scan outputs of slice chains       30%       240 to 320          up to 300       289 to 369
+scan outputs of requantizer        30%       150 to 260          up to 243       349 to 459
+chains
+lane sums, slice to requantizer    none      273 (30%)           1               291 each
+header pipe to the requantizer     none      591 (65%)           231             291
+egress writes to the top's FIFOs   none      500 (55%)           433             382
+residual credits to the top        none      318 (35%)           87              564
+=================================  ========  ==================  ==============  ==============
+
+Each row adds up to the period less uncertainty, and the lane sums, which two
+partitions share, to 27 ps less. A scan chain's budget is its own: the top's
+wires from the west edge take from 105 ps to a near requantizer chain to
+390 ps to the farthest slice, so the partitions' constraints list the top's
+share chain by chain (``scripts/scan_budgets.py`` writes the lists, with
+15 ps above the measured share). The slices' port chains run on the port clock,
+whose 1,000 ps give their partition share 91 ps more than the figures above.
+The scan enable is a constant in both modes (0 in ``func``, 1 in ``shift``) and
+carries no timed path. In ``shift`` the outside takes 3,000 ps at a die pin, and
+the top the same share as in ``func`` (3,300 ps into a slice's port data pins,
+3,100 ps at the memory fabric and 3,000 ps plus the chain's share at a scan
+pin). A top register takes 3,000 ps to a partition pin, and the partition the
+rest of the 9,700 ps.
+
+Hold is met by minimum budgets at the fast corner. A partition input assumes
+that its data changes no sooner than its minimum input delay after the clock,
+which the top's least delay (and the outside's minimum of 0 at a die pin) must
+cover. A partition output guarantees that its data changes no sooner than its
+minimum output delay, which the top's registers and the die must accept.
+
+==================================  ====================  ===================  =================
+Path class, hold at FF              Partition assumes     Top's least delay,   Margin
+                                    or guarantees         measured
+==================================  ====================  ===================  =================
+port data to a slice                assumes 10            17                   7
+port controls to a slice            assumes 12            18                   6
+pop bundle and core reset           assumes 20            49                   29
+header pipe                         assumes 20            33                   13
+memory fabric inputs                assumes 10            16                   6
+scan inputs of slice chains         assumes 70 to 90      80 to 100            10 on each chain
+scan inputs of requantizer chains   assumes 30 to 60      40 to 70             10 on each chain
+lane sums                           slice guarantees 40,  0 (abutting pins)    0
+                                    requantizer assumes
+                                    40
+egress writes                       guarantees 40         top needs -162       202
+residual credits                    guarantees 40         top needs 3          37
+memory fabric and scan outputs      guarantee 0           24 and 56 to the     24 and 56
+                                                          die pin
+==================================  ====================  ===================  =================
+
+The die pins' own budgets, the top's scan ports at 30% of the period, the
+uncertainty and the derates are the specification's, and both revisions use
+the same figures. ``make flat-timing`` times the whole block on the partitions'
+netlists and counts each die pin's budget from the top's own register nearest
+the mean clock arrival, as the top's sign-off does. It reports the worst path
+of every class above, and ``scripts/budget_shares.py`` writes the measured
+shares to ``build/checks/flat/budget_shares.txt``.
 
 Clocks and resets
 =================

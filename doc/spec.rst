@@ -1050,23 +1050,33 @@ hold uncertainty                     8 ps
 on-chip variation                    5% derate, early and late
 SRAM views                           10% derate, early and late, on the macros in
                                      place of 5%
-partition ports                      35% of the period inside each partition, 30% for
-                                     the top's wire
+partition ports                      the period less the outside budget and the top's
+                                     measured share (integration notes, section
+                                     Budgets across the boundaries)
 crossings                            ``set_max_delay`` 0.9 ns into each synchronizer
                                      first stage (Gray pointers and handshake levels)
 reset pins                           ``set_max_delay`` 0.9 ns to the reset synchronizers
 ===================================  ================================================
 
-On the core clock a partition port gets 318 ps inside the partition, and the top
-gets 273 ps for the wire between two partitions. The port data (``d2dP_valid``
-and ``d2dP_data``) rises from the die's south pins to a slice through the top's
-south strip and channel, so it leaves the top its 30% and the slice gets the
-rest after the external delay, 200 ps (170 ps after uncertainty). The memory
-fabric pins cross only the top's 4.6 um east strip through one buffer, so the
-top keeps 100 ps for them and the requantizer gets 359 ps (332 ps after
-uncertainty). With 30% for the top the requantizer kept 159 ps, and the routed
-requantizer missed by 57 ps from ``mem_out_ready`` to the outbound clock gate,
-whose clock arrives early in the tree.
+A port between two levels gets the period less the die's budget, where the
+port reaches a die pin, and less the top's share, which was measured on the
+routed top and given a margin. Most ports keep the plan's split, 35% of the
+period inside each partition and up to 65% for the top's registers and wires.
+The port data (``d2dP_valid`` and ``d2dP_data``) rises from the die's south
+pins to a slice through the top's south strip and channel, so the top keeps
+300 ps and the slice gets 200 ps (170 ps after uncertainty). The memory fabric
+pins cross only the top's 4.6 um east strip through one buffer, so the top
+keeps 100 ps for them and the requantizer gets 359 ps (332 ps after
+uncertainty). The pop control in the top column takes up to 592 ps to the
+farthest slice, so the pop bundle leaves the slice 30% of the period. The
+requantizer's egress outputs reach FIFO macros that are clocked ahead of the
+top's registers, in up to 433 ps, so the top keeps 55% for them, and 35% for
+the residual credits, which take 87 ps. Each scan chain's budget is the die's
+30% and the top's share of that chain, from 105 ps to 390 ps, because the
+chains pass from the die's west edge to every partition. Release 1.2 gave the
+top's scan wires no share, and flat setup at a scan output fell to +9.4 ps in a
+layout whose requantizer used more of its own (run record Partition budgets and
+spare cells).
 
 Minimum budgets at the partition boundaries
 -------------------------------------------
@@ -1087,12 +1097,14 @@ slice ``sum_data`` to requantizer     slice output register   40 ps       40 ps
 requantizer ``egr_*``, ``res_*`` to   requantizer output      40 ps       checked at
 the top                               register                            the top
 top to ``pop_*``, ``hdr_*``,          top register            20 ps       20 ps
-``core_rst_n``, ``d2dP_accept``,
+``core_rst_n``
+top to ``d2dP_accept``,               top register            12 ps       12 ps
 ``d2dP_clear``, ``d2dP_rst_n``
-die pins ``d2dP_valid``,              die pin (0 ps), one     5 ps        5 ps
+die pins ``d2dP_valid``,              die pin (0 ps), one     10 ps       10 ps
 ``d2dP_data``, ``mem_in_*``,          top buffer
 ``mem_out_ready`` to a partition
-``scan_in`` into a partition          die pin or scan chain   0 ps        0 ps
+``scan_in`` into a partition          die pin and the top's   30 to 90    30 to 90
+                                      wires                   ps          ps
 ====================================  ======================  ==========  ==========
 
 The 40 ps of a partition's output register are its clock-to-output at the fast
@@ -1100,8 +1112,11 @@ corner (about 20 ps with the early derate) and its port buffer, less the 8 ps
 of hold uncertainty, and the slice meets it with margin on most of its 832 sum
 bits. A top register reaches a partition pin through its own clock-to-output
 and at least one spine buffer, and a die pin's data through the port buffer of
-the top's edge strip, whose delay is about 7 ps at the fast corner. The top
-adds no delay budget of its own between two partitions, so its wire is margin.
+the top's edge strip. The receivers' figures lie below the least delays that
+the routed top of release 1.2 showed at the fast corner (17 ps from a die pin,
+18 ps to a port control pin, 80 ps or more to a slice's scan input), and the
+scan inputs' figures are set chain by chain 10 ps below them. The top adds no
+delay budget of its own between two partitions, so its wire is margin.
 A partition guarantees its outputs by a negative minimum output delay, and the
 top's runs check every boundary through the partitions' timing views. Flat
 timing across the levels (``make flat-timing``) checks the budgets' sum.

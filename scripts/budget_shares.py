@@ -58,7 +58,7 @@ def top_share(check, path, references, period, uncertainty):
     if owners[-1] == "port":
         end, capture = points[-1][1], "die"
     elif owners[-1] == "top":
-        if launch in ("top", "die"):
+        if launch == "top":
             return None
         target = references[path["target_clock"]]
         if check == "hold":
