@@ -943,7 +943,14 @@ core height taken                  96.12 um         94.50 um
 outline height                     97.2 um          95.58 um
 rows in the outline                2,780 um²        13,219 um²
 starting utilization reached       53.0%            51.3%
+spare cells (section Spare cells)  135 cells,       630 cells,
+                                   17.3 um²         80.8 um²
+spare share of the cell area       1.2%             1.2%
 =================================  ===============  ===============
+
+The spare cells come on top of the starting utilization, which is that of the
+synthesized netlist alone. They add 0.6 points in both partitions once they are
+placed.
 
 The plan's outlines were sized for its estimates. A slice of 41.5 x 136.1 um
 starts at 30.3%, and a requantizer of 186.6 x 52.7 um has 5,417 um² of rows, too
@@ -991,6 +998,132 @@ was replaced by 2.7 um² from a trial synthesis of the carry, which synthesis
 builds from complex gates. The estimate of 375 um² starts B at 54.1% and the
 budget of 445 um² at 54.7%. The remaining 44 um² up to 55% is left to
 synthesis, which sizes cells up where timing needs it.
+
+Spare cells
+-----------
+
+Every level holds groups of spare cells for a late fix by a change of metal
+alone. A group holds the gates and flip-flops that a small fix in control logic
+most often needs, and one TIELO and one TIEHI cell of its own. Every input of a
+spare is tied through one of these two cells and every output is left open. The
+plan is in ``flow/settings/spare_cells.tcl``, and the layout stage ``spares``
+builds it after scan stitching, so the stitcher never sees the spares, and
+before the repairs and detailed placement, which legalize them.
+
+=============  ===========================  =====  ==============================
+Kind           Cell                         Count  Inputs tied
+=============  ===========================  =====  ==============================
+``nand``       ``NAND2x1_ASAP7_75t_R``      2      high
+``nor``        ``NOR2x1_ASAP7_75t_R``       2      low
+``inv``        ``INVx1_ASAP7_75t_R``        2      low
+``xor``        ``XOR2x1_ASAP7_75t_R``       1      low
+``aoi``        ``AOI22x1_ASAP7_75t_R``      1      low
+``oai``        ``OAI22x1_ASAP7_75t_R``      1      high
+``mux``        ``AO22x1_ASAP7_75t_R``       1      low
+``buf``        ``BUFx2_ASAP7_75t_R``        1      low
+``flop``       ``SDFHx1_ASAP7_75t_R``       2      low (``D``, ``SI``, ``SE``,
+                                                   ``CLK``)
+``resetflop``  ``DFFASRHQNx1_ASAP7_75t_R``  1      ``D`` and ``CLK`` low,
+               (top only)                          ``SETN`` and ``RESETN`` high
+``tielo``,     ``TIELOx1_ASAP7_75t_L``,     1      drive the group's inputs
+``tiehi``      ``TIEHIx1_ASAP7_75t_L``      each
+=============  ===========================  =====  ==============================
+
+A group in a partition holds 15 cells of 1.92 um², and one at the top 16 cells
+of 2.30 um². The gates cover the inversions, two-input functions and selections
+that a fix to a state machine, a decoder or a counter's enable needs. The
+library has no two-input mux, so an AO22 with one of the group's inverters on
+its select serves as one. The flip-flops are the scan flip-flop without reset
+that every level uses, and at the top also the flip-flop with asynchronous set
+and reset of its reset synchronizers. Each gate's inputs are held at the
+non-controlling value of its output stage, so a gate that a fix uses with fewer
+inputs than it has (a NAND2 as an inverter, say) keeps the rest where they are.
+
+A spare flip-flop has its clock tied low, so it is never a sink of the clock
+tree, and its scan input and enable tied low, so it is on no scan chain. The
+chains and the scan test therefore stay as stitched.
+
+==================  ==================================  =====  =========  ===========  =========
+Level               Groups                              Cells  Area       Synthesized  Routed
+                                                                          cell area    cell area
+==================  ==================================  =====  =========  ===========  =========
+``are_slice``       5 at ``u_read``, 4 spread           135    17.3 um²   1.2%         1.0%
+``are_requant``     12 at ``u_ctrl``, 12 at             630    80.8 um²   1.2%         1.0%
+                    ``u_frame``, 18 spread
+``are_top`` (own)   5 at ``u_pop``, 5 at ``u_config``,  256    36.9 um²   3.8%         2.0%
+                    6 spread over the top column
+==================  ==================================  =====  =========  ===========  =========
+
+The plan is sized at about 1% of a partition's cell area and 2% of the top's
+own, taken from the routed cell areas of release 1.2 (1,774.6 um² for the
+slice, 8,168.9 um² for the requantizer and 1,806.3 um² for the top's own
+cells). The shares of the synthesized cell area are higher, because the layout
+adds buffers and the clock tree, which nearly double the top's own cells. The
+die holds 1,426 spares, 540 of them in the four slices. Revision B's
+requantizer is laid out by revision A's scripts and holds the same 42 groups
+(0.9% of its 8,598.0 um²), and revision B's top, an ECO on revision A's routed
+top, keeps A's groups.
+
+Most groups stand where a fix is likeliest: at the slice's FIFO read side, the
+requantizer's control and stream framing, and the top's pop control and
+configuration decoder with its counters. After global placement the stage
+finds each unit's cells by the name prefix of its registers (``u_read.``),
+splits them into as many parts of equal count as the unit has groups, and puts
+a group at the centre of each part. The spread groups are placed in the same
+way over all the level's cells. A group stands on a cell at least 2 um from any
+keep-out (a macro's keep-out, a blocked channel or the strip in front of an
+SRAM's pins) and 5 um from the next group, measured along x plus y. At the top
+the groups stay inside the top column, because the channels and edge strips
+hold the port and spine buffers.
+
+The spares are named ``spare_GROUP_KIND_N``, where ``GROUP`` is the unit's name
+without ``u_`` and underscores followed by its number (``read0``, ``ctrl11``,
+``config4``), or ``any`` and a number for a spread group. The tie cells are
+``spare_GROUP_tielo`` and ``spare_GROUP_tiehi`` on the nets ``spare_GROUP_low``
+and ``spare_GROUP_high``. The stage log (``build/LEVEL/spares.out``) gives each
+group's place.
+
+To use a spare in a fix:
+
+#. Pick the nearest group with a free cell of the kind you need.
+#. Take each input that the fix uses off its tie net and connect it to its
+   signal, and connect the output to its loads. The inputs left on the tie net
+   keep their value.
+#. For a flip-flop, connect ``CLK`` to a leaf net of its clock's tree in place
+   of the tie. It stays off the scan chains, and sign-off's ``[frozen]`` check
+   counts it as an added sink of the tree, so list it under ``except``.
+#. Route again only the nets that changed, as the ECO stage does.
+
+The spare gates, the tie cells and the tie nets are kept out of the repairs
+(dont_touch), so that the repairs neither resize the gates nor give each tied
+input a tie cell of its own. The flip-flops are left free, since the clock tree
+builder stops on a flip-flop under dont_touch, and the repairs leave them as
+they are because they lie on no timed path. A TIELO
+drives 25 inputs of its group (27 at the top) and a TIEHI 8 (10). Liberty sets
+no capacitance limit on the tie cells, and sign-off's electrical check passed
+the slice with them.
+
+The floorplan check (``scripts/check_floorplan.py``) reads the plan and fails
+a level in any of these cases:
+
+* its spares differ from the plan in number, name or cell,
+* a spare flip-flop's ``CLK`` is not on its group's TIELO net,
+* a spare input is unconnected, or is not on the tie net of its group that the
+  plan gives it,
+* a pin ``SI``, ``SE``, ``Q`` or ``QN`` of a spare is on a net of a scan chain,
+  or a spare is in the chain list,
+* a spare overlaps a macro's keep-out or a placement blockage, or leaves the
+  logic area (a partition's core, the top column at the top).
+
+``make check-floorplan-spares-test`` alters copies of the placed requantizer in
+four ways (a clocked spare, a chained spare, a spare in a macro's keep-out and
+a floating input) and fails unless the check fails on each copy and passes on
+the unaltered one.
+
+Sign-off's structure check finds nothing to flag on the spares, because their
+outputs are open and their inputs are tied, and an ``[[allow]]`` entry that
+names them fails as one that matches no finding. The sign-off configurations
+therefore list none.
 
 Power
 =====

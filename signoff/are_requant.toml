@@ -105,6 +105,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flip-flops are swapped for scan flip-flops after the floorplan and stitched after global placement"
 
+# The spare cells (spare_*) have no [[allow]] entry. The structure check flags
+# none of them, since their inputs are tied and their outputs open, and an
+# entry that matches no finding fails.
+
 # Revision B's mode bit
 [[allow]]
 what = "unread_input"
