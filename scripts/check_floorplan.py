@@ -497,6 +497,8 @@ def check_spares(report, design, chains, settings, sizes, classes, inputs):
             name = f"{prefix}{group}_{kind}"
             if name not in spares or kind in ("tielo", "tiehi"):
                 continue
+            if not inputs.get(master):
+                untied.append(f"{name}, whose {master} has no input pin in the LEF")
             for pin in sorted(inputs.get(master, set())):
                 net = pin_net.get((name, pin))
                 tie = "tiehi" if pin in high else "tielo"
