@@ -1098,10 +1098,9 @@ The spare gates, the tie cells and the tie nets are kept out of the repairs
 (dont_touch), so that the repairs neither resize the gates nor give each tied
 input a tie cell of its own. The flip-flops are left free, since the clock tree
 builder stops on a flip-flop under dont_touch, and the repairs leave them as
-they are because they lie on no timed path. A TIELO
-drives 25 inputs of its group (27 at the top) and a TIEHI 8 (10). Liberty sets
-no capacitance limit on the tie cells, and sign-off's electrical check passed
-the slice with them.
+they are because they lie on no timed path. A TIELO drives 25 inputs of its
+group (27 at the top) and a TIEHI 8 (10). Liberty sets no capacitance limit on
+the tie cells, and sign-off's electrical check passed the slice with them.
 
 The floorplan check (``scripts/check_floorplan.py``) reads the plan and fails
 a level in any of these cases:
