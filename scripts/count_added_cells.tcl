@@ -17,6 +17,7 @@ proc kind_of {name master} {
     return physical
   }
   foreach {pattern kind} {
+    spare_* spare
     hold* hold
     clkbuf* clock_tree clkload* clock_tree sram_clkbuf* clock_tree
     load_slew* electrical max_length* electrical max_cap* electrical wire* electrical
