@@ -116,6 +116,11 @@ power-breakdown:
 	done; \
 	exit $$status
 
+# The budget shares on altered copies of revision A's flat timing reports,
+# which must fail each
+budget-shares-test:
+	@tests/budget_shares build/checks/flat
+
 # Release 1.3's targets on altered copies of the sign-off figures, which must
 # fail each
 check-recovery-test:
@@ -213,4 +218,4 @@ clean:
 
 .PHONY: synth $(foreach level,$(LEVELS),synth-$(level) early-$(level) signoff-$(level)) early bench-signoff \
 	bench-signoff-b signoff-are_requant_b signoff-are_top_b signoff-checks-b ci-check test signoff clean sources check-sources rev-b synth-are_requant_b compare-revisions \
-	compare-revisions-test power-breakdown check-recovery-test
+	compare-revisions-test power-breakdown check-recovery-test budget-shares-test

@@ -28,19 +28,21 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set partition_budget [expr {0.65 * $core_period}]
 
-# Minimum budgets at the partition boundary, in ps after each level's mean
-# clock arrival. A register-driven output guarantees 40 ps, a top register's
-# output reaches a partition pin no sooner than 20 ps, and a die pin's data
-# crosses the top's east strip buffer in at least 10 ps (integration notes,
-# section Budgets across the boundaries).
+# Minimum budgets at the partition boundary, in ps after the level's own
+# reference register (integration notes, section Budgets across the
+# boundaries). The slices' sums arrive no sooner than 38 ps, the
+# requantizer's own outputs guarantee 40 ps, a top register's output
+# reaches a partition pin no sooner than 20 ps, and a die pin's data crosses
+# the top's east strip buffer in at least 8 ps.
+set sum_input_min 38
 set output_min_guarantee 40
 set top_register_min 20
-set die_pin_min 10
+set die_pin_min 8
 
 # Lane sums from the slices' output registers
 set pins [get_ports "sum0_data sum1_data sum2_data sum3_data"]
 set_input_delay {*}$outside -max $partition_budget $pins
-set_input_delay {*}$outside -min $output_min_guarantee $pins
+set_input_delay {*}$outside -min $sum_input_min $pins
 
 # Header pipe and core reset from the top's registers
 set pins [get_ports "core_rst_n hdr_*"]
@@ -76,11 +78,12 @@ set_output_delay {*}$outside -min 0 $pins
 # Scan ports, every chain on core_clk
 # Each chain's die budget of 30% of the period is followed by the top's wires
 # from the west edge, whose share differs by chain. The lists give it in ps,
-# the greatest at the slow corner and the least at the fast one
-# (scripts/scan_budgets.py on the flat timing of the layout at 3c2a83c).
-set scan_in_top_max {155 155 135 140 150 150 140 170 140 150 135 135 135 135 135 105 105 110 135 105}
-set scan_out_top_max {230 225 245 260 225 185 190 235 205 170 190 175 155 170 155 175 150 225 165 180}
-set scan_in_top_min {45 45 40 45 45 45 45 60 45 45 40 40 40 40 45 30 30 30 40 30}
+# the greatest at the slow corner and the least at the fast one, counted
+# from this level's own reference register (scripts/scan_budgets.py on the
+# flat timing of release 1.2's layout and of two trial layouts).
+set scan_in_top_max {205 165 145 160 160 160 150 185 150 160 160 145 155 160 145 115 115 125 145 115}
+set scan_out_top_max {245 230 235 270 235 215 215 225 220 215 210 230 215 190 180 220 245 220 225 205}
+set scan_in_top_min {40 40 40 40 40 40 40 40 40 40 35 40 40 35 25 25 25 25 25 25}
 set_input_delay {*}$outside -max [expr {0.30 * $core_period}] [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 for {set chain 0} {$chain < 20} {incr chain} {

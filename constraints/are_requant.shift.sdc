@@ -28,16 +28,18 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # Minimum budgets at the partition boundary, as in the functional mode
+set sum_input_min 38
 set output_min_guarantee 40
 set top_register_min 20
-set die_pin_min 10
+set die_pin_min 8
 
 # Functional ports, 3 ns each way
 # The memory fabric's pins also take the top's 100 ps of the functional mode
-# after the 3 ns at the die.
+# after the 3 ns at the die, and the lane sums arrive after the slices'
+# share of the period.
 set pins [get_ports "sum0_data sum1_data sum2_data sum3_data"]
-set_input_delay {*}$outside -max 3000 $pins
-set_input_delay {*}$outside -min $output_min_guarantee $pins
+set_input_delay {*}$outside -max 6500 $pins
+set_input_delay {*}$outside -min $sum_input_min $pins
 set pins [get_ports "core_rst_n hdr_*"]
 set_input_delay {*}$outside -max 3000 $pins
 set_input_delay {*}$outside -min $top_register_min $pins
@@ -54,9 +56,9 @@ set_output_delay {*}$outside -min 0 $pins
 # Scan ports, every chain on core_clk
 # Each chain's 3 ns at the die is followed by the top's share of the
 # functional mode.
-set scan_in_top_max {155 155 135 140 150 150 140 170 140 150 135 135 135 135 135 105 105 110 135 105}
-set scan_out_top_max {230 225 245 260 225 185 190 235 205 170 190 175 155 170 155 175 150 225 165 180}
-set scan_in_top_min {45 45 40 45 45 45 45 60 45 45 40 40 40 40 45 30 30 30 40 30}
+set scan_in_top_max {205 165 145 160 160 160 150 185 150 160 160 145 155 160 145 115 115 125 145 115}
+set scan_out_top_max {245 230 235 270 235 215 215 225 220 215 210 230 215 190 180 220 245 220 225 205}
+set scan_in_top_min {40 40 40 40 40 40 40 40 40 40 35 40 40 35 25 25 25 25 25 25}
 set_input_delay {*}$outside -max [expr {0.30 * $shift_period}] [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 for {set chain 0} {$chain < 20} {incr chain} {

@@ -33,26 +33,27 @@ set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-# Minimum budgets at the partition boundary, in ps after each level's mean
-# clock arrival. A register-driven output guarantees 40 ps. A top register's
-# output reaches a pop pin no sooner than 20 ps and a port control pin no
-# sooner than 12 ps, and a die pin's data crosses the top's port buffer in at
-# least 10 ps (integration notes, section Budgets across the boundaries).
-set output_min_guarantee 40
+# Minimum budgets at the partition boundary, in ps after the level's own
+# reference register (integration notes, section Budgets across the
+# boundaries). The sums guarantee 48 ps, a top register's output reaches a
+# pop pin no sooner than 20 ps and a port control pin no sooner than 30 ps,
+# and a die pin's data crosses the top's port buffer in at least 5 ps.
+set output_min_guarantee 48
 set top_register_min 20
-set port_control_min 12
-set die_pin_min 10
+set port_control_min 30
+set die_pin_min 5
 
 # Port write sides
 # Valid and data come straight from the die pins: 500 ps outside the die and 30% of the period
-# on the top's wires leave 200 ps for the input register here.
+# on the top's wires leave 200 ps for the input register here. The port controls come from the
+# top's receivers, which take up to 646 ps to the farthest slice, so the top keeps 70%.
 foreach port {0 1 2 3} {
   set outside [at_mean_arrival d2d${port}_clk]
   set pins [get_ports "d2d${port}_valid d2d${port}_data"]
   set_input_delay {*}$outside -max [expr {500 + 0.30 * $port_period}] $pins
   set_input_delay {*}$outside -min $die_pin_min $pins
   set pins [get_ports "d2d${port}_accept d2d${port}_clear d2d${port}_rst_n"]
-  set_input_delay {*}$outside -max [expr {0.65 * $port_period}] $pins
+  set_input_delay {*}$outside -max [expr {0.70 * $port_period}] $pins
   set_input_delay {*}$outside -min $port_control_min $pins
 }
 
@@ -74,11 +75,12 @@ set_output_delay {*}$outside -min [expr {-$output_min_guarantee}] [get_ports sum
 # Chains 0 to 3 shift on d2d0_clk to d2d3_clk and chains 4 to 7 on core_clk.
 # Each chain's die budget of 30% of the period is followed by the top's wires
 # from the west edge, whose share differs by chain. The lists give it in ps,
-# the greatest at the slow corner and the least at the fast one
-# (scripts/scan_budgets.py on the flat timing of the layout at 3c2a83c).
-set scan_in_top_max {380 255 390 300 320 295 270 275}
-set scan_out_top_max {285 320 260 240 260 270 280 245}
-set scan_in_top_min {70 90 85 70 75 75 70 75}
+# the greatest at the slow corner and the least at the fast one, counted
+# from this level's own reference register (scripts/scan_budgets.py on the
+# flat timing of release 1.2's layout and of two trial layouts).
+set scan_in_top_max {405 390 425 395 370 320 345 335}
+set scan_out_top_max {320 325 340 350 285 315 310 295}
+set scan_in_top_min {60 85 90 70 70 75 65 75}
 set_input_delay {*}$outside -max [expr {0.30 * $core_period}] [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 foreach chain {0 1 2 3 4 5 6 7} {

@@ -30,10 +30,10 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # Minimum budgets at the partition boundary, as in the functional mode
-set output_min_guarantee 40
+set output_min_guarantee 48
 set top_register_min 20
-set port_control_min 12
-set die_pin_min 10
+set port_control_min 30
+set die_pin_min 5
 
 # Port write sides
 # Valid and data come from the die pins, 3 ns outside and 300 ps on the
@@ -48,21 +48,23 @@ foreach port {0 1 2 3} {
   set_input_delay {*}$outside -min $port_control_min $pins
 }
 
-# Pop bundle, core reset and lane sums, 3 ns each way
+# Pop bundle and core reset, 3 ns for the top's registers
+# The lane sums leave the requantizer as much of the period as the slice
+# keeps, so that the two partitions and the top's wire share it.
 set outside [at_mean_arrival core_clk]
 set pins [get_ports "core_rst_n pop_valid pop_shift pop_clear"]
 set_input_delay {*}$outside -max 3000 $pins
 set_input_delay {*}$outside -min $top_register_min $pins
-set_output_delay {*}$outside -max 3000 [get_ports sum_data]
+set_output_delay {*}$outside -max 6500 [get_ports sum_data]
 set_output_delay {*}$outside -min [expr {-$output_min_guarantee}] [get_ports sum_data]
 
 # Scan ports
 # Chains 0 to 3 shift on d2d0_clk to d2d3_clk and chains 4 to 7 on core_clk.
 # Each chain's 3 ns at the die is followed by the top's share of the
 # functional mode.
-set scan_in_top_max {380 255 390 300 320 295 270 275}
-set scan_out_top_max {285 320 260 240 260 270 280 245}
-set scan_in_top_min {70 90 85 70 75 75 70 75}
+set scan_in_top_max {405 390 425 395 370 320 345 335}
+set scan_out_top_max {320 325 340 350 285 315 310 295}
+set scan_in_top_min {60 85 90 70 70 75 65 75}
 set_input_delay {*}$outside -max [expr {0.30 * $shift_period}] [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 foreach chain {0 1 2 3 4 5 6 7} {

@@ -279,7 +279,42 @@ dict for {clock label} $::references {
     error "no clock reaches the reference register $label"
   }
   puts [format "flat: budgets of %s count from %s, clock arrival %.1f ps" $clock $label [expr {($early + $late) / 2.0}]]
-  puts $result [format "reference %s {%s} %.1f" $clock $label [expr {($early + $late) / 2.0}]]
+  puts $result [format "reference %s {%s} %.1f %.1f %.1f" $clock $label [expr {($early + $late) / 2.0}] $early $late]
+}
+
+# Record each partition's own reference registers, which its final
+# constraints name, and their clock arrivals, early and late
+foreach {level kind netlist spef} $inputs {
+  if {$level eq $top} {
+    continue
+  }
+  set constraints [file join [file dirname $netlist] final.sdc]
+  if {![file exists $constraints]} {
+    error "$level has no $constraints"
+  }
+  set handle [open $constraints]
+  set named [dict create]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {\-clock \[get_clocks \{([^\}]+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+      dict set named $clock $pin
+    }
+  }
+  close $handle
+  if {![dict size $named]} {
+    error "$constraints names no reference register"
+  }
+  foreach instance [get_cells -filter "ref_name == $level" *] {
+    set instance [get_full_name $instance]
+    dict for {clock pin} $named {
+      set reference [get_pins $instance/$pin]
+      set early [get_property $reference arrival_min_rise]
+      set late [get_property $reference arrival_max_rise]
+      if {![string is double -strict $early] || ![string is double -strict $late]} {
+        error "no clock reaches $instance/$pin"
+      }
+      puts $result [format "partition_reference %s %s {%s} %.1f %.1f" $instance $clock $pin $early $late]
+    }
+  }
 }
 
 # Report the worst path to every end of each class of boundary paths
@@ -295,8 +330,8 @@ set boundary_classes {
   scan_enable      {scan_en} {} {}
   scan_outputs     {} {} {scan_out}
   lane_sums        {} {u_requant/sum*_data*} {}
-  header_pipe      {} {u_requant/hdr_*} {}
-  pop_control      {} {u_slice*/pop_*} {}
+  header_pipe      {} {u_requant/hdr_* u_requant/core_rst_n} {}
+  pop_control      {} {u_slice*/pop_* u_slice*/core_rst_n} {}
   egress_writes    {} {u_requant/egr_*} {}
   residual_credits {} {u_requant/res_*} {}
 }

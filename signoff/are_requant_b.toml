@@ -35,7 +35,7 @@ sdc = ["constraints/are_requant.shift.sdc"]
 [[timing.port]]
 name = ["mem_in_valid", "mem_in_data", "mem_out_ready"]
 modes = ["func"]
-input_ns = [0.01, 0.55]
+input_ns = [0.008, 0.55]
 
 [[timing.port]]
 name = ["mem_in_ready", "mem_out_valid", "mem_out_data"]
@@ -50,7 +50,7 @@ input_pct = [2.21, 65.0]
 [[timing.port]]
 name = ["sum*_data"]
 modes = ["func"]
-input_pct = [4.41, 65.0]
+input_pct = [4.18, 65.0]
 
 [[timing.port]]
 name = ["egr_*"]
@@ -70,7 +70,7 @@ input_pct = [0.0, 30.0]
 [[timing.port]]
 name = ["scan_in"]
 modes = ["func", "shift"]
-input_pct = [6.6, 30.0]
+input_pct = [4.4, 30.0]
 
 [[timing.port]]
 name = ["scan_out"]
@@ -80,7 +80,7 @@ output_pct = [0.0, 30.0]
 [[timing.port]]
 name = ["sum*_data"]
 modes = ["shift"]
-input_ns = [0.04, 3.0]
+input_ns = [0.038, 6.5]
 
 [[timing.port]]
 name = ["core_rst_n", "hdr_*"]
@@ -90,7 +90,7 @@ input_ns = [0.02, 3.0]
 [[timing.port]]
 name = ["mem_in_valid", "mem_in_data", "mem_out_ready"]
 modes = ["shift"]
-input_ns = [0.01, 3.1]
+input_ns = [0.008, 3.1]
 
 [[timing.port]]
 name = ["*"]

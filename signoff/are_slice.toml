@@ -29,12 +29,12 @@ sdc = ["constraints/are_slice.shift.sdc"]
 [[timing.port]]
 name = ["d2d*_valid", "d2d*_data"]
 modes = ["func"]
-input_ns = [0.01, 0.8]
+input_ns = [0.005, 0.8]
 
 [[timing.port]]
 name = ["d2d*_accept", "d2d*_clear", "d2d*_rst_n"]
 modes = ["func"]
-input_pct = [1.2, 65.0]
+input_pct = [3.0, 70.0]
 
 [[timing.port]]
 name = ["core_rst_n", "pop_*"]
@@ -64,12 +64,12 @@ output_pct = [0.0, 30.0]
 [[timing.port]]
 name = ["d2d*_valid", "d2d*_data"]
 modes = ["shift"]
-input_ns = [0.01, 3.3]
+input_ns = [0.005, 3.3]
 
 [[timing.port]]
 name = ["d2d*_accept", "d2d*_clear", "d2d*_rst_n"]
 modes = ["shift"]
-input_ns = [0.012, 3.0]
+input_ns = [0.03, 3.0]
 
 [[timing.port]]
 name = ["core_rst_n", "pop_*"]
