@@ -635,6 +635,95 @@ latch was added by this release, since the scan chains were reordered instead
      - The specification's section Clocks as built states the balance rule.
      - documents
 
+Review of the partition budgets
+===============================
+
+Release 1.3 derives every budget across a level boundary from the period, the
+outside budget and the top's measured share (integration notes, section
+Budgets across the boundaries). The first derivation was reviewed by a
+reviewer who had no part in it, with the requirements, the plan, the
+constraints, the measuring scripts and the flat timing reports of release
+1.2's layout and of a trial layout. Cases that showed no fault: the arithmetic
+of every row of the setup table in the functional mode, and the mapping of
+each scan chain's list entry to its die chain in the constraints and in the
+script that writes the lists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 42 8 30 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The per-chain scan lists came from one layout of the top, and the
+       trial's top took up to 108 ps more on 35 chains (``scan_in[27]``
+       363 ps against 255 ps) while flat timing still passed, because nothing
+       compared a share with its budget.
+     - high
+     - ``scripts/budget_shares.py`` fails on every share outside its budget,
+       the scan chains' lists read from the partitions' constraints, and the
+       lists cover release 1.2's layout and two trials of the new budgets.
+     - ``make flat-timing`` then the shares in ``make signoff``;
+       ``make budget-shares-test``
+   * - P2
+     - Two requantizer scan inputs got 55.4 ps and 43.4 ps from the top at FF
+       against 60 ps and 45 ps assumed.
+     - medium
+     - As P1, with the hold lists 10 ps below the least share of the three
+       layouts.
+     - as P1
+   * - P3
+     - Shares were counted from the top's reference register while each
+       partition counts from its own. At FF a slice's reference came 7.3 ps
+       after the top's, so port data reached its pins 9.6 ps after it against
+       10 ps assumed, and at SS the references lay up to 25.5 ps apart.
+     - medium
+     - Flat timing records each partition's own reference registers, named in
+       its final constraints, and every share is counted from the references
+       of the levels at both its ends. The die pins' minimum budget into the
+       slices went back to 5 ps, and the lane sums' budgets allow for 8 ps
+       between the slices' and the requantizer's references.
+     - as P1
+   * - P4
+     - For the requantizer's outputs that the top's registers capture, the
+       script reported the loosest hold need instead of the binding one
+       (egress writes -162 ps against 21 ps).
+     - medium
+     - The greatest need is reported and held to the 40 ps guarantee.
+     - as P1
+   * - P5
+     - ``core_rst_n`` into the partitions had budgets but no measured class.
+     - medium
+     - It belongs to the pop and header classes.
+     - as P1
+   * - P6
+     - In ``shift`` the lane sums gave each partition 6,700 ps, 13,400 ps
+       together against 9,700 ps.
+     - low
+     - 6,500 ps each way, so that each partition keeps 3,200 ps.
+     - as P1
+   * - P7
+     - The notes said that a port chain's budget was 91 ps more than a core
+       chain's. It is 61 ps.
+     - low
+     - Corrected.
+     - documents
+   * - P8
+     - The statements about equal mean arrivals at the levels' references
+       disagreed with the top's balance log (13 ps apart at FF, up to 25.5 ps
+       at SS).
+     - low
+     - As P3, and the documents give the measured offsets.
+     - documents
+   * - P9
+     - The specification gave a slice 832 sum bits. It has 240.
+     - low
+     - Corrected.
+     - documents
+
 Verification status
 ===================
 

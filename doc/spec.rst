@@ -545,9 +545,12 @@ the partition's registers (pin arrival plus the partition's mean) must equal the
 mean at the top's registers of the same clock at the fast corner, where hold is
 tightest, and comes within about 10 ps at the slow one. Where a partition is
 late, the top's own registers and SRAMs are delayed behind their common tree
-nets. An early partition pin gets delay buffers in front of it. Every level then
-counts its port budgets from the same arrival, so the top's runs and flat timing
-across the levels agree on the die's ports.
+nets. An early partition pin gets delay buffers in front of it. The balance is
+not exact: in release 1.3's trial layouts a slice's reference register came up
+to 13 ps after the top's at FF, and the levels' references lay up to 25.5 ps
+apart at SS. The budgets across the boundaries are therefore measured from the
+reference registers of the levels at both ends (integration notes, section
+Budgets across the boundaries).
 
 The SRAM clock gates are taken off the trees while they are built and then
 hung on them, each through a BUFx16f of its own, a third of the way from the
@@ -1199,13 +1202,14 @@ pins to a slice through the top's south strip and channel, so the top keeps
 300 ps and the slice gets 200 ps (170 ps after uncertainty). The memory fabric
 pins cross only the top's 4.6 um east strip through one buffer, so the top
 keeps 100 ps for them and the requantizer gets 359 ps (332 ps after
-uncertainty). The pop control in the top column takes up to 592 ps to the
-farthest slice, so the pop bundle leaves the slice 30% of the period. The
+uncertainty). The pop control in the top column takes up to 585 ps to the
+farthest slice, and the port receivers up to 646 ps, so the pop bundle and
+the port controls leave the slice 30% of the period. The
 requantizer's egress outputs reach FIFO macros that are clocked ahead of the
 top's registers, in up to 433 ps, so the top keeps 55% for them, and 35% for
-the residual credits, which take 87 ps. Each scan chain's budget is the die's
-30% and the top's share of that chain, from 105 ps to 390 ps, because the
-chains pass from the die's west edge to every partition. Release 1.2 gave the
+the residual credits, which take up to 124 ps. Each scan chain's budget is
+the die's 30% and the top's share of that chain, from 115 ps to 425 ps,
+because the chains pass from the die's west edge to every partition. Release 1.2 gave the
 top's scan wires no share, and flat setup at a scan output fell to +9.4 ps in a
 layout whose requantizer used more of its own (run record Partition budgets and
 spare cells).
@@ -1216,7 +1220,7 @@ Minimum budgets at the partition boundaries
 Each partition boundary has a pair of minimum budgets for hold: the minimum
 output delay that the driving level guarantees, and the minimum input delay that
 the receiving level assumes. Both count from the mean clock arrival at each
-level's registers, which the top's clock trees make equal (section Clocks as
+level's registers, which the top's clock trees bring close (section Clocks as
 built). The die's own ports keep the budgets of the table above, with a minimum
 of 0.
 
@@ -1224,30 +1228,34 @@ of 0.
 Boundary                              Launched by             Driver      Receiver
                                                               guarantees  assumes
 ====================================  ======================  ==========  ==========
-slice ``sum_data`` to requantizer     slice output register   40 ps       40 ps
+slice ``sum_data`` to requantizer     slice output register   48 ps       38 ps
 ``sumK_data``
 requantizer ``egr_*``, ``res_*`` to   requantizer output      40 ps       checked at
 the top                               register                            the top
 top to ``pop_*``, ``hdr_*``,          top register            20 ps       20 ps
 ``core_rst_n``
-top to ``d2dP_accept``,               top register            12 ps       12 ps
+top to ``d2dP_accept``,               top register            30 ps       30 ps
 ``d2dP_clear``, ``d2dP_rst_n``
-die pins ``d2dP_valid``,              die pin (0 ps), one     10 ps       10 ps
-``d2dP_data``, ``mem_in_*``,          top buffer
-``mem_out_ready`` to a partition
-``scan_in`` into a partition          die pin and the top's   30 to 90    30 to 90
+die pins ``d2dP_valid``,              die pin (0 ps), one     5 ps        5 ps
+``d2dP_data`` to a slice              top buffer
+die pins ``mem_in_*``,                die pin (0 ps), one     8 ps        8 ps
+``mem_out_ready`` to the requantizer  top buffer
+``scan_in`` into a partition          die pin and the top's   25 to 90    25 to 90
                                       wires                   ps          ps
 ====================================  ======================  ==========  ==========
 
-The 40 ps of a partition's output register are its clock-to-output at the fast
-corner (about 20 ps with the early derate) and its port buffer, less the 8 ps
-of hold uncertainty, and the slice meets it with margin on most of its 832 sum
-bits. A top register reaches a partition pin through its own clock-to-output
+The 40 ps of the requantizer's output registers are their clock-to-output at
+the fast corner (about 20 ps with the early derate) and the port buffer, less
+the 8 ps of hold uncertainty. The slices' sums changed no sooner than 60 ps
+after their reference in the trial layouts, so they guarantee 48 ps, and the
+requantizer assumes 10 ps less, because its reference register came up to
+8.4 ps before the slices' in them. A top register reaches a partition pin through its own clock-to-output
 and at least one spine buffer, and a die pin's data through the port buffer of
 the top's edge strip. The receivers' figures lie below the least delays that
-the routed top of release 1.2 showed at the fast corner (17 ps from a die pin,
-18 ps to a port control pin, 80 ps or more to a slice's scan input), and the
-scan inputs' figures are set chain by chain 10 ps below them. The top adds no
+release 1.2's routed top and two trial tops showed at the fast corner, counted
+from the receiver's own reference (9.1 ps from a die pin to a slice, 12.5 ps
+to the requantizer, 40.7 ps to a port control pin), and the scan inputs'
+figures are set chain by chain 10 ps below them. The top adds no
 delay budget of its own between two partitions, so its wire is margin.
 A partition guarantees its outputs by a negative minimum output delay, and the
 top's runs check every boundary through the partitions' timing views. Flat
