@@ -16,7 +16,7 @@ import budget_shares  # noqa: E402
 FIRST_CHAIN = {"u_slice0": 10, "u_slice1": 18, "u_slice2": 26, "u_slice3": 34, "u_requant": 42}
 DESIGN = {"u_slice0": "are_slice", "u_slice1": "are_slice", "u_slice2": "are_slice",
           "u_slice3": "are_slice", "u_requant": "are_requant"}
-SETUP_MARGIN = 15.0
+SETUP_MARGIN = 25.0
 HOLD_MARGIN = 10.0
 STEP = 5.0
 
