@@ -1208,7 +1208,7 @@ the port controls leave the slice 30% of the period. The
 requantizer's egress outputs reach FIFO macros that are clocked ahead of the
 top's registers, in up to 433 ps, so the top keeps 55% for them, and 35% for
 the residual credits, which take up to 124 ps. Each scan chain's budget is
-the die's 30% and the top's share of that chain, from 115 ps to 425 ps,
+the die's 30% and the top's share of that chain, from 125 ps to 435 ps,
 because the chains pass from the die's west edge to every partition. Release 1.2 gave the
 top's scan wires no share, and flat setup at a scan output fell to +9.4 ps in a
 layout whose requantizer used more of its own (run record Partition budgets and
@@ -1240,7 +1240,7 @@ die pins ``d2dP_valid``,              die pin (0 ps), one     5 ps        5 ps
 ``d2dP_data`` to a slice              top buffer
 die pins ``mem_in_*``,                die pin (0 ps), one     8 ps        8 ps
 ``mem_out_ready`` to the requantizer  top buffer
-``scan_in`` into a partition          die pin and the top's   25 to 90    25 to 90
+``scan_in`` into a partition          die pin and the top's   20 to 90    20 to 90
                                       wires                   ps          ps
 ====================================  ======================  ==========  ==========
 
@@ -1252,8 +1252,8 @@ requantizer assumes 10 ps less, because its reference register came up to
 8.4 ps before the slices' in them. A top register reaches a partition pin through its own clock-to-output
 and at least one spine buffer, and a die pin's data through the port buffer of
 the top's edge strip. The receivers' figures lie below the least delays that
-release 1.2's routed top and two trial tops showed at the fast corner, counted
-from the receiver's own reference (9.1 ps from a die pin to a slice, 12.5 ps
+release 1.2's routed top and three trial tops showed at the fast corner, counted
+from the receiver's own reference (7.6 ps from a die pin to a slice, 9.3 ps
 to the requantizer, 40.7 ps to a port control pin), and the scan inputs'
 figures are set chain by chain 10 ps below them. The top adds no
 delay budget of its own between two partitions, so its wire is margin.
