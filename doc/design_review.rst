@@ -685,7 +685,7 @@ script that writes the lists.
        its final constraints, and every share is counted from the references
        of the levels at both its ends. The die pins' minimum budget into the
        slices went back to 5 ps, and the lane sums' budgets allow for 8 ps
-       between the slices' and the requantizer's references.
+       between the slices' and the requantizer's references (8.8 ps measured).
      - as P1
    * - P4
      - For the requantizer's outputs that the top's registers capture, the

@@ -1249,7 +1249,8 @@ the fast corner (about 20 ps with the early derate) and the port buffer, less
 the 8 ps of hold uncertainty. The slices' sums changed no sooner than 60 ps
 after their reference in the trial layouts, so they guarantee 48 ps, and the
 requantizer assumes 10 ps less, because its reference register came up to
-8.4 ps before the slices' in them. A top register reaches a partition pin through its own clock-to-output
+8.8 ps before the slices' in them. A top register reaches a partition pin
+through its own clock-to-output
 and at least one spine buffer, and a die pin's data through the port buffer of
 the top's edge strip. The receivers' figures lie below the least delays that
 release 1.2's routed top and three trial tops showed at the fast corner, counted
