@@ -282,16 +282,26 @@ dict for {clock label} $::references {
   puts $result [format "reference %s {%s} %.1f %.1f %.1f" $clock $label [expr {($early + $late) / 2.0}] $early $late]
 }
 
-# Record each partition's own reference registers, which its final
-# constraints name, and their clock arrivals, early and late
+# Record each partition's own reference registers and their clock
+# arrivals, early and late. A signed-off layout takes those of its sign-off
+# run at this corner, and a routed one those of its final constraints.
 foreach {level kind netlist spef} $inputs {
   if {$level eq $top} {
     continue
   }
-  set constraints [file join [file dirname $netlist] final.sdc]
-  if {![file exists $constraints]} {
-    error "$level has no $constraints"
+  set folder [file dirname $netlist]
+  set candidates [list [file join $folder .. timing $mode $suffix effective.sdc] [file join $folder final.sdc]]
+  set constraints ""
+  foreach candidate $candidates {
+    if {[file exists $candidate]} {
+      set constraints $candidate
+      break
+    }
   }
+  if {$constraints eq ""} {
+    error "$level has none of [join $candidates {, }]"
+  }
+  puts "flat: reference registers of $level from $constraints"
   set handle [open $constraints]
   set named [dict create]
   while {[gets $handle line] >= 0} {
