@@ -165,54 +165,58 @@ Budgets across the boundaries
 A path that crosses a level boundary shares its period between the outside
 (the specification's budget at a die pin), the top (its wires, port buffers and
 registers) and the partition. Each partition's constraints give it the period
-less the outside budget and the top's share, so every level closed on its own
-budgets also closes flat. The top's shares were measured on release 1.2's
-routed top, flat at the slow corner for setup and at the fast corner for hold
-(``make flat-timing``, then ``scripts/budget_shares.py``), and each budget lies
-above the greatest share or below the least one. OCV is no share of its own,
-because every level times its share with the 5% derates. The setup uncertainty
-is taken once for each level that closes a share, so a path between two
-partitions leaves the top 27 ps of it unused.
+less the outside budget and the top's budgeted share, so every level closed on
+its own budgets also closes flat. Each share is measured flat on a routed top,
+at the slow corner for setup and at the fast corner for hold, counted from the
+reference registers that the budgets at its two ends count from: the
+partition's own, as its sign-off picks it, and at a die pin or a top register
+the top's own. The budgets were set above the greatest share (or below the
+least) that release 1.2's layout and three trial layouts showed, and the
+release's own shares are checked against them. OCV is no share of its own,
+because every level times its share with the 5% derates, and each level that
+closes a share takes the setup uncertainty once.
 
 All figures are in ps, on the core clock (909 ps, 881.7 ps after uncertainty)
-unless the port or ring clock (1,000 ps, 970 ps) is named.
+unless the port or ring clock (1,000 ps, 970 ps) is named. The measured column
+comes from release 1.3's run (run record Partition budgets and spare cells).
 
-=================================  ========  ==================  ==============  ==============
-Path class, setup at SS            Outside   Top, budget         Top, measured   Partition
-=================================  ========  ==================  ==============  ==============
-port data to a slice (port clock)  500       300                 190             170
-port controls to a slice (port)    none      650                 623             320
-pop bundle and core reset to a     none      636 (70%)           592             245
+=================================  ========  ==============  ==============  ==============
+Path class, setup at SS            Outside   Top, budget     Top, measured   Partition
+=================================  ========  ==============  ==============  ==============
+port data to a slice (port clock)  500       300             191             170
+port controls to a slice (port)    none      700 (70%)       615             270
+pop bundle and core reset to a     none      636 (70%)       556             245
 slice, to the FIFO read ports
-credit outputs (port clock)        500       470                 372             top only
-ring outputs (ring clock)          450       520                 360             top only
-``ring_credit`` (ring clock)       450       520                 131             top only
-memory fabric inputs               450       100                 43              332
-memory fabric outputs              450       100                 88              332
-scan inputs of slice chains        30%       255 to 390          up to 374       219 to 354
-scan inputs of requantizer chains  30%       105 to 170          up to 155       439 to 504
-scan outputs of slice chains       30%       240 to 320          up to 300       289 to 369
-scan outputs of requantizer        30%       150 to 260          up to 243       349 to 459
+credit outputs (port clock)        500       470             289             top only
+ring outputs (ring clock)          450       520             312             top only
+``ring_credit`` (ring clock)       450       520             132             top only
+memory fabric inputs               450       100             53              332
+memory fabric outputs              450       100             67              332
+scan inputs of slice chains        30%       330 to 435      up to 386       229 to 279
+scan inputs of requantizer chains  30%       125 to 215      up to 130       394 to 484
+scan outputs of slice chains       30%       305 to 360      up to 315       284 to 340
+scan outputs of requantizer        30%       210 to 295      up to 254       314 to 399
 chains
-lane sums, slice to requantizer    none      273 (30%)           1               291 each
-header pipe to the requantizer     none      591 (65%)           231             291
-egress writes to the top's FIFOs   none      500 (55%)           433             382
-residual credits to the top        none      318 (35%)           87              564
-=================================  ========  ==================  ==============  ==============
+lane sums, slice to requantizer    none      273 (30%)       22              291 each
+header pipe and core reset to the  none      591 (65%)       285             291
+requantizer
+egress writes to the top's FIFOs   none      500 (55%)       469             382
+residual credits to the top        none      318 (35%)       127             564
+=================================  ========  ==============  ==============  ==============
 
 Each row adds up to the period less uncertainty, and the lane sums, which two
 partitions share, to 27 ps less. A scan chain's budget is its own: the top's
-wires from the west edge take from 105 ps to a near requantizer chain to
-390 ps to the farthest slice, so the partitions' constraints list the top's
-share chain by chain (``scripts/scan_budgets.py`` writes the lists, with
-15 ps above the measured share). The slices' port chains run on the port clock,
-whose 1,000 ps give their partition share 91 ps more than the figures above.
-The scan enable is a constant in both modes (0 in ``func``, 1 in ``shift``) and
-carries no timed path. In ``shift`` the outside takes 3,000 ps at a die pin, and
+wires from the west edge take from about 110 ps to a near requantizer chain to
+about 410 ps to the farthest slice, so the partitions' constraints list the
+top's share chain by chain, 25 ps above the greatest of the four layouts
+(``scripts/scan_budgets.py``). A slice's port chains run on the port clock,
+whose 1,000 ps give them 61 ps more than a core chain with the same share. The
+scan enable is a constant in both modes (0 in ``func``, 1 in ``shift``) and
+carries no timed path. In ``shift`` the outside takes 3,000 ps at a die pin and
 the top the same share as in ``func`` (3,300 ps into a slice's port data pins,
 3,100 ps at the memory fabric and 3,000 ps plus the chain's share at a scan
-pin). A top register takes 3,000 ps to a partition pin, and the partition the
-rest of the 9,700 ps.
+pin). A top register takes 3,000 ps to a partition pin and the partition the
+rest of the 9,700 ps, and the lane sums leave each partition 3,200 ps.
 
 Hold is met by minimum budgets at the fast corner. A partition input assumes
 that its data changes no sooner than its minimum input delay after the clock,
@@ -220,33 +224,44 @@ which the top's least delay (and the outside's minimum of 0 at a die pin) must
 cover. A partition output guarantees that its data changes no sooner than its
 minimum output delay, which the top's registers and the die must accept.
 
-==================================  ====================  ===================  =================
+==================================  ====================  ===================  ===========
 Path class, hold at FF              Partition assumes     Top's least delay,   Margin
                                     or guarantees         measured
-==================================  ====================  ===================  =================
-port data to a slice                assumes 10            17                   7
-port controls to a slice            assumes 12            18                   6
-pop bundle and core reset           assumes 20            49                   29
-header pipe                         assumes 20            33                   13
-memory fabric inputs                assumes 10            16                   6
-scan inputs of slice chains         assumes 70 to 90      80 to 100            10 on each chain
-scan inputs of requantizer chains   assumes 30 to 60      40 to 70             10 on each chain
-lane sums                           slice guarantees 40,  0 (abutting pins)    0
+==================================  ====================  ===================  ===========
+port data to a slice                assumes 5             8.0                  3.0
+port controls to a slice            assumes 30            52.9                 22.9
+pop bundle and core reset           assumes 20            61.2                 41.2
+header pipe and core reset          assumes 20            43.0                 23.0
+memory fabric inputs                assumes 8             11.6                 3.6
+scan inputs of slice chains         assumes 60 to 90      84.4 or more         each chain
+                                                                               above its list
+scan inputs of requantizer chains   assumes 20 to 40      39.3 or more         each chain
+                                                                               above its list
+lane sums                           slice guarantees 48,  -6.7                 3.3
                                     requantizer assumes
-                                    40
-egress writes                       guarantees 40         top needs -162       202
-residual credits                    guarantees 40         top needs 3          37
-memory fabric and scan outputs      guarantee 0           24 and 56 to the     24 and 56
-                                                          die pin
-==================================  ====================  ===================  =================
+                                    38
+egress writes                       guarantees 40         top needs 36.2       3.8
+residual credits                    guarantees 40         top needs 34.0       6.0
+memory fabric and scan outputs      guarantee 0           28.4 and 58.9 to     28.4 and 58.9
+                                                          the die pin
+==================================  ====================  ===================  ===========
 
-The die pins' own budgets, the top's scan ports at 30% of the period, the
-uncertainty and the derates are the specification's, and both revisions use
-the same figures. ``make flat-timing`` times the whole block on the partitions'
-netlists and counts each die pin's budget from the top's own register nearest
-the mean clock arrival, as the top's sign-off does. It reports the worst path
-of every class above, and ``scripts/budget_shares.py`` writes the measured
-shares to ``build/checks/flat/budget_shares.txt``.
+The lane sums' least share is negative because the requantizer's reference
+register is clocked up to 8.8 ps after the slices', so the slices guarantee
+10 ps more than the requantizer assumes. The die pins' own budgets, the top's
+scan ports at 30% of the period, the uncertainty and the derates are the
+specification's, and both revisions use the same figures.
+
+``make flat-timing`` times the whole block on the partitions' netlists and
+counts each die pin's budget from the top's own register nearest the mean clock
+arrival, as the top's sign-off does. It reports the worst path of every class
+above, and ``scripts/budget_shares.py`` (run by ``make signoff``) writes the
+measured shares to ``build/checks/flat/budget_shares.txt`` and fails on a share
+outside its budget; ``make budget-shares-test`` shows it failing on altered
+reports. Revision B's requantizer counts from a reference register of its own,
+whose clock arrives at another time than revision A's, so in revision B some
+hold shares fall outside revision A's budgets although flat hold is met (see
+the README).
 
 Clocks and resets
 =================
@@ -326,17 +341,17 @@ macros is the densest region (specification, section Power).
 ============  =====  ==============================  ==============================
 Grid          Share  Static drop, revision A         Static drop, revision B
 ============  =====  ==============================  ==============================
-top           2.0%   1.477%                          1.481%
+top           2.0%   1.476%                          1.480%
 each slice    1.0%   0.541%                          0.541%
 requantizer   1.0%   0.686%                          0.686%
 ============  =====  ==============================  ==============================
 
 The top's drop and a slice's own add up to 1.17% at the worst partition pin
-against the 3%. Sign-off put the whole block at 369.0 mW in revision A and
-371.6 mW in revision B, each slice at 41.1 mW and the requantizer at 120.9 mW
-(123.3 mW in revision B), all on the workload test at the typical corner and
-resting on the macros' typical-only views (release run at ``3a7b9c7``, run
-record Hold repair of revision B's requantizer).
+against the 3%. Sign-off put the whole block at 367.8 mW in revision A and
+370.6 mW in revision B, each slice at 41.0 mW and the requantizer at 120.4 mW
+(123.2 mW in revision B), spare cells included, all on the workload test at
+the typical corner and resting on the macros' typical-only views (release run
+at ``550c1bf``, run record Partition budgets and spare cells).
 
 What the neighbours must do
 ===========================

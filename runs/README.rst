@@ -55,6 +55,9 @@ Run  Record                      Commit        Stage reached     WNS (ps)       
 17   Hold repair of revision     3a7b9c7       sign-off, every   +14.0,          0          +1.8,         0         0             49,853
      B's requantizer (fourth                   level, both       requantizer B              requantizer
      set)                                      revisions PASS                               B (FF)
+18   Partition budgets and       550c1bf       sign-off, every   +20.6, slice    0          +6.3,         0         0             49,853
+     spare cells (release 1.3)                 level, both                                  requantizer
+                                               revisions PASS                               (FF)
 ===  ==========================  ============  ================  ==============  =========  ============  ========  ============  ==============
 
 ``signoff.csv`` holds the figures of the last recorded whole runs, which
