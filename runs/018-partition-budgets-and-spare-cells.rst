@@ -159,7 +159,11 @@ Verdicts
     shares: wrote build/checks/flat/budget_shares.txt, 0 shares outside their budgets
     shares: wrote build/checks/flat_b/budget_shares.txt, 850 shares outside their budgets
 
-``signoff run --release`` gave SIGNOFF PASS at every level.
+``signoff run --release`` gave SIGNOFF PASS at every level, and
+``make compare-revisions`` on the same build found revision B's requantizer and
+top the same as revision A's in all five classes (outline, pins, macros, power
+grid and budgets). ``make check-views`` and ``make views`` were not run on this
+build.
 
 Targets
 -------
