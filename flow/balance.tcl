@@ -11,50 +11,7 @@
 # registers and SRAMs are delayed to the latest partition, and each earlier
 # partition pin then gets delay buffers in front of it.
 
-# Read the partitions' mean latencies, in ps, by corner and clock
-set partition_latency {}
-foreach view $partition_libs {
-  set cell [string map {_slow.lib ""} [file tail $view]]
-  foreach each {slow fast} {
-    set handle [open [string map [list _slow.lib _$each.latency] $view]]
-    foreach line [split [string trim [read $handle]] \n] {
-      dict set partition_latency $cell $each [lindex $line 0] [lindex $line 1]
-    }
-    close $handle
-  }
-}
-
-# Arrival of the rising clock edge at a pin, midway between early and late
-proc rise_arrival {pin clock corner} {
-  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
-  set head "($clock ^) r "
-  set at [string first $head $text]
-  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-    error "balance: no arrival of $clock at [get_full_name $pin] at the $corner corner"
-  }
-  expr {($early + $late) / 2}
-}
-
-proc top_means {clock} {
-  lmap corner {fast slow} { mean_clock_arrival $clock $corner }
-}
-
-# Offsets of a partition's registers from the top's own at both corners, in ps
-proc partition_offsets {iterm clock} {
-  global partition_latency top_mean
-  set inst [$iterm getInst]
-  set cell [[$inst getMaster] getName]
-  set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-  lmap corner {fast slow} mean $top_mean {
-    expr {[rise_arrival $pin $clock $corner] + [dict get $partition_latency $cell $corner $clock] - $mean}
-  }
-}
-
-# Hold is tightest at the fast corner, so the slow corner weighs half
-proc balance_cost {offsets} {
-  lassign $offsets fast slow
-  expr {max(abs($fast), 0.5 * abs($slow))}
-}
+source $::env(FLOW_DIR)/clock_offsets.tcl
 
 proc is_tree_buffer {inst} {
   global clock_buffers clock_root_buffer balance_buffers
@@ -152,20 +109,7 @@ set block [ord::get_db_block]
 set balance_index 0
 set balance_steps 4
 
-# Partition clock pins by clock
-set clock_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $partition_cells} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    set clock [[$iterm getMTerm] getName]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [dict exists $partition_latency [[$inst getMaster] getName] fast $clock]} {
-      dict lappend clock_pins $clock $iterm
-    }
-  }
-}
+set clock_pins [partition_clock_pins]
 
 estimate_parasitics -placement
 dict for {clock iterms} $clock_pins {

@@ -51,6 +51,14 @@ foreach net [$block getNets] {
 # where they fail. Only failing ends are touched, since every new cell here
 # costs rerouted nets in a full design.
 global_route -start_incremental
+
+# A top taken over from another revision is balanced again against the
+# partition views that it now holds
+set rebalance [expr {[info exists ::env(ECO_START)] && [llength $partition_libs]}]
+if {$rebalance} {
+  source $::env(FLOW_DIR)/rebalance.tcl
+}
+
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
   + [sta::max_fanout_violation_count]}]
 puts "eco: $limits slew, load and fanout violations"
@@ -126,3 +134,6 @@ save_final
 # Report timing on extracted wires
 extract_routed $build/eco.spef
 report_stage eco
+if {$rebalance} {
+  report_rebalanced
+}
