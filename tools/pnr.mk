@@ -69,7 +69,7 @@ pnr_view_inputs_are_top := $(foreach d,are_slice are_requant,$(call pnr_view_fil
 
 # Files that each stage reads besides the checkpoint before it: the netlist
 # only at the floorplan, the rest everywhere
-pnr_helpers_cts := flow/balance.tcl
+pnr_helpers_cts := flow/balance.tcl flow/clock_offsets.tcl
 pnr_helpers_spares := flow/settings/spare_cells.tcl
 pnr_stage_inputs = $(pnr_script_$(2)) $(pnr_helpers_$(2)) $(pnr_common) $(call pnr_settings_inputs,$(1)) $(PNR_SDC_$(1)) \
   $(pnr_view_inputs_$(1)) $(if $(pnr_previous_$(2)),,$(PNR_NETLIST_$(1)))
@@ -247,18 +247,19 @@ rev_b_requant_views := $(foreach c,slow fast,$(REV_B_BUILD)/are_requant/abstract
 $(rev_b_requant_views) &: FORCE
 	@$(MAKE) --no-print-directory views-requant-b
 
-$(REV_B_BUILD)/are_top/eco.odb: $(PNR_BUILD)/are_top/eco.odb flow/eco.tcl $(pnr_common) flow/settings/are_top.tcl \
-    $(PNR_SDC_are_top) $(call pnr_view_files,are_slice) $(rev_b_requant_views)
+$(REV_B_BUILD)/are_top/eco.odb: $(PNR_BUILD)/are_top/eco.odb flow/eco.tcl flow/rebalance.tcl flow/clock_offsets.tcl $(pnr_common) flow/settings/are_top.tcl \
+    $(PNR_SDC_are_top) $(call pnr_view_files,are_slice) $(call pnr_view_files,are_requant) $(rev_b_requant_views)
 	@echo "== are_top revision B eco"
 	@mkdir -p $(@D)
 	cd $(@D) && env \
 	  PLATFORM_DIR=$(PNR_PLATFORM) FLOW_DIR=$(CURDIR)/flow LEVEL=are_top ECO_START=$(abspath $<) \
 	  BUILD_DIR=$(abspath $(@D)) SETTINGS=$(CURDIR)/flow/settings/are_top.tcl \
 	  SDC=$(abspath $(PNR_SDC_are_top)) CORNERS="slow fast" \
+	  START_PARTITION_LIBS="$(abspath $(pnr_libs_are_top))" \
 	  PARTITION_VIEWS="$(rev_b_views)" PARTITION_LIBS="$(rev_b_libs)" \
 	  $(LAYPNR) -exit -no_splash -threads $(PNR_THREADS) -log eco.log \
 	  $(CURDIR)/flow/eco.tcl > eco.out 2>&1 || { tail -20 eco.out; exit 1; }
-	@grep -h "^worst slack\|^tns\|^eco:" $(@D)/eco.out | cut -c1-160 || true
+	@grep -h "^worst slack\|^tns\|^eco:\|^rebalance" $(@D)/eco.out | cut -c1-160 || true
 
 $(REV_B_BUILD)/are_top/final.gds: $(REV_B_BUILD)/are_top/eco.odb flow/gds.py $(PNR_BUILD)/are_slice/final.gds \
     $(rev_b_requant_views)
