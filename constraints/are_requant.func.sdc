@@ -80,12 +80,10 @@ set_output_delay {*}$outside -min 0 $pins
 # from the west edge, whose share differs by chain. The lists give it in ps,
 # the greatest at the slow corner and the least at the fast one, counted
 # from this level's own reference register (scripts/scan_budgets.py on the
-# flat timing of release 1.2's layout, three trial layouts, release 1.3's
-# layout of revision A, and revision B's top balanced again against its own
-# requantizer).
-set scan_in_top_max {215 175 165 170 170 170 180 195 160 170 170 160 165 170 155 155 150 155 155 155}
-set scan_out_top_max {255 280 280 295 245 250 245 240 235 255 245 240 250 210 210 240 255 235 235 220}
-set scan_in_top_min {35 35 35 35 35 35 40 35 35 35 35 35 35 35 25 20 20 20 20 25}
+# flat timing of release 1.2's layout and of three trial layouts).
+set scan_in_top_max {215 175 155 170 170 170 180 195 160 170 170 155 165 170 155 125 125 135 155 125}
+set scan_out_top_max {255 270 280 295 245 250 235 240 235 255 245 240 250 210 210 240 255 235 235 220}
+set scan_in_top_min {35 35 35 35 35 35 40 35 35 40 35 35 35 35 25 20 20 20 20 25}
 set_input_delay {*}$outside -max [expr {0.30 * $core_period}] [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 for {set chain 0} {$chain < 20} {incr chain} {

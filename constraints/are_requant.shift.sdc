@@ -56,9 +56,9 @@ set_output_delay {*}$outside -min 0 $pins
 # Scan ports, every chain on core_clk
 # Each chain's 3 ns at the die is followed by the top's share of the
 # functional mode.
-set scan_in_top_max {215 175 165 170 170 170 180 195 160 170 170 160 165 170 155 155 150 155 155 155}
-set scan_out_top_max {255 280 280 295 245 250 245 240 235 255 245 240 250 210 210 240 255 235 235 220}
-set scan_in_top_min {35 35 35 35 35 35 40 35 35 35 35 35 35 35 25 20 20 20 20 25}
+set scan_in_top_max {215 175 155 170 170 170 180 195 160 170 170 155 165 170 155 125 125 135 155 125}
+set scan_out_top_max {255 270 280 295 245 250 235 240 235 255 245 240 250 210 210 240 255 235 235 220}
+set scan_in_top_min {35 35 35 35 35 35 40 35 35 40 35 35 35 35 25 20 20 20 20 25}
 set_input_delay {*}$outside -max [expr {0.30 * $shift_period}] [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 for {set chain 0} {$chain < 20} {incr chain} {

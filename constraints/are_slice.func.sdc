@@ -77,12 +77,10 @@ set_output_delay {*}$outside -min [expr {-$output_min_guarantee}] [get_ports sum
 # from the west edge, whose share differs by chain. The lists give it in ps,
 # the greatest at the slow corner and the least at the fast one, counted
 # from this level's own reference register (scripts/scan_budgets.py on the
-# flat timing of release 1.2's layout, three trial layouts, release 1.3's
-# layout of revision A, and revision B's top balanced again against its own
-# requantizer).
-set scan_in_top_max {425 430 435 425 380 330 355 345}
+# flat timing of release 1.2's layout and of three trial layouts).
+set scan_in_top_max {420 430 435 425 380 330 355 345}
 set scan_out_top_max {330 335 350 360 310 325 320 305}
-set scan_in_top_min {60 75 90 70 70 75 65 70}
+set scan_in_top_min {60 85 90 70 70 75 65 70}
 set_input_delay {*}$outside -max [expr {0.30 * $core_period}] [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 foreach chain {0 1 2 3 4 5 6 7} {

@@ -62,9 +62,9 @@ set_output_delay {*}$outside -min [expr {-$output_min_guarantee}] [get_ports sum
 # Chains 0 to 3 shift on d2d0_clk to d2d3_clk and chains 4 to 7 on core_clk.
 # Each chain's 3 ns at the die is followed by the top's share of the
 # functional mode.
-set scan_in_top_max {425 430 435 425 380 330 355 345}
+set scan_in_top_max {420 430 435 425 380 330 355 345}
 set scan_out_top_max {330 335 350 360 310 325 320 305}
-set scan_in_top_min {60 75 90 70 70 75 65 70}
+set scan_in_top_min {60 85 90 70 70 75 65 70}
 set_input_delay {*}$outside -max [expr {0.30 * $shift_period}] [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 foreach chain {0 1 2 3 4 5 6 7} {
