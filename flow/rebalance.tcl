@@ -7,10 +7,15 @@
 # partition counts its port budgets from. Each clock pin of a partition whose
 # latencies differ from those of the views that the start was built with
 # (START_PARTITION_LIBS; every partition where none are given) is brought
-# back to the top's mean here, by the same cost as the balance after
-# the tree: the delay buffers in front of the pin are resized or removed, or
-# one is added, a step at a time while the cost falls by more than 1 ps. The
-# top's own registers keep their tree. Candidates are timed on the routed
+# back to where the start's views had it, since every budget across its
+# boundary was measured there: the target is the start's offset from the
+# top's mean at each corner, the pin's offset less the change of the
+# partition's mean latency, and the cost that of the balance after the tree
+# taken from the target (from the top's mean where no start views are
+# given). The delay buffers in front of the pin are resized among every
+# buffer of the kit (rebalance_buffers) or removed, or one is added, a step
+# at a time while the cost falls by more than 1 ps. The top's own registers
+# keep their tree. Candidates are timed on the routed
 # wires as they stand; a net whose pins a candidate changes is timed on its
 # pins' load alone until the ECO routes it again, and the routed offsets are
 # reported at the end of the ECO.
@@ -120,6 +125,25 @@ proc offsets_now {iterm clock} {
   partition_offsets $iterm $clock
 }
 
+# Cost of a pin's offsets from its target
+proc target_cost {offsets target} {
+  balance_cost [lmap offset $offsets goal $target { expr {$offset - $goal} }]
+}
+
+# Offsets that the start's views gave a pin, from its offsets now
+proc start_offsets {iterm clock offsets} {
+  global partition_latency start_latency
+  set cell [[[$iterm getInst] getMaster] getName]
+  if {![info exists start_latency] || ![dict exists $start_latency $cell]} {
+    return {0.0 0.0}
+  }
+  lmap corner {fast slow} offset $offsets {
+    expr {$offset - [dict get $partition_latency $cell $corner $clock] + [dict get $start_latency $cell $corner $clock]}
+  }
+}
+
+set masters [expr {[info exists rebalance_buffers] ? $rebalance_buffers : $balance_buffers}]
+
 # Partitions whose views changed since the start
 set changed_cells {}
 if {[info exists ::env(START_PARTITION_LIBS)]} {
@@ -142,20 +166,23 @@ dict for {clock iterms} [partition_clock_pins] {
     }
     set first [offsets_now $iterm $clock]
     set offsets $first
+    set target [start_offsets $iterm $clock $first]
     set moves {}
     for {set step 0} {$step < $rebalance_steps} {incr step} {
       set best ""
-      set best_cost [expr {[balance_cost $offsets] - 1.0}]
+      set best_cost [expr {[target_cost $offsets $target] - 1.0}]
 
       # Resize or remove each delay buffer in front of the pin
       foreach inst [delay_chain $iterm] {
         set master [$inst getMaster]
-        foreach choice $balance_buffers {
+        foreach choice $masters {
           if {$choice eq [$master getName]} {
             continue
           }
           $inst swapMaster [$db findMaster $choice]
-          set cost [balance_cost [offsets_now $iterm $clock]]
+          set trial [offsets_now $iterm $clock]
+          set cost [target_cost $trial $target]
+          puts [format "candidate: %s %s to %s, fast %.1f ps, slow %.1f ps" [[$iterm getInst] getName] [$inst getName] $choice {*}$trial]
           $inst swapMaster $master
           if {$cost < $best_cost} {
             set best [list resize $inst $choice]
@@ -164,7 +191,9 @@ dict for {clock iterms} [partition_clock_pins] {
         }
         set sinks [input_sinks [[$inst findITerm Y] getNet]]
         bypass $inst
-        set cost [balance_cost [offsets_now $iterm $clock]]
+        set trial [offsets_now $iterm $clock]
+        set cost [target_cost $trial $target]
+        puts [format "candidate: %s %s removed, fast %.1f ps, slow %.1f ps" [[$iterm getInst] getName] [$inst getName] {*}$trial]
         restore $inst $sinks
         if {$cost < $best_cost} {
           set best [list remove $inst]
@@ -173,9 +202,11 @@ dict for {clock iterms} [partition_clock_pins] {
       }
 
       # Or add one
-      foreach choice $balance_buffers {
+      foreach choice $masters {
         set buffer [insert_delay $iterm $choice]
-        set cost [balance_cost [offsets_now $iterm $clock]]
+        set trial [offsets_now $iterm $clock]
+        set cost [target_cost $trial $target]
+        puts [format "candidate: %s %s added, fast %.1f ps, slow %.1f ps" [[$iterm getInst] getName] $choice {*}$trial]
         remove_inserted $iterm $buffer
         if {$cost < $best_cost} {
           set best [list add "" $choice]
@@ -203,19 +234,19 @@ dict for {clock iterms} [partition_clock_pins] {
       }
       set offsets [offsets_now $iterm $clock]
     }
-    puts [format "rebalance: %s/%s fast %.1f -> %.1f ps, slow %.1f -> %.1f ps (%s)" \
+    puts [format "rebalance: %s/%s fast %.1f -> %.1f ps, slow %.1f -> %.1f ps, target %.1f and %.1f ps (%s)" \
       [[$iterm getInst] getName] $clock [lindex $first 0] [lindex $offsets 0] [lindex $first 1] [lindex $offsets 1] \
-      [expr {[llength $moves] ? [join $moves ", "] : "kept"}]]
-    lappend rebalanced $iterm $clock
+      {*}$target [expr {[llength $moves] ? [join $moves ", "] : "kept"}]]
+    lappend rebalanced $iterm $clock $target
   }
 }
 
 # Offsets of every partition clock pin on the wires that the ECO routed
 proc report_rebalanced {} {
   global rebalanced
-  foreach {iterm clock} $rebalanced {
+  foreach {iterm clock target} $rebalanced {
     set offsets [offsets_now $iterm $clock]
-    puts [format "rebalance: %s/%s routed, fast %.1f ps, slow %.1f ps" \
-      [[$iterm getInst] getName] $clock {*}$offsets]
+    puts [format "rebalance: %s/%s routed, fast %.1f ps, slow %.1f ps, target %.1f and %.1f ps" \
+      [[$iterm getInst] getName] $clock {*}$offsets {*}$target]
   }
 }

@@ -167,3 +167,13 @@ set partition_power_w {are_slice 0.030 are_requant 0.060}
 
 # Delay cells in front of early partition clock pins
 set balance_buffers {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+
+# Cells that the rebalance of an ECO on another revision's top may put in
+# front of a partition clock pin: every buffer of the kit in each flavour,
+# since a partition's latency moves by less than one delay cell's step
+set rebalance_buffers {}
+foreach size {2 3 4 4f 5 6f 8 10 12 12f 16f} {
+  foreach vt {R L SL} {
+    lappend rebalance_buffers BUFx${size}_ASAP7_75t_$vt
+  }
+}
