@@ -552,6 +552,16 @@ apart at SS. The budgets across the boundaries are therefore measured from the
 reference registers of the levels at both ends (integration notes, section
 Budgets across the boundaries).
 
+Revision B's top is an ECO on revision A's routed top, so its tree is the one
+balanced against revision A's views. Revision B's requantizer is laid out
+again, and its own tree comes out with another mean latency. The ECO therefore
+balances again the clock pins of each partition whose mean latencies differ
+from those of revision A's views, by the same rule and cost: it resizes or
+removes the delay buffers in front of the pin, or adds one, one step at a
+time while the cost falls by more than 1 ps (``flow/rebalance.tcl``). The
+slices' pins are left as revision A's tree has them. The top's own registers
+keep their tree.
+
 The SRAM clock gates are taken off the trees while they are built and then
 hung on them, each through a BUFx16f of its own, a third of the way from the
 chosen tree net's driver towards the macro, with the gate (ICGx8DC) beside the
