@@ -259,9 +259,10 @@ above, and ``scripts/budget_shares.py`` (run by ``make signoff``) writes the
 measured shares to ``build/checks/flat/budget_shares.txt`` and fails on a share
 outside its budget; ``make budget-shares-test`` shows it failing on altered
 reports. Revision B's requantizer counts from a reference register of its own,
-whose clock arrives at another time than revision A's, so in revision B some
-hold shares fall outside revision A's budgets although flat hold is met (see
-the README).
+whose clock arrives at another time than revision A's. Revision B's top
+balances the requantizer's clock pin again towards revision A's offset, but in
+steps of a delay buffer, so in revision B eleven shares fall outside revision
+A's budgets by up to 0.1 ps, although flat timing is met (see the README).
 
 Clocks and resets
 =================

@@ -58,6 +58,9 @@ Run  Record                      Commit        Stage reached     WNS (ps)       
 18   Partition budgets and       550c1bf       sign-off, every   +20.6, slice    0          +6.3,         0         0             49,853
      spare cells (release 1.3)                 level, both                                  requantizer
                                                revisions PASS                               (FF)
+19   Revision B's clock          56496b4       sign-off, every   +20.6, slice    0          +6.3,         0         0             49,853
+     rebalance (release 1.3)                   level, both                                  requantizer
+                                               revisions PASS                               (FF)
 ===  ==========================  ============  ================  ==============  =========  ============  ========  ============  ==============
 
 ``signoff.csv`` holds the figures of the last recorded whole runs, which

@@ -63,16 +63,16 @@ are_top,wire_length_um,158560
 are_top_b,bench_cycles,1917
 are_top_b,bench_port_to_ring_cycles,21.2
 are_top_b,bench_throughput_pct,100
-are_top_b,cell_area_um2,1832.79
+are_top_b,cell_area_um2,1828.39
 are_top_b,core_area_um2,49352.3
 are_top_b,die_area_um2,49852.6
 are_top_b,excepted_endpoints,428
 are_top_b,exceptions,10
-are_top_b,hold_slack_ns,0.007127
+are_top_b,hold_slack_ns,0.0082
 are_top_b,max_delays_ns,0.9
 are_top_b,period_ns,0.909
-are_top_b,power_mw,370.634
+are_top_b,power_mw,370.617
 are_top_b,setup_slack_ns,0.058876
 are_top_b,synth_cells,6758
 are_top_b,timed_endpoints,14680
-are_top_b,wire_length_um,158578
+are_top_b,wire_length_um,158560

@@ -17,21 +17,24 @@ with 35 SRAM macros.
 *The routed top level, 241.3 x 206.6 um, drawn without its wires: the top
 column with its nine FIFO macros (yellow) and the top's own cells (grey) on
 the west, the four slices in a row along the south edge and the requantizer
-above them (green, hardened), from the run at `550c1bf`
-(`make doc/layout_top.png`).*
+above them (green, hardened), from the run at `550c1bf`, whose layout the
+release run at `56496b4` repeated byte for byte (`make doc/layout_top.png`).*
 
 ## Status
 
 **Release 1.3** is the commit that carries this README. Its RTL and testbench
 are release 1.2's (commit `457bd33`), and its figures come from one
 `make signoff RECORD=1` with the default thread counts (`THREADS=4`,
-`PNR_THREADS=4`) on a clean checkout of commit `550c1bf` with an empty build
-folder (run record Partition budgets and spare cells). That run rebuilt every
-level of both revisions and gave SIGNOFF PASS at all five. Its project checks
-stopped on a fault of the flat timing script at that commit, so they were run
-again on the same build at commit `53c9309`, which changes only that script,
-and `signoff run --release` then gave SIGNOFF PASS at every level. Release 1.3
-readies both revisions for tapeout:
+`PNR_THREADS=4`) on a clean checkout of commit `56496b4` with an empty build
+folder (run record Revision B's clock rebalance). That run rebuilt every level
+of both revisions and gave SIGNOFF PASS at all five. Revision A's three levels and
+revision B's requantizer came out byte for byte as in the first release 1.3
+run at `550c1bf` (run record Partition budgets and spare cells), and only
+revision B's top changed. The project checks of revision A pass (48 of 48
+targets, every budget share inside its budget); those of revision B pass 44 of
+44 targets, and eleven of its budget shares lie outside their budgets by up to
+0.1 ps (section Closed and open), so `make signoff` ends with a failure.
+Release 1.3 readies both revisions for tapeout:
 
 - Every budget that crosses a level boundary is derived from the period, the
   specification's outside budget and the top's measured share, for setup and
@@ -52,6 +55,11 @@ readies both revisions for tapeout:
   of their own that finds the units by name (specification, section Spare
   cells), and the floorplan and scan check fails on a spare that is clocked,
   chained, on a keep-out or left floating.
+- Revision B's top, an ECO on revision A's routed top, balances the
+  requantizer's clock pin again against revision B's own views, whose mean
+  latency came out 8.4 ps later at FF (specification, section Clocks as
+  built). That took the 425 hold shares of revision B that release 1.3's first
+  run left outside their budgets inside them.
 - The design review of the new budgets (cases P1 to P9) is in the review
   table, and each fix is in.
 
@@ -66,7 +74,7 @@ placement and grid, and give SIGNOFF PASS at every level: `are_slice`,
 ### Release 1.3 against release 1.2
 
 Release 1.2's figures are those of its run at `3a7b9c7`, release 1.3's those
-of the run at `550c1bf`. Logic power is the whole block's sign-off power on the
+of the run at `56496b4`. Logic power is the whole block's sign-off power on the
 workload less the 140 mW counted for the 35 SRAMs, and a level's own logic is
 its power less its macros' and partitions' power, both with the spare cells.
 Power rests on the macros' typical-only views, so its figures are estimates.
@@ -75,15 +83,15 @@ Placed instances and cell area are counted without the spare cells.
 | Target | Bound | Release 1.2 | Release 1.3 | From |
 |---|---|---|---|---|
 | Flat timing, revision A | setup >= +10 ps at SS, hold >= 0 at FF | +22.2, +5.2 ps | +20.4, +6.3 ps | `make flat-timing` |
-| Flat timing, revision B | setup >= +10 ps at SS, hold >= 0 at FF | +13.9, +5.2 ps | +20.4, +6.6 ps | `make flat-timing-b` |
-| Hold at FF, every level | >= +3 ps | +7.0, +10.7, +11.1; B +1.8, +11.1 ps | +7.6, +6.3, +8.2; B +8.2, +7.1 ps | sign-off `slack` |
+| Flat timing, revision B | setup >= +10 ps at SS, hold >= 0 at FF | +13.9, +5.2 ps | +20.4, +8.2 ps | `make flat-timing-b` |
+| Hold at FF, every level | >= +3 ps | +7.0, +10.7, +11.1; B +1.8, +11.1 ps | +7.6, +6.3, +8.2; B +8.2, +8.2 ps | sign-off `slack` |
 | Setup at SS, every level | >= +10 ps | +23.6, +34.9, +44.2; B +14.0, +44.2 ps | +20.6, +29.0, +58.9; B +42.2, +58.9 ps | sign-off `slack` |
 | Hold buffers, revision A (four slices) | <= 1,819 | 3,638 | 961 | `make count-cells-LEVEL` |
-| Hold buffers, B's requantizer and top | <= 958 and <= 768 | 958 and 768 | 756 and 365 | `make count-cells-are_requant_b`, `-are_top_b` |
+| Hold buffers, B's requantizer and top | <= 958 and <= 768 | 958 and 768 | 756 and 306 | `make count-cells-are_requant_b`, `-are_top_b` |
 | Logic power of the block | <= 229.0 mW (A), <= 231.6 mW (B) | 229.0, 231.6 mW | 227.8, 230.6 mW | sign-off `power`, `make check-targets` |
-| Own logic power, each level | no rise | 7.75, 36.59, 8.80; B 39.01, 8.89 mW | 7.62, 36.08, 8.56; B 38.88, 8.57 mW | sign-off `power` |
-| Placed instances, each level | no rise | 12,950, 57,536, 14,458; B 59,777, 14,721 | 12,701, 55,652, 14,319; B 58,839, 14,378 | sign-off `placed_cells` less the spares |
-| Cell area, each level | no rise | 1,774.6, 8,168.9, 1,806.3; B 8,598.0, 1,827.9 um² | 1,748.7, 8,035.3, 1,791.6; B 8,561.3, 1,795.9 um² | sign-off `cell_area_um2` less the spares |
+| Own logic power, each level | no rise | 7.75, 36.59, 8.80; B 39.01, 8.89 mW | 7.62, 36.08, 8.56; B 38.88, 8.56 mW | sign-off `power` |
+| Placed instances, each level | no rise | 12,950, 57,536, 14,458; B 59,777, 14,721 | 12,701, 55,652, 14,319; B 58,839, 14,318 | sign-off `placed_cells` less the spares |
+| Cell area, each level | no rise | 1,774.6, 8,168.9, 1,806.3; B 8,598.0, 1,827.9 um² | 1,748.7, 8,035.3, 1,791.6; B 8,561.3, 1,791.5 um² | sign-off `cell_area_um2` less the spares |
 | Static drop of the slice | <= 0.95% | 0.541% | 0.541% | sign-off `ir` |
 | Static drop of the other levels | no rise | 0.686%, 1.477%; B 0.686%, 1.481% | 0.686%, 1.476%; B 0.686%, 1.480% | sign-off `ir` |
 | B's requantizer start | <= 55% | 54.7% | 54.4% | `make check-targets-b` |
@@ -114,7 +122,7 @@ and a TIEHI of its own, and at the top also a DFFASRHQNx1. The die holds
 ## Targets
 
 Revision A, from the sign-off runs and project checks of the release run at
-`550c1bf`:
+`56496b4`:
 
 | Target | Requirement | Measured | From |
 |---|---|---|---|
@@ -143,20 +151,21 @@ Revision B, from the same run:
 | Starting utilization of the requantizer | <= 55% | 54.4% | `make check-targets-b` |
 | Cells of the requantizer, synthesized | about 2,000 more than A (estimate) | 52,527 (+2,324) | sign-off `size` |
 | Setup at SS, core clock | slack >= 0 | +42.2 ps requantizer, +58.9 ps top | sign-off `slack` |
-| Hold at SS and FF | slack >= 0 | +8.2 ps requantizer, +7.1 ps top (FF) | sign-off `slack` |
+| Hold at SS and FF | slack >= 0 | +8.2 ps requantizer, +8.2 ps top (FF) | sign-off `slack` |
 | Rounding stage slack at SS | >= 0, and the plan's 136 ps | +118.9 ps (A: 139.9 ps) | `make round-slack-b` |
 | Latency | <= 14 core cycles | 11 | `make latency-b` |
 | Throughput, stochastic rounding on | one block per port clock | 100% | B testbench `workload` |
 | Static IR drop | 1.0% requantizer, 2.0% top | 0.686% requantizer, 1.480% top | sign-off `ir` |
-| Flat timing across the levels | slack >= 0 | +20.4 ps setup (SS), +6.6 ps hold (FF) | `make flat-timing-b` |
-| Placed instances | about 108,000 (estimate), requantizer about 26,000 | 125,447 with 1,426 spares (requantizer 59,469, top 14,634) | sign-off `placed_cells` |
+| Flat timing across the levels | slack >= 0 | +20.4 ps setup (SS), +8.2 ps hold (FF) | `make flat-timing-b` |
+| Placed instances | about 108,000 (estimate), requantizer about 26,000 | 125,387 with 1,426 spares (requantizer 59,469, top 14,574) | sign-off `placed_cells` |
 | Mutants caught | 85%, and B's levels at release 1.0's figures or above | 100% requantizer, 90.0% top | sign-off `mutants` |
 
 ![Routed requantizer of revision B](doc/layout_requant_b.png)
 
 *Revision B's routed requantizer, 186.6 x 95.6 um, drawn without its wires,
 in revision A's outline with its ten residual SRAM macros (yellow) along the
-north edge and its cells (grey) below them, from the run at `550c1bf`
+north edge and its cells (grey) below them, from the run at `550c1bf`, whose
+layout the release run at `56496b4` repeated byte for byte
 (`make doc/layout_requant_b.png`; A's is `doc/layout_requant.png`).*
 
 `ACC_WIDTH` is 28, set from the synthesized counts before the layout's
@@ -192,20 +201,26 @@ Closed:
   stand in `tools/router_options.tcl`, and the timer's option for flat timing
   in `tools/timing_options.tcl`.
 - The whole sign-off: SIGNOFF PASS at all five levels, with and without
-  `--release`, and the project's own checks of revision A (48 of 48 targets)
-  and of revision B (44 of 44).
+  `--release`, and the project's own checks of revision A (48 of 48 targets,
+  every budget share inside its budget) and of revision B (44 of 44 targets;
+  its budget shares are open, below).
 
 Open:
 
-- Revision B's budget shares (`signoff/pending`): in revision B, 185 memory
-  fabric inputs get 5.3 ps or more from the top at FF against the 8 ps that the
-  requantizer assumes, and the lane sums reach it as little as 12.8 ps before
-  the slices' guarantee against the 10 ps allowed, so `make signoff`'s shares
-  of revision B fail while flat hold of revision B is met (+6.6 ps). Revision
-  B's requantizer is laid out with revision A's budgets, and its own sign-off
-  counts them from the register nearest its mean clock arrival, which came
-  6.1 ps later than revision A's. One set of fixes was tried for this, none
-  aimed at revision B alone.
+- Revision B's budget shares (`signoff/pending`), missed by three sets of
+  fixes: the top's wire to the requantizer's scan chain 19 takes 125.1 ps at
+  SS against the 125 ps of its list, and five egress write bits need 40.0 to
+  40.1 ps after the requantizer's reference at FF against its guarantee of
+  40 ps, so `make signoff`'s shares of revision B fail by up to 0.1 ps while
+  the flat slack of those paths is +271.1 ps and +47.8 ps or more. Revision B's
+  requantizer has a tree of its own, whose mean latency is 8.4 ps longer at FF
+  and 6.6 ps at SS than revision A's, and the top's ECO can put its clock pin 11.6 ps after the top's
+  registers at FF (425 hold shares then miss by up to 2.8 ps, as in release
+  1.3's first run) or, with its delay buffer removed, 0.6 ps after at FF and
+  15.7 ps before at SS (these eleven miss): no buffer of the kit adds less than
+  8.7 ps at FF in front of that pin, so it cannot be moved by less. Scan lists measured over
+  revision B's top as well laid every level out anew and missed three of
+  revision A's targets (run record Revision B's clock rebalance).
 - The partitions' budgets count from the register nearest each level's mean
   clock arrival, which moves from one layout to the next (up to 25.5 ps apart
   at SS between levels). The minimum budgets therefore keep only 3.0 to
