@@ -113,6 +113,20 @@ revisions, ``make check-views`` passed for both (every pin group of the
 partitions' views within 12 ps of flat timing), and ``make compare-revisions``
 passed for the requantizer and the top (all five classes the same).
 
+The build of that run was lost with its machine before the ``--release`` run
+of revision B's top had ended, so the release run was repeated: ``make
+signoff RECORD=1`` at the default thread counts on a clean clone of
+``4d6cd3b`` (which changes only documents) with an empty build folder, on
+another machine, 72 minutes. It gave SIGNOFF PASS at all five levels, wrote
+``runs/signoff.csv`` unchanged, and its project checks gave the same results:
+48 of 48 targets and no share outside its budget in revision A, 44 of 44
+targets and the same eleven shares outside in revision B. On its build,
+``signoff run --release`` gave SIGNOFF PASS at every level (``are_slice``,
+``are_requant``, ``are_top``, ``are_requant_b`` and ``are_top_b``, each into a
+folder of its own), ``make views`` wrote the hand-off views of both
+revisions, ``make check-views`` passed for both, and ``make
+compare-revisions`` passed for the requantizer and the top.
+
 Revision B's figures, release 1.3's run (before) and this one (after):
 
 =========================================  =====================  ==============  ==============

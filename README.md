@@ -34,6 +34,12 @@ revision B's top changed. The project checks of revision A pass (48 of 48
 targets, every budget share inside its budget); those of revision B pass 44 of
 44 targets, and eleven of its budget shares lie outside their budgets by up to
 0.1 ps (section Closed and open), so `make signoff` ends with a failure.
+The same command on a clean checkout of `4d6cd3b`, which changes only
+documents, on another machine gave the same figures (`runs/signoff.csv` came
+out unchanged) and the same eleven shares, and on its build
+`signoff run --release` then gave SIGNOFF PASS at every level, `make views`
+wrote the hand-off views, and `make check-views` and `make compare-revisions`
+passed.
 Release 1.3 readies both revisions for tapeout:
 
 - Every budget that crosses a level boundary is derived from the period, the
