@@ -278,16 +278,21 @@ Clock                                 Period    Source
 ``ring_clk``                          1,000 ps  ring link clock
 ====================================  ========  =================================================
 
+In the ``func`` mode each port clock and the ring clock must have a period
+longer than that of ``core_clk`` and shorter than twice it.
+
 In the ``shift`` mode all clocks run at 10 ns and ``scan_en`` is 1. Each of the
 62 chains shifts on the clock of its domain (specification, section DFT), so
 the tester must drive all six clocks.
 
 The resets are active low, asserted asynchronously and released synchronously
 inside the block, on the fourth edge of their clock after the pin rises at the
-earliest. A pulse of one cycle of its clock is enough. Keep the clocks on both
-sides of a crossing running while either side is in reset, because each reset
-ends with a handshake across the crossings (the core clock with each link
-clock).
+earliest. Hold a reset pin low for at least one cycle of its clock. Such a
+pulse is a full reset. Keep the clocks on both sides of a crossing running while
+either side is in reset, because each reset ends with a handshake across the
+crossings (the core clock with each link clock). Outside a reset a port clock or
+the ring clock may stop at any time, and its side goes on when the clock runs
+again.
 
 Bring the block up in this order:
 

@@ -112,8 +112,8 @@ Tags are block sequence numbers modulo 2^16, one higher for each data block of a
 port's stream. All four ports must send the blocks of a bucket in the same tag
 order. A port that falls behind or skips tags is realigned as the specification
 describes (section Tag realignment). All tags in flight on the four ports, and
-the start tag of the inbound residual stream, must lie within 32,768 consecutive
-values.
+the start tag of the inbound residual stream when it arrives, must lie within
+32,768 consecutive values.
 
 Ring link
 =========
@@ -141,8 +141,9 @@ Memory fabric streams
 
 A beat transfers on a rising ``core_clk`` edge at which valid and ready are both
 1. Once ``mem_out_valid`` is 1 it stays 1, with ``mem_out_data`` unchanged,
-until the beat transfers. ``mem_in_ready`` may fall at any edge, and does not
-depend on ``mem_in_valid`` in the same cycle.
+until the beat transfers. ``mem_in_valid`` may fall before its beat transfers.
+``mem_in_ready`` may fall at any edge, and does not depend on ``mem_in_valid``
+in the same cycle.
 
 Both streams have the same format. After each core reset a stream begins with a
 start beat, followed by groups. A group is one scale beat and then one element
@@ -276,14 +277,16 @@ Resets
 Each reset pin is asserted asynchronously and released synchronously inside the
 engine. The logic behind a pin stays in reset for a few cycles of its clock
 after the pin is released, and the clocks of both sides of each crossing must run
-for the reset sequence to finish. A pulse of one clock cycle is a full reset.
-Only a core reset clears the configuration registers and counters.
+for the reset sequence to finish. Hold a reset pin low for at least one cycle
+of its clock. Such a pulse is a full reset. Only a core reset clears the
+configuration registers and counters.
 
 ``d2dP_credit``, ``ring_valid``, ``mem_in_ready`` and ``mem_out_valid`` are 0
 from at most 4 cycles of their clock after the reset pin behind them goes low,
 and stay 0 while the logic behind them is in reset. Under a core reset
-``d2dP_credit`` is 0 from at most 8 port cycles after ``core_rst_n`` goes low,
-because the reset has to cross to the port side first.
+``d2dP_credit`` and ``ring_valid`` are 0 from at most 8 cycles of their clock
+after ``core_rst_n`` goes low, because the reset has to cross to the port or
+ring side first.
 
 Core reset alone (``core_rst_n``)
 ---------------------------------
@@ -300,8 +303,8 @@ die-to-die ports          All FIFO entries are emptied. Packets that arrive whil
 ring                      The egress FIFO is emptied, and blocks in the pipeline are lost. The ring
                           credits you granted stay valid. Entries written before the reset can
                           still be sent until the ring side sees the reset through its synchronizer
-                          (a few ring cycles); from then on ``ring_valid`` is 0 until new entries
-                          arrive.
+                          (at most 8 ring cycles); from then on ``ring_valid`` is 0 until new
+                          entries arrive.
 memory fabric             ``mem_in_ready`` and ``mem_out_valid`` are 0 while the core is in reset.
                           Both streams restart with a start beat. Discard an outbound group that you
                           did not receive whole, and send nothing of the old inbound stream.

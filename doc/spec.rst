@@ -431,9 +431,9 @@ port's stream. A configuration packet carries a register address in its tag
 field and takes no sequence number. Tag ``a`` is ahead of ``b`` when
 ``(a - b) mod 2^16`` lies in 1 to 32767, and behind when it lies in 32768 to
 65535. All live tags (each sender's next tag, the tags in the FIFOs,
-``expected_tag`` and the fabric's start tag) must lie within 32,768 consecutive
-values, or "ahead" and "behind" lose their meaning. Within that window the
-engine accepts any start tag.
+``expected_tag`` and the fabric's start tag until it has arrived) must lie
+within 32,768 consecutive values, or "ahead" and "behind" lose their meaning.
+Within that window the engine accepts any start tag.
 
 The four streams may be out of step after a reset of one domain, or after a
 sender has skipped a block. Rule 3 drops each head that is behind another
