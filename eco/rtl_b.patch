@@ -91,7 +91,7 @@ diff -ruN a/rtl/are_random_source.sv b/rtl/are_random_source.sv
 diff -ruN a/rtl/are_requant.sv b/rtl/are_requant.sv
 --- a/rtl/are_requant.sv
 +++ b/rtl/are_requant.sv
-@@ -43,8 +43,8 @@
+@@ -44,8 +44,8 @@
    localparam int GROUPS = LANES / SLICE_LANES;
  
    // Keep 17 bits below the quantum. The residual needs them down to its own unit, 2^-16 of
@@ -102,7 +102,7 @@ diff -ruN a/rtl/are_requant.sv b/rtl/are_requant.sv
    localparam int FRACTION = 17;
  
    logic [2:0]                               core_rst_n_q;
-@@ -68,6 +68,11 @@
+@@ -69,6 +69,11 @@
    logic [31:0]                              round_answer_data;
    logic [GROUPS-1:0]                        round_nan_block;
    logic [GROUPS-1:0]                        round_pass;
@@ -114,7 +114,7 @@ diff -ruN a/rtl/are_requant.sv b/rtl/are_requant.sv
    logic [GROUPS-1:0][1:0]                   scale_gain;
    logic [GROUPS-1:0]                        residual_pass;
    logic                                     write_enable;
-@@ -81,6 +86,7 @@
+@@ -84,6 +89,7 @@
    logic [GROUPS-1:0]                        align_clk;
    logic [GROUPS-1:0]                        normalize_clk;
    logic [GROUPS-1:0]                        round_clk;
@@ -122,7 +122,7 @@ diff -ruN a/rtl/are_requant.sv b/rtl/are_requant.sv
  
    // Register the core reset, once for each of the control units below, so that no copy
    // drives every reset of the partition. Each copy is one register from the pin, like
-@@ -122,6 +128,10 @@
+@@ -125,6 +131,10 @@
      .round_answer_data (round_answer_data),
      .round_nan_block   (round_nan_block),
      .round_pass        (round_pass),
@@ -133,7 +133,7 @@ diff -ruN a/rtl/are_requant.sv b/rtl/are_requant.sv
      .scale_gain        (scale_gain),
      .residual_pass     (residual_pass),
      .write_enable      (write_enable),
-@@ -186,6 +196,24 @@
+@@ -191,6 +201,24 @@
      );
    end
  
@@ -158,7 +158,7 @@ diff -ruN a/rtl/are_requant.sv b/rtl/are_requant.sv
    assign sum_data[0] = sum0_data;
    assign sum_data[1] = sum1_data;
    assign sum_data[2] = sum2_data;
-@@ -253,6 +281,8 @@
+@@ -258,6 +286,8 @@
        .exponent    (exponent),
        .nan_block   (round_nan_block[GROUP]),
        .pass        (round_pass[GROUP]),
@@ -181,7 +181,7 @@ diff -ruN a/rtl/are_requant_ctrl.sv b/rtl/are_requant_ctrl.sv
    output logic [COPIES-1:0][1:0]   scale_gain,
    output logic [COPIES-1:0]        residual_pass,
    output logic                     write_enable,
-@@ -53,7 +57,7 @@
+@@ -55,7 +59,7 @@
    localparam int LAST = 11;
    localparam int GROUP_BLOCKS = 32;
  
@@ -190,7 +190,7 @@ diff -ruN a/rtl/are_requant_ctrl.sv b/rtl/are_requant_ctrl.sv
    localparam logic [7:0] SCALE_NAN = 8'hFF;
    localparam logic [7:0] RESIDUAL_OFFSET = 8'd2;
  
-@@ -70,9 +74,10 @@
+@@ -72,9 +76,10 @@
    logic [EGRESS-1:FIRST+1]       nan_block;
    logic [8:5][7:0]               frame_q;
    logic [LAST:9][7:0]            scale_q;
@@ -204,7 +204,7 @@ diff -ruN a/rtl/are_requant_ctrl.sv b/rtl/are_requant_ctrl.sv
    logic [LAST:FIRST]             datapath;
    logic [LAST:FIRST]             pass;
    logic [LAST:FIRST]             access;
-@@ -91,14 +96,12 @@
+@@ -93,14 +98,12 @@
      end
    end
  
@@ -220,7 +220,7 @@ diff -ruN a/rtl/are_requant_ctrl.sv b/rtl/are_requant_ctrl.sv
      cfg_write[FIRST] <= hdr_cfg_write;
      cfg_data <= hdr_cfg_data;
      cfg_error[FIRST] <= hdr_cfg_error;
-@@ -113,15 +116,32 @@
+@@ -115,15 +118,32 @@
      end
    end
  
@@ -256,7 +256,7 @@ diff -ruN a/rtl/are_requant_ctrl.sv b/rtl/are_requant_ctrl.sv
          REG_BLOCKS,
          REG_TAG_DROPS,
          REG_TYPE_DROPS,
-@@ -143,6 +163,7 @@
+@@ -145,6 +165,7 @@
  
    always_ff @(posedge clk) begin
      op[LAST:FIRST+1] <= op[LAST-1:FIRST];
@@ -264,7 +264,7 @@ diff -ruN a/rtl/are_requant_ctrl.sv b/rtl/are_requant_ctrl.sv
      group_end[FIRST+1] <= group_end_next;
      group_end[LAST:FIRST+2] <= group_end[LAST-1:FIRST+1];
      tag[EGRESS-1:FIRST+1] <= tag[EGRESS-2:FIRST];
-@@ -217,6 +238,23 @@
+@@ -219,6 +240,23 @@
      end
    end
  

@@ -1,6 +1,8 @@
 // Egress FIFO
 
-module are_egress_fifo (
+module are_egress_fifo
+  import are_pkg::*;
+(
   input  logic         core_clk,
   input  logic         core_rst_n,
   input  logic         ring_clk,
@@ -10,8 +12,10 @@ module are_egress_fifo (
   input  logic [15:0]  egr_tag,
   input  logic [7:0]   egr_scale,
   input  logic [255:0] egr_data,
+  input  logic         block_taken,
   output logic [6:0]   slots_freed,
   output logic         egress_drop,
+  output logic         egress_open,
   input  logic         ring_credit,
   output logic         ring_valid,
   output logic [1:0]   ring_type,
@@ -40,11 +44,26 @@ module are_egress_fifo (
   logic [6:0]             read_seen;
   logic [6:0]             read_progress;
   logic [BANKS*64-1:0]    write_data;
+  logic                   write_block;
+  logic                   drop_block;
+  logic                   release_block;
+  logic [6:0]             release_count;
+  logic [6:0]             release_step;
+  logic [6:0]             release_gray;
+  logic [6:0]             blocks_pending;
+  logic [6:0]             blocks_emptied;
+  logic [6:0]             blocks_skipped;
   logic                   core_rst_n_sync;
   logic                   core_ready_sync;
   logic                   ring_link_run;
   logic                   ring_link_clear;
   logic [6:0]             write_gray_ring;
+  logic [6:0]             release_gray_ring;
+  logic [6:0]             release_ring;
+  logic [6:0]             blocks_sent;
+  logic                   held_block;
+  logic                   held_released;
+  logic                   ring_drained;
   logic [6:0]             read_ptr;
   logic [6:0]             read_ptr_step;
   logic [6:0]             read_gray;
@@ -124,6 +143,45 @@ module are_egress_fifo (
     end
   end
 
+  // Core side: release each block to the ring once the fabric has taken its residual.
+  // The requantizer reports each taken residual of a data block. Blocks that a ring
+  // restart empties or that are dropped here are still taken later, so their reports
+  // release nothing. The count is held through a core reset, like the write pointer, so
+  // that a residual taken at the edge of the reset still releases its block.
+  assign write_block = write_enable & (egr_type == TYPE_DATA);
+  assign drop_block = egr_valid & ~core_link_run & (egr_type == TYPE_DATA);
+  assign release_block = block_taken & (blocks_skipped == '0);
+  assign release_step = release_count + 7'd1;
+
+  always_ff @(posedge core_clk) begin
+    if (core_link_clear) begin
+      release_count <= '0;
+      release_gray <= '0;
+    end else if (release_block) begin
+      release_count <= release_step;
+      release_gray <= release_step ^ (release_step >> 1);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_link_clear) begin
+      blocks_pending <= '0;
+    end else begin
+      blocks_pending <= blocks_pending + {6'd0, write_block} - {6'd0, release_block};
+    end
+  end
+
+  // After a core reset nothing is left to be taken, so a fresh clear forgets the skips
+  assign blocks_emptied = core_link_clear ? blocks_pending - {6'd0, release_block} : 7'd0;
+
+  always_ff @(posedge core_clk) begin
+    if (core_link_clear && core_fresh) begin
+      blocks_skipped <= '0;
+    end else begin
+      blocks_skipped <= blocks_skipped + blocks_emptied + {6'd0, drop_block} - {6'd0, block_taken & ~release_block};
+    end
+  end
+
   // Core side: return slots to the pop control. Entries read by the ring side, dropped writes
   // and entries emptied by a ring restart all come back. After a core reset the pop control
   // starts from a full count, so the entries emptied then are not returned.
@@ -134,6 +192,8 @@ module are_egress_fifo (
       core_fresh <= 1'b0;
     end
   end
+
+  assign egress_open = ~core_fresh;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n || core_link_clear) begin
@@ -179,11 +239,28 @@ module are_egress_fifo (
     .data_out (write_gray_ring)
   );
 
-  are_link_remote u_ring_link (
+  are_sync #(
+    .WIDTH (7)
+  ) u_release_sync (
+    .clk      (ring_clk),
+    .data_in  (release_gray),
+    .data_out (release_gray_ring)
+  );
+
+  for (genvar i = 0; i < 7; i++) begin : g_release_bin
+    assign release_ring[i] = ^release_gray_ring[6:i];
+  end
+
+  // A core reset lets the ring side drain every entry up to the first block that is not
+  // released, since the fabric already holds the residuals of the released ones
+  are_link_remote #(
+    .DRAIN (1'b1)
+  ) u_ring_link (
     .clk        (ring_clk),
     .rst_n      (ring_rst_n),
     .core_rst_n (core_rst_n_sync),
     .core_ready (core_ready_sync),
+    .drained    (ring_drained),
     .up         (ring_up),
     .echo       (ring_echo),
     .run        (ring_link_run),
@@ -201,9 +278,13 @@ module are_egress_fifo (
     end
   end
 
-  // Ring side: hold the next entry in the memory output and send it on a credit
-  assign send = ring_link_run & held & (credits != 8'd0);
+  // Ring side: hold the next entry in the memory output and send it on a credit. A block
+  // also waits for its release, and an answer needs none.
+  assign held_block = read_data[281:280] == TYPE_DATA;
+  assign held_released = ~held_block | (blocks_sent != release_ring);
+  assign send = ring_link_run & held & held_released & (credits != 8'd0);
   assign read_enable = ring_link_run & (read_gray != write_gray_ring) & (~held | send);
+  assign ring_drained = held ? ~held_released : read_gray == write_gray_ring;
   assign read_ptr_step = read_ptr + 7'd1;
 
   always_ff @(posedge ring_clk) begin
@@ -221,6 +302,14 @@ module are_egress_fifo (
       held <= 1'b0;
     end else begin
       held <= read_enable | (held & ~send);
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_link_clear) begin
+      blocks_sent <= '0;
+    end else if (send && held_block) begin
+      blocks_sent <= blocks_sent + 7'd1;
     end
   end
 

@@ -1,10 +1,13 @@
 // Link restart, port or ring side
 
-module are_link_remote (
+module are_link_remote #(
+  parameter bit DRAIN = 1'b0
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic core_rst_n,
   input  logic core_ready,
+  input  logic drained,
   output logic up,
   output logic echo,
   output logic run,
@@ -14,15 +17,20 @@ module are_link_remote (
   // Six cycles cover the clear register, its copy at the write side and the pointer
   localparam logic [2:0] CLEAR_LAST = 3'd5;
 
+  // Three cycles let the synchronized pointers settle behind the core reset
+  localparam logic [2:0] DRAIN_LEAST = 3'd2;
+
   typedef enum logic [1:0] {
     LINK_HALT  = 2'd0,
     LINK_CLEAR = 2'd1,
-    LINK_RUN   = 2'd2
+    LINK_RUN   = 2'd2,
+    LINK_DRAIN = 2'd3
   } link_state_t;
 
   link_state_t state;
   link_state_t state_next;
   logic        seen_low;
+  logic        reset_seen;
   logic [2:0]  count;
 
   // Choose the next state
@@ -41,9 +49,14 @@ module are_link_remote (
           state_next = LINK_RUN;
         end
       end
+      LINK_DRAIN: begin
+        if (count >= DRAIN_LEAST && drained) begin
+          state_next = LINK_HALT;
+        end
+      end
       default: begin
         if (!core_rst_n) begin
-          state_next = LINK_HALT;
+          state_next = DRAIN ? LINK_DRAIN : LINK_HALT;
         end
       end
     endcase
@@ -68,10 +81,20 @@ module are_link_remote (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || state != LINK_CLEAR) begin
+    if (!rst_n || (state != LINK_CLEAR && state != LINK_DRAIN)) begin
       count <= '0;
-    end else begin
+    end else if (count != 3'd7) begin
       count <= count + 3'd1;
+    end
+  end
+
+  // Remember a core reset until the link restarts. After a drain the core may already be
+  // out of reset, and the echo must still reach the core side.
+  always_ff @(posedge clk) begin
+    if (!rst_n || state_next == LINK_CLEAR) begin
+      reset_seen <= 1'b0;
+    end else if (!core_rst_n) begin
+      reset_seen <= 1'b1;
     end
   end
 
@@ -82,11 +105,16 @@ module are_link_remote (
       echo <= 1'b0;
     end else begin
       up <= state_next == LINK_RUN;
-      echo <= !core_rst_n;
+      if (DRAIN) begin
+        echo <= state_next == LINK_HALT && (reset_seen || !core_rst_n);
+      end else begin
+        echo <= !core_rst_n;
+      end
     end
   end
 
-  assign run = state == LINK_RUN;
+  // A drain still reads the core side's pointers
+  assign run = state == LINK_RUN || state == LINK_DRAIN;
   assign clear = state == LINK_CLEAR;
 
 endmodule

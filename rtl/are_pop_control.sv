@@ -17,6 +17,7 @@ module are_pop_control
   input  logic                      res_start_valid,
   input  logic [15:0]               res_start_tag,
   input  logic [6:0]                egress_freed,
+  input  logic                      egress_open,
   output logic [PORTS-1:0]          pop_valid,
   output logic [PORTS*SHIFT_W-1:0]  pop_shift,
   output logic [PORTS-1:0]          pop_clear,
@@ -141,7 +142,7 @@ module are_pop_control
   assign do_type = ~do_config & (|wrong_type);
   assign do_stale = ~do_config & ~(|wrong_type) & (|stale);
   assign tags_settled = ~do_config & ~(|wrong_type) & ~(|stale) & (&is_data) & same_tag & expected_valid;
-  assign do_block = tags_settled & on_time & egress_room & resid_ready;
+  assign do_block = tags_settled & on_time & egress_room & egress_open & resid_ready;
   assign do_pass = tags_settled & ~on_time & resid_ready;
 
   always_comb begin

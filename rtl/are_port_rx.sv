@@ -124,6 +124,7 @@ module are_port_rx #(
     .rst_n      (rst_n),
     .core_rst_n (core_rst_n_sync),
     .core_ready (core_ready_sync),
+    .drained    (1'b0),
     .up         (up),
     .echo       (echo),
     .run        (link_run),

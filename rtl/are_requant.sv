@@ -25,6 +25,7 @@ module are_requant
   output logic [255:0]                 egr_data,
   output logic                         res_in_avail,
   output logic                         res_out_free,
+  output logic                         res_out_taken,
   output logic                         res_start_valid,
   output logic [15:0]                  res_start_tag,
   input  logic                         mem_in_valid,
@@ -71,6 +72,8 @@ module are_requant
   logic [GROUPS-1:0][1:0]                   scale_gain;
   logic [GROUPS-1:0]                        residual_pass;
   logic                                     write_enable;
+  logic                                     write_pass;
+  logic                                     write_close;
   logic [7:0]                               write_scale;
   logic                                     write_group_end;
   logic [LANES-1:0][VAL_W-2:0]              magnitude;
@@ -125,6 +128,8 @@ module are_requant
     .scale_gain        (scale_gain),
     .residual_pass     (residual_pass),
     .write_enable      (write_enable),
+    .write_pass        (write_pass),
+    .write_close       (write_close),
     .write_scale       (write_scale),
     .write_group_end   (write_group_end),
     .egr_valid         (egr_valid),
@@ -287,13 +292,16 @@ module are_requant
     .start_valid     (res_start_valid),
     .start_tag       (res_start_tag),
     .write_enable    (write_enable),
+    .write_block     (~write_pass),
+    .write_close     (write_close),
     .write_data      (residual),
     .write_scale     (write_scale),
     .write_group_end (write_group_end),
     .mem_out_valid   (mem_out_valid),
     .mem_out_data    (mem_out_data),
     .mem_out_ready   (mem_out_ready),
-    .res_out_free    (res_out_free)
+    .res_out_free    (res_out_free),
+    .res_out_taken   (res_out_taken)
   );
 
   // Tie off scan until the chains are stitched

@@ -37,6 +37,8 @@ module are_requant_ctrl
   output logic [COPIES-1:0][1:0]   scale_gain,
   output logic [COPIES-1:0]        residual_pass,
   output logic                     write_enable,
+  output logic                     write_pass,
+  output logic                     write_close,
   output logic [7:0]               write_scale,
   output logic                     write_group_end,
   output logic                     egr_valid,
@@ -166,7 +168,8 @@ module are_requant_ctrl
 
   // Count blocks into outbound groups in operation order. A group closes at 32 blocks or
   // on the block that ends a bucket, and blocks of length 0 neither count toward a bucket
-  // nor end one. Only the closing flag travels on with the operation.
+  // nor end one. Only the closing flag travels on with the operation. The outbound side
+  // also closes a group ahead of a configuration answer, which leaves this count as is.
   assign bucket_end = length != '0 && {1'b0, bucket_count} + 17'd1 >= {1'b0, length};
   assign group_end_next = group_count == 5'(GROUP_BLOCKS - 1) || bucket_end;
 
@@ -241,6 +244,8 @@ module are_requant_ctrl
   // Set the residual scale. An all-zero residual takes scale 0 so that it never raises
   // the frame of the next step, and a residual pass keeps its inbound scale.
   assign write_enable = datapath[LAST];
+  assign write_pass = pass[LAST];
+  assign write_close = access[LAST];
   assign write_group_end = group_end[LAST];
 
   always_comb begin

@@ -9,13 +9,16 @@ module are_resid_outbound
   input  logic               start_valid,
   input  logic [15:0]        start_tag,
   input  logic               write_enable,
+  input  logic               write_block,
+  input  logic               write_close,
   input  logic [LANES*8-1:0] write_data,
   input  logic [7:0]         write_scale,
   input  logic               write_group_end,
   output logic               mem_out_valid,
   output logic [255:0]       mem_out_data,
   input  logic               mem_out_ready,
-  output logic               res_out_free
+  output logic               res_out_free,
+  output logic               res_out_taken
 );
 
   localparam int GROUPS = LANES / SLICE_LANES;
@@ -35,15 +38,29 @@ module are_resid_outbound
   } beat_t;
 
   logic [7:0]                   write_pointer;
-  logic [7:0]                   closed_pointer;
+  logic                         group_open;
+  logic                         last_block;
+  logic [7:0]                   last_scale;
+  logic                         close_mark;
+  logic                         close_at_pending;
+  logic                         close_now;
+  logic                         scale_write;
+  logic [7:0]                   scale_address;
+  logic [63:0]                  scale_data;
   gather_t                      gather;
   logic [7:0]                   gather_pointer;
   logic                         gather_read;
   logic                         gather_pending;
   logic                         gather_last;
+  logic                         gather_done;
+  logic                         gather_restart;
   logic [5:0]                   gather_count;
   logic [5:0]                   gather_length;
+  logic [5:0]                   group_length;
   logic [GROUP_BLOCKS-1:0][7:0] gather_scales;
+  logic [GROUP_BLOCKS-1:0]      gather_marks;
+  logic [GROUP_BLOCKS-1:0]      group_marks;
+  logic [GROUP_BLOCKS-1:0]      element_marks;
   // verilator lint_off UNUSEDSIGNAL
   logic [63:0]                  scale_word;
   // verilator lint_on UNUSEDSIGNAL
@@ -59,31 +76,62 @@ module are_resid_outbound
   logic                         element_issue;
   logic                         stage_valid;
   beat_t                        stage_beat;
+  logic                         stage_block;
   logic [255:0]                 element_data;
   logic [255:0]                 stage_data;
   logic                         stage_drain;
   logic                         skid_valid;
+  logic                         skid_fill;
   logic                         skid_select;
+  logic                         skid_block;
   logic                         skid_clk;
   logic [255:0]                 skid_data;
   logic                         output_clk;
   logic                         output_valid;
   logic [255:0]                 output_data;
+  logic                         output_block;
 
-  // Advance the window, and close a group on the block that ends it
+  // Advance the window
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
-      closed_pointer <= '0;
     end else if (write_enable) begin
       write_pointer <= write_pointer + 8'd1;
-      if (write_group_end) begin
-        closed_pointer <= write_pointer + 8'd1;
-      end
     end
   end
 
-  // Store the window. The scale memory keeps the group's end mark beside each scale.
+  // Close the open group ahead of a configuration answer, which would otherwise wait on
+  // the ring behind blocks of a group that may never fill. The answer writes no slot, so
+  // the scale memory's write port is free to mark the last slot as the group's end. A
+  // gather that has already read that slot ends the group itself.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_open <= 1'b0;
+    end else if (write_enable) begin
+      group_open <= !write_group_end;
+    end else if (write_close) begin
+      group_open <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_enable) begin
+      last_block <= write_block;
+      last_scale <= write_scale;
+    end
+  end
+
+  assign close_mark = write_close && group_open;
+  assign close_at_pending = close_mark && gather_pending && gather_pointer == write_pointer;
+  assign close_now = close_mark && gather == COLLECT && !gather_pending && gather_pointer == write_pointer &&
+                     gather_count != '0;
+  assign scale_write = write_enable || close_mark;
+  assign scale_address = write_enable ? write_pointer : write_pointer - 8'd1;
+  assign scale_data = write_enable ? {write_block, {7{write_group_end, write_scale}}} :
+                                     {last_block, {7{1'b1, last_scale}}};
+
+  // Store the window. The scale memory keeps the group's end mark beside each scale, and
+  // in its top bit a mark for the residual of a data block.
   for (genvar g = 0; g < GROUPS; g++) begin : g_window
     are_resid_ram u_ram (
       .write_clk     (clk),
@@ -99,13 +147,13 @@ module are_resid_outbound
     );
   end
 
-  // The spare bits of the scale memory repeat the word, since constant pins would need a
-  // tie cell each in layout
+  // The other spare bits of the scale memory repeat the word, since constant pins would
+  // need a tie cell each in layout
   are_resid_ram u_scale_ram (
     .write_clk     (clk),
-    .write_enable  (write_enable),
-    .write_address (write_pointer[6:0]),
-    .write_data    ({write_scale[0], {7{write_group_end, write_scale}}}),
+    .write_enable  (scale_write),
+    .write_address (scale_address[6:0]),
+    .write_data    (scale_data),
     .write_mask    ({64{1'b1}}),
     .read_clk      (clk),
     .read_enable   (gather_read),
@@ -114,10 +162,17 @@ module are_resid_outbound
     .scan_en       (scan_en)
   );
 
-  // Gather the scales of the next closed group, one slot a cycle. The end mark of the slot
-  // in flight stops the next read, so no slot is read twice.
-  assign gather_last = gather_pending && scale_word[8];
-  assign gather_read = gather == COLLECT && gather_pointer != closed_pointer && !gather_last;
+  // Gather the scales of each group as its slots are written, one slot a cycle. The end
+  // mark of the slot in flight stops the next read, so no slot is read twice.
+  assign gather_last = gather_pending && (scale_word[8] || close_at_pending);
+  assign gather_read = gather == COLLECT && gather_pointer != write_pointer && !gather_last &&
+                       !(close_mark && gather_pointer == scale_address);
+  assign gather_done = gather == READY || gather_last;
+  assign group_length = gather == READY ? gather_length : gather_count + 6'd1;
+
+  // Start on the next group as the scale beat issues, when the beat leaves the read stage
+  // at the next edge, before the first new scale lands. Otherwise wait for it to leave.
+  assign gather_restart = scale_issue && !skid_fill;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -131,17 +186,23 @@ module are_resid_outbound
       if (gather_read) begin
         gather_pointer <= gather_pointer + 8'd1;
       end
-      if (gather_pending) begin
-        gather_count <= gather_count + 6'd1;
-      end
       if (gather_last) begin
-        gather <= READY;
         gather_length <= gather_count + 6'd1;
-      end else if (scale_issue) begin
-        gather <= SENT;
-      end else if (stage_drain && stage_beat == SCALE_BEAT) begin
+      end else if (close_now) begin
+        gather_length <= gather_count;
+      end
+      if (gather_restart || (gather == SENT && stage_drain && stage_beat == SCALE_BEAT)) begin
         gather <= COLLECT;
         gather_count <= '0;
+      end else begin
+        if (gather_pending) begin
+          gather_count <= gather_count + 6'd1;
+        end
+        if (scale_issue) begin
+          gather <= SENT;
+        end else if (gather_last || close_now) begin
+          gather <= READY;
+        end
       end
     end
   end
@@ -149,6 +210,23 @@ module are_resid_outbound
   always_ff @(posedge clk) begin
     if (gather_pending) begin
       gather_scales[gather_count[4:0]] <= scale_word[7:0];
+      gather_marks[gather_count[4:0]] <= scale_word[63];
+    end
+  end
+
+  // Keep the block marks of the group in issue, since the gather moves on
+  always_comb begin
+    group_marks = gather_marks;
+    if (gather_pending) begin
+      group_marks[gather_count[4:0]] = scale_word[63];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scale_issue) begin
+      element_marks <= group_marks;
+    end else if (element_issue) begin
+      element_marks <= element_marks >> 1;
     end
   end
 
@@ -177,7 +255,7 @@ module are_resid_outbound
   assign stage_free = !stage_valid || !skid_valid;
   assign start_issue = tag_known && !start_sent && stage_free;
   assign element_issue = start_sent && elements_left != '0 && stage_free;
-  assign scale_issue = start_sent && elements_left == '0 && gather == READY && stage_free;
+  assign scale_issue = start_sent && elements_left == '0 && gather_done && stage_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -195,7 +273,7 @@ module are_resid_outbound
         element_pointer <= element_pointer + 8'd1;
         elements_left <= elements_left - 6'd1;
       end else if (scale_issue) begin
-        elements_left <= gather_length;
+        elements_left <= group_length;
       end
       if (start_issue || element_issue || scale_issue) begin
         stage_valid <= 1'b1;
@@ -204,6 +282,12 @@ module are_resid_outbound
         stage_valid <= 1'b0;
       end
       res_out_free <= stage_drain && stage_beat == ELEMENT_BEAT;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_issue || element_issue || scale_issue) begin
+      stage_block <= element_issue && element_marks[0];
     end
   end
 
@@ -219,6 +303,8 @@ module are_resid_outbound
   // whenever it is empty or the fabric takes its beat, from the skid register first. The
   // skid register catches the read stage while the output waits, and loads only while it
   // is empty.
+  assign skid_fill = output_valid && !mem_out_ready && (skid_valid || stage_valid);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       output_valid <= 1'b0;
@@ -226,8 +312,8 @@ module are_resid_outbound
       skid_select <= 1'b0;
     end else begin
       output_valid <= (output_valid && !mem_out_ready) || skid_valid || stage_valid;
-      skid_valid <= output_valid && !mem_out_ready && (skid_valid || stage_valid);
-      skid_select <= output_valid && !mem_out_ready && (skid_valid || stage_valid);
+      skid_valid <= skid_fill;
+      skid_select <= skid_fill;
     end
   end
 
@@ -240,6 +326,7 @@ module are_resid_outbound
 
   always_ff @(posedge skid_clk) begin
     skid_data <= stage_data;
+    skid_block <= stage_block;
   end
 
   // The fabric's ready arrives late in the cycle, so it drives the gate's enable alone,
@@ -255,9 +342,16 @@ module are_resid_outbound
 
   always_ff @(posedge output_clk) begin
     output_data <= skid_select ? skid_data : stage_data;
+    output_block <= skid_select ? skid_block : stage_block;
   end
 
   assign mem_out_valid = output_valid;
   assign mem_out_data = output_data;
+
+  // Report each residual of a data block that the fabric takes. The register has no
+  // reset, so a beat taken at the edge where a core reset takes effect is still reported.
+  always_ff @(posedge clk) begin
+    res_out_taken <= output_valid && mem_out_ready && output_block;
+  end
 
 endmodule

@@ -98,6 +98,7 @@ module are_top
   logic                         event_type_drop;
   logic                         event_skip;
   logic                         egress_drop;
+  logic                         egress_open;
   logic [6:0]                   slots_freed;
   logic [16:0]                  bucket;
   logic [31:0]                  answer_data;
@@ -122,6 +123,7 @@ module are_top
   logic [255:0]                 egr_data;
   logic                         res_in_avail;
   logic                         res_out_free;
+  logic                         res_out_taken;
   logic                         res_start_valid;
   logic [15:0]                  res_start_tag;
 
@@ -385,6 +387,7 @@ module are_top
     .res_start_valid (res_start_valid),
     .res_start_tag   (res_start_tag),
     .egress_freed    (slots_freed),
+    .egress_open     (egress_open),
     .pop_valid       (pop_valid),
     .pop_shift       (pop_shift),
     .pop_clear       (pop_clear),
@@ -609,6 +612,7 @@ module are_top
     .egr_data        (egr_data),
     .res_in_avail    (res_in_avail),
     .res_out_free    (res_out_free),
+    .res_out_taken   (res_out_taken),
     .res_start_valid (res_start_valid),
     .res_start_tag   (res_start_tag),
     .mem_in_valid    (mem_in_valid),
@@ -633,8 +637,10 @@ module are_top
     .egr_tag     (egr_tag),
     .egr_scale   (egr_scale),
     .egr_data    (egr_data),
+    .block_taken (res_out_taken),
     .slots_freed (slots_freed),
     .egress_drop (egress_drop),
+    .egress_open (egress_open),
     .ring_credit (ring_credit),
     .ring_valid  (ring_valid),
     .ring_type   (ring_type),
