@@ -126,6 +126,11 @@ budget-shares-test:
 check-recovery-test:
 	@tests/check_recovery build
 
+# The latency target on altered latency logs, which must each give the
+# expected verdict
+check-latency-test:
+	@tests/check_latency build/checks/latency_test
+
 # Tests that continuous integration runs, in order
 test:
 	@echo "test: sources and bench"
@@ -144,6 +149,8 @@ test:
 	@$(MAKE) --no-print-directory ci-check
 	@echo "test: spare checks on altered layouts"
 	@$(MAKE) --no-print-directory check-floorplan-spares-test
+	@echo "test: latency target on altered logs"
+	@$(MAKE) --no-print-directory check-latency-test
 	@echo "test: latency, throughput, utilization and channels"
 	@$(MAKE) --no-print-directory check-targets-ci
 	@echo "test: passed"
@@ -218,4 +225,4 @@ clean:
 
 .PHONY: synth $(foreach level,$(LEVELS),synth-$(level) early-$(level) signoff-$(level)) early bench-signoff \
 	bench-signoff-b signoff-are_requant_b signoff-are_top_b signoff-checks-b ci-check test signoff clean sources check-sources rev-b synth-are_requant_b compare-revisions \
-	compare-revisions-test power-breakdown check-recovery-test budget-shares-test
+	compare-revisions-test power-breakdown check-recovery-test check-latency-test budget-shares-test

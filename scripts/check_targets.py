@@ -303,8 +303,9 @@ def check_latency(table, folders):
         table.judge(target, bound, "-", source, False, "the log holds no figure or verdict")
         return
     figure = int(cycles.group(1))
-    table.judge(target, bound, f"{figure} cycles", source, figure <= LATENCY_CYCLES,
-                "" if verdict.group(1) == "PASS" else "the testbench reported LATENCY FAIL")
+    passed = verdict.group(1) == "PASS"
+    table.judge(target, bound, f"{figure} cycles", source, passed and figure <= LATENCY_CYCLES,
+                "" if passed else "the testbench reported LATENCY FAIL")
 
 
 def check_throughput(table, folders):
@@ -691,6 +692,7 @@ def main():
                         help="only the targets whose inputs continuous integration builds")
     parser.add_argument("--recovery", action="store_true",
                         help="only release 1.3's power, hold, area, drop and slack targets")
+    parser.add_argument("--latency", action="store_true", help="only the latency target")
     arguments = parser.parse_args()
     build = os.path.abspath(arguments.build)
     settings = os.path.abspath(arguments.settings) if arguments.settings else None
@@ -705,6 +707,9 @@ def main():
           + (", revision B" if revision_b else ""), flush=True)
     if arguments.recovery:
         check_recovery(table, folders)
+        return 0 if table.report() else 1
+    if arguments.latency:
+        check_latency(table, folders)
         return 0 if table.report() else 1
     requant = run_floorplan_check(os.path.dirname(folders.level("are_requant")), "are_requant", settings)
     if revision_b:
