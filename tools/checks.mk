@@ -213,11 +213,13 @@ check-targets-b:
 	@python3 scripts/check_targets.py --build build --revision b --flat $(CHECKS_BUILD)/flat_b --checks $(CHECKS_BUILD)
 
 # The targets whose inputs continuous integration builds: the placed
-# requantizer, the latency run and the testbench. The latency run is judged
-# from its log, so a failed run still reaches the table.
+# requantizer, the latency run and the testbench. A failed latency run still
+# reaches the table, and then fails the target.
 check-targets-ci:
-	@$(MAKE) --no-print-directory latency || echo "check-targets: the latency run failed"
-	@python3 scripts/check_targets.py --build build --ci
+	@status=0; \
+	  $(MAKE) --no-print-directory latency || { echo "check-targets: the latency run failed"; status=1; }; \
+	  python3 scripts/check_targets.py --build build --ci || status=1; \
+	  exit $$status
 
 .PHONY: check-views check-views-test check-views-rev-a check-views-rev-b \
   $(foreach revision,a b,$(foreach partition,$(views_partitions),check-views-lef-$(partition)-$(revision)) \
