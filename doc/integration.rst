@@ -385,8 +385,11 @@ The memory fabric:
 * sends the inbound start beat after each core reset, with the first tag whose
   outbound residual it has not received, then the residuals from that tag on in
   tag order in groups,
-* discards any partial outbound group when the core is reset, and expects a new
-  outbound start beat,
+* keeps every outbound element beat that it has taken, also of a group that a
+  core reset cuts short, and expects a new outbound start beat,
+* takes each outbound beat when it is offered, since a block leaves on the ring
+  only after its residual, and a beat held back costs the ring a cycle that it
+  does not make up once the few released blocks have gone,
 * carries at least 33 beats per 32 blocks in each direction to keep one block per
   port clock (specification, section Beat rate), so buckets shorter than 10
   blocks run below full rate,
@@ -395,7 +398,10 @@ The memory fabric:
   is added to (interface, section Memory fabric streams).
 
 Software sets the bucket length with a write to ``BUCKET`` between buckets. With
-a bucket length of 0, the outbound stream sends only full groups of 32.
+a bucket length of 0, the outbound stream sends only full groups of 32 and
+groups closed ahead of a configuration packet, and the ring blocks wait with
+their residuals. End a stream with a bucket end or a configuration packet, such
+as a read of ``BLOCKS``, so that its last blocks leave.
 
 Revision B
 ==========

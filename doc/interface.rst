@@ -121,6 +121,9 @@ Ring link
 The ring side sends one entry in each ring cycle in which ``ring_valid`` is 1, and
 it sends only while it holds a credit. Each ``ring_credit`` pulse grants one
 credit, and at most 255 credits may be outstanding. Entries leave in pop order.
+A data block leaves only once the fabric has taken its outbound residual
+(section Outbound), so it waits in the engine until its group's beats up to its
+own have gone out.
 
 ===============  ==================================  =================================  ==========================
 ``ring_type``    ``ring_tag``                        ``ring_data``                      ``ring_scale``
@@ -181,12 +184,21 @@ Outbound (engine to the fabric)
 -------------------------------
 
 After each core reset the engine sends a start beat with the tag of the inbound
-start beat, once that has arrived. It closes a group at 32 blocks or at the end of
-a bucket, as set by ``BUCKET`` (specification, section Residual streams), and
-sends it once the whole group is in its 128-block outbound window. Unused scale
-slots of a short group are 255, and an empty group is never sent. With a bucket
-length of 0 a group is sent only when it holds 32 blocks, so the residuals of the
-last blocks of a stream that stops inside a group stay in the window.
+start beat, once that has arrived. It closes a group at 32 blocks, at the end of
+a bucket, as set by ``BUCKET`` (specification, section Residual streams), or
+ahead of a configuration packet, and sends it once the whole group is in its
+128-block outbound window. Unused scale slots of a short group are 255, and an
+empty group is never sent. A group closed ahead of a configuration packet ends
+with the last block popped before the packet, and the next group still ends at
+the next 32nd block. With a bucket length of 0 a group is otherwise sent only
+when it holds 32 blocks, so the last blocks of a stream that stops inside a
+group stay in the engine, residuals and ring blocks alike, until a configuration
+packet or more blocks arrive.
+
+A residual is received when its element beat transfers. Keep every element beat
+that you take, also of a group that a core reset cuts short, since its scale beat
+came first. The engine sends a block on the ring only after you have taken its
+residual, so a block on the ring always has its new residual with you.
 
 Each tag from the start tag on has one outbound residual. For a block
 popped from the four ports it is the residual computed by the requantizer, and
@@ -246,7 +258,9 @@ counter write and an egress drop in the same      The write clears the counter f
 cycle                                            it, so the answer is 0 and the next read gives 1. Other counters
                                                  count at pops, which cannot coincide with a write.
 answers and blocks on the egress FIFO            The requantizer is the only writer, one entry per operation in pop
-                                                 order, so the ring sees answers and blocks in pop order.
+                                                 order, so the ring sees answers and blocks in pop order. An answer
+                                                 closes the open outbound group, so it never waits for blocks popped
+                                                 after it.
 configuration packet without a free egress slot  The packet waits at the head of port 0. Lower rules may act on the
                                                  other ports in the meantime.
 several heads to drop                            Tag drops of several ports happen in one cycle. Type drops happen
@@ -268,7 +282,8 @@ ring withholds credits                           The egress FIFO fills, pops wai
 inbound window full                              ``mem_in_ready`` is 0.
 no inbound residual ready                        Data pops and residual passes wait.
 outbound window full                             Data pops and residual passes wait for a slot.
-fabric not ready for an outbound beat            ``mem_out_valid`` stays 1 with the beat held.
+fabric not ready for an outbound beat            ``mem_out_valid`` stays 1 with the beat held, and the blocks whose
+                                                 residuals are behind it wait for the ring.
 ===============================================  ====================================================================
 
 Resets
@@ -286,7 +301,9 @@ from at most 4 cycles of their clock after the reset pin behind them goes low,
 and stay 0 while the logic behind them is in reset. Under a core reset
 ``d2dP_credit`` and ``ring_valid`` are 0 from at most 8 cycles of their clock
 after ``core_rst_n`` goes low, because the reset has to cross to the port or
-ring side first.
+ring side first. The ring side first sends the entries ahead of the first block
+whose residual the fabric has not taken, as its credits allow (section Core reset
+alone).
 
 Core reset alone (``core_rst_n``)
 ---------------------------------
@@ -301,13 +318,14 @@ die-to-die ports          All FIFO entries are emptied. Packets that arrive whil
                           comes in between, these credits are not returned, and the port grants 64
                           after its restart instead.
 ring                      The egress FIFO is emptied, and blocks in the pipeline are lost. The ring
-                          credits you granted stay valid. Entries written before the reset can
-                          still be sent until the ring side sees the reset through its synchronizer
-                          (at most 8 ring cycles); from then on ``ring_valid`` is 0 until new
-                          entries arrive.
+                          credits you granted stay valid. Entries ahead of the first block whose
+                          residual you have not taken are still sent, as the credits allow, and
+                          the others are lost. Without such entries ``ring_valid`` is 0 from at
+                          most 8 ring cycles after the reset pin falls, until new entries arrive.
 memory fabric             ``mem_in_ready`` and ``mem_out_valid`` are 0 while the core is in reset.
-                          Both streams restart with a start beat. Discard an outbound group that you
-                          did not receive whole, and send nothing of the old inbound stream.
+                          Both streams restart with a start beat. Keep every outbound element beat
+                          that you took, also of a group cut short, and send nothing of the old
+                          inbound stream.
 registers                 ``BUCKET``, ``SEED`` and the counters return to 0, and in revision B the
                           random source is seeded as if 0 had been written.
 first access after        Packets that arrive before the ports' crossing is re-enabled are dropped
@@ -316,7 +334,8 @@ first access after        Packets that arrive before the ports' crossing is re-e
                           a residual pass and no ring block, unless it lies behind the start tag.
                           The first inbound beat taken must be the start beat. Before it arrives,
                           configuration packets are executed, heads are dropped for their type or
-                          for lying behind another port's head, and data blocks wait for it.
+                          for lying behind another port's head, and data blocks wait for it and
+                          for the ring side's restart.
 ========================  ===========================================================================
 
 Port reset alone (``d2dP_rst_n``)

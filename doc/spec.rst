@@ -400,6 +400,8 @@ Rule  Condition                                    Action                       
 
 Before the start beat has arrived, ``expected_tag`` is unknown. Rules 1 and 2
 act, rule 3 acts only on heads behind another port's head, and rule 4 waits.
+After a core reset rule 4a also waits until the egress crossing has run again
+(section Egress FIFO).
 
 All reservations are taken at the pop, so no later stage can stall, and the pop
 waits on nothing after it. The counts are:
@@ -420,8 +422,37 @@ The egress FIFO is 64 entries deep and five macros wide. Four macros hold the
 block's data and the fifth its type, tag and scale (282 of the 320 bits). Its
 only writer is the requantizer's egress register, and a write is dropped while
 the egress crossing is not running. The ring side keeps the next entry at the
-memory output, sends it when it holds a ring credit, and returns each entry read
-to the pop control's slot count through the read pointer.
+memory output, sends it when it holds a ring credit and the entry is released,
+and returns each entry read to the pop control's slot count through the read
+pointer.
+
+A data block is released once the fabric has taken its outbound residual, so no
+block reaches the ring ahead of its new residual. The requantizer keeps a block
+mark beside each slot's scale in the outbound window, and a register without
+reset pulses ``res_out_taken`` in the cycle after the fabric takes the element
+beat of a marked slot. The pulse is therefore still given for a beat taken at
+the edge where a core reset takes effect. The egress FIFO's core side counts the
+pulses into a release count, which crosses to the ring side as a Gray pointer.
+Like the write pointer, the release count is held through a core reset and
+cleared only while the core side is in CLEAR. The ring side counts the blocks
+that it sends and sends a block only while that count is behind the release
+count. A configuration answer needs no release, but it leaves only after the
+blocks ahead of it.
+
+A ring restart empties entries whose residuals the fabric may still take, and a
+data block written while the crossing is down is dropped but keeps its residual.
+The core side counts these blocks and releases nothing for their pulses. It
+forgets the count in the clear after a core reset, when no pulse can be left.
+After a core reset rule 4a waits until the egress crossing has run again, so no
+data block is dropped then.
+
+A block waits in the FIFO from its egress write until its element beat has been
+taken. With groups of 32 at the full rate, the first block of a group is popped
+about 34 core cycles before the last. Counted from the last block's pop, its
+residual is written at edge 12, the group's scale beat issues at edge 14 and the
+first block's element beat is taken at edge 17. The release then needs about 3
+ring cycles to reach the ring side, and the freed slot about 4 core cycles to
+reach the pop control, so 52 to 55 of the 64 entries are in use by this count.
 
 Tag realignment
 ===============
@@ -447,8 +478,9 @@ stale and 101 as behind in one cycle. It then sends residual passes for 100 and
 
 The outbound residual stream therefore carries each tag from the start tag on,
 once and in order. A tag appears on the ring only when all four ports
-delivered it and it was popped. Its outbound residual is then the computed one,
-and otherwise it is the inbound residual passed through.
+delivered it and it was popped, and only after the fabric has taken its
+outbound residual, which is then the computed one. Otherwise the outbound
+residual is the inbound residual passed through.
 
 Configuration
 =============
@@ -494,19 +526,37 @@ length, a change of ``BUCKET`` cannot misframe it.
 
 After a core reset the fabric must start at the first tag whose outbound
 residual it has not received, and send the inbound residuals from that tag on.
-Every earlier tag's new residual has then reached the fabric, and from the start
-tag on the fabric still holds the residuals that the engine has not replaced, so
-no residual is lost or applied twice. Every zero residual that the fabric sends, at the first step for
+A residual is received when its element beat transfers. The fabric keeps every
+element beat that it has taken, also those of a group that the reset cut short,
+since the group's scale beat came first. Every earlier tag's new residual has
+then reached the fabric, and from the start tag on the fabric still holds the
+residuals that the engine has not replaced, so no residual is lost or applied
+twice. A block leaves on the ring only after its residual has been taken, and on
+a core reset the ring side still sends every entry ahead of the first block that
+is not released (section Crossings). Every block on the ring therefore has its
+new residual in the fabric, and every other tag keeps its old one. Every zero residual that the fabric sends, at the first step for
 example, must have scale 0 (section Residual).
 
 The outbound side sends a start beat of its own, carrying ``res_start_tag``, once
-the inbound start beat has arrived. It closes a group at 32 blocks or on the block
-that ends a bucket. It counts data blocks and residual passes with a nonzero
+the inbound start beat has arrived. It closes a group at 32 blocks, on the block
+that ends a bucket, or ahead of a configuration answer. It counts data blocks and residual passes with a nonzero
 ``hdr_len`` since the bucket began, and the block whose count reaches its
 ``hdr_len`` ends the bucket. A length lowered inside a bucket therefore ends it at
 the next block, and operations with ``hdr_len`` = 0 neither count nor end a
-bucket. A group is sent once all of it is in the outbound window, and each slot
-read out is returned to the pop control with a ``res_out_free`` pulse.
+bucket. A configuration answer writes no slot, so the outbound side then marks
+the last slot written as the end of its group, or ends the group at once if its
+gather has read that slot already. The answer leaves on the ring behind the
+blocks ahead of it, and without this close it would wait for a group that may
+never fill, or stop the pops once answers have filled the egress FIFO. The
+32-block count goes on across such a close.
+
+The gather reads each slot's scale and mark as soon as the slot is written. A
+group's scale beat issues as its last slot is read, and the gather starts on the
+next group as that scale beat leaves the read stage, which it does at the next
+edge unless the fabric is holding the output register. The next scale beat is
+therefore ready when the group's last element beat issues, and groups follow each
+other with no idle cycle. Each slot read out is returned to the pop control with
+a ``res_out_free`` pulse.
 
 Beat rate
 ---------
@@ -517,7 +567,15 @@ ns that one beat per core cycle allows, which is 93.75% of core cycles. A bucket
 of ``n`` blocks costs ``n + ceil(n/32)`` beats, so buckets of 10 blocks or more
 keep the full block rate (a bucket of 10 needs exactly 1.1 beats a block).
 Shorter buckets slow the pops through the residual reservations, and no data is
-lost.
+lost. A configuration answer that closes a group early costs one scale beat
+more.
+
+The ring carries blocks at the rate at which their residuals are taken. A cycle
+in which the fabric holds back an outbound beat holds back the releases, and
+once the few released blocks that wait for the ring side are sent, the ring
+idles. The ring and the ports run at the same rate, so the ring never makes
+such a cycle up. The full block rate therefore needs a fabric that takes each
+outbound beat when it is offered.
 
 Clocks, resets and modes
 ========================
@@ -593,9 +651,10 @@ copies stay equal.
 Crossings
 ---------
 
-Four kinds of Gray pointer cross between domains: each header FIFO's write
+Five kinds of Gray pointer cross between domains: each header FIFO's write
 pointer (port to core), each port's pop pointer (core to port), the egress write
-pointer (core to ring) and the egress read pointer (ring to core). Each side
+pointer and release count (core to ring) and the egress read pointer (ring to
+core). Each side
 reads the other's pointer and levels through a two-flop synchronizer. A pointer
 changes by at most one step per edge of its clock while the other side uses it.
 No reset clears a crossing pointer. A pointer is cleared only while its own side
@@ -613,7 +672,9 @@ Level      Sent by         High
 =========  ==============  ==================================================
 ``ready``  core side       in DONE, once the core side has cleared
 ``up``     port or ring    in RUN, once the port or ring side has cleared
-``echo``   port or ring    while the port or ring side sees the core reset
+``echo``   port or ring    while the port or ring side sees the core reset, and
+                           on the egress ring side in HALT from a drain until it
+                           leaves HALT
 =========  ==============  ==================================================
 
 =====  =====================================  ===============================================
@@ -634,8 +695,11 @@ State  Port or ring side                      Next state
 HALT   holds its pointer, entered on its own  CLEAR when the core is out of reset and
        reset or on a core reset               ``ready`` is high after it was seen low
 CLEAR  clears its pointers                    RUN after six cycles, HALT on a core reset
-RUN    accepts packets and returns credits,   HALT on a core reset
-       or reads the egress FIFO
+RUN    accepts packets and returns credits,   HALT on a core reset, or DRAIN on the ring side
+       or reads the egress FIFO               of the egress FIFO
+DRAIN  ring side only: sends the entries      HALT once the next entry is a block that is
+       ahead of the first block that is not   not released or the FIFO is empty, after at
+       released                               least three cycles
 =====  =====================================  ===============================================
 
 Each side uses the other's pointer only in RUN. The header FIFO's core side
@@ -662,12 +726,24 @@ runs the same sequence on the egress FIFO, with the ring side in the port's
 place and egress writes dropped instead of pops held back.
 
 A core reset halts the core side, which holds its pop pointers and the egress
-write pointer. Its prefetch, the pop bundle and the slices' ``rptr`` are reset,
-and none of them crosses. Each port side and the ring side see the core reset,
-halt and raise ``echo``, which tells the core side that its pointer is no longer
-used. Out of reset, the core side waits in HALT for ``echo`` and only then
-clears. The port or ring side drops ``echo`` once the core is out of reset,
-and the restart goes on as after a port reset.
+write pointer and release count. Its prefetch, the pop bundle and the slices'
+``rptr`` are reset, and none of them crosses. Each port side sees the core
+reset, halts and raises ``echo``, which tells the core side that its pointer is
+no longer used. Out of reset, the core side waits in HALT for ``echo`` and only
+then clears. The port side drops ``echo`` once the core is out of reset, and the
+restart goes on as after a port reset.
+
+The ring side of the egress FIFO drains first. The fabric may already hold the
+residuals of released blocks that have not left, so on a core reset the ring side
+goes from RUN to DRAIN and keeps sending, on its ring credits, every entry ahead
+of the first block that is not released. Its three cycles at least let the last
+release, from a residual taken at the edge where the reset took effect, pass the
+synchronizer. It then halts and raises ``echo``, and holds ``echo`` until it
+leaves HALT, since the core may be out of reset by then. The core side keeps its
+pointers until the echo, so none is cleared while the drain reads it. A drain
+waits for ring credits, so the restart after a core reset has no fixed bound
+while the ring withholds them, and an entry behind a block that is not released
+is lost.
 
 At power-up all resets are asserted together and the pointers hold any value.
 Each core side enters CLEAR on the other side's reset, or on its ``echo`` if the
@@ -703,7 +779,9 @@ the port's reset was asserted but before the core saw it return no credit,
 because the port grants its full 64 when its link comes up. The other ports keep
 their blocks, and the streams realign by tag.
 
-A reset of the core alone empties all FIFOs. The ports drop what arrives while
+A reset of the core alone empties all FIFOs, after the ring side has drained the
+egress entries ahead of the first block that is not released (section
+Crossings). The ports drop what arrives while
 the core is in reset and count it. Each port returns one credit for each entry
 that was emptied or dropped, but only once its own link is up again, so the
 senders' credit counts stay correct without a new grant. A port whose own reset
@@ -714,9 +792,11 @@ A reset of the ring alone empties the egress FIFO and restarts the ring credits
 at zero. Until the egress crossing runs again the core side drops each egress
 write and counts it in ``EGRESS_DROPS``, and each dropped write returns its
 reserved slot at once, so the pops go on and the residual streams are not
-affected. The pop control's egress slot count is corrected for the entries that
-were emptied. The same drops happen if an answer reaches the egress FIFO before
-the crossing has restarted after a core reset.
+affected. The blocks that a ring reset empties or drops therefore do not reach
+the ring, while their new residuals reach the fabric. The pop control's egress
+slot count is corrected for the entries that were emptied. The same drops happen
+if an answer reaches the egress FIFO before the crossing has restarted after a
+core reset, while data pops wait for the crossing then.
 
 ``d2dP_credit``, ``ring_valid``, ``mem_in_ready`` and ``mem_out_valid`` stay low
 while the logic behind them is in reset, so no port accepts a transfer then. The
