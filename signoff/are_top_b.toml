@@ -48,7 +48,8 @@ sdc = ["constraints/are_top.shift.sdc"]
 # Gray pointers of the header and egress FIFOs
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rx*.write_gray", "u_header*.pop_gray", "u_egress.write_gray", "u_egress.read_gray"]
+from = ["u_rx*.write_gray", "u_header*.pop_gray", "u_egress.write_gray", "u_egress.release_gray",
+        "u_egress.read_gray"]
 reason = "each pointer is Gray coded and changes by at most one step per edge of its own clock"
 
 # Link restart handshakes
