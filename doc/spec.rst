@@ -431,8 +431,8 @@ block reaches the ring ahead of its new residual. The requantizer keeps a block
 mark beside each slot's scale in the outbound window, and a register without
 reset pulses ``res_out_taken`` in the cycle after the fabric takes the element
 beat of a marked slot. The pulse is therefore still given for a beat taken at
-the edge where a core reset takes effect. The egress FIFO's core side counts the
-pulses into a release count, which crosses to the ring side as a Gray pointer.
+the edge where a core reset takes effect. The egress FIFO's core side registers
+each pulse, again without reset, and counts them into a release count, which crosses to the ring side as a Gray pointer.
 Like the write pointer, the release count is held through a core reset and
 cleared only while the core side is in CLEAR. The ring side counts the blocks
 that it sends and sends a block only while that count is behind the release
@@ -699,7 +699,7 @@ RUN    accepts packets and returns credits,   HALT on a core reset, or DRAIN on 
        or reads the egress FIFO               of the egress FIFO
 DRAIN  ring side only: sends the entries      HALT once the next entry is a block that is
        ahead of the first block that is not   not released or the FIFO is empty, after at
-       released                               least three cycles
+       released                               least four cycles
 =====  =====================================  ===============================================
 
 Each side uses the other's pointer only in RUN. The header FIFO's core side
@@ -736,7 +736,7 @@ restart goes on as after a port reset.
 The ring side of the egress FIFO drains first. The fabric may already hold the
 residuals of released blocks that have not left, so on a core reset the ring side
 goes from RUN to DRAIN and keeps sending, on its ring credits, every entry ahead
-of the first block that is not released. Its three cycles at least let the last
+of the first block that is not released. Its four cycles at least let the last
 release, from a residual taken at the edge where the reset took effect, pass the
 synchronizer. It then halts and raises ``echo``, and holds ``echo`` until it
 leaves HALT, since the core may be out of reset by then. The core side keeps its

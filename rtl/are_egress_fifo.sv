@@ -46,6 +46,7 @@ module are_egress_fifo
   logic [BANKS*64-1:0]    write_data;
   logic                   write_block;
   logic                   drop_block;
+  logic                   taken;
   logic                   release_block;
   logic [6:0]             release_count;
   logic [6:0]             release_step;
@@ -147,10 +148,16 @@ module are_egress_fifo
   // The requantizer reports each taken residual of a data block. Blocks that a ring
   // restart empties or that are dropped here are still taken later, so their reports
   // release nothing. The count is held through a core reset, like the write pointer, so
-  // that a residual taken at the edge of the reset still releases its block.
+  // that a residual taken at the edge of the reset still releases its block. The report
+  // is registered here without a reset for the same reason, and the ring side's drain
+  // waits for it.
+  always_ff @(posedge core_clk) begin
+    taken <= block_taken;
+  end
+
   assign write_block = write_enable & (egr_type == TYPE_DATA);
   assign drop_block = egr_valid & ~core_link_run & (egr_type == TYPE_DATA);
-  assign release_block = block_taken & (blocks_skipped == '0);
+  assign release_block = taken & (blocks_skipped == '0);
   assign release_step = release_count + 7'd1;
 
   always_ff @(posedge core_clk) begin
@@ -178,7 +185,7 @@ module are_egress_fifo
     if (core_link_clear && core_fresh) begin
       blocks_skipped <= '0;
     end else begin
-      blocks_skipped <= blocks_skipped + blocks_emptied + {6'd0, drop_block} - {6'd0, block_taken & ~release_block};
+      blocks_skipped <= blocks_skipped + blocks_emptied + {6'd0, drop_block} - {6'd0, taken & ~release_block};
     end
   end
 

@@ -17,8 +17,8 @@ module are_link_remote #(
   // Six cycles cover the clear register, its copy at the write side and the pointer
   localparam logic [2:0] CLEAR_LAST = 3'd5;
 
-  // Three cycles let the synchronized pointers settle behind the core reset
-  localparam logic [2:0] DRAIN_LEAST = 3'd2;
+  // Four cycles let the synchronized pointers settle behind the core reset
+  localparam logic [2:0] DRAIN_LEAST = 3'd3;
 
   typedef enum logic [1:0] {
     LINK_HALT  = 2'd0,
