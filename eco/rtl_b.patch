@@ -264,7 +264,7 @@ diff -ruN a/rtl/are_requant_ctrl.sv b/rtl/are_requant_ctrl.sv
      group_end[FIRST+1] <= group_end_next;
      group_end[LAST:FIRST+2] <= group_end[LAST-1:FIRST+1];
      tag[EGRESS-1:FIRST+1] <= tag[EGRESS-2:FIRST];
-@@ -219,6 +240,23 @@
+@@ -220,6 +241,23 @@
      end
    end
  
