@@ -118,9 +118,9 @@
     "plusargs": [
       "+test=workload",
       "+test=numerics",
-      "+test=buckets",
+      "+test=buckets +then=bucket_rate",
       "+test=config",
-      "+test=tags",
+      "+test=tags +then=residual_reset",
       "+test=port_reset",
       "+test=core_reset",
       "+test=ring_reset",

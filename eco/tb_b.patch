@@ -1,7 +1,7 @@
 diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
---- a/tb/are_tb.sv	2026-12-23 00:47:26.350211607 +0000
-+++ b/tb/are_tb.sv	2026-12-23 00:47:26.353825722 +0000
-@@ -123,6 +123,10 @@
+--- a/tb/are_tb.sv	2026-12-24 18:12:51.865689927 +0000
++++ b/tb/are_tb.sv	2026-12-24 18:12:51.867878102 +0000
+@@ -125,6 +125,10 @@
    entry_t table_mem [TABLE_MAX];
    int table_size = 0;
    entry_t directed_line [int];
@@ -12,23 +12,24 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
  
    // random patterns, one generator per user so runs repeat exactly
    int unsigned random_state [8] = '{default: 0};
-@@ -152,6 +156,9 @@
-   int last_ring_tag = 0;
+@@ -156,6 +160,9 @@
    bit have_ring_tag = '0;
    bit ring_seen [int];
+   real ring_marks [int];
 +  block_t ring_kept [int];
 +  int keep_first = 0;
 +  int keep_last = -1;
  
    // memory fabric
    int fabric_start = 0;
-@@ -161,11 +168,15 @@
+@@ -165,12 +172,16 @@
    int in_group = 0;
    int in_groups [$];
    int in_gap_pct = 0;
 +  int in_hold_tag = 32'h7FFF_FFFF;
    bit in_pending = '0;
    logic [255:0] in_beat = '0;
+   logic [255:0] in_scale_beat = '0;
    bit in_block = '0;
    int out_ready_pct = 100;
    bit out_block = '0;
@@ -38,7 +39,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
    int out_state = 0;
    int out_next_tag = 0;
    int out_index = 0;
-@@ -183,6 +194,7 @@
+@@ -195,6 +206,7 @@
    config_item_t config_q [$];
    logic [31:0] register_answer [int];
    logic [16:0] bucket_model = '0;
@@ -46,7 +47,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
    int blocks_model = 0;
    bit blocks_exact = 1'b1;
  
-@@ -456,9 +468,14 @@
+@@ -468,9 +480,14 @@
            if (item.write) begin
              bucket_model = item.value[16:0];
            end
@@ -63,8 +64,8 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
          default: begin
            if (item.write) begin
              expected = 32'h0;
-@@ -499,6 +516,9 @@
-       latency_ring_ns = $realtime - port_period_ns / 2;
+@@ -525,6 +542,9 @@
+       ring_marks[tag] = $realtime;
      end
      ring_seen[tag] = 1'b1;
 +    if (tag >= keep_first && tag <= keep_last) begin
@@ -73,7 +74,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
      last_ring_tag = tag;
      have_ring_tag = 1'b1;
      ring_data_count++;
-@@ -601,7 +621,8 @@
+@@ -635,7 +655,8 @@
        in_pending = 1'b0;
        mem_in_valid = 1'b0;
      end else begin
@@ -83,7 +84,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
          if (in_state == STREAM_SCALES) begin
            in_group = in_groups.size() > 0 ? in_groups[0] : 32;
          end
-@@ -723,6 +744,18 @@
+@@ -761,6 +782,18 @@
        end
  
        mem_out_ready = !out_block && chance(6, out_ready_pct);
@@ -102,7 +103,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
        out_waiting = mem_out_valid === 1'b1 && !mem_out_ready;
        out_waiting_beat = mem_out_data;
        if (mem_out_valid === 1'b1 && mem_out_ready) begin
-@@ -1089,6 +1122,178 @@
+@@ -1135,6 +1168,178 @@
      end
    endtask
  
@@ -281,7 +282,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
    // Queue data blocks on one port, or on all four
    task automatic queue_data(int port, int tag);
      send_q[port].push_back('{tag: tag, kind: TYPE_DATA, pin_tag: tag[15:0], value: 0});
-@@ -1345,6 +1550,7 @@
+@@ -1391,6 +1596,7 @@
      blocks_model = 0;
      blocks_exact = 1'b1;
      bucket_model = '0;
@@ -289,7 +290,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
      epoch_out_count = 0;
      repeat (cycles) @(posedge core_clk);
      @(negedge core_clk);
-@@ -1361,11 +1567,12 @@
+@@ -1407,11 +1613,12 @@
      real window_start;
      real throughput;
      first = 256;
@@ -304,7 +305,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
  
      // Measure over 1,024 ring clocks once the stream is steady
      while (ring_data_count < 200) @(negedge ring_clk);
-@@ -1446,16 +1653,118 @@
+@@ -1492,16 +1699,118 @@
      $display("%0d single-lane blocks from tag %0d", tag - first, first);
    endtask
  
@@ -424,7 +425,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
      check_outbound_count(total);
      check_counters(total, 0, 0, 0, 0);
      if (ring_data_count != total) begin
-@@ -1471,6 +1780,7 @@
+@@ -1517,6 +1826,7 @@
      lengths = '{100, 40, 4, 33, 1};
      first = 4000;
      load_table("random", "");
@@ -432,7 +433,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
  
      // Frame both streams by bucket
      for (int b = 0; b < 5; b++) begin
-@@ -1481,11 +1791,10 @@
+@@ -1527,11 +1837,10 @@
      end
      power_up(first);
  
@@ -446,7 +447,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
        tag += lengths[b];
      end
      config_access(1'b0, REG_BUCKET, 0);
-@@ -1503,9 +1812,26 @@
+@@ -1549,9 +1858,26 @@
      int stalled;
      int count;
      int previous;
@@ -474,7 +475,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
  
      // Sweep the registers on an idle design
      $display("register sweep");
-@@ -1603,9 +1929,9 @@
+@@ -1649,9 +1975,9 @@
      tag += (count + 31) / 32 * 32 - count;
      wait_drained(6000);
      check_outbound_count(tag - 100);
@@ -487,7 +488,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
      end
  
      check_saturation(tag);
-@@ -1863,6 +2189,8 @@
+@@ -1909,6 +2235,8 @@
      int widths [2];
      int cut;
      int nonzero;
@@ -496,7 +497,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
      logic [31:0] skips;
      logic [31:0] drops;
      widths = '{1, 12};
-@@ -1926,6 +2254,32 @@
+@@ -1972,6 +2300,32 @@
      if (drops > 3 * skips) begin
        report_error($sformatf("%0d tag drops for %0d skips", drops, skips));
      end
@@ -529,7 +530,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
    endtask
  
    // Ring reset pulses of one and two ring cycles, mid-traffic
-@@ -2270,8 +2624,22 @@
+@@ -2316,8 +2670,22 @@
      ring_hold = 1'b1;
      core_cycles_wait(200);
      ring_hold = 1'b0;
@@ -552,9 +553,37 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
      check_outbound_count(total);
      check_counters(total, 0, 0, 0, 0);
      if (ring_data_count != total) begin
+@@ -2663,6 +3031,9 @@
+   task automatic clear_bench();
+     ring_seen.delete();
+     ring_marks.delete();
++    ring_kept.delete();
++    keep_first = 0;
++    keep_last = -1;
+     out_kind.delete();
+     first_after_core.delete();
+     directed_line.delete();
+@@ -2677,14 +3048,17 @@
+     blocks_model = 0;
+     blocks_exact = 1'b1;
+     bucket_model = '0;
++    seed_model = '0;
+     epoch_out_count = 0;
+     latency_tag = -1;
+     feed_on = 1'b0;
+     send_gap_pct = 0;
+     in_gap_pct = 0;
+     in_block = 1'b0;
++    in_hold_tag = 32'h7FFF_FFFF;
+     out_ready_pct = 100;
+     out_block = 1'b0;
++    out_hold_last = 1'b0;
+     out_any_group = 1'b0;
+     ring_drain_pct = 100;
+     ring_slots = RING_SLOTS;
 diff -ruN a/tb/are_tb_pkg.sv b/tb/are_tb_pkg.sv
---- a/tb/are_tb_pkg.sv	2026-12-23 00:47:26.350293490 +0000
-+++ b/tb/are_tb_pkg.sv	2026-12-23 00:47:26.353509690 +0000
+--- a/tb/are_tb_pkg.sv	2026-12-24 18:12:51.865753272 +0000
++++ b/tb/are_tb_pkg.sv	2026-12-24 18:12:51.867719063 +0000
 @@ -22,8 +22,8 @@
    int cut_clears_nonzero [4] = '{default: 0};
    int entry_writes = 0;

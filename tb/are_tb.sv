@@ -13,6 +13,7 @@ module are_tb;
   localparam int RESET_GRACE = 4;
   localparam int CROSS_GRACE = 8;
   localparam real WATCHDOG_NS = 40000.0;
+  localparam real RESIDUAL_WATCHDOG_NS = 80000.0;
   localparam int SWEEP_FIRST = 1;
   localparam int SWEEP_LAST = 24;
   localparam int PHASE_STEPS = 11;
@@ -117,6 +118,7 @@ module are_tb;
   int error_count = 0;
   bit powered = '0;
   bit finished = '0;
+  real watchdog_end_ns = WATCHDOG_NS;
   longint core_cycles = 0;
 
   // vector table, and lines built by the run for single tags
@@ -144,6 +146,7 @@ module are_tb;
   int ring_release_edges = 0;
   int ring_fill = 0;
   int ring_drain_pct = 100;
+  int ring_slots = RING_SLOTS;
   bit ring_hold = '0;
   int ring_extra_credits = 0;
   int ring_blocks = 0;
@@ -152,6 +155,7 @@ module are_tb;
   int last_ring_tag = 0;
   bit have_ring_tag = '0;
   bit ring_seen [int];
+  real ring_marks [int];
 
   // memory fabric
   int fabric_start = 0;
@@ -163,6 +167,7 @@ module are_tb;
   int in_gap_pct = 0;
   bit in_pending = '0;
   logic [255:0] in_beat = '0;
+  logic [255:0] in_scale_beat = '0;
   bit in_block = '0;
   int out_ready_pct = 100;
   bit out_block = '0;
@@ -178,6 +183,13 @@ module are_tb;
   byte out_kind [int];
   int epoch_start_tag = 0;
   int epoch_out_count = 0;
+  bit out_any_group = '0;
+
+  // residuals that the fabric holds, by tag
+  bit fabric_keeps = '0;
+  block_t fabric_store [int];
+  block_t fabric_sent [int];
+  int fabric_taken_end = 0;
 
   // configuration answers and register model
   config_item_t config_q [$];
@@ -498,6 +510,20 @@ module are_tb;
     if (tag == latency_tag) begin
       latency_ring_ns = $realtime - port_period_ns / 2;
     end
+    if (ring_seen.exists(tag)) begin
+      report_error($sformatf("ring block tag %0d reached the ring twice", tag));
+    end
+
+    // The table's output holds only for the table's inbound residual
+    if (fabric_keeps && !fabric_sent.exists(tag)) begin
+      report_error($sformatf("ring block tag %0d left before the fabric sent its residual", tag));
+    end else if (fabric_keeps && fabric_sent[tag] !== field(table_line(tag), FIELD_INBOUND)) begin
+      report_error($sformatf("ring block tag %0d has no reference, the fabric sent it a residual other than the table's",
+                             tag));
+    end
+    if (ring_marks.exists(tag)) begin
+      ring_marks[tag] = $realtime;
+    end
     ring_seen[tag] = 1'b1;
     last_ring_tag = tag;
     have_ring_tag = 1'b1;
@@ -558,7 +584,7 @@ module are_tb;
           ring_unsure = 1;
         end
         ring_release_edges++;
-      end else if (ring_age == 0 && ring_outstanding + ring_fill < RING_SLOTS &&
+      end else if (ring_age == 0 && ring_outstanding + ring_fill < ring_slots &&
                    (!ring_hold || ring_extra_credits > 0)) begin
         ring_credit = 1'b1;
         ring_outstanding++;
@@ -575,6 +601,14 @@ module are_tb;
   localparam int STREAM_SCALES = 1;
   localparam int STREAM_ELEMENTS = 2;
 
+  // Return the residual that the fabric sends for a tag, its own where it keeps one
+  function automatic block_t fabric_residual(int tag);
+    if (fabric_keeps && fabric_store.exists(tag)) begin
+      return fabric_store[tag];
+    end
+    return field(table_line(tag), FIELD_INBOUND);
+  endfunction
+
   // Build the beat that the inbound stream presents next
   function automatic logic [255:0] inbound_beat();
     logic [255:0] beat;
@@ -584,11 +618,11 @@ module are_tb;
       STREAM_START: beat[15:0] = fabric_start[15:0];
       STREAM_SCALES: begin
         for (int j = 0; j < 32; j++) begin
-          block = field(table_line(in_tag + j), FIELD_INBOUND);
+          block = fabric_residual(in_tag + j);
           beat[8 * j +: 8] = j < in_group ? block_scale(block) : 8'hFF;
         end
       end
-      default: beat = block_data(field(table_line(in_tag + in_index), FIELD_INBOUND));
+      default: beat = block_data(fabric_residual(in_tag + in_index));
     endcase
     return beat;
   endfunction
@@ -617,6 +651,7 @@ module are_tb;
         case (in_state)
           STREAM_START: in_state = STREAM_SCALES;
           STREAM_SCALES: begin
+            in_scale_beat = in_beat;
             if (in_group > 0) begin
               in_state = STREAM_ELEMENTS;
             end else begin
@@ -624,6 +659,7 @@ module are_tb;
             end
           end
           default: begin
+            fabric_sent[in_tag + in_index] = {in_beat, in_scale_beat[8 * in_index +: 8]};
             in_index++;
             if (in_index == in_group) begin
               in_tag += in_group;
@@ -661,6 +697,8 @@ module are_tb;
     end else begin
       report_error($sformatf("outbound residual tag %0d: %s", tag, block_difference(got, computed)));
     end
+    fabric_store[tag] = got;
+    fabric_taken_end = tag + 1;
     out_next_tag++;
     epoch_out_count++;
   endfunction
@@ -691,7 +729,7 @@ module are_tb;
           end
         end
         expected_group = out_groups.size() > 0 ? out_groups.pop_front() : 32;
-        if (out_group != expected_group) begin
+        if (out_group != expected_group && !out_any_group) begin
           report_error($sformatf("outbound group from tag %0d has %0d blocks, expected %0d", out_next_tag,
                                  out_group, expected_group));
         end
@@ -849,6 +887,7 @@ module are_tb;
   localparam int CORE_DOMAIN = 4;
   localparam int EDGE_HISTORY = 64;
   localparam real RESTART_QUIET_NS = 100.0;
+  localparam real RESTART_LONGEST_NS = 40.0;
 
   real edge_ns [5][EDGE_HISTORY];
   int edge_count [5] = '{default: 0};
@@ -1023,12 +1062,19 @@ module are_tb;
         @(posedge core_rst_n);
       end
       release_ns = $realtime;
-      fork
-        port_restart_order(0, falls, reset_ns, release_ns);
-        port_restart_order(1, falls, reset_ns, release_ns);
-        port_restart_order(2, falls, reset_ns, release_ns);
-        port_restart_order(3, falls, reset_ns, release_ns);
-      join
+
+      // The edge history reaches back about 58 ns from the release, so a longer reset is
+      // not followed
+      if (release_ns - reset_ns > RESTART_LONGEST_NS) begin
+        $display("restart order: core reset of %0.1f ns not followed", release_ns - reset_ns);
+      end else begin
+        fork
+          port_restart_order(0, falls, reset_ns, release_ns);
+          port_restart_order(1, falls, reset_ns, release_ns);
+          port_restart_order(2, falls, reset_ns, release_ns);
+          port_restart_order(3, falls, reset_ns, release_ns);
+        join
+      end
     end
   end
 
@@ -2315,6 +2361,278 @@ module are_tb;
     check_counters(128, 0, 0, 0, 0);
   endtask
 
+  // Residuals across a core reset
+
+  localparam int CASE_FIRST = 20000;
+  localparam int CASE_BLOCKS = 5;
+  localparam int CASE_TAIL = 3;
+  localparam int CASE_RESET_CYCLES = 22002;  // 20 us
+  localparam int LINK_WAIT = 48;
+  localparam int SWEEP_BUCKET = 8;
+  localparam int SWEEP_BLOCKS = 12;
+  localparam int SWEEP_TAIL = 2;
+  localparam int SWEEP_STEADY = 12;
+  localparam int SWEEP_LIMIT = 160;
+
+  // Check that every tag whose block reached the ring left its own new residual with the
+  // fabric, and that every other tag kept its old one
+  task automatic check_residuals_kept(int first, int last, string when);
+    block_t computed;
+    block_t old;
+    for (int tag = first; tag <= last; tag++) begin
+      computed = field(table_line(tag), FIELD_OUTBOUND);
+      old = field(table_line(tag), FIELD_INBOUND);
+      if (ring_seen.exists(tag)) begin
+        if (!fabric_store.exists(tag)) begin
+          report_error($sformatf("%s: tag %0d reached the ring, but the fabric never took a residual for it", when,
+                                 tag));
+        end else if (fabric_store[tag] !== computed && fabric_store[tag] === old) begin
+          report_error($sformatf("%s: tag %0d reached the ring, but the fabric holds its old residual", when, tag));
+        end else if (fabric_store[tag] !== computed) begin
+          report_error($sformatf("%s: tag %0d reached the ring, but the fabric holds a residual of no block", when, tag));
+        end
+      end else if (fabric_store.exists(tag) && fabric_store[tag] !== old) begin
+        report_error($sformatf("%s: tag %0d never reached the ring, but the fabric's residual was replaced", when, tag));
+      end
+    end
+  endtask
+
+  // Wait until the fabric has taken the residuals up to a tag, that tag's block and every
+  // answer have reached the ring, and the ring and the fabric have gone quiet
+  task automatic wait_settled(int last, int limit);
+    int cycles;
+    int quiet;
+    int blocks;
+    int beats;
+    cycles = 0;
+    while (cycles < limit && (config_q.size() > 0 || fabric_taken_end <= last || !ring_seen.exists(last))) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    if (cycles >= limit) begin
+      report_error($sformatf("%0d answers outstanding, residuals taken below tag %0d, tag %0d %0s on the ring",
+                             config_q.size(), fabric_taken_end, last, ring_seen.exists(last) ? "is" : "is not"));
+      config_q.delete();
+    end
+    quiet = 0;
+    blocks = ring_blocks;
+    beats = out_beats;
+    while (quiet < 24) begin
+      @(posedge core_clk);
+      quiet = ring_blocks == blocks && out_beats == beats ? quiet + 1 : 0;
+      blocks = ring_blocks;
+      beats = out_beats;
+    end
+  endtask
+
+  // Count the blocks of a stream that have reached the ring
+  function automatic int ring_count(int first, int count);
+    int seen;
+    seen = 0;
+    for (int tag = first; tag < first + count; tag++) begin
+      seen += ring_seen.exists(tag);
+    end
+    return seen;
+  endfunction
+
+  // Send one short stream, reset the core a given number of cycles after queuing it, and
+  // restart the fabric at the first tag whose residual it has not taken. The tail writes a
+  // bucket length of 1, so that every group closes, and then the sweep's length again.
+  task automatic sweep_point(int cycle, int first, output int on_ring, output int taken);
+    int restart;
+    int last;
+    last = first + SWEEP_BLOCKS + SWEEP_TAIL - 1;
+
+    // Reset in mid-stream
+    @(posedge core_clk);
+    queue_blocks(first, SWEEP_BLOCKS);
+    core_cycles_wait(cycle);
+    #0.3;
+    on_ring = ring_count(first, SWEEP_BLOCKS);
+    taken = fabric_taken_end - first;
+    restart = fabric_taken_end;
+    core_reset(1, restart);
+    $display("core reset at cycle %0d of the stream from tag %0d: %0d blocks on the ring, %0d residuals taken, fabric restarts at tag %0d",
+             cycle, first, on_ring, taken, restart);
+
+    // Close every group once the links run again
+    core_cycles_wait(LINK_WAIT);
+    config_access(1'b1, REG_BUCKET, 1);
+    queue_blocks(first + SWEEP_BLOCKS, SWEEP_TAIL);
+    config_access(1'b1, REG_BUCKET, SWEEP_BUCKET);
+    wait_settled(last, 3000);
+    check_residuals_kept(first, last, $sformatf("core reset at cycle %0d", cycle));
+    for (int tag = first + SWEEP_BLOCKS; tag <= last; tag++) begin
+      if (!ring_seen.exists(tag)) begin
+        report_error($sformatf("core reset at cycle %0d: tag %0d, sent after the restart, never reached the ring", cycle,
+                               tag));
+      end
+    end
+    wait_full_credits(1000, $sformatf(" after the core reset at cycle %0d", cycle));
+  endtask
+
+  // Five blocks in an open group across a 20 us core reset, with the fabric resending from
+  // the first of them, then a one-cycle core reset at each cycle of a short stream until a
+  // reset finds the stream settled
+  task automatic run_residual_reset();
+    int first;
+    int restart;
+    int on_ring;
+    int taken;
+    int last_on_ring;
+    int steady;
+    int cycle;
+    int cut_groups;
+    int most_on_ring;
+    watchdog_end_ns = $realtime + RESIDUAL_WATCHDOG_NS;
+    load_table("random", "");
+    fabric_keeps = 1'b1;
+    first = CASE_FIRST;
+    power_up(first);
+    fabric_taken_end = first;
+    wait_full_credits(1000);
+
+    // Pop five blocks with a bucket length of 0
+    queue_blocks(first, CASE_BLOCKS);
+    core_cycles_wait(1100);
+    restart = fabric_taken_end;
+    $display("case: blocks %0d to %0d sent, %0d on the ring, fabric restarts at tag %0d", first,
+             first + CASE_BLOCKS - 1, ring_count(first, CASE_BLOCKS), restart);
+
+    // Hold the core in reset for 20 us
+    core_reset(CASE_RESET_CYCLES, restart);
+    $display("case: core reset released at %0.3f ns", $realtime);
+
+    // Write a bucket length of 1 and send the next three blocks
+    core_cycles_wait(LINK_WAIT);
+    for (int i = 0; i < CASE_BLOCKS + CASE_TAIL; i++) begin
+      out_groups.push_back(1);
+    end
+    config_access(1'b1, REG_BUCKET, 1);
+    queue_blocks(first + CASE_BLOCKS, CASE_TAIL);
+    wait_settled(first + CASE_BLOCKS + CASE_TAIL - 1, 3000);
+    check_counters(CASE_TAIL, 0, 0, 0, CASE_BLOCKS);
+    check_residuals_kept(first, first + CASE_BLOCKS + CASE_TAIL - 1, "after the 20 us core reset");
+
+    // Sweep the reset across the stream, group sizes left free
+    out_groups.delete();
+    out_any_group = 1'b1;
+    first += CASE_BLOCKS + CASE_TAIL;
+    config_access(1'b1, REG_BUCKET, SWEEP_BUCKET);
+    wait_answers(3000);
+    last_on_ring = -1;
+    steady = 0;
+    cycle = 0;
+    cut_groups = 0;
+    most_on_ring = 0;
+    while (steady < SWEEP_STEADY && cycle < SWEEP_LIMIT) begin
+      sweep_point(cycle, first, on_ring, taken);
+      if (taken > 0 && taken < SWEEP_BUCKET) begin
+        cut_groups++;
+      end
+      if (on_ring > most_on_ring) begin
+        most_on_ring = on_ring;
+      end
+      steady = taken >= SWEEP_BUCKET && on_ring == last_on_ring ? steady + 1 : 0;
+      last_on_ring = on_ring;
+      first += SWEEP_BLOCKS + SWEEP_TAIL;
+      cycle++;
+    end
+    $display("sweep: core reset at cycles 0 to %0d of a stream of %0d blocks in buckets of %0d, up to %0d of them on the ring, %0d resets while a group was being taken",
+             cycle - 1, SWEEP_BLOCKS, SWEEP_BUCKET, most_on_ring, cut_groups);
+    if (steady < SWEEP_STEADY) begin
+      report_error($sformatf("the stream had not settled by the core reset at cycle %0d", cycle - 1));
+    end
+    if (cut_groups == 0) begin
+      report_error("no core reset of the sweep came while the fabric was taking a group");
+    end
+  endtask
+
+  // Ring block rate, all four ports streaming
+
+  localparam int RATE_WARMUP = 6400;
+  localparam int RATE_SETTLE = 256;
+  localparam int RATE_WINDOW = 1024;
+  localparam real RATE_LEAST = 0.995;
+  localparam real RATE_MOST = 1.005;
+
+  // Stream whole buckets of each length, and measure the ring's block rate over a window
+  // that starts and ends on the first block of a group. The outbound window of 128 blocks
+  // fills only at the rate's shortfall, so the first length streams for 6,400 blocks before
+  // its window, which is long enough for a shortfall of 2% to fill it. The later lengths
+  // start with that window as the first left it. Both ends of a window sit at the same
+  // place in a group, so a full rate comes out within a few port clocks of exact, and the
+  // 0.5% allowed is 5 port clocks a window.
+  task automatic run_bucket_rate();
+    int lengths [6];
+    int group;
+    int settle;
+    int window;
+    int count;
+    int first;
+    int tag;
+    int window_first [6];
+    int window_end [6];
+    int cycles;
+    real rate;
+    lengths = '{24, 16, 10, 31, 32, 0};
+    first = 30000;
+    load_table("random", "");
+    ring_slots = 255;
+    power_up(first);
+    wait_full_credits(1000);
+
+    // Queue each length behind its BUCKET write
+    tag = first;
+    for (int b = 0; b < 6; b++) begin
+      group = lengths[b] == 0 ? 32 : lengths[b];
+      settle = b == 0 ? RATE_WARMUP : RATE_SETTLE;
+      settle = (settle + group - 1) / group * group;
+      window = (RATE_WINDOW + group - 1) / group * group;
+      count = settle + window + group;
+      config_access(1'b1, REG_BUCKET, lengths[b]);
+      queue_blocks(tag, count);
+      for (int g = 0; g < count / group; g++) begin
+        out_groups.push_back(group);
+      end
+      window_first[b] = tag + settle;
+      window_end[b] = tag + settle + window;
+      ring_marks[window_first[b]] = -1.0;
+      ring_marks[window_end[b]] = -1.0;
+      tag += count;
+    end
+    $display("bucket rate: %0d blocks from tag %0d in buckets of 24, 16, 10, 31, 32 and 0 blocks", tag - first, first);
+
+    // Judge each window once the ring has passed its end
+    for (int b = 0; b < 6; b++) begin
+      cycles = 0;
+      while (ring_marks[window_end[b]] < 0.0 && cycles < 20000) begin
+        @(posedge core_clk);
+        cycles++;
+      end
+      if (ring_marks[window_first[b]] < 0.0 || ring_marks[window_end[b]] < 0.0) begin
+        report_error($sformatf("BUCKET %0d: tags %0d and %0d never reached the ring", lengths[b], window_first[b],
+                               window_end[b]));
+        continue;
+      end
+      rate = (window_end[b] - window_first[b]) * port_period_ns / (ring_marks[window_end[b]] - ring_marks[window_first[b]]);
+      $display("bucket rate: BUCKET %0d, %0d blocks from tag %0d in %0.1f ns, %0.4f blocks per port clock", lengths[b],
+               window_end[b] - window_first[b], window_first[b], ring_marks[window_end[b]] - ring_marks[window_first[b]],
+               rate);
+      if (rate < RATE_LEAST || rate > RATE_MOST) begin
+        report_error($sformatf("BUCKET %0d: the ring carries %0.4f blocks per port clock, expected 1 within %0.3f",
+                               lengths[b], rate, RATE_MOST - 1.0));
+      end
+    end
+
+    wait_drained(4000);
+    check_outbound_count(tag - first);
+    check_counters(tag - first, 0, 0, 0, 0);
+    if (ring_data_count != tag - first) begin
+      report_error($sformatf("%0d ring blocks, expected %0d", ring_data_count, tag - first));
+    end
+  endtask
+
   // Main sequence and watchdog
 
   // Print the verdict once and stop
@@ -2341,22 +2659,48 @@ module are_tb;
     $finish;
   endtask
 
-  initial begin
-    int unsigned seed;
+  // Forget what an earlier test in the same run left in the models and scoreboard
+  task automatic clear_bench();
+    ring_seen.delete();
+    ring_marks.delete();
+    out_kind.delete();
+    first_after_core.delete();
+    directed_line.delete();
+    in_groups.delete();
+    out_groups.delete();
+    config_q.delete();
+    register_answer.delete();
+    fabric_store.delete();
+    fabric_sent.delete();
+    have_ring_tag = 1'b0;
+    ring_data_count = 0;
+    blocks_model = 0;
+    blocks_exact = 1'b1;
+    bucket_model = '0;
+    epoch_out_count = 0;
+    latency_tag = -1;
+    feed_on = 1'b0;
+    send_gap_pct = 0;
+    in_gap_pct = 0;
+    in_block = 1'b0;
+    out_ready_pct = 100;
+    out_block = 1'b0;
+    out_any_group = 1'b0;
+    ring_drain_pct = 100;
+    ring_slots = RING_SLOTS;
+    ring_hold = 1'b0;
+    ring_extra_credits = 0;
+    fabric_keeps = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      last_queued_tag[p] = -1;
+    end
+  endtask
+
+  // Run the named test, then the checks that every run shares
+  task automatic run_test();
     int lost;
     int unchecked;
-
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
-    end
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
-    end
-    for (int i = 0; i < 8; i++) begin
-      random_state[i] = 32'h9E37_79B9 * (seed + 1) + 32'h85EB_CA6B * (i + 1);
-    end
-    $display("run %s, seed %0d", test_name, seed);
-
+    unchecked = 0;
     case (test_name)
       "workload": run_workload();
       "numerics": run_numerics();
@@ -2370,6 +2714,8 @@ module are_tb;
       "credits": run_credits();
       "restart": run_restart();
       "overlap": run_overlap();
+      "residual_reset": run_residual_reset();
+      "bucket_rate": run_bucket_rate();
       default: report_error({"unknown run ", test_name});
     endcase
 
@@ -2384,6 +2730,32 @@ module are_tb;
       report_error($sformatf("%0d ring blocks never had their residual checked", unchecked));
     end
     wait_full_credits(2000);
+  endtask
+
+  initial begin
+    int unsigned seed;
+    string next_test;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    for (int i = 0; i < 8; i++) begin
+      random_state[i] = 32'h9E37_79B9 * (seed + 1) + 32'h85EB_CA6B * (i + 1);
+    end
+    $display("run %s, seed %0d", test_name, seed);
+    run_test();
+
+    // Go on with a second test from a fresh power-up, where the run names one
+    if ($value$plusargs("then=%s", next_test)) begin
+      test_name = next_test;
+      clear_bench();
+      watchdog_end_ns = $realtime + WATCHDOG_NS;
+      $display("run %s, seed %0d", test_name, seed);
+      run_test();
+    end
     finish_run();
   end
 
@@ -2391,7 +2763,9 @@ module are_tb;
   initial begin
     fork
       begin
-        #(WATCHDOG_NS);
+        while ($realtime < watchdog_end_ns) begin
+          #(watchdog_end_ns - $realtime);
+        end
         report_error("watchdog expired");
       end
       wait (error_count + bound_errors >= 20);
