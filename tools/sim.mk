@@ -19,8 +19,8 @@ BENCH_RUNS := $(shell python3 -c 'import json; \
 	print(" ".join(run.replace("+", "").replace(" ", ",") for run in json.load(open("$(SIM_DESIGN)"))["bench"]["plusargs"]))' \
 	2>/dev/null)
 ifeq ($(BENCH_RUNS),)
-BENCH_RUNS := test=workload test=numerics test=buckets test=config test=tags test=port_reset test=core_reset \
-	test=ring_reset test=stalls test=credits test=restart test=overlap
+BENCH_RUNS := test=workload test=numerics test=buckets,then=bucket_rate test=config test=tags,then=residual_reset \
+	test=port_reset test=core_reset test=ring_reset test=stalls test=credits test=restart test=overlap
 endif
 
 TEST ?= workload
@@ -64,7 +64,7 @@ bench: $(SIM_BINARY)
 	  $(SIM_BINARY) $$(echo $$run | tr ',' '\n' | sed 's/^/+/') +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/$$name.log 2>&1; \
 	  seconds=$$(awk "BEGIN { printf \"%.2f\", $$(date +%s.%N) - $$start }"); \
 	  verdict=$$(grep -v "^- " $(SIM_DIR)/$$name.log | tail -n 1); \
-	  printf "bench: %-22s %6s s  %s\n" $$run $$seconds "$$verdict"; \
+	  printf "bench: %-32s %6s s  %s\n" $$run $$seconds "$$verdict"; \
 	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
 	done; \
 	echo "bench: all runs $$(awk "BEGIN { printf \"%.2f\", $$(date +%s.%N) - $$total_start }") s"; \
