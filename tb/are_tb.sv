@@ -184,6 +184,8 @@ module are_tb;
   int epoch_start_tag = 0;
   int epoch_out_count = 0;
   bit out_any_group = '0;
+  int out_run_left = 0;
+  bit config_cut_used [$];
 
   // residuals that the fabric holds, by tag
   bit fabric_keeps = '0;
@@ -411,6 +413,9 @@ module are_tb;
           end else begin
             d2d_data[p] = {draw(p), draw(p), draw(p), draw(p), draw(p), draw(p), draw(p), item.value};
             d2d_scale[p] = draw(p);
+            if (p == 0 && (item.kind == TYPE_CFG_WRITE || item.kind == TYPE_CFG_READ)) begin
+              config_cut_used.push_back(1'b0);
+            end
           end
         end else begin
           d2d_valid[p] = 1'b0;
@@ -442,6 +447,9 @@ module are_tb;
       return;
     end
     item = config_q.pop_front();
+    if (config_cut_used.size() > 0) begin
+      void'(config_cut_used.pop_front());
+    end
     error_bit = item.address >= REGISTER_COUNT;
 
     if (ring_type !== (item.write ? 2'd1 : 2'd2) || ring_tag !== item.address) begin
@@ -703,6 +711,18 @@ module are_tb;
     epoch_out_count++;
   endfunction
 
+  // Let the oldest configuration packet in flight that has not closed a group yet explain an
+  // outbound group closed early
+  function automatic bit take_config_cut();
+    foreach (config_cut_used[i]) begin
+      if (!config_cut_used[i]) begin
+        config_cut_used[i] = 1'b1;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // Check the framing of one outbound beat
   function automatic void outbound_beat(logic [255:0] beat);
     int expected_group;
@@ -728,8 +748,17 @@ module are_tb;
                                    beat[8 * j +: 8], j));
           end
         end
-        expected_group = out_groups.size() > 0 ? out_groups.pop_front() : 32;
-        if (out_group != expected_group && !out_any_group) begin
+        // A configuration packet closes the open group early, and the next group still ends
+        // where this one would have
+        if (out_run_left > 0) begin
+          expected_group = out_run_left;
+        end else begin
+          expected_group = out_groups.size() > 0 ? out_groups.pop_front() : 32;
+        end
+        out_run_left = 0;
+        if (out_group > 0 && out_group < expected_group && take_config_cut()) begin
+          out_run_left = expected_group - out_group;
+        end else if (out_group != expected_group && !out_any_group) begin
           report_error($sformatf("outbound group from tag %0d has %0d blocks, expected %0d", out_next_tag,
                                  out_group, expected_group));
         end
@@ -752,6 +781,7 @@ module are_tb;
   always @(negedge core_clk) begin
     if (!core_rst_n || core_age != 0) begin
       out_state = STREAM_START;
+      out_run_left = 0;
       out_waiting = 1'b0;
       mem_out_ready = 1'b0;
     end else begin
@@ -1392,6 +1422,7 @@ module are_tb;
     blocks_exact = 1'b1;
     bucket_model = '0;
     epoch_out_count = 0;
+    config_cut_used.delete();
     repeat (cycles) @(posedge core_clk);
     @(negedge core_clk);
     core_rst_n = 1'b1;
@@ -2686,6 +2717,8 @@ module are_tb;
     out_ready_pct = 100;
     out_block = 1'b0;
     out_any_group = 1'b0;
+    out_run_left = 0;
+    config_cut_used.delete();
     ring_drain_pct = 100;
     ring_slots = RING_SLOTS;
     ring_hold = 1'b0;
