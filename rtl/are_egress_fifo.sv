@@ -46,6 +46,8 @@ module are_egress_fifo
   logic [BANKS*64-1:0]    write_data;
   logic                   write_block;
   logic                   drop_block;
+  logic                   written_block;
+  logic                   dropped_block;
   logic                   taken;
   logic                   release_block;
   logic [6:0]             release_count;
@@ -157,6 +159,14 @@ module are_egress_fifo
 
   assign write_block = write_enable & (egr_type == TYPE_DATA);
   assign drop_block = egr_valid & ~core_link_run & (egr_type == TYPE_DATA);
+
+  // Count writes and drops a cycle late, off the requantizer's late enable. A block
+  // written in the last cycle before a clear is still counted as emptied by it.
+  always_ff @(posedge core_clk) begin
+    written_block <= write_block;
+    dropped_block <= drop_block;
+  end
+
   assign release_block = taken & (blocks_skipped == '0);
   assign release_step = release_count + 7'd1;
 
@@ -174,18 +184,18 @@ module are_egress_fifo
     if (core_link_clear) begin
       blocks_pending <= '0;
     end else begin
-      blocks_pending <= blocks_pending + {6'd0, write_block} - {6'd0, release_block};
+      blocks_pending <= blocks_pending + {6'd0, written_block} - {6'd0, release_block};
     end
   end
 
   // After a core reset nothing is left to be taken, so a fresh clear forgets the skips
-  assign blocks_emptied = core_link_clear ? blocks_pending - {6'd0, release_block} : 7'd0;
+  assign blocks_emptied = core_link_clear ? blocks_pending + {6'd0, written_block} - {6'd0, release_block} : 7'd0;
 
   always_ff @(posedge core_clk) begin
     if (core_link_clear && core_fresh) begin
       blocks_skipped <= '0;
     end else begin
-      blocks_skipped <= blocks_skipped + blocks_emptied + {6'd0, drop_block} - {6'd0, taken & ~release_block};
+      blocks_skipped <= blocks_skipped + blocks_emptied + {6'd0, dropped_block} - {6'd0, taken & ~release_block};
     end
   end
 
