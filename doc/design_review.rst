@@ -724,6 +724,75 @@ script that writes the lists.
      - Corrected.
      - documents
 
+Review of the residual release
+==============================
+
+Release 1.3 sent a block on the ring before the fabric had taken its new
+residual, so after a core reset the fabric resent the old residual and rule 4b
+passed it on to be applied twice. The repair releases each block on the taken
+residual and drains the egress FIFO on a core reset (specification, sections
+Egress FIFO and Crossings). The repair as first designed was reviewed by a
+reviewer who had no part in it, with the requirements, the specification, the
+interface and the repair's description, worked by hand cycle by cycle. Cases
+that showed no fault: a core reset at each stage of a block's life, the taken
+report at the edge of the reset, the Gray steps of the release count, short
+reset pulses, a second reset during the drain, the slot count for groups of 32
+and for buckets of 10 to 31, and residual passes, which carry no mark.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 42 8 30 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With ``BUCKET`` 0, 31 blocks popped and then 34 configuration reads,
+       the reads fill the egress FIFO behind blocks of a group that cannot
+       close, block 32 finds no slot, and the engine stops. A single read at
+       the end of a stream waits for good.
+     - high
+     - A configuration answer closes the open outbound group at its place in
+       operation order (specification, section Residual streams).
+     - testbench ``config`` and ``port_reset`` (answers between blocks)
+   * - R2
+     - The interface told the fabric to discard an outbound group that a core
+       reset cut short. Blocks released on their own element beats were then
+       on the ring while the fabric restarted ahead of their residuals.
+     - high
+     - The fabric keeps every element beat it took (interface, section
+       Outbound).
+     - testbench ``residual_reset``
+   * - R3
+     - The 64-entry egress FIFO now holds each block until its residual is
+       taken, so a ``mem_out_ready`` stall of 30 cycles every 2 us costs the
+       ring about 0.8% of its blocks, where release 1.3's 128-block window
+       hid it.
+     - medium
+     - None in the design. The integration notes ask the fabric to take each
+       outbound beat when it is offered.
+     - not tested (README, section Closed and open)
+   * - R4
+     - The drain waits for ring credits, so the restart after a core reset has
+       no time bound while the ring withholds them. Data pops wait while the
+       ring is held in reset after a core reset, and answers behind an
+       unreleased block are lost.
+     - low
+     - Stated in the specification (sections Crossings and Reset of one
+       domain) and the interface (section Core reset alone).
+     - egress restart model
+   * - R5
+     - The description did not say when the count of blocks to skip clears. A
+       clear on the core reset releases a block for a report that belongs to
+       an emptied one, and a count held for good blocks the first new blocks.
+     - low
+     - The count is held through a core reset and cleared in the clear that
+       follows it, when no report can be left (specification, section Egress
+       FIFO).
+     - egress restart model
+
 Verification status
 ===================
 
