@@ -3,6 +3,10 @@
 MODEL_BUILD := build/model
 MODEL_NAMES := are_messages are_link_restart are_egress_restart
 MODEL_CFLAGS := -std=c11 -O2 -mcx16
+MODEL_RUMUR_FLAGS := --threads 2
+
+# The egress restart model needs three threads and unpacked states to finish in five minutes
+MODEL_RUMUR_FLAGS_are_egress_restart := --threads 3 --pack-state off
 
 .PHONY: model model-test
 
@@ -13,7 +17,7 @@ model-test:
 
 $(MODEL_BUILD)/%.c: model/murphi/%.m
 	mkdir -p $(MODEL_BUILD)
-	rumur --threads 2 --output $@ $<
+	rumur $(or $(MODEL_RUMUR_FLAGS_$*),$(MODEL_RUMUR_FLAGS)) --output $@ $<
 
 $(MODEL_BUILD)/%.check: $(MODEL_BUILD)/%.c
 	$(CC) $(MODEL_CFLAGS) -o $@ $< -lpthread

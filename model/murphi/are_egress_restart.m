@@ -3,11 +3,13 @@
 const
   DEPTH: 2;
   POINTERS: 4;
-  RING_DEPTH: 2;
+  RING_DEPTH: 1;
   REMOTE_LAST: 5;
   CORE_LAST: 3;
+  DRAIN_LAST: 2;
+  WINDOW: 2;
   RESTART_LIMIT: 21;
-  DRAIN_LIMIT: 23;
+  DRAIN_LIMIT: 28;
 
   -- The core clock is faster than the ring clock but less than twice as fast, and a flop
   -- takes an old level only within 91 ps of its change. So two ring edges have one or two
@@ -20,8 +22,16 @@ type
   Pointer: 0..POINTERS-1;
   Slots: 0..DEPTH;
   Credits: 0..RING_DEPTH;
-  RemoteState: enum { R_HALT, R_CLEAR, R_RUN };
+  Blocks: 0..WINDOW;
+  RemoteState: enum { R_HALT, R_CLEAR, R_RUN, R_DRAIN };
   CoreState: enum { C_HALT, C_CLEAR, C_DONE, C_RUN };
+
+  -- An answer, or a block and the state of its residual. A lost block's residual is never
+  -- taken, because a core reset took effect first.
+  Content: enum { ANSWER, BLOCK_WAITING, BLOCK_TAKEN, BLOCK_LOST };
+
+  -- A block that left the FIFO, or never entered it, before its residual was taken
+  Gone: enum { GONE_EMPTIED, GONE_UNEXCUSED };
 
 var
   -- core side
@@ -42,9 +52,16 @@ var
   read_seen: Pointer;
   slots_freed: 0..POINTERS;
 
+  -- release and skip counts, and blocks written since the clear and not released
+  release: Pointer;
+  skips: Blocks;
+  pending: 0..DEPTH+1;
+  taken_pulse: boolean;
+
   -- pop control and the requantizer's egress register, one edge after the reservation
   egress_slots: Slots;
   egr_valid: boolean;
+  egr_block: boolean;
 
   -- ring side
   ring_reset: boolean;
@@ -59,9 +76,13 @@ var
   ready_sync2: boolean;
   write_sync1: Pointer;
   write_sync2: Pointer;
+  release_sync1: Pointer;
+  release_sync2: Pointer;
   read_ptr: Pointer;
+  sent: Pointer;
   held: boolean;
   read_data: Pointer;
+  read_content: Content;
   credit_q: boolean;
   credits: Credits;
 
@@ -71,6 +92,14 @@ var
 
   -- entries written and not yet read by the ring side
   memory: array [0..DEPTH-1] of Pointer;
+  memory_content: array [0..DEPTH-1] of Content;
+
+  -- blocks out of the FIFO whose residual is still to be taken, oldest first
+  gone: array [0..WINDOW-1] of Gone;
+  gone_count: Blocks;
+
+  -- a ring reset since the core side last entered RUN
+  ring_reset_since_run: boolean;
 
   -- edge order
   ring_streak: 0..RING_STREAK;
@@ -84,6 +113,9 @@ var
   write_old: Pointer;
   write_fresh: boolean;
   write_jumped: boolean;
+  release_old: Pointer;
+  release_fresh: boolean;
+  release_jumped: boolean;
   core_reset_old: boolean;
   core_reset_fresh: boolean;
   ready_old: boolean;
@@ -103,14 +135,20 @@ var
   write_old_current: boolean;
   write_sync1_current: boolean;
   write_sync2_current: boolean;
+  release_current: boolean;
+  release_old_current: boolean;
+  release_sync1_current: boolean;
+  release_sync2_current: boolean;
   read_current: boolean;
   read_old_current: boolean;
   read_sync1_current: boolean;
   read_sync2_current: boolean;
 
-  -- whether both pointers count from the same clear
+  -- whether both sides count from the same clear
   origins_match: boolean;
+  release_origins_match: boolean;
   core_moved: boolean;
+  release_moved: boolean;
   ring_moved: boolean;
   core_clearing: boolean;
 
@@ -167,11 +205,129 @@ begin
   return count;
 end;
 
+function reading(): boolean;
+begin
+  return remote_state = R_RUN | remote_state = R_DRAIN;
+end;
+
+-- Blocks whose residual can still be taken
+
+function waiting_entries(): 0..DEPTH+1;
+var
+  count: 0..DEPTH+1;
+begin
+  count := 0;
+  if held & read_content = BLOCK_WAITING then
+    count := count + 1;
+  end;
+  for i: 0..DEPTH-1 do
+    if !isundefined(memory_content[i]) then
+      if memory_content[i] = BLOCK_WAITING then
+        count := count + 1;
+      end;
+    end;
+  end;
+  return count;
+end;
+
+-- Allow one answer in flight, and one sent between two clears of the ring side. More answers
+-- only move the sent count further from the read pointer, which nothing compares.
+
+function answer_allowed(): boolean;
+begin
+  if egr_valid & !egr_block then
+    return false;
+  end;
+  if held & read_content = ANSWER then
+    return false;
+  end;
+  for i: 0..DEPTH-1 do
+    if !isundefined(memory_content[i]) then
+      if memory_content[i] = ANSWER then
+        return false;
+      end;
+    end;
+  end;
+  return !reading() | (sent + (held ? 1 : 0)) % POINTERS = read_ptr;
+end;
+
+function untaken(): 0..WINDOW+DEPTH+2;
+begin
+  return gone_count + waiting_entries() + (egr_valid & egr_block ? 1 : 0);
+end;
+
+function take_ready(): boolean;
+begin
+  return gone_count != 0 | waiting_entries() != 0;
+end;
+
 function drained(): boolean;
 begin
   return core_state = C_RUN & remote_state = R_RUN
          & !egr_valid & slots_freed = 0 & egress_slots = DEPTH
-         & live_entries() = 0 & !held & !credit_q & credits = RING_DEPTH;
+         & live_entries() = 0 & !held & !credit_q & credits = RING_DEPTH
+         & gone_count = 0 & !taken_pulse & skips = 0 & pending = 0;
+end;
+
+-- Blocks that leave the FIFO without going on the ring
+
+procedure push_gone(value: Gone);
+begin
+  if gone_count = WINDOW then
+    error "more blocks out of the FIFO than the window holds";
+  end;
+  gone[gone_count] := value;
+  gone_count := gone_count + 1;
+end;
+
+procedure lose(content: Content);
+begin
+  if content = BLOCK_TAKEN & !ring_reset_since_run then
+    error "block whose residual was taken is lost without a ring reset";
+  elsif content = BLOCK_WAITING then
+    push_gone(ring_reset_since_run ? GONE_EMPTIED : GONE_UNEXCUSED);
+  end;
+end;
+
+-- Take the oldest residual not yet taken
+
+procedure take_residual();
+var
+  found: boolean;
+  index: 0..DEPTH-1;
+begin
+  if gone_count != 0 then
+    if gone[0] = GONE_UNEXCUSED then
+      error "residual taken for a block lost without a ring reset";
+    end;
+    for i: 1..WINDOW do
+      if i = WINDOW then
+        undefine gone[i-1];
+      elsif isundefined(gone[i]) then
+        undefine gone[i-1];
+      else
+        gone[i-1] := gone[i];
+      end;
+    end;
+    gone_count := gone_count - 1;
+    return;
+  end;
+
+  if held & read_content = BLOCK_WAITING then
+    read_content := BLOCK_TAKEN;
+    return;
+  end;
+
+  found := false;
+  for i: 0..DEPTH-1 do
+    index := (read_ptr + i) % DEPTH;
+    if !found & !isundefined(memory_content[index]) then
+      if memory_content[index] = BLOCK_WAITING then
+        memory_content[index] := BLOCK_TAKEN;
+        found := true;
+      end;
+    end;
+  end;
 end;
 
 -- Levels that cross
@@ -179,7 +335,7 @@ end;
 procedure set_write(value: Pointer; current: boolean);
 begin
   if value != gray(write_ptr) then
-    if !gray_step(value, gray(write_ptr)) & remote_state = R_RUN then
+    if !gray_step(value, gray(write_ptr)) & reading() then
       error "egress write pointer jumps while the ring side reads it";
     end;
     write_old := gray(write_ptr);
@@ -188,6 +344,20 @@ begin
     write_jumped := !gray_step(value, gray(write_ptr));
   end;
   write_current := current;
+end;
+
+procedure set_release(value: Pointer; current: boolean);
+begin
+  if value != gray(release) then
+    if !gray_step(value, gray(release)) & reading() then
+      error "release count jumps while the ring side reads it";
+    end;
+    release_old := gray(release);
+    release_old_current := release_current;
+    release_fresh := true;
+    release_jumped := !gray_step(value, gray(release));
+  end;
+  release_current := current;
 end;
 
 procedure set_read(value: Pointer; current: boolean);
@@ -258,6 +428,10 @@ begin
   write_old_current := write_current;
   write_fresh := false;
   write_jumped := false;
+  release_old := gray(release);
+  release_old_current := release_current;
+  release_fresh := false;
+  release_jumped := false;
   core_reset_old := core_reset;
   core_reset_fresh := false;
   ready_old := ready;
@@ -278,7 +452,7 @@ begin
   echo_fresh := false;
 end;
 
--- Power-up with both resets asserted and the unreset pointers at any value
+-- Power-up with both resets asserted and the unreset pointers and counts at any value
 
 ruleset w: Pointer; r: Pointer do
   startstate "power-up"
@@ -300,8 +474,14 @@ ruleset w: Pointer; r: Pointer do
     read_seen := 0;
     slots_freed := 0;
 
+    release := w;
+    skips := 0;
+    pending := 0;
+    taken_pulse := false;
+
     egress_slots := DEPTH;
     egr_valid := false;
+    egr_block := false;
 
     ring_reset := true;
     remote_state := R_HALT;
@@ -315,15 +495,23 @@ ruleset w: Pointer; r: Pointer do
     ready_sync2 := false;
     write_sync1 := gray(w);
     write_sync2 := gray(w);
+    release_sync1 := gray(w);
+    release_sync2 := gray(w);
     read_ptr := r;
+    sent := r;
     held := false;
     undefine read_data;
+    undefine read_content;
     credit_q := false;
     credits := 0;
 
     granted := 0;
     undefine expect;
     undefine memory;
+    undefine memory_content;
+    undefine gone;
+    gone_count := 0;
+    ring_reset_since_run := true;
 
     ring_streak := 0;
     core_streak := 0;
@@ -333,16 +521,21 @@ ruleset w: Pointer; r: Pointer do
     core_reset_young := false;
 
     write_current := false;
+    release_current := false;
     read_current := false;
     settle_core_levels();
     settle_ring_levels();
     write_sync1_current := false;
     write_sync2_current := false;
+    release_sync1_current := false;
+    release_sync2_current := false;
     read_sync1_current := false;
     read_sync2_current := false;
 
     origins_match := false;
+    release_origins_match := false;
     core_moved := true;
+    release_moved := true;
     ring_moved := true;
     core_clearing := false;
 
@@ -352,10 +545,14 @@ ruleset w: Pointer; r: Pointer do
   end;
 end;
 
--- Stop resets and new blocks from here on, so that the restart and the drain must finish
+-- Stop resets and new blocks from here on, so that the restart and the drain must finish. The
+-- fabric then takes each residual and the ring grants each credit at once, and no
+-- synchronizer takes an old level. Settling starts only just after a ring edge with no write,
+-- pulse or changed core level pending, which every state reaches within a few edges.
 
 rule "settle"
-  !settling
+  !settling & core_streak = 0 & !egr_valid & !taken_pulse
+  & !write_fresh & !release_fresh & !core_reset_fresh & !ready_fresh
 ==>
 begin
   settling := true;
@@ -363,27 +560,33 @@ end;
 
 -- Ring clock edge
 
-ruleset grant: boolean; reset_next: boolean;
-        old_write: boolean; old_core_reset: boolean; old_ready: boolean do
+ruleset grant: boolean; reset_next: boolean; old_write: boolean; old_release: boolean;
+        old_core_reset: boolean; old_ready: boolean do
   rule "ring edge"
-    ring_streak < RING_STREAK
-    & !core_took_old
-    & (!grant | (!ring_reset & granted < RING_DEPTH))
-    & (reset_next | !ring_reset_young)
-    & (!settling | (reset_next = ring_reset_young & grant = (!ring_reset & granted < RING_DEPTH)))
-    & (!old_write | write_fresh)
+    (!old_write | write_fresh)
+    & (!old_release | release_fresh)
     & (!old_core_reset | core_reset_fresh)
     & (!old_ready | ready_fresh)
+    & (reset_next | !ring_reset_young)
+    & (!grant | (!ring_reset & granted < RING_DEPTH))
+    & ring_streak < RING_STREAK
+    & !core_took_old
+    & (!settling | (reset_next = ring_reset_young & grant = (!ring_reset & granted < RING_DEPTH)
+                    & !old_write & !old_release & !old_core_reset & !old_ready))
   ==>
   var
     write_sample: Pointer;
     write_sample_current: boolean;
+    release_sample: Pointer;
+    release_sample_current: boolean;
     core_reset_sample: boolean;
     ready_sample: boolean;
     state_next: RemoteState;
     run: boolean;
     link_clear: boolean;
     first_clear: boolean;
+    behind: boolean;
+    stop: boolean;
     send: boolean;
     read_enable: boolean;
     read_next: Pointer;
@@ -391,17 +594,29 @@ ruleset grant: boolean; reset_next: boolean;
     reset_before: boolean;
   begin
     -- sample the core's levels
-    if remote_state = R_RUN & write_fresh & write_jumped then
+    if reading() & write_fresh & write_jumped then
       error "ring edge samples the egress write pointer in mid-jump while it reads";
+    end;
+    if reading() & release_fresh & release_jumped then
+      error "ring edge samples the release count in mid-jump while it reads";
     end;
     write_sample := old_write ? write_old : gray(write_ptr);
     write_sample_current := (old_write ? write_old_current : write_current) & !(write_fresh & write_jumped);
+    release_sample := old_release ? release_old : gray(release);
+    release_sample_current := (old_release ? release_old_current : release_current) & !(release_fresh & release_jumped);
     core_reset_sample := old_core_reset ? core_reset_old : core_reset;
     ready_sample := old_ready ? ready_old : ready;
     settle_core_levels();
 
     -- settle what this side changed an edge ago
     settle_ring_levels();
+
+    -- A drain ends at the first block not released, or once the FIFO is empty
+    behind := sent != binary(release_sync2);
+    stop := !held & gray(read_ptr) = write_sync2;
+    if held then
+      stop := read_content != ANSWER & !behind;
+    end;
 
     -- choose the next link state
     state_next := remote_state;
@@ -418,6 +633,10 @@ ruleset grant: boolean; reset_next: boolean;
         end;
       case R_RUN:
         if core_reset_sync2 then
+          state_next := R_DRAIN;
+        end;
+      case R_DRAIN:
+        if remote_count = DRAIN_LAST & stop then
           state_next := R_HALT;
         end;
     end;
@@ -425,17 +644,23 @@ ruleset grant: boolean; reset_next: boolean;
       state_next := R_HALT;
     end;
 
-    run := remote_state = R_RUN;
+    run := reading();
     link_clear := remote_state = R_CLEAR;
     first_clear := link_clear & remote_count = 0;
 
     if run & !(write_sync2_current & origins_match) then
       error "ring side resumes before the cleared write pointer arrived";
     end;
+    if run & !(release_sync2_current & release_origins_match) then
+      error "ring side resumes before the cleared release count arrived";
+    end;
 
-    -- send the held entry on a credit, unless the reset drops it from ring_valid
-    send := run & held & credits != 0;
-    if send & !ring_reset then
+    -- send the held entry on a credit, a block only once released, unless the reset drops
+    -- it from ring_valid
+    send := run & held & credits != 0 & (read_content = ANSWER | behind);
+    if send & ring_reset then
+      lose(read_content);
+    elsif send then
       if granted = 0 then
         error "entry sent without a ring credit";
       end;
@@ -444,6 +669,19 @@ ruleset grant: boolean; reset_next: boolean;
         error "entry sent out of order";
       end;
       expect := (expect + 1) % POINTERS;
+      if read_content = BLOCK_WAITING then
+        error "block sent before its residual was taken";
+      elsif read_content = BLOCK_LOST then
+        error "block sent whose residual is never taken";
+      end;
+    end;
+    if held & !send & (ring_reset | link_clear) then
+      lose(read_content);
+    end;
+    if link_clear then
+      sent := 0;
+    elsif send & read_content != ANSWER then
+      sent := (sent + 1) % POINTERS;
     end;
 
     -- read the next entry into the memory output
@@ -455,7 +693,12 @@ ruleset grant: boolean; reset_next: boolean;
         error "read of an entry written before the clear";
       end;
       read_data := memory[read_ptr % DEPTH];
+      read_content := memory_content[read_ptr % DEPTH];
       undefine memory[read_ptr % DEPTH];
+      undefine memory_content[read_ptr % DEPTH];
+      if ring_reset then
+        lose(read_content);
+      end;
     end;
 
     if ring_reset | link_clear then
@@ -465,6 +708,7 @@ ruleset grant: boolean; reset_next: boolean;
     end;
     if !held then
       undefine read_data;
+      undefine read_content;
     end;
 
     if link_clear then
@@ -499,18 +743,27 @@ ruleset grant: boolean; reset_next: boolean;
       seen_low := true;
     end;
 
-    -- keep the count only where it is read, in CLEAR
+    -- keep the count only where it is read, in CLEAR and DRAIN
     if !ring_reset & remote_state = R_CLEAR & state_next = R_CLEAR then
       remote_count := remote_count + 1;
+    elsif !ring_reset & remote_state = R_DRAIN & state_next = R_DRAIN then
+      if remote_count < DRAIN_LAST then
+        remote_count := remote_count + 1;
+      end;
     else
       remote_count := 0;
     end;
 
+    -- Hold echo until HALT is left, since a short core reset can end within the drain
     set_up(!ring_reset & state_next = R_RUN);
-    set_echo(!ring_reset & core_reset_sync2);
+    set_echo(!ring_reset & state_next = R_HALT
+             & (core_reset_sync2 | echo | remote_state = R_DRAIN));
     remote_state := state_next;
+
+    -- zero what HALT does not read, to merge states
     if remote_state = R_HALT then
       undefine expect;
+      sent := 0;
     end;
 
     -- mark the copies in flight stale at a new clear, which sets the origin of both counts
@@ -522,6 +775,7 @@ ruleset grant: boolean; reset_next: boolean;
     set_read(gray(read_next), read_current | link_clear);
     if link_clear then
       origins_match := !core_moved;
+      release_origins_match := !release_moved;
       ring_moved := false;
     elsif read_enable then
       ring_moved := true;
@@ -532,19 +786,27 @@ ruleset grant: boolean; reset_next: boolean;
     reset_before := ring_reset;
     set_ring_reset(reset_next);
     ring_reset_young := reset_next & !reset_before;
+    if reset_next then
+      ring_reset_since_run := true;
+    end;
 
     -- step the synchronizers
     write_sync2 := write_sync1;
     write_sync2_current := write_sync1_current;
     write_sync1 := write_sample;
     write_sync1_current := write_sample_current;
+    release_sync2 := release_sync1;
+    release_sync2_current := release_sync1_current;
+    release_sync1 := release_sample;
+    release_sync1_current := release_sample_current;
     core_reset_sync2 := core_reset_sync1;
     core_reset_sync1 := core_reset_sample;
     ready_sync2 := ready_sync1;
     ready_sync1 := ready_sample;
 
-    -- count the edges of a restart and of a drain
-    if ring_reset | core_reset | (remote_state = R_RUN & core_state = C_RUN) then
+    -- count the edges of a restart once the drain is over, and of the final drain
+    if ring_reset | core_reset | remote_state = R_DRAIN
+       | (remote_state = R_RUN & core_state = C_RUN) then
       restart_edges := 0;
     elsif restart_edges < RESTART_LIMIT then
       restart_edges := restart_edges + 1;
@@ -555,7 +817,7 @@ ruleset grant: boolean; reset_next: boolean;
       drain_edges := drain_edges + 1;
     end;
 
-    ring_took_old := old_write | old_core_reset | old_ready;
+    ring_took_old := old_write | old_release | old_core_reset | old_ready;
     ring_streak := ring_streak + 1;
     core_streak := 0;
   end;
@@ -563,18 +825,24 @@ end;
 
 -- Core clock edge
 
-ruleset reserve: boolean; reset_next: boolean;
+ruleset reserve: boolean; block: boolean; take: boolean; reset_next: boolean;
         old_read: boolean; old_ring_reset: boolean; old_up: boolean; old_echo: boolean do
   rule "core edge"
-    core_streak < (ring_took_old ? 1 : CORE_STREAK)
-    & (!ring_took_old | !(old_read | old_ring_reset | old_up | old_echo))
-    & (!reserve | (!core_reset & egress_slots != 0))
-    & (reset_next | !core_reset_young)
-    & (!settling | (!reserve & reset_next = core_reset_young))
+    (reserve | !block)
     & (!old_read | read_fresh)
     & (!old_ring_reset | ring_reset_fresh)
     & (!old_up | up_fresh)
     & (!old_echo | echo_fresh)
+    & (reset_next | !core_reset_young)
+    & (!reserve | (!core_reset & egress_slots != 0))
+    & core_streak < (ring_took_old ? 1 : CORE_STREAK)
+    & (!ring_took_old | !(old_read | old_ring_reset | old_up | old_echo))
+    & (!settling | (!reserve & reset_next = core_reset_young
+                    & !old_read & !old_ring_reset & !old_up & !old_echo))
+    & (!block | (!core_fresh & untaken() < WINDOW))
+    & (!reserve | block | answer_allowed())
+    & (take = (take & take_ready()))
+    & (!settling | take = take_ready())
   ==>
   var
     read_sample: Pointer;
@@ -591,6 +859,10 @@ ruleset reserve: boolean; reset_next: boolean;
     write_next: Pointer;
     progress: Pointer;
     slots_kept: 0..DEPTH+POINTERS;
+    release_step: boolean;
+    skip_step: boolean;
+    release_next: Pointer;
+    index: 0..DEPTH-1;
     reset_before: boolean;
   begin
     -- sample the ring's levels
@@ -606,6 +878,11 @@ ruleset reserve: boolean; reset_next: boolean;
 
     -- settle what this side changed an edge ago
     settle_core_levels();
+
+    -- take the oldest residual
+    if take then
+      take_residual();
+    end;
 
     -- choose the next link state
     state_next := core_state;
@@ -641,6 +918,21 @@ ruleset reserve: boolean; reset_next: boolean;
       error "core side resumes before the cleared read pointer arrived";
     end;
 
+    -- empty the entries that the restart leaves behind
+    if first_clear then
+      if held & read_content = BLOCK_WAITING then
+        error "entries emptied out of the order of their residuals";
+      end;
+      for i: 0..DEPTH-1 do
+        index := (read_ptr + i) % DEPTH;
+        if !isundefined(memory_content[index]) then
+          lose(memory_content[index]);
+        end;
+      end;
+      undefine memory;
+      undefine memory_content;
+    end;
+
     -- write the egress FIFO, or drop the write while the crossing is down
     write_enable := egr_valid & run;
     drop := egr_valid & !run;
@@ -649,7 +941,35 @@ ruleset reserve: boolean; reset_next: boolean;
         error "write over an entry not yet read";
       end;
       memory[write_ptr % DEPTH] := write_ptr;
+      memory_content[write_ptr % DEPTH] := egr_block ? BLOCK_WAITING : ANSWER;
     end;
+    if drop & egr_block then
+      if waiting_entries() != 0 then
+        error "entries emptied out of the order of their residuals";
+      end;
+      lose(BLOCK_WAITING);
+    end;
+
+    -- count the pulse of the last edge, first against the blocks emptied or dropped
+    release_step := taken_pulse & skips = 0;
+    skip_step := taken_pulse & skips != 0;
+    if release_step & pending = 0 then
+      error "release counted with no block written";
+    end;
+    if link_clear & core_fresh then
+      skips := 0;
+    else
+      skips := skips - (skip_step ? 1 : 0) + (drop & egr_block ? 1 : 0)
+               + (link_clear ? pending - (release_step ? 1 : 0) : 0);
+    end;
+    if link_clear then
+      pending := 0;
+      release_next := 0;
+    else
+      pending := pending - (release_step ? 1 : 0) + (write_enable & egr_block ? 1 : 0);
+      release_next := step(release, release_step);
+    end;
+    taken_pulse := take;
 
     -- return slots read by the ring side, emptied by its restart or dropped
     progress := 0;
@@ -668,6 +988,7 @@ ruleset reserve: boolean; reset_next: boolean;
       slots_freed := 0;
       egress_slots := DEPTH;
       egr_valid := false;
+      egr_block := false;
     else
       if slots_kept > DEPTH then
         error "egress slots exceed the FIFO depth";
@@ -675,6 +996,7 @@ ruleset reserve: boolean; reset_next: boolean;
       slots_freed := progress + (drop ? 1 : 0);
       egress_slots := slots_kept;
       egr_valid := reserve;
+      egr_block := block;
     end;
 
     if core_reset | link_clear then
@@ -688,14 +1010,33 @@ ruleset reserve: boolean; reset_next: boolean;
       core_fresh := false;
     end;
 
-    -- empty the entries that the restart leaves behind
+    -- Once a core reset's last pulse is counted, nothing reads these counts before the clear
+    -- zeroes them, so zero them now to merge states
+    if core_reset & !take then
+      pending := 0;
+      skips := 0;
+    end;
+
+    -- Residuals not taken by the edge that resets the requantizer are never taken
+    if core_reset then
+      if held & read_content = BLOCK_WAITING then
+        read_content := BLOCK_LOST;
+      end;
+      for i: 0..DEPTH-1 do
+        if !isundefined(memory_content[i]) then
+          if memory_content[i] = BLOCK_WAITING then
+            memory_content[i] := BLOCK_LOST;
+          end;
+        end;
+      end;
+      undefine gone;
+      gone_count := 0;
+    end;
+
     if link_clear then
       write_next := 0;
     else
       write_next := step(write_ptr, write_enable);
-    end;
-    if first_clear then
-      undefine memory;
     end;
 
     -- step the link, keeping the count only where it is read, in CLEAR
@@ -706,6 +1047,9 @@ ruleset reserve: boolean; reset_next: boolean;
     end;
 
     set_ready(!core_reset & state_next = C_DONE);
+    if state_next = C_RUN & core_state != C_RUN & remote_state = R_RUN & !ring_reset then
+      ring_reset_since_run := false;
+    end;
     core_state := state_next;
 
     -- mark the copies in flight stale at a new clear, which sets the origin of both counts
@@ -713,15 +1057,23 @@ ruleset reserve: boolean; reset_next: boolean;
       write_old_current := false;
       write_sync1_current := false;
       write_sync2_current := false;
+      release_old_current := false;
+      release_sync1_current := false;
+      release_sync2_current := false;
     end;
     set_write(gray(write_next), write_current | link_clear);
+    set_release(gray(release_next), release_current | link_clear);
     if link_clear then
       origins_match := !ring_moved;
+      release_origins_match := !ring_moved;
       core_moved := false;
-    elsif write_enable then
-      core_moved := true;
+      release_moved := false;
+    else
+      core_moved := core_moved | write_enable;
+      release_moved := release_moved | release_step;
     end;
     write_ptr := write_next;
+    release := release_next;
     core_clearing := link_clear;
 
     -- assert or release the reset
@@ -781,6 +1133,27 @@ cover "egress write dropped"
 
 cover "entry sent during a core reset"
   core_reset & remote_state = R_RUN & held & credits != 0;
+
+cover "block held for its release with a credit"
+  remote_state = R_RUN & held & read_content = BLOCK_TAKEN & sent = binary(release_sync2)
+  & credits != 0;
+
+cover "answer sent with no block released"
+  remote_state = R_RUN & held & read_content = ANSWER & sent = binary(release_sync2)
+  & credits != 0;
+
+cover "block taken at the edge where a core reset takes effect"
+  core_reset & !core_reset_young & taken_pulse;
+
+cover "released block sent while draining"
+  remote_state = R_DRAIN & held & read_content = BLOCK_TAKEN & sent != binary(release_sync2)
+  & credits != 0;
+
+cover "drain ends at a block not released"
+  remote_state = R_HALT & echo & held & read_content = BLOCK_LOST;
+
+cover "pulse counted against a block emptied or dropped"
+  taken_pulse & skips != 0;
 
 cover "drained after settling"
   settling & drained();
