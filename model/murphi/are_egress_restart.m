@@ -6,7 +6,7 @@ const
   RING_DEPTH: 1;
   REMOTE_LAST: 5;
   CORE_LAST: 3;
-  DRAIN_LAST: 2;
+  DRAIN_LAST: 3;
   WINDOW: 2;
   RESTART_LIMIT: 21;
   DRAIN_LIMIT: 28;
@@ -57,6 +57,11 @@ var
   skips: Blocks;
   pending: 0..DEPTH+1;
   taken_pulse: boolean;
+
+  -- the top's registers of the pulse and of the block written or dropped, without reset
+  taken_q: boolean;
+  written_q: boolean;
+  dropped_q: boolean;
 
   -- pop control and the requantizer's egress register, one edge after the reservation
   egress_slots: Slots;
@@ -266,7 +271,7 @@ begin
   return core_state = C_RUN & remote_state = R_RUN
          & !egr_valid & slots_freed = 0 & egress_slots = DEPTH
          & live_entries() = 0 & !held & !credit_q & credits = RING_DEPTH
-         & gone_count = 0 & !taken_pulse & skips = 0 & pending = 0;
+         & gone_count = 0 & !taken_pulse & !taken_q & !written_q & !dropped_q & skips = 0 & pending = 0;
 end;
 
 -- Blocks that leave the FIFO without going on the ring
@@ -478,6 +483,9 @@ ruleset w: Pointer; r: Pointer do
     skips := 0;
     pending := 0;
     taken_pulse := false;
+    taken_q := false;
+    written_q := false;
+    dropped_q := false;
 
     egress_slots := DEPTH;
     egr_valid := false;
@@ -551,7 +559,7 @@ end;
 -- pulse or changed core level pending, which every state reaches within a few edges.
 
 rule "settle"
-  !settling & core_streak = 0 & !egr_valid & !taken_pulse
+  !settling & core_streak = 0 & !egr_valid & !taken_pulse & !taken_q & !written_q & !dropped_q
   & !write_fresh & !release_fresh & !core_reset_fresh & !ready_fresh
 ==>
 begin
@@ -950,26 +958,30 @@ ruleset reserve: boolean; block: boolean; take: boolean; reset_next: boolean;
       lose(BLOCK_WAITING);
     end;
 
-    -- count the pulse of the last edge, first against the blocks emptied or dropped
-    release_step := taken_pulse & skips = 0;
-    skip_step := taken_pulse & skips != 0;
-    if release_step & pending = 0 then
+    -- count the registered pulse, first against the blocks emptied or dropped, and the
+    -- registered writes and drops of blocks
+    release_step := taken_q & skips = 0;
+    skip_step := taken_q & skips != 0;
+    if release_step & pending + (written_q ? 1 : 0) = 0 then
       error "release counted with no block written";
     end;
     if link_clear & core_fresh then
       skips := 0;
     else
-      skips := skips - (skip_step ? 1 : 0) + (drop & egr_block ? 1 : 0)
-               + (link_clear ? pending - (release_step ? 1 : 0) : 0);
+      skips := skips - (skip_step ? 1 : 0) + (dropped_q ? 1 : 0)
+               + (link_clear ? pending + (written_q ? 1 : 0) - (release_step ? 1 : 0) : 0);
     end;
     if link_clear then
       pending := 0;
       release_next := 0;
     else
-      pending := pending - (release_step ? 1 : 0) + (write_enable & egr_block ? 1 : 0);
+      pending := pending - (release_step ? 1 : 0) + (written_q ? 1 : 0);
       release_next := step(release, release_step);
     end;
+    taken_q := taken_pulse;
     taken_pulse := take;
+    written_q := write_enable & egr_block;
+    dropped_q := drop & egr_block;
 
     -- return slots read by the ring side, emptied by its restart or dropped
     progress := 0;
@@ -1012,7 +1024,7 @@ ruleset reserve: boolean; block: boolean; take: boolean; reset_next: boolean;
 
     -- Once a core reset's last pulse is counted, nothing reads these counts before the clear
     -- zeroes them, so zero them now to merge states
-    if core_reset & !take then
+    if core_reset & !take & !taken_q & !written_q & !dropped_q then
       pending := 0;
       skips := 0;
     end;
@@ -1153,7 +1165,7 @@ cover "drain ends at a block not released"
   remote_state = R_HALT & echo & held & read_content = BLOCK_LOST;
 
 cover "pulse counted against a block emptied or dropped"
-  taken_pulse & skips != 0;
+  taken_q & skips != 0;
 
 cover "drained after settling"
   settling & drained();
