@@ -797,8 +797,8 @@ Verification status
 ===================
 
 The latency check was run at commit ``8492dcb``, the message and restart
-models at commit ``e2c373c`` and the egress restart model at commit ``4d3c7fd``,
-with rumur v2025.02.02 on two threads.
+models at commit ``e2c373c`` and the egress restart model at commit ``e0c1781``,
+with rumur v2025.02.02 on two threads (three for the egress restart model).
 
 ===============  =======================================================  ==========================
 Check            Command                                                  Result
@@ -811,8 +811,8 @@ message model    ``make model`` (``model/murphi/are_messages.m``)         740,63
                                                                           65 s
 restart model    ``make model`` (``model/murphi/are_link_restart.m``)     1,286,871 states, no
                                                                           error, 17 s
-egress restart   ``make model`` (``model/murphi/are_egress_restart.m``)   5,050,608 states, no
-model                                                                     error, 81 s
+egress restart   ``make model`` (``model/murphi/are_egress_restart.m``)   10,001,785 states, no
+model                                                                     error, 235 s
 ===============  =======================================================  ==========================
 
 The message model has two ports standing for four, header FIFOs two entries
@@ -851,10 +851,13 @@ returned slots and the pop control's slot count on the core side, and
 the ring side, with a ring receiver that grants credits. It samples levels and
 asserts resets as the restart model does, with the ring clock in the port
 clock's place. The FIFO is two entries deep with two-bit pointers, and the ring
-receiver holds two credits. It checks the order of the entries on the ring, the
-slot count and the ring credits, and that the restart finishes within 21 ring
-cycles and the drain within 23 once resets stop (specification, section Model
-check).
+receiver holds one credit. It also steps the residual release: the taken
+pulse, the release and skip counts, the sent count and the drain. It checks the
+order of the entries on the ring, that no block leaves before its residual is
+taken and no taken block is lost without a ring reset, the slot count and the
+ring credits, and that the restart finishes within 21 ring cycles after the
+drain and the FIFO drains within 28 once resets stop (specification, section
+Model check).
 
 The egress restart model leaves out the pop rules and the requantizer's
 pipeline (a slot can be reserved at any core edge, and the block reaches the

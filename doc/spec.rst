@@ -832,32 +832,49 @@ entries, and that both sides are up again within 21 port cycles after the later
 of the two resets is released.
 
 The egress restart model (``model/murphi/are_egress_restart.m``) steps the
-egress FIFO's crossing through ring and core resets. On the core side it holds
-``are_link_core``, the write pointer, the requantizer's egress register, the
-slots returned to the pop control and the pop control's slot count, and on the
-ring side ``are_link_remote``, the read pointer, the entry held at the memory
+egress FIFO's crossing with the residual release through ring and core resets.
+Each entry carries its kind, a block or an answer. The fabric takes the residual
+of a block that has passed the egress register at any later core edge, in write
+order, up to and including the edge at which a core reset takes effect, and
+never after it. On the core side the model holds ``are_link_core``, the write
+pointer, the top's registers of the taken pulse and of the blocks written and
+dropped, the release and skip counts, the requantizer's egress register and the
+pop control's slot count, which reserves no data block after a core reset until
+the crossing has run. On the ring side it holds ``are_link_remote`` with its
+DRAIN state, the read pointer, the sent block count, the entry at the memory
 output and the ring credit count, with a ring receiver that grants credits. It
 checks that:
 
-* neither Gray pointer jumps while the other side uses it, and no receiving
-  edge samples a pointer in mid-jump while its own side runs,
-* each side resumes only once the other's cleared pointer has reached it,
+* neither Gray pointer nor the release count jumps while the other side uses
+  it, and each side resumes only once the other's cleared values have reached
+  it,
 * no write lands on an entry that the ring side has not read, and no read finds
   an entry that was never written or was written before the clear,
 * the ring receives the entries in the order they were written, each once, and
-  misses only entries that a reset emptied,
+  every entry sent uses a credit,
+* every block sent on the ring had its residual taken at an earlier core edge,
+  so no block leaves whose residual is never taken,
+* every block whose residual was taken leaves on the ring unless a ring reset
+  empties or drops it, so across a core reset alone every released block is
+  sent, after the reset if need be,
 * the pop control never counts more egress slots than the FIFO holds,
-* the ring side's credit count always equals the credits that the receiver has
-  granted and no entry has used, and no entry is sent without a credit,
 * both sides are up again within 21 ring cycles after the later of the two
-  resets is released,
+  resets is released and the drain has ended,
 * once resets and new blocks stop, the FIFO drains and every egress slot and
-  ring credit is back within 23 ring cycles, so no restart deadlocks.
+  ring credit is back within 28 ring cycles, so neither the drain nor the
+  restart deadlocks.
 
-It also confirms that a ring reset alone, a core reset alone and both together
-are reached with an entry in the FIFO, that a write is dropped during a restart,
-and that an entry can still leave on the ring while the core is in reset,
-because the ring side sees the core reset only through its synchronizer.
+It also confirms that a block can be taken at the edge where a core reset takes
+effect, that a released block is sent while the ring side drains, that a drain
+ends at a block not released, that an answer is sent while no block is
+released, that a pulse is counted against a block that a ring restart emptied
+or dropped, and that an entry can still leave on the ring while the core is in
+reset. With ``echo`` raised only while the ring side sees the core reset, a
+short reset ends within the drain and the link stays down. With three cycles
+in DRAIN instead of four, a block taken at the edge of a core reset is
+released after the drain has ended and is lost. With the old
+protocol (a send on any credit, HALT at once on a core reset) a block leaves
+before its residual is taken, and a taken block is lost across a core reset.
 
 Both restart models assume that the core clock is faster than a port or ring
 clock but less than twice as fast, so two port or ring edges have one or two
@@ -878,11 +895,15 @@ registers. Their FIFOs are two entries deep with two-bit pointers, and an entry
 holds its own write pointer instead of its contents. The restart model leaves
 out the other ports and the pop rules (any head may be popped), and the port
 grants two credits after its reset instead of 64. The egress restart model
-leaves out the pop rules and the requantizer's pipeline. A slot can be reserved
-at any core edge, and the reserved block or answer reaches the egress register
-at the next edge instead of 11 cycles later, so at most one reserved block is in
-flight. The ring receiver holds two credits instead of up to 255 and grants them
-from the first ring edge after the ring side leaves reset. The sizes and results
+leaves out the pop rules, the requantizer's pipeline and the group framing. A
+slot can be reserved at any core edge, and the reserved block or answer reaches
+the egress register at the next edge instead of 11 cycles later, so at most one
+reserved block is in flight. At most two blocks await their residual instead of
+128, and at most one answer is in the FIFO at a time. The ring receiver holds
+one credit instead of up to 255 and grants it from the first ring edge after
+the ring side leaves reset. Once resets and new blocks stop, the fabric takes
+each residual and the ring grants each credit at once, and no synchronizer takes
+an old level. The sizes and results
 of the models are listed in the design review (section Verification status) and
 in the run records Link restart model and Egress restart model.
 

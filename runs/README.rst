@@ -61,6 +61,9 @@ Run  Record                      Commit        Stage reached     WNS (ps)       
 19   Revision B's clock          56496b4       sign-off, every   +20.6, slice    0          +6.3,         0         0             49,853
      rebalance (release 1.3)                   level, both                                  requantizer
                                                revisions PASS                               (FF)
+20   Residual release and        0607a49       sign-off, every   +20.2,          0          +7.4, top     0         0             49,853
+     outbound gather (release                  level, both       requantizer B              (FF)
+     1.3.1)                                    revisions PASS
 ===  ==========================  ============  ================  ==============  =========  ============  ========  ============  ==============
 
 ``signoff.csv`` holds the figures of the last recorded whole runs, which

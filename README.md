@@ -17,97 +17,88 @@ with 35 SRAM macros.
 *The routed top level, 241.3 x 206.6 um, drawn without its wires: the top
 column with its nine FIFO macros (yellow) and the top's own cells (grey) on
 the west, the four slices in a row along the south edge and the requantizer
-above them (green, hardened), from the run at `550c1bf`, whose layout the
-release run at `56496b4` repeated byte for byte (`make doc/layout_top.png`).*
+above them (green, hardened), from the release run at `0607a49`
+(`make doc/layout_top.png`).*
 
 ## Status
 
-**Release 1.3** is the commit that carries this README. Its RTL and testbench
-are release 1.2's (commit `457bd33`), and its figures come from one
-`make signoff RECORD=1` with the default thread counts (`THREADS=4`,
-`PNR_THREADS=4`) on a clean checkout of commit `56496b4` with an empty build
-folder (run record Revision B's clock rebalance). That run rebuilt every level
-of both revisions and gave SIGNOFF PASS at all five. Revision A's three levels and
-revision B's requantizer came out byte for byte as in the first release 1.3
-run at `550c1bf` (run record Partition budgets and spare cells), and only
-revision B's top changed. The project checks of revision A pass (48 of 48
-targets, every budget share inside its budget); those of revision B pass 44 of
-44 targets, and eleven of its budget shares lie outside their budgets by up to
-0.1 ps (section Closed and open), so `make signoff` ends with a failure.
-The same command on a clean checkout of `4d6cd3b`, which changes only
-documents, on another machine gave the same figures (`runs/signoff.csv` came
-out unchanged) and the same eleven shares, and on its build
-`signoff run --release` then gave SIGNOFF PASS at every level, `make views`
-wrote the hand-off views, and `make check-views` and `make compare-revisions`
-passed.
-Release 1.3 readies both revisions for tapeout:
+**Release 1.3.1** is the commit that carries this README. It repairs two
+faults of release 1.3's RTL, in both revisions, and one weak check:
 
-- Every budget that crosses a level boundary is derived from the period, the
-  specification's outside budget and the top's measured share, for setup and
-  hold in both modes (integration notes, section Budgets across the
-  boundaries). The partitions' constraints carry those figures, chain by
-  chain for the scan chains, whose top wires take from about 110 ps to 410 ps.
-  The specification's own budgets are unchanged.
-- `make flat-timing` counts each die pin's budget from the top's own register
-  nearest the mean arrival, as the top's sign-off does, reports the worst path
-  of each class of boundary paths, and records each partition's own reference
-  registers. `scripts/budget_shares.py`, run by `make signoff`, measures every
-  share from the references at both its ends and fails on a share outside its
-  budget.
-- With budgets that add up, every level of both revisions repairs hold only at
-  the ends short of an 8 ps margin, and the padding setting is gone. Revision
-  A's hold buffers fell from 3,638 to 961.
-- Every level holds spare cells for a metal-only fix, placed by a layout stage
-  of their own that finds the units by name (specification, section Spare
-  cells), and the floorplan and scan check fails on a spare that is clocked,
-  chained, on a keep-out or left floating.
-- Revision B's top, an ECO on revision A's routed top, balances the
-  requantizer's clock pin again against revision B's own views, whose mean
-  latency came out 8.4 ps later at FF (specification, section Clocks as
-  built). That took the 425 hold shares of revision B that release 1.3's first
-  run left outside their budgets inside them.
-- The design review of the new budgets (cases P1 to P9) is in the review
-  table, and each fix is in.
+- A block could leave on the ring before the fabric had taken its new
+  residual, so after a core reset that residual was lost and the old one
+  applied twice. A data block is now released to the ring only once the fabric
+  has taken its outbound residual, and on a core reset the egress FIFO's ring
+  side still sends every entry ahead of the first block that is not released
+  (specification, sections Egress FIFO, Residual streams and Crossings). A
+  configuration answer closes the open outbound group, so that it never waits
+  behind a group that does not fill, and the fabric keeps every element beat
+  it took, also of a group that a core reset cuts short (interface, section
+  Outbound).
+- The outbound stream idled two core cycles after each group, so buckets of
+  10 to 29 blocks ran below one block per port clock. Its groups now follow each
+  other with no idle cycle.
+- The latency target read PASS on a latency run that had failed. It is now
+  judged on the run's verdict as well as its figure, and `make test` fails when
+  the latency run fails.
 
-Both revisions are routed to GDS in release 1.2's outlines, pins, macro
-placement and grid, and give SIGNOFF PASS at every level: `are_slice`,
-`are_requant` and `are_top` (revision A), and `are_requant_b` and `are_top_b`
-(revision B, stochastic rounding). Revision B is the patch `eco/rtl_b.patch`
-(and `eco/tb_b.patch` for its testbench), applied by `make rev-b` to a copy in
-`build/rev_b/`, so `rtl/` and `tb/` build revision A. The die is 241.3 x
-206.6 um.
+The testbench's new runs `residual_reset` and `bucket_rate` fail on release
+1.3's RTL and pass on this one, in both revisions (run record Residual release
+and outbound gather). The requantizer and the top of both revisions were laid
+out again. The figures come from one `make signoff RECORD=1` with the default
+thread counts (`THREADS=4`, `PNR_THREADS=4`) on a clean checkout of commit
+`0607a49` with an empty build folder, which gave SIGNOFF PASS at all five
+levels. The project checks do not all pass (section Closed and open): 41 of
+48 targets of revision A and 41 of 44 of revision B, where the misses are
+release 1.3's own bounds of no rise in power, area and drop against release
+1.2, and the memory fabric inputs' hold shares of the budgets, so `make
+signoff` ends with a failure. On the same build `make compare-revisions` passed;
+`signoff run --release`, `make views` and `make check-views` were not run on
+it.
 
-### Release 1.3 against release 1.2
+Both revisions are routed to GDS in release 1.2's outlines, macro placement
+and grid, and give SIGNOFF PASS at every level: `are_slice`, `are_requant`
+and `are_top` (revision A), and `are_requant_b` and `are_top_b` (revision B,
+stochastic rounding). The requantizer has one pin more than in release 1.3
+(`res_out_taken`), in both revisions. Revision B is the patch
+`eco/rtl_b.patch` (and `eco/tb_b.patch` for its testbench), applied by `make
+rev-b` to a copy in `build/rev_b/`, so `rtl/` and `tb/` build revision A. The
+die is 241.3 x 206.6 um.
 
-Release 1.2's figures are those of its run at `3a7b9c7`, release 1.3's those
-of the run at `56496b4`. Logic power is the whole block's sign-off power on the
+### Release 1.3.1 against release 1.3
+
+Release 1.3's figures are those of its run at `56496b4`, release 1.3.1's those
+of the run at `0607a49`. Logic power is the whole block's sign-off power on the
 workload less the 140 mW counted for the 35 SRAMs, and a level's own logic is
 its power less its macros' and partitions' power, both with the spare cells.
-Power rests on the macros' typical-only views, so its figures are estimates.
-Placed instances and cell area are counted without the spare cells.
+Power rests on the macros' typical-only views and on the testbench's workload,
+whose activity changed with the repair, so its figures are estimates. Placed
+instances and cell area are counted without the spare cells. The bounds are
+release 1.3's, set against release 1.2.
 
-| Target | Bound | Release 1.2 | Release 1.3 | From |
+| Target | Bound | Release 1.3 | Release 1.3.1 | From |
 |---|---|---|---|---|
-| Flat timing, revision A | setup >= +10 ps at SS, hold >= 0 at FF | +22.2, +5.2 ps | +20.4, +6.3 ps | `make flat-timing` |
-| Flat timing, revision B | setup >= +10 ps at SS, hold >= 0 at FF | +13.9, +5.2 ps | +20.4, +8.2 ps | `make flat-timing-b` |
-| Hold at FF, every level | >= +3 ps | +7.0, +10.7, +11.1; B +1.8, +11.1 ps | +7.6, +6.3, +8.2; B +8.2, +8.2 ps | sign-off `slack` |
-| Setup at SS, every level | >= +10 ps | +23.6, +34.9, +44.2; B +14.0, +44.2 ps | +20.6, +29.0, +58.9; B +42.2, +58.9 ps | sign-off `slack` |
-| Hold buffers, revision A (four slices) | <= 1,819 | 3,638 | 961 | `make count-cells-LEVEL` |
-| Hold buffers, B's requantizer and top | <= 958 and <= 768 | 958 and 768 | 756 and 306 | `make count-cells-are_requant_b`, `-are_top_b` |
-| Logic power of the block | <= 229.0 mW (A), <= 231.6 mW (B) | 229.0, 231.6 mW | 227.8, 230.6 mW | sign-off `power`, `make check-targets` |
-| Own logic power, each level | no rise | 7.75, 36.59, 8.80; B 39.01, 8.89 mW | 7.62, 36.08, 8.56; B 38.88, 8.56 mW | sign-off `power` |
-| Placed instances, each level | no rise | 12,950, 57,536, 14,458; B 59,777, 14,721 | 12,701, 55,652, 14,319; B 58,839, 14,318 | sign-off `placed_cells` less the spares |
-| Cell area, each level | no rise | 1,774.6, 8,168.9, 1,806.3; B 8,598.0, 1,827.9 um² | 1,748.7, 8,035.3, 1,791.6; B 8,561.3, 1,791.5 um² | sign-off `cell_area_um2` less the spares |
-| Static drop of the slice | <= 0.95% | 0.541% | 0.541% | sign-off `ir` |
-| Static drop of the other levels | no rise | 0.686%, 1.477%; B 0.686%, 1.481% | 0.686%, 1.476%; B 0.686%, 1.480% | sign-off `ir` |
-| B's requantizer start | <= 55% | 54.7% | 54.4% | `make check-targets-b` |
+| Flat timing, revision A | setup >= +10 ps at SS, hold >= 0 at FF | +20.4, +6.3 ps | +20.4, +6.8 ps | `make flat-timing` |
+| Flat timing, revision B | setup >= +10 ps at SS, hold >= 0 at FF | +20.4, +8.2 ps | +20.2, +6.0 ps | `make flat-timing-b` |
+| Hold at FF, every level | >= +3 ps | +7.6, +6.3, +8.2; B +8.2, +8.2 ps | +7.6, +8.0, +7.4; B +8.9, +7.8 ps | sign-off `slack` |
+| Setup at SS, every level | >= +10 ps | +20.6, +29.0, +58.9; B +42.2, +58.9 ps | +20.6, +26.2, +38.9; B +20.2, +38.8 ps | sign-off `slack` |
+| Hold buffers, revision A (four slices) | <= 1,819 | 961 | 1,797 | `make count-cells-LEVEL` |
+| Hold buffers, B's requantizer and top | <= 958 and <= 768 | 756 and 306 | 781 and 302 | `make count-cells-are_requant_b`, `-are_top_b` |
+| Logic power of the block | <= 229.0 mW (A), <= 231.6 mW (B) | 227.8, 230.6 mW | 231.0, 232.9 mW (missed) | sign-off `power`, `make check-targets` |
+| Own logic power, each level | no rise | 7.62, 36.08, 8.56; B 38.88, 8.56 mW | 7.69, 37.03 (missed), 8.55; B 39.00, 8.56 mW | sign-off `power` |
+| Placed instances, each level | no rise | 12,701, 55,652, 14,319; B 58,839, 14,318 | 12,701, 57,102, 14,483 (missed); B 59,484, 14,558 | sign-off `placed_cells` less the spares |
+| Cell area, each level | no rise | 1,748.7, 8,035.3, 1,791.6; B 8,561.3, 1,791.5 um² | 1,748.7, 8,174.8 (missed), 1,809.4 (missed); B 8,588.6, 1,814.9 um² | sign-off `cell_area_um2` less the spares |
+| Static drop of the slice | <= 0.95% | 0.541% | 0.544% | sign-off `ir` |
+| Static drop of the other levels | no rise | 0.686%, 1.476%; B 0.686%, 1.480% | 0.690%, 1.490%; B 0.690%, 1.491% (all missed) | sign-off `ir` |
+| B's requantizer start | <= 55% | 54.4% | 54.8% | `make check-targets-b` |
 
-Release 1.2's flat timing figures are those of its record. Release 1.2's
-layout, rebuilt on this machine byte for byte (its sign-off slack figures came
-out the same), reads +17.8 and +11.1 ps in revision A and +7.3 and +9.3 ps in
-revision B with release 1.3's flat timing script, so that layout would miss
-the +10 ps of flat setup in revision B (run record Partition budgets and spare
-cells).
+The missed bounds above come from the repair's logic and the new layouts. The
+requantizer's synthesized cells rose by 773 in revision A and 706 in B, and the
+top's by 318. Revision A's requantizer also came out with 1,066 hold buffers
+(512 on the lane sum inputs and 208 on the memory fabric inputs), so revision
+A's count rose from 961 to 1,797 for the four slices, the requantizer and the
+top together. The cause lies in the requantizer's new tree and has not been
+analyzed yet, and these buffers add to its area and power.
 
 ### Spare cells
 
@@ -128,25 +119,26 @@ and a TIEHI of its own, and at the top also a DFFASRHQNx1. The die holds
 ## Targets
 
 Revision A, from the sign-off runs and project checks of the release run at
-`56496b4`:
+`0607a49`:
 
 | Target | Requirement | Measured | From |
 |---|---|---|---|
-| Core clock 909 ps, setup at SS with 5% OCV and 3% uncertainty | slack >= 0 | +20.6 ps slice, +29.0 ps requantizer, +58.9 ps top | sign-off `slack` |
+| Core clock 909 ps, setup at SS with 5% OCV and 3% uncertainty | slack >= 0 | +20.6 ps slice, +26.2 ps requantizer, +38.9 ps top | sign-off `slack` |
 | Port and ring clocks 1.0 ns | slack >= 0 | met, in the same runs | sign-off `slack` |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +7.6 ps, +6.3 ps, +8.2 ps (FF) | sign-off `slack` |
-| Flat timing across the levels | slack >= 0 | +20.4 ps setup (SS), +6.3 ps hold (FF) | `make flat-timing` |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +7.6 ps, +8.0 ps, +7.4 ps (FF) | sign-off `slack` |
+| Flat timing across the levels | slack >= 0 | +20.4 ps setup (SS), +6.8 ps hold (FF) | `make flat-timing` |
 | SLVT share | <= 35% of cells | 4.7% (8.8%, 1.8%, 1.8%) | `make check-targets` |
-| Starting utilization | slice 53%, requantizer about 51% | 53.2%, 51.4% | `make check-targets` |
+| Starting utilization | slice 53%, requantizer about 51% | 53.2%, 51.9% | `make check-targets` |
 | Channels between partitions | <= 12 um | 7.056 um | `make check-targets` |
-| Static IR drop per rail | <= 3%, shared 2.0% top and 1.0% each partition | 1.476% top, 0.541% slice, 0.686% requantizer | sign-off `ir` |
+| Static IR drop per rail | <= 3%, shared 2.0% top and 1.0% each partition | 1.490% top, 0.544% slice, 0.690% requantizer | sign-off `ir` |
 | Latency, port FIFO pop to egress write | <= 14 core cycles | 11 | `make latency` |
-| Throughput, all four ports streaming | one block per port clock | 100% | testbench `workload` |
-| Placed instances | about 108,000 (estimate) | 122,201 with 1,426 spares (slices 12,836, requantizer 56,282, top 14,575) | sign-off `placed_cells` |
+| Throughput, all four ports streaming | one block per port clock | 100%, and 1.0000 at buckets of 24, 16, 10, 31, 32 and 0 | testbench `workload`, `bucket_rate` |
+| Residuals across a core reset | every block on the ring has its new residual in the fabric, every other tag its old one | met for a core reset at each cycle of a short stream and for a 20 us reset over an open group | testbench `residual_reset` |
+| Placed instances | about 108,000 (estimate) | 123,815 with 1,426 spares (slices 12,836, requantizer 57,732, top 14,739) | sign-off `placed_cells` |
 | SRAM macros | 35 | 35 | sign-off `macros` |
 | Routing layers | partitions M1 to M6 less a third of M6, top to M7, M8 and M9 power | met | sign-off `routing`, floorplan check |
 | DRC and LVS | no error beyond a stock block's | 0 markers, LVS clean at every level | sign-off `drc`, `lvs` |
-| Mutants caught | 85% | 93.3%, 93.3%, 90.0% | sign-off `mutants` |
+| Mutants caught | 85% | 93.3%, 96.7%, 90.0% | sign-off `mutants` |
 
 Revision B, from the same run:
 
@@ -154,25 +146,25 @@ Revision B, from the same run:
 |---|---|---|---|
 | Outlines, pins, pin order, ports | as revision A | unchanged | sign-off `frozen` at both levels |
 | Macro placement, power grid, top-level budgets | as revision A | unchanged | `make compare-revisions` |
-| Starting utilization of the requantizer | <= 55% | 54.4% | `make check-targets-b` |
-| Cells of the requantizer, synthesized | about 2,000 more than A (estimate) | 52,527 (+2,324) | sign-off `size` |
-| Setup at SS, core clock | slack >= 0 | +42.2 ps requantizer, +58.9 ps top | sign-off `slack` |
-| Hold at SS and FF | slack >= 0 | +8.2 ps requantizer, +8.2 ps top (FF) | sign-off `slack` |
-| Rounding stage slack at SS | >= 0, and the plan's 136 ps | +118.9 ps (A: 139.9 ps) | `make round-slack-b` |
+| Starting utilization of the requantizer | <= 55% | 54.8% | `make check-targets-b` |
+| Cells of the requantizer, synthesized | about 2,000 more than A (estimate) | 53,233 (+2,257) | sign-off `size` |
+| Setup at SS, core clock | slack >= 0 | +20.2 ps requantizer, +38.8 ps top | sign-off `slack` |
+| Hold at SS and FF | slack >= 0 | +8.9 ps requantizer, +7.8 ps top (FF) | sign-off `slack` |
+| Rounding stage slack at SS | >= 0, and the plan's 136 ps | +97.3 ps | `make round-slack-b` |
 | Latency | <= 14 core cycles | 11 | `make latency-b` |
-| Throughput, stochastic rounding on | one block per port clock | 100% | B testbench `workload` |
-| Static IR drop | 1.0% requantizer, 2.0% top | 0.686% requantizer, 1.480% top | sign-off `ir` |
-| Flat timing across the levels | slack >= 0 | +20.4 ps setup (SS), +8.2 ps hold (FF) | `make flat-timing-b` |
-| Placed instances | about 108,000 (estimate), requantizer about 26,000 | 125,387 with 1,426 spares (requantizer 59,469, top 14,574) | sign-off `placed_cells` |
+| Throughput, stochastic rounding on | one block per port clock | 100%, and at every bucket length that `bucket_rate` runs | B testbench `workload`, `bucket_rate` |
+| Residuals across a core reset | as revision A | met | B testbench `residual_reset` |
+| Static IR drop | 1.0% requantizer, 2.0% top | 0.690% requantizer, 1.491% top | sign-off `ir` |
+| Flat timing across the levels | slack >= 0 | +20.2 ps setup (SS), +6.0 ps hold (FF) | `make flat-timing-b` |
+| Placed instances | about 108,000 (estimate), requantizer about 26,000 | 126,272 with 1,426 spares (requantizer 60,114, top 14,814) | sign-off `placed_cells` |
 | Mutants caught | 85%, and B's levels at release 1.0's figures or above | 100% requantizer, 90.0% top | sign-off `mutants` |
 
 ![Routed requantizer of revision B](doc/layout_requant_b.png)
 
 *Revision B's routed requantizer, 186.6 x 95.6 um, drawn without its wires,
 in revision A's outline with its ten residual SRAM macros (yellow) along the
-north edge and its cells (grey) below them, from the run at `550c1bf`, whose
-layout the release run at `56496b4` repeated byte for byte
-(`make doc/layout_requant_b.png`; A's is `doc/layout_requant.png`).*
+north edge and its cells (grey) below them, from the release run at
+`0607a49` (`make doc/layout_requant_b.png`; A's is `doc/layout_requant.png`).*
 
 `ACC_WIDTH` is 28, set from the synthesized counts before the layout's
 additions were seen. The design stays above the requirements' estimate of
@@ -184,56 +176,73 @@ counted in the placed figures above.
 Closed:
 
 - The specification, interface, integration notes and review table (with the
-  reviews of revision B, of the SRAM clock gates and of the partition
-  budgets), the bit-exact reference model of both roundings, and the message,
-  link restart and egress restart models (`make model`).
-- The RTL of every level at full size, and revision B as a patch on it. Release
-  1.3 changes no RTL, and the locked testbench runs unchanged.
-- The testbench of each revision: twelve runs in about 5 s, throughput 100%
-  with all four ports streaming, each reset alone in mid-traffic with an access
-  in the first cycle after it, the tests of the review tables, and in revision
-  B every block and residual against the model with the mode bit switched
-  between buckets, core resets with stochastic blocks in flight, a `SEED` read
-  right after its write, and a test that a `SEED` write changes which lanes
-  round up together.
-- Mutants: 28 of 30 in each partition and 27 of 30 at the top, and in revision
-  B 30 of 30 and 27 of 30.
-- Release 1.3's budgets, hold repair without padding, spare cells and every
-  target of the release table above, in both revisions.
-- The hand-off views of both revisions (`make views`), read back by
-  `make check-views` against the routed levels and flat timing, which
-  `make check-views-test` shows failing on an altered LEF and Liberty view.
+  reviews of revision B, of the SRAM clock gates, of the partition budgets and
+  of the residual release), the bit-exact reference model of both roundings,
+  and the message, link restart and egress restart models (`make model`).
+- The RTL of every level at full size, and revision B as a patch on it, with
+  release 1.3.1's repair of the residual release and the outbound gather.
+- The testbench of each revision: twelve sign-off runs in about 7 s (two of
+  them carry a second test each), throughput 100% with all four ports
+  streaming and one block per port clock at buckets of 10 to 32 and 0, a core
+  reset at each cycle of a short stream with every residual checked against
+  the fabric's, each reset alone in mid-traffic with an access in the first
+  cycle after it, the tests of the review tables, and in revision B every block
+  and residual against the model with the mode bit switched between buckets,
+  core resets with stochastic blocks in flight, a `SEED` read right after its
+  write, and a test that a `SEED` write changes which lanes round up together.
+- Mutants: 28 of 30 in the slice, 29 of 30 in the requantizer and 27 of 30 at
+  the top, and in revision B 30 of 30 and 27 of 30.
+- The latency target judged on its run's verdict, which `make
+  check-latency-test` shows failing on altered logs, and `make test` failing
+  with a failed latency run.
 - The layout scripts keep to OpenROAD's commands: the router's own options
   stand in `tools/router_options.tcl`, and the timer's option for flat timing
   in `tools/timing_options.tcl`.
-- The whole sign-off: SIGNOFF PASS at all five levels, with and without
-  `--release`, and the project's own checks of revision A (48 of 48 targets,
-  every budget share inside its budget) and of revision B (44 of 44 targets;
-  its budget shares are open, below).
+- The whole sign-off: SIGNOFF PASS at all five levels in the release run,
+  which also gave `runs/signoff.csv`.
 
 Open:
 
-- Revision B's budget shares (`signoff/pending`), missed by three sets of
-  fixes: the top's wire to the requantizer's scan chain 19 takes 125.1 ps at
-  SS against the 125 ps of its list, and five egress write bits need 40.0 to
-  40.1 ps after the requantizer's reference at FF against its guarantee of
-  40 ps, so `make signoff`'s shares of revision B fail by up to 0.1 ps while
-  the flat slack of those paths is +271.1 ps and +47.8 ps or more. Revision B's
-  requantizer has a tree of its own, whose mean latency is 8.4 ps longer at FF
-  and 6.6 ps at SS than revision A's, and the top's ECO can put its clock pin 11.6 ps after the top's
-  registers at FF (425 hold shares then miss by up to 2.8 ps, as in release
-  1.3's first run) or, with its delay buffer removed, 0.6 ps after at FF and
-  15.7 ps before at SS (these eleven miss): no buffer of the kit adds less than
-  8.7 ps at FF in front of that pin, so it cannot be moved by less. Scan lists measured over
-  revision B's top as well laid every level out anew and missed three of
-  revision A's targets (run record Revision B's clock rebalance).
+- Release 1.3's bounds of no rise against release 1.2 (`signoff/pending`,
+  row `targets-no-rise`): the logic power of the block (231.0 mW in A against
+  229.0 mW, 232.9 mW in B against 231.6 mW), the requantizer's own logic
+  power (37.03 mW against 36.59 mW) and cell area (8,174.8 um² against
+  8,168.9 um²), the top's placed instances (14,483 against 14,458) and cell
+  area (1,809.4 um² against 1,806.3 um²), and the static drop of the
+  requantizer (0.690% against 0.686%, both revisions) and of the top (1.490%
+  against 1.477%, B 1.491% against 1.481%). The repair adds 773 synthesized
+  cells to the requantizer and 318 to the top, and revision A's requantizer
+  came out with 1,066 hold buffers (section Status). No attempt has been made
+  yet to recover them. The specification's limits (drop 1% and 2%, the
+  utilization, the hold buffer counts) are met.
+- Memory fabric input shares of the budgets (`signoff/pending`, rows
+  `budget-shares` and `budget-shares-b`): the top's least delay to 202 of the
+  requantizer's inbound beat bits in revision A comes to 6.5 ps or more at FF
+  against the 8 ps that the requantizer assumes, and to 3.3 ps or more at 116
+  bits in revision B, where one scan input also gets 39.2 ps against 40 ps.
+  The flat hold slack of these paths is +6.0 ps or more. The partitions'
+  budgets count from the register nearest each level's mean clock arrival,
+  which moves from one layout to the next, so the new top's tree took the
+  3.6 ps of margin that release 1.3's layout left at these pins. Release 1.3's
+  eleven misses of revision B's shares are gone with its layout.
+- The ring now carries blocks at the rate at which the fabric takes their
+  residuals. A `mem_out_ready` stall holds back the ring once the few released
+  blocks have gone, where release 1.3's 128-block window hid it (design
+  review, case R3). The integration notes ask the fabric to take each beat when
+  it is offered, and no run stalls the fabric while measuring throughput.
+- A ring reset alone still loses the blocks that it empties from the egress
+  FIFO or drops on the write side, while their new residuals reach the fabric,
+  as the specification states (section Reset of one domain).
+- After a core reset the restart of the egress crossing waits for the drain,
+  which waits for ring credits, so it has no fixed bound while the ring
+  withholds them (design review, case R4). No run withholds ring credits across
+  a core reset or overlaps a ring reset with one.
 - The partitions' budgets count from the register nearest each level's mean
-  clock arrival, which moves from one layout to the next (up to 25.5 ps apart
-  at SS between levels). The minimum budgets therefore keep only 3.0 to
-  6.0 ps of margin at the die pins, the lane sums and the requantizer's
-  outputs, and the scan chains' lists are measured, not derived, so a new
-  layout of the top can exceed them (a trial top did by up to 18 ps on seven
-  chains against lists from three layouts). `make signoff` fails on either.
+  clock arrival, which moves from one layout to the next. The minimum budgets
+  therefore keep only a few picoseconds of margin at the die pins, the lane
+  sums and the requantizer's outputs, and the scan chains' lists are measured,
+  not derived, so a new layout of the top can exceed them. `make signoff` fails
+  on either.
 - Sign-off's structure allowances hold no entry for the spares: sign-off
   finds nothing in them to allow, and an `[[allow]]` entry that matches no
   finding fails the run, so each configuration gives the written reason in a
@@ -245,7 +254,7 @@ Open:
   (+17.6 ps of setup in both revisions).
 - The sustained saving of the SRAM gates while all four ports stream is about
   12 mW before the gates' own power, an estimate.
-- Revision B adds 2,324 cells to revision A's requantizer against the
+- Revision B adds 2,257 cells to revision A's requantizer against the
   requirements' estimate of about 2,000 (design review, case B1).
 - Lanes of revision B are still tied beyond pairs: three lanes by a linear
   relation that no seed changes, and four lanes whose indices XOR to zero by
@@ -283,8 +292,8 @@ The test command is `make test`. It is what continuous integration runs
 every level of revision A and the lock, design, bench and mutant checks of
 revision B's two levels, synthesis, the requantizer through placement, equivalence of that
 netlist with the RTL, the early sign-off of every level, the floorplan and
-scan check with its test on altered spares, and the latency and utilization
-targets.
+scan check with its test on altered spares, the latency target on altered
+logs, and the latency and utilization targets.
 
 | Command | What it does |
 |---|---|
@@ -300,6 +309,7 @@ targets.
 | `make signoff` | The whole sign-off of every level of both revisions, then the project's own checks of both; `RECORD=1` records the figures in `runs/signoff.csv`. Release 1.3's figures come from `make signoff RECORD=1` at the default thread counts |
 | `make power-breakdown` | Each level's sign-off power by kind and by class of cell, in `build/breakdown/` |
 | `make check-recovery-test` | Release 1.3's power, hold, area, drop and slack targets failing on altered sign-off figures |
+| `make check-latency-test` | The latency target failing on altered latency logs, and passing on a good one |
 | `make budget-shares-test` | The budget shares failing on altered flat timing reports of revision A |
 | `make check-floorplan-spares-test` | The floorplan and scan check failing on a placed requantizer with a spare clocked, chained, on a keep-out or with a floating input |
 | `make sources` | The top's feed points for sign-off, from its power grid |
