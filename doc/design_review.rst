@@ -756,7 +756,9 @@ and for buckets of 10 to 31, and residual passes, which carry no mark.
      - high
      - A configuration answer closes the open outbound group at its place in
        operation order (specification, section Residual streams).
-     - testbench ``config`` and ``port_reset`` (answers between blocks)
+     - not tested as such: ``config`` and ``port_reset`` run answers
+       between blocks, and no run holds an answer behind an open group
+       or fills the egress FIFO with answers
    * - R2
      - The interface told the fabric to discard an outbound group that a core
        reset cut short. Blocks released on their own element beats were then

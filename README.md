@@ -237,6 +237,14 @@ Open:
   which waits for ring credits, so it has no fixed bound while the ring
   withholds them (design review, case R4). No run withholds ring credits across
   a core reset or overlaps a ring reset with one.
+- Gaps of the new runs: `residual_reset` sweeps one stream shape (12 blocks
+  in buckets of 8, one-cycle resets), and 32-block groups at `BUCKET` 0 only
+  in its 20 us case. `bucket_rate` is sure to catch a shortfall of 2% or more
+  at a bucket of 24, while at 16 and 10 it relies on the window that the
+  earlier lengths left. The bench lets each configuration packet account for
+  one short group but does not check that a group closes ahead of it, and no
+  run holds an answer behind an open group (design review, case R1). Each new
+  test shares its verdict with the run that it follows.
 - The partitions' budgets count from the register nearest each level's mean
   clock arrival, which moves from one layout to the next. The minimum budgets
   therefore keep only a few picoseconds of margin at the die pins, the lane
