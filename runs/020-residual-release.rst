@@ -98,8 +98,10 @@ at ``01d26be``, whose RTL, constraints and flow are the same::
     41 of 44 targets pass
 
 ``make compare-revisions`` on the same build found revision B's requantizer and
-top the same as revision A's in all five classes. ``signoff run --release``,
-``make views`` and ``make check-views`` were not run on it.
+top the same as revision A's in all five classes. ``signoff run --release``
+gave SIGNOFF PASS for ``are_slice`` and ``are_requant`` and was not run to its
+end at the other levels, and ``make views`` and ``make check-views`` were not
+run.
 
 =========================================  =====================  ===========================  ===========================
 Target                                     Bound                  Release 1.3 (``56496b4``)    Release 1.3.1 (``0607a49``)

@@ -52,9 +52,10 @@ levels. The project checks do not all pass (section Closed and open): 41 of
 48 targets of revision A and 41 of 44 of revision B, where the misses are
 release 1.3's own bounds of no rise in power, area and drop against release
 1.2, and the memory fabric inputs' hold shares of the budgets, so `make
-signoff` ends with a failure. On the same build `make compare-revisions` passed;
-`signoff run --release`, `make views` and `make check-views` were not run on
-it.
+signoff` ends with a failure. On the same build `make compare-revisions` passed, and
+`signoff run --release` gave SIGNOFF PASS for `are_slice` and `are_requant`;
+it was not run to its end at the other three levels, and `make views` and
+`make check-views` were not run.
 
 Both revisions are routed to GDS in release 1.2's outlines, macro placement
 and grid, and give SIGNOFF PASS at every level: `are_slice`, `are_requant`
