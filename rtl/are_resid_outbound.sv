@@ -26,12 +26,6 @@ module are_resid_outbound
   localparam logic [7:0] SCALE_END = 8'hFF;
 
   typedef enum logic [1:0] {
-    COLLECT,
-    READY,
-    SENT
-  } gather_t;
-
-  typedef enum logic [1:0] {
     START_BEAT,
     SCALE_BEAT,
     ELEMENT_BEAT
@@ -47,18 +41,23 @@ module are_resid_outbound
   logic                         scale_write;
   logic [7:0]                   scale_address;
   logic [63:0]                  scale_data;
-  gather_t                      gather;
   logic [7:0]                   gather_pointer;
+  logic                         gather_open;
   logic                         gather_read;
   logic                         gather_pending;
   logic                         gather_last;
+  logic                         gather_end;
   logic                         gather_done;
-  logic                         gather_restart;
   logic [5:0]                   gather_count;
-  logic [5:0]                   gather_length;
+  logic                         fill_bank;
+  logic                         issue_bank;
+  logic                         stage_bank;
+  logic [1:0]                   bank_ready;
+  logic [1:0]                   bank_held;
+  logic [1:0][5:0]              bank_length;
+  logic [1:0][GROUP_BLOCKS-1:0][7:0] bank_scales;
+  logic [1:0][GROUP_BLOCKS-1:0] bank_marks;
   logic [5:0]                   group_length;
-  logic [GROUP_BLOCKS-1:0][7:0] gather_scales;
-  logic [GROUP_BLOCKS-1:0]      gather_marks;
   logic [GROUP_BLOCKS-1:0]      group_marks;
   logic [GROUP_BLOCKS-1:0]      element_marks;
   // verilator lint_off UNUSEDSIGNAL
@@ -123,7 +122,7 @@ module are_resid_outbound
 
   assign close_mark = write_close && group_open;
   assign close_at_pending = close_mark && gather_pending && gather_pointer == write_pointer;
-  assign close_now = close_mark && gather == COLLECT && !gather_pending && gather_pointer == write_pointer &&
+  assign close_now = close_mark && gather_open && !gather_pending && gather_pointer == write_pointer &&
                      gather_count != '0;
   assign scale_write = write_enable || close_mark;
   assign scale_address = write_enable ? write_pointer : write_pointer - 8'd1;
@@ -162,62 +161,74 @@ module are_resid_outbound
     .scan_en       (scan_en)
   );
 
-  // Gather the scales of each group as its slots are written, one slot a cycle. The end
-  // mark of the slot in flight stops the next read, so no slot is read twice.
+  // Gather the scales of each group as its slots are written, one slot a cycle, into one
+  // of two banks. The end mark of the slot in flight stops the next read, so no slot is
+  // read twice. The gather fills one bank while the other waits for its scale beat, so
+  // that the next group is ready when the elements of a shorter group end.
+  assign gather_open = !bank_ready[fill_bank] && !bank_held[fill_bank];
   assign gather_last = gather_pending && (scale_word[8] || close_at_pending);
-  assign gather_read = gather == COLLECT && gather_pointer != write_pointer && !gather_last &&
+  assign gather_end = gather_last || close_now;
+  assign gather_read = gather_open && gather_pointer != write_pointer && !gather_last &&
                        !(close_mark && gather_pointer == scale_address);
-  assign gather_done = gather == READY || gather_last;
-  assign group_length = gather == READY ? gather_length : gather_count + 6'd1;
-
-  // Start on the next group as the scale beat issues, when the beat leaves the read stage
-  // at the next edge, before the first new scale lands. Otherwise wait for it to leave.
-  assign gather_restart = scale_issue && !skid_fill;
+  assign gather_done = bank_ready[issue_bank] || (gather_last && fill_bank == issue_bank);
+  assign group_length = bank_ready[issue_bank] ? bank_length[issue_bank] : gather_count + 6'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      gather <= COLLECT;
       gather_pointer <= '0;
       gather_pending <= 1'b0;
       gather_count <= '0;
-      gather_length <= '0;
+      fill_bank <= 1'b0;
     end else begin
       gather_pending <= gather_read;
       if (gather_read) begin
         gather_pointer <= gather_pointer + 8'd1;
       end
-      if (gather_last) begin
-        gather_length <= gather_count + 6'd1;
-      end else if (close_now) begin
-        gather_length <= gather_count;
-      end
-      if (gather_restart || (gather == SENT && stage_drain && stage_beat == SCALE_BEAT)) begin
-        gather <= COLLECT;
+      if (gather_end) begin
         gather_count <= '0;
-      end else begin
-        if (gather_pending) begin
-          gather_count <= gather_count + 6'd1;
-        end
-        if (scale_issue) begin
-          gather <= SENT;
-        end else if (gather_last || close_now) begin
-          gather <= READY;
-        end
+        fill_bank <= !fill_bank;
+      end else if (gather_pending) begin
+        gather_count <= gather_count + 6'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (gather_pending) begin
-      gather_scales[gather_count[4:0]] <= scale_word[7:0];
-      gather_marks[gather_count[4:0]] <= scale_word[63];
+      bank_scales[fill_bank][gather_count[4:0]] <= scale_word[7:0];
+      bank_marks[fill_bank][gather_count[4:0]] <= scale_word[63];
+    end
+    if (gather_end) begin
+      bank_length[fill_bank] <= gather_last ? gather_count + 6'd1 : gather_count;
+    end
+  end
+
+  // Free a bank as its scale beat issues, when the beat leaves the read stage at the next
+  // edge, before the first new scale lands. Otherwise hold it until the beat leaves.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_bank <= 1'b0;
+      bank_ready <= '0;
+      bank_held <= '0;
+    end else begin
+      if (gather_end && !(scale_issue && fill_bank == issue_bank)) begin
+        bank_ready[fill_bank] <= 1'b1;
+      end
+      if (stage_drain && stage_beat == SCALE_BEAT) begin
+        bank_held[stage_bank] <= 1'b0;
+      end
+      if (scale_issue) begin
+        bank_ready[issue_bank] <= 1'b0;
+        bank_held[issue_bank] <= skid_fill;
+        issue_bank <= !issue_bank;
+      end
     end
   end
 
   // Keep the block marks of the group in issue, since the gather moves on
   always_comb begin
-    group_marks = gather_marks;
-    if (gather_pending) begin
+    group_marks = bank_marks[issue_bank];
+    if (gather_pending && fill_bank == issue_bank) begin
       group_marks[gather_count[4:0]] = scale_word[63];
     end
   end
@@ -225,6 +236,7 @@ module are_resid_outbound
   always_ff @(posedge clk) begin
     if (scale_issue) begin
       element_marks <= group_marks;
+      stage_bank <= issue_bank;
     end else if (element_issue) begin
       element_marks <= element_marks >> 1;
     end
@@ -233,7 +245,7 @@ module are_resid_outbound
   // Fill the unused slots of a short group with 255
   always_comb begin
     for (int j = 0; j < GROUP_BLOCKS; j++) begin
-      scale_beat[j] = 6'(j) < gather_length ? gather_scales[j] : SCALE_END;
+      scale_beat[j] = 6'(j) < bank_length[stage_bank] ? bank_scales[stage_bank][j] : SCALE_END;
     end
   end
 
