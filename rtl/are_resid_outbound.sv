@@ -55,8 +55,11 @@ module are_resid_outbound
   logic [1:0]                   bank_ready;
   logic [1:0]                   bank_held;
   logic [1:0][5:0]              bank_length;
-  logic [1:0][GROUP_BLOCKS-1:0][7:0] bank_scales;
-  logic [1:0][GROUP_BLOCKS-1:0] bank_marks;
+  logic [6:0]                   gather_reach;
+  logic                         gather_room;
+  logic [4:0]                   gather_slot;
+  logic [GROUP_BLOCKS-1:0][7:0] gather_scales;
+  logic [GROUP_BLOCKS-1:0]      gather_marks;
   logic [5:0]                   group_length;
   logic [GROUP_BLOCKS-1:0]      group_marks;
   logic [GROUP_BLOCKS-1:0]      element_marks;
@@ -161,14 +164,18 @@ module are_resid_outbound
     .scan_en       (scan_en)
   );
 
-  // Gather the scales of each group as its slots are written, one slot a cycle, into one
-  // of two banks. The end mark of the slot in flight stops the next read, so no slot is
-  // read twice. The gather fills one bank while the other waits for its scale beat, so
-  // that the next group is ready when the elements of a shorter group end.
+  // Gather the scales of each group as its slots are written, one slot a cycle. The end
+  // mark of the slot in flight stops the next read, so no slot is read twice. Groups take
+  // turns at the two ends of one register, bank 0 from the bottom and bank 1 from the top,
+  // so the next group is gathered while the one before waits for its scale beat, as far
+  // as the two fit in 32 slots together.
   assign gather_open = !bank_ready[fill_bank] && !bank_held[fill_bank];
+  assign gather_reach = 7'(gather_count) + 7'(gather_pending) + 7'(bank_length[!fill_bank]);
+  assign gather_room = !(bank_ready[!fill_bank] || bank_held[!fill_bank]) || gather_reach < 7'(GROUP_BLOCKS);
+  assign gather_slot = gather_count[4:0] ^ {5{fill_bank}};
   assign gather_last = gather_pending && (scale_word[8] || close_at_pending);
   assign gather_end = gather_last || close_now;
-  assign gather_read = gather_open && gather_pointer != write_pointer && !gather_last &&
+  assign gather_read = gather_open && gather_room && gather_pointer != write_pointer && !gather_last &&
                        !(close_mark && gather_pointer == scale_address);
   assign gather_done = bank_ready[issue_bank] || (gather_last && fill_bank == issue_bank);
   assign group_length = bank_ready[issue_bank] ? bank_length[issue_bank] : gather_count + 6'd1;
@@ -193,11 +200,30 @@ module are_resid_outbound
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (gather_pending) begin
-      bank_scales[fill_bank][gather_count[4:0]] <= scale_word[7:0];
-      bank_marks[fill_bank][gather_count[4:0]] <= scale_word[63];
+  // Gate each slot's clock by its write, which costs far less than a multiplexer at
+  // every bit of the register
+  for (genvar i = 0; i < GROUP_BLOCKS; i++) begin : g_slot
+    logic       slot_clk;
+    logic [7:0] slot_scale;
+    logic       slot_mark;
+
+    are_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (gather_pending && gather_slot == 5'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_scale <= scale_word[7:0];
+      slot_mark <= scale_word[63];
     end
+
+    assign gather_scales[i] = slot_scale;
+    assign gather_marks[i] = slot_mark;
+  end
+
+  always_ff @(posedge clk) begin
     if (gather_end) begin
       bank_length[fill_bank] <= gather_last ? gather_count + 6'd1 : gather_count;
     end
@@ -227,7 +253,9 @@ module are_resid_outbound
 
   // Keep the block marks of the group in issue, since the gather moves on
   always_comb begin
-    group_marks = bank_marks[issue_bank];
+    for (int j = 0; j < GROUP_BLOCKS; j++) begin
+      group_marks[j] = gather_marks[issue_bank ? GROUP_BLOCKS - 1 - j : j];
+    end
     if (gather_pending && fill_bank == issue_bank) begin
       group_marks[gather_count[4:0]] = scale_word[63];
     end
@@ -245,7 +273,8 @@ module are_resid_outbound
   // Fill the unused slots of a short group with 255
   always_comb begin
     for (int j = 0; j < GROUP_BLOCKS; j++) begin
-      scale_beat[j] = 6'(j) < bank_length[stage_bank] ? bank_scales[stage_bank][j] : SCALE_END;
+      scale_beat[j] = 6'(j) < bank_length[stage_bank] ? gather_scales[stage_bank ? GROUP_BLOCKS - 1 - j : j] :
+                                                        SCALE_END;
     end
   end
 
