@@ -550,13 +550,26 @@ blocks ahead of it, and without this close it would wait for a group that may
 never fill, or stop the pops once answers have filled the egress FIFO. The
 32-block count goes on across such a close.
 
-The gather reads each slot's scale and mark as soon as the slot is written. A
-group's scale beat issues as its last slot is read, and the gather starts on the
-next group as that scale beat leaves the read stage, which it does at the next
-edge unless the fabric is holding the output register. The next scale beat is
-therefore ready when the group's last element beat issues, and groups follow each
-other with no idle cycle. Each slot read out is returned to the pop control with
-a ``res_out_free`` pulse.
+The gather reads each slot's scale and mark as soon as the slot is written, into
+a register of 32 slots that two groups share. Groups take turns at its two ends,
+one filling it from slot 0 up and the next from slot 31 down, and the scale beat
+of a group at the top end is read in reverse. A group's scale beat issues as its
+last slot is read, or later when the element beats of the group before it end.
+While one group waits for its scale beat, the gather goes on with the next as far
+as the two fit in 32 slots together, and reads the rest once the waiting scale
+beat leaves the read stage, which it does at the next edge unless the fabric is
+holding the output register. A group that follows a group of ``m`` blocks then
+needs at most ``m`` more reads, which its ``m`` element beats cover. The next scale
+beat is therefore ready when the group's last element beat issues, and groups of
+any lengths follow each other with no idle cycle.
+
+The gather waits when two gathered groups wait for their scale beats, which needs
+a backlog of written slots, as after the fabric has held back the outbound
+stream. A group that then follows two waiting groups and is longer than both
+together by more than one block leaves the stream idle for the difference. Bucket
+length never gives such a sequence, since only the last group of each bucket
+is shorter than 32. Each slot read out is returned to the pop control with a
+``res_out_free`` pulse.
 
 Beat rate
 ---------
