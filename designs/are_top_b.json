@@ -124,8 +124,8 @@
       "+test=port_reset",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=stalls",
-      "+test=credits",
+      "+test=stalls +then=answer_rate",
+      "+test=credits +then=group_rate",
       "+test=restart",
       "+test=overlap"
     ]

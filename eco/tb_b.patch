@@ -1,6 +1,6 @@
 diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
---- a/tb/are_tb.sv	2026-12-24 18:44:45.273353927 +0000
-+++ b/tb/are_tb.sv	2026-12-24 18:44:45.274866808 +0000
+--- a/tb/are_tb.sv	2026-12-24 23:32:56.396837184 +0000
++++ b/tb/are_tb.sv	2026-12-24 23:32:56.400875843 +0000
 @@ -125,6 +125,10 @@
    entry_t table_mem [TABLE_MAX];
    int table_size = 0;
@@ -12,7 +12,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
  
    // random patterns, one generator per user so runs repeat exactly
    int unsigned random_state [8] = '{default: 0};
-@@ -156,6 +160,9 @@
+@@ -157,6 +161,9 @@
    bit have_ring_tag = '0;
    bit ring_seen [int];
    real ring_marks [int];
@@ -22,7 +22,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
  
    // memory fabric
    int fabric_start = 0;
-@@ -165,12 +172,16 @@
+@@ -166,12 +173,16 @@
    int in_group = 0;
    int in_groups [$];
    int in_gap_pct = 0;
@@ -39,7 +39,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
    int out_state = 0;
    int out_next_tag = 0;
    int out_index = 0;
-@@ -197,6 +208,7 @@
+@@ -198,6 +209,7 @@
    config_item_t config_q [$];
    logic [31:0] register_answer [int];
    logic [16:0] bucket_model = '0;
@@ -47,7 +47,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
    int blocks_model = 0;
    bit blocks_exact = 1'b1;
  
-@@ -476,9 +488,14 @@
+@@ -480,9 +492,14 @@
            if (item.write) begin
              bucket_model = item.value[16:0];
            end
@@ -64,7 +64,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
          default: begin
            if (item.write) begin
              expected = 32'h0;
-@@ -533,6 +550,9 @@
+@@ -537,6 +554,9 @@
        ring_marks[tag] = $realtime;
      end
      ring_seen[tag] = 1'b1;
@@ -74,7 +74,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
      last_ring_tag = tag;
      have_ring_tag = 1'b1;
      ring_data_count++;
-@@ -643,7 +663,8 @@
+@@ -647,7 +667,8 @@
        in_pending = 1'b0;
        mem_in_valid = 1'b0;
      end else begin
@@ -84,7 +84,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
          if (in_state == STREAM_SCALES) begin
            in_group = in_groups.size() > 0 ? in_groups[0] : 32;
          end
-@@ -791,6 +812,18 @@
+@@ -795,6 +816,18 @@
        end
  
        mem_out_ready = !out_block && chance(6, out_ready_pct);
@@ -103,7 +103,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
        out_waiting = mem_out_valid === 1'b1 && !mem_out_ready;
        out_waiting_beat = mem_out_data;
        if (mem_out_valid === 1'b1 && mem_out_ready) begin
-@@ -1165,6 +1198,178 @@
+@@ -1169,6 +1202,178 @@
      end
    endtask
  
@@ -282,7 +282,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
    // Queue data blocks on one port, or on all four
    task automatic queue_data(int port, int tag);
      send_q[port].push_back('{tag: tag, kind: TYPE_DATA, pin_tag: tag[15:0], value: 0});
-@@ -1421,6 +1626,7 @@
+@@ -1425,6 +1630,7 @@
      blocks_model = 0;
      blocks_exact = 1'b1;
      bucket_model = '0;
@@ -290,7 +290,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
      epoch_out_count = 0;
      config_cut_used.delete();
      repeat (cycles) @(posedge core_clk);
-@@ -1438,11 +1644,12 @@
+@@ -1442,11 +1648,12 @@
      real window_start;
      real throughput;
      first = 256;
@@ -305,7 +305,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
  
      // Measure over 1,024 ring clocks once the stream is steady
      while (ring_data_count < 200) @(negedge ring_clk);
-@@ -1523,16 +1730,118 @@
+@@ -1527,16 +1734,118 @@
      $display("%0d single-lane blocks from tag %0d", tag - first, first);
    endtask
  
@@ -425,7 +425,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
      check_outbound_count(total);
      check_counters(total, 0, 0, 0, 0);
      if (ring_data_count != total) begin
-@@ -1548,6 +1857,7 @@
+@@ -1552,6 +1861,7 @@
      lengths = '{100, 40, 4, 33, 1};
      first = 4000;
      load_table("random", "");
@@ -433,7 +433,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
  
      // Frame both streams by bucket
      for (int b = 0; b < 5; b++) begin
-@@ -1558,11 +1868,10 @@
+@@ -1562,11 +1872,10 @@
      end
      power_up(first);
  
@@ -447,7 +447,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
        tag += lengths[b];
      end
      config_access(1'b0, REG_BUCKET, 0);
-@@ -1580,9 +1889,26 @@
+@@ -1584,9 +1893,26 @@
      int stalled;
      int count;
      int previous;
@@ -475,7 +475,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
  
      // Sweep the registers on an idle design
      $display("register sweep");
-@@ -1680,9 +2006,9 @@
+@@ -1684,9 +2010,9 @@
      tag += (count + 31) / 32 * 32 - count;
      wait_drained(6000);
      check_outbound_count(tag - 100);
@@ -488,7 +488,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
      end
  
      check_saturation(tag);
-@@ -1940,6 +2266,8 @@
+@@ -1944,6 +2270,8 @@
      int widths [2];
      int cut;
      int nonzero;
@@ -497,7 +497,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
      logic [31:0] skips;
      logic [31:0] drops;
      widths = '{1, 12};
-@@ -2003,6 +2331,32 @@
+@@ -2007,6 +2335,32 @@
      if (drops > 3 * skips) begin
        report_error($sformatf("%0d tag drops for %0d skips", drops, skips));
      end
@@ -530,7 +530,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
    endtask
  
    // Ring reset pulses of one and two ring cycles, mid-traffic
-@@ -2347,8 +2701,22 @@
+@@ -2351,8 +2705,22 @@
      ring_hold = 1'b1;
      core_cycles_wait(200);
      ring_hold = 1'b0;
@@ -553,7 +553,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
      check_outbound_count(total);
      check_counters(total, 0, 0, 0, 0);
      if (ring_data_count != total) begin
-@@ -2694,6 +3062,9 @@
+@@ -2789,6 +3157,9 @@
    task automatic clear_bench();
      ring_seen.delete();
      ring_marks.delete();
@@ -563,7 +563,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
      out_kind.delete();
      first_after_core.delete();
      directed_line.delete();
-@@ -2708,14 +3079,17 @@
+@@ -2803,14 +3174,17 @@
      blocks_model = 0;
      blocks_exact = 1'b1;
      bucket_model = '0;
@@ -582,8 +582,8 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
      out_run_left = 0;
      config_cut_used.delete();
 diff -ruN a/tb/are_tb_pkg.sv b/tb/are_tb_pkg.sv
---- a/tb/are_tb_pkg.sv	2026-12-24 18:44:45.273392965 +0000
-+++ b/tb/are_tb_pkg.sv	2026-12-24 18:44:45.274742578 +0000
+--- a/tb/are_tb_pkg.sv	2026-12-24 23:32:56.396881472 +0000
++++ b/tb/are_tb_pkg.sv	2026-12-24 23:32:56.401657395 +0000
 @@ -22,8 +22,8 @@
    int cut_clears_nonzero [4] = '{default: 0};
    int entry_writes = 0;

@@ -133,6 +133,7 @@ module are_tb;
   send_item_t send_q [4][$];
   int credits [4] = '{default: 0};
   int credit_pulses [4] = '{default: 0};
+  int credit_waits [4] = '{default: 0};
   int sender_next_tag [4] = '{default: 0};
   int last_queued_tag [4] = '{default: -1};
   int send_gap_pct = 0;
@@ -418,6 +419,9 @@ module are_tb;
             end
           end
         end else begin
+          if (send_q[p].size() > 0 && credits[p] == 0) begin
+            credit_waits[p]++;
+          end
           d2d_valid[p] = 1'b0;
           d2d_data[p] = ~d2d_data[p];
           d2d_tag[p] = draw(p);
@@ -2586,79 +2590,170 @@ module are_tb;
   localparam int RATE_WINDOW = 1024;
   localparam real RATE_LEAST = 0.995;
   localparam real RATE_MOST = 1.005;
+  localparam int GROUP_WARMUP = 1024;
 
-  // Stream whole buckets of each length, and measure the ring's block rate over a window
-  // that starts and ends on the first block of a group. The outbound window of 128 blocks
-  // fills only at the rate's shortfall, so the first length streams for 6,400 blocks before
-  // its window, which is long enough for a shortfall of 2% to fill it. The later lengths
-  // start with that window as the first left it. Both ends of a window sit at the same
-  // place in a group, so a full rate comes out within a few port clocks of exact, and the
-  // 0.5% allowed is 5 port clocks a window.
-  task automatic run_bucket_rate();
-    int lengths [6];
-    int group;
+  // Periods of 75 blocks and three reads, and port 0's credit waits allowed in the window
+  // of 1,092 port clocks, the rate's own 0.5%
+  localparam int ANSWER_BLOCKS = 25;
+  localparam int ANSWER_SETTLE = 14;
+  localparam int ANSWER_WINDOW = 14;
+  localparam int ANSWER_WAITS = 5;
+
+  // Wait until the ring has passed both ends of a window of tags, and judge the ring's
+  // block rate over it. Port 0's credit waits in the window are counted too, and judged
+  // where a limit is given.
+  task automatic measure_rate(string label, int first_tag, int end_tag, real expected, int wait_limit);
+    int cycles;
+    int waits;
+    real rate;
+    cycles = 0;
+    while (ring_marks[first_tag] < 0.0 && cycles < 20000) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    waits = credit_waits[0];
+    while (ring_marks[end_tag] < 0.0 && cycles < 20000) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    waits = credit_waits[0] - waits;
+    if (ring_marks[first_tag] < 0.0 || ring_marks[end_tag] < 0.0) begin
+      report_error($sformatf("%s: tags %0d and %0d never reached the ring", label, first_tag, end_tag));
+      return;
+    end
+
+    rate = (end_tag - first_tag) * port_period_ns / (ring_marks[end_tag] - ring_marks[first_tag]);
+    $display("%s: %s, %0d blocks from tag %0d in %0.1f ns, %0.4f blocks per port clock, port 0 waited %0d port clocks for credits",
+             test_name, label, end_tag - first_tag, first_tag, ring_marks[end_tag] - ring_marks[first_tag], rate, waits);
+    if (rate < expected * RATE_LEAST || rate > expected * RATE_MOST) begin
+      report_error($sformatf("%s: the ring carries %0.4f blocks per port clock, expected %0.4f within %0.1f%%", label,
+                             rate, expected, 100.0 * (RATE_MOST - 1.0)));
+    end
+    if (wait_limit >= 0 && waits > wait_limit) begin
+      report_error($sformatf("%s: port 0 waited %0d port clocks for credits, at most %0d allowed", label, waits,
+                             wait_limit));
+    end
+  endtask
+
+  // Stream whole buckets of each length behind its BUCKET write, and measure the ring's
+  // block rate over a window that starts and ends on the first block of a bucket. The
+  // later lengths start with the outbound window as the first length left it. Both ends of
+  // a window sit at the same place in a bucket, so a full rate comes out within a few port
+  // clocks of exact, and the 0.5% allowed is 5 port clocks a window.
+  task automatic stream_buckets(int lengths [$], int first, int warmup);
+    int period;
     int settle;
     int window;
     int count;
-    int first;
     int tag;
-    int window_first [6];
-    int window_end [6];
-    int cycles;
-    real rate;
-    lengths = '{24, 16, 10, 31, 32, 0};
-    first = 30000;
+    int window_first [$];
+    int window_end [$];
+    string list;
     load_table("random", "");
     ring_slots = 255;
     power_up(first);
     wait_full_credits(1000);
 
-    // Queue each length behind its BUCKET write
+    // Queue each length behind its BUCKET write, a group of 32 blocks for each 32 blocks
+    // of a bucket and one for the rest
     tag = first;
-    for (int b = 0; b < 6; b++) begin
-      group = lengths[b] == 0 ? 32 : lengths[b];
-      settle = b == 0 ? RATE_WARMUP : RATE_SETTLE;
-      settle = (settle + group - 1) / group * group;
-      window = (RATE_WINDOW + group - 1) / group * group;
-      count = settle + window + group;
+    foreach (lengths[b]) begin
+      period = lengths[b] == 0 ? 32 : lengths[b];
+      settle = b == 0 ? warmup : RATE_SETTLE;
+      settle = (settle + period - 1) / period * period;
+      window = (RATE_WINDOW + period - 1) / period * period;
+      count = settle + window + period;
       config_access(1'b1, REG_BUCKET, lengths[b]);
       queue_blocks(tag, count);
-      for (int g = 0; g < count / group; g++) begin
-        out_groups.push_back(group);
+      for (int bucket = 0; bucket < count / period; bucket++) begin
+        for (int left = period; left > 0; left -= 32) begin
+          out_groups.push_back(left > 32 ? 32 : left);
+        end
       end
-      window_first[b] = tag + settle;
-      window_end[b] = tag + settle + window;
-      ring_marks[window_first[b]] = -1.0;
-      ring_marks[window_end[b]] = -1.0;
+      window_first.push_back(tag + settle);
+      window_end.push_back(tag + settle + window);
+      ring_marks[tag + settle] = -1.0;
+      ring_marks[tag + settle + window] = -1.0;
       tag += count;
+      if (b == 0) begin
+        list = $sformatf("%0d", lengths[b]);
+      end else if (b < lengths.size() - 1) begin
+        list = $sformatf("%s, %0d", list, lengths[b]);
+      end else begin
+        list = $sformatf("%s and %0d", list, lengths[b]);
+      end
     end
-    $display("bucket rate: %0d blocks from tag %0d in buckets of 24, 16, 10, 31, 32 and 0 blocks", tag - first, first);
+    $display("%s: %0d blocks from tag %0d in buckets of %s blocks", test_name, tag - first, first, list);
 
     // Judge each window once the ring has passed its end
-    for (int b = 0; b < 6; b++) begin
-      cycles = 0;
-      while (ring_marks[window_end[b]] < 0.0 && cycles < 20000) begin
-        @(posedge core_clk);
-        cycles++;
-      end
-      if (ring_marks[window_first[b]] < 0.0 || ring_marks[window_end[b]] < 0.0) begin
-        report_error($sformatf("BUCKET %0d: tags %0d and %0d never reached the ring", lengths[b], window_first[b],
-                               window_end[b]));
-        continue;
-      end
-      rate = (window_end[b] - window_first[b]) * port_period_ns / (ring_marks[window_end[b]] - ring_marks[window_first[b]]);
-      $display("bucket rate: BUCKET %0d, %0d blocks from tag %0d in %0.1f ns, %0.4f blocks per port clock", lengths[b],
-               window_end[b] - window_first[b], window_first[b], ring_marks[window_end[b]] - ring_marks[window_first[b]],
-               rate);
-      if (rate < RATE_LEAST || rate > RATE_MOST) begin
-        report_error($sformatf("BUCKET %0d: the ring carries %0.4f blocks per port clock, expected 1 within %0.3f",
-                               lengths[b], rate, RATE_MOST - 1.0));
-      end
+    foreach (lengths[b]) begin
+      measure_rate($sformatf("BUCKET %0d", lengths[b]), window_first[b], window_end[b], 1.0, -1);
     end
 
     wait_drained(4000);
     check_outbound_count(tag - first);
     check_counters(tag - first, 0, 0, 0, 0);
+    if (ring_data_count != tag - first) begin
+      report_error($sformatf("%0d ring blocks, expected %0d", ring_data_count, tag - first));
+    end
+  endtask
+
+  // Buckets whose groups are all equal. The outbound window of 128 blocks fills only at
+  // the rate's shortfall, so the first length streams for 6,400 blocks before its window,
+  // which is long enough for a shortfall of 2% to fill it.
+  task automatic run_bucket_rate();
+    stream_buckets('{24, 16, 10, 31, 32, 0}, 30000, RATE_WARMUP);
+  endtask
+
+  // Buckets whose consecutive groups differ in length, from groups of 32 and 1 to three of
+  // 32 and one of 4. The first length streams 1,024 blocks before its window, enough for
+  // a shortfall of 12.5% to fill the outbound window.
+  task automatic run_group_rate();
+    stream_buckets('{33, 40, 48, 100}, 50000, GROUP_WARMUP);
+  endtask
+
+  // Read BLOCKS on port 0 after every 25 blocks with BUCKET at 0, so that each answer
+  // closes the open group early and groups of 25, 7, 18, 14, 11 and 21 blocks and so on
+  // follow each other. Ports 1 to 3 in turn carry a type 3 packet after every 25 blocks,
+  // which costs the pops one more cycle. Port 0 sends 26 packets in 26 port clocks and the
+  // ring carries 25 blocks and one answer in them, so the ring's block rate must be 25/26
+  // and port 0 must not wait for credits.
+  task automatic run_answer_rate();
+    int first;
+    int tag;
+    int periods;
+    int window_first;
+    int window_end;
+    first = 60000;
+    load_table("random", "");
+    ring_slots = 255;
+    power_up(first);
+    wait_full_credits(1000);
+
+    // Queue each read and type 3 packet behind the blocks that it follows
+    periods = ANSWER_SETTLE + ANSWER_WINDOW + 1;
+    tag = first;
+    for (int period = 0; period < periods; period++) begin
+      for (int port = 1; port < 4; port++) begin
+        queue_blocks(tag, ANSWER_BLOCKS);
+        tag += ANSWER_BLOCKS;
+        config_access(1'b0, REG_BLOCKS, 32'h0);
+        queue_bad(port, TYPE_UNDEFINED);
+      end
+    end
+    window_first = first + ANSWER_SETTLE * 3 * ANSWER_BLOCKS;
+    window_end = window_first + ANSWER_WINDOW * 3 * ANSWER_BLOCKS;
+    ring_marks[window_first] = -1.0;
+    ring_marks[window_end] = -1.0;
+    $display("%s: %0d blocks from tag %0d with BUCKET 0, a read of BLOCKS after every %0d", test_name, tag - first,
+             first, ANSWER_BLOCKS);
+
+    measure_rate("a read every 25 blocks", window_first, window_end, 25.0 / 26.0, ANSWER_WAITS);
+
+    wait_drained(4000);
+    wait_answers(3000);
+    check_outbound_count(tag - first);
+    check_counters(tag - first, 0, 3 * periods, 0, 0);
     if (ring_data_count != tag - first) begin
       report_error($sformatf("%0d ring blocks, expected %0d", ring_data_count, tag - first));
     end
@@ -2749,6 +2844,8 @@ module are_tb;
       "overlap": run_overlap();
       "residual_reset": run_residual_reset();
       "bucket_rate": run_bucket_rate();
+      "group_rate": run_group_rate();
+      "answer_rate": run_answer_rate();
       default: report_error({"unknown run ", test_name});
     endcase
 
