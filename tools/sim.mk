@@ -20,7 +20,8 @@ BENCH_RUNS := $(shell python3 -c 'import json; \
 	2>/dev/null)
 ifeq ($(BENCH_RUNS),)
 BENCH_RUNS := test=workload test=numerics test=buckets,then=bucket_rate test=config test=tags,then=residual_reset \
-	test=port_reset test=core_reset test=ring_reset test=stalls test=credits test=restart test=overlap
+	test=port_reset test=core_reset test=ring_reset test=stalls,then=answer_rate test=credits,then=group_rate \
+	test=restart test=overlap
 endif
 
 TEST ?= workload
