@@ -67,14 +67,14 @@
     "plusargs": [
       "+test=workload",
       "+test=numerics",
-      "+test=buckets",
+      "+test=buckets +then=bucket_rate",
       "+test=config",
-      "+test=tags",
+      "+test=tags +then=residual_reset",
       "+test=port_reset",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=stalls",
-      "+test=credits",
+      "+test=stalls +then=answer_rate",
+      "+test=credits +then=group_rate",
       "+test=restart",
       "+test=overlap"
     ]
