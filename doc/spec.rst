@@ -1505,12 +1505,23 @@ Test                What it drives
                     0.5%, measured over about 1,024 blocks from the first block of a group to
                     the first of a later one, the first length after 6,400 blocks so that a
                     shortfall of 2% has filled the outbound window
+``group_rate``      all four ports streaming with ``BUCKET`` at 33, 40, 48 and 100, whose
+                    buckets close groups of 32 and a shorter rest, and 255 ring credits. The
+                    ring must carry one block per port clock within 0.5%, measured as in
+                    ``bucket_rate`` over whole buckets of at least 1,024 blocks, the first
+                    length after 1,024 blocks
+``answer_rate``     ``BUCKET`` at 0 with a read of ``BLOCKS`` on port 0 after every 25 blocks
+                    and a type 3 packet on ports 1 to 3 in turn after every 25 blocks, so that
+                    each answer closes a group early. The ring must carry 25/26 blocks per port
+                    clock within 0.5% over 1,050 blocks, port 0 may wait at most 5 port clocks
+                    for credits in that time, and every answer must carry the exact block count
 ==================  ==========================================================================
 
 The reset tests also send an access in the first cycle after each reset ends.
-Sign-off's bench takes at most twelve runs, so ``residual_reset`` follows ``tags``
-and ``bucket_rate`` follows ``buckets`` in the same simulation (``+then=NAME``),
-each from a power-up of its own. ``make sim TEST=residual_reset`` runs one alone.
+Sign-off's bench takes at most twelve runs, so ``residual_reset`` follows ``tags``,
+``bucket_rate`` follows ``buckets``, ``answer_rate`` follows ``stalls`` and
+``group_rate`` follows ``credits`` in the same simulation (``+then=NAME``), each
+from a power-up of its own. ``make sim TEST=residual_reset`` runs one alone.
 
 Revision B's testbench is revision A's with a patch, applied to the same copy as the
 RTL patch. It expects the identity 0x4152450B, all 17 bits of ``BUCKET`` and the last
