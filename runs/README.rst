@@ -64,6 +64,9 @@ Run  Record                      Commit        Stage reached     WNS (ps)       
 20   Residual release and        0607a49       sign-off, every   +20.2,          0          +7.4, top     0         0             49,853
      outbound gather (release                  level, both       requantizer B              (FF)
      1.3.1)                                    revisions PASS
+21   Outbound group rate         f1aefa8       sign-off, every   +20.6, slice    0          +5.0, top B   0         0             49,853
+     (release 1.3.2)                           level, both                                  (FF)
+                                               revisions PASS
 ===  ==========================  ============  ================  ==============  =========  ============  ========  ============  ==============
 
 ``signoff.csv`` holds the figures of the last recorded whole runs, which
