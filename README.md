@@ -17,44 +17,43 @@ with 35 SRAM macros.
 *The routed top level, 241.3 x 206.6 um, drawn without its wires: the top
 column with its nine FIFO macros (yellow) and the top's own cells (grey) on
 the west, the four slices in a row along the south edge and the requantizer
-above them (green, hardened), from the release run at `0607a49`
+above them (green, hardened), from the release run at `f1aefa8`
 (`make doc/layout_top.png`).*
 
 ## Status
 
-**Release 1.3.1** is the commit that carries this README. It repairs two
-faults of release 1.3's RTL, in both revisions, and one weak check:
+**Release 1.3.2** is the commit that carries this README. It repairs one fault
+of release 1.3.1's RTL, in both revisions: the outbound residual stream idled
+whenever a group was longer than the one before it, so buckets longer than 32
+blocks that are not a multiple of 32 ran at 0.55 to 0.83 blocks per port clock,
+and configuration answers that close groups early cut a stream at `BUCKET` 0
+to 0.72. Two groups now share the gather register from its two ends, so the
+next group is gathered while the one before waits for its scale beat, and
+groups of any lengths follow each other with no idle cycle (specification,
+section Residual streams). Each slot of that register loads through a clock
+gate, which keeps revision B's requantizer at a start of 54.9%, within its 55%.
 
-- A block could leave on the ring before the fabric had taken its new
-  residual, so after a core reset that residual was lost and the old one
-  applied twice. A data block is now released to the ring only once the fabric
-  has taken its outbound residual, and on a core reset the egress FIFO's ring
-  side still sends every entry ahead of the first block that is not released
-  (specification, sections Egress FIFO, Residual streams and Crossings). A
-  configuration answer closes the open outbound group, so that it never waits
-  behind a group that does not fill, and the fabric keeps every element beat
-  it took, also of a group that a core reset cuts short (interface, section
-  Outbound).
-- The outbound stream idled two core cycles after each group, so buckets of
-  10 to 29 blocks ran below one block per port clock. Its groups now follow each
-  other with no idle cycle.
-- The latency target read PASS on a latency run that had failed. It is now
-  judged on the run's verdict as well as its figure, and `make test` fails when
-  the latency run fails.
+The testbench's new runs `group_rate` (bucket lengths 33, 40, 48 and 100) and
+`answer_rate` (a configuration read every 25 blocks at `BUCKET` 0) fail on
+release 1.3.1's RTL and pass on this one, in both revisions, with 1.0000 and
+0.9615 blocks per port clock (run record Outbound group rate). The
+requantizer and the top of both revisions were laid out again. No ECO script or
+metal change of release 1.3.1's layout was left out: every stage script runs in
+the new layout, as in the old one.
 
-The testbench's new runs `residual_reset` and `bucket_rate` fail on release
-1.3's RTL and pass on this one, in both revisions (run record Residual release
-and outbound gather). The requantizer and the top of both revisions were laid
-out again. The figures come from one `make signoff RECORD=1` with the default
-thread counts (`THREADS=4`, `PNR_THREADS=4`) on a clean checkout of commit
-`0607a49` with an empty build folder, which gave SIGNOFF PASS at all five
-levels. The project checks do not all pass (section Closed and open): 41 of
-48 targets of revision A and 41 of 44 of revision B, where the misses are
-release 1.3's own bounds of no rise in power, area and drop against release
-1.2, and the memory fabric inputs' hold shares of the budgets, so `make
-signoff` ends with a failure. On the same build `make compare-revisions` passed, and
-`signoff run --release` gave SIGNOFF PASS for `are_slice` and `are_requant`;
-it was not run to its end at the other three levels, and `make views` and
+The figures come from one `make signoff RECORD=1` with the default thread
+counts (`THREADS=4`, `PNR_THREADS=4`) on a clean checkout of commit `f1aefa8`
+with an empty build folder, which gave SIGNOFF PASS at all five levels in 82
+minutes. The commits after it change only the documents, the layout pictures,
+`runs/signoff.csv` and `signoff/pending`. The project checks do not all pass
+(section Closed and open): 42 of 48 targets of revision A and 39 of 44 of
+revision B, where the misses are release 1.3's own bounds of no rise in power,
+area and drop against release 1.2, and the budget shares (4 outside in A and
+2,442 in B), so `make signoff` ends with a failure. Continuous integration
+(`.ci/run` with an empty home folder) passed on a clean clone of `f1aefa8` in
+1,317 s. On the release build `signoff run --release` gave SIGNOFF PASS for
+`are_requant`, `are_requant_b` and `are_top`; it was not run to its end at
+`are_slice` and `are_top_b`, and `make compare-revisions`, `make views` and
 `make check-views` were not run.
 
 Both revisions are routed to GDS in release 1.2's outlines, macro placement
@@ -66,40 +65,43 @@ stochastic rounding). The requantizer has one pin more than in release 1.3
 rev-b` to a copy in `build/rev_b/`, so `rtl/` and `tb/` build revision A. The
 die is 241.3 x 206.6 um.
 
-### Release 1.3.1 against release 1.3
+### Release 1.3.2 against release 1.3.1
 
-Release 1.3's figures are those of its run at `56496b4`, release 1.3.1's those
-of the run at `0607a49`. Logic power is the whole block's sign-off power on the
-workload less the 140 mW counted for the 35 SRAMs, and a level's own logic is
-its power less its macros' and partitions' power, both with the spare cells.
-Power rests on the macros' typical-only views and on the testbench's workload,
-whose activity changed with the repair, so its figures are estimates. Placed
-instances and cell area are counted without the spare cells. The bounds are
-release 1.3's, set against release 1.2.
+Release 1.3.1's figures are those of its run at `0607a49`, release 1.3.2's
+those of the run at `f1aefa8`. Logic power is the whole block's sign-off power
+on the workload less the 140 mW counted for the 35 SRAMs, and a level's own
+logic is its power less its macros' and partitions' power, both with the spare
+cells. Power rests on the macros' typical-only views and on the testbench's
+workload, so its figures are estimates. Placed instances and cell area are
+counted without the spare cells. The bounds are release 1.3's, set against
+release 1.2.
 
-| Target | Bound | Release 1.3 | Release 1.3.1 | From |
+| Target | Bound | Release 1.3.1 | Release 1.3.2 | From |
 |---|---|---|---|---|
-| Flat timing, revision A | setup >= +10 ps at SS, hold >= 0 at FF | +20.4, +6.3 ps | +20.4, +6.8 ps | `make flat-timing` |
-| Flat timing, revision B | setup >= +10 ps at SS, hold >= 0 at FF | +20.4, +8.2 ps | +20.2, +6.0 ps | `make flat-timing-b` |
-| Hold at FF, every level | >= +3 ps | +7.6, +6.3, +8.2; B +8.2, +8.2 ps | +7.6, +8.0, +7.4; B +8.9, +7.8 ps | sign-off `slack` |
-| Setup at SS, every level | >= +10 ps | +20.6, +29.0, +58.9; B +42.2, +58.9 ps | +20.6, +26.2, +38.9; B +20.2, +38.8 ps | sign-off `slack` |
-| Hold buffers, revision A (four slices) | <= 1,819 | 961 | 1,797 | `make count-cells-LEVEL` |
-| Hold buffers, B's requantizer and top | <= 958 and <= 768 | 756 and 306 | 781 and 302 | `make count-cells-are_requant_b`, `-are_top_b` |
-| Logic power of the block | <= 229.0 mW (A), <= 231.6 mW (B) | 227.8, 230.6 mW | 231.0, 232.9 mW (missed) | sign-off `power`, `make check-targets` |
-| Own logic power, each level | no rise | 7.62, 36.08, 8.56; B 38.88, 8.56 mW | 7.69, 37.03 (missed), 8.55; B 39.00, 8.56 mW | sign-off `power` |
-| Placed instances, each level | no rise | 12,701, 55,652, 14,319; B 58,839, 14,318 | 12,701, 57,102, 14,483 (missed); B 59,484, 14,558 | sign-off `placed_cells` less the spares |
-| Cell area, each level | no rise | 1,748.7, 8,035.3, 1,791.6; B 8,561.3, 1,791.5 um² | 1,748.7, 8,174.8 (missed), 1,809.4 (missed); B 8,588.6, 1,814.9 um² | sign-off `cell_area_um2` less the spares |
-| Static drop of the slice | <= 0.95% | 0.541% | 0.544% | sign-off `ir` |
-| Static drop of the other levels | no rise | 0.686%, 1.476%; B 0.686%, 1.480% | 0.690%, 1.490%; B 0.690%, 1.491% (all missed) | sign-off `ir` |
-| B's requantizer start | <= 55% | 54.4% | 54.8% | `make check-targets-b` |
+| Flat timing, revision A | setup >= +10 ps at SS, hold >= 0 at FF | +20.4, +6.8 ps | +20.4, +7.1 ps | `make flat-timing` |
+| Flat timing, revision B | setup >= +10 ps at SS, hold >= 0 at FF | +20.2, +6.0 ps | +20.4, +6.1 ps | `make flat-timing-b` |
+| Hold at FF, every level | >= +3 ps | +7.6, +8.0, +7.4; B +8.9, +7.8 ps | +7.6, +7.2, +7.3; B +6.1, +5.0 ps | sign-off `slack` |
+| Setup at SS, every level | >= +10 ps | +20.6, +26.2, +38.9; B +20.2, +38.8 ps | +20.6, +26.3, +38.2; B +28.6, +38.2 ps | sign-off `slack` |
+| Hold buffers, revision A (four slices) | <= 1,819 | 1,797 | 1,304 | `make count-cells-LEVEL` |
+| Hold buffers, B's requantizer and top | <= 958 and <= 768 | 781 and 302 | 249 and 621 | `make count-cells-are_requant_b`, `-are_top_b` |
+| Logic power of the block | <= 229.0 mW (A), <= 231.6 mW (B) | 231.0, 232.9 mW | 230.7, 233.0 mW (missed) | sign-off `power`, `make check-targets` |
+| Own logic power, each level | no rise | 7.69, 37.03, 8.55; B 39.00, 8.56 mW | 7.69, 36.58, 8.74; B 38.78, 8.86 mW | sign-off `power` |
+| Placed instances, each level | no rise | 12,701, 57,102, 14,483; B 59,484, 14,558 | 12,701, 56,902, 14,846 (missed); B 58,549, 15,261 (missed) | sign-off `placed_cells` less the spares |
+| Cell area, each level | no rise | 1,748.7, 8,174.8, 1,809.4; B 8,588.6, 1,814.9 um² | 1,748.7, 8,171.7 (missed), 1,842.0 (missed); B 8,561.8, 1,874.9 (missed) um² | sign-off `cell_area_um2` less the spares |
+| Static drop of the slice | <= 0.95% | 0.544% | 0.544% | sign-off `ir` |
+| Static drop of the other levels | no rise | 0.690%, 1.490%; B 0.690%, 1.491% | 0.690%, 1.491%; B 0.691%, 1.492% (all missed) | sign-off `ir` |
+| B's requantizer start | <= 55% | 54.8% | 54.9% | `make check-targets-b` |
 
-The missed bounds above come from the repair's logic and the new layouts. The
-requantizer's synthesized cells rose by 773 in revision A and 706 in B, and the
-top's by 318. Revision A's requantizer also came out with 1,066 hold buffers
-(512 on the lane sum inputs and 208 on the memory fabric inputs), so revision
-A's count rose from 961 to 1,797 for the four slices, the requantizer and the
-top together. The cause lies in the requantizer's new tree and has not been
-analyzed yet, and these buffers add to its area and power.
+The own logic bounds are 7.75, 36.59 and 8.80 mW in A and 39.01 and 8.89 mW
+in B, so every level meets its own, and the requantizer of revision A meets it
+again. The requantizer's synthesized cells rose by 142 in revision A and fell
+by 217 in B. The top's RTL is unchanged, but its layout follows the
+requantizer's new timing views: it came out with 2.6% more half-perimeter
+wire and 1,492 repair buffers after global routing against 1,193, hence its
+rise in cells, area and own power. Revision A's hold buffers fell from 1,797
+to 1,304 with the new layouts. Revision B's top, an ECO on A's routed top, has
+621 hold buffers, since B's requantizer now puts its registers 36.6 ps (FF)
+after the arrival that A's top was balanced for (section Closed and open).
 
 ### Spare cells
 
@@ -109,7 +111,7 @@ alone, and the spares come on top of it.
 | Level | Start | Groups | Spare cells | Spare area | Share of the synthesized cell area |
 |---|---|---|---|---|---|
 | `are_slice` | 53.2% | 5 at `u_read`, 4 spread | 135 | 17.3 um² | 1.2% |
-| `are_requant` | 51.4% (B 54.4%) | 12 at `u_ctrl`, 12 at `u_frame`, 18 spread | 630 | 80.8 um² | 1.2% |
+| `are_requant` | 52.0% (B 54.9%) | 12 at `u_ctrl`, 12 at `u_frame`, 18 spread | 630 | 80.8 um² | 1.2% |
 | `are_top` (own) | | 5 at `u_pop`, 5 at `u_config`, 6 spread in the top column | 256 | 36.9 um² | 3.8% (2.0% of its routed cell area) |
 
 A group holds two NAND2, two NOR2, two INV, an XOR2, an AOI22, an OAI22, an
@@ -120,22 +122,22 @@ and a TIEHI of its own, and at the top also a DFFASRHQNx1. The die holds
 ## Targets
 
 Revision A, from the sign-off runs and project checks of the release run at
-`0607a49`:
+`f1aefa8`:
 
 | Target | Requirement | Measured | From |
 |---|---|---|---|
-| Core clock 909 ps, setup at SS with 5% OCV and 3% uncertainty | slack >= 0 | +20.6 ps slice, +26.2 ps requantizer, +38.9 ps top | sign-off `slack` |
+| Core clock 909 ps, setup at SS with 5% OCV and 3% uncertainty | slack >= 0 | +20.6 ps slice, +26.3 ps requantizer, +38.2 ps top | sign-off `slack` |
 | Port and ring clocks 1.0 ns | slack >= 0 | met, in the same runs | sign-off `slack` |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +7.6 ps, +8.0 ps, +7.4 ps (FF) | sign-off `slack` |
-| Flat timing across the levels | slack >= 0 | +20.4 ps setup (SS), +6.8 ps hold (FF) | `make flat-timing` |
-| SLVT share | <= 35% of cells | 4.7% (8.8%, 1.8%, 1.8%) | `make check-targets` |
-| Starting utilization | slice 53%, requantizer about 51% | 53.2%, 51.9% | `make check-targets` |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +7.6 ps, +7.2 ps, +7.3 ps (FF) | sign-off `slack` |
+| Flat timing across the levels | slack >= 0 | +20.4 ps setup (SS), +7.1 ps hold (FF) | `make flat-timing` |
+| SLVT share | <= 35% of cells | 4.8% (8.8%, 1.9%, 2.0%) | `make check-targets` |
+| Starting utilization | slice 53%, requantizer about 51% | 53.2%, 52.0% | `make check-targets` |
 | Channels between partitions | <= 12 um | 7.056 um | `make check-targets` |
-| Static IR drop per rail | <= 3%, shared 2.0% top and 1.0% each partition | 1.490% top, 0.544% slice, 0.690% requantizer | sign-off `ir` |
+| Static IR drop per rail | <= 3%, shared 2.0% top and 1.0% each partition | 1.491% top, 0.544% slice, 0.690% requantizer | sign-off `ir` |
 | Latency, port FIFO pop to egress write | <= 14 core cycles | 11 | `make latency` |
-| Throughput, all four ports streaming | one block per port clock | 100%, and 1.0000 at buckets of 24, 16, 10, 31, 32 and 0 | testbench `workload`, `bucket_rate` |
+| Throughput, all four ports streaming | one block per port clock | 100%, 1.0000 at buckets of 24, 16, 10, 31, 32, 0, 33, 40, 48 and 100, and 0.9615 of the 25/26 offered with a configuration read every 25 blocks | testbench `workload`, `bucket_rate`, `group_rate`, `answer_rate` |
 | Residuals across a core reset | every block on the ring has its new residual in the fabric, every other tag its old one | met for a core reset at each cycle of a short stream and for a 20 us reset over an open group | testbench `residual_reset` |
-| Placed instances | about 108,000 (estimate) | 123,815 with 1,426 spares (slices 12,836, requantizer 57,732, top 14,739) | sign-off `placed_cells` |
+| Placed instances | about 108,000 (estimate) | 123,978 with 1,426 spares (slices 12,836, requantizer 57,532, top 15,102) | sign-off `placed_cells` |
 | SRAM macros | 35 | 35 | sign-off `macros` |
 | Routing layers | partitions M1 to M6 less a third of M6, top to M7, M8 and M9 power | met | sign-off `routing`, floorplan check |
 | DRC and LVS | no error beyond a stock block's | 0 markers, LVS clean at every level | sign-off `drc`, `lvs` |
@@ -147,17 +149,17 @@ Revision B, from the same run:
 |---|---|---|---|
 | Outlines, pins, pin order, ports | as revision A | unchanged | sign-off `frozen` at both levels |
 | Macro placement, power grid, top-level budgets | as revision A | unchanged | `make compare-revisions` |
-| Starting utilization of the requantizer | <= 55% | 54.8% | `make check-targets-b` |
-| Cells of the requantizer, synthesized | about 2,000 more than A (estimate) | 53,233 (+2,257) | sign-off `size` |
-| Setup at SS, core clock | slack >= 0 | +20.2 ps requantizer, +38.8 ps top | sign-off `slack` |
-| Hold at SS and FF | slack >= 0 | +8.9 ps requantizer, +7.8 ps top (FF) | sign-off `slack` |
-| Rounding stage slack at SS | >= 0, and the plan's 136 ps | +97.3 ps | `make round-slack-b` |
+| Starting utilization of the requantizer | <= 55% | 54.9% | `make check-targets-b` |
+| Cells of the requantizer, synthesized | about 2,000 more than A (estimate) | 53,016 (+1,898) | sign-off `size` |
+| Setup at SS, core clock | slack >= 0 | +28.6 ps requantizer, +38.2 ps top | sign-off `slack` |
+| Hold at SS and FF | slack >= 0 | +6.1 ps requantizer, +5.0 ps top (FF) | sign-off `slack` |
+| Rounding stage slack at SS | >= 0, and the plan's 136 ps | +98.6 ps | `make round-slack-b` |
 | Latency | <= 14 core cycles | 11 | `make latency-b` |
-| Throughput, stochastic rounding on | one block per port clock | 100%, and at every bucket length that `bucket_rate` runs | B testbench `workload`, `bucket_rate` |
+| Throughput, stochastic rounding on | one block per port clock | 100%, and at every bucket length and configuration read rate that `bucket_rate`, `group_rate` and `answer_rate` run | B testbench `workload`, `bucket_rate`, `group_rate`, `answer_rate` |
 | Residuals across a core reset | as revision A | met | B testbench `residual_reset` |
-| Static IR drop | 1.0% requantizer, 2.0% top | 0.690% requantizer, 1.491% top | sign-off `ir` |
-| Flat timing across the levels | slack >= 0 | +20.2 ps setup (SS), +6.0 ps hold (FF) | `make flat-timing-b` |
-| Placed instances | about 108,000 (estimate), requantizer about 26,000 | 126,272 with 1,426 spares (requantizer 60,114, top 14,814) | sign-off `placed_cells` |
+| Static IR drop | 1.0% requantizer, 2.0% top | 0.691% requantizer, 1.492% top | sign-off `ir` |
+| Flat timing across the levels | slack >= 0 | +20.4 ps setup (SS), +6.1 ps hold (FF) | `make flat-timing-b` |
+| Placed instances | about 108,000 (estimate), requantizer about 26,000 | 126,040 with 1,426 spares (requantizer 59,179, top 15,517) | sign-off `placed_cells` |
 | Mutants caught | 85%, and B's levels at release 1.0's figures or above | 100% requantizer, 90.0% top | sign-off `mutants` |
 
 ![Routed requantizer of revision B](doc/layout_requant_b.png)
@@ -165,7 +167,7 @@ Revision B, from the same run:
 *Revision B's routed requantizer, 186.6 x 95.6 um, drawn without its wires,
 in revision A's outline with its ten residual SRAM macros (yellow) along the
 north edge and its cells (grey) below them, from the release run at
-`0607a49` (`make doc/layout_requant_b.png`; A's is `doc/layout_requant.png`).*
+`f1aefa8` (`make doc/layout_requant_b.png`; A's is `doc/layout_requant.png`).*
 
 `ACC_WIDTH` is 28, set from the synthesized counts before the layout's
 additions were seen. The design stays above the requirements' estimate of
@@ -181,10 +183,13 @@ Closed:
   of the residual release), the bit-exact reference model of both roundings,
   and the message, link restart and egress restart models (`make model`).
 - The RTL of every level at full size, and revision B as a patch on it, with
-  release 1.3.1's repair of the residual release and the outbound gather.
-- The testbench of each revision: twelve sign-off runs in about 7 s (two of
+  release 1.3.1's repair of the residual release and release 1.3.2's gather
+  of two groups in one register.
+- The testbench of each revision: twelve sign-off runs in about 10 s (four of
   them carry a second test each), throughput 100% with all four ports
-  streaming and one block per port clock at buckets of 10 to 32 and 0, a core
+  streaming and one block per port clock at buckets of 10 to 32, 33, 40, 48,
+  100 and 0, 25/26 of the port clock with a configuration read every 25 blocks
+  at `BUCKET` 0, a core
   reset at each cycle of a short stream with every residual checked against
   the fabric's, each reset alone in mid-traffic with an access in the first
   cycle after it, the tests of the review tables, and in revision B every block
@@ -205,27 +210,39 @@ Closed:
 Open:
 
 - Release 1.3's bounds of no rise against release 1.2 (`signoff/pending`,
-  row `targets-no-rise`): the logic power of the block (231.0 mW in A against
-  229.0 mW, 232.9 mW in B against 231.6 mW), the requantizer's own logic
-  power (37.03 mW against 36.59 mW) and cell area (8,174.8 um² against
-  8,168.9 um²), the top's placed instances (14,483 against 14,458) and cell
-  area (1,809.4 um² against 1,806.3 um²), and the static drop of the
-  requantizer (0.690% against 0.686%, both revisions) and of the top (1.490%
-  against 1.477%, B 1.491% against 1.481%). The repair adds 773 synthesized
-  cells to the requantizer and 318 to the top, and revision A's requantizer
-  came out with 1,066 hold buffers (section Status). No attempt has been made
-  yet to recover them. The specification's limits (drop 1% and 2%, the
-  utilization, the hold buffer counts) are met.
-- Memory fabric input shares of the budgets (`signoff/pending`, rows
-  `budget-shares` and `budget-shares-b`): the top's least delay to 202 of the
-  requantizer's inbound beat bits in revision A comes to 6.5 ps or more at FF
-  against the 8 ps that the requantizer assumes, and to 3.3 ps or more at 116
-  bits in revision B, where one scan input also gets 39.2 ps against 40 ps.
-  The flat hold slack of these paths is +6.0 ps or more. The partitions'
-  budgets count from the register nearest each level's mean clock arrival,
-  which moves from one layout to the next, so the new top's tree took the
-  3.6 ps of margin that release 1.3's layout left at these pins. Release 1.3's
-  eleven misses of revision B's shares are gone with its layout.
+  row `targets-no-rise`): the logic power of the block (230.7 mW in A against
+  229.0 mW, 233.0 mW in B against 231.6 mW), the requantizer's cell area
+  (8,171.7 um² against 8,168.9 um²), the top's placed instances (14,846
+  against 14,458, B 15,261 against 14,721) and cell area (1,842.0 um² against
+  1,806.3 um², B 1,874.9 um² against 1,827.9 um²), and the static drop of the
+  requantizer (0.690% against 0.686%, B 0.691%) and of the top (1.491%
+  against 1.477%, B 1.492% against 1.481%). The top's own logic is unchanged,
+  and its rise follows a new placement and repair (section Status). No attempt
+  has been made yet to recover them. The specification's limits (drop 1% and
+  2%, the utilization, the hold buffer counts) are met.
+- Budget shares (`signoff/pending`, rows `budget-shares` and
+  `budget-shares-b`). Revision A has 4 shares outside: two egress write setup
+  shares (510.8 ps and 500.5 ps against 500 ps) and one slice scan input's
+  hold share (70.9 ps against 75 ps, in both modes). Revision B has 2,442,
+  mostly hold shares of the requantizer's lane sum, memory fabric and scan
+  inputs, down to -31.4 ps. B's new requantizer puts its registers 36.6 ps
+  (FF) after the arrival that A's routed top was balanced for, and the top's
+  rebalance for B can only add, resize or remove delay ahead of the
+  requantizer's clock pin, none of which came closer, so it kept the pin as it
+  was. Flat timing passes in both revisions (hold +7.1 ps in A, +6.1 ps in B),
+  and every level signs off. No attempt has been made yet.
+- `signoff run --release` was not run to its end at `are_slice` and
+  `are_top_b` on the release build, and `make compare-revisions`, `make
+  views` and `make check-views` were not run on it.
+- The outbound gather holds two groups at most. When two gathered groups wait
+  for their scale beats, which needs a backlog in the outbound window, a group
+  that follows them and is longer than both together by more than one block
+  leaves the stream idle for the difference (specification, section Residual
+  streams). A fixed bucket length never gives such a sequence, and
+  configuration answers give it only in bursts. A standalone run with writes at
+  every free core cycle, faster than the ports deliver, and a close every 25
+  blocks at bucket length 40 gave 0.837 beats per cycle. No run of the
+  testbench measures the rate after a fabric stall.
 - The ring now carries blocks at the rate at which the fabric takes their
   residuals. A `mem_out_ready` stall holds back the ring once the few released
   blocks have gone, where release 1.3's 128-block window hid it (design
@@ -245,7 +262,12 @@ Open:
   earlier lengths left. The bench lets each configuration packet account for
   one short group but does not check that a group closes ahead of it, and no
   run holds an answer behind an open group (design review, case R1). Each new
-  test shares its verdict with the run that it follows.
+  test shares its verdict with the run that it follows. `group_rate` runs
+  only the lengths 33, 40, 48 and 100 at one seed, and changes the length only
+  at the end of a bucket; after its 1,024-block warm-up the outbound window is
+  full only at a shortfall of 12.5% or more. `answer_rate` reads `BLOCKS` at a
+  fixed spacing of 25 and writes nothing, and judges credit waits at port 0
+  only.
 - The partitions' budgets count from the register nearest each level's mean
   clock arrival, which moves from one layout to the next. The minimum budgets
   therefore keep only a few picoseconds of margin at the die pins, the lane
@@ -306,7 +328,7 @@ logs, and the latency and utilization targets.
 
 | Command | What it does |
 |---|---|
-| `make test` | The tests of continuous integration, about 18 minutes |
+| `make test` | The tests of continuous integration, about 22 minutes |
 | `make synth` | Synthesis of every level |
 | `make rev-b`, `make synth-are_requant_b`, `make views-requant-b`, `make top-b` | Revision B: the patched copy, the requantizer's synthesis and layout, and the top's ECO on revision A's routed top |
 | `make count-cells-LEVEL` | The cells that layout added to a level, by kind and path class |
