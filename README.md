@@ -285,8 +285,10 @@ Open:
   (+17.6 ps of setup in both revisions).
 - The sustained saving of the SRAM gates while all four ports stream is about
   12 mW before the gates' own power, an estimate.
-- Revision B adds 2,257 cells to revision A's requantizer against the
-  requirements' estimate of about 2,000 (design review, case B1).
+- Revision B adds 1,898 synthesized cells to revision A's requantizer
+  against the requirements' estimate of about 2,000 (design review, case B1),
+  2,257 in release 1.3.1, since synthesis of the two revisions settles
+  differently at each change.
 - Lanes of revision B are still tied beyond pairs: three lanes by a linear
   relation that no seed changes, and four lanes whose indices XOR to zero by
   values that XOR to zero (design review, case B4). The numerics of revision
