@@ -137,5 +137,6 @@ Open and unchecked
   with a new placement and repair, not with its own logic. No attempt was made
   to recover it.
 - Gate-level simulation of the new runs ran only within sign-off's ``gatesim``
-  check. ``signoff run --release``, ``make views`` and ``make check-views`` are
-  listed in the README with what was run.
+  check. ``signoff run --release`` on the release build gave SIGNOFF PASS at
+  all five levels, each run to its own output folder. ``make
+  compare-revisions``, ``make views`` and ``make check-views`` were not run.

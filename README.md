@@ -51,10 +51,9 @@ revision B, where the misses are release 1.3's own bounds of no rise in power,
 area and drop against release 1.2, and the budget shares (4 outside in A and
 2,442 in B), so `make signoff` ends with a failure. Continuous integration
 (`.ci/run` with an empty home folder) passed on a clean clone of `f1aefa8` in
-1,317 s. On the release build `signoff run --release` gave SIGNOFF PASS for
-`are_requant`, `are_requant_b` and `are_top`; it was not run to its end at
-`are_slice` and `are_top_b`, and `make compare-revisions`, `make views` and
-`make check-views` were not run.
+1,317 s. On the release build `signoff run --release` gave SIGNOFF PASS at
+all five levels, and `make compare-revisions`, `make views` and `make
+check-views` were not run.
 
 Both revisions are routed to GDS in release 1.2's outlines, macro placement
 and grid, and give SIGNOFF PASS at every level: `are_slice`, `are_requant`
@@ -231,9 +230,8 @@ Open:
   requantizer's clock pin, none of which came closer, so it kept the pin as it
   was. Flat timing passes in both revisions (hold +7.1 ps in A, +6.1 ps in B),
   and every level signs off. No attempt has been made yet.
-- `signoff run --release` was not run to its end at `are_slice` and
-  `are_top_b` on the release build, and `make compare-revisions`, `make
-  views` and `make check-views` were not run on it.
+- `make compare-revisions`, `make views` and `make check-views` were not run
+  on the release build.
 - The outbound gather holds two groups at most. When two gathered groups wait
   for their scale beats, which needs a backlog in the outbound window, a group
   that follows them and is longer than both together by more than one block
