@@ -42,24 +42,26 @@ module are_resid_outbound
   logic [7:0]                   scale_address;
   logic [63:0]                  scale_data;
   logic [7:0]                   gather_pointer;
-  logic                         gather_open;
   logic                         gather_read;
   logic                         gather_pending;
   logic                         gather_last;
   logic                         gather_end;
-  logic                         gather_done;
-  logic [5:0]                   gather_count;
-  logic                         fill_bank;
-  logic                         issue_bank;
-  logic                         stage_bank;
-  logic [1:0]                   bank_ready;
-  logic [1:0]                   bank_held;
-  logic [1:0][5:0]              bank_length;
-  logic [6:0]                   gather_reach;
+  logic                         gather_first;
+  logic [5:0]                   gather_top;
+  logic [5:0]                   head_free;
+  logic                         shift_ready;
+  logic                         shift;
+  logic                         collapse;
+  logic [5:0]                   write_slot;
+  logic [6:0]                   gather_fill;
   logic                         gather_room;
-  logic [4:0]                   gather_slot;
+  logic                         gather_bypass;
+  logic                         next_found;
+  logic [5:0]                   next_start;
   logic [GROUP_BLOCKS-1:0][7:0] gather_scales;
   logic [GROUP_BLOCKS-1:0]      gather_marks;
+  logic [GROUP_BLOCKS-1:0]      gather_starts;
+  logic                         gather_done;
   logic [5:0]                   group_length;
   logic [GROUP_BLOCKS-1:0]      group_marks;
   logic [GROUP_BLOCKS-1:0]      element_marks;
@@ -125,8 +127,7 @@ module are_resid_outbound
 
   assign close_mark = write_close && group_open;
   assign close_at_pending = close_mark && gather_pending && gather_pointer == write_pointer;
-  assign close_now = close_mark && gather_open && !gather_pending && gather_pointer == write_pointer &&
-                     gather_count != '0;
+  assign close_now = close_mark && !gather_pending && gather_pointer == write_pointer && !gather_first;
   assign scale_write = write_enable || close_mark;
   assign scale_address = write_enable ? write_pointer : write_pointer - 8'd1;
   assign scale_data = write_enable ? {write_block, {7{write_group_end, write_scale}}} :
@@ -164,117 +165,140 @@ module are_resid_outbound
     .scan_en       (scan_en)
   );
 
-  // Gather the scales of each group as its slots are written, one slot a cycle. The end
-  // mark of the slot in flight stops the next read, so no slot is read twice. Groups take
-  // turns at the two ends of one register, bank 0 from the bottom and bank 1 from the top,
-  // so the next group is gathered while the one before waits for its scale beat, as far
-  // as the two fit in 32 slots together.
-  assign gather_open = !bank_ready[fill_bank] && !bank_held[fill_bank];
-  assign gather_reach = 7'(gather_count) + 7'(gather_pending) + 7'(bank_length[!fill_bank]);
-  assign gather_room = !(bank_ready[!fill_bank] || bank_held[!fill_bank]) || gather_reach < 7'(GROUP_BLOCKS);
-  assign gather_slot = gather_count[4:0] ^ {5{fill_bank}};
+  // Gather the scales as their slots are written, one slot a cycle, into a register of
+  // 32 slots that holds consecutive groups in order from slot 0 up. Each slot keeps a mark
+  // for the first block of its group. Once the scale beat of the group at the bottom has
+  // left the read stage, the groups above it move down one slot a cycle, so the next group
+  // reaches slot 0 as the last element beat issues. When nothing lies above, the bottom
+  // group is dropped at once and nothing moves.
+  assign shift_ready = head_free != '0 && !(stage_valid && stage_beat == SCALE_BEAT && skid_valid);
+  assign collapse = shift_ready && head_free == gather_top;
+  assign shift = shift_ready && !collapse;
+  assign write_slot = collapse ? '0 : gather_top - 6'(shift);
+  assign gather_fill = 7'(write_slot) + 7'(gather_pending);
+  assign gather_room = gather_fill < 7'(GROUP_BLOCKS);
   assign gather_last = gather_pending && (scale_word[8] || close_at_pending);
   assign gather_end = gather_last || close_now;
-  assign gather_read = gather_open && gather_room && gather_pointer != write_pointer && !gather_last &&
+  assign gather_read = gather_room && gather_pointer != write_pointer &&
                        !(close_mark && gather_pointer == scale_address);
-  assign gather_done = bank_ready[issue_bank] || (gather_last && fill_bank == issue_bank);
-  assign group_length = bank_ready[issue_bank] ? bank_length[issue_bank] : gather_count + 6'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       gather_pointer <= '0;
       gather_pending <= 1'b0;
-      gather_count <= '0;
-      fill_bank <= 1'b0;
+      gather_first <= 1'b1;
+      gather_top <= '0;
     end else begin
       gather_pending <= gather_read;
       if (gather_read) begin
         gather_pointer <= gather_pointer + 8'd1;
       end
       if (gather_end) begin
-        gather_count <= '0;
-        fill_bank <= !fill_bank;
+        gather_first <= 1'b1;
       end else if (gather_pending) begin
-        gather_count <= gather_count + 6'd1;
+        gather_first <= 1'b0;
       end
+      gather_top <= 6'(gather_fill);
     end
   end
 
-  // Gate each slot's clock by its write, which costs far less than a multiplexer at
-  // every bit of the register
+  // Gate each slot's clock by its write or move. Only slots above the freed ones move.
   for (genvar i = 0; i < GROUP_BLOCKS; i++) begin : g_slot
+    logic       slot_write;
+    logic       slot_move;
     logic       slot_clk;
     logic [7:0] slot_scale;
     logic       slot_mark;
+    logic       slot_start;
+
+    assign slot_write = gather_pending && write_slot == 6'(i);
+    assign slot_move = shift && 6'(i) < write_slot && 6'(i + 1) >= head_free;
 
     are_clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      (gather_pending && gather_slot == 5'(i)),
+      .enable      (slot_write || slot_move),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
 
-    always_ff @(posedge slot_clk) begin
-      slot_scale <= scale_word[7:0];
-      slot_mark <= scale_word[63];
+    if (i < GROUP_BLOCKS - 1) begin : g_move
+      always_ff @(posedge slot_clk) begin
+        if (slot_move) begin
+          slot_scale <= gather_scales[i + 1];
+          slot_mark <= gather_marks[i + 1];
+          slot_start <= gather_starts[i + 1];
+        end else begin
+          slot_scale <= scale_word[7:0];
+          slot_mark <= scale_word[63];
+          slot_start <= gather_first;
+        end
+      end
+    end else begin : g_top
+      always_ff @(posedge slot_clk) begin
+        slot_scale <= scale_word[7:0];
+        slot_mark <= scale_word[63];
+        slot_start <= gather_first;
+      end
     end
 
     assign gather_scales[i] = slot_scale;
     assign gather_marks[i] = slot_mark;
+    assign gather_starts[i] = slot_start;
   end
 
-  always_ff @(posedge clk) begin
-    if (gather_end) begin
-      bank_length[fill_bank] <= gather_last ? gather_count + 6'd1 : gather_count;
+  // Find the end of the bottom group, at the next group's first slot, at the top once the
+  // last group read has ended, or with the slot that lands at this edge. Only slots below
+  // the top count, since the slots above keep stale marks.
+  always_comb begin
+    next_found = 1'b0;
+    next_start = '0;
+    for (int j = GROUP_BLOCKS - 1; j > 0; j--) begin
+      if (gather_starts[j] && 6'(j) < gather_top) begin
+        next_found = 1'b1;
+        next_start = 6'(j);
+      end
     end
   end
 
-  // Free a bank as its scale beat issues, when the beat leaves the read stage at the next
-  // edge, before the first new scale lands. Otherwise hold it until the beat leaves.
+  assign gather_bypass = !next_found && (!gather_first || gather_top == '0);
+  assign gather_done = gather_last || (gather_top != '0 && (next_found || gather_first));
+  assign group_length = next_found ? next_start : gather_top + 6'(gather_bypass);
+
+  // Free the bottom group's slots as its scale beat issues
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      issue_bank <= 1'b0;
-      bank_ready <= '0;
-      bank_held <= '0;
-    end else begin
-      if (gather_end && !(scale_issue && fill_bank == issue_bank)) begin
-        bank_ready[fill_bank] <= 1'b1;
-      end
-      if (stage_drain && stage_beat == SCALE_BEAT) begin
-        bank_held[stage_bank] <= 1'b0;
-      end
-      if (scale_issue) begin
-        bank_ready[issue_bank] <= 1'b0;
-        bank_held[issue_bank] <= skid_fill;
-        issue_bank <= !issue_bank;
-      end
+      head_free <= '0;
+    end else if (scale_issue) begin
+      head_free <= group_length;
+    end else if (collapse) begin
+      head_free <= '0;
+    end else if (shift) begin
+      head_free <= head_free - 6'd1;
     end
   end
 
-  // Keep the block marks of the group in issue, since the gather moves on
+  // Keep the block marks of the group in issue, with the slot that lands at this edge,
+  // since its slots are written over as the groups above move down
   always_comb begin
-    for (int j = 0; j < GROUP_BLOCKS; j++) begin
-      group_marks[j] = gather_marks[issue_bank ? GROUP_BLOCKS - 1 - j : j];
-    end
-    if (gather_pending && fill_bank == issue_bank) begin
-      group_marks[gather_count[4:0]] = scale_word[63];
+    group_marks = gather_marks;
+    if (gather_pending) begin
+      group_marks[write_slot[4:0]] = scale_word[63];
     end
   end
 
   always_ff @(posedge clk) begin
     if (scale_issue) begin
       element_marks <= group_marks;
-      stage_bank <= issue_bank;
     end else if (element_issue) begin
       element_marks <= element_marks >> 1;
     end
   end
 
-  // Fill the unused slots of a short group with 255
+  // Fill the unused slots of a short group with 255. The element count holds the group's
+  // length while its scale beat waits in the read stage.
   always_comb begin
     for (int j = 0; j < GROUP_BLOCKS; j++) begin
-      scale_beat[j] = 6'(j) < bank_length[stage_bank] ? gather_scales[stage_bank ? GROUP_BLOCKS - 1 - j : j] :
-                                                        SCALE_END;
+      scale_beat[j] = 6'(j) < elements_left ? gather_scales[j] : SCALE_END;
     end
   end
 
@@ -296,7 +320,7 @@ module are_resid_outbound
   assign stage_free = !stage_valid || !skid_valid;
   assign start_issue = tag_known && !start_sent && stage_free;
   assign element_issue = start_sent && elements_left != '0 && stage_free;
-  assign scale_issue = start_sent && elements_left == '0 && gather_done && stage_free;
+  assign scale_issue = start_sent && elements_left == '0 && gather_done && stage_free && head_free == '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
