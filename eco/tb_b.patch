@@ -1,6 +1,6 @@
 diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
---- a/tb/are_tb.sv	2026-12-24 23:32:56.396837184 +0000
-+++ b/tb/are_tb.sv	2026-12-24 23:32:56.400875843 +0000
+--- a/tb/are_tb.sv	2026-12-25 05:20:23.731467975 +0000
++++ b/tb/are_tb.sv	2026-12-25 05:20:23.734278414 +0000
 @@ -125,6 +125,10 @@
    entry_t table_mem [TABLE_MAX];
    int table_size = 0;
@@ -553,7 +553,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
      check_outbound_count(total);
      check_counters(total, 0, 0, 0, 0);
      if (ring_data_count != total) begin
-@@ -2789,6 +3157,9 @@
+@@ -2834,6 +3202,9 @@
    task automatic clear_bench();
      ring_seen.delete();
      ring_marks.delete();
@@ -563,7 +563,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
      out_kind.delete();
      first_after_core.delete();
      directed_line.delete();
-@@ -2803,14 +3174,17 @@
+@@ -2848,14 +3219,17 @@
      blocks_model = 0;
      blocks_exact = 1'b1;
      bucket_model = '0;
@@ -582,8 +582,8 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
      out_run_left = 0;
      config_cut_used.delete();
 diff -ruN a/tb/are_tb_pkg.sv b/tb/are_tb_pkg.sv
---- a/tb/are_tb_pkg.sv	2026-12-24 23:32:56.396881472 +0000
-+++ b/tb/are_tb_pkg.sv	2026-12-24 23:32:56.401657395 +0000
+--- a/tb/are_tb_pkg.sv	2026-12-25 05:20:23.731369454 +0000
++++ b/tb/are_tb_pkg.sv	2026-12-25 05:20:31.297042480 +0000
 @@ -22,8 +22,8 @@
    int cut_clears_nonzero [4] = '{default: 0};
    int entry_writes = 0;
@@ -606,6 +606,6 @@ diff -ruN a/tb/are_tb_pkg.sv b/tb/are_tb_pkg.sv
 +    int tag;
 +  } step_t;
 +
-   // outbound residual classes
-   localparam byte KIND_DATA = 1;
-   localparam byte KIND_PASS = 2;
+   // one stretch of a rate stream, buckets of one length or of two lengths in turn (other
+   // at -1 for one length), with a read of BLOCKS after block read_after of each bucket
+   // (0 for none)

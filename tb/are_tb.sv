@@ -2635,59 +2635,88 @@ module are_tb;
     end
   endtask
 
-  // Stream whole buckets of each length behind its BUCKET write, and measure the ring's
-  // block rate over a window that starts and ends on the first block of a bucket. The
-  // later lengths start with the outbound window as the first length left it. Both ends of
-  // a window sit at the same place in a bucket, so a full rate comes out within a few port
-  // clocks of exact, and the 0.5% allowed is 5 port clocks a window.
-  task automatic stream_buckets(int lengths [$], int first, int warmup);
+  // Stream whole buckets of each stretch behind their BUCKET writes, and measure the ring's
+  // block rate over a window that starts and ends on the first block of a period, the
+  // buckets after which the stretch repeats. The later stretches start with the outbound
+  // window as the first one left it. Both ends of a window sit at the same place in a
+  // period, so the rate comes out within a few port clocks of exact, and the 0.5% allowed
+  // is 5 port clocks a window. Each BUCKET write and read inside a period costs port 0 a
+  // port clock, so the ring carries the period's blocks in as many port clocks as port 0
+  // sends packets.
+  task automatic stream_buckets(stretch_t stretches [$], int first, int warmup, int wait_limit);
+    int sizes [2];
     int period;
+    int packets;
     int settle;
     int window;
     int count;
     int tag;
+    int length;
+    int read_after;
     int window_first [$];
     int window_end [$];
-    string list;
+    real expected [$];
+    string labels [$];
     load_table("random", "");
     ring_slots = 255;
     power_up(first);
     wait_full_credits(1000);
 
-    // Queue each length behind its BUCKET write, a group of 32 blocks for each 32 blocks
-    // of a bucket and one for the rest
     tag = first;
-    foreach (lengths[b]) begin
-      period = lengths[b] == 0 ? 32 : lengths[b];
-      settle = b == 0 ? warmup : RATE_SETTLE;
+    foreach (stretches[s]) begin
+      // Size the stretch in whole periods of one or two buckets
+      read_after = stretches[s].read_after;
+      if (stretches[s].other >= 0) begin
+        sizes = '{stretches[s].length, stretches[s].other};
+        period = sizes[0] + sizes[1];
+        packets = read_after > 0 ? 4 : 2;
+        labels.push_back($sformatf("BUCKET %0d and %0d in turn", sizes[0], sizes[1]));
+      end else begin
+        period = stretches[s].length == 0 ? 32 : stretches[s].length;
+        sizes = '{period, period};
+        packets = read_after > 0 ? 1 : 0;
+        labels.push_back($sformatf("BUCKET %0d", stretches[s].length));
+        config_access(1'b1, REG_BUCKET, stretches[s].length);
+      end
+      if (read_after > 0) begin
+        labels[s] = $sformatf("%s with a read of BLOCKS after block %0d", labels[s], read_after);
+      end
+      expected.push_back(real'(period) / real'(period + packets));
+      settle = s == 0 ? warmup : RATE_SETTLE;
       settle = (settle + period - 1) / period * period;
       window = (RATE_WINDOW + period - 1) / period * period;
       count = settle + window + period;
-      config_access(1'b1, REG_BUCKET, lengths[b]);
-      queue_blocks(tag, count);
-      for (int bucket = 0; bucket < count / period; bucket++) begin
-        for (int left = period; left > 0; left -= 32) begin
-          out_groups.push_back(left > 32 ? 32 : left);
-        end
-      end
       window_first.push_back(tag + settle);
       window_end.push_back(tag + settle + window);
       ring_marks[tag + settle] = -1.0;
       ring_marks[tag + settle + window] = -1.0;
-      tag += count;
-      if (b == 0) begin
-        list = $sformatf("%0d", lengths[b]);
-      end else if (b < lengths.size() - 1) begin
-        list = $sformatf("%s, %0d", list, lengths[b]);
-      end else begin
-        list = $sformatf("%s and %0d", list, lengths[b]);
+      $display("%s: %s, %0d blocks from tag %0d, window of %0d blocks from tag %0d at %0.4f blocks per port clock",
+               test_name, labels[s], count, tag, window, tag + settle, expected[s]);
+
+      // Queue each bucket, a group of 32 blocks for each 32 blocks of it and one for the rest
+      for (int bucket = 0; bucket < count / period * (stretches[s].other >= 0 ? 2 : 1); bucket++) begin
+        length = sizes[bucket % 2];
+        if (stretches[s].other >= 0) begin
+          config_access(1'b1, REG_BUCKET, length);
+        end
+        if (read_after > 0) begin
+          queue_blocks(tag, read_after);
+          config_access(1'b0, REG_BLOCKS, 32'h0);
+          queue_blocks(tag + read_after, length - read_after);
+        end else begin
+          queue_blocks(tag, length);
+        end
+        tag += length;
+        for (int left = length; left > 0; left -= 32) begin
+          out_groups.push_back(left > 32 ? 32 : left);
+        end
       end
     end
-    $display("%s: %0d blocks from tag %0d in buckets of %s blocks", test_name, tag - first, first, list);
+    $display("%s: %0d blocks from tag %0d in %0d stretches", test_name, tag - first, first, stretches.size());
 
     // Judge each window once the ring has passed its end
-    foreach (lengths[b]) begin
-      measure_rate($sformatf("BUCKET %0d", lengths[b]), window_first[b], window_end[b], 1.0, -1);
+    foreach (stretches[s]) begin
+      measure_rate(labels[s], window_first[s], window_end[s], expected[s], wait_limit);
     end
 
     wait_drained(4000);
@@ -2702,14 +2731,30 @@ module are_tb;
   // the rate's shortfall, so the first length streams for 6,400 blocks before its window,
   // which is long enough for a shortfall of 2% to fill it.
   task automatic run_bucket_rate();
-    stream_buckets('{24, 16, 10, 31, 32, 0}, 30000, RATE_WARMUP);
+    int lengths [$] = '{24, 16, 10, 31, 32, 0};
+    stretch_t stretches [$];
+    foreach (lengths[b]) begin
+      stretches.push_back('{length: lengths[b], other: -1, read_after: 0});
+    end
+    stream_buckets(stretches, 30000, RATE_WARMUP, -1);
   endtask
 
   // Buckets whose consecutive groups differ in length, from groups of 32 and 1 to three of
   // 32 and one of 4. The first length streams 1,024 blocks before its window, enough for
-  // a shortfall of 12.5% to fill the outbound window.
+  // a shortfall of 12.5% to fill the outbound window. Then come stretches in which a long
+  // group follows two short ones: groups of 32, 8 and 10 from buckets of 40 and 10 in turn,
+  // and a read after the first block of each bucket of 33 (groups of 1, 31 and 1) and of
+  // 100 (1, 31, 32, 32 and 4). Port 0 must not wait for credits in any window.
   task automatic run_group_rate();
-    stream_buckets('{33, 40, 48, 100}, 50000, GROUP_WARMUP);
+    int lengths [$] = '{33, 40, 48, 100};
+    stretch_t stretches [$];
+    foreach (lengths[b]) begin
+      stretches.push_back('{length: lengths[b], other: -1, read_after: 0});
+    end
+    stretches.push_back('{length: 40, other: 10, read_after: 0});
+    stretches.push_back('{length: 33, other: -1, read_after: 1});
+    stretches.push_back('{length: 100, other: -1, read_after: 1});
+    stream_buckets(stretches, 50000, GROUP_WARMUP, 0);
   endtask
 
   // Read BLOCKS on port 0 after every 25 blocks with BUCKET at 0, so that each answer

@@ -42,6 +42,15 @@ package are_tb_pkg;
     int after_tag;
   } config_item_t;
 
+  // one stretch of a rate stream, buckets of one length or of two lengths in turn (other
+  // at -1 for one length), with a read of BLOCKS after block read_after of each bucket
+  // (0 for none)
+  typedef struct {
+    int length;
+    int other;
+    int read_after;
+  } stretch_t;
+
   // outbound residual classes
   localparam byte KIND_DATA = 1;
   localparam byte KIND_PASS = 2;
