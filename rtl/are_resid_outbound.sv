@@ -203,13 +203,16 @@ module are_resid_outbound
   end
 
   // Gate each slot's clock by its write or move. Only slots above the freed ones move.
+  // Odd slots are stored inverted, so that each move takes the register's inverted
+  // output as it is, where a register stored true would need an inverter at every bit.
   for (genvar i = 0; i < GROUP_BLOCKS; i++) begin : g_slot
+    localparam bit INVERT = i % 2 == 1;
+
     logic       slot_write;
     logic       slot_move;
     logic       slot_clk;
-    logic [7:0] slot_scale;
-    logic       slot_mark;
-    logic       slot_start;
+    logic [9:0] slot_word;
+    logic [9:0] slot_stored;
 
     assign slot_write = gather_pending && write_slot == 6'(i);
     assign slot_move = shift && 6'(i) < write_slot && 6'(i + 1) >= head_free;
@@ -222,28 +225,17 @@ module are_resid_outbound
     );
 
     if (i < GROUP_BLOCKS - 1) begin : g_move
-      always_ff @(posedge slot_clk) begin
-        if (slot_move) begin
-          slot_scale <= gather_scales[i + 1];
-          slot_mark <= gather_marks[i + 1];
-          slot_start <= gather_starts[i + 1];
-        end else begin
-          slot_scale <= scale_word[7:0];
-          slot_mark <= scale_word[63];
-          slot_start <= gather_first;
-        end
-      end
+      assign slot_word = slot_move ? {gather_starts[i + 1], gather_marks[i + 1], gather_scales[i + 1]} :
+                                     {gather_first, scale_word[63], scale_word[7:0]};
     end else begin : g_top
-      always_ff @(posedge slot_clk) begin
-        slot_scale <= scale_word[7:0];
-        slot_mark <= scale_word[63];
-        slot_start <= gather_first;
-      end
+      assign slot_word = {gather_first, scale_word[63], scale_word[7:0]};
     end
 
-    assign gather_scales[i] = slot_scale;
-    assign gather_marks[i] = slot_mark;
-    assign gather_starts[i] = slot_start;
+    always_ff @(posedge slot_clk) begin
+      slot_stored <= INVERT ? ~slot_word : slot_word;
+    end
+
+    assign {gather_starts[i], gather_marks[i], gather_scales[i]} = INVERT ? ~slot_stored : slot_stored;
   end
 
   // Find the end of the bottom group, at the next group's first slot, at the top once the
