@@ -551,25 +551,19 @@ never fill, or stop the pops once answers have filled the egress FIFO. The
 32-block count goes on across such a close.
 
 The gather reads each slot's scale and mark as soon as the slot is written, into
-a register of 32 slots that two groups share. Groups take turns at its two ends,
-one filling it from slot 0 up and the next from slot 31 down, and the scale beat
-of a group at the top end is read in reverse. A group's scale beat issues as its
-last slot is read, or later when the element beats of the group before it end.
-While one group waits for its scale beat, the gather goes on with the next as far
-as the two fit in 32 slots together, and reads the rest once the waiting scale
-beat leaves the read stage, which it does at the next edge unless the fabric is
-holding the output register. A group that follows a group of ``m`` blocks then
-needs at most ``m`` more reads, which its ``m`` element beats cover. The next scale
-beat is therefore ready when the group's last element beat issues, and groups of
-any lengths follow each other with no idle cycle.
-
-The gather waits when two gathered groups wait for their scale beats, which needs
-a backlog of written slots, as after the fabric has held back the outbound
-stream. A group that then follows two waiting groups and is longer than both
-together by more than one block leaves the stream idle for the difference. Bucket
-length never gives such a sequence, since only the last group of each bucket
-is shorter than 32. Each slot read out is returned to the pop control with a
-``res_out_free`` pulse.
+a register of 32 slots that holds consecutive groups in order from slot 0 up, as
+many as fit. Each slot also marks the first block of its group, so a group ends
+at the next group's first slot, or at the last slot read once the gather has
+seen its end. A group's scale beat issues as its last slot is read, or later
+when the element beats of the group before it end. Once a scale beat has left
+the read stage, which it does at the next edge unless the fabric is holding the
+output register, the groups above its group move down one slot a cycle, and the
+gather reads on into the slots that this frees. A group of ``m`` blocks takes
+``m`` + 1 beats, so the next group reaches slot 0 as the last of the ``m``
+element beats issues, and groups of any lengths follow each other with no idle
+cycle. When no gathered slot lies above the group, its slots are freed at once,
+so a stream of full groups moves no data. Each slot read out is returned to the
+pop control with a ``res_out_free`` pulse.
 
 Beat rate
 ---------
@@ -1506,10 +1500,15 @@ Test                What it drives
                     the first of a later one, the first length after 6,400 blocks so that a
                     shortfall of 2% has filled the outbound window
 ``group_rate``      all four ports streaming with ``BUCKET`` at 33, 40, 48 and 100, whose
-                    buckets close groups of 32 and a shorter rest, and 255 ring credits. The
-                    ring must carry one block per port clock within 0.5%, measured as in
-                    ``bucket_rate`` over whole buckets of at least 1,024 blocks, the first
-                    length after 1,024 blocks
+                    buckets close groups of 32 and a shorter rest, then with ``BUCKET``
+                    written with 40 and 10 in turn ahead of each bucket and with a read of
+                    ``BLOCKS`` after the first block of each bucket of 33 and of 100, so that
+                    a long group follows two short ones, and 255 ring credits. The ring must
+                    carry blocks / (blocks + port 0 packets) per port clock within 0.5% (1,
+                    50/52, 33/34 and 100/101), measured as in ``bucket_rate`` over whole
+                    periods of at least 1,024 blocks, the first length after 1,024 blocks
+                    and each later one after at least 256, and port 0 must not wait for
+                    credits in any window
 ``answer_rate``     ``BUCKET`` at 0 with a read of ``BLOCKS`` on port 0 after every 25 blocks
                     and a type 3 packet on ports 1 to 3 in turn after every 25 blocks, so that
                     each answer closes a group early. The ring must carry 25/26 blocks per port
