@@ -1,6 +1,6 @@
 diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
---- a/tb/are_tb.sv	2026-12-25 05:20:23.731467975 +0000
-+++ b/tb/are_tb.sv	2026-12-25 05:20:23.734278414 +0000
+--- a/tb/are_tb.sv	2026-12-25 05:52:26.423756811 +0000
++++ b/tb/are_tb.sv	2026-12-25 05:52:26.428071215 +0000
 @@ -125,6 +125,10 @@
    entry_t table_mem [TABLE_MAX];
    int table_size = 0;
@@ -553,7 +553,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
      check_outbound_count(total);
      check_counters(total, 0, 0, 0, 0);
      if (ring_data_count != total) begin
-@@ -2834,6 +3202,9 @@
+@@ -2836,6 +3204,9 @@
    task automatic clear_bench();
      ring_seen.delete();
      ring_marks.delete();
@@ -563,7 +563,7 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
      out_kind.delete();
      first_after_core.delete();
      directed_line.delete();
-@@ -2848,14 +3219,17 @@
+@@ -2850,14 +3221,17 @@
      blocks_model = 0;
      blocks_exact = 1'b1;
      bucket_model = '0;
@@ -582,8 +582,8 @@ diff -ruN a/tb/are_tb.sv b/tb/are_tb.sv
      out_run_left = 0;
      config_cut_used.delete();
 diff -ruN a/tb/are_tb_pkg.sv b/tb/are_tb_pkg.sv
---- a/tb/are_tb_pkg.sv	2026-12-25 05:20:23.731369454 +0000
-+++ b/tb/are_tb_pkg.sv	2026-12-25 05:20:31.297042480 +0000
+--- a/tb/are_tb_pkg.sv	2026-12-25 05:52:26.423635054 +0000
++++ b/tb/are_tb_pkg.sv	2026-12-25 05:52:26.428742649 +0000
 @@ -22,8 +22,8 @@
    int cut_clears_nonzero [4] = '{default: 0};
    int entry_writes = 0;
@@ -607,5 +607,5 @@ diff -ruN a/tb/are_tb_pkg.sv b/tb/are_tb_pkg.sv
 +  } step_t;
 +
    // one stretch of a rate stream, buckets of one length or of two lengths in turn (other
-   // at -1 for one length), with a read of BLOCKS after block read_after of each bucket
-   // (0 for none)
+   // at -1 for one length), with a read of BLOCKS after each of the first reads blocks of
+   // each bucket (0 for none)

@@ -2652,7 +2652,7 @@ module are_tb;
     int count;
     int tag;
     int length;
-    int read_after;
+    int reads;
     int window_first [$];
     int window_end [$];
     real expected [$];
@@ -2665,21 +2665,23 @@ module are_tb;
     tag = first;
     foreach (stretches[s]) begin
       // Size the stretch in whole periods of one or two buckets
-      read_after = stretches[s].read_after;
+      reads = stretches[s].reads;
       if (stretches[s].other >= 0) begin
         sizes = '{stretches[s].length, stretches[s].other};
         period = sizes[0] + sizes[1];
-        packets = read_after > 0 ? 4 : 2;
+        packets = 2 + 2 * reads;
         labels.push_back($sformatf("BUCKET %0d and %0d in turn", sizes[0], sizes[1]));
       end else begin
         period = stretches[s].length == 0 ? 32 : stretches[s].length;
         sizes = '{period, period};
-        packets = read_after > 0 ? 1 : 0;
+        packets = reads;
         labels.push_back($sformatf("BUCKET %0d", stretches[s].length));
         config_access(1'b1, REG_BUCKET, stretches[s].length);
       end
-      if (read_after > 0) begin
-        labels[s] = $sformatf("%s with a read of BLOCKS after block %0d", labels[s], read_after);
+      if (reads == 1) begin
+        labels[s] = $sformatf("%s with a read of BLOCKS after block 1", labels[s]);
+      end else if (reads > 1) begin
+        labels[s] = $sformatf("%s with a read of BLOCKS after each of blocks 1 to %0d", labels[s], reads);
       end
       expected.push_back(real'(period) / real'(period + packets));
       settle = s == 0 ? warmup : RATE_SETTLE;
@@ -2699,13 +2701,11 @@ module are_tb;
         if (stretches[s].other >= 0) begin
           config_access(1'b1, REG_BUCKET, length);
         end
-        if (read_after > 0) begin
-          queue_blocks(tag, read_after);
+        for (int block = 0; block < reads; block++) begin
+          queue_blocks(tag + block, 1);
           config_access(1'b0, REG_BLOCKS, 32'h0);
-          queue_blocks(tag + read_after, length - read_after);
-        end else begin
-          queue_blocks(tag, length);
         end
+        queue_blocks(tag + reads, length - reads);
         tag += length;
         for (int left = length; left > 0; left -= 32) begin
           out_groups.push_back(left > 32 ? 32 : left);
@@ -2734,7 +2734,7 @@ module are_tb;
     int lengths [$] = '{24, 16, 10, 31, 32, 0};
     stretch_t stretches [$];
     foreach (lengths[b]) begin
-      stretches.push_back('{length: lengths[b], other: -1, read_after: 0});
+      stretches.push_back('{length: lengths[b], other: -1, reads: 0});
     end
     stream_buckets(stretches, 30000, RATE_WARMUP, -1);
   endtask
@@ -2742,18 +2742,20 @@ module are_tb;
   // Buckets whose consecutive groups differ in length, from groups of 32 and 1 to three of
   // 32 and one of 4. The first length streams 1,024 blocks before its window, enough for
   // a shortfall of 12.5% to fill the outbound window. Then come stretches in which a long
-  // group follows two short ones: groups of 32, 8 and 10 from buckets of 40 and 10 in turn,
-  // and a read after the first block of each bucket of 33 (groups of 1, 31 and 1) and of
-  // 100 (1, 31, 32, 32 and 4). Port 0 must not wait for credits in any window.
+  // group follows short ones: groups of 32, 8 and 10 from buckets of 40 and 10 in turn, a
+  // read after the first block of each bucket of 33 (groups of 1, 31 and 1) and of 100 (1,
+  // 31, 32, 32 and 4), and reads after each of the first three blocks of a bucket of 100
+  // (1, 1, 1, 29, 32, 32 and 4). Port 0 must not wait for credits in any window.
   task automatic run_group_rate();
     int lengths [$] = '{33, 40, 48, 100};
     stretch_t stretches [$];
     foreach (lengths[b]) begin
-      stretches.push_back('{length: lengths[b], other: -1, read_after: 0});
+      stretches.push_back('{length: lengths[b], other: -1, reads: 0});
     end
-    stretches.push_back('{length: 40, other: 10, read_after: 0});
-    stretches.push_back('{length: 33, other: -1, read_after: 1});
-    stretches.push_back('{length: 100, other: -1, read_after: 1});
+    stretches.push_back('{length: 40, other: 10, reads: 0});
+    stretches.push_back('{length: 33, other: -1, reads: 1});
+    stretches.push_back('{length: 100, other: -1, reads: 1});
+    stretches.push_back('{length: 100, other: -1, reads: 3});
     stream_buckets(stretches, 50000, GROUP_WARMUP, 0);
   endtask
 

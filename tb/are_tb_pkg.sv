@@ -43,12 +43,12 @@ package are_tb_pkg;
   } config_item_t;
 
   // one stretch of a rate stream, buckets of one length or of two lengths in turn (other
-  // at -1 for one length), with a read of BLOCKS after block read_after of each bucket
-  // (0 for none)
+  // at -1 for one length), with a read of BLOCKS after each of the first reads blocks of
+  // each bucket (0 for none)
   typedef struct {
     int length;
     int other;
-    int read_after;
+    int reads;
   } stretch_t;
 
   // outbound residual classes
