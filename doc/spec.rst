@@ -1501,14 +1501,15 @@ Test                What it drives
                     shortfall of 2% has filled the outbound window
 ``group_rate``      all four ports streaming with ``BUCKET`` at 33, 40, 48 and 100, whose
                     buckets close groups of 32 and a shorter rest, then with ``BUCKET``
-                    written with 40 and 10 in turn ahead of each bucket and with a read of
-                    ``BLOCKS`` after the first block of each bucket of 33 and of 100, so that
-                    a long group follows two short ones, and 255 ring credits. The ring must
-                    carry blocks / (blocks + port 0 packets) per port clock within 0.5% (1,
-                    50/52, 33/34 and 100/101), measured as in ``bucket_rate`` over whole
-                    periods of at least 1,024 blocks, the first length after 1,024 blocks
-                    and each later one after at least 256, and port 0 must not wait for
-                    credits in any window
+                    written with 40 and 10 in turn ahead of each bucket, with a read of
+                    ``BLOCKS`` after the first block of each bucket of 33 and of 100, and
+                    with reads after each of the first three blocks of each bucket of 100,
+                    so that a long group follows short ones, and 255 ring credits. The ring
+                    must carry blocks / (blocks + port 0 packets) per port clock within 0.5%
+                    (1, 50/52, 33/34, 100/101 and 100/103), measured as in ``bucket_rate``
+                    over whole periods of at least 1,024 blocks, the first length after
+                    1,024 blocks and each later one after at least 256, and port 0 must not
+                    wait for credits in any window
 ``answer_rate``     ``BUCKET`` at 0 with a read of ``BLOCKS`` on port 0 after every 25 blocks
                     and a type 3 packet on ports 1 to 3 in turn after every 25 blocks, so that
                     each answer closes a group early. The ring must carry 25/26 blocks per port
