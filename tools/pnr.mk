@@ -240,8 +240,7 @@ rev_b_libs := $(abspath $(PNR_BUILD)/are_slice/abstract/are_slice_slow.lib $(REV
 
 views-requant-b: $(rev_b_requant_netlist)
 	@$(MAKE) --no-print-directory views-requant $(REV_B_BUILD)/are_requant/final.gds \
-	  PNR_BUILD=$(REV_B_BUILD) PNR_NETLIST_are_requant=$(rev_b_requant_netlist) \
-	  PNR_SETTINGS_are_requant=flow/settings/are_requant_b.tcl
+	  PNR_BUILD=$(REV_B_BUILD) PNR_NETLIST_are_requant=$(rev_b_requant_netlist)
 
 rev_b_requant_views := $(foreach c,slow fast,$(REV_B_BUILD)/are_requant/abstract/are_requant_$(c).lib)
 
