@@ -67,6 +67,12 @@ Run  Record                      Commit        Stage reached     WNS (ps)       
 21   Outbound group rate         f1aefa8       sign-off, every   +20.6, slice    0          +5.0, top B   0         0             49,853
      (release 1.3.2)                           level, both                                  (FF)
                                                revisions PASS
+22   Outbound groups of mixed    081cbf6       sign-off, every   +14.1,          0          +6.2, top     0         0             49,853
+     lengths (release 1.3.3)                   level, both       requantizer                (FF)
+                                               revisions PASS
+23   Outbound groups of mixed    5e02842       sign-off, B top   +20.6, slice    0          +7.1, top     0         0             49,853
+     lengths: clock tree bound                 FAIL (frozen),                               (FF)
+                                               bound taken back
 ===  ==========================  ============  ================  ==============  =========  ============  ========  ============  ==============
 
 ``signoff.csv`` holds the figures of the last recorded whole runs, which
