@@ -17,90 +17,97 @@ with 35 SRAM macros.
 *The routed top level, 241.3 x 206.6 um, drawn without its wires: the top
 column with its nine FIFO macros (yellow) and the top's own cells (grey) on
 the west, the four slices in a row along the south edge and the requantizer
-above them (green, hardened), from the release run at `f1aefa8`
+above them (green, hardened), from the release run at `081cbf6`
 (`make doc/layout_top.png`).*
 
 ## Status
 
-**Release 1.3.2** is the commit that carries this README. It repairs one fault
-of release 1.3.1's RTL, in both revisions: the outbound residual stream idled
-whenever a group was longer than the one before it, so buckets longer than 32
-blocks that are not a multiple of 32 ran at 0.55 to 0.83 blocks per port clock,
-and configuration answers that close groups early cut a stream at `BUCKET` 0
-to 0.72. Two groups now share the gather register from its two ends, so the
-next group is gathered while the one before waits for its scale beat, and
-groups of any lengths follow each other with no idle cycle (specification,
-section Residual streams). Each slot of that register loads through a clock
-gate, which keeps revision B's requantizer at a start of 54.9%, within its 55%.
+**Release 1.3.3** is the commit that carries this README. It repairs one fault
+of release 1.3.2's RTL, in both revisions: the outbound gather held two groups
+at most, so a long group after two short ones idled the outbound stream in
+ordinary traffic. Buckets of 40 and 10 in turn ran at 0.83 blocks per port
+clock, and a read of `BLOCKS` after the first block of each bucket of 33 at
+0.57. The gather register now holds as many consecutive groups as fit, in
+order from slot 0 up, and once a group's scale beat has left the read stage
+the groups above it move down one slot a cycle, so groups of any lengths follow
+each other with no idle cycle (specification, section Residual streams).
 
-The testbench's new runs `group_rate` (bucket lengths 33, 40, 48 and 100) and
-`answer_rate` (a configuration read every 25 blocks at `BUCKET` 0) fail on
-release 1.3.1's RTL and pass on this one, in both revisions, with 1.0000 and
-0.9615 blocks per port clock (run record Outbound group rate). The
-requantizer and the top of both revisions were laid out again. No ECO script or
-metal change of release 1.3.1's layout was left out: every stage script runs in
-the new layout, as in the old one.
+The testbench's `group_rate` run gained four stretches in which a long group
+follows short ones. They fail on release 1.3.2's RTL and pass on this one, in
+both revisions, at 0.9615, 0.9706, 0.9901 and 0.9709 blocks per port clock
+(50/52, 33/34, 100/101 and 100/103 offered) with no credit wait at port 0
+(run record Outbound groups of mixed lengths). The requantizer and the top of
+both revisions were laid out again. No ECO script or metal change of release
+1.3.2's layout was left out: every stage script runs in the new layout, as in
+the old one.
 
 The figures come from one `make signoff RECORD=1` with the default thread
-counts (`THREADS=4`, `PNR_THREADS=4`) on a clean checkout of commit `f1aefa8`
-with an empty build folder, which gave SIGNOFF PASS at all five levels in 82
-minutes. The commits after it change only the documents, the layout pictures,
-`runs/signoff.csv` and `signoff/pending`. The project checks do not all pass
-(section Closed and open): 42 of 48 targets of revision A and 39 of 44 of
-revision B, where the misses are release 1.3's own bounds of no rise in power,
-area and drop against release 1.2, and the budget shares (4 outside in A and
-2,442 in B), so `make signoff` ends with a failure. Continuous integration
-(`.ci/run` with an empty home folder) passed on a clean clone of `f1aefa8` in
-1,317 s. On the release build `signoff run --release` gave SIGNOFF PASS at
-all five levels, and `make compare-revisions`, `make views` and `make
-check-views` were not run.
+counts (`THREADS=4`, `PNR_THREADS=4`) on a clean checkout of commit `081cbf6`
+with an empty build folder, which gave SIGNOFF PASS at all five levels in 78
+minutes. The commits after it take back a trial of the requantizer's clock
+tree, which leaves the design files as at `081cbf6`, and change the documents,
+the layout pictures, `runs/signoff.csv` and `signoff/pending`. The project
+checks do not all pass (section Closed and open): 38 of 48 targets of revision
+A and 36 of 44 of revision B. The misses are release 1.3's bounds of no rise
+against release 1.2, revision A's hold buffers among them, revision B's start
+at 55.1%, and the budget shares (32 outside in A and 22 in B, against 4 and
+2,442), so `make signoff` ends with a failure. Continuous integration
+(`.ci/run` with an empty home folder) passed on a clean clone of `081cbf6` in
+1,406 s. `signoff run --release`, `make compare-revisions`, `make views` and
+`make check-views` were not run on the release build.
 
 Both revisions are routed to GDS in release 1.2's outlines, macro placement
 and grid, and give SIGNOFF PASS at every level: `are_slice`, `are_requant`
 and `are_top` (revision A), and `are_requant_b` and `are_top_b` (revision B,
-stochastic rounding). The requantizer has one pin more than in release 1.3
-(`res_out_taken`), in both revisions. Revision B is the patch
-`eco/rtl_b.patch` (and `eco/tb_b.patch` for its testbench), applied by `make
-rev-b` to a copy in `build/rev_b/`, so `rtl/` and `tb/` build revision A. The
-die is 241.3 x 206.6 um.
+stochastic rounding). Revision B is the patch `eco/rtl_b.patch` (and
+`eco/tb_b.patch` for its testbench), applied by `make rev-b` to a copy in
+`build/rev_b/`, so `rtl/` and `tb/` build revision A. The die is 241.3 x
+206.6 um.
 
-### Release 1.3.2 against release 1.3.1
+### Release 1.3.3 against release 1.3.2
 
-Release 1.3.1's figures are those of its run at `0607a49`, release 1.3.2's
-those of the run at `f1aefa8`. Logic power is the whole block's sign-off power
+Release 1.3.2's figures are those of its run at `f1aefa8`, release 1.3.3's
+those of the run at `081cbf6`. Logic power is the whole block's sign-off power
 on the workload less the 140 mW counted for the 35 SRAMs, and a level's own
 logic is its power less its macros' and partitions' power, both with the spare
 cells. Power rests on the macros' typical-only views and on the testbench's
 workload, so its figures are estimates. Placed instances and cell area are
-counted without the spare cells. The bounds are release 1.3's, set against
-release 1.2.
+counted without the spare cells. The no-rise bounds are release 1.3's, set
+against release 1.2.
 
-| Target | Bound | Release 1.3.1 | Release 1.3.2 | From |
+| Target | Bound | Release 1.3.2 | Release 1.3.3 | From |
 |---|---|---|---|---|
-| Flat timing, revision A | setup >= +10 ps at SS, hold >= 0 at FF | +20.4, +6.8 ps | +20.4, +7.1 ps | `make flat-timing` |
-| Flat timing, revision B | setup >= +10 ps at SS, hold >= 0 at FF | +20.2, +6.0 ps | +20.4, +6.1 ps | `make flat-timing-b` |
-| Hold at FF, every level | >= +3 ps | +7.6, +8.0, +7.4; B +8.9, +7.8 ps | +7.6, +7.2, +7.3; B +6.1, +5.0 ps | sign-off `slack` |
-| Setup at SS, every level | >= +10 ps | +20.6, +26.2, +38.9; B +20.2, +38.8 ps | +20.6, +26.3, +38.2; B +28.6, +38.2 ps | sign-off `slack` |
-| Hold buffers, revision A (four slices) | <= 1,819 | 1,797 | 1,304 | `make count-cells-LEVEL` |
-| Hold buffers, B's requantizer and top | <= 958 and <= 768 | 781 and 302 | 249 and 621 | `make count-cells-are_requant_b`, `-are_top_b` |
-| Logic power of the block | <= 229.0 mW (A), <= 231.6 mW (B) | 231.0, 232.9 mW | 230.7, 233.0 mW (missed) | sign-off `power`, `make check-targets` |
-| Own logic power, each level | no rise | 7.69, 37.03, 8.55; B 39.00, 8.56 mW | 7.69, 36.58, 8.74; B 38.78, 8.86 mW | sign-off `power` |
-| Placed instances, each level | no rise | 12,701, 57,102, 14,483; B 59,484, 14,558 | 12,701, 56,902, 14,846 (missed); B 58,549, 15,261 (missed) | sign-off `placed_cells` less the spares |
-| Cell area, each level | no rise | 1,748.7, 8,174.8, 1,809.4; B 8,588.6, 1,814.9 um² | 1,748.7, 8,171.7 (missed), 1,842.0 (missed); B 8,561.8, 1,874.9 (missed) um² | sign-off `cell_area_um2` less the spares |
+| Flat timing, revision A | setup >= +10 ps at SS, hold >= 0 at FF | +20.4, +7.1 ps | +14.1, +7.0 ps | `make flat-timing` |
+| Flat timing, revision B | setup >= +10 ps at SS, hold >= 0 at FF | +20.4, +6.1 ps | +20.4, +7.0 ps | `make flat-timing-b` |
+| Hold at FF, every level | >= +3 ps | +7.6, +7.2, +7.3; B +6.1, +5.0 ps | +7.6, +9.8, +6.2; B +9.7, +6.2 ps | sign-off `slack` |
+| Setup at SS, every level | >= +10 ps | +20.6, +26.3, +38.2; B +28.6, +38.2 ps | +20.6, +14.1, +28.1; B +41.5, +28.1 ps | sign-off `slack` |
+| Hold buffers, revision A (four slices) | <= 1,819 | 1,304 | 2,480 (missed) | `make count-cells-LEVEL` |
+| Hold buffers, B's requantizer and top | <= 958 and <= 768 | 249 and 621 | 485 and 388 | `make count-cells-are_requant_b`, `-are_top_b` |
+| Logic power of the block | <= 229.0 mW (A), <= 231.6 mW (B) | 230.7, 233.0 mW | 231.6, 233.4 mW (missed) | sign-off `power`, `make check-targets` |
+| Own logic power, each level | no rise | 7.69, 36.58, 8.74; B 38.78, 8.86 mW | 7.69, 37.08 (missed), 9.02 (missed); B 39.01, 9.03 (missed) mW | sign-off `power` |
+| Placed instances, each level | no rise | 12,701, 56,902, 14,846; B 58,549, 15,261 | 12,701, 59,627 (missed), 15,728 (missed); B 59,356, 15,729 (missed) | sign-off `placed_cells` less the spares |
+| Cell area, each level | no rise | 1,748.7, 8,171.7, 1,842.0; B 8,561.8, 1,874.9 um² | 1,748.7, 8,359.2 (missed), 1,922.4 (missed); B 8,646.4 (missed), 1,922.6 (missed) um² | sign-off `cell_area_um2` less the spares |
 | Static drop of the slice | <= 0.95% | 0.544% | 0.544% | sign-off `ir` |
-| Static drop of the other levels | no rise | 0.690%, 1.490%; B 0.690%, 1.491% | 0.690%, 1.491%; B 0.691%, 1.492% (all missed) | sign-off `ir` |
-| B's requantizer start | <= 55% | 54.8% | 54.9% | `make check-targets-b` |
+| Static drop of the other levels | no rise | 0.690%, 1.491%; B 0.691%, 1.492% | 0.691%, 1.493%; B 0.690%, 1.494% (all missed) | sign-off `ir` |
+| Requantizer start | A 51 +- 2%, B <= 55% | 52.0%, B 54.9% | 52.8%, B 55.1% (missed) | `make check-targets`, `-b` |
 
 The own logic bounds are 7.75, 36.59 and 8.80 mW in A and 39.01 and 8.89 mW
-in B, so every level meets its own, and the requantizer of revision A meets it
-again. The requantizer's synthesized cells rose by 142 in revision A and fell
-by 217 in B. The top's RTL is unchanged, but its layout follows the
-requantizer's new timing views: it came out with 2.6% more half-perimeter
-wire and 1,492 repair buffers after global routing against 1,193, hence its
-rise in cells, area and own power. Revision A's hold buffers fell from 1,797
-to 1,304 with the new layouts. Revision B's top, an ECO on A's routed top, has
-621 hold buffers, since B's requantizer now puts its registers 36.6 ps (FF)
-after the arrival that A's top was balanced for (section Closed and open).
+in B. Revision A's requantizer came out of synthesis with 52,757 cells
+against 51,128, most of the rise in the lanes, where synthesis picked other
+adder structures, and its clock tree spent its skew on setup and put lane
+registers up to 24 ps after the mean arrival. The slices' sums then took over
+1,000 hold buffers, and the requantizer 1,588 in all. A 20 ps bound on that
+tree gave 432, but revision B's top then needed no ECO change, and sign-off's
+frozen check refuses a final layout equal to its start, so the bound was taken
+back. The top follows the requantizer's new views, hence its growth. Revision
+B's requantizer now reaches its clock pin within 0.5 ps (FF) of the arrival
+that A's top was balanced for once the top's rebalance has added a buffer
+there, and its budget shares fell from 2,442 to 22.
+
+The requantizer's synthesized area moves by up to 160 um² between equivalent
+forms of the new gather. Of the forms that keep revision A within its 53%, the
+one kept brings revision B closest, to 55.1% (run record Outbound groups of
+mixed lengths).
 
 ### Spare cells
 
@@ -110,7 +117,7 @@ alone, and the spares come on top of it.
 | Level | Start | Groups | Spare cells | Spare area | Share of the synthesized cell area |
 |---|---|---|---|---|---|
 | `are_slice` | 53.2% | 5 at `u_read`, 4 spread | 135 | 17.3 um² | 1.2% |
-| `are_requant` | 52.0% (B 54.9%) | 12 at `u_ctrl`, 12 at `u_frame`, 18 spread | 630 | 80.8 um² | 1.2% |
+| `are_requant` | 52.8% (B 55.1%) | 12 at `u_ctrl`, 12 at `u_frame`, 18 spread | 630 | 80.8 um² | 1.2% |
 | `are_top` (own) | | 5 at `u_pop`, 5 at `u_config`, 6 spread in the top column | 256 | 36.9 um² | 3.8% (2.0% of its routed cell area) |
 
 A group holds two NAND2, two NOR2, two INV, an XOR2, an AOI22, an OAI22, an
@@ -121,22 +128,22 @@ and a TIEHI of its own, and at the top also a DFFASRHQNx1. The die holds
 ## Targets
 
 Revision A, from the sign-off runs and project checks of the release run at
-`f1aefa8`:
+`081cbf6`:
 
 | Target | Requirement | Measured | From |
 |---|---|---|---|
-| Core clock 909 ps, setup at SS with 5% OCV and 3% uncertainty | slack >= 0 | +20.6 ps slice, +26.3 ps requantizer, +38.2 ps top | sign-off `slack` |
+| Core clock 909 ps, setup at SS with 5% OCV and 3% uncertainty | slack >= 0 | +20.6 ps slice, +14.1 ps requantizer, +28.1 ps top | sign-off `slack` |
 | Port and ring clocks 1.0 ns | slack >= 0 | met, in the same runs | sign-off `slack` |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +7.6 ps, +7.2 ps, +7.3 ps (FF) | sign-off `slack` |
-| Flat timing across the levels | slack >= 0 | +20.4 ps setup (SS), +7.1 ps hold (FF) | `make flat-timing` |
-| SLVT share | <= 35% of cells | 4.8% (8.8%, 1.9%, 2.0%) | `make check-targets` |
-| Starting utilization | slice 53%, requantizer about 51% | 53.2%, 52.0% | `make check-targets` |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +7.6 ps, +9.8 ps, +6.2 ps (FF) | sign-off `slack` |
+| Flat timing across the levels | slack >= 0 | +14.1 ps setup (SS), +7.0 ps hold (FF) | `make flat-timing` |
+| SLVT share | <= 35% of cells | 4.7% (8.8%, 2.0%, 1.5%) | `make check-targets` |
+| Starting utilization | slice 53%, requantizer about 51% | 53.2%, 52.8% | `make check-targets` |
 | Channels between partitions | <= 12 um | 7.056 um | `make check-targets` |
-| Static IR drop per rail | <= 3%, shared 2.0% top and 1.0% each partition | 1.491% top, 0.544% slice, 0.690% requantizer | sign-off `ir` |
+| Static IR drop per rail | <= 3%, shared 2.0% top and 1.0% each partition | 1.493% top, 0.544% slice, 0.691% requantizer | sign-off `ir` |
 | Latency, port FIFO pop to egress write | <= 14 core cycles | 11 | `make latency` |
-| Throughput, all four ports streaming | one block per port clock | 100%, 1.0000 at buckets of 24, 16, 10, 31, 32, 0, 33, 40, 48 and 100, and 0.9615 of the 25/26 offered with a configuration read every 25 blocks | testbench `workload`, `bucket_rate`, `group_rate`, `answer_rate` |
+| Throughput, all four ports streaming | one block per port clock | 100%, 1.0000 at buckets of 24, 16, 10, 31, 32, 0, 33, 40, 48 and 100, 0.9615 of the 25/26 offered with a configuration read every 25 blocks, and the offered 50/52, 33/34, 100/101 and 100/103 with `BUCKET` at 40 and 10 in turn and with reads of `BLOCKS` after the first one or three blocks of each bucket of 33 or 100 | testbench `workload`, `bucket_rate`, `group_rate`, `answer_rate` |
 | Residuals across a core reset | every block on the ring has its new residual in the fabric, every other tag its old one | met for a core reset at each cycle of a short stream and for a 20 us reset over an open group | testbench `residual_reset` |
-| Placed instances | about 108,000 (estimate) | 123,978 with 1,426 spares (slices 12,836, requantizer 57,532, top 15,102) | sign-off `placed_cells` |
+| Placed instances | about 108,000 (estimate) | 127,585 with 1,426 spares (slices 12,836, requantizer 60,257, top 15,984) | sign-off `placed_cells` |
 | SRAM macros | 35 | 35 | sign-off `macros` |
 | Routing layers | partitions M1 to M6 less a third of M6, top to M7, M8 and M9 power | met | sign-off `routing`, floorplan check |
 | DRC and LVS | no error beyond a stock block's | 0 markers, LVS clean at every level | sign-off `drc`, `lvs` |
@@ -148,17 +155,17 @@ Revision B, from the same run:
 |---|---|---|---|
 | Outlines, pins, pin order, ports | as revision A | unchanged | sign-off `frozen` at both levels |
 | Macro placement, power grid, top-level budgets | as revision A | unchanged | `make compare-revisions` |
-| Starting utilization of the requantizer | <= 55% | 54.9% | `make check-targets-b` |
-| Cells of the requantizer, synthesized | about 2,000 more than A (estimate) | 53,016 (+1,898) | sign-off `size` |
-| Setup at SS, core clock | slack >= 0 | +28.6 ps requantizer, +38.2 ps top | sign-off `slack` |
-| Hold at SS and FF | slack >= 0 | +6.1 ps requantizer, +5.0 ps top (FF) | sign-off `slack` |
-| Rounding stage slack at SS | >= 0, and the plan's 136 ps | +98.6 ps | `make round-slack-b` |
+| Starting utilization of the requantizer | <= 55% | 55.1% (missed) | `make check-targets-b` |
+| Cells of the requantizer, synthesized | about 2,000 more than A (estimate) | 53,386 (+730 over A's 52,656) | sign-off `size` |
+| Setup at SS, core clock | slack >= 0 | +41.5 ps requantizer, +28.1 ps top | sign-off `slack` |
+| Hold at SS and FF | slack >= 0 | +9.7 ps requantizer, +6.2 ps top (FF) | sign-off `slack` |
+| Rounding stage slack at SS | >= 0, and the plan's 136 ps | +112.7 ps | `make round-slack-b` |
 | Latency | <= 14 core cycles | 11 | `make latency-b` |
 | Throughput, stochastic rounding on | one block per port clock | 100%, and at every bucket length and configuration read rate that `bucket_rate`, `group_rate` and `answer_rate` run | B testbench `workload`, `bucket_rate`, `group_rate`, `answer_rate` |
 | Residuals across a core reset | as revision A | met | B testbench `residual_reset` |
-| Static IR drop | 1.0% requantizer, 2.0% top | 0.691% requantizer, 1.492% top | sign-off `ir` |
-| Flat timing across the levels | slack >= 0 | +20.4 ps setup (SS), +6.1 ps hold (FF) | `make flat-timing-b` |
-| Placed instances | about 108,000 (estimate), requantizer about 26,000 | 126,040 with 1,426 spares (requantizer 59,179, top 15,517) | sign-off `placed_cells` |
+| Static IR drop | 1.0% requantizer, 2.0% top | 0.690% requantizer, 1.494% top | sign-off `ir` |
+| Flat timing across the levels | slack >= 0 | +20.4 ps setup (SS), +7.0 ps hold (FF) | `make flat-timing-b` |
+| Placed instances | about 108,000 (estimate), requantizer about 26,000 | 127,315 with 1,426 spares (requantizer 59,986, top 15,985) | sign-off `placed_cells` |
 | Mutants caught | 85%, and B's levels at release 1.0's figures or above | 100% requantizer, 90.0% top | sign-off `mutants` |
 
 ![Routed requantizer of revision B](doc/layout_requant_b.png)
@@ -166,7 +173,7 @@ Revision B, from the same run:
 *Revision B's routed requantizer, 186.6 x 95.6 um, drawn without its wires,
 in revision A's outline with its ten residual SRAM macros (yellow) along the
 north edge and its cells (grey) below them, from the release run at
-`f1aefa8` (`make doc/layout_requant_b.png`; A's is `doc/layout_requant.png`).*
+`081cbf6` (`make doc/layout_requant_b.png`; A's is `doc/layout_requant.png`).*
 
 `ACC_WIDTH` is 28, set from the synthesized counts before the layout's
 additions were seen. The design stays above the requirements' estimate of
@@ -182,13 +189,15 @@ Closed:
   of the residual release), the bit-exact reference model of both roundings,
   and the message, link restart and egress restart models (`make model`).
 - The RTL of every level at full size, and revision B as a patch on it, with
-  release 1.3.1's repair of the residual release and release 1.3.2's gather
-  of two groups in one register.
+  release 1.3.1's repair of the residual release and release 1.3.3's gather,
+  which holds as many consecutive groups as fit and moves them down.
 - The testbench of each revision: twelve sign-off runs in about 10 s (four of
   them carry a second test each), throughput 100% with all four ports
   streaming and one block per port clock at buckets of 10 to 32, 33, 40, 48,
   100 and 0, 25/26 of the port clock with a configuration read every 25 blocks
-  at `BUCKET` 0, a core
+  at `BUCKET` 0, the offered rate where a long group follows short ones
+  (`BUCKET` at 40 and 10 in turn, reads after the first one or three blocks of
+  a bucket), a core
   reset at each cycle of a short stream with every residual checked against
   the fabric's, each reset alone in mid-traffic with an access in the first
   cycle after it, the tests of the review tables, and in revision B every block
@@ -209,38 +218,38 @@ Closed:
 Open:
 
 - Release 1.3's bounds of no rise against release 1.2 (`signoff/pending`,
-  row `targets-no-rise`): the logic power of the block (230.7 mW in A against
-  229.0 mW, 233.0 mW in B against 231.6 mW), the requantizer's cell area
-  (8,171.7 um² against 8,168.9 um²), the top's placed instances (14,846
-  against 14,458, B 15,261 against 14,721) and cell area (1,842.0 um² against
-  1,806.3 um², B 1,874.9 um² against 1,827.9 um²), and the static drop of the
-  requantizer (0.690% against 0.686%, B 0.691%) and of the top (1.491%
-  against 1.477%, B 1.492% against 1.481%). The top's own logic is unchanged,
-  and its rise follows a new placement and repair (section Status). No attempt
-  has been made yet to recover them. The specification's limits (drop 1% and
-  2%, the utilization, the hold buffer counts) are met.
+  row `targets-no-rise`): the logic power of the block (231.6 mW in A against
+  229.0 mW, 233.4 mW in B against 231.6 mW), the own logic of the requantizer
+  (37.08 mW against 36.59 mW) and of the top (9.02 mW against 8.80 mW, B 9.03
+  mW against 8.89 mW), the placed instances and cell area of the requantizer
+  (59,627 against 57,536, 8,359.2 um² against 8,168.9 um², B 8,646.4 um²
+  against 8,598.0 um²) and of the top (15,728 against 14,458, B 15,729 against
+  14,721, 1,922.4 um² against 1,806.3 um², B 1,922.6 um² against 1,827.9 um²),
+  the static drop of the requantizer (0.691% against 0.686%, B 0.690%) and of
+  the top (1.493% against 1.477%, B 1.494% against 1.481%), and revision A's
+  hold buffers (2,480 against 1,819). Revision A's requantizer's clock tree
+  spent its skew on setup and left 1,588 hold buffers, 1,003 of them on the
+  slices' sums. A 20 ps bound on that tree gave 432, but revision B's top then
+  needed no ECO change and sign-off's frozen check refuses a final layout equal
+  to its start, so the bound was taken back (run record Outbound groups of
+  mixed lengths). No other attempt has been made. The specification's limits
+  (drop 1% and 2%, revision B's hold buffer counts) are met.
+- Revision B's requantizer starts at 55.1% of its rows against 55%
+  (`signoff/pending`, row `start-util-b`). Its synthesized area moves by up to
+  160 um² between equivalent forms of the new gather, and of the forms that
+  keep revision A within its 53%, the one kept comes closest.
 - Budget shares (`signoff/pending`, rows `budget-shares` and
-  `budget-shares-b`). Revision A has 4 shares outside: two egress write setup
-  shares (510.8 ps and 500.5 ps against 500 ps) and one slice scan input's
-  hold share (70.9 ps against 75 ps, in both modes). Revision B has 2,442,
-  mostly hold shares of the requantizer's lane sum, memory fabric and scan
-  inputs, down to -31.4 ps. B's new requantizer puts its registers 36.6 ps
-  (FF) after the arrival that A's routed top was balanced for, and the top's
-  rebalance for B can only add, resize or remove delay ahead of the
-  requantizer's clock pin, none of which came closer, so it kept the pin as it
-  was. Flat timing passes in both revisions (hold +7.1 ps in A, +6.1 ps in B),
-  and every level signs off. No attempt has been made yet.
-- `make compare-revisions`, `make views` and `make check-views` were not run
-  on the release build.
-- The outbound gather holds two groups at most. When two gathered groups wait
-  for their scale beats, which needs a backlog in the outbound window, a group
-  that follows them and is longer than both together by more than one block
-  leaves the stream idle for the difference (specification, section Residual
-  streams). A fixed bucket length never gives such a sequence, and
-  configuration answers give it only in bursts. A standalone run with writes at
-  every free core cycle, faster than the ports deliver, and a close every 25
-  blocks at bucket length 40 gave 0.837 beats per cycle. No run of the
-  testbench measures the rate after a fabric stall.
+  `budget-shares-b`). Revision A has 32 shares outside: the top's share of
+  egress write paths (up to 543.2 ps against 500 ps), of three requantizer
+  scan inputs (up to 166.9 ps against 155 ps) and of two scan outputs (up to
+  316.4 ps against 310 ps), and its least delay to four slice die port inputs
+  (3.8 ps against 5 ps). Revision B has 22 of the same kinds, against 2,442 in
+  release 1.3.2. The top was laid out on the requantizer's new views, whose
+  registers lie up to 24 ps after their mean arrival. Flat timing passes in
+  both revisions (hold +7.0 ps in A and B), and every level signs off. No
+  attempt has been made yet.
+- `signoff run --release`, `make compare-revisions`, `make views` and `make
+  check-views` were not run on the release build.
 - The ring now carries blocks at the rate at which the fabric takes their
   residuals. A `mem_out_ready` stall holds back the ring once the few released
   blocks have gone, where release 1.3's 128-block window hid it (design
@@ -261,9 +270,10 @@ Open:
   one short group but does not check that a group closes ahead of it, and no
   run holds an answer behind an open group (design review, case R1). Each new
   test shares its verdict with the run that it follows. `group_rate` runs
-  only the lengths 33, 40, 48 and 100 at one seed, and changes the length only
-  at the end of a bucket; after its 1,024-block warm-up the outbound window is
-  full only at a shortfall of 12.5% or more. `answer_rate` reads `BLOCKS` at a
+  one seed with the fabric always ready, puts at most three short groups
+  ahead of a long one, judges credit waits at port 0 only, and changes the
+  length only at the end of a bucket; after its 1,024-block warm-up the
+  outbound window is full only at a shortfall of 12.5% or more. `answer_rate` reads `BLOCKS` at a
   fixed spacing of 25 and writes nothing, and judges credit waits at port 0
   only.
 - The partitions' budgets count from the register nearest each level's mean
@@ -283,10 +293,11 @@ Open:
   (+17.6 ps of setup in both revisions).
 - The sustained saving of the SRAM gates while all four ports stream is about
   12 mW before the gates' own power, an estimate.
-- Revision B adds 1,898 synthesized cells to revision A's requantizer
-  against the requirements' estimate of about 2,000 (design review, case B1),
-  2,257 in release 1.3.1, since synthesis of the two revisions settles
-  differently at each change.
+- Revision B adds 730 synthesized cells to revision A's requantizer (53,386
+  against 52,656 in sign-off's count) against the requirements' estimate of
+  about 2,000 (design review, case B1), 1,898 in release 1.3.2 and 2,257 in
+  release 1.3.1, since synthesis of the two revisions settles differently at
+  each change, here with other adder structures in revision A's lanes.
 - Lanes of revision B are still tied beyond pairs: three lanes by a linear
   relation that no seed changes, and four lanes whose indices XOR to zero by
   values that XOR to zero (design review, case B4). The numerics of revision
