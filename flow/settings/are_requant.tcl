@@ -88,12 +88,6 @@ set cell_padding 0
 # macros ahead of the registers.
 set sram_clock_depth 2
 
-# The tree builder spends the skew that it is allowed on setup. With the 30 ps
-# of the other levels it put lane registers up to 24 ps after the mean
-# arrival at SS, and the slices' sums, which arrive 38 ps after it, then took
-# over 1,000 hold buffers. Both revisions take 20 ps.
-set clock_max_skew 20
-
 # Routing
 set route_layers $partition_layers
 set clock_layers {M4 M6}
