@@ -9,7 +9,8 @@ requantizer and top layouts of both revisions, continuous integration and the
 release run at ``081cbf6`` (section Results); then a bound on revision A's
 requantizer clock tree, its layouts, continuous integration and a release run
 at ``5e02842``, which sign-off's frozen check stopped, so the bound was taken
-back (section Requantizer clock tree).
+back; then the same bound in both revisions, whose budget shares rose, so it
+was taken back too (section Requantizer clock tree).
 
 Cause
 -----
@@ -126,9 +127,41 @@ there in 1,071 s) stopped at B's top::
 
 Sign-off's frozen check does not take a final layout equal to its start (run
 record Hold repair of failing ends only). Every level signs off at
-``081cbf6``, so the bound was taken back (``976d5a6``), and revision A's hold
-buffers stay over their bound. The release figures below are those of
-``081cbf6``.
+``081cbf6``, so the bound was taken back (``976d5a6``).
+
+A second trial gave both revisions' requantizers the same 20 ps
+(``7621c4f``), so that revision B's tree moves with A's. It was laid out on
+a clean clone of ``dcdf0ab`` with that setting and an empty build folder, at
+the default thread counts
+(``make top top-b``), then checked with ``signoff run --only
+slack,electrical`` at each of the four changed levels (with ``frozen`` at
+B's top), ``make flat-timing``, ``make flat-timing-b`` and
+``scripts/budget_shares.py``:
+
+=========================================  =====================  ===============
+Figure                                     30 ps (``081cbf6``)    20 ps, both
+=========================================  =====================  ===============
+hold buffers, A (bound 1,819)              2,480                  1,185
+hold buffers, B requantizer (bound 958)    485                    902
+hold buffers, B top (bound 768)            388                    718
+setup at SS, A requantizer                 +14.1 ps               +23.4 ps
+setup at SS, B requantizer                 +41.5 ps               +22.6 ps
+hold at FF, A requantizer, top             +9.8, +6.2 ps          +7.7, +7.1 ps
+hold at FF, B requantizer, top             +9.7, +6.2 ps          +7.6, +6.7 ps
+flat hold at FF, A and B                   +7.0, +7.0 ps          +8.3, +5.8 ps
+budget shares outside, A and B             32, 22                 136, 2,186
+=========================================  =====================  ===============
+
+Every level met its slack and B's top its frozen check, and revision A's
+hold buffers met their bound. But A's top then needed up to 44.4 ps of hold
+delay on 64 egress write paths against the requantizer's guarantee of 40 ps.
+In revision B the top's rebalance kept B's clock pin (its target was -0.1 ps
+at FF and -15.6 ps at SS), the top's least delay on all 960 lane sums fell to
+-32.4 ps against -10 ps, and B's top took 446 hold buffers on
+``mem_in_data``. The budget shares are what lets each level be signed off
+alone, so the bound was taken back again (``49ea8b7``), and revision A's hold
+buffers stay over their bound.
+The release figures below are those of ``081cbf6``.
 
 Results
 -------
@@ -202,7 +235,7 @@ Open and unchecked
 
 - Revision A's hold buffers (2,480 against 1,819) and release 1.3's other
   no-rise bounds, revision B's start (55.1%) and the budget shares of both
-  revisions, all in ``signoff/pending``. One attempt was made at the hold
+  revisions, all in ``signoff/pending``. Two attempts were made at the hold
   buffers (section Requantizer clock tree) and none at the others.
 - The standalone simulation of the outbound side is a scratch test outside the
   repository. The bench measures the new streams with the fabric always ready;

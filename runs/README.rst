@@ -73,6 +73,11 @@ Run  Record                      Commit        Stage reached     WNS (ps)       
 23   Outbound groups of mixed    5e02842       sign-off, B top   +20.6, slice    0          +7.1, top     0         0             49,853
      lengths: clock tree bound                 FAIL (frozen),                               (FF)
                                                bound taken back
+24   Outbound groups of mixed    7621c4f       GDS, every        +20.6, slice    0          +5.8, flat B  0         0 (router)    49,853
+     lengths: the bound in                     level; slack and                            (FF)
+     both revisions                            frozen PASS,
+                                               shares 136 and
+                                               2,186, taken back
 ===  ==========================  ============  ================  ==============  =========  ============  ========  ============  ==============
 
 ``signoff.csv`` holds the figures of the last recorded whole runs, which

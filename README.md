@@ -99,7 +99,9 @@ registers up to 24 ps after the mean arrival. The slices' sums then took over
 1,000 hold buffers, and the requantizer 1,588 in all. A 20 ps bound on that
 tree gave 432, but revision B's top then needed no ECO change, and sign-off's
 frozen check refuses a final layout equal to its start, so the bound was taken
-back. The top follows the requantizer's new views, hence its growth. Revision
+back. The same bound in both revisions met the hold buffers' bound (1,185),
+but took the budget shares outside from 32 to 136 in A and from 22 to 2,186
+in B, so it was taken back too. The top follows the requantizer's new views, hence its growth. Revision
 B's requantizer now reaches its clock pin within 0.5 ps (FF) of the arrival
 that A's top was balanced for once the top's rebalance has added a buffer
 there, and its budget shares fell from 2,442 to 22.
@@ -231,8 +233,11 @@ Open:
   spent its skew on setup and left 1,588 hold buffers, 1,003 of them on the
   slices' sums. A 20 ps bound on that tree gave 432, but revision B's top then
   needed no ECO change and sign-off's frozen check refuses a final layout equal
-  to its start, so the bound was taken back (run record Outbound groups of
-  mixed lengths). No other attempt has been made. The specification's limits
+  to its start, so the bound was taken back. The same bound in both
+  revisions gave revision A 1,185 hold buffers, but took the budget shares
+  outside from 32 to 136 in A and from 22 to 2,186 in B, so it was taken back
+  too (run record Outbound groups of mixed lengths). No other attempt has been
+  made. The specification's limits
   (drop 1% and 2%, revision B's hold buffer counts) are met.
 - Revision B's requantizer starts at 55.1% of its rows against 55%
   (`signoff/pending`, row `start-util-b`). Its synthesized area moves by up to
