@@ -230,6 +230,34 @@ ps after it in release 1.3.2, and the top's rebalance added a buffer at the
 pin that brought it to within 0.5 ps. Revision B's budget shares fell from
 2,442 to 22.
 
+Release build again
+-------------------
+
+The same ``make signoff RECORD=1`` on a clean clone of ``dcdf0ab``, whose
+design files are those of ``081cbf6``, with an empty build folder, took 130
+minutes with continuous integration and the second clock tree trial beside it.
+It gave the same five SIGNOFF PASS lines, 32 and 22 shares outside, 38 of 48
+and 36 of 44 targets, and left ``runs/signoff.csv`` unchanged. On that build::
+
+    signoff run --release:
+    SIGNOFF PASS are_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS are_requant: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS are_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS are_requant_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS are_top_b: 31 passed; not applicable: antenna, rebuilt, faults
+    make compare-revisions:
+    compare are_requant: PASS, all 5 classes the same
+    compare are_top: PASS, all 5 classes the same
+    make check-views:
+    views: rev_a PASS
+    views: rev_b PASS
+
+``make views`` wrote each corner's timing view in a session of its own, and
+``make check-views`` read every pin group of both revisions' partitions within
+4.1 ps of flat timing (12 ps allowed). Continuous integration passed on clean
+clones of ``dcdf0ab`` in 1,775 s and of ``101a58a`` in 2,144 s, with other runs
+beside them.
+
 Open and unchecked
 ------------------
 
@@ -240,5 +268,3 @@ Open and unchecked
 - The standalone simulation of the outbound side is a scratch test outside the
   repository. The bench measures the new streams with the fabric always ready;
   no run measures the rate after a fabric stall.
-- ``signoff run --release``, ``make compare-revisions``, ``make views`` and
-  ``make check-views`` were not run on the release build.

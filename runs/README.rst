@@ -78,6 +78,10 @@ Run  Record                      Commit        Stage reached     WNS (ps)       
      both revisions                            frozen PASS,
                                                shares 136 and
                                                2,186, taken back
+25   Outbound groups of mixed    dcdf0ab       sign-off, every   +14.1,          0          +6.2, top     0         0             49,853
+     lengths: release build                    level, both       requantizer                (FF)
+     again                                     revisions PASS,
+                                               also --release
 ===  ==========================  ============  ================  ==============  =========  ============  ========  ============  ==============
 
 ``signoff.csv`` holds the figures of the last recorded whole runs, which

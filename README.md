@@ -44,17 +44,22 @@ the old one.
 The figures come from one `make signoff RECORD=1` with the default thread
 counts (`THREADS=4`, `PNR_THREADS=4`) on a clean checkout of commit `081cbf6`
 with an empty build folder, which gave SIGNOFF PASS at all five levels in 78
-minutes. The commits after it take back a trial of the requantizer's clock
-tree, which leaves the design files as at `081cbf6`, and change the documents,
-the layout pictures, `runs/signoff.csv` and `signoff/pending`. The project
-checks do not all pass (section Closed and open): 38 of 48 targets of revision
-A and 36 of 44 of revision B. The misses are release 1.3's bounds of no rise
-against release 1.2, revision A's hold buffers among them, revision B's start
-at 55.1%, and the budget shares (32 outside in A and 22 in B, against 4 and
+minutes. The same command on a clean checkout of `dcdf0ab`, whose design files
+are those of `081cbf6`, gave SIGNOFF PASS at all five levels again, the same
+targets and shares, and left `runs/signoff.csv` unchanged. On that build
+`signoff run --release` gave SIGNOFF PASS at all five levels, and `make
+compare-revisions`, `make views` and `make check-views` passed. The commits
+after `081cbf6` take back two trials of the requantizer's clock tree, which
+leave the design files as at `081cbf6`, and change the documents, the layout
+pictures, `runs/signoff.csv` and `signoff/pending`. The project checks do not
+all pass (section Closed and open): 38 of 48 targets of revision A and 36 of
+44 of revision B. The misses are release 1.3's bounds of no rise against
+release 1.2, revision A's hold buffers among them, revision B's start at
+55.1%, and the budget shares (32 outside in A and 22 in B, against 4 and
 2,442), so `make signoff` ends with a failure. Continuous integration
-(`.ci/run` with an empty home folder) passed on a clean clone of `081cbf6` in
-1,406 s. `signoff run --release`, `make compare-revisions`, `make views` and
-`make check-views` were not run on the release build.
+(`.ci/run` with an empty home folder) passed on clean clones of `081cbf6` in
+1,406 s, of `dcdf0ab` in 1,775 s and of `101a58a` in 2,144 s, the last two
+with other runs beside them.
 
 Both revisions are routed to GDS in release 1.2's outlines, macro placement
 and grid, and give SIGNOFF PASS at every level: `are_slice`, `are_requant`
@@ -215,7 +220,8 @@ Closed:
   stand in `tools/router_options.tcl`, and the timer's option for flat timing
   in `tools/timing_options.tcl`.
 - The whole sign-off: SIGNOFF PASS at all five levels in the release run,
-  which also gave `runs/signoff.csv`.
+  which also gave `runs/signoff.csv`, and with `signoff run --release` on a
+  second build of the same design files.
 
 Open:
 
@@ -253,8 +259,6 @@ Open:
   registers lie up to 24 ps after their mean arrival. Flat timing passes in
   both revisions (hold +7.0 ps in A and B), and every level signs off. No
   attempt has been made yet.
-- `signoff run --release`, `make compare-revisions`, `make views` and `make
-  check-views` were not run on the release build.
 - The ring now carries blocks at the rate at which the fabric takes their
   residuals. A `mem_out_ready` stall holds back the ring once the few released
   blocks have gone, where release 1.3's 128-block window hid it (design
